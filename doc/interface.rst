@@ -268,10 +268,10 @@ Misses and walks
 Cache errors
 ~~~~~~~~~~~~
 
-A way entry with a nonzero syndrome never hits. It is written invalid, counted
-in ``WAY_ERRORS`` and the request is treated as a miss, so a single- or a
-double-bit error in a way is repaired by a walk and is never seen by the
-cluster.
+A way entry whose tag matches but whose code word shows an error never hits.
+It is written invalid, counted in ``WAY_ERRORS`` and the request is treated as
+a miss, so a single- or a double-bit error in a way is repaired by a walk and
+is never seen by the cluster.
 
 Slice ports
 -----------
@@ -362,7 +362,7 @@ the ready inputs, which feed the enables of the output registers.
    * - ``stat_ecc_error``
      - out
      - 1
-     - One-cycle pulse for each way entry found with a nonzero syndrome.
+     - One-cycle pulse for each lookup whose matching way shows an error.
    * - ``stat_fault_valid``
      - out
      - 1
@@ -491,7 +491,7 @@ core domain and keep their value through a control reset.
      - ``WAY_ERRORS``
      - RO, W clears
      - core
-     - Way entries found with a nonzero syndrome, all slices. Saturates.
+     - Lookups whose matching way showed an error, all slices. Saturates.
    * - 0x034
      - ``TABLE_CORRECTED``
      - RO, W clears
