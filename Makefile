@@ -1,0 +1,19 @@
+SHELL := /bin/bash
+BUILD ?= build
+
+.PHONY: all test ci model signoff views clean
+
+all: views
+
+-include tools/sim.mk
+-include tools/synth.mk
+-include tools/pnr.mk
+-include tools/equiv.mk
+-include flow/flow.mk
+-include checks/checks.mk
+
+model:
+	$(MAKE) -C model
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,33 @@
+{
+  "top": "mmu_slice",
+  "files": [
+    "rtl/mmu_pkg.sv",
+    "rtl/mmu_secded_pkg.sv",
+    "rtl/mmu_register_slice.sv",
+    "rtl/mmu_clock_gate.sv",
+    "rtl/mmu_sram_256x34.sv",
+    "rtl/mmu_slice*.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.938, "target_ns": 0.938}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "mmu_tb",
+    "files": [
+      "rtl/mmu_reset_sync.sv",
+      "rtl/mmu_sram_2048x39.sv",
+      "rtl/mmu_top*.sv",
+      "tb/mmu_tb*.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_slice0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/mmu_tb_model.sv",
+  "macros": ["fakeram7_256x34"],
+  "platform": "asap7",
+  "flow": {"config": "flow/mmu_slice/setup.tcl", "sdc": ["constraints/mmu_slice.func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

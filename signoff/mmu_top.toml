@@ -1,0 +1,27 @@
+include = "signoff/mmu_top.limits.toml"
+design = "designs/mmu_top.json"
+
+[files]
+synth = "build/flow/mmu_top/synth/netlist.v"
+def = "build/flow/mmu_top/final/final.def"
+gds = "build/flow/mmu_top/final/final.gds"
+
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram7_256x34"
+
+[[macro]]
+name = "mmu_slice"
+lef = "build/flow/mmu_slice/views/mmu_slice.lef"
+gds = "build/flow/mmu_slice/final/final.gds"
+lib = { slow = "build/flow/mmu_slice/views/mmu_slice_slow.lib", fast = "build/flow/mmu_slice/views/mmu_slice_fast.lib", typical = "build/flow/mmu_slice/views/mmu_slice_typical.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mmu_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mmu_top.shift.sdc"]
