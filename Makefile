@@ -12,6 +12,9 @@ all: views
 -include flow/flow.mk
 -include checks/checks.mk
 
+ci:
+	bash .ci/steps.sh
+
 model:
 	$(MAKE) -C model
 
