@@ -10,6 +10,7 @@ all: views
 -include tools/pnr.mk
 -include tools/equiv.mk
 -include flow/flow.mk
+-include flow/top.mk
 -include checks/checks.mk
 
 ci:
