@@ -316,8 +316,7 @@ module mmu_top (
     .rst_out_n(core_rst_n)
   );
 
-  // the core reset also resets the control domain; it enters that synchronizer too, so
-  // that every control output is gated by a ctl_clk register alone
+  // the core reset enters the control synchronizer too, so every control output is gated by a ctl_clk register alone
   assign control_reset_in_n = rst_ctl_n & rst_n;
 
   mmu_reset_sync u_control_reset_sync (

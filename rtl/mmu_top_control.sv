@@ -181,7 +181,7 @@ module mmu_top_control (
     end
   end
 
-  // interrupts; an event in the same cycle as its clear keeps the bit set
+  // interrupts, where an event wins over a clear in the same cycle
   logic [3:0] irq_status;
   logic [3:0] irq_enable;
   logic       irq_level;
@@ -242,7 +242,7 @@ module mmu_top_control (
     assign table_wdata[8*n +: 8] = stored;
   end
 
-  // table command; a command while busy is ignored
+  // table command, ignored while busy
   logic       command_read;
   logic       command_write;
   logic       command_busy;
@@ -286,7 +286,7 @@ module mmu_top_control (
     table_rdata <= rst_n ? table_result_data : 32'd0;
   end
 
-  // shootdown settings and start; a start written while one is pending joins it
+  // shootdown settings, and a start that joins one already pending
   always_ff @(posedge ctl_clk) begin
     if (!rst_n) begin
       shootdown_pid <= '0;
@@ -333,7 +333,7 @@ module mmu_top_control (
     end
   end
 
-  // error injection; each arm clears when its write has been made, unless rewritten in that cycle
+  // error injection, each arm cleared when its write has been made unless it is rewritten in that cycle
   for (genvar n = 0; n < 4; n++) begin : g_inject_lo
     logic       byte_clk;
     logic [7:0] stored;

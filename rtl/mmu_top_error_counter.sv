@@ -19,7 +19,7 @@ module mmu_top_error_counter (
     .gated_clk(counter_clk)
   );
 
-  // saturates at all ones; a clear in the same cycle as an event keeps the event
+  // saturating count, where a clear keeps an event of the same cycle
   always_ff @(posedge counter_clk) begin
     if (!rst_n) begin
       value <= '0;

@@ -86,7 +86,7 @@ module mmu_top_status (
     .value(table_uncorrectable)
   );
 
-  // first fault since cleared; the lowest slice wins when several fault in one cycle
+  // first fault since the clear, from the lowest slice when several fault in one cycle
   logic       capture;
   logic [1:0] first_slice;
   logic       fault_clk;

@@ -95,7 +95,7 @@ module mmu_top_table_access (
     access_word <= mmu_secded_pkg::encode32(request_data) ^ (inject_arm ? inject_mask : 39'd0);
   end
 
-  // directory word {pid, vpn[12:8]}; leaf entry e of table t in bank (t + e) mod 4 at word {t, e[7:2]}
+  // leaf entry e of table t lies in bank (t + e) mod 4 at word {t, e[7:2]}
   assign access_directory_address = index[10:0];
   assign access_leaf_address = {index[12:8], index[7:2]};
   assign access_bank = index[9:8] + index[1:0];

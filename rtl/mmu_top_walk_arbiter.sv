@@ -51,9 +51,7 @@ module mmu_top_walk_arbiter (
     );
   end
 
-  // merge with a walk of the same group that has not been broadcast; the compare with the
-  // walks in flight is registered to shorten the grant path, so a head waits one cycle before
-  // it is eligible, and the walk granted in that cycle is compared directly
+  // merge with a walk of the same group that has not been broadcast
   logic [7:0]  entry_valid;
   logic [3:0]  entry_hit;
   logic [3:0]  head_known;
@@ -74,6 +72,8 @@ module mmu_top_walk_arbiter (
     end
   end
 
+  // the compare with the walks in flight is registered to shorten the grant path, so a head waits
+  // one cycle before it is eligible and the walk granted in that cycle is compared directly
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_known <= '0;

@@ -445,7 +445,7 @@ module mmu_top_walk_pipeline
   assign access_data = access_leaf ? leaf_corrected[access_bank] : directory_corrected;
   assign access_status = access_leaf ? leaf_status[access_bank] : directory_status;
 
-  // table error counts; leaves of a walk count only where the directory entry was valid
+  // table error counts, where the leaves of a walk count only behind a valid directory entry
   logic [3:0] leaf_counted;
   logic [2:0] corrected_sum;
   logic [2:0] uncorrectable_sum;
