@@ -21,8 +21,9 @@ module mmu_slice_plru (
   logic       hit_q;
   logic [7:0] hit_set_q;
   logic [1:0] hit_way_q;
-  logic       fill_q;
-  logic [7:0] fill_set_q;
+  logic       write_q;
+  logic       clear_q;
+  logic [7:0] write_set_q;
   logic [1:0] fill_way_q;
 
   function automatic logic [2:0] touch(input logic [2:0] bits, input logic [1:0] way);
@@ -42,8 +43,9 @@ module mmu_slice_plru (
     hit_q <= hit_valid;
     hit_set_q <= hit_set;
     hit_way_q <= hit_way;
-    fill_q <= fill_valid;
-    fill_set_q <= fill_set;
+    write_q <= fill_valid | clear_valid;
+    clear_q <= clear_valid;
+    write_set_q <= clear_valid ? clear_set : fill_set;
     fill_way_q <= fill_way;
   end
 
@@ -54,27 +56,25 @@ module mmu_slice_plru (
     if (hit_q && hit_set_q == victim_set) begin
       victim_tree = touch(victim_tree, hit_way_q);
     end
-    if (fill_q && fill_set_q == victim_set) begin
+    if (write_q && !clear_q && write_set_q == victim_set) begin
       victim_tree = touch(victim_tree, fill_way_q);
     end
   end
 
   assign victim_way = {victim_tree[0], victim_tree[0] ? victim_tree[2] : victim_tree[1]};
 
-  // the fill write is applied after the hit where both touch one set
+  // the fill write is applied after the hit where both touch one set, and the clear shares its port
   for (genvar s = 0; s < SETS; s++) begin : g_set
     logic [2:0] after_hit;
-    logic [2:0] after_fill;
 
     assign after_hit = (hit_q && hit_set_q == 8'(s)) ? touch(tree[s], hit_way_q) : tree[s];
-    assign after_fill = (fill_q && fill_set_q == 8'(s)) ? touch(after_hit, fill_way_q) : after_hit;
 
     // no reset: the way clear after reset sweeps every set
     always_ff @(posedge clk) begin
-      if (clear_valid && clear_set == 8'(s)) begin
-        tree[s] <= 3'd0;
+      if (write_q && write_set_q == 8'(s)) begin
+        tree[s] <= clear_q ? 3'd0 : touch(after_hit, fill_way_q);
       end else begin
-        tree[s] <= after_fill;
+        tree[s] <= after_hit;
       end
     end
   end
