@@ -4,6 +4,7 @@
     "rtl/mmu_pkg.sv",
     "rtl/mmu_secded_pkg.sv",
     "rtl/mmu_register_slice.sv",
+    "rtl/mmu_pipeline_register.sv",
     "rtl/mmu_clock_gate.sv",
     "rtl/mmu_reset_sync.sv",
     "rtl/mmu_sram_256x34.sv",

@@ -495,6 +495,7 @@ module mmu_top (
   mmu_top_east_port u_east0 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
     .slice_awid(east_awid[0]),
     .slice_awaddr(east_awaddr[0]),
     .slice_awlen(east_awlen[0]),
@@ -659,6 +660,7 @@ module mmu_top (
   mmu_top_east_port u_east1 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
     .slice_awid(east_awid[1]),
     .slice_awaddr(east_awaddr[1]),
     .slice_awlen(east_awlen[1]),
@@ -823,6 +825,7 @@ module mmu_top (
   mmu_top_east_port u_east2 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
     .slice_awid(east_awid[2]),
     .slice_awaddr(east_awaddr[2]),
     .slice_awlen(east_awlen[2]),
@@ -987,6 +990,7 @@ module mmu_top (
   mmu_top_east_port u_east3 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
     .slice_awid(east_awid[3]),
     .slice_awaddr(east_awaddr[3]),
     .slice_awlen(east_awlen[3]),

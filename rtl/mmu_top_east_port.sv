@@ -1,6 +1,7 @@
 module mmu_top_east_port (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          test_enable,
 
   // slice side
   input  logic [3:0]    slice_awid,
@@ -66,11 +67,12 @@ module mmu_top_east_port (
 );
 
   // write address
-  mmu_register_slice #(
+  mmu_pipeline_register #(
     .WIDTH(51)
   ) u_aw (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .in_valid(slice_awvalid),
     .in_ready(slice_awready),
     .in_data({slice_awid, slice_awaddr, slice_awlen, slice_awsize, slice_awburst}),
@@ -80,11 +82,12 @@ module mmu_top_east_port (
   );
 
   // write data
-  mmu_register_slice #(
+  mmu_pipeline_register #(
     .WIDTH(289)
   ) u_w (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .in_valid(slice_wvalid),
     .in_ready(slice_wready),
     .in_data({slice_wdata, slice_wstrb, slice_wlast}),
@@ -94,11 +97,12 @@ module mmu_top_east_port (
   );
 
   // write response
-  mmu_register_slice #(
+  mmu_pipeline_register #(
     .WIDTH(6)
   ) u_b (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .in_valid(m_axi_bvalid),
     .in_ready(m_axi_bready),
     .in_data({m_axi_bid, m_axi_bresp}),
@@ -108,11 +112,12 @@ module mmu_top_east_port (
   );
 
   // read address
-  mmu_register_slice #(
+  mmu_pipeline_register #(
     .WIDTH(51)
   ) u_ar (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .in_valid(slice_arvalid),
     .in_ready(slice_arready),
     .in_data({slice_arid, slice_araddr, slice_arlen, slice_arsize, slice_arburst}),
@@ -122,11 +127,12 @@ module mmu_top_east_port (
   );
 
   // read data
-  mmu_register_slice #(
+  mmu_pipeline_register #(
     .WIDTH(263)
   ) u_r (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .in_valid(m_axi_rvalid),
     .in_ready(m_axi_rready),
     .in_data({m_axi_rid, m_axi_rdata, m_axi_rresp, m_axi_rlast}),

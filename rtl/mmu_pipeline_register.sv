@@ -1,0 +1,46 @@
+module mmu_pipeline_register #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_enable,
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  // valid and data are registered; ready passes through to the two-entry stage upstream
+  logic             held_valid;
+  logic [WIDTH-1:0] held_data;
+  logic             take;
+  logic             data_clk;
+
+  assign take = in_valid & in_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else if (out_ready || !held_valid) begin
+      held_valid <= in_valid;
+    end
+  end
+
+  mmu_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(take),
+    .test_enable(test_enable),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    held_data <= in_data;
+  end
+
+  assign in_ready = (out_ready | ~held_valid) & rst_n;
+  assign out_valid = held_valid & rst_n;
+  assign out_data = held_data;
+
+endmodule
