@@ -6,8 +6,7 @@ memory fabric through four AXI4 master ports, and by software through one
 AXI4-Lite control port. This document gives every port and register of
 ``mmu_top`` and of the hardened slice ``mmu_slice``, and the outcome wherever
 two requests can meet on one address or resource. It is written to be
-verified from. The reasons behind the choices are in the specification
-(:doc:`spec`).
+verified from. The reasons behind the choices are in the specification.
 
 Conventions
 -----------
@@ -163,7 +162,10 @@ unchanged. R and B pass back with ID, data, response and ``rlast`` unchanged.
        a ``ctl_clk`` register.
 
 The control port takes one write and one read at a time. A write is taken
-when both its address and its data have arrived, in either order.
+when both its address and its data have arrived, in either order, and no B
+is waiting, so two writes are at least two ``ctl_clk`` cycles apart.
+``ctl_irq`` follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` one ``ctl_clk`` cycle
+later.
 
 Translation
 -----------
@@ -538,6 +540,15 @@ core domain and keep their value through a control reset.
        the next table write from this port (all 39 bits). Each bit clears
        when its write has been made.
 
+Where an event and a register write meet in one cycle, the event wins: an
+``IRQ_STATUS`` bit set by an event stays set against a W1C, a counter keeps
+the increment against a clear, and a write of ``INJECT_CTRL`` wins against
+the clearing of an arm. A shootdown start written while one is pending joins
+it. ``IRQ_STATUS[1]`` is set only when the fault log takes a fault, and when
+several slices fault in one cycle the lowest-numbered slice is logged. Events
+that occur while the control domain is in reset are held by the core and set
+``IRQ_STATUS`` when the reset ends.
+
 Table access
 ~~~~~~~~~~~~
 
@@ -546,7 +557,9 @@ Software writes ``TABLE_INDEX``, then ``TABLE_WDATA`` for a write, then
 SEC-DED code word of ``TABLE_WDATA``, with the armed flip mask applied. A read
 fills ``TABLE_RDATA`` and the ECC status, and counts a corrected or an
 uncorrectable error like a walk does. While the tables are cleared after a
-core reset, busy stays 1 and a command waits.
+core reset, busy stays 1 and a command waits. The core samples the index,
+the write data, the flip mask and ``INJECT_CTRL[1]`` when it takes the
+command. Only reads change ``TABLE_RDATA`` and the ECC status.
 
 A table write and a walk that reads the same entry in the same cycle may meet
 in either order. After changing a valid mapping, software must run a

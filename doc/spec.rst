@@ -6,9 +6,9 @@ SSD controller. It translates the 34-bit sandbox virtual addresses of four
 compute-unit clusters into physical addresses of a 16 GiB local DRAM, with
 2 MiB pages and two-level page tables for 64 sandboxes. It runs at 1,066 MHz
 (938 ps, the LPDDR5-8533 command clock) at the slow corner of ASAP7 (SS,
-0.63 V, 100 C). Ports and registers are specified in :doc:`interface`. The
-physical plan (floorplan, budgets, clock tree and power grid) is in
-:doc:`physical`.
+0.63 V, 100 C). Ports and registers are specified in the Interface document. The
+physical plan (floorplan, budgets, clock tree and power grid) is in the
+Physical plan document.
 
 Hierarchy
 ---------
@@ -357,17 +357,29 @@ Up to 8 walks are in flight. A walk:
    into page order;
 5. broadcasts the group on ``fill_*`` to all four slices in one cycle.
 
-Each corrected single error counts in ``TABLE_CORRECTED`` and each
-uncorrectable one in ``TABLE_UNCORRECTABLE``. A walk sets the matching
-``IRQ_STATUS`` bits too.
+The walk pipeline has eight stages: grant, directory read, directory
+register, syndrome, correction and leaf address, leaf read, leaf register and
+syndrome, correction, status and rotation into the fill register. A walk
+slot is held from grant until the fill register loads, so the slice sees
+``fill_valid`` 11 cycles after its request handshake, and up to eight walks
+run at eight walks in nine cycles. The merge compare is registered, so a new
+buffer head waits one cycle before it is granted or merged, and it is also
+compared with the walk granted in the cycle before. A merge does not move the
+round-robin pointer.
+
+All four leaf words are read and checked on every walk behind a valid
+directory entry. Each corrected single error counts in ``TABLE_CORRECTED``
+and each uncorrectable one in ``TABLE_UNCORRECTABLE``, so one walk can count
+up to five errors. A walk sets the matching ``IRQ_STATUS`` bits too.
 
 After a core reset the walker writes zeros to all 2,048 words of the
 directory and the four leaf banks. Walks and table accesses wait until that
 ends, and ``STATUS[0]`` then rises.
 
 Table access from the control port takes the directory or leaf slot of a
-cycle in which no walk starts, and a waiting access holds back new walks for
-one cycle. The leaf bank and word of an access follow the skewed assignment.
+cycle in which no walk starts, and a waiting access holds back exactly one
+walk grant. The leaf bank and word of an access follow the skewed assignment.
+A leaf access reads all four banks and writes only the addressed one.
 
 Shootdown engine
 ~~~~~~~~~~~~~~~~
@@ -398,10 +410,14 @@ Error injection: ``INJECT_CTRL[0]`` puts the mask's bits [33:0] on
 East register slices
 ~~~~~~~~~~~~~~~~~~~~
 
-Each channel of each fabric port passes one two-entry register slice at the
-east edge, with registered valid and ready. Each stage has a fixed latency of
-one cycle and holds the beats in flight across it, so a register stage can be
-added on a long channel without a change of protocol.
+Each channel of each fabric port passes one forward register at the east
+edge. Valid and data are registered there, and ready passes through to the
+slice's two-entry output or input stage, which registers it. So every ready
+path crosses the die once, from a register or a pin to a register, and a
+stage keeps a fixed latency of one cycle. The slice's two-entry stages hold
+the beats in flight when the fabric stops. A second forward register can be
+added on a long channel without a change of protocol, provided the slice's
+stage grows by one entry.
 
 Clocks, resets and modes
 ------------------------
@@ -432,7 +448,10 @@ with the SoC's clock (DR-8). The gate's enable registers have no reset, so
 
 ``rst_n`` resets the core domain and ``rst_ctl_n`` the control domain. Each
 passes a synchronizer of two registers without asynchronous clear, on its
-own domain's clock, so assertion as well as release is synchronous. An
+own domain's clock, so assertion as well as release is synchronous. The
+control synchronizer takes ``rst_ctl_n & rst_n``, so a core reset also
+resets the control domain from a ``ctl_clk`` register, and the control
+outputs keep their 940 ps budget. An
 asynchronous assertion would reach the control registers inside their setup
 window, and a partly cleared table command could then be taken by the running
 core. All other registers use the synchronizer outputs as synchronous resets,
