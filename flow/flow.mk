@@ -1,0 +1,117 @@
+FLOW_BUILD = $(BUILD)/flow
+FLOW_LISTS := $(FLOW_BUILD)/setup
+FLOW_THREADS ?= 8
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: FORCE flow-lists synth-slice synth-top floorplan-slice place-slice groute-slice views-slice views picture-slice equiv-slice ci-flow early-slice early-top
+FORCE:
+
+# a design's RTL and macros, as its design description lists them
+level_rtl = $(shell python3 -c 'import json, glob; d = json.load(open("designs/$(1).json")); print(" ".join(f for p in d["files"] for f in sorted(glob.glob(p))))')
+level_macros = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["macros"]))')
+
+# a stamp holds the hash of its inputs and is rewritten only when that changes, so stages redo on content, not dates
+define update_stamp
+	@mkdir -p $(@D)
+	@sum=$$( { cat $(filter-out FORCE,$^); echo "$(STAMP_EXTRA)"; } | sha256sum | cut -d' ' -f1 ); \
+	  if [ "$$sum" != "$$(cat $@ 2>/dev/null)" ]; then echo $$sum > $@; echo "$@ changed"; fi
+endef
+
+# stamps and databases stay once made, though make reaches them through pattern rules
+.PRECIOUS: $(FLOW_BUILD)/%/synth/inputs.stamp $(FLOW_BUILD)/%/floorplan/inputs.stamp $(FLOW_BUILD)/%/place/inputs.stamp \
+  $(FLOW_BUILD)/%/groute/inputs.stamp $(FLOW_BUILD)/%/views/inputs.stamp $(FLOW_BUILD)/%/synth/netlist.v \
+  $(FLOW_BUILD)/%/floorplan/floorplan.odb $(FLOW_BUILD)/%/place/place.odb $(FLOW_BUILD)/%/groute/groute.odb
+
+# cell lists
+$(FLOW_LISTS)/lists.stamp: flow/setup/cell_lists.py FORCE
+	$(update_stamp)
+
+$(FLOW_LISTS)/dont_use.txt $(FLOW_LISTS)/synth_dont_use.txt $(FLOW_LISTS)/clock_cells.txt $(FLOW_LISTS)/hold_buffers.txt &: $(FLOW_LISTS)/lists.stamp
+	python3 flow/setup/cell_lists.py --platform $(PLATFORM_DIR) --out $(FLOW_LISTS)
+
+flow-lists: $(FLOW_LISTS)/dont_use.txt
+
+# synthesis
+.SECONDEXPANSION:
+$(FLOW_BUILD)/%/synth/inputs.stamp: STAMP_EXTRA = $(SYNTH_PARAMETERS_$*) $(SYNTH_BLACKBOXES_$*)
+$(FLOW_BUILD)/%/synth/inputs.stamp: $$(call level_rtl,$$*) designs/%.json constraints/%.func.sdc tools/synth.tcl tools/synth.mk FORCE
+	$(update_stamp)
+
+synth-slice: $(FLOW_BUILD)/mmu_slice/synth/netlist.v
+synth-top: $(FLOW_BUILD)/mmu_top/synth/netlist.v
+
+# layout stages: each reads the previous stage's database and writes its own
+STAGE_SCRIPTS = flow/lib/setup.tcl flow/lib/report.tcl flow/lib/scan.tcl $(wildcard flow/$(1)/*.tcl)
+
+define run_stage
+	@mkdir -p $(@D)
+	cd $(CURDIR) && FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_BUILD=$(FLOW_BUILD)/$(1) FLOW_LISTS=$(FLOW_LISTS) \
+	  FLOW_THREADS=$(FLOW_THREADS) $(PNR_RUN) flow/lib/$(2).tcl > $(@D)/$(2).log 2>&1 \
+	  || { tail -40 $(@D)/$(2).log; exit 1; }
+	@grep -h "^flow:" $(@D)/$(2).log || true
+	@! grep -h -E "STA-036[0-9]|STA-0471" $(@D)/$(2).log || { echo "a constraint matches nothing"; rm -f $@; exit 1; }
+endef
+
+$(FLOW_BUILD)/%/floorplan/inputs.stamp: $(FLOW_BUILD)/%/synth/netlist.v flow/lib/floorplan.tcl $$(call STAGE_SCRIPTS,$$*) constraints/%.func.sdc $(FLOW_LISTS)/dont_use.txt FORCE
+	$(update_stamp)
+$(FLOW_BUILD)/%/floorplan/floorplan.odb: $(FLOW_BUILD)/%/floorplan/inputs.stamp
+	$(call run_stage,$*,floorplan)
+
+$(FLOW_BUILD)/%/place/inputs.stamp: $(FLOW_BUILD)/%/floorplan/floorplan.odb flow/lib/place.tcl $$(call STAGE_SCRIPTS,$$*) FORCE
+	$(update_stamp)
+$(FLOW_BUILD)/%/place/place.odb: $(FLOW_BUILD)/%/place/inputs.stamp
+	$(call run_stage,$*,place)
+
+$(FLOW_BUILD)/%/groute/inputs.stamp: $(FLOW_BUILD)/%/place/place.odb flow/lib/groute.tcl $$(call STAGE_SCRIPTS,$$*) FORCE
+	$(update_stamp)
+$(FLOW_BUILD)/%/groute/groute.odb: $(FLOW_BUILD)/%/groute/inputs.stamp
+	$(call run_stage,$*,groute)
+
+floorplan-slice: $(FLOW_BUILD)/mmu_slice/floorplan/floorplan.odb
+place-slice: $(FLOW_BUILD)/mmu_slice/place/place.odb
+groute-slice: $(FLOW_BUILD)/mmu_slice/groute/groute.odb
+
+# abstract of a hardened level: LEF and one timing view per corner, each corner in a session of its own
+# the views' constraints leave out set_driving_cell, which would count the clock port's driver into every arc
+VIEW_CORNERS := slow fast typical
+
+$(FLOW_BUILD)/%/views/inputs.stamp: $(FLOW_BUILD)/%/place/place.odb flow/lib/views.tcl $$(call STAGE_SCRIPTS,$$*) constraints/%.func.sdc FORCE
+	$(update_stamp)
+$(FLOW_BUILD)/%/views/views.done: $(FLOW_BUILD)/%/views/inputs.stamp
+	grep -v "^set_driving_cell" constraints/$*.func.sdc > $(@D)/$*.views.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  cd $(CURDIR) && FLOW_LEVEL=$* FLOW_STAGE=views FLOW_BUILD=$(FLOW_BUILD)/$* FLOW_LISTS=$(FLOW_LISTS) FLOW_THREADS=$(FLOW_THREADS) \
+	    FLOW_CORNERS=$$corner $(PNR_RUN) flow/lib/views.tcl > $(@D)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+views-slice: $(FLOW_BUILD)/mmu_slice/views/views.done
+views: views-slice
+
+# layout picture: the router draws none, so the open GUI renders the DEF off screen
+PICTURE_WIDTH ?= 1000
+$(FLOW_BUILD)/%/groute/layout.png: $(FLOW_BUILD)/%/groute/groute.odb flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(foreach macro,$(call level_macros,$*),$(PLATFORM_DIR)/lef/$(macro).lef)" \
+	  PICTURE_DEF=$(FLOW_BUILD)/$*/groute/groute.def PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_PNG=$@ \
+	  openroad -no_init -exit flow/lib/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+
+picture-slice: $(FLOW_BUILD)/mmu_slice/groute/layout.png
+
+# sign-off's early checks: constraints and taps of the placed slice, and the top's constraints on its netlist
+early-slice: $(FLOW_BUILD)/mmu_slice/place/place.odb
+	signoff run signoff/mmu_slice.toml --early $(FLOW_BUILD)/mmu_slice/place/place.def --out $(BUILD)/signoff/early_slice
+
+early-top: $(FLOW_BUILD)/mmu_top/synth/netlist.v
+	signoff run signoff/mmu_top.toml --early $(FLOW_BUILD)/mmu_top/synth/netlist.v --out $(BUILD)/signoff/early_top
+
+equiv-slice: $(FLOW_BUILD)/mmu_slice/equiv/equiv.pass
+
+# CI: the slice through placement with its checks, its equivalence, and the early sign-off of both levels
+ci-flow:
+	$(MAKE) place-slice
+	$(MAKE) check-floorplan-slice check-slvt-slice check-floorplan-bad
+	$(MAKE) equiv-slice
+	$(MAKE) early-slice
+	$(MAKE) synth-top
+	$(MAKE) early-top

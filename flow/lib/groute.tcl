@@ -1,0 +1,17 @@
+source flow/$::env(FLOW_LEVEL)/setup.tcl
+source flow/lib/report.tcl
+
+read_db $build_dir/place/place.odb
+read_sdc $level_sdc
+apply_layer_settings
+
+# the congestion map is kept even where the route overflows, so that its cause can be read
+set_global_routing_layer_adjustment $level_min_layer-$level_max_layer $level_layer_adjustment
+global_route -allow_congestion -verbose \
+    -congestion_report_file $build_dir/groute/congestion.rpt \
+    -guide_file $build_dir/groute/route.guide
+
+estimate_parasitics -global_routing
+report_stage groute
+write_db $build_dir/groute/groute.odb
+write_def $build_dir/groute/groute.def

@@ -1,0 +1,38 @@
+source flow/$::env(FLOW_LEVEL)/setup.tcl
+source flow/lib/report.tcl
+source flow/lib/scan.tcl
+
+read_db $build_dir/floorplan/floorplan.odb
+read_sdc $level_sdc
+apply_layer_settings
+check_macros {R0 MY}
+
+# global placement, then the scan chains by location
+global_placement -timing_driven -routability_driven -density $level_place_density
+stitch_scan_chains $level_scan_first_chain $level_scan_chains
+estimate_parasitics -placement
+report_stage place_global
+
+# port buffers, electrical repair, then setup
+# scan_en and test_mode are constant in func, so only a fanout limit gets them a buffer tree for shift
+buffer_ports -inputs -outputs
+set_max_fanout $level_max_fanout [current_design]
+repair_design -case_ports
+repair_timing -setup -setup_margin $level_place_setup_margin
+report_stage place_repair
+detailed_placement
+
+# legalizing moves the repair's new buffers off the macros and halos, so the repair is run again on legal places
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $level_place_setup_margin
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+check_constraints
+
+estimate_parasitics -placement
+report_stage place
+write_db $build_dir/place/place.odb
+write_def $build_dir/place/place.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build_dir/place/place.v

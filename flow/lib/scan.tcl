@@ -1,0 +1,184 @@
+proc scan_port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc scan_flops {} {
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend flops $inst
+        }
+    }
+    return $flops
+}
+
+# each DFFHQNxN becomes SDFHxN of the same threshold voltage; both have only QN, so chains invert
+proc swap_scan_flops {exclude} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set enable [scan_port_net scan_en]
+    set swapped 0
+    set kept {}
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$} $name -> size vt]} {
+            continue
+        }
+        set inst_name [$inst getName]
+        if {[llength [lmap pattern $exclude { expr {[string match $pattern $inst_name] ? 1 : [continue]} }]]} {
+            lappend kept $inst_name
+            continue
+        }
+        set master [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
+        set nets {}
+        foreach pin {CLK D QN} {
+            dict set nets $pin [[$inst findITerm $pin] getNet]
+        }
+        set orient [$inst getOrient]
+        lassign [$inst getLocation] x y
+        set status [$inst getPlacementStatus]
+        odb::dbInst_destroy $inst
+        set scan [odb::dbInst_create $block $master $inst_name]
+        dict for {pin net} $nets {
+            if {$net ne "NULL"} {
+                [$scan findITerm $pin] connect $net
+            }
+        }
+        [$scan findITerm SE] connect $enable
+        if {$status ne "NONE"} {
+            $scan setLocation $x $y
+            $scan setOrient $orient
+            $scan setPlacementStatus $status
+        }
+        incr swapped
+    }
+    puts "flow: scan: $swapped flip-flops swapped, [llength $kept] kept off the chains"
+    return $swapped
+}
+
+# the chains run in vertical bands from west to east; in each band the chain goes down the band's west half and back up its east half,
+# so it starts and ends at the north edge next to its scan ports
+proc stitch_scan_chains {first count} {
+    set block [ord::get_db_block]
+    set flops [scan_flops]
+    if {![llength $flops]} {
+        error "no scan flip-flops to stitch"
+    }
+    set ordered [lsort -integer -index 1 [lmap inst $flops { list $inst [lindex [$inst getLocation] 0] }]]
+    set per_chain [expr {int(ceil(double([llength $ordered]) / $count))}]
+    set stripe [expr {2 * [[$block getTech] getDbUnitsPerMicron]}]
+
+    for {set index 0} {$index < $count} {incr index} {
+        set chain [expr {$first + $index}]
+        set band [lrange $ordered [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]
+        set half [expr {[llength $band] / 2}]
+        set down {}
+        set up {}
+        foreach pair [lrange $band 0 [expr {$half - 1}]] {
+            lassign [[lindex $pair 0] getLocation] x y
+            lappend down [list [lindex $pair 0] [expr {$y / $stripe}] $x]
+        }
+        foreach pair [lrange $band $half end] {
+            lassign [[lindex $pair 0] getLocation] x y
+            lappend up [list [lindex $pair 0] [expr {$y / $stripe}] $x]
+        }
+        set path [concat [serpentine $down decreasing] [serpentine $up increasing]]
+
+        set previous [scan_port_net scan_in\[$chain\]]
+        foreach inst $path {
+            set si [$inst findITerm SI]
+            $si connect $previous
+            set previous [[$inst findITerm QN] getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block [$inst getName]_scan_qn]
+                [$inst findITerm QN] connect $previous
+            }
+        }
+        connect_scan_out $chain $previous [lindex $path end]
+        puts "flow: scan: chain $chain holds [llength $path] flip-flops"
+    }
+}
+
+# rows of stripes, each walked in turn from west to east or back
+proc serpentine {cells direction} {
+    set path {}
+    set rows [lsort -integer -unique [lmap cell $cells { lindex $cell 1 }]]
+    if {$direction eq "decreasing"} {
+        set rows [lreverse $rows]
+    }
+    set east 1
+    foreach row $rows {
+        set members [lsort -integer -index 2 [lmap cell $cells { expr {[lindex $cell 1] == $row ? $cell : [continue]} }]]
+        if {!$east} {
+            set members [lreverse $members]
+        }
+        foreach cell $members {
+            lappend path [lindex $cell 0]
+        }
+        set east [expr {!$east}]
+    }
+    return $path
+}
+
+# the scan output port was tied low before stitching: its buffer now takes the chain's last flip-flop
+proc connect_scan_out {chain net last} {
+    set block [ord::get_db_block]
+    set port_net [scan_port_net scan_out\[$chain\]]
+    set driver ""
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set input [[$driver getInst] findITerm A]
+        set tie_net [$input getNet]
+        $input disconnect
+        $input connect $net
+        remove_unread_tie $tie_net
+        return
+    }
+    if {$driver ne ""} {
+        set tie [$driver getInst]
+        $driver disconnect
+        if {[string match TIE* [[$tie getMaster] getName]]} {
+            odb::dbInst_destroy $tie
+        }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$chain]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $buffer setLocation {*}[$last getLocation]
+    $buffer setPlacementStatus PLACED
+}
+
+proc remove_unread_tie {net} {
+    if {$net eq "NULL"} {
+        return
+    }
+    set readers 0
+    set ties {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr readers
+        } elseif {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            lappend ties [$iterm getInst]
+        }
+    }
+    if {$readers == 0 && [llength [$net getBTerms]] == 0} {
+        foreach tie $ties {
+            odb::dbInst_destroy $tie
+        }
+        odb::dbNet_destroy $net
+    }
+}

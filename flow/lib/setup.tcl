@@ -1,0 +1,91 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lists_dir $::env(FLOW_LISTS)
+set build_dir $::env(FLOW_BUILD)
+set_thread_count $::env(FLOW_THREADS)
+
+proc read_list {path} {
+    set file [open $path]
+    set names [split [string trim [read $file]] "\n"]
+    close $file
+    return $names
+}
+
+# corners
+# ASAP7 ships one RC set, so the slow corner's max RC and the fast corner's min RC are the same wires
+set corners {slow SS fast FF typical TT}
+if {[info exists ::env(FLOW_CORNERS)]} {
+    set corners [dict filter $corners key {*}$::env(FLOW_CORNERS)]
+}
+set vts {R L SL}
+set lib_releases {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120 SEQ 220123}
+define_corners {*}[dict keys $corners]
+dict for {corner tag} $corners {
+    foreach vt $vts {
+        dict for {group release} $lib_releases {
+            read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_$release.lib*]
+        }
+    }
+    # the kit's SRAM views are typical only and serve every corner
+    foreach macro $level_macros {
+        read_liberty -corner $corner $lib_dir/$macro.lib
+    }
+    foreach {block views} $level_blocks {
+        read_liberty -corner $corner [dict get $views $corner]
+    }
+}
+
+# physical views
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt $vts {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $level_macros {
+    read_lef $platform_dir/lef/$macro.lef
+}
+foreach {block views} $level_blocks {
+    read_lef [dict get $views lef]
+}
+
+# cell lists
+set dont_use_cells [read_list $lists_dir/dont_use.txt]
+set clock_cells [read_list $lists_dir/clock_cells.txt]
+set hold_cells [read_list $lists_dir/hold_buffers.txt]
+set_dont_use $dont_use_cells
+
+# wire estimates per layer, ohm and fF per um, taken from the platform's setRC.tcl (its fit on aes, cva6, ibex and riscv32i)
+set layer_rc {
+    M1 {0.0704175 1e-10}
+    M2 {0.0462311 0.184542}
+    M3 {0.0363251 0.153955}
+    M4 {0.0203083 0.189434}
+    M5 {0.0193005 0.171593}
+    M6 {0.0118619 0.176146}
+    M7 {0.0125311 0.147030}
+}
+set via_rc {V1 0.0172 V2 0.0172 V3 0.0172 V4 0.0118 V5 0.0118 V6 0.0082}
+
+# wires and routing layers need the design loaded, so each stage calls this after reading it
+proc apply_layer_settings {} {
+    foreach corner [dict keys $::corners] {
+        dict for {layer values} $::layer_rc {
+            set_layer_rc -corner $corner -layer $layer -resistance [lindex $values 0] -capacitance [lindex $values 1]
+        }
+        dict for {via resistance} $::via_rc {
+            set_layer_rc -corner $corner -via $via -resistance $resistance
+        }
+    }
+    # signal wires take the mean of the level's own layers, and the clock tree is planned on M5
+    set resistance 0.0
+    set capacitance 0.0
+    foreach layer $::level_signal_layers {
+        set resistance [expr {$resistance + [lindex [dict get $::layer_rc $layer] 0] / [llength $::level_signal_layers]}]
+        set capacitance [expr {$capacitance + [lindex [dict get $::layer_rc $layer] 1] / [llength $::level_signal_layers]}]
+    }
+    lassign [dict get $::layer_rc M5] clock_resistance clock_capacitance
+    foreach corner [dict keys $::corners] {
+        set_wire_rc -corner $corner -signal -resistance $resistance -capacitance $capacitance
+        set_wire_rc -corner $corner -clock -resistance $clock_resistance -capacitance $clock_capacitance
+    }
+    set_routing_layers -signal $::level_min_layer-$::level_max_layer
+}
