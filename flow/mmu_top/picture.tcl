@@ -1,0 +1,29 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $::env(PICTURE_LEFS) {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# overfull gcells of the global route, gathered into bins of 1% of the die's width and drawn as placement blockages of this session alone
+set options {{Layers/* false} {Nets/* false} {Instances/Physical/* false}}
+if {$::env(PICTURE_CONGESTION) ne ""} {
+    set block [ord::get_db_block]
+    set bin [expr {[[$block getDieArea] dx] / 100}]
+    set report [open $::env(PICTURE_CONGESTION)]
+    set units [$block getDbUnitsPerMicron]
+    set bins {}
+    foreach {match x y} [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\)} [read $report]] {
+        dict set bins [expr {int($x * $units / $bin)}],[expr {int($y * $units / $bin)}] 1
+    }
+    close $report
+    foreach key [dict keys $bins] {
+        lassign [split $key ,] column row
+        odb::dbBlockage_create $block [expr {$column * $bin}] [expr {$row * $bin}] [expr {($column + 1) * $bin}] [expr {($row + 1) * $bin}]
+    }
+    lappend options {Instances/StdCells/* false}
+}
+save_image -width 1000 {*}[concat {*}[lmap option $options { list -display_option $option }]] $::env(PICTURE_PNG)
