@@ -95,6 +95,6 @@ module mmu_slice_admission #(
     write_accepted_id <= write_id;
   end
 
-  reservations_within_table: assert property (@(posedge clk) disable iff (!reset_n) reserved <= DEPTH);
+  reservations_within_table: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reserved <= DEPTH);
 
 endmodule

@@ -277,6 +277,6 @@ module mmu_slice_lookup (
   assign lookup_busy = s1_lookup | s2_lookup | s3_lookup;
   assign scan_busy = s1_scan | s2_scan | s3_scan | scan_write_pending;
 
-  scan_write_not_lost: assert property (@(posedge clk) disable iff (!reset_n) (|scan_ways) |-> (!scan_write_pending || take_scan_write));
+  scan_write_not_lost: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (|scan_ways) |-> (!scan_write_pending || take_scan_write));
 
 endmodule

@@ -89,9 +89,9 @@ module mmu_slice_outstanding (
       end
     end
 
-    count_never_wraps: assert property (@(posedge clk) disable iff (!reset_n) !(down && !up && count[i] == 6'd0));
-    count_within_limit: assert property (@(posedge clk) disable iff (!reset_n) count[i] <= LIMIT);
-    issued_never_wraps: assert property (@(posedge clk) disable iff (!reset_n) !(issue_down && !issue_up && issued[i] == 6'd0));
+    count_never_wraps: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(down && !up && count[i] == 6'd0));
+    count_within_limit: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) count[i] <= LIMIT);
+    issued_never_wraps: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(issue_down && !issue_up && issued[i] == 6'd0));
   end
 
   // an acceptance in this cycle is not in the counts yet and may take the last place of its ID

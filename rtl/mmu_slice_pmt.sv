@@ -495,10 +495,10 @@ module mmu_slice_pmt #(
     assign pfn[i] = pfn_q;
   end
 
-  place_has_free_entry: assert property (@(posedge clk) disable iff (!reset_n) place |-> !(&valid));
-  one_write_first: assert property (@(posedge clk) disable iff (!reset_n) $onehot0(write_ready | route_fault));
-  one_route_push: assert property (@(posedge clk) disable iff (!reset_n) !(write_issue_valid && route_fault_go));
-  read_issue_fits: assert property (@(posedge clk) disable iff (!reset_n) read_issue_valid |-> read_slot_ready);
-  write_issue_fits: assert property (@(posedge clk) disable iff (!reset_n) write_issue_valid |-> (write_slot_ready && route_room));
+  place_has_free_entry: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) place |-> !(&valid));
+  one_write_first: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot0(write_ready | route_fault));
+  one_route_push: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(write_issue_valid && route_fault_go));
+  read_issue_fits: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) read_issue_valid |-> read_slot_ready);
+  write_issue_fits: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) write_issue_valid |-> (write_slot_ready && route_room));
 
 endmodule

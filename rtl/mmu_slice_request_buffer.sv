@@ -77,6 +77,6 @@ module mmu_slice_request_buffer #(
     assign entry_data[i] = data;
   end
 
-  pop_only_when_valid: assert property (@(posedge clk) disable iff (!reset_n) out_pop |-> out_valid);
+  pop_only_when_valid: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) out_pop |-> out_valid);
 
 endmodule

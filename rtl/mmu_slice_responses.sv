@@ -239,7 +239,7 @@ module mmu_slice_responses (
     write_answer_local <= s_axi_blocal;
   end
 
-  read_start_when_idle: assert property (@(posedge clk) disable iff (!reset_n) read_fault_start |-> !local_read_active);
-  write_start_when_idle: assert property (@(posedge clk) disable iff (!reset_n) write_fault_start |-> !local_write_active);
+  read_start_when_idle: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) read_fault_start |-> !local_read_active);
+  write_start_when_idle: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) write_fault_start |-> !local_write_active);
 
 endmodule

@@ -160,6 +160,6 @@ module mmu_slice_way_writes (
   assign head_valid = |slot_valid;
   assign empty = ~|slot_valid;
 
-  taken_only_when_valid: assert property (@(posedge clk) disable iff (!reset_n) head_taken |-> head_valid);
+  taken_only_when_valid: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) head_taken |-> head_valid);
 
 endmodule

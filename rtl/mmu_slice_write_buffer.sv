@@ -183,6 +183,6 @@ module mmu_slice_write_buffer #(
     .out_data({m_axi_wlast, m_axi_wstrb, m_axi_wdata})
   );
 
-  route_push_fits: assert property (@(posedge clk) disable iff (!reset_n) route_push |-> route_room);
+  route_push_fits: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) route_push |-> route_room);
 
 endmodule
