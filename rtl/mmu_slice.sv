@@ -1,5 +1,5 @@
 module mmu_slice #(
-  parameter int PMT_DEPTH = 8
+  parameter int PMT_DEPTH = 6
 ) (
   input  logic          clk,
   input  logic          rst_n,
