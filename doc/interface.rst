@@ -177,7 +177,10 @@ Every AR and AW accepted on ``sN_axi_`` is translated with the program ID on
 its user signal. For a valid mapping with the needed permission, the request
 leaves on ``mN_axi_`` with ``addr = {pfn, va[20:0]}``. A hit takes 6 cycles
 from the first cycle in which the request is valid on the west pins to the
-first cycle in which it is valid on the east pins (the limit is 8). An R beat
+first cycle in which it is valid on the east pins (the limit is 8), when it
+finds the lookup slot free. AR and AW share one lookup per cycle, so a
+request offered together with one of the other direction in every cycle can
+wait up to 3 more cycles in S0. An R beat
 or a B response takes 3 cycles from the east pins to the west pins (the limit
 is 4). A miss adds the walk, which is at least 8 cycles longer.
 

@@ -36,8 +36,12 @@ Slice N serves cluster port ``sN_axi_`` and fabric port ``mN_axi_``. The top
 holds the walker, the page tables, the shootdown engine, the control block,
 the register slices of the east ports and the clock and reset logic. The
 parameter ``PMT_DEPTH`` of the slice (allowed 4 to 16) sets the depth of its
-pending-miss table and of its write-data buffer (``2 * PMT_DEPTH`` beats). Its
-value is set after the first synthesis, as recorded in the runs table.
+pending-miss table and of its write-data buffer (``2 * PMT_DEPTH`` beats). It
+is 6. At the first synthesis depth 5 came nearest the planned 25,000 cells
+(25,413) but sustained only 26.6 bytes per cycle, because the reservation
+rule then leaves too few entries for the requests in S0 to S3. Depth 6 is the
+smallest that sustains 32 bytes per cycle, at 26,666 cells (the runs table
+has every depth).
 
 Address and table formats
 -------------------------
@@ -247,7 +251,15 @@ yet drops it.
 Every accepted request has a PMT entry reserved for it. A request is taken on
 the west port only while the free entries outnumber the requests held in S0
 to S3, so S3 can always place a request and the pipeline drains also while a
-shootdown stalls lookup (DR-2).
+shootdown stalls lookup (DR-2). Ready is registered, so the reservation is
+made one cycle ahead: it counts this cycle's acceptances but not this cycle's
+departures, and when one entry is left it goes to AR and AW in turn.
+
+A miss in S3 takes the fill that arrives in the same cycle for its page
+whatever that page's status, since it could otherwise merge onto an entry
+that the same fill resolves and wait forever. A walk request already in the
+walk output register is sent even when a fill resolves its entry in the
+meantime, so one extra walk can happen.
 
 Held fill and way writes
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -259,10 +271,16 @@ is not valid are never held. The held fill is cleared at a shootdown's epoch
 flip.
 
 A fill is written into the ways only for pages that an entry of this slice
-waited for and whose status is valid (DR-4). Each such page queues one way
-write, which takes one S1 slot. The queue holds four writes. Writes that find
-it full are dropped, which costs a later walk but no correctness. Every way
-write of a fill has ``fill_flip`` applied to its 34 bits.
+waited for and whose status is valid (DR-4). A page that the slice takes
+only from another slice's fill (arriving or held) is not written, which costs
+a later walk. Each written page queues one way write, which takes one S1
+slot. The queue holds four writes, an invalidation first and then fill pages
+0 to 3. Writes that find it full are dropped, which costs a later walk but
+no correctness. Every way write of a fill has ``fill_flip`` applied to its
+34 bits. Pseudo-LRU updates land one cycle late, and the victim choice allows
+for updates still in flight, so two fills of one set never take the same
+way. Where a clean and a corrupt way both match, the clean one hits and the
+corrupt one is still invalidated and reported.
 
 Issue
 ~~~~~
@@ -281,8 +299,12 @@ local response, so later requests of its order class wait behind it. It
 sends that response when it is first in its order class and every older
 transaction with its ID and direction has had its response accepted on the
 west port. For a write, its W beats are also taken from the buffer in their
-turn and dropped, and its B waits for the dropped ``wlast``. The slice pulses
-``stat_fault_valid`` with the fault's details when the fault is decided.
+turn and dropped, and its B waits for the dropped ``wlast``. The slice
+reports one fault per cycle on ``stat_fault_valid``, lowest entry first,
+from the cycle after the fault is decided, and a fault's local response
+starts only after its report. One local read burst and one local B are sent
+at a time, and the entry is freed one cycle after the last beat is
+accepted.
 
 Write-data buffer
 ~~~~~~~~~~~~~~~~~
@@ -290,7 +312,9 @@ Write-data buffer
 W beats from the west port enter a FIFO of ``2 * PMT_DEPTH`` beats in arrival
 order, which AXI makes the AW order. A beat leaves towards the east port (or
 is dropped for a faulted write) once its write's AW has been issued. The
-buffer takes beats before their AW arrives.
+buffer takes beats before their AW arrives. The write route queue, which
+holds the issued AWs whose beats have not all left, is ``PMT_DEPTH`` deep. W
+beats may reach the fabric before their AW handshake, which AXI allows.
 
 Responses
 ~~~~~~~~~
@@ -303,21 +327,25 @@ switches only between bursts, and alternates when both sources wait.
 The slice counts, for each ID and direction, the transactions accepted on the
 west port and not yet answered there. A response is answered when its last
 beat (RLAST, or B) is accepted by the cluster. A request is accepted only
-while its count is below 32.
+while its count is below 32. Ready is registered, so AR (or AW) ready falls
+while any ID of that direction has 32 outstanding, and other IDs wait too.
 
 Reset and clear
 ~~~~~~~~~~~~~~~
 
 After a core reset the slice writes zeros to all 256 sets of its four ways
-(256 cycles) and holds ``awready``, ``arready`` and ``wready`` low until the
-clear ends. It then raises ``stat_ready``.
+and clears its pseudo-LRU bits (256 cycles), and holds ``awready``,
+``arready`` and ``wready`` low until the clear ends. It then raises
+``stat_ready``. The slice registers ``rst_n`` once more, so it enters and
+leaves reset one cycle after the top's synchronizer output.
 
 Shootdown in the slice
 ~~~~~~~~~~~~~~~~~~~~~~
 
 When ``sd_req`` rises, the slice:
 
-1. stops taking requests from S0 into S1;
+1. stops taking requests from S0 into S1 (S0 still accepts, and requests
+   held there at the flip count as taken before it);
 2. lets S1 to S3 drain into S4 or the PMT;
 3. performs the way writes still queued, so that none lands after the scan;
 4. clears the held fill;
