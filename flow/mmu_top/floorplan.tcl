@@ -218,3 +218,5 @@ set_io_pin_constraint -pin_names [port_names {ctl_*}] \
     -region top:[format %.3f [lindex $sram_row 0]]-[format %.3f [lindex $sram_row 2]]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2 \
     -write_pin_placement $build_dir/floorplan/pins.tcl
+
+source flow/mmu_top/clock.tcl

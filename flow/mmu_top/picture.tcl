@@ -8,7 +8,7 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# overfull gcells of the global route, gathered into bins of 1% of the die's width and drawn as placement blockages of this session alone
+# overfull gcells of the global route, gathered into bins of 1% of the die's width and drawn as a region of this session alone
 set options {{Layers/* false} {Nets/* false} {Instances/Physical/* false}}
 if {$::env(PICTURE_CONGESTION) ne ""} {
     set block [ord::get_db_block]
@@ -20,10 +20,13 @@ if {$::env(PICTURE_CONGESTION) ne ""} {
         dict set bins [expr {int($x * $units / $bin)}],[expr {int($y * $units / $bin)}] 1
     }
     close $report
+    set region [odb::dbRegion_create $block congestion]
     foreach key [dict keys $bins] {
         lassign [split $key ,] column row
-        odb::dbBlockage_create $block [expr {$column * $bin}] [expr {$row * $bin}] [expr {($column + 1) * $bin}] [expr {($row + 1) * $bin}]
+        odb::dbBox_create $region [expr {$column * $bin}] [expr {$row * $bin}] [expr {($column + 1) * $bin}] [expr {($row + 1) * $bin}]
     }
-    lappend options {Instances/StdCells/* false}
+    lappend options {Instances/StdCells/* false} {Misc/Regions true}
 }
-save_image -width 1000 {*}[concat {*}[lmap option $options { list -display_option $option }]] $::env(PICTURE_PNG)
+
+# standard cells are drawn only from about 0.25 um a pixel, hence the width
+save_image -width 1800 {*}[concat {*}[lmap option $options { list -display_option $option }]] $::env(PICTURE_PNG)

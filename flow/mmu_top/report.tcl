@@ -43,8 +43,8 @@ if {$stage eq "groute"} {
     set log [open $build_dir/groute/groute.log]
     set text [read $log]
     close $log
-    set table [regexp -inline {Final congestion report:.*?\nTotal[^\n]*} $text]
-    puts $file "\nglobal route\n[lindex $table 0]"
+    set table [regexp -inline {Final congestion report:.*?\nTotal[^\n]*\n} $text]
+    puts $file "\nglobal route\n[string trimright [lindex $table 0]]"
     # the router writes no congestion report when nothing overflows, so an older one is left out
     set markers 0
     set path $build_dir/groute/congestion.rpt
