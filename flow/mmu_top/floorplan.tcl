@@ -34,7 +34,7 @@ set sram_width [microns [$sram getWidth]]
 set sram_height [microns [$sram getHeight]]
 
 # die from the starting utilization: the top's own cells and SRAMs over the core less the slices
-# cell_area is the shared floorplan's sum, with flip-flops at the size of their scan twins
+# cell_area is the floorplan stage's own sum, with flip-flops at the size of their scan twins
 set own_area [expr {$cell_area + [llength $srams] * $sram_width * $sram_height}]
 set slice_area [expr {4 * $slice_width * $slice_height}]
 set core_height [expr {ceil($level_core_height / $row_height) * $row_height}]
