@@ -56,7 +56,7 @@ The plan's columns need more:
      - 5 x 20.33, two pin channels of 12.0 and two gaps of 1.08
    * - east column
      - 24.0
-     - the east register slices and the turn to the east pins
+     - the east port buffers and the turn to the east pins
    * - total
      - 431.0
      -
@@ -259,8 +259,7 @@ um. With the east pins of ports 1 and 2 beside the row, the router took that
 crossing as the short way, and the first global route overflowed at the
 directory's west edge. Packing those pins towards the strips, as above, made
 the path around the row as short, and the global route ended with no overflow
-and 7.6% less wire. The runs ``runs/top_01_first_route.rst`` to
-``runs/top_03_east_pins.rst`` record the steps.
+and 7.6% less wire. The top's run records in ``runs/`` give the steps.
 
 Power grid
 ----------
@@ -321,9 +320,11 @@ Clock plan
 ----------
 
 The clock enters on the north edge at x = 266.5 um, between the slice column
-and the SRAM row. The top's own registers sit mostly in the east register
-slices along the east edge and in the walker around the row, and the slices'
-``clk`` pins stand on each slice's north edge at x = 135.7 um. Each slice
+and the SRAM row. Most of the top's own registers are in the east register
+slices, which placement puts in the north and south strips about halfway
+between the slices and the east pins, and the rest in the walker and the
+control block around the row. The slices' ``clk`` pins stand on each slice's
+north edge at x = 135.7 um. Each slice
 gets an early branch of its own, driven ahead of the top's register tree by
 the slice's insertion delay at each corner, so that the registers on both
 sides of the slice boundary are balanced. The SRAM clock pins are taken off
@@ -358,6 +359,6 @@ Global route of the top ends with no overflow. Setup at SS misses by 277 ps
 and hold at FF by 6 ps, both with ideal clocks and with the slice's timing
 views from its placed database and the SRAMs' typical-only views, so every
 timing figure here is an estimate. The misses lie on the slice boundary and
-on the east ready inputs, not in the top's own logic. The run records list
-the paths. Still to come are the slice's routed views, the clock tree, hold
+on the east ready inputs, not in the top's own logic. The record "Top, east
+pins packed towards the strips" lists the paths. Still to come are the slice's routed views, the clock tree, hold
 repair, detailed routing and the IR analysis.
