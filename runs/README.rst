@@ -1,0 +1,250 @@
+Runs
+====
+
+Each row is one run of the flow. Slack is setup at the slow corner and hold at
+the fast corner, with the SDC's 5% derates and uncertainty, on ideal clocks
+and estimated wires (placement estimates at placement, global-route
+estimates at global route). Cells and area are the level's own standard cells
+without taps and fill, and utilization adds the SRAMs. No run has reached
+detailed routing, so no DRC count exists yet. Records of the runs that
+decided something are linked in the last column.
+
+Synthesis
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - RTL
+     - ``PMT_DEPTH``
+     - Cells
+     - Planned
+     - Area (um2, with SRAMs)
+     - Estimated slack (ps)
+     - Record
+   * - S1
+     - ``mmu_slice``
+     - 682e627
+     - 8
+     - 30,037
+     - 25,000
+     - 6,481.2
+     - -20
+     - :doc:`slice_first_synthesis`
+   * - S2
+     - ``mmu_slice``
+     - 98c3daa
+     - 4, 5, 6, 8, 10
+     - 24,986, 25,391, 26,317, 29,691, 33,199
+     - 25,000
+     - 5,385.5 to 7,099.0
+     - -18 to -27
+     - :doc:`slice_first_synthesis`
+   * - T1
+     - ``mmu_top``
+     - 98c3daa
+     - (slice black box)
+     - 11,509
+     - 12,000
+     - 18,570.9
+     - +8
+     - :doc:`slice_first_synthesis`
+
+Slice layout
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Stage
+     - Cells
+     - Area (um2)
+     - Util.
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Record
+   * - L1
+     - first layout, 57.24 um tall, ways in two facing pairs
+     - global route
+     - 33,274
+     - 5,947.3
+     - 53.5%
+     - -1,519.2 (placed +47.8)
+     - -1,677,829
+     - 0.0
+     - 1,158
+     - :doc:`slice_wire_estimates`
+   * - L2
+     - signal and clock wire values set per corner
+     - global route
+     - 35,256
+     - 6,136.0
+     - 54.7%
+     - -935.8 (placed -176.7)
+     - -1,213,441
+     - 0.8
+     - 2,156
+     - :doc:`slice_wire_estimates`
+   * - L3
+     - second timing repair after legalization
+     - global route
+     - 36,899
+     - 6,241.7
+     - 54.7%
+     - -160.8 (placed +30.4)
+     - -36,022
+     - 0.8
+     - 1,574
+     - :doc:`slice_congestion`
+   * - L4
+     - core 70.2 um tall
+     - global route
+     - 34,397
+     - 6,059.9
+     - 54.5%
+     - -214.4 (placed +35.0)
+     - -22,468
+     - 0.6
+     - 805
+     - :doc:`slice_congestion`
+   * - L5
+     - R and W pins at the south end of both edges
+     - global route
+     - 34,334
+     - 6,076.8
+     - 54.6%
+     - -299.6 (placed +20.7)
+     - -108,080
+     - 0.9
+     - 1,239
+     - :doc:`slice_congestion`
+   * - L6
+     - L5 with the pin channels at 75% density
+     - global route
+     - 34,578
+     - 6,086.6
+     - 54.7%
+     - -752.9 (placed -13.9)
+     - -368,251
+     - 0.1
+     - 1,347
+     - :doc:`slice_congestion`
+   * - L7
+     - L5 with a region adjustment over the SRAMs on M5 and M6
+     - global route
+     - 34,334
+     - 6,076.8
+     - 54.6%
+     - -291.4
+     - -95,231
+     - 0.9
+     - 3,336
+     - :doc:`slice_congestion`
+   * - L8
+     - outer ways face out, inner ways face one central channel
+     - global route
+     - 34,305
+     - 6,057.6
+     - 54.5%
+     - -41.6 (placed -3.7)
+     - -1,364
+     - 0.5
+     - 172
+     - :doc:`slice_congestion`
+   * - L9
+     - L8 with the R and W pins back at the north end
+     - global route
+     - 34,228
+     - 6,044.6
+     - 54.4%
+     - +5.6 (placed +32.8)
+     - 0 overfull edges
+     - 0.7
+     - 12
+     - :doc:`slice_congestion`
+   * - L10
+     - RTL 04948b7 (``PMT_DEPTH`` 6), 100 congestion rounds
+     - global route
+     - 30,351
+     - 5,300.3
+     - 54.4%
+     - -14.1 (placed +35.3)
+     - -25
+     - 0.4
+     - 5
+     - :doc:`slice_stage_margin`
+   * - L11
+     - placement aims at 50 ps of setup margin
+     - global route
+     - 30,387
+     - 5,322.4
+     - 54.6%
+     - +25.5 (placed +47.1)
+     - 0 overfull edges
+     - 0.6
+     - 13
+     - :doc:`slice_stage_margin`
+
+Top layout
+----------
+
+The top's runs place the slice by its abstract. Their records give the
+cause and fix of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Die (um)
+     - Own cells
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Record
+   * - top 1
+     - 423.20 x 270.00
+     - 32,096
+     - -277.2
+     - -9,117
+     - -6.3
+     - 52 overfull edges
+     - :doc:`top_01_first_route`
+   * - top 2
+     - 439.18 x 270.00
+     - 32,905
+     - -276.9
+     - -9,420
+     -
+     - 66 overfull edges
+     - :doc:`top_02_column_widths`
+   * - top 3
+     - 433.19 x 270.00
+     - 31,516
+     - -277.0
+     - -9,163
+     - -5.8
+     - 0 overfull edges
+     - :doc:`top_03_east_pins`
+
+These top runs used the slice's earlier abstract, 57.24 um tall; the slice is
+now 71.28 um tall (run L11).
+
+Notes
+-----
+
+Runs L1 to L9 are on the RTL of 682e627 and the edits that followed it up to
+98c3daa, with ``PMT_DEPTH`` 8; their cell counts move with those edits. The
+current layout is L11: 179.23 by 71.28 um, SLVT share 7.5%, four chains of
+2,125 to 2,126 flip-flops, equivalence of the placed netlist to the RTL
+proved, and its picture is ``slice_groute.png``.
+
+.. image:: slice_groute.png
+   :alt: the slice after global route: way SRAMs in the middle of the south
+         edge, M6 straps beside and above them, pins on all four edges
