@@ -164,7 +164,7 @@ Slice layout
      - 6,044.6
      - 54.4%
      - +5.6 (placed +32.8)
-     - 0 overfull edges
+     - 0
      - 0.7
      - 12
      - :doc:`slice_congestion`
@@ -186,7 +186,7 @@ Slice layout
      - 5,322.4
      - 54.6%
      - +25.5 (placed +47.1)
-     - 0 overfull edges
+     - 0
      - 0.6
      - 13
      - :doc:`slice_stage_margin`
