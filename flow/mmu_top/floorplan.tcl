@@ -43,7 +43,7 @@ set area_width [expr {($own_area / $level_utilization + $slice_area) / $core_hei
 # die from the plan's columns, west to east: port buffers, slices, west turning column, SRAM row, east column
 # the SRAMs stand in two facing pairs behind the directory: D(N) L0(FN) channel L1(N) L2(FN) channel L3(N)
 set buffer_row 5.0
-set west_column 30.0
+set west_column 36.0
 set sram_channel 12.0
 set back_gap 1.08
 set east_column 24.0
