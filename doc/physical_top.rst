@@ -11,9 +11,10 @@ channel plan, the power grid and the clock plan, and derives their sizes. The
 scripts that build it are ``flow/mmu_top/*.tcl``, and ``make floorplan-top``,
 ``place-top``, ``groute-top``, ``report-top`` and ``picture-top`` run them.
 
-All sizes below were taken with the slice's abstract from its placed
-database, 244.188 by 58.32 um. The scripts read every size from the LEF views
-at run time, so the figures follow the slice when its routed views arrive.
+All sizes below were taken with the slice's views of its layout through
+global route with ``PMT_DEPTH`` 6 (the slice's run L11), a block of 179.226
+by 71.28 um. The scripts read every size from the LEF views at run time, so
+the figures follow the slice when its routed views arrive.
 
 Floorplan
 ---------
@@ -25,14 +26,14 @@ The core is exactly as tall as the slice column, four slices and three
 channels of 11.5 um, which keeps every channel under the 12 um limit after the
 slices are put on their placement grid:
 
-    4 x 58.32 + 3 x 11.5 = 267.78 um, rounded up to 992 rows of 0.27 um = 267.84 um
+    4 x 71.28 + 3 x 11.5 = 319.62 um, rounded up to 1,184 rows of 0.27 um = 319.68 um
 
 Its width is the larger of two figures. At the starting utilization of 52%,
 the top's own area (cells at the size of their scan flip-flops, 2,104 um2,
 and five SRAMs of 20.33 by 166.6 um, 16,935 um2) over the core less the four
-slice footprints (56,964 um2) gives
+slice footprints (51,101 um2) gives
 
-    (19,039 / 0.52 + 56,964) / 267.84 = 349.4 um.
+    (19,039 / 0.52 + 51,101) / 319.68 = 274.4 um.
 
 The plan's columns need more:
 
@@ -46,10 +47,10 @@ The plan's columns need more:
      - 5.0
      - one buffer for each of 682 west pins per slice, with room for hold buffers
    * - slice column
-     - 244.19
+     - 179.23
      - the slice abstract
    * - west turning column
-     - 30.0
+     - 36.0
      - the turn of one slice channel and the walker links, see below
    * - SRAM row
      - 127.81
@@ -58,18 +59,16 @@ The plan's columns need more:
      - 24.0
      - the east port buffers and the turn to the east pins
    * - total
-     - 431.0
+     - 372.0
      -
 
-The core is therefore 431.03 by 267.84 um, inside a margin of 1.08 um, and the
-die 433.19 by 270.00 um. The top's utilization as the plan defines it is
-32.6% after the floorplan and 35.7% after placement and repair, against the
-52% target. The SRAM row and the turning columns set the width, and the top's
-own cells take only a tenth of its own area, so a smaller die would have to
-narrow the columns that the first global route showed to be full. With a
-slice 175 um wide, as in the slice's first floorplan, the same columns give
-a die of about 364 by 270 um and 34%. The aspect ratio is 1.60 against about 1.2 for the
-same reason.
+The core is therefore 372.06 by 319.68 um, inside a margin of 1.08 um, and the
+die 374.22 by 321.84 um, an aspect ratio of 1.16. The top's utilization as
+the plan defines it is 28.1% after the floorplan and 30.4% after placement
+and repair, against the 52% target. The SRAM row and the turning columns set
+the width, and the top's own cells take only a tenth of its own area. A die
+at 52% would leave 90 um beside the slices for a row that needs 128 um
+without its columns.
 
 Blocks
 ~~~~~~
@@ -87,15 +86,15 @@ top's tracks.
      - Pins face
    * - ``u_slice0``
      - N
-     - 5.760, 210.432
+     - 5.760, 249.408
      - cluster port west, master port and walker links east
    * - ``u_slice1``
      - N
-     - 5.760, 140.544
+     - 5.760, 166.656
      - as ``u_slice0``
    * - ``u_slice2``
      - N
-     - 5.760, 70.848
+     - 5.760, 83.904
      - as ``u_slice0``
    * - ``u_slice3``
      - N
@@ -103,23 +102,23 @@ top's tracks.
      - as ``u_slice0``
    * - ``u_directory.u_ram``
      - N
-     - 279.936, 51.648
+     - 221.184, 77.568
      - west, into the west turning column
    * - ``u_leaf0.u_ram``
      - FN
-     - 301.346, 51.648
+     - 242.594, 77.568
      - east, into the first pin channel
    * - ``u_leaf1.u_ram``
      - N
-     - 333.676, 51.648
+     - 274.924, 77.568
      - west, into the first pin channel
    * - ``u_leaf2.u_ram``
      - FN
-     - 355.086, 51.648
+     - 296.334, 77.568
      - east, into the second pin channel
    * - ``u_leaf3.u_ram``
      - N
-     - 387.416, 51.648
+     - 328.664, 77.568
      - west, into the second pin channel
 
 The slices are found as the instances of ``mmu_slice`` and the SRAMs as those
@@ -128,7 +127,8 @@ is read first by every walk, so it faces the column where the walk requests
 arrive. The leaf banks stand in two back-to-back pairs, so that each pin
 channel serves two banks and the walker's leaf stage sits between them. The
 row's middle is at the middle of the core's height, which leaves strips of
-51.6 um above and below it.
+76.5 um above and below it. Slices 0 and 3 face the strips, and slices 1 and 2
+face the row.
 
 Keep-outs
 ~~~~~~~~~
@@ -153,33 +153,33 @@ Pin plan
    * - west
      - ``s0_axi_*``
      - 682
-     - M4 399, M6 283
-     - 211.5 to 267.7
+     - M4 385, M6 297
+     - 250.5 to 319.3
    * - west
      - ``s1_axi_*``
      - 682
-     - M4 399, M6 283
-     - 141.6 to 197.8
+     - M4 385, M6 297
+     - 167.7 to 236.6
    * - west
      - ``s2_axi_*``
      - 682
-     - M4 399, M6 283
-     - 71.9 to 128.1
+     - M4 385, M6 297
+     - 85.0 to 153.8
    * - west
      - ``s3_axi_*``
      - 682
-     - M4 399, M6 283
-     - 2.2 to 58.4
+     - M4 385, M6 297
+     - 2.2 to 71.1
    * - east
      - ``m0_axi_*``
      - 670
      - M4 382, M6 288
-     - 229.9 to 268.3
+     - 281.7 to 320.2
    * - east
      - ``m1_axi_*``
      - 670
      - M4 380, M6 290
-     - 191.3 to 229.8
+     - 243.1 to 281.6
    * - east
      - ``m2_axi_*``
      - 670
@@ -194,18 +194,18 @@ Pin plan
      - ``scan_in``, ``scan_out``
      - 40
      - M5, M7
-     - 117.9 to 137.8
+     - 85.4 to 105.4
    * - north
      - ``clk``, ``clk_div_phase``, ``rst_n``, ``rst_ctl_n``, ``scan_en``,
        ``test_mode``
      - 6
      - M5, M7
-     - 252.0 to 276.8
+     - 187.0 to 219.2
    * - north
      - ``ctl_axi_*``, ``ctl_irq``
      - 107
      - M5, M7
-     - 279.9 to 407.7
+     - 221.2 to 349.0
 
 Each west pin stands at the height and on the layer of the slice pin that it
 faces, so the cluster ports cross the port buffer row straight. The east pins
@@ -215,7 +215,7 @@ packed down from the north end of the edge and ports 2 and 3 up from the south
 end, each in 38.6 um. A channel of slice 1 or 2 then reaches its pins by a
 path around the SRAM row that is no longer than the one over it. The scan
 ports stand over the middle of the slice column, and the control port over
-the SRAM row, with the control block under it.
+the SRAM row, with the control block near it.
 
 Channel plan
 ------------
@@ -241,25 +241,28 @@ strap pitch (5.4 um) beside it.
      - M2, M4, M6
      - about 45
      - two channels, 1,340 wires
-     - 30, against 51.6
+     - 30, against 76.5
    * - west column, up
      - M3, M5, M7
      - about 45
      - one channel turning and the walker links, about 1,100 wires
-     - 24.5, set at 30
+     - 24.5, set at 36
    * - over the SRAM row, across
      - M6
      - about 10.5
      - what must cross, 166.6 um of row
      - 1,950 tracks in all
 
-The W and R wires of one slice, 556 of them, leave its east edge within
-35 um, about 16 a um. Facing the row, they can cross it on M6 at only 10.5 a
-um. With the east pins of ports 1 and 2 beside the row, the router took that
+The W and R wires of one slice, 556 of them, leave its east edge within about
+35 um, 16 a um. Facing the row, they can cross it on M6 at only 10.5 a um.
+With the east pins of ports 1 and 2 beside the row, the router took that
 crossing as the short way, and the first global route overflowed at the
-directory's west edge. Packing those pins towards the strips, as above, made
-the path around the row as short, and the global route ended with no overflow
-and 7.6% less wire. The top's run records in ``runs/`` give the steps.
+directory's west edge. Packing those pins towards the strips made the path
+around the row as short, and the global route ended with no overflow and 7.6%
+less wire. On the slice's own views, the same plan left 4 tracks over at the
+directory's west edge with a west column of 30 um, and none with 36 um, where
+the bundles have room to spread before they meet the row. The top's run
+records in ``runs/`` give the steps.
 
 Power grid
 ----------
@@ -319,18 +322,19 @@ platform leaves at 0 (set_layer_rc with the extraction rules' 8.4e-3 and
 Clock plan
 ----------
 
-The clock enters on the north edge at x = 266.5 um, between the slice column
+The clock enters on the north edge at x = 203.8 um, between the slice column
 and the SRAM row. Most of the top's own registers are in the east register
-slices, which placement puts in the north and south strips about halfway
-between the slices and the east pins, and the rest in the walker and the
-control block around the row. The slices' ``clk`` pins stand on each slice's
-north edge at x = 135.7 um. Each slice
-gets an early branch of its own, driven ahead of the top's register tree by
-the slice's insertion delay at each corner, so that the registers on both
-sides of the slice boundary are balanced. The SRAM clock pins are taken off
-the tree while it is built and hung on the register tree afterwards, because
-a macro tree of its own clocked the SRAMs far ahead of their registers. The
-tree is planned on M5 and built from the clock cells of the cell lists.
+slices, which placement puts in the north and south strips between the
+slices and the east pins, and the rest in the walker and the control block
+around the row. The slices' ``clk`` pins stand on each slice's north edge at
+x = 103.1 um. Each slice gets an early branch of its own, driven ahead of the
+top's register tree by the slice's insertion delay at each corner (230 ps at
+SS, 160 ps at TT and 115 ps at FF, the targets of the physical plan, section
+Clock), so that the registers on both sides of the slice boundary are
+balanced. The SRAM clock pins are taken off the tree while it is built and
+hung on the register tree afterwards, because a macro tree of its own clocked
+the SRAMs far ahead of their registers. The tree is planned on M5 and built
+from the clock cells of the cell lists.
 
 .. list-table:: Distance from the clock pin (``floorplan/clock_plan.txt``)
    :header-rows: 1
@@ -340,13 +344,13 @@ tree is planned on M5 and built from the clock cells of the cell lists.
      - Manhattan distance (um)
    * - ``u_slice0/clk`` to ``u_slice3/clk``
      - early
-     - 132, 202, 272, 341
+     - 102, 185, 267, 350
    * - ``u_directory.u_ram/clk``
      - register tree
-     - 67
+     - 97
    * - ``u_leaf0.u_ram/clk`` to ``u_leaf3.u_ram/clk``
      - register tree
-     - 109, 121, 162, 175
+     - 139, 151, 192, 204
 
 The branch to ``u_slice3`` is the longest, so the slices' insertion target
 and that branch together set the latest point of the top's tree from which
@@ -355,10 +359,10 @@ the slices can still be driven early. The tree is not built yet.
 Status
 ------
 
-Global route of the top ends with no overflow. Setup at SS misses by 277 ps
-and hold at FF by 6 ps, both with ideal clocks and with the slice's timing
-views from its placed database and the SRAMs' typical-only views, so every
-timing figure here is an estimate. The misses lie on the slice boundary and
-on the east ready inputs, not in the top's own logic. The record "Top, east
-pins packed towards the strips" lists the paths. Still to come are the slice's routed views, the clock tree, hold
-repair, detailed routing and the IR analysis.
+Global route of the top ends with no overflow. Setup at SS meets with 7.9 ps
+to spare and hold at FF misses by 6.2 ps at one input, both with ideal clocks,
+with the slice's views of its layout through global route and the SRAMs'
+typical-only views, so every timing figure here is an estimate. The record
+"Top, on the slice's own views" lists the latest paths. Still to come are the
+slice's routed views, the clock tree, hold repair, detailed routing and the
+IR analysis.
