@@ -9,7 +9,11 @@ buffers 5 um, slices, a west column of 24 um, the SRAM row with pin channels
 of 10 um, and an east column of 24 um, 423.20 by 270.00 um in all. The M6
 straps ran up to the SRAM row's edges, and the east pins of each master port
 were spread over a quarter of the east edge, so the pins of ports 1 and 2
-stood beside the row.
+stood beside the row. The constraints were the top's, with the control clock
+gate found by its instance name, because the file then found it with a
+command that neither synthesis nor the router has. The gate and every other
+constraint are those of the later file, on which the last run of the third
+record gave the same layout.
 
 From the run's report::
 
