@@ -16,3 +16,61 @@ sdc = ["constraints/mmu_slice.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/mmu_slice.shift.sdc"]
+
+# port budgets of the slice, derived from the top's in the physical plan, section Port budgets
+[[timing.port]]
+name = "s_axi_*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "m_axi_*"
+modes = ["func"]
+input_ns = [0.0, 0.610]
+output_ns = [0.0, 0.610]
+
+[[timing.port]]
+name = "walk_*"
+modes = ["func"]
+input_ns = [0.0, 0.610]
+output_ns = [0.0, 0.610]
+
+[[timing.port]]
+name = "fill_*"
+modes = ["func"]
+input_ns = [0.0, 0.610]
+
+[[timing.port]]
+name = "sd_*"
+modes = ["func"]
+input_ns = [0.0, 0.610]
+output_ns = [0.0, 0.610]
+
+[[timing.port]]
+name = "stat_*"
+modes = ["func"]
+output_ns = [0.0, 0.610]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.469]
+output_ns = [0.0, 0.469]
+
+# shift: the tester keeps a fifth of the 10 ns period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

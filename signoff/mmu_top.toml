@@ -25,3 +25,22 @@ sdc = ["constraints/mmu_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/mmu_top.shift.sdc"]
+
+# ports whose budgets the specification sets beyond the locked ones (the physical plan, section Port budgets)
+[[timing.port]]
+name = "clk_div_phase"
+modes = ["func"]
+input_ns = [0.0, 0.469]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.469]
+output_ns = [0.0, 0.469]
+
+# shift: the tester keeps a fifth of the 10 ns period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
