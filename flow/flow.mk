@@ -90,7 +90,7 @@ views-slice: $(FLOW_BUILD)/mmu_slice/views/views.done
 views: views-slice
 
 # layout picture: the router draws none, so the open GUI renders the DEF off screen
-PICTURE_WIDTH ?= 1000
+PICTURE_WIDTH ?= 700
 $(FLOW_BUILD)/%/groute/layout.png: $(FLOW_BUILD)/%/groute/groute.odb flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(foreach macro,$(call level_macros,$*),$(PLATFORM_DIR)/lef/$(macro).lef)" \
 	  PICTURE_DEF=$(FLOW_BUILD)/$*/groute/groute.def PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_PNG=$@ \
@@ -108,10 +108,14 @@ early-top: $(FLOW_BUILD)/mmu_top/synth/netlist.v
 equiv-slice: $(FLOW_BUILD)/mmu_slice/equiv/equiv.pass
 
 # CI: the slice through placement with its checks, its equivalence, and the early sign-off of both levels
+# every step runs, and the target fails at the end if any step failed
+CI_FLOW_STEPS := place-slice check-floorplan-slice check-slvt-slice check-floorplan-bad equiv-slice early-slice synth-top early-top
+
 ci-flow:
-	$(MAKE) place-slice
-	$(MAKE) check-floorplan-slice check-slvt-slice check-floorplan-bad
-	$(MAKE) equiv-slice
-	$(MAKE) early-slice
-	$(MAKE) synth-top
-	$(MAKE) early-top
+	@failed=""; \
+	for step in $(CI_FLOW_STEPS); do \
+	  echo "ci-flow: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci-flow: failed:$$failed"; exit 1; fi; \
+	echo "ci-flow: every step passed"
