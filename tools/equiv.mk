@@ -7,7 +7,7 @@ EQUIV_WALL_S ?= 600
 
 $(BUILD)/flow/%/equiv/equiv.pass: $(BUILD)/flow/%/place/place.odb tools/equiv.mk
 	@rm -f $@
-	set -e; dir=$$(realpath -m $(BUILD)/flow/$*/equiv); rm -rf $$dir; mkdir -p $$dir/in; \
+	@set -e; dir=$$(realpath -m $(BUILD)/flow/$*/equiv); rm -rf $$dir; mkdir -p $$dir/in; \
 	gatesyn ref --top $* $(foreach lib,$(EQUIV_LIBS) $(foreach macro,$(call level_macros,$*),$(EQUIV_LIB_DIR)/$(macro).lib),--lib $(lib)) \
 	  $(foreach parameter,$(SYNTH_PARAMETERS_$*),-G $(parameter)) $(foreach box,$(SYNTH_BLACKBOXES_$*),--blackbox $(box)) \
 	  --remove-port scan_out --findings $$dir/in/findings.txt -o $$dir/in/ref.v $(call level_rtl,$*) > $$dir/ref.log 2>&1 \
@@ -26,6 +26,8 @@ $(BUILD)/flow/%/equiv/equiv.pass: $(BUILD)/flow/%/place/place.odb tools/equiv.mk
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
 	  echo "constants: {scan_en: 0}"; \
+	  echo "reset: {rst_n: 0}"; \
+	  echo "reset_cycles: 4"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(FLOW_THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
