@@ -151,9 +151,10 @@ Floorplan
 The four SRAMs stand side by side in the middle of the width, against the
 south core edge (lifted 0.036 um so that their M4 pins lie on tracks). All
 their pins are on one edge, on M4. Ways 1 and 2 face each other across a
-central channel of 15 um that holds the S2 read registers and the tag
-compare. Ways 0 and 3 face the open areas on either side, and each pair of
-ways stands back to back with a gap of 2 um. With pins facing inward in two
+central channel of 15 um, and ways 0 and 3 face the open areas on either
+side. Each way's read registers stand at its pins: those of ways 1 and 2 in
+the central channel, those of ways 0 and 3 just west and east of the row.
+Ways 0 and 1, and ways 2 and 3, stand back to back with a gap of 2 um. With pins facing inward in two
 channels, as first planned, each channel's wires had to cross an outer SRAM
 on M6 and overflowed there (run L8 in the runs table shows the change).
 
