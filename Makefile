@@ -12,6 +12,8 @@ all: views
 -include flow/flow.mk
 -include flow/top.mk
 -include checks/checks.mk
+-include checks/own.mk
+-include tools/checks.mk
 
 ci:
 	bash .ci/steps.sh
