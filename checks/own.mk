@@ -1,0 +1,198 @@
+.PHONY: check-own check-own-bad check-scan-slice check-scan-top check-scan-bad check-reset-slice check-reset-top \
+  check-reset-bad check-flat check-flat-bad check-targets check-targets-bad
+
+CHECKS_BUILD = $(BUILD)/checks
+CHECKS_THREADS ?= 4
+CHECKS_TIMEOUT_S ?= 1800
+
+# netlists of one stage for every level: synth, place (chains stitched after global placement) or final (the sign-off run's)
+CHECK_STAGE ?= place
+stage_netlist_synth = $(BUILD)/flow/$(1)/synth/netlist.v
+stage_netlist_place = $(BUILD)/flow/$(1)/place/place.v
+stage_netlist_final = $(BUILD)/signoff/$(1)/layout/final.v
+stage_netlist = $(call stage_netlist_$(CHECK_STAGE),$(1))
+
+# cell and SRAM models
+KIT_CELL_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
+  asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
+SRAM_MODELS = tb/models/fakeram7_256x34.sv tb/models/fakeram7_2048x39.sv
+
+# the kit has Verilog models of its RVT cells only, so the copy for simulation names the RVT cell of the same function
+define simulation_copy
+test -s $(1) || { echo "FAIL: netlist $(1) is missing"; exit 1; }; \
+sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(1) > $(2)
+endef
+
+# a run passes only when it ends with status 0 and prints its own PASS line
+# $(1) log, $(2) pass line, $(3) lines to show, $(4) name
+define verdict
+status=$$?; grep -h -E "$(3)" $(1); \
+if [ $$status -ne 0 ] || ! grep -q "^$(2)" $(1); then echo "$(4): FAIL (exit $$status, see $(1))"; exit 1; fi; \
+echo "$(4): pass"
+endef
+
+# a bad input must fail, and with each expected line
+# $(1) log, $(2) lines that must appear, $(3) name
+define expected_failure
+status=$$?; grep -h -E "^(FAIL|pass|PASS)" $(1); \
+if [ $$status -eq 0 ]; then echo "$(3): the check passed a bad input"; exit 1; fi; \
+for line in $(2); do grep -q -e "$$line" $(1) || { echo "$(3): the check missed '$$line'"; exit 1; }; done; \
+echo "$(3): failed as expected"
+endef
+
+# every check runs, and the target fails at the end if any failed
+define run_all
+@failed=""; \
+for check in $(1); do \
+  echo "$@: $$check"; \
+  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+done; \
+if [ -n "$$failed" ]; then echo "$@: failed:$$failed"; exit 1; fi; \
+echo "$@: every check passed"
+endef
+
+OWN_CHECKS := check-scan-slice check-scan-top check-reset-slice check-reset-top check-flat check-targets
+OWN_BAD_CHECKS := check-scan-bad check-reset-bad check-flat-bad check-targets-bad
+
+check-own:
+	$(call run_all,$(OWN_CHECKS))
+
+check-own-bad:
+	$(call run_all,$(OWN_BAD_CHECKS))
+
+# scan shift through every chain
+SCAN_DIR = $(CHECKS_BUILD)/scan/$(CHECK_STAGE)
+scan_flops = $$(grep -c -E '^\s*SDFH' $(1) || true)
+
+check-scan-slice:
+	@mkdir -p $(SCAN_DIR)
+	@$(call simulation_copy,$(call stage_netlist,mmu_slice),$(SCAN_DIR)/mmu_slice.v)
+	@flops=$(call scan_flops,$(call stage_netlist,mmu_slice)); \
+	$(call check_sim,scan_shift_tb,,checks/scan_shift_tb.sv $(SCAN_DIR)/mmu_slice.v $(KIT_CELL_MODELS) $(SRAM_MODELS),+scan_flops=$$flops,$(SCAN_DIR)/mmu_slice.log); \
+	$(call verdict,$(SCAN_DIR)/mmu_slice.log,SCAN SHIFT PASS,^FAIL|SCAN SHIFT,scan shift of mmu_slice at $(CHECK_STAGE))
+
+# the top's flip-flops are its own and those of every slice instance
+check-scan-top:
+	@mkdir -p $(SCAN_DIR)
+	@$(call simulation_copy,$(call stage_netlist,mmu_slice),$(SCAN_DIR)/mmu_slice.v)
+	@$(call simulation_copy,$(call stage_netlist,mmu_top),$(SCAN_DIR)/mmu_top.v)
+	@slices=$$(grep -c -E '^\s*mmu_slice\s' $(call stage_netlist,mmu_top) || true); \
+	flops=$$(( $(call scan_flops,$(call stage_netlist,mmu_top)) + slices * $(call scan_flops,$(call stage_netlist,mmu_slice)) )); \
+	$(call check_sim,scan_shift_tb,SCAN_TOP,checks/scan_shift_tb.sv $(SCAN_DIR)/mmu_top.v $(SCAN_DIR)/mmu_slice.v $(KIT_CELL_MODELS) $(SRAM_MODELS),+scan_flops=$$flops,$(SCAN_DIR)/mmu_top.log); \
+	$(call verdict,$(SCAN_DIR)/mmu_top.log,SCAN SHIFT PASS,^FAIL|SCAN SHIFT,scan shift of mmu_top at $(CHECK_STAGE))
+
+# a netlist with one sound chain, one with a flip-flop out of shift, one whose output another chain drives, one inverted
+# and a flip-flop on no chain
+check-scan-bad:
+	@mkdir -p $(CHECKS_BUILD)/scan/bad
+	@$(call simulation_copy,tests/cases/scan_broken_chains.v,$(CHECKS_BUILD)/scan/bad/mmu_slice.v)
+	@$(call check_sim,scan_shift_tb,,checks/scan_shift_tb.sv $(CHECKS_BUILD)/scan/bad/mmu_slice.v $(KIT_CELL_MODELS),+scan_flops=$(call scan_flops,tests/cases/scan_broken_chains.v),$(CHECKS_BUILD)/scan/bad/scan.log); \
+	$(call expected_failure,$(CHECKS_BUILD)/scan/bad/scan.log,"pass chain 0" "FAIL chain 1" "FAIL chain 2" "FAIL chain 3: .*wrong polarity",scan shift of a broken netlist)
+
+# four-state run after the minimum reset: the slice's way clear takes 256 cycles, the top's table clear 2,048
+RESET_DIR = $(CHECKS_BUILD)/reset/$(CHECK_STAGE)
+RESET_WATCH_mmu_slice := 300
+RESET_WATCH_mmu_top := 2200
+
+check-reset-slice:
+	@mkdir -p $(RESET_DIR)
+	@$(call simulation_copy,$(call stage_netlist,mmu_slice),$(RESET_DIR)/mmu_slice.v)
+	@$(call check_sim,reset_four_state_tb,,checks/reset_four_state_tb.sv $(RESET_DIR)/mmu_slice.v $(KIT_CELL_MODELS) $(SRAM_MODELS),+after_reset=$(RESET_WATCH_mmu_slice),$(RESET_DIR)/mmu_slice.log); \
+	$(call verdict,$(RESET_DIR)/mmu_slice.log,RESET FOUR-STATE PASS,^FAIL|RESET FOUR-STATE,four-state reset of mmu_slice at $(CHECK_STAGE))
+
+check-reset-top:
+	@mkdir -p $(RESET_DIR)
+	@$(call simulation_copy,$(call stage_netlist,mmu_slice),$(RESET_DIR)/mmu_slice.v)
+	@$(call simulation_copy,$(call stage_netlist,mmu_top),$(RESET_DIR)/mmu_top.v)
+	@$(call check_sim,reset_four_state_tb,RESET_TOP,checks/reset_four_state_tb.sv $(RESET_DIR)/mmu_top.v $(RESET_DIR)/mmu_slice.v $(KIT_CELL_MODELS) $(SRAM_MODELS),+after_reset=$(RESET_WATCH_mmu_top),$(RESET_DIR)/mmu_top.log); \
+	$(call verdict,$(RESET_DIR)/mmu_top.log,RESET FOUR-STATE PASS,^FAIL|RESET FOUR-STATE,four-state reset of mmu_top at $(CHECK_STAGE))
+
+# a slice netlist whose arready no reset reaches and whose walk_valid hangs on an undriven net
+check-reset-bad:
+	@mkdir -p $(CHECKS_BUILD)/reset/bad
+	@$(call check_sim,reset_four_state_tb,,checks/reset_four_state_tb.sv tests/cases/reset_unknown_outputs.v $(KIT_CELL_MODELS),+after_reset=40,$(CHECKS_BUILD)/reset/bad/reset.log); \
+	$(call expected_failure,$(CHECKS_BUILD)/reset/bad/reset.log,"FAIL s_axi_arready" "FAIL walk_valid",four-state reset of a bad netlist); \
+	! grep -q "FAIL s_axi_awready" $(CHECKS_BUILD)/reset/bad/reset.log || { echo "the check failed a reset register"; exit 1; }
+
+# flat timing at both corners: extracted parasitics and a built tree at the final stage; before it the placed levels
+# carry the flow's estimates and the clocks stay ideal, since no tree exists yet
+FLAT_DIR = $(CHECKS_BUILD)/flat/$(CHECK_STAGE)
+FLAT_SDC ?= constraints/mmu_top.func.sdc
+FLAT_CLOCKS_synth = ideal
+FLAT_CLOCKS_place = ideal
+FLAT_CLOCKS_final = propagated
+flat_spef_synth = none
+flat_spef_place = $(FLAT_DIR)/$(1)_$(2).spef
+flat_spef_final = $(BUILD)/signoff/$(1)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
+flat_spef = $(call flat_spef_$(CHECK_STAGE),$(1),$(2))
+flat_environment = FLAT_CORNER=$(1) FLAT_CLOCKS=$(FLAT_CLOCKS_$(CHECK_STAGE)) FLAT_REPORT=$(FLAT_DIR)/$(1).rpt \
+  FLAT_TOP_NETLIST=$(call stage_netlist,mmu_top) FLAT_SLICE_NETLIST=$(call stage_netlist,mmu_slice) \
+  FLAT_TOP_SPEF=$(call flat_spef,mmu_top,$(1)) FLAT_SLICE_SPEF=$(call flat_spef,mmu_slice,$(1)) \
+  FLAT_SDC="$(FLAT_SDC)" FLAT_ASYNC_INPUTS="rst_n rst_ctl_n"
+
+check-flat:
+	@mkdir -p $(FLAT_DIR)
+	@if [ $(CHECK_STAGE) = place ]; then \
+	  for level in mmu_slice mmu_top; do \
+	    rm -f $(FLAT_DIR)/$${level}_*.spef; \
+	    FLOW_LEVEL=$$level FLOW_BUILD=$(BUILD)/flow/$$level FLOW_LISTS=$(BUILD)/flow/setup FLOW_THREADS=$(CHECKS_THREADS) \
+	      FLOW_CORNERS="slow fast" FLOW_SLICE_VIEWS=$(BUILD)/flow/mmu_slice/views FLAT_ESTIMATE_SPEF=$(FLAT_DIR)/$$level.spef \
+	      $(call check_timer,checks/flat_estimate.tcl,$(FLAT_DIR)/estimate_$$level.log) \
+	      || echo "FAIL: no estimated parasitics of $$level, see $(FLAT_DIR)/estimate_$$level.log"; \
+	  done; \
+	fi
+	@failed=0; \
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then env $(call flat_environment,slow) $(call check_timer,checks/flat_timing.tcl,$(FLAT_DIR)/slow.log); \
+	  else env $(call flat_environment,fast) $(call check_timer,checks/flat_timing.tcl,$(FLAT_DIR)/fast.log); fi; \
+	  status=$$?; grep -h -E "^(PASS|FAIL|clock|FLAT)" $(FLAT_DIR)/$$corner.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^FLAT TIMING PASS" $(FLAT_DIR)/$$corner.log; then failed=1; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "flat timing at $(CHECK_STAGE): FAIL (see $(FLAT_DIR))"; exit 1; fi; \
+	echo "flat timing at $(CHECK_STAGE): pass"
+
+# slices clocked late through a delay chain with no early branch, and a top SPEF that does not exist
+FLAT_BAD_DIR = $(CHECKS_BUILD)/flat/bad
+flat_bad_environment = FLAT_CORNER=$(1) FLAT_CLOCKS=propagated FLAT_REPORT=$(FLAT_BAD_DIR)/$(2).rpt \
+  FLAT_TOP_NETLIST=tests/cases/flat_late_slices_top.v FLAT_SLICE_NETLIST=tests/cases/flat_late_slices_slice.v \
+  FLAT_TOP_SPEF=$(3) FLAT_SLICE_SPEF=none FLAT_SDC=tests/cases/flat_late_slices.sdc FLAT_ASYNC_INPUTS=""
+
+check-flat-bad:
+	@mkdir -p $(FLAT_BAD_DIR)
+	@env $(call flat_bad_environment,slow,late_slow,none) $(call check_timer,checks/flat_timing.tcl,$(FLAT_BAD_DIR)/late_slow.log); \
+	$(call expected_failure,$(FLAT_BAD_DIR)/late_slow.log,"FAIL hold into the slices" "FAIL port-register skew clk",flat timing of late slices at slow)
+	@env $(call flat_bad_environment,fast,late_fast,none) $(call check_timer,checks/flat_timing.tcl,$(FLAT_BAD_DIR)/late_fast.log); \
+	$(call expected_failure,$(FLAT_BAD_DIR)/late_fast.log,"FAIL hold into the slices" "FAIL port-register skew clk",flat timing of late slices at fast)
+	@env $(call flat_bad_environment,slow,missing,tests/cases/flat_absent.spef) $(call check_timer,checks/flat_timing.tcl,$(FLAT_BAD_DIR)/missing.log); \
+	$(call expected_failure,$(FLAT_BAD_DIR)/missing.log,"FAIL top parasitics: 'tests/cases/flat_absent.spef' is missing",flat timing without its top SPEF)
+
+# targets that the sign-off command does not measure; TARGETS_BENCH_LOG can name another workload run's log,
+# such as the sign-off run's bench log
+TARGETS_BENCH_LOG ?= $(CHECKS_BENCH_LOG)
+targets_arguments = --limits signoff/mmu_top.limits.toml \
+  --reports $(BUILD)/signoff/mmu_slice/report.json $(BUILD)/signoff/mmu_top/report.json \
+  --slice-figures $(BUILD)/flow/mmu_slice/floorplan/floorplan.figures.txt \
+  --top-figures $(BUILD)/flow/mmu_top/floorplan/floorplan.figures.txt \
+  --top-def $(BUILD)/flow/mmu_top/floorplan/floorplan.def --slice-lef $(BUILD)/flow/mmu_slice/views/mmu_slice.lef
+
+check-targets:
+	@mkdir -p $(CHECKS_BUILD)/targets
+	@if [ "$(TARGETS_BENCH_LOG)" = "$(CHECKS_BENCH_LOG)" ]; then $(MAKE) --no-print-directory check-bench-workload || true; fi
+	@python3 checks/targets_check.py --bench-log "$(TARGETS_BENCH_LOG)" $(targets_arguments) | tee $(CHECKS_BUILD)/targets/targets.txt; \
+	exit $${PIPESTATUS[0]}
+
+# late and slow bench figures, a drop over the sum, both levels off 52%, a wide channel, and then no bench log at all
+check-targets-bad:
+	@mkdir -p $(CHECKS_BUILD)/targets
+	@python3 checks/targets_check.py --bench-log tests/cases/targets_bad_bench.log --limits signoff/mmu_top.limits.toml \
+	  --reports tests/cases/targets_bad_slice_report.json tests/cases/targets_bad_top_report.json \
+	  --slice-figures tests/cases/targets_bad_slice.figures.txt --top-figures tests/cases/targets_bad_top.figures.txt \
+	  --top-def tests/cases/targets_bad_top.def --slice-lef tests/cases/targets_bad_slice.lef > $(CHECKS_BUILD)/targets/bad.txt; \
+	$(call expected_failure,$(CHECKS_BUILD)/targets/bad.txt,"FAIL  hit_bytes_per_cycle" "FAIL  hit_latency" "FAIL  response_latency" \
+	  "FAIL  ir_drop_pct VDD" "FAIL  utilization mmu_slice" "FAIL  utilization mmu_top" "FAIL  channels",targets of bad inputs)
+	@python3 checks/targets_check.py --bench-log tests/cases/targets_absent.log --limits signoff/mmu_top.limits.toml \
+	  --reports tests/cases/targets_bad_slice_report.json tests/cases/targets_bad_top_report.json \
+	  --slice-figures tests/cases/targets_bad_slice.figures.txt --top-figures tests/cases/targets_bad_top.figures.txt \
+	  --top-def tests/cases/targets_bad_top.def --slice-lef tests/cases/targets_bad_slice.lef > $(CHECKS_BUILD)/targets/absent.txt; \
+	$(call expected_failure,$(CHECKS_BUILD)/targets/absent.txt,"FAIL  bench figures .*targets_absent.log cannot be read",targets without a bench log)
