@@ -170,6 +170,7 @@ module mmu_slice_write_buffer #(
     end
   end
 
+  // wlast is cut while no beat is offered, so that it is known from reset on
   mmu_register_slice #(
     .WIDTH(BEAT_WIDTH)
   ) u_output (
@@ -177,7 +178,7 @@ module mmu_slice_write_buffer #(
     .rst_n(reset_n),
     .in_valid(pop & ~head_drop),
     .in_ready(output_ready),
-    .in_data(head_beat),
+    .in_data({head_beat[BEAT_WIDTH-1] & pop & ~head_drop, head_beat[BEAT_WIDTH-2:0]}),
     .out_valid(m_axi_wvalid),
     .out_ready(m_axi_wready),
     .out_data({m_axi_wlast, m_axi_wstrb, m_axi_wdata})

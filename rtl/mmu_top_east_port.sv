@@ -83,7 +83,8 @@ module mmu_top_east_port (
 
   // write data
   mmu_pipeline_register #(
-    .WIDTH(289)
+    .WIDTH(289),
+    .RESET_BITS(1)
   ) u_w (
     .clk(clk),
     .rst_n(rst_n),
@@ -128,7 +129,8 @@ module mmu_top_east_port (
 
   // read data
   mmu_pipeline_register #(
-    .WIDTH(263)
+    .WIDTH(263),
+    .RESET_BITS(1)
   ) u_r (
     .clk(clk),
     .rst_n(rst_n),
