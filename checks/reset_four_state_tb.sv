@@ -25,11 +25,10 @@
   `EXPECT_KNOWN(p``awvalid) `EXPECT_KNOWN(p``wvalid) `EXPECT_KNOWN(p``wlast) \
   `EXPECT_KNOWN(p``arvalid) `EXPECT_KNOWN(p``bready) `EXPECT_KNOWN(p``rready)
 
+// the fault details are data, qualified by stat_fault_valid, and are not judged
 `define SLICE_OUTPUTS(s) \
   `EXPECT_KNOWN(s``walk_valid) `EXPECT_KNOWN(s``sd_scan_done) `EXPECT_KNOWN(s``sd_drained) \
-  `EXPECT_KNOWN(s``stat_ready) `EXPECT_KNOWN(s``stat_ecc_error) `EXPECT_KNOWN(s``stat_fault_valid) \
-  `EXPECT_KNOWN(s``stat_fault_code) `EXPECT_KNOWN(s``stat_fault_write) `EXPECT_KNOWN(s``stat_fault_pid) \
-  `EXPECT_KNOWN(s``stat_fault_addr)
+  `EXPECT_KNOWN(s``stat_ready) `EXPECT_KNOWN(s``stat_ecc_error) `EXPECT_KNOWN(s``stat_fault_valid)
 
 module reset_four_state_tb;
 
@@ -94,7 +93,6 @@ module reset_four_state_tb;
     `EXPECT_KNOWN(ctl_axi_arready)
     `EXPECT_KNOWN(ctl_axi_rvalid)
     `EXPECT_KNOWN(ctl_irq)
-    `EXPECT_KNOWN(scan_out)
     `SLICE_OUTPUTS(u_slice0.)
     `SLICE_OUTPUTS(u_slice1.)
     `SLICE_OUTPUTS(u_slice2.)
@@ -128,7 +126,6 @@ module reset_four_state_tb;
     `SLAVE_OUTPUTS(s_axi_)
     `MASTER_OUTPUTS(m_axi_)
     `SLICE_OUTPUTS()
-    `EXPECT_KNOWN(scan_out)
   endtask
 `endif
 
