@@ -191,6 +191,14 @@ Slice layout
      - 13
      - :doc:`slice_stage_margin`
 
+Equivalence
+-----------
+
+The placed slice netlist is proved against the RTL with ``scan_en`` held at 0.
+Runs E1 to E6 are recorded in :doc:`slice_equivalence`: every run at
+``PMT_DEPTH`` 6 ended without an answer, up to 1,500 s, and the same RTL at
+``PMT_DEPTH`` 8 proved equal in 10 s.
+
 Top layout
 ----------
 
@@ -242,8 +250,8 @@ Notes
 Runs L1 to L9 are on the RTL of 682e627 and the edits that followed it up to
 98c3daa, with ``PMT_DEPTH`` 8; their cell counts move with those edits. The
 current layout is L11: 179.23 by 71.28 um, SLVT share 7.5%, four chains of
-2,125 to 2,126 flip-flops, equivalence of the placed netlist to the RTL
-proved, and its picture is ``slice_groute.png``.
+2,125 to 2,126 flip-flops, no answer yet from the equivalence check, and
+its picture is ``slice_groute.png``.
 
 .. image:: slice_groute.png
    :alt: the slice after global route: way SRAMs in the middle of the south
