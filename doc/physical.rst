@@ -7,7 +7,7 @@ against the south edge, the cluster port on the west edge, the fabric port and
 the walker, fill, shootdown and status ports on the east edge, and clock,
 reset, test and scan on the north edge. Signals use M2 to M6, and the slice's
 supply pins are its M6 straps. The figures below are those of the current
-layout through global route (runs table, run L11), on the RTL with
+layout through global route (runs table, run L13), on the RTL of 6d84082 with
 ``PMT_DEPTH`` 6.
 
 Technology setup
@@ -67,8 +67,8 @@ Liberty files:
      - BUFx2, HB1xp67 to HB4xp67, RVT
      - hold repair, which alone frees the delay cells
 
-SLVT cells may make up at most 32% of the instances. The first layouts hold
-7.5% after placement.
+SLVT cells may make up at most 32% of the instances. The current layout holds
+3.7% after synthesis and 6.8% after placement.
 
 Sizes and margins
 -----------------
@@ -84,15 +84,15 @@ area less the footprints of the partitions placed in it. The slice starts at
      - Value
      - Derivation
    * - standard cells
-     - 5,002.6 um2
-     - synthesized area of 26,317 cells, flip-flops counted at the size of
+     - 5,001.0 um2
+     - synthesized area of 26,416 cells, flip-flops counted at the size of
        their scan twins
    * - SRAMs
      - 1,500.2 um2
      - 4 x 8.93 x 42.00 um
    * - core area
-     - 12,505.8 um2
-     - (5,002.6 + 1,500.2) / 0.52
+     - 12,502.3 um2
+     - (5,001.0 + 1,500.2) / 0.52
    * - core height
      - 70.20 um (260 rows)
      - see below
@@ -116,9 +116,10 @@ tall.
 
 The placement stage aims at a setup margin of 50 ps at the slow corner. That
 is the slack lost from placement to global route with no margin (49 ps, run
-L10). With the margin the loss fell to 22 ps (run L11), so the margin is now
-2.3 times the loss, above the target of 1 to 1.5 times; it is to be set
-again from the routed runs. The margins of the later stages are open.
+L10). With the margin the loss fell to 22 to 23 ps (runs L11 and L13), so the
+margin is now over twice the loss, above the target of 1 to 1.5 times; it is
+to be set again from the routed runs. The margins of the later stages are
+open.
 
 Floorplan
 ---------
@@ -165,15 +166,17 @@ on M6 and overflowed there (run L8 in the runs table shows the change).
      - Extent
      - Purpose
    * - row halo
-     - 1.0 um around every SRAM
-     - no cell against an SRAM edge
+     - 2.0 um around every SRAM, which also clears the gaps between the
+       SRAMs that stand back to back
+     - a lane free of cells along each pin edge, where the pins' wires fan
+       out on M2 and M4 (run L13)
    * - partial blockage, 50%
-     - the central channel, and strips of 8 um west of way 0 and east of
-       way 3, all 42 um tall
+     - the central channel, and the 8 um west of way 0 and east of way 3,
+       each 1 um inside the rows' ends and 42 um tall
      - room for about five hold buffers on each of the 44 input pins of
        every SRAM, about 20 um2 an SRAM
    * - M6 strap keep-out
-     - the SRAM row, 62.3 to 117.0 um wide and up to 43.6 um high
+     - the SRAM row, 62.3 to 117.0 um wide and up to 44.5 um high
      - M6 over the SRAMs carries the W and R datapaths and the lookup wires
 
 Pin plan
@@ -395,7 +398,7 @@ threshold voltage, by an odb script. ASAP7's scan flip-flop has only QN, so
 the chains invert. After the first global placement the flip-flops are
 stitched into four chains in vertical bands from west to east; each chain
 runs down the west half of its band and back up its east half, so it starts
-and ends near its ports on the north edge. In run L11 the four chains hold
+and ends near its ports on the north edge. In run L13 the four chains hold
 2,126, 2,126, 2,126 and 2,125 of the 8,503 flip-flops. The slice has no
 synchronizer, so no chain can end on one. ``scan_en`` is constant in the
 flow's functional constraints, so a fanout limit of 24 gives it its buffer

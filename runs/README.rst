@@ -190,6 +190,28 @@ Slice layout
      - 0.6
      - 13
      - :doc:`slice_stage_margin`
+   * - L12
+     - RTL 6d84082, as L11
+     - global route
+     - 30,801
+     - 5,321.8
+     - 54.6%
+     - +3.5 (placed +70.8)
+     - 0
+     - 0.3
+     - 38
+     - :doc:`slice_congestion`
+   * - L13
+     - L12 with a row halo of 2.0 um around the SRAMs
+     - global route
+     - 30,468
+     - 5,311.6
+     - 54.5%
+     - +51.0 (placed +73.9)
+     - 0
+     - 0.8
+     - 3
+     - :doc:`slice_congestion`
 
 Equivalence
 -----------
@@ -242,14 +264,14 @@ cause and fix of each.
      - :doc:`top_03_east_pins`
 
 These top runs used the slice's earlier abstract, 57.24 um tall; the slice is
-now 71.28 um tall (run L11).
+now 71.28 um tall (run L13).
 
 Notes
 -----
 
 Runs L1 to L9 are on the RTL of 682e627 and the edits that followed it up to
 98c3daa, with ``PMT_DEPTH`` 8; their cell counts move with those edits. The
-current layout is L11: 179.23 by 71.28 um, SLVT share 7.5%, four chains of
+current layout is L13: 179.23 by 71.28 um, SLVT share 6.8%, four chains of
 2,125 to 2,126 flip-flops, no answer yet from the equivalence check, and
 its picture is ``slice_groute.png``.
 

@@ -79,7 +79,45 @@ the open logic east of it, and ways 1 and 2 face one central channel of
 15 um. The R and W channels keep the north end of both edges, so their buses
 cross in the strip and over the upper part of the SRAMs.
 
-The last runs leave 5 to 13 gcell edges one track over the adjusted
-capacity, each with free tracks, at the pin edges of ways 2 and 3 and above
-the middle of the row. Zero overflow, which the plan asks for, is not reached
-yet; detailed routing has not been run to show whether these places route.
+Halo at the pin edges
+---------------------
+
+Runs L9 to L12 left 5 to 38 gcell edges one track over the adjusted
+capacity, each with free tracks, nearly all in the gcells at the pin edges of
+ways 2 and 3 (x = 96.9 to 97.5 um and 116.3 um) and just above the row:
+
+::
+
+    H 6 7 116.2800 37.0500
+    H 6 7 96.9000 32.4900
+    H 12 13 97.4700 44.4600
+
+Cells placed up to 1 um from a pin edge left the pins' wires only M6 over the
+SRAM and the crowded rows beside it. A row halo of 2.0 um keeps a lane free
+of cells along every pin edge; it also clears the 2 um gaps between the
+SRAMs that stand back to back, whose short rows held no useful cells. On the
+same RTL (6d84082):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Halo (um)
+     - Overflow
+     - Placed WNS (ps)
+     - Global-route WNS (ps)
+   * - L12
+     - 1.0
+     - 38
+     - +70.8
+     - +3.5
+   * - L13
+     - 2.0
+     - 3
+     - +73.9
+     - +51.0
+
+Three gcell edges stay one track over, all at the pin edge of way 3
+(x = 116.3 um, at y = 0.6, 39.3 and 42.8 um), at 95% of what detailed
+routing can fill. Zero overflow, which the plan asks for, is not reached;
+detailed routing has not been run to show whether these places route.

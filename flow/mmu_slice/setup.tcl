@@ -9,17 +9,17 @@ set level_max_layer M6
 
 # floorplan
 set level_utilization 0.52
-set level_core_height 57.24
+set level_core_height 70.2
 set level_core_space 0.54
 set level_sram_master fakeram7_256x34
-set level_macro_halo 1.0
+set level_macro_halo 2.0
 set level_scan_first_chain 0
 set level_scan_chains 4
 set level_scan_exclude {}
 
 # placement
 set level_place_density 0.62
-set level_place_setup_margin 0
+set level_place_setup_margin 50
 set level_max_fanout 24
 
 # global route: the platform's capacity cut on every signal layer
