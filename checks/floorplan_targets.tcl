@@ -116,7 +116,7 @@ foreach blockage [$block getBlockages] {
         incr channels
     }
 }
-expect {$channels >= 2} "$channels partial blockages keep the SRAM pin channels open, two expected"
+expect {$channels >= 3} "$channels partial blockages keep the SRAM pin channels open, three expected"
 
 # pin sides
 proc side {bterm} {

@@ -7,7 +7,7 @@ apply_layer_settings
 
 # the congestion map is kept even where the route overflows, so that its cause can be read
 set_global_routing_layer_adjustment $level_min_layer-$level_max_layer $level_layer_adjustment
-global_route -allow_congestion -verbose \
+global_route -allow_congestion -verbose -congestion_iterations 100 \
     -congestion_report_file $build_dir/groute/congestion.rpt \
     -guide_file $build_dir/groute/route.guide
 

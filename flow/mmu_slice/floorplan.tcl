@@ -19,8 +19,9 @@ set core_y0 [expr {double([$core yMin]) / $units}]
 set core_x1 [expr {double([$core xMax]) / $units}]
 set core_y1 [expr {double([$core yMax]) / $units}]
 
-# way SRAMs: two facing pairs side by side in the middle of the width, against the south edge
-# ways 0 and 2 are mirrored (FN) so that each pair's pins face one channel of lookup logic
+# way SRAMs: side by side in the middle of the width, against the south edge
+# the outer ways face the open logic on either side and the inner two face one channel between them (FN puts the pins east),
+# so that no channel's traffic has to cross an outer SRAM on M6
 set ways [lsort [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $level_sram_master ? [$inst getName] : [continue]} }]]
 if {[llength $ways] != 4} {
     error "expected four $level_sram_master instances, found [llength $ways]"
@@ -30,24 +31,30 @@ set sram_width [expr {double([$sram getWidth]) / $units}]
 set sram_height [expr {double([$sram getHeight]) / $units}]
 set channel 15.0
 set back_gap 2.0
-set group_width [expr {4 * $sram_width + 2 * $channel + $back_gap}]
+set group_width [expr {4 * $sram_width + $channel + 2 * $back_gap}]
 set x [expr {$core_x0 + round(($core_x1 - $core_x0 - $group_width) / 2 / 0.054) * 0.054}]
-set positions [list $x [expr {$x + $sram_width + $channel}] \
-    [expr {$x + 2 * $sram_width + $channel + $back_gap}] [expr {$x + 3 * $sram_width + 2 * $channel + $back_gap}]]
-foreach way $ways position $positions orientation {MY R0 MY R0} {
+set positions [list $x [expr {$x + $sram_width + $back_gap}] \
+    [expr {$x + 2 * $sram_width + $back_gap + $channel}] [expr {$x + 3 * $sram_width + 2 * $back_gap + $channel}]]
+foreach way $ways position $positions orientation {R0 MY R0 MY} {
     place_macro -macro_name $way -location [list $position $core_y0] -orientation $orientation
     [$block findInst $way] setPlacementStatus FIRM
 }
 
-# keep-outs: rows stop short of every SRAM, and the pin channels stay half empty for the hold buffers into the SRAM inputs
-# the partial blockage ends a micron inside the rows so that it covers none of their end caps
-foreach left [list [expr {$x + $sram_width}] [expr {$x + 3 * $sram_width + $channel + $back_gap}]] {
-    set inset [expr {$level_macro_halo + 1.0}]
-    set blockage [odb::dbBlockage_create $block [expr {round(($left + $inset) * $units)}] [expr {round($core_y0 * $units)}] \
-        [expr {round(($left + $channel - $inset) * $units)}] [expr {round(($core_y0 + $sram_height) * $units)}]]
+# keep-outs: rows stop short of every SRAM, and the three pin channels stay half empty for the hold buffers into the SRAM inputs
+# each partial blockage ends a micron inside the rows so that it covers none of their end caps
+set inset [expr {$level_macro_halo + 1.0}]
+set outer_strip 8.0
+set group_right [expr {$x + $group_width}]
+set pin_channels [list [list [expr {$x - $outer_strip}] [expr {$x - $inset}]] \
+    [list [expr {$x + 2 * $sram_width + $back_gap + $inset}] [expr {$x + 2 * $sram_width + $back_gap + $channel - $inset}]] \
+    [list [expr {$group_right + $inset}] [expr {$group_right + $outer_strip}]]]
+foreach span $pin_channels {
+    lassign $span left right
+    set blockage [odb::dbBlockage_create $block [expr {round($left * $units)}] [expr {round($core_y0 * $units)}] \
+        [expr {round($right * $units)}] [expr {round(($core_y0 + $sram_height) * $units)}]]
     $blockage setMaxDensity 50
 }
-set level_sram_column [list $x $core_y0 [expr {$x + $group_width}] [expr {$core_y0 + $sram_height + $level_macro_halo}]]
+set level_sram_column [list $x $core_y0 $group_right [expr {$core_y0 + $sram_height + $level_macro_halo}]]
 
 # pins: each edge carries its channels in one order from north to south, so that a channel's west and east pins face each other
 proc channel_ports {patterns} {
