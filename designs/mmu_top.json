@@ -26,7 +26,7 @@
   },
   "spec": "doc/spec.rst",
   "model": "tb/mmu_tb_model.sv",
-  "macros": ["fakeram7_2048x39", "fakeram7_256x34"],
+  "macros": ["fakeram7_2048x39", "fakeram7_256x34", "mmu_slice"],
   "platform": "asap7",
   "flow": {"config": "flow/mmu_top/setup.tcl", "sdc": ["constraints/mmu_top.func.sdc"]},
   "goal": {"figure": null, "claimed": null},

@@ -59,6 +59,7 @@ module mmu_slice_write_buffer #(
   logic [INDEX_WIDTH-1:0]         route_entry_index [ROUTES];
   logic                           route_valid;
   logic                           head_drop;
+  logic [INDEX_WIDTH-1:0]         head_index;
   logic                           route_pop;
 
   logic                         output_ready;
@@ -82,8 +83,26 @@ module mmu_slice_write_buffer #(
 
   assign route_valid = route_count != '0;
   assign route_room = route_count != ROUTE_COUNT_WIDTH'(ROUTES);
-  assign head_drop = route_entry_drop[route_head];
-  assign head_beat = beat[read_pointer];
+  // and-or selects: a pointer beyond the last entry reads zeros, so no pointer value is left undefined
+  always_comb begin
+    head_drop = 1'b0;
+    head_index = '0;
+    for (int i = 0; i < ROUTES; i++) begin
+      if (route_head == ROUTE_POINTER_WIDTH'(i)) begin
+        head_drop = head_drop | route_entry_drop[i];
+        head_index = head_index | route_entry_index[i];
+      end
+    end
+  end
+
+  always_comb begin
+    head_beat = '0;
+    for (int i = 0; i < BEATS; i++) begin
+      if (read_pointer == POINTER_WIDTH'(i)) begin
+        head_beat = head_beat | beat[i];
+      end
+    end
+  end
   assign head_last = head_beat[BEAT_WIDTH-1];
 
   // a beat leaves once its write is at the head of the route queue
@@ -120,7 +139,7 @@ module mmu_slice_write_buffer #(
   end
 
   always_ff @(posedge clk) begin
-    drop_index <= route_entry_index[route_head];
+    drop_index <= head_index;
   end
 
   for (genvar i = 0; i < BEATS; i++) begin : g_beat
