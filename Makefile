@@ -18,6 +18,12 @@ all: views
 ci:
 	bash .ci/steps.sh
 
+# every level from a clean checkout to GDS, the sign-off of each, then the project's own checks on the final netlists
+signoff:
+	$(MAKE) signoff-slice
+	$(MAKE) signoff-top
+	$(MAKE) check-own CHECK_STAGE=final
+
 model:
 	$(MAKE) -C model
 
