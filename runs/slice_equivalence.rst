@@ -62,3 +62,30 @@ and the checker finds no relation between the two designs' registers within
 its budget. This is open: CI's equivalence step fails until the buffer's
 indices are written so that every state is reachable, or the depth is a
 power of two again.
+
+Fix
+---
+
+The pointer values that no state reaches were read through indexing, which
+leaves such a read undefined, so synthesis was free to choose its value and
+the netlist matched the RTL only on the reachable states. The write buffer
+now reads its beats and route entries through and-or selects, in which a
+pointer beyond the last entry reads zeros (RTL 0ebf1c3). No state value is
+then left to a free choice, and the check needs no reachability.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - ``PMT_DEPTH``
+     - Job
+     - Result
+   * - E7
+     - placed, RTL 0ebf1c3
+     - 6
+     - reset named, 600 s
+     - equal (EQUIVALENT, exit 0)
+
+The placed netlist of E7 had 30,722 cells, setup WNS +68.3 ps at the slow
+corner and hold +0.5 ps at the fast corner, on estimated wires.
