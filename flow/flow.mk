@@ -3,7 +3,8 @@ FLOW_LISTS := $(FLOW_BUILD)/setup
 FLOW_THREADS ?= 8
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: FORCE flow-lists synth-slice synth-top floorplan-slice place-slice groute-slice views-slice views picture-slice equiv-slice ci-flow early-slice early-top
+.PHONY: FORCE flow-lists synth-slice synth-top floorplan-slice place-slice clock-slice groute-slice final-slice gds-slice views-slice views \
+  picture-slice equiv-slice ci-flow early-slice early-top signoff-slice
 FORCE:
 
 # a design's RTL and macros, as its design description lists them
@@ -20,7 +21,9 @@ endef
 # stamps and databases stay once made, though make reaches them through pattern rules
 .PRECIOUS: $(FLOW_BUILD)/%/synth/inputs.stamp $(FLOW_BUILD)/%/floorplan/inputs.stamp $(FLOW_BUILD)/%/place/inputs.stamp \
   $(FLOW_BUILD)/%/groute/inputs.stamp $(FLOW_BUILD)/%/views/inputs.stamp $(FLOW_BUILD)/%/synth/netlist.v \
-  $(FLOW_BUILD)/%/floorplan/floorplan.odb $(FLOW_BUILD)/%/place/place.odb $(FLOW_BUILD)/%/groute/groute.odb
+  $(FLOW_BUILD)/%/floorplan/floorplan.odb $(FLOW_BUILD)/%/place/place.odb $(FLOW_BUILD)/%/groute/groute.odb \
+  $(FLOW_BUILD)/%/clock/inputs.stamp $(FLOW_BUILD)/%/clock/clock.odb $(FLOW_BUILD)/%/final/inputs.stamp \
+  $(FLOW_BUILD)/%/final/final.odb $(FLOW_BUILD)/%/final/final.gds
 
 # cell lists
 $(FLOW_LISTS)/lists.stamp: flow/setup/cell_lists.py FORCE
@@ -46,7 +49,7 @@ STAGE_SCRIPTS = flow/lib/setup.tcl flow/lib/report.tcl flow/lib/scan.tcl $(wildc
 define run_stage
 	@mkdir -p $(@D)
 	cd $(CURDIR) && FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_BUILD=$(FLOW_BUILD)/$(1) FLOW_LISTS=$(FLOW_LISTS) \
-	  FLOW_THREADS=$(FLOW_THREADS) $(PNR_RUN) flow/lib/$(2).tcl > $(@D)/$(2).log 2>&1 \
+	  FLOW_THREADS=$(FLOW_THREADS) FLOW_FROM=$(3) $(PNR_RUN) flow/lib/$(2).tcl > $(@D)/$(2).log 2>&1 \
 	  || { tail -40 $(@D)/$(2).log; exit 1; }
 	@grep -h "^flow:" $(@D)/$(2).log || true
 	@! grep -h -E "STA-036[0-9]|STA-0471" $(@D)/$(2).log || { echo "a constraint matches nothing"; rm -f $@; exit 1; }
@@ -62,23 +65,49 @@ $(FLOW_BUILD)/%/place/inputs.stamp: $(FLOW_BUILD)/%/floorplan/floorplan.odb flow
 $(FLOW_BUILD)/%/place/place.odb: $(FLOW_BUILD)/%/place/inputs.stamp
 	$(call run_stage,$*,place)
 
-$(FLOW_BUILD)/%/groute/inputs.stamp: $(FLOW_BUILD)/%/place/place.odb flow/lib/groute.tcl $$(call STAGE_SCRIPTS,$$*) FORCE
+$(FLOW_BUILD)/%/clock/inputs.stamp: $(FLOW_BUILD)/%/place/place.odb flow/lib/clock.tcl $$(call STAGE_SCRIPTS,$$*) $(FLOW_LISTS)/clock_cells.txt FORCE
+	$(update_stamp)
+$(FLOW_BUILD)/%/clock/clock.odb: $(FLOW_BUILD)/%/clock/inputs.stamp
+	$(call run_stage,$*,clock)
+
+# global route reads the clock tree where the level has one, else the placement
+GROUTE_FROM_mmu_slice := clock
+groute_from = $(or $(GROUTE_FROM_$(1)),place)
+
+$(FLOW_BUILD)/%/groute/inputs.stamp: $$(FLOW_BUILD)/$$*/$$(call groute_from,$$*)/$$(call groute_from,$$*).odb flow/lib/groute.tcl $$(call STAGE_SCRIPTS,$$*) FORCE
 	$(update_stamp)
 $(FLOW_BUILD)/%/groute/groute.odb: $(FLOW_BUILD)/%/groute/inputs.stamp
-	$(call run_stage,$*,groute)
+	$(call run_stage,$*,groute,$(call groute_from,$*))
+
+# detailed route, fill and the final database, DEF and netlist
+$(FLOW_BUILD)/%/final/inputs.stamp: $(FLOW_BUILD)/%/groute/groute.odb flow/lib/final.tcl $$(call STAGE_SCRIPTS,$$*) FORCE
+	$(update_stamp)
+$(FLOW_BUILD)/%/final/final.odb: $(FLOW_BUILD)/%/final/inputs.stamp
+	$(call run_stage,$*,final)
+
+# the layout streamed with the kit's cell layouts; the kit has no layout of the fakeram macros, which stay empty cells
+$(FLOW_BUILD)/%/final/final.gds: $(FLOW_BUILD)/%/final/final.odb flow/lib/gds.py
+	klayout -zz -r flow/lib/gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=$(FLOW_BUILD)/$*/final/final.def \
+	  -rd lefs="$(foreach macro,$(call level_macros,$*),$(PLATFORM_DIR)/lef/$(macro).lef)" -rd out=$@ \
+	  > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; rm -f $@; exit 1; }
+	@grep -h "^gds:" $(@D)/gds.log || true
 
 floorplan-slice: $(FLOW_BUILD)/mmu_slice/floorplan/floorplan.odb
 place-slice: $(FLOW_BUILD)/mmu_slice/place/place.odb
+clock-slice: $(FLOW_BUILD)/mmu_slice/clock/clock.odb
 groute-slice: $(FLOW_BUILD)/mmu_slice/groute/groute.odb
+final-slice: $(FLOW_BUILD)/mmu_slice/final/final.odb
+gds-slice: $(FLOW_BUILD)/mmu_slice/final/final.gds
 
-# abstract of a hardened level: LEF and one timing view per corner, each corner in a session of its own
+# views of a hardened level: LEF, netlist, constraints, and timing view and SPEF per corner, each corner in a session of its own
 # the views' constraints leave out set_driving_cell, which would count the clock port's driver into every arc
 VIEW_CORNERS := slow fast typical
 
-$(FLOW_BUILD)/%/views/inputs.stamp: $(FLOW_BUILD)/%/place/place.odb flow/lib/views.tcl $$(call STAGE_SCRIPTS,$$*) constraints/%.func.sdc FORCE
+$(FLOW_BUILD)/%/views/inputs.stamp: $(FLOW_BUILD)/%/final/final.odb flow/lib/views.tcl $$(call STAGE_SCRIPTS,$$*) constraints/%.func.sdc FORCE
 	$(update_stamp)
 $(FLOW_BUILD)/%/views/views.done: $(FLOW_BUILD)/%/views/inputs.stamp
 	grep -v "^set_driving_cell" constraints/$*.func.sdc > $(@D)/$*.views.sdc
+	cp $(FLOW_BUILD)/$*/final/final.v $(@D)/$*.v
 	for corner in $(VIEW_CORNERS); do \
 	  cd $(CURDIR) && FLOW_LEVEL=$* FLOW_STAGE=views FLOW_BUILD=$(FLOW_BUILD)/$* FLOW_LISTS=$(FLOW_LISTS) FLOW_THREADS=$(FLOW_THREADS) \
 	    FLOW_CORNERS=$$corner $(PNR_RUN) flow/lib/views.tcl > $(@D)/views_$$corner.log 2>&1 \
@@ -88,6 +117,13 @@ $(FLOW_BUILD)/%/views/views.done: $(FLOW_BUILD)/%/views/inputs.stamp
 
 views-slice: $(FLOW_BUILD)/mmu_slice/views/views.done
 views: views-slice
+
+# the slice from a clean checkout to its GDS and views, then its whole sign-off
+# whole sign-off runs take much memory, so the machine's engineers take them one at a time under one lock
+SIGNOFF_LOCK ?= /var/cache/kumasi/signoff.lock
+
+signoff-slice: $(FLOW_BUILD)/mmu_slice/synth/netlist.v $(FLOW_BUILD)/mmu_slice/final/final.gds views-slice
+	flock $(SIGNOFF_LOCK) signoff run signoff/mmu_slice.toml --out $(BUILD)/signoff/mmu_slice
 
 # layout picture: the router draws none, so the open GUI renders the DEF off screen
 PICTURE_WIDTH ?= 700

@@ -1,8 +1,13 @@
 source flow/$::env(FLOW_LEVEL)/setup.tcl
 source flow/lib/report.tcl
 
-read_db $build_dir/place/place.odb
-read_sdc $level_sdc
+# the stage before: the clock tree where the level has one, else the placement
+set from place
+if {[info exists ::env(FLOW_FROM)] && $::env(FLOW_FROM) ne ""} {
+    set from $::env(FLOW_FROM)
+}
+read_db $build_dir/$from/$from.odb
+read_constraints
 apply_layer_settings
 
 # the congestion map is kept even where the route overflows, so that its cause can be read

@@ -71,6 +71,29 @@ proc report_stage {stage} {
     return $figures
 }
 
+# mean arrival at the register clock pins per corner, the insertion delay that the level above drives early
+proc report_insertion_delay {clock stage} {
+    set file [open $::build_dir/$::env(FLOW_STAGE)/$stage.insertion.txt w]
+    set figures {}
+    foreach corner [dict keys $::corners] {
+        set delay [mean_clock_arrival $clock $corner]
+        dict set figures $corner $delay
+        puts $file [format "%-8s %.1f" $corner $delay]
+    }
+    close $file
+    flow_note "$stage: insertion delay of $clock [join [lmap {corner delay} $figures { format "%s %.1f ps" $corner $delay }] {, }]"
+    report_clock_skew -clock $clock -digits 1 > $::build_dir/$::env(FLOW_STAGE)/$stage.skew.rpt
+    return $figures
+}
+
+# markers in a report of the router's checker
+proc count_markers {path} {
+    set file [open $path]
+    set count [regexp -all {violation type} [read $file]]
+    close $file
+    return $count
+}
+
 # the flow stops on an unconstrained endpoint or any other gap that check_setup finds
 proc check_constraints {} {
     set path $::build_dir/$::env(FLOW_STAGE)/check_setup.rpt

@@ -89,3 +89,21 @@ proc apply_layer_settings {} {
     }
     set_routing_layers -signal $::level_min_layer-$::level_max_layer
 }
+
+# the clock stage marks the database, and every later stage then reads the constraints with the tree's arrivals
+proc mark_clock_tree_built {} {
+    set block [ord::get_db_block]
+    set property [odb::dbBoolProperty_find $block clock_tree_built]
+    if {$property eq "NULL"} {
+        odb::dbBoolProperty_create $block clock_tree_built 1
+    } else {
+        $property setValue 1
+    }
+    set ::clock_tree_built 1
+}
+
+proc read_constraints {{path ""}} {
+    set property [odb::dbBoolProperty_find [ord::get_db_block] clock_tree_built]
+    set ::clock_tree_built [expr {$property ne "NULL" && [$property getValue]}]
+    read_sdc [expr {$path eq "" ? $::level_sdc : $path}]
+}

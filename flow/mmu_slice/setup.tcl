@@ -22,11 +22,22 @@ set level_place_density 0.62
 set level_place_setup_margin 50
 set level_max_fanout 24
 
+# clock tree: limits at the slow corner, and the margins of the repair that follows it
+# the way SRAMs ask 50 ps of hold at every input, and the hold margin is kept on top of that
+set level_clock clk
+set level_clock_max_skew 30
+set level_clock_max_slew 50
+set level_clock_setup_margin 30
+set level_clock_hold_margin 5
+
 # global route: the platform's capacity cut on every signal layer
 set level_layer_adjustment 0.25
 
-# abstract for the top, from the placed slice until the routed one exists
-set level_view_source place/place.odb
+# fill: the kit's plain fillers, no decap
+set level_fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# abstract and timing views for the top, from the routed slice
+set level_view_source final/final.odb
 
 set level_sdc constraints/mmu_slice.func.sdc
 

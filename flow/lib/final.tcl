@@ -1,0 +1,37 @@
+source flow/$::env(FLOW_LEVEL)/setup.tcl
+source flow/lib/report.tcl
+
+read_db $build_dir/groute/groute.odb
+apply_layer_settings
+read_constraints
+
+detailed_route -bottom_routing_layer $level_min_layer -top_routing_layer $level_max_layer \
+    -output_drc $build_dir/final/route_drc.rpt -verbose 1
+
+# repairs on extracted wires, where the level asks for them
+if {[file exists flow/$level/eco.tcl]} {
+    source flow/$level/eco.tcl
+}
+
+# the kit's technology LEF holds no antenna rules, so this check can find nothing on ASAP7
+set antennas [check_antennas -report_file $build_dir/final/antenna.rpt]
+flow_note "final: $antennas antenna violations"
+
+filler_placement $level_fill_cells
+global_connect
+check_placement -verbose
+check_supplies
+set faults [check_wiring]
+flow_note "final: $faults wiring faults"
+detailed_route -check_only -output_drc $build_dir/final/final_drc.rpt
+flow_note "final: [count_markers $build_dir/final/final_drc.rpt] routing violations"
+
+# the router's patches go with extraction, so the database and DEF are written first
+write_db $build_dir/final/final.odb
+write_def $build_dir/final/final.def
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $level_fill_cells] $build_dir/final/final.v
+
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing
+report_insertion_delay $level_clock final
+report_stage final

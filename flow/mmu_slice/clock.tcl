@@ -1,0 +1,65 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# the RTL's clock gates take the LVT twin of the same drive
+foreach inst [$block getInsts] {
+    if {[regexp {^ICGx(\d+)_ASAP7_75t_R$} [[$inst getMaster] getName] -> drive]} {
+        $inst swapMaster [$db findMaster ICGx${drive}_ASAP7_75t_L]
+    }
+}
+
+# the tree builder would give the way SRAMs a macro tree of their own, clocked well ahead of the registers,
+# so their clock pins leave the net while the tree is built
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $level_sram_master} {
+        set pin [$inst findITerm clk]
+        lappend sram_clocks $pin [$pin getNet]
+        $pin disconnect
+    }
+}
+
+# buffers only, so that every net of the tree carries the clock upright
+set clock_buffers [lsearch -all -inline -glob $clock_cells BUF*]
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -no_inverters \
+    -max_skew $level_clock_max_skew -max_slew $level_clock_max_slew
+
+# each SRAM clock pin hangs on the leaf net whose driver stands nearest it, so it is clocked with the registers around it
+# the leaves are found from the clock port through the tree's buffers, and gated branches are left out
+set leaves {}
+set nets [list [[$block findBTerm $level_clock] getNet]]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[lsearch -exact $clock_buffers [$master getName]] >= 0} {
+            lappend nets [[[$iterm getInst] findITerm Y] getNet]
+        } elseif {[string match *DF* [$master getName]]} {
+            incr registers
+        }
+    }
+    set driver [$net getFirstOutput]
+    if {$registers && $driver ne "NULL"} {
+        lappend leaves $net [$driver getInst]
+    }
+}
+foreach {pin original} $sram_clocks {
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    foreach {net driver} $leaves {
+        lassign [$driver getLocation] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $pin connect $best
+    flow_note [format "clock: %s/clk on %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
