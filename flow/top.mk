@@ -3,11 +3,10 @@ SLICE_VIEWS ?= $(FLOW_BUILD)/mmu_slice/views
 export FLOW_SLICE_VIEWS = $(SLICE_VIEWS)
 TOP_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(SLICE_VIEWS)/mmu_slice.lef
 
-.PHONY: floorplan-top place-top groute-top report-top picture-top
+.PHONY: floorplan-top place-top groute-top report-top picture-top cts-top route-top final-top gds-top power-top signoff-top
 
-# the slice's abstract and timing views are inputs of every top stage
+# the slice's abstract and timing views are inputs of every top stage; the slice's own flow makes them, never the top's
 SLICE_VIEW_FILES = $(addprefix $(SLICE_VIEWS)/,mmu_slice.lef mmu_slice_slow.lib mmu_slice_fast.lib mmu_slice_typical.lib)
-$(SLICE_VIEW_FILES): $(SLICE_VIEWS)/views.done ;
 $(TOP_BUILD)/floorplan/inputs.stamp: $(SLICE_VIEW_FILES)
 
 # figures by the plan's definitions, the congestion summary and the latest paths
@@ -30,3 +29,67 @@ place-top: $(TOP_BUILD)/place/place.odb
 groute-top: $(TOP_BUILD)/groute/groute.odb
 report-top: $(TOP_BUILD)/report/place.top.txt $(TOP_BUILD)/report/groute.top.txt
 picture-top: $(TOP_BUILD)/report/floorplan.png $(TOP_BUILD)/report/place.png $(TOP_BUILD)/report/groute.png
+
+# layout stages after global placement run on the top's own scripts, each from the last stage's database
+TOP_THREADS ?= 6
+$(TOP_BUILD)/%: FLOW_THREADS = $(TOP_THREADS)
+TOP_COMMON = flow/lib/setup.tcl flow/lib/report.tcl flow/mmu_top/setup.tcl constraints/mmu_top.func.sdc $(SLICE_VIEW_FILES)
+
+define top_stage
+	@mkdir -p $(@D)
+	cd $(CURDIR) && FLOW_LEVEL=mmu_top FLOW_STAGE=$(1) FLOW_BUILD=$(TOP_BUILD) FLOW_LISTS=$(FLOW_LISTS) FLOW_THREADS=$(FLOW_THREADS) \
+	  $(PNR_RUN) flow/mmu_top/$(2).tcl > $(@D)/$(1).log 2>&1 || { tail -40 $(@D)/$(1).log; exit 1; }
+	@grep -h "^flow:" $(@D)/$(1).log || true
+	@! grep -h -E "STA-036[0-9]|STA-0471" $(@D)/$(1).log || { echo "a constraint matches nothing"; rm -f $@; exit 1; }
+endef
+
+.PRECIOUS: $(TOP_BUILD)/cts/inputs.stamp $(TOP_BUILD)/route/inputs.stamp $(TOP_BUILD)/final/inputs.stamp
+
+# clock tree, with setup and hold repair behind it
+$(TOP_BUILD)/cts/inputs.stamp: $(TOP_BUILD)/place/place.odb flow/mmu_top/clock.tcl flow/mmu_top/clock_report.tcl $(TOP_COMMON) FORCE
+	$(update_stamp)
+$(TOP_BUILD)/cts/cts.odb: $(TOP_BUILD)/cts/inputs.stamp
+	$(call top_stage,cts,clock)
+
+# global and detailed route
+$(TOP_BUILD)/route/inputs.stamp: $(TOP_BUILD)/cts/cts.odb flow/mmu_top/route.tcl flow/mmu_top/rc_fit.tcl $(TOP_COMMON) FORCE
+	$(update_stamp)
+$(TOP_BUILD)/route/route.odb: $(TOP_BUILD)/route/inputs.stamp
+	$(call top_stage,route,route)
+
+# fill, the final database, DEF and netlist, extracted timing and the fit of the estimates
+$(TOP_BUILD)/final/inputs.stamp: $(TOP_BUILD)/route/route.odb flow/mmu_top/final.tcl flow/mmu_top/rc_fit.tcl flow/mmu_top/clock_report.tcl $(TOP_COMMON) FORCE
+	$(update_stamp)
+$(TOP_BUILD)/final/final.odb $(TOP_BUILD)/final/final.def $(TOP_BUILD)/final/final.v &: $(TOP_BUILD)/final/inputs.stamp
+	$(call top_stage,final,final)
+
+cts-top: $(TOP_BUILD)/cts/cts.odb
+route-top: $(TOP_BUILD)/route/route.odb
+final-top: $(TOP_BUILD)/final/final.odb
+
+# the layout streamed with the kit's cell layouts and the slice's own GDS; the kit has no layout of the fakeram macros
+SLICE_GDS ?= $(FLOW_BUILD)/mmu_slice/final/final.gds
+TOP_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_LEFS)
+# blocks kept as their LEF abstract, only for a look at the top before the slice's GDS exists
+TOP_GDS_ABSTRACT ?=
+
+$(TOP_BUILD)/final/final.gds: $(TOP_BUILD)/final/final.def flow/mmu_top/gds.py $(SLICE_GDS)
+	klayout -zz -r flow/mmu_top/gds.py -rd platform=$(PLATFORM_DIR) -rd design=$< -rd lefs="$(TOP_CELL_LEFS)" \
+	  -rd cells="$(TOP_CELL_GDS)" -rd blocks="mmu_slice=$(SLICE_GDS)" -rd abstract="$(TOP_GDS_ABSTRACT)" -rd out=$@ \
+	  > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; rm -f $@; exit 1; }
+	@grep -h "^gds:" $(@D)/gds.log
+
+gds-top: $(TOP_BUILD)/final/final.gds
+
+# the whole sign-off of the top, one run at a time on the machine; the slice's own run must have passed first
+signoff-top: $(TOP_BUILD)/final/final.gds
+	@mkdir -p $(BUILD)/signoff
+	flock /var/cache/kumasi/signoff.lock signoff run signoff/mmu_top.toml --out $(BUILD)/signoff/mmu_top
+
+# static IR drop at the planned feed points of the M9 mesh
+$(TOP_BUILD)/power/ir.txt: $(TOP_BUILD)/final/final.odb flow/mmu_top/power.tcl
+	$(call top_stage,power,power)
+	@cat $@
+
+power-top: $(TOP_BUILD)/power/ir.txt

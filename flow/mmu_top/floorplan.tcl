@@ -219,4 +219,4 @@ set_io_pin_constraint -pin_names [port_names {ctl_*}] \
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2 \
     -write_pin_placement $build_dir/floorplan/pins.tcl
 
-source flow/mmu_top/clock.tcl
+source flow/mmu_top/clock_plan.tcl

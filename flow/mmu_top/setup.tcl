@@ -33,6 +33,37 @@ set level_max_fanout 24
 # global route: the platform's capacity cut on every signal layer
 set level_layer_adjustment 0.25
 
+# clock tree: skew within the sign-off bound on port registers (30 ps), margins for the stages that follow it
+set level_clock_root BUFx12f_ASAP7_75t_L
+set level_clock_max_skew 25
+set level_clock_cluster_size 24
+set level_clock_cluster_diameter 40
+set level_clock_setup_margin 20
+set level_clock_hold_margin 15
+set level_slice_untreed_load 100
+
+# route: repair on global routes, and the fit of their estimates against extraction on the latest endpoints
+set level_route_setup_margin 0
+set level_route_hold_margin 10
+set level_fit_endpoints 2000
+set level_fit_window 30
+
+# final: the kit's plain fillers in each threshold voltage, since a gap takes the implant of the cells beside it
+set level_fill_cells {}
+foreach vt {R L SL} {
+    lappend level_fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set level_physical_cells [concat TAPCELL_ASAP7_75t_R $level_fill_cells]
+
+# static IR drop: the top's share of the limit, fed at M9 on a grid of 43.2 um
+# the slice's power is an estimate until its own sign-off run gives one: its four way SRAMs and its cells at the top's rate
+set level_supply_volts 0.7
+set level_ir_limit 2.0
+set level_power_activity 0.1
+set level_sram_mw 8.0
+set level_slice_mw 20.0
+set level_feed_size 1.6
+
 set level_sdc constraints/mmu_top.func.sdc
 
 source flow/lib/setup.tcl

@@ -1,0 +1,89 @@
+source flow/mmu_top/setup.tcl
+source flow/lib/report.tcl
+source flow/mmu_top/clock_report.tcl
+
+read_db $build_dir/place/place.odb
+read_sdc $level_sdc
+apply_layer_settings
+set block [ord::get_db_block]
+
+# table SRAMs leave the clock net while the tree is built: on a macro tree of their own they were clocked far ahead of their registers
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $level_sram_master} {
+        set iterm [$inst findITerm clk]
+        lappend sram_pins $iterm
+        $iterm disconnect
+    }
+}
+
+# the slices are sinks with the insertion delay of their timing views, so that each gets a branch that much earlier
+# than the top's registers; a view taken before the slice's own tree has the whole clock net as its pin load (about 2 pF)
+# and no insertion delay, so such slices leave the net too and get a branch of their own from the root after the tree
+set slice_pins {}
+set slice_load [get_property [lindex [get_lib_pins */mmu_slice/clk] 0] capacitance]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "mmu_slice" && $slice_load > $level_slice_untreed_load} {
+        set iterm [$inst findITerm clk]
+        lappend slice_pins $iterm
+        $iterm disconnect
+    }
+}
+if {[llength $slice_pins]} {
+    flow_note "clock: the slice views carry no tree, so [llength $slice_pins] slices hang on the root"
+}
+
+# the gate of ctl_clk is balanced with the rest and is not copied, so that the SDC still finds one
+set tree_cells [lsearch -all -inline -not -glob $clock_cells ICG*]
+clock_tree_synthesis -buf_list $tree_cells -root_buf $level_clock_root -max_skew $level_clock_max_skew \
+    -sink_clustering_size $level_clock_cluster_size -sink_clustering_max_diameter $level_clock_cluster_diameter \
+    -no_gate_clones
+estimate_parasitics -placement
+
+set root_net [[$block findBTerm clk] getNet]
+foreach iterm $slice_pins {
+    $iterm connect $root_net
+    insert_buffer -buffer_cell $level_clock_root -load_pins [list [[$iterm getInst] getName]/clk] \
+        -location [pin_centre $iterm] -buffer_name [[$iterm getInst] getName]_clock_branch
+}
+
+# each SRAM hangs on the leaf net of the ungated register tree that has a register clock pin nearest its own
+set leaves [ungated_leaf_nets]
+foreach iterm $sram_pins {
+    lassign [pin_centre $iterm] x y
+    set best ""
+    foreach {net places} $leaves {
+        foreach place $places {
+            set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "no leaf net of the register tree for [[$iterm getInst] getName]"
+    }
+    $iterm connect $best
+    flow_note [format "clock: %s/clk on %s, %.1f um from its nearest register" [[$iterm getInst] getName] [$best getName] $best_distance]
+}
+estimate_parasitics -placement
+
+# port budgets now count from the registers' mean clock arrival
+set ::clock_tree_built 1
+read_sdc $level_sdc
+set_propagated_clock [all_clocks]
+report_clock_branches $build_dir/cts/clock_tree.txt
+report_stage cts_tree
+
+# electrical limits, then setup and hold; hold buffers at the SRAM inputs use the room kept in their pin channels
+repair_design
+repair_timing -setup -setup_margin $level_clock_setup_margin
+repair_timing -hold -hold_margin $level_clock_hold_margin -setup_margin $level_clock_setup_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_branches $build_dir/cts/clock_tree.txt
+report_stage cts
+write_db $build_dir/cts/cts.odb

@@ -1,0 +1,27 @@
+source flow/mmu_top/setup.tcl
+source flow/lib/report.tcl
+source flow/mmu_top/rc_fit.tcl
+source flow/mmu_top/clock_report.tcl
+
+read_db $build_dir/route/route.odb
+set ::clock_tree_built 1
+read_sdc $level_sdc
+set_propagated_clock [all_clocks]
+apply_layer_settings
+
+# every row filled, supplies of the new cells joined
+filler_placement $level_fill_cells
+global_connect
+check_placement -verbose
+check_supplies
+
+write_db $build_dir/final/final.odb
+write_def $build_dir/final/final.def
+write_verilog -remove_cells $level_physical_cells $build_dir/final/final.v
+
+# extracted timing, the clock branches as routed, and the fit of the global-route estimates
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+report_clock_branches $build_dir/final/clock_tree.txt
+report_stage final
+write_endpoint_slacks $build_dir/final/extracted_slack.txt
+report_rc_fit $build_dir/route/groute_slack.txt $build_dir/final/extracted_slack.txt $build_dir/final/rc_fit.txt

@@ -1,0 +1,90 @@
+source flow/mmu_top/setup.tcl
+source flow/lib/report.tcl
+
+read_db $build_dir/final/final.odb
+set ::clock_tree_built 1
+read_sdc $level_sdc
+set_propagated_clock [all_clocks]
+apply_layer_settings
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# the platform leaves M8 and M9 without resistance, which stops the analysis: the extraction rules' values
+foreach corner [dict keys $corners] {
+    set_layer_rc -corner $corner -layer M8 -resistance 8.4e-3
+    set_layer_rc -corner $corner -layer M9 -resistance 8.9e-3
+}
+
+# power of the cells at a uniform activity, the table SRAMs at the specification's 8 mW,
+# and each slice at its own cells' share of that activity plus its four way SRAMs at 3 mW
+set_power_activity -input -activity $level_power_activity
+set_power_activity -global -activity $level_power_activity
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq $level_sram_master} {
+        set_pdnsim_inst_power -inst [$inst getName] -power [expr {$level_sram_mw * 1e-3}]
+    } elseif {$master eq "mmu_slice"} {
+        set_pdnsim_inst_power -inst [$inst getName] -power [expr {$level_slice_mw * 1e-3}]
+    }
+}
+report_power -scene typical > $build_dir/power/power.rpt
+
+# feed points: crossings of an M9 and an M8 strap of the same net on a grid of twice the mesh pitch, as a bump array
+proc strap_centres {net layer_name} {
+    set centres {}
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer_name} {
+                continue
+            }
+            set box [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+            lappend centres $box
+        }
+    }
+    return $centres
+}
+
+proc feed_points {net volts path} {
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set columns [lsort -integer -unique [lmap box [strap_centres $net M9] { expr {([lindex $box 0] + [lindex $box 2]) / 2} }]]
+    set rows [lsort -integer -unique [lmap box [strap_centres $net M8] { expr {([lindex $box 1] + [lindex $box 3]) / 2} }]]
+    set file [open $path w]
+    set count 0
+    foreach x [lmap {kept skipped} $columns { set kept }] {
+        foreach y [lmap {kept skipped} $rows { set kept }] {
+            puts $file [format "%.3f, %.3f, %.3f, %.3f" [expr {double($x) / $units}] [expr {double($y) / $units}] $::level_feed_size $volts]
+            incr count
+        }
+    }
+    close $file
+    flow_note [format "power: %s fed at %d points, %d M9 and %d M8 straps" [$net getName] $count [llength $columns] [llength $rows]]
+    return $count
+}
+
+# static drop of each supply net at the typical corner, against the top's share of the limit
+set file [open $build_dir/power/ir.txt w]
+foreach {name volts} [list VDD $level_supply_volts VSS 0.0] {
+    set net [$block findNet $name]
+    feed_points $net $volts $build_dir/power/$name.sources
+    analyze_power_grid -net $name -corner typical -vsrc $build_dir/power/$name.sources \
+        -voltage_file $build_dir/power/$name.voltage.csv -error_file $build_dir/power/$name.errors
+    set worst 0.0
+    set csv [open $build_dir/power/$name.voltage.csv]
+    gets $csv
+    while {[gets $csv line] >= 0} {
+        set voltage [lindex [split $line ,] end]
+        if {![string is double -strict $voltage]} {
+            continue
+        }
+        set drop [expr {abs($voltage - $volts)}]
+        if {$drop > $worst} {
+            set worst $drop
+        }
+    }
+    close $csv
+    set percent [expr {100.0 * $worst / $level_supply_volts}]
+    puts $file [format "%-4s worst drop %.2f mV, %.2f%% of %.2f V (limit %.1f%%)" $name [expr {1000 * $worst}] $percent $level_supply_volts $level_ir_limit]
+    flow_note [format "power: %s worst static drop %.2f mV, %.2f%% (limit %.1f%%)" $name [expr {1000 * $worst}] $percent $level_ir_limit]
+}
+close $file
