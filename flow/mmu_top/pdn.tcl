@@ -28,9 +28,27 @@ add_pdn_connect -grid tables -layers {M4 M5}
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells mmu_slice -halo [lrepeat 4 $level_macro_halo]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
-# M6 over the SRAM row, and one strap pitch beside it, is left to the channels that cross it: a temporary obstruction keeps the straps off it
+# M6 over the SRAM row, and one strap pitch beside it, is left to the channels that cross it, but for one strap pair in four:
+# fed only along its M5 straps from the row's ends, the middle of the row dropped 35 mV at the cells and 100 mV at the SRAMs
+# temporary obstructions keep the other straps off it; pairs stand at 0.513 um above the core's edge and every 5.4 um
 lassign $sram_row row_x0 row_y0 row_x1 row_y1
-set m6_keepout [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
-    [dbu [expr {$row_x0 - 5.4}]] [dbu $row_y0] [dbu [expr {$row_x1 + 5.4}]] [dbu $row_y1]]
+set m6 [[ord::get_db_tech] findLayer M6]
+set keepouts {}
+set lower $row_y0
+set first [expr {int(ceil(($row_y0 + 2.0 - $core_y0 - 0.513) / 5.4))}]
+for {set pair $first} {$core_y0 + 0.513 + $pair * 5.4 + 0.672 < $row_y1 - 2.0} {incr pair} {
+    if {$pair % $level_row_strap_step} {
+        continue
+    }
+    set centre [expr {$core_y0 + 0.513 + $pair * 5.4}]
+    lappend keepouts [odb::dbObstruction_create $block $m6 [dbu [expr {$row_x0 - 5.4}]] [dbu $lower] \
+        [dbu [expr {$row_x1 + 5.4}]] [dbu [expr {$centre - 0.5}]]]
+    set lower [expr {$centre + 0.384 + 0.5}]
+}
+lappend keepouts [odb::dbObstruction_create $block $m6 [dbu [expr {$row_x0 - 5.4}]] [dbu $lower] \
+    [dbu [expr {$row_x1 + 5.4}]] [dbu $row_y1]]
+flow_note "power grid: [expr {[llength $keepouts] - 1}] M6 strap pairs cross the SRAM row"
 pdngen
-odb::dbObstruction_destroy $m6_keepout
+foreach keepout $keepouts {
+    odb::dbObstruction_destroy $keepout
+}

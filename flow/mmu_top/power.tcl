@@ -10,10 +10,13 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-# the platform leaves M8 and M9 without resistance, which stops the analysis: the extraction rules' values
+# the platform leaves M8, M9 and the cuts to them without resistance, which stops the analysis:
+# the extraction rules' values for the metals and the platform's own estimates for V7 and V8
 foreach corner [dict keys $corners] {
     set_layer_rc -corner $corner -layer M8 -resistance 8.4e-3
     set_layer_rc -corner $corner -layer M9 -resistance 8.9e-3
+    set_layer_rc -corner $corner -via V7 -resistance 8.2e-3
+    set_layer_rc -corner $corner -via V8 -resistance 6.3e-3
 }
 
 # power of the cells at a uniform activity, the table SRAMs at the specification's 8 mW,

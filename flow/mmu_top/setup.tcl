@@ -19,6 +19,8 @@ set level_utilization 0.52
 set level_core_space 1.08
 set level_sram_master fakeram7_2048x39
 set level_slice_channel 11.5
+# one M6 strap pair in this many crosses the SRAM row
+set level_row_strap_step 4
 
 # the synchronizers and the divider phase registers stay off the chains
 set level_scan_exclude {u_core_reset_sync.* u_control_reset_sync.* phase_early* phase_late*}
