@@ -43,7 +43,7 @@ define top_stage
 	@! grep -h -E "STA-036[0-9]|STA-0471" $(@D)/$(1).log || { echo "a constraint matches nothing"; rm -f $@; exit 1; }
 endef
 
-.PRECIOUS: $(TOP_BUILD)/cts/inputs.stamp $(TOP_BUILD)/route/inputs.stamp $(TOP_BUILD)/final/inputs.stamp
+.PRECIOUS: $(TOP_BUILD)/cts/inputs.stamp $(TOP_BUILD)/route/inputs.stamp $(TOP_BUILD)/final/inputs.stamp $(TOP_BUILD)/final/slice_gds.stamp
 
 # clock tree, with setup and hold repair behind it
 $(TOP_BUILD)/cts/inputs.stamp: $(TOP_BUILD)/place/place.odb flow/mmu_top/clock.tcl flow/mmu_top/clock_report.tcl $(TOP_COMMON) FORCE
@@ -74,7 +74,14 @@ TOP_CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_
 # blocks kept as their LEF abstract, only for a look at the top before the slice's GDS exists
 TOP_GDS_ABSTRACT ?=
 
-$(TOP_BUILD)/final/final.gds: $(TOP_BUILD)/final/final.def flow/mmu_top/gds.py $(SLICE_GDS)
+# the slice's GDS is read, never made, here: the stamp follows its content, and a missing GDS fails the stamp
+$(TOP_BUILD)/final/slice_gds.stamp: FORCE
+	@mkdir -p $(@D)
+	@test -s $(SLICE_GDS) || { echo "the slice's GDS $(SLICE_GDS) is missing: run the slice's flow first"; exit 1; }
+	@sum=$$(sha256sum < $(SLICE_GDS) | cut -d' ' -f1); \
+	  if [ "$$sum" != "$$(cat $@ 2>/dev/null)" ]; then echo $$sum > $@; echo "$@ changed"; fi
+
+$(TOP_BUILD)/final/final.gds: $(TOP_BUILD)/final/final.def flow/mmu_top/gds.py $(TOP_BUILD)/final/slice_gds.stamp
 	klayout -zz -r flow/mmu_top/gds.py -rd platform=$(PLATFORM_DIR) -rd design=$< -rd lefs="$(TOP_CELL_LEFS)" \
 	  -rd cells="$(TOP_CELL_GDS)" -rd blocks="mmu_slice=$(SLICE_GDS)" -rd abstract="$(TOP_GDS_ABSTRACT)" -rd out=$@ \
 	  > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; rm -f $@; exit 1; }
