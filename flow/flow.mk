@@ -3,7 +3,7 @@ FLOW_LISTS := $(FLOW_BUILD)/setup
 FLOW_THREADS ?= 8
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: FORCE flow-lists synth-slice synth-top floorplan-slice place-slice clock-slice groute-slice final-slice gds-slice views-slice views \
+.PHONY: FORCE flow-lists synth-slice synth-top floorplan-slice place-slice clock-slice groute-slice final-slice gds-slice correlate-slice views-slice views \
   picture-slice equiv-slice ci-flow early-slice early-top signoff-slice
 FORCE:
 
@@ -85,6 +85,24 @@ $(FLOW_BUILD)/%/final/inputs.stamp: $(FLOW_BUILD)/%/groute/groute.odb flow/lib/f
 $(FLOW_BUILD)/%/final/final.odb: $(FLOW_BUILD)/%/final/inputs.stamp
 	$(call run_stage,$*,final)
 
+# global-route slack against extracted slack on the routed netlist, the per-layer fit of the estimates, and the same
+# comparison with the fitted values
+$(FLOW_BUILD)/%/correlate/fit.tcl: $(FLOW_BUILD)/%/final/final.odb flow/lib/correlate.tcl flow/lib/rc_fit.py
+	@mkdir -p $(@D)
+	for label in before after; do \
+	  fit=$$(test $$label = after && echo $@.new); \
+	  FLOW_LEVEL=$* FLOW_STAGE=correlate FLOW_BUILD=$(FLOW_BUILD)/$* FLOW_LISTS=$(FLOW_LISTS) FLOW_THREADS=$(FLOW_THREADS) \
+	    FLOW_RC_FIT=$$fit $(PNR_RUN) flow/lib/correlate.tcl > $(@D)/$$label.log 2>&1 || { tail -20 $(@D)/$$label.log; exit 1; }; \
+	  grep -h "^flow:" $(@D)/$$label.log; \
+	  if [ $$label = before ]; then \
+	    python3 flow/lib/rc_fit.py --lengths $(@D)/wire_lengths.txt --spef $(@D)/extracted_before.spef \
+	      --clock-nets $(@D)/clock_nets.txt --out $@.new | tee $(@D)/fit.log || exit 1; \
+	  fi; \
+	done
+	mv $@.new $@
+
+correlate-slice: $(FLOW_BUILD)/mmu_slice/correlate/fit.tcl
+
 # the layout streamed with the kit's cell layouts; the kit has no layout of the fakeram macros, which stay empty cells
 $(FLOW_BUILD)/%/final/final.gds: $(FLOW_BUILD)/%/final/final.odb flow/lib/gds.py
 	klayout -zz -r flow/lib/gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=$(FLOW_BUILD)/$*/final/final.def \
@@ -132,7 +150,14 @@ $(FLOW_BUILD)/%/groute/layout.png: $(FLOW_BUILD)/%/groute/groute.odb flow/lib/pi
 	  PICTURE_DEF=$(FLOW_BUILD)/$*/groute/groute.def PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_PNG=$@ \
 	  openroad -no_init -exit flow/lib/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 
-picture-slice: $(FLOW_BUILD)/mmu_slice/groute/layout.png
+# the routed layout with its cells in view: no supply nets, fill, taps or wires above M1
+$(FLOW_BUILD)/%/final/layout.png: $(FLOW_BUILD)/%/final/final.odb flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(foreach macro,$(call level_macros,$*),$(PLATFORM_DIR)/lef/$(macro).lef)" \
+	  PICTURE_DEF=$(FLOW_BUILD)/$*/final/final.def PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_PNG=$@ \
+	  PICTURE_HIDE="Nets/Power Nets/Ground Instances/Physical/* Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6" \
+	  openroad -no_init -exit flow/lib/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+
+picture-slice: $(FLOW_BUILD)/mmu_slice/final/layout.png
 
 # sign-off's early checks: constraints and taps of the placed slice, and the top's constraints on its netlist
 early-slice: $(FLOW_BUILD)/mmu_slice/place/place.odb

@@ -21,17 +21,13 @@ filler_placement $level_fill_cells
 global_connect
 check_placement -verbose
 check_supplies
-set faults [check_wiring]
-flow_note "final: $faults wiring faults"
-detailed_route -check_only -output_drc $build_dir/final/final_drc.rpt
-flow_note "final: [count_markers $build_dir/final/final_drc.rpt] routing violations"
+flow_note "final: [count_markers $build_dir/final/route_drc.rpt] routing violations"
 
 # the router's patches go with extraction, so the database and DEF are written first
 write_db $build_dir/final/final.odb
 write_def $build_dir/final/final.def
 write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $level_fill_cells] $build_dir/final/final.v
 
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_wires $build_dir/final/final.spef
 report_insertion_delay $level_clock final
 report_stage final

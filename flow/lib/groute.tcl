@@ -1,6 +1,11 @@
 source flow/$::env(FLOW_LEVEL)/setup.tcl
 source flow/lib/report.tcl
 
+# global routes run longer than the detailed routes on short nets, so their estimates take values fitted on their own lengths
+if {[info exists level_groute_layer_rc]} {
+    set layer_rc [dict merge $layer_rc $level_groute_layer_rc]
+}
+
 # the stage before: the clock tree where the level has one, else the placement
 set from place
 if {[info exists ::env(FLOW_FROM)] && $::env(FLOW_FROM) ne ""} {

@@ -7,4 +7,12 @@ foreach lef $::env(PICTURE_LEFS) {
     read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+
+# groups of the view to leave out, such as the supply nets and the upper layers that would cover the cells
+set options {}
+if {[info exists ::env(PICTURE_HIDE)]} {
+    foreach group $::env(PICTURE_HIDE) {
+        lappend options -display_option [list $group false]
+    }
+}
+save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_PNG)

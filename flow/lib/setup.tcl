@@ -65,6 +65,11 @@ set layer_rc {
 }
 set via_rc {V1 0.0172 V2 0.0172 V3 0.0172 V4 0.0118 V5 0.0118 V6 0.0082}
 
+# a level's own fit against extraction replaces the platform's values layer by layer
+if {[info exists level_layer_rc]} {
+    set layer_rc [dict merge $layer_rc $level_layer_rc]
+}
+
 # wires and routing layers need the design loaded, so each stage calls this after reading it
 proc apply_layer_settings {} {
     foreach corner [dict keys $::corners] {
@@ -88,6 +93,18 @@ proc apply_layer_settings {} {
         set_wire_rc -corner $corner -clock -resistance $clock_resistance -capacitance $clock_capacitance
     }
     set_routing_layers -signal $::level_min_layer-$::level_max_layer
+    if {[info exists ::level_clock_layers]} {
+        set_routing_layers -signal $::level_min_layer-$::level_max_layer -clock $::level_clock_layers
+    }
+}
+
+# extraction with the platform's rules, read back into every corner; ASAP7 has one rule set for all of them
+proc extract_wires {spef} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $spef
+    foreach corner [dict keys $::corners] {
+        read_spef -corner $corner $spef
+    }
 }
 
 # the clock stage marks the database, and every later stage then reads the constraints with the tree's arrivals

@@ -15,9 +15,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
-    set_extraction_rules_file $platform_dir/rcx_patterns.rules
-    extract_parasitics -for_timing
-    write_spef $build_dir/views/${level}_$corner.spef
+    extract_wires $build_dir/views/${level}_$corner.spef
 } else {
     estimate_parasitics -placement
 }

@@ -14,7 +14,7 @@ set sram_clocks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $level_sram_master} {
         set pin [$inst findITerm clk]
-        lappend sram_clocks $pin [$pin getNet]
+        lappend sram_clocks $pin
         $pin disconnect
     }
 }
@@ -24,7 +24,8 @@ set clock_buffers [lsearch -all -inline -glob $clock_cells BUF*]
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -no_inverters \
     -max_skew $level_clock_max_skew -max_slew $level_clock_max_slew
 
-# each SRAM clock pin hangs on the leaf net whose driver stands nearest it, so it is clocked with the registers around it
+# each SRAM clock pin hangs on the register tree beside the leaf whose driver stands nearest it, so it is clocked with the
+# registers around it; its 25 fF would slow that leaf's edges past the slew limit, so it gets a twin of the leaf's buffer
 # the leaves are found from the clock port through the tree's buffers, and gated branches are left out
 set leaves {}
 set nets [list [[$block findBTerm $level_clock] getNet]]
@@ -48,18 +49,28 @@ while {[llength $nets]} {
         lappend leaves $net [$driver getInst]
     }
 }
-foreach {pin original} $sram_clocks {
+set index 0
+foreach pin $sram_clocks {
     lassign [$pin getAvgXY] found x y
     set best ""
     foreach {net driver} $leaves {
         lassign [$driver getLocation] dx dy
         set distance [expr {abs($dx - $x) + abs($dy - $y)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best $net
+            set best $driver
             set best_distance $distance
         }
     }
-    $pin connect $best
-    flow_note [format "clock: %s/clk on %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] \
-        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_buffer_$index]
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    set net [odb::dbNet_create $block sram_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation {*}[$best getLocation]
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells sram_clock_buffer_$index]
+    flow_note [format "clock: %s/clk on %s, beside %s %.1f um away" [[$pin getInst] getName] [$buffer getName] \
+        [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    incr index
 }

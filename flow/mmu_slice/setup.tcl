@@ -2,6 +2,24 @@ set level mmu_slice
 set level_macros {fakeram7_256x34}
 set level_blocks {}
 
+# wire values fitted against extraction of the routed slice (run L15), kohm/um and fF/um
+# placement and the tree take the fit on the detailed route's lengths, global route the fit on its own,
+# longer lengths, which is why its M3 capacitance is half the wire's
+set level_layer_rc {
+    M2 {0.0297 0.2008}
+    M3 {0.0313 0.1664}
+    M4 {0.0181 0.2040}
+    M5 {0.0190 0.1403}
+    M6 {0.0119 0.1750}
+}
+set level_groute_layer_rc {
+    M2 {0.0180 0.1747}
+    M3 {0.0186 0.0762}
+    M4 {0.0162 0.1917}
+    M5 {0.0195 0.1262}
+    M6 {0.0144 0.1725}
+}
+
 # routing: the slice keeps M7 and above for the top
 set level_signal_layers {M2 M3 M4 M5 M6}
 set level_min_layer M2
@@ -22,16 +40,22 @@ set level_place_density 0.62
 set level_place_setup_margin 50
 set level_max_fanout 24
 
-# clock tree: limits at the slow corner, and the margins of the repair that follows it
+# clock tree: limits at the slow corner, the layers of its wires, and the margins of the repair that follows it
+# the tree is priced with M5's values, so its wires, leaves too, are routed on M4 and M5
 # the way SRAMs ask 50 ps of hold at every input, and the hold margin is kept on top of that
 set level_clock clk
 set level_clock_max_skew 30
-set level_clock_max_slew 50
+set level_clock_max_slew 40
+set level_clock_layers M4-M5
 set level_clock_setup_margin 30
 set level_clock_hold_margin 5
 
 # global route: the platform's capacity cut on every signal layer
 set level_layer_adjustment 0.25
+
+# repair on extracted wires after detailed route
+set level_route_setup_margin 10
+set level_route_hold_margin 10
 
 # fill: the kit's plain fillers, no decap
 set level_fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
