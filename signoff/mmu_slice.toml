@@ -9,6 +9,16 @@ gds = "build/flow/mmu_slice/final/final.gds"
 [[macro]]
 name = "fakeram7_256x34"
 
+# the slice is tested where it stands, in the top's bench, which holds the table SRAMs
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains stitched by location after global placement"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mmu_slice.func.sdc"]

@@ -18,6 +18,12 @@ lef = "build/flow/mmu_slice/views/mmu_slice.lef"
 gds = "build/flow/mmu_slice/final/final.gds"
 lib = { slow = "build/flow/mmu_slice/views/mmu_slice_slow.lib", fast = "build/flow/mmu_slice/views/mmu_slice_fast.lib", typical = "build/flow/mmu_slice/views/mmu_slice_typical.lib" }
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains stitched by location after global placement"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mmu_top.func.sdc"]
