@@ -8,6 +8,10 @@ read_constraints
 detailed_route -bottom_routing_layer $level_min_layer -top_routing_layer $level_max_layer \
     -output_drc $build_dir/final/route_drc.rpt -verbose 1
 
+# timing of the routed wires, before any repair on them
+extract_wires $build_dir/final/route.spef
+report_stage route
+
 # repairs on extracted wires, where the level asks for them
 if {[file exists flow/$level/eco.tcl]} {
     source flow/$level/eco.tcl

@@ -1,5 +1,4 @@
 # hold on extracted wires: the estimates leave a few ends at the fast corner some ps short of sign-off's reading
-extract_wires $build_dir/final/route.spef
 global_route -start_incremental
 repair_timing -setup -setup_margin $level_route_setup_margin
 repair_timing -hold -hold_margin $level_route_hold_margin
