@@ -2,22 +2,28 @@ const
   PMT_DEPTH: 2;
   SKID_DEPTH: 2;
   ISSUE_DEPTH: 2;
+  WRITE_ISSUE_DEPTH: 1;
   WRITE_QUEUE: 2;
 
-  -- proposed corrections to the specification, false gives it as written
-  RESERVE_BOTH_CHANNELS: true;
+  -- the page that software changes and shoots down
+  SHOT: 1;
+
+  -- rules that close the two faults found in the earlier text, false gives
+  -- the earlier text
+  ALTERNATE_LAST_ENTRY: true;
   ARRIVING_FILL_ANY_STATUS: true;
 
 type
   read_id_t: scalarset(2);
-  -- one group of two pages: page 0 is mapped until software changes it and
-  -- shoots it down, page 1 stays mapped, and writes go to page 0 only
+  -- one group of two pages: page 1 is mapped until software changes it and
+  -- shoots it down, page 0 stays mapped, and writes go to page 1 only
   page_t: 0..1;
   pmt_index_t: 0..PMT_DEPTH-1;
   pmt_count_t: 0..PMT_DEPTH;
   skid_count_t: 0..SKID_DEPTH;
   issue_count_t: 0..ISSUE_DEPTH;
   held_count_t: 0..2*SKID_DEPTH+3;
+  margin_t: -(2*SKID_DEPTH+5)..PMT_DEPTH;
   mapping_t: enum { MAP_OLD, MAP_NEW, UNMAPPED };
   direction_t: enum { READ, WRITE };
 
@@ -49,7 +55,7 @@ type
     write: way_write_t;
   end;
 
-  entry_state_t: enum { WALK, MERGED, TRANSLATED, FAULT };
+  entry_state_t: enum { WALK, MERGED, TRANSLATED, FAULT, REPORTED, ANSWERED };
 
   entry_t: record
     state: entry_state_t;
@@ -68,6 +74,8 @@ var
   s3: stage_t;
   pmt: array[pmt_index_t] of entry_t;
   pmt_count: pmt_count_t;
+  ar_ready: boolean;
+  aw_ready: boolean;
   way: array[page_t] of mapping_t;
   held_valid: boolean;
   held: array[page_t] of mapping_t;
@@ -145,7 +153,7 @@ function issue_room(d: direction_t): boolean;
 var total: 0..2*ISSUE_DEPTH;
 begin
   if d = WRITE then
-    return issued_write < ISSUE_DEPTH;
+    return issued_write < WRITE_ISSUE_DEPTH;
   end;
   total := 0;
   for i: read_id_t do
@@ -168,6 +176,22 @@ begin
     total := total + 1;
   end;
   return total;
+end;
+
+-- ready is registered: the next cycle's reservation counts this cycle's
+-- acceptances but none of its departures
+
+function next_margin(ar_valid: boolean; aw_valid: boolean): margin_t;
+var margin: margin_t;
+begin
+  margin := PMT_DEPTH - pmt_count - held_requests();
+  if ar_valid & ar_ready then
+    margin := margin - 1;
+  end;
+  if aw_valid & aw_ready then
+    margin := margin - 1;
+  end;
+  return margin;
 end;
 
 function sd_req(): boolean;
@@ -247,6 +271,8 @@ begin
   s3.slot := EMPTY;
   undefine pmt;
   pmt_count := 0;
+  ar_ready := true;
+  aw_ready := true;
   way[0] := UNMAPPED;
   way[1] := UNMAPPED;
   held_valid := false;
@@ -260,8 +286,8 @@ begin
   step := SD_IDLE;
   flipped := false;
   top := TOP_IDLE;
-  table[0] := MAP_OLD;
-  table[1] := MAP_NEW;
+  table[SHOT] := MAP_OLD;
+  table[1 - SHOT] := MAP_NEW;
   watch_active := false;
   undefine watch_direction;
   undefine watch_id;
@@ -272,18 +298,18 @@ end;
 -- broadcast and the round robin choice as its inputs
 
 ruleset ar_valid: boolean; ar_id: read_id_t; ar_page: page_t;
-        aw_valid: boolean; fill: 0..2; pick: direction_t do
+        aw_valid: boolean; fill: 0..2; pick: direction_t; turn: direction_t do
 rule "clock"
   (ar_valid | ar_page = 0)
   & (fill != 1 | top = TOP_IDLE | top = TOP_STOP)
-  & (fill != 2 | (table[0] != MAP_OLD & top != TOP_REQ))
+  & (fill != 2 | (table[SHOT] != MAP_OLD & top != TOP_REQ))
   & (pick = READ | (skid[READ].count > 0 & skid[WRITE].count > 0))
+  & (turn = READ | (ALTERNATE_LAST_ENTRY & next_margin(ar_valid, aw_valid) = 1))
 ==>
 var
   fill_page: array[page_t] of mapping_t;
   fill_waited: array[page_t] of boolean;
-  free: pmt_count_t;
-  held_count: held_count_t;
+  margin: margin_t;
   leaving: array[pmt_index_t] of boolean;
   issued_from_pmt: array[direction_t] of boolean;
   answered_local: array[direction_t] of boolean;
@@ -295,22 +321,22 @@ var
   next_count: pmt_count_t;
   accept_read: boolean;
   accept_write: boolean;
+  reported: boolean;
   chosen: direction_t;
   flip_now: boolean;
   incoming: request_t;
 begin
   undefine fill_page;
   if fill = 1 then
-    fill_page[0] := MAP_OLD;
+    fill_page[SHOT] := MAP_OLD;
   elsif fill = 2 then
-    fill_page[0] := table[0];
+    fill_page[SHOT] := table[SHOT];
   end;
   if fill != 0 then
-    fill_page[1] := table[1];
+    fill_page[1 - SHOT] := table[1 - SHOT];
   end;
 
-  free := PMT_DEPTH - pmt_count;
-  held_count := held_requests();
+  margin := next_margin(ar_valid, aw_valid);
 
   for j: pmt_index_t do
     leaving[j] := false;
@@ -332,16 +358,23 @@ begin
     end;
   end;
 
-  -- local error responses, taken by the cluster at once
+  -- a local response follows the fault's report, one per direction at a
+  -- time, and its entry is freed one cycle after the cluster takes it
   for d: direction_t do
     answered_local[d] := false;
     for j: pmt_index_t do
       if j < pmt_count & !answered_local[d] then
-        if pmt[j].state = FAULT & pmt[j].request.direction = d
+        if pmt[j].state = REPORTED & pmt[j].request.direction = d
            & first_in_class(j) & issued_count(pmt[j].request) = 0 then
           answered_local[d] := true;
-          leaving[j] := true;
         end;
+      end;
+    end;
+  end;
+  for j: pmt_index_t do
+    if j < pmt_count then
+      if pmt[j].state = ANSWERED then
+        leaving[j] := true;
       end;
     end;
   end;
@@ -400,11 +433,26 @@ begin
   end;
 
   for j: pmt_index_t do
-    if leaving[j] then
-      if pmt[j].state = TRANSLATED then
-        issue(pmt[j].request);
-      else
-        answer_locally(pmt[j].request);
+    if leaving[j] & pmt[j].state = TRANSLATED then
+      issue(pmt[j].request);
+    end;
+  end;
+
+  -- fault reports, one per cycle and lowest entry first, and the local
+  -- responses chosen above
+  reported := false;
+  for j: pmt_index_t do
+    if j < pmt_count then
+      if pmt[j].state = REPORTED then
+        if answered_local[pmt[j].request.direction]
+           & first_in_class(j) & issued_count(pmt[j].request) = 0 then
+          answered_local[pmt[j].request.direction] := false;
+          answer_locally(pmt[j].request);
+          pmt[j].state := ANSWERED;
+        end;
+      elsif pmt[j].state = FAULT & !reported then
+        reported := true;
+        pmt[j].state := REPORTED;
       end;
     end;
   end;
@@ -455,7 +503,7 @@ begin
       step = SD_DRAIN & s1.write.mapping = MAP_OLD;
     way[s1.write.page] := s1.write.mapping;
   elsif s1.slot = SCAN then
-    way[0] := UNMAPPED;
+    way[SHOT] := UNMAPPED;
     step := SD_SCAN_DONE;
   end;
   s3 := s2;
@@ -504,9 +552,8 @@ begin
     undefine skid[chosen].entry[skid[chosen].count];
   end;
 
-  -- the fill queues its way writes, page 0 last so that its write is the one
-  -- still queued when sd_req arrives, and becomes the held fill
-  for p := 1 to 0 by -1 do
+  -- the fill queues its way writes in page order and becomes the held fill
+  for p: page_t do
     if fill_waited[p] & write_count < WRITE_QUEUE then
       write_queue[write_count].page := p;
       write_queue[write_count].mapping := fill_page[p];
@@ -536,15 +583,11 @@ begin
   if !watch_active then
     clear_younger();
   end;
-  accept_read := ar_valid & skid[READ].count < SKID_DEPTH & free > held_count;
-  accept_write := aw_valid & skid[WRITE].count < SKID_DEPTH & free > held_count;
+  accept_read := ar_valid & ar_ready;
+  accept_write := aw_valid & aw_ready;
   cover "ar and aw taken at the same edge" accept_read & accept_write;
-  cover "a request waits in s0 for a free pending-miss entry"
-    (ar_valid & skid[READ].count < SKID_DEPTH | aw_valid & skid[WRITE].count < SKID_DEPTH)
-    & free <= held_count;
-  if RESERVE_BOTH_CHANNELS & accept_read & accept_write then
-    accept_write := free > held_count + 1;
-  end;
+  assert !accept_read | skid[READ].count < SKID_DEPTH "ar taken with its skid register full";
+  assert !accept_write | skid[WRITE].count < SKID_DEPTH "aw taken with its skid register full";
   if accept_read then
     incoming.direction := READ;
     incoming.id := ar_id;
@@ -561,13 +604,18 @@ begin
   if accept_write then
     undefine incoming;
     incoming.direction := WRITE;
-    incoming.page := 0;
+    incoming.page := SHOT;
     incoming.after_flip := flipped;
     incoming.watched := false;
     incoming.younger := watch_active & watch_direction = WRITE;
     skid[WRITE].entry[skid[WRITE].count] := incoming;
     skid[WRITE].count := skid[WRITE].count + 1;
   end;
+  cover "one entry left, offered to one channel" margin = 1;
+  ar_ready := skid[READ].count < SKID_DEPTH
+    & (margin >= 2 | (margin = 1 & turn = READ));
+  aw_ready := skid[WRITE].count < SKID_DEPTH
+    & (margin >= 2 | (margin = 1 & (!ALTERNATE_LAST_ENTRY | turn = WRITE)));
 end;
 end;
 
@@ -637,16 +685,16 @@ begin
 end;
 
 ruleset m: mapping_t do
-  rule "software changes page 0"
-    top = TOP_IDLE & table[0] = MAP_OLD & m != MAP_OLD
+  rule "software changes the page"
+    top = TOP_IDLE & table[SHOT] = MAP_OLD & m != MAP_OLD
   ==>
   begin
-    table[0] := m;
+    table[SHOT] := m;
   end;
 end;
 
 rule "top takes the shootdown start"
-  top = TOP_IDLE & table[0] != MAP_OLD
+  top = TOP_IDLE & table[SHOT] != MAP_OLD
 ==>
 begin
   top := TOP_STOP;
@@ -692,9 +740,9 @@ invariant "every merged entry has a walk entry for its page"
 
 invariant "no way, held fill or way write keeps the old page after the flip"
   flipped ->
-    (!held_valid | held[0] != MAP_OLD)
+    (!held_valid | held[SHOT] != MAP_OLD)
     & (s1.slot != WAY_WRITE | s1.write.mapping != MAP_OLD)
     & (forall k: 0..WRITE_QUEUE-1 do
          k < write_count -> write_queue[k].mapping != MAP_OLD
        end)
-    & (step = SD_SCAN | way[0] != MAP_OLD);
+    & (step = SD_SCAN | way[SHOT] != MAP_OLD);
