@@ -3,7 +3,7 @@ SLICE_VIEWS ?= $(FLOW_BUILD)/mmu_slice/views
 export FLOW_SLICE_VIEWS = $(SLICE_VIEWS)
 TOP_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(SLICE_VIEWS)/mmu_slice.lef
 
-.PHONY: floorplan-top place-top groute-top report-top picture-top cts-top route-top final-top gds-top power-top signoff-top
+.PHONY: floorplan-top place-top groute-top report-top picture-top cts-top route-top final-top gds-top power-top rc-fit-top signoff-top
 
 # the slice's abstract and timing views are inputs of every top stage; the slice's own flow makes them, never the top's
 SLICE_VIEW_FILES = $(addprefix $(SLICE_VIEWS)/,mmu_slice.lef mmu_slice_slow.lib mmu_slice_fast.lib mmu_slice_typical.lib)
@@ -100,3 +100,10 @@ $(TOP_BUILD)/power/ir.txt: $(TOP_BUILD)/final/final.odb flow/mmu_top/power.tcl
 	@cat $@
 
 power-top: $(TOP_BUILD)/power/ir.txt
+
+# per-layer wire values fitted on the routed top's two routes against its extraction, to be copied into its settings
+$(TOP_BUILD)/final/rc_fit.tcl: $(TOP_BUILD)/final/final.odb flow/mmu_top/rc_fit.py
+	python3 flow/mmu_top/rc_fit.py --lengths $(TOP_BUILD)/route/wire_lengths.txt --spef $(TOP_BUILD)/final/final.spef \
+	  --clock-nets $(TOP_BUILD)/route/clock_nets.txt --out $@ | tee $(TOP_BUILD)/final/rc_fit.log
+
+rc-fit-top: $(TOP_BUILD)/final/rc_fit.tcl

@@ -47,26 +47,42 @@ foreach iterm $slice_pins {
         -location [pin_centre $iterm] -buffer_name [[$iterm getInst] getName]_clock_branch
 }
 
-# each SRAM hangs on the leaf net of the ungated register tree that has a register clock pin nearest its own
+# each SRAM gets a twin of the ungated leaf buffer that stands nearest its clock pin, fed from the same net and placed at
+# the pin: hung on a leaf 70 to 90 um away, the leaf banks were clocked up to 147 ps after the registers at SS, and the hold
+# buffers that this asked at their inputs cost the walker's paths into them their setup
 set leaves [ungated_leaf_nets]
 foreach iterm $sram_pins {
     lassign [pin_centre $iterm] x y
     set best ""
-    foreach {net places} $leaves {
-        foreach place $places {
-            set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $net
-                set best_distance $distance
-            }
+    foreach {net places driver_x driver_y} $leaves {
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
         }
     }
     if {$best eq ""} {
         error "no leaf net of the register tree for [[$iterm getInst] getName]"
     }
-    $iterm connect $best
-    flow_note [format "clock: %s/clk on %s, %.1f um from its nearest register" [[$iterm getInst] getName] [$best getName] $best_distance]
+    set name [[$iterm getInst] getName]
+    set leaf [lindex [lmap driver [$best getITerms] { expr {[$driver isOutputSignal] ? [$driver getInst] : [continue]} }] 0]
+    set feed [lindex [lmap input [$leaf getITerms] { expr {[$input isInputSignal] ? [$input getNet] : [continue]} }] 0]
+    set twin [odb::dbInst_create $block [$leaf getMaster] ${name}_clock_buffer]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    foreach pin [$twin getITerms] {
+        if {[$pin isInputSignal]} {
+            $pin connect $feed
+        } elseif {[$pin isOutputSignal]} {
+            $pin connect $net
+        }
+    }
+    $iterm connect $net
+    $twin setLocation [dbu_of $x] [dbu_of $y]
+    $twin setPlacementStatus PLACED
+    flow_note [format "clock: %s/clk on a twin of %s, whose driver stood %.1f um away" $name [$leaf getName] $best_distance]
 }
+detailed_placement
 estimate_parasitics -placement
 
 # port budgets now count from the registers' mean clock arrival
@@ -78,6 +94,7 @@ report_stage cts_tree
 
 # electrical limits, then setup and hold; hold buffers at the SRAM inputs use the room kept in their pin channels
 repair_design
+strengthen_constant_nets $level_constant_net_length
 repair_timing -setup -setup_margin $level_clock_setup_margin
 repair_timing -hold -hold_margin $level_clock_hold_margin -setup_margin $level_clock_setup_margin
 detailed_placement

@@ -1,3 +1,7 @@
+proc dbu_of {microns} {
+    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
 proc pin_centre {iterm} {
     set box [$iterm getBBox]
     set units [[ord::get_db_block] getDbUnitsPerMicron]
@@ -28,8 +32,8 @@ proc clock_source {net} {
     return ""
 }
 
-# nets of the tree that drive register clock pins straight from the clk port, each with the places of its register pins:
-# {net {{x y} ...} ...}
+# nets of the tree that drive register clock pins straight from the clk port, each with the places of its register pins
+# and of its driver: {net {{x y} ...} x y ...}
 proc ungated_leaf_nets {} {
     set leaves {}
     foreach net [[ord::get_db_block] getNets] {
@@ -51,7 +55,7 @@ proc ungated_leaf_nets {} {
         if {[clock_source $net] ne "clk"} {
             continue
         }
-        lappend leaves $net $registers
+        lappend leaves $net $registers {*}[pin_centre $driver]
     }
     return $leaves
 }
@@ -86,4 +90,39 @@ proc report_clock_branches {path} {
     }
     close $file
     flow_note "clock: branches in $path"
+}
+
+# the repair leaves nets that case analysis holds constant as they are, and a long one from an INVx1 (test_mode into the reset
+# gates) broke the slew limit after extraction: long constant nets get a driver of at least size 4 of the same cell
+proc strengthen_constant_nets {length} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set changed 0
+    foreach net [$block getNets] {
+        set box [$net getTermBBox]
+        if {[$net getSigType] ne "SIGNAL" || $box eq "NULL" || ([$box dx] + [$box dy]) < $length * $units} {
+            continue
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {[sta::pin_sim_logic_value [get_pins [$inst getName]/[[$driver getMTerm] getName]]] ni {0 1}} {
+            continue
+        }
+        if {![regexp {^(INV|BUF)x(\d+)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> kind size vt] || $size >= 4} {
+            continue
+        }
+        set stronger [[ord::get_db] findMaster ${kind}x4_ASAP7_75t_$vt]
+        if {$stronger ne "NULL" && [$inst swapMaster $stronger]} {
+            incr changed
+        }
+    }
+    flow_note "repair: $changed drivers of long constant nets made stronger"
 }

@@ -20,7 +20,7 @@ write_def $build_dir/final/final.def
 write_verilog -remove_cells $level_physical_cells $build_dir/final/final.v
 
 # extracted timing, the clock branches as routed, and the fit of the global-route estimates
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_wires $build_dir/final/final.spef
 report_clock_branches $build_dir/final/clock_tree.txt
 report_stage final
 write_endpoint_slacks $build_dir/final/extracted_slack.txt

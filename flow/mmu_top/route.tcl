@@ -6,6 +6,9 @@ read_db $build_dir/cts/cts.odb
 set ::clock_tree_built 1
 read_sdc $level_sdc
 set_propagated_clock [all_clocks]
+
+# global routes run longer than the drawn wires, so their estimates take the values fitted on their own lengths
+set layer_rc [dict merge $layer_rc $level_groute_layer_rc]
 apply_layer_settings
 
 # global route on M2 to M7; M8 and M9 carry the supply mesh only
@@ -16,20 +19,28 @@ global_route -allow_congestion -congestion_iterations 100 \
 estimate_parasitics -global_routing
 report_stage groute
 
-# repair on the global routes only where the tree's margins did not hold
-if {[worst_slack -max -scene slow] < 0 || [worst_slack -min -scene fast] < 0} {
-    global_route -start_incremental
-    repair_timing -setup -setup_margin $level_route_setup_margin
-    repair_timing -hold -hold_margin $level_route_hold_margin -setup_margin $level_route_setup_margin
-    detailed_placement
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-    report_stage groute_repair
-}
+# setup and hold on the global routes; repair_design is left out here, since on global routes it buffers
+# every net over a slice for crosstalk (15,000 buffers), which no limit asks for
+global_route -start_incremental
+repair_timing -setup -setup_margin $level_route_setup_margin
+repair_timing -hold -hold_margin $level_route_hold_margin -setup_margin $level_route_setup_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage groute_repair
 
 # the routed netlist's slack on global-route estimates, for the fit against extraction at the final stage
 write_endpoint_slacks $build_dir/route/groute_slack.txt
 
 detailed_route -bottom_routing_layer $level_min_layer -top_routing_layer $level_max_layer \
     -output_drc $build_dir/route/drc.rpt
+# lengths by layer of both routes of every net, and the clock nets, for the per-layer fit against extraction
+report_wire_length -net * -global_route -detailed_route -verbose -file $build_dir/route/wire_lengths.txt
+set file [open $build_dir/route/clock_nets.txt w]
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        puts $file [$net getName]
+    }
+}
+close $file
 write_db $build_dir/route/route.odb

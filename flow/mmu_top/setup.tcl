@@ -29,7 +29,7 @@ set level_scan_chains 4
 
 # placement
 set level_place_density 0.60
-set level_place_setup_margin 0
+set level_place_setup_margin 80
 set level_max_fanout 24
 
 # global route: the platform's capacity cut on every signal layer
@@ -40,9 +40,10 @@ set level_clock_root BUFx12f_ASAP7_75t_L
 set level_clock_max_skew 25
 set level_clock_cluster_size 24
 set level_clock_cluster_diameter 40
-set level_clock_setup_margin 20
+set level_clock_setup_margin 3
 set level_clock_hold_margin 15
 set level_slice_untreed_load 100
+set level_constant_net_length 80
 
 # route: repair on global routes, and the fit of their estimates against extraction on the latest endpoints
 set level_route_setup_margin 0
@@ -65,6 +66,25 @@ set level_power_activity 0.1
 set level_sram_mw 8.0
 set level_slice_mw 20.0
 set level_feed_size 1.6
+
+# wire values fitted against extraction of the routed top (make rc-fit-top), kohm/um and fF/um: placement and the tree take
+# the fit on the detailed route's lengths, the global route the fit on its own lengths
+set level_layer_rc {
+    M2 {0.0297 0.1582}
+    M3 {0.0313 0.1639}
+    M4 {0.0181 0.1398}
+    M5 {0.0190 0.1630}
+    M6 {0.0119 0.1498}
+    M7 {0.0125 0.1584}
+}
+set level_groute_layer_rc {
+    M2 {0.0205 0.1353}
+    M3 {0.0215 0.1533}
+    M4 {0.0218 0.1425}
+    M5 {0.0191 0.1517}
+    M6 {0.0174 0.1517}
+    M7 {0.0177 0.1483}
+}
 
 set level_sdc constraints/mmu_top.func.sdc
 
