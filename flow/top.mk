@@ -24,6 +24,13 @@ $(TOP_BUILD)/report/%.png: $$(TOP_BUILD)/$$*/$$*.odb flow/mmu_top/picture.tcl
 	  PICTURE_CONGESTION=$$(test $(TOP_BUILD)/$*/congestion.rpt -nt $(TOP_BUILD)/$*/inputs.stamp 2>/dev/null && echo $(TOP_BUILD)/$*/congestion.rpt) \
 	  openroad -no_splash -exit flow/mmu_top/picture.tcl > $(@D)/$*.picture.log 2>&1 || { tail -20 $(@D)/$*.picture.log; exit 1; }
 
+# the supply straps of the final layout on M6, where they cross the SRAM row
+$(TOP_BUILD)/report/final_m6.png: $(TOP_BUILD)/final/final.odb flow/mmu_top/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/final/final.def PICTURE_LEFS="$(TOP_LEFS)" PICTURE_PNG=$@ \
+	  PICTURE_CONGESTION= PICTURE_LAYERS=M6 openroad -no_splash -exit flow/mmu_top/picture.tcl > $(@D)/final_m6.picture.log 2>&1 \
+	  || { tail -20 $(@D)/final_m6.picture.log; exit 1; }
+
 floorplan-top: $(TOP_BUILD)/floorplan/floorplan.odb
 place-top: $(TOP_BUILD)/place/place.odb
 groute-top: $(TOP_BUILD)/groute/groute.odb

@@ -28,5 +28,13 @@ if {$::env(PICTURE_CONGESTION) ne ""} {
     lappend options {Instances/StdCells/* false} {Misc/Regions true}
 }
 
+# layers named in PICTURE_LAYERS are drawn alone, supply wires included, over the blocks' outlines
+if {[info exists ::env(PICTURE_LAYERS)] && $::env(PICTURE_LAYERS) ne ""} {
+    lappend options {Instances/StdCells/* false} {Nets/* true}
+    foreach layer $::env(PICTURE_LAYERS) {
+        lappend options [list Layers/$layer true]
+    }
+}
+
 # standard cells are drawn only from about 0.25 um a pixel, hence the width
 save_image -width 1800 {*}[concat {*}[lmap option $options { list -display_option $option }]] $::env(PICTURE_PNG)
