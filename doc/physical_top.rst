@@ -7,14 +7,16 @@ row in the east part of the die, and its own logic in the channels between
 them: the port buffers, the walker, the shootdown engine, the control block
 and the east register slices. Signals route on M2 to M7, and M8 and M9 carry
 only the supply mesh. This document gives the floorplan, the pin plan, the
-channel plan, the power grid and the clock plan, and derives their sizes. The
-scripts that build it are ``flow/mmu_top/*.tcl``, and ``make floorplan-top``,
-``place-top``, ``groute-top``, ``report-top`` and ``picture-top`` run them.
+channel plan, the power grid, the clock tree, the wire values and the stage
+margins, and derives their sizes. The scripts that build it are
+``flow/mmu_top/*.tcl``, and ``make floorplan-top``, ``place-top``,
+``cts-top``, ``route-top``, ``final-top``, ``gds-top``, ``power-top`` and
+``signoff-top`` run them in that order.
 
-All sizes below were taken with the slice's views of its layout through
-global route with ``PMT_DEPTH`` 6 (the slice's run L11), a block of 179.226
-by 71.28 um. The scripts read every size from the LEF views at run time, so
-the figures follow the slice when its routed views arrive.
+The sizes below were first taken with the slice's views of its layout through
+global route (its run L11), a block of 179.226 by 71.28 um. The scripts read
+every size from the LEF views at run time, and the slice's routed views have
+the same outline.
 
 Floorplan
 ---------
@@ -311,15 +313,45 @@ layer to the next. The vias from M6 to M7 have a cut pitch of 0.078 um and
 those from M8 to M9 one of 0.114 um, because the default via arrays above M6
 break the kit's cut spacing. The SRAMs' M4 bars take the M5 straps that cross
 them, and the slices' M6 pins the M7 straps. The M9 straps are the block's
-supply pins. The feed points planned for the static IR analysis are the
-crossings of M9 and M8 straps of the same net on a 43.2 um grid, every second
-crossing, which stands for a bump array of that pitch. The IR budget of the
-top is 2.0% of the supply, with 8 mW for each table SRAM. The drop has not
-been analysed yet. That analysis needs a resistance on M8 and M9, which the
-platform leaves at 0 (set_layer_rc with the extraction rules' 8.4e-3 and
-8.9e-3 ohm per square).
+supply pins.
 
-Clock plan
+M6 is kept free of straps over the SRAM row and 5.4 um beside it, for the
+channels that cross the row, except for one strap pair in four: eight pairs
+at 21.6 um cross the row. M5 and M7 both run up the die, so without M6 the
+row is fed only along its thin M5 straps from its ends, 83 um from its
+middle, and the SRAM supply pins then dropped 106 mV. The eight pairs take
+about 100 of the 2,600 M6 tracks over the row.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The top's share of the drop is 2.0% of the supply (14 mV of 0.7 V at TT). The
+supply is fed at the crossings of M9 and M8 straps of the same net on a
+43.2 um grid, every second crossing, which stands for a bump array of that
+pitch (72 points a net). ``make power-top`` analyses the drop with these feed
+points at the typical corner. The resistance of M8, M9, V7 and V8, which the
+platform leaves at 0, is set to the extraction rules' 8.4e-3 and 8.9e-3 ohm
+per um and the platform's 8.2e-3 and 6.3e-3 ohm a cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power
+   * - table SRAMs
+     - 8 mW each, the specification's figure
+   * - each slice
+     - 20 mW: four way SRAMs at 3 mW and its cells at the top's rate per
+       cell, an estimate until the slice's own sign-off run gives its power
+   * - the top's cells
+     - at an activity of 0.1
+
+The worst drop is 5.77 mV (0.82%) on VDD and 5.36 mV (0.77%) on VSS. The
+whole sign-off run, with its own workload power and feed, read 8.14 mV
+(1.16%) on the layout of its first run. Both are estimates, since the slice's
+power is.
+
+Clock tree
 ----------
 
 The clock enters on the north edge at x = 203.8 um, between the slice column
@@ -327,42 +359,168 @@ and the SRAM row. Most of the top's own registers are in the east register
 slices, which placement puts in the north and south strips between the
 slices and the east pins, and the rest in the walker and the control block
 around the row. The slices' ``clk`` pins stand on each slice's north edge at
-x = 103.1 um. Each slice gets an early branch of its own, driven ahead of the
-top's register tree by the slice's insertion delay at each corner (230 ps at
-SS, 160 ps at TT and 115 ps at FF, the targets of the physical plan, section
-Clock), so that the registers on both sides of the slice boundary are
-balanced. The SRAM clock pins are taken off the tree while it is built and
-hung on the register tree afterwards, because a macro tree of its own clocked
-the SRAMs far ahead of their registers. The tree is planned on M5 and built
-from the clock cells of the cell lists.
+x = 103.1 um.
 
-.. list-table:: Distance from the clock pin (``floorplan/clock_plan.txt``)
+The tree builder takes each slice's ``clk`` pin as a sink whose insertion
+delay is the clock tree path of the slice's timing view, so each slice gets a
+branch of its own that reaches its pin that much ahead of the top's
+registers (DR-10). The top's tree is therefore as deep as the slice's
+insertion delay and the longest branch together: 379 ps at SS, against about
+290 ps for the top's registers alone. A view taken before the slice has a
+tree carries its whole clock net (about 2 pF) on the pin and no insertion
+delay; the clock stage then hangs the slices on the root, and no timing on
+such views is meaningful. The tree is built from the clock cells of the cell
+lists (LVT buffers, BUFx12f at the root), with a skew limit of 25 ps, clusters
+of at most 24 sinks within 40 um, wires estimated at M5's values, and no copies
+of clock gates, so that the constraints still find the one gate of
+``ctl_clk``.
+
+The SRAM clock pins are taken off the net while the tree is built, because a
+macro tree of their own clocked them far ahead of their registers. Each then
+gets a twin of the nearest ungated leaf buffer, fed from the same net and
+placed at its pin.
+
+.. list-table:: Clock arrival after extraction (ps), from ``build/flow/mmu_top/final/clock_tree.txt``
    :header-rows: 1
 
-   * - Sink
-     - Branch
-     - Manhattan distance (um)
+   * - Pin
+     - SS
+     - FF
+     - TT
+   * - top registers, mean
+     - 378.8
+     - 234.5
+     - 286.9
    * - ``u_slice0/clk`` to ``u_slice3/clk``
-     - early
-     - 102, 185, 267, 350
-   * - ``u_directory.u_ram/clk``
-     - register tree
-     - 97
-   * - ``u_leaf0.u_ram/clk`` to ``u_leaf3.u_ram/clk``
-     - register tree
-     - 139, 151, 192, 204
+     - 185.4 to 201.2
+     - 119.0 to 133.7
+     - 143.2 to 158.2
+   * - early branch (register mean less slice pin)
+     - 178 to 193
+     - 101 to 115
+     - 129 to 144
+   * - slice insertion delay (physical plan, section Clock)
+     - 203
+     - 120
+     - 150
+   * - table SRAMs
+     - 420.6 to 439.8
+     - 253.2 to 272.3
+     - 314.0 to 333.1
 
-The branch to ``u_slice3`` is the longest, so the slices' insertion target
-and that branch together set the latest point of the top's tree from which
-the slices can still be driven early. The tree is not built yet.
+The slices' registers come 10 to 25 ps after the top's at SS and 5 to 20 ps
+at FF. The SDC is read again once the tree is built (``clock_tree_built``),
+so that the port budgets count from the registers' mean arrival, and setup
+and hold are then repaired.
+
+Wire values
+-----------
+
+The estimates of placement, the tree and global route take per-layer values
+fitted against extraction of the routed top (``make rc-fit-top``): a
+least-squares fit over the 34,510 signal nets with more than 1 um of wire,
+of each net's extracted capacitance (to ground and coupled) against its
+length on each layer, and of its resistance against its lengths and vias.
+Placement and the tree take the fit on the detailed route's lengths, global
+route the fit on its own, longer lengths. The via terms came out near 0 ohm,
+so the platform's via values stay.
+
+.. list-table:: Fitted values (R in ohm/um, C in fF/um)
+   :header-rows: 1
+
+   * - Layer
+     - R, drawn wires
+     - C, drawn wires
+     - R, global routes
+     - C, global routes
+     - platform's R and C
+   * - M2
+     - 29.7
+     - 0.158
+     - 20.5
+     - 0.135
+     - 46.2, 0.185
+   * - M3
+     - 31.3
+     - 0.164
+     - 21.5
+     - 0.153
+     - 36.3, 0.154
+   * - M4
+     - 18.1
+     - 0.140
+     - 21.8
+     - 0.143
+     - 20.3, 0.189
+   * - M5
+     - 19.0
+     - 0.163
+     - 19.1
+     - 0.152
+     - 19.3, 0.172
+   * - M6
+     - 11.9
+     - 0.150
+     - 17.4
+     - 0.152
+     - 11.9, 0.176
+   * - M7
+     - 12.5
+     - 0.158
+     - 17.7
+     - 0.148
+     - 12.5, 0.147
+
+On the same routed netlist, the global-route slack of the 2,000 latest setup
+endpoints at SS lies within 30 ps of their extracted slack for 97.4% of them
+(target 95%), with a mean difference of +9.2 ps and a spread of 10.6 ps. With
+the platform's values it was 75.0%, with a mean of -13.9 ps. A second fit on
+the layout that the first fit gave moves the capacitances by up to 9% (M2,
+0.172 fF/um); the values above are kept, since they meet the target.
+
+Stage margins
+-------------
+
+Each stage repairs setup to a margin of 1 to 1.5 times the slack that the
+next stage loses. The losses are those of the current layout, WNS at SS at
+the end of one stage against the next stage's reading before its own repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS at its end (ps)
+     - Lost to the next stage (ps)
+     - Setup margin (ps)
+   * - placement
+     - +87.9
+     - 61.3, to the tree (ideal to propagated clocks)
+     - 80
+   * - clock tree and repair
+     - +11.2
+     - 2.9, to global route
+     - 3
+   * - global route and repair
+     - +8.4
+     - -5.0, gained at extraction
+     - 0
+   * - final, extracted
+     - +13.4
+     -
+     -
+
+Most of the loss to the tree is on the slice boundary: before the tree the
+slices' clock pins are ideal, while their views count their own insertion
+delay, so paths out of a slice read late and paths into it early until the
+early branches exist. Hold is repaired to 15 ps after the tree and 10 ps on
+the global routes, and reads +10.0 ps at FF once extracted.
 
 Status
 ------
 
-Global route of the top ends with no overflow. Setup at SS meets with 7.9 ps
-to spare and hold at FF misses by 6.2 ps at one input, both with ideal clocks,
-with the slice's views of its layout through global route and the SRAMs'
-typical-only views, so every timing figure here is an estimate. The record
-"Top, on the slice's own views" lists the latest paths. Still to come are the
-slice's routed views, the clock tree, hold repair, detailed routing and the
-IR analysis.
+The top reaches a filled, routed GDS with no router violation, the slice's
+own layout merged in, and setup of +13.4 ps and hold of +10.0 ps on the
+flow's extraction. Global route leaves 3 gcell edges over the capacity that
+it keeps free for detailed routing, all within its reserve. The SRAMs'
+timing views are typical only, so every figure that touches them is an
+estimate. The sign-off runs and what they found are in the run records.
