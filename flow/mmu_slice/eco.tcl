@@ -1,5 +1,12 @@
-# hold on extracted wires: the estimates leave a few ends at the fast corner some ps short of sign-off's reading
 global_route -start_incremental
+
+# sign-off reads slew on the scan enable nets too, which the functional constraints hold constant,
+# so the design repair runs with them free
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+read_constraints
+
+# hold on extracted wires: the estimates leave a few ends at the fast corner some ps short of sign-off's reading
 repair_timing -setup -setup_margin $level_route_setup_margin
 repair_timing -hold -hold_margin $level_route_hold_margin
 detailed_placement
