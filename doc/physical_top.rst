@@ -346,7 +346,7 @@ per um and the platform's 8.2e-3 and 6.3e-3 ohm a cut.
    * - the top's cells
      - at an activity of 0.1
 
-The worst drop is 5.77 mV (0.82%) on VDD and 5.36 mV (0.77%) on VSS. The
+The worst drop is 6.02 mV (0.86%) on VDD and 4.77 mV (0.68%) on VSS. The
 whole sign-off run, with its own workload power and feed, read 8.14 mV
 (1.16%) on the layout of its first run. Both are estimates, since the slice's
 power is.
@@ -365,7 +365,7 @@ The tree builder takes each slice's ``clk`` pin as a sink whose insertion
 delay is the clock tree path of the slice's timing view, so each slice gets a
 branch of its own that reaches its pin that much ahead of the top's
 registers (DR-10). The top's tree is therefore as deep as the slice's
-insertion delay and the longest branch together: 379 ps at SS, against about
+insertion delay and the longest branch together: 365 ps at SS, against about
 290 ps for the top's registers alone. A view taken before the slice has a
 tree carries its whole clock net (about 2 pF) on the pin and no insertion
 delay; the clock stage then hangs the slices on the root, and no timing on
@@ -388,28 +388,28 @@ placed at its pin.
      - FF
      - TT
    * - top registers, mean
-     - 378.8
-     - 234.5
-     - 286.9
+     - 365.4
+     - 227.2
+     - 277.4
    * - ``u_slice0/clk`` to ``u_slice3/clk``
-     - 185.4 to 201.2
-     - 119.0 to 133.7
-     - 143.2 to 158.2
+     - 178.1 to 185.9
+     - 114.6 to 119.7
+     - 137.6 to 143.3
    * - early branch (register mean less slice pin)
-     - 178 to 193
-     - 101 to 115
-     - 129 to 144
-   * - slice insertion delay (physical plan, section Clock)
-     - 203
-     - 120
-     - 150
+     - 179.5 to 187.3
+     - 107.5 to 112.6
+     - 134.1 to 139.8
+   * - slice insertion delay, from its routed layout
+     - 188.3
+     - 110.4
+     - 138.0
    * - table SRAMs
-     - 420.6 to 439.8
-     - 253.2 to 272.3
-     - 314.0 to 333.1
+     - 388.4 to 408.6
+     - 238.7 to 248.8
+     - 293.1 to 306.9
 
-The slices' registers come 10 to 25 ps after the top's at SS and 5 to 20 ps
-at FF. The SDC is read again once the tree is built (``clock_tree_built``),
+The slices' registers come 1 to 9 ps after the top's at SS and within 3 ps of
+them at FF. The SDC is read again once the tree is built (``clock_tree_built``),
 so that the port budgets count from the registers' mean arrival, and setup
 and hold are then repaired.
 
@@ -418,7 +418,7 @@ Wire values
 
 The estimates of placement, the tree and global route take per-layer values
 fitted against extraction of the routed top (``make rc-fit-top``): a
-least-squares fit over the 34,510 signal nets with more than 1 um of wire,
+least-squares fit over the 35,053 signal nets with more than 1 um of wire,
 of each net's extracted capacitance (to ground and coupled) against its
 length on each layer, and of its resistance against its lengths and vias.
 Placement and the tree take the fit on the detailed route's lengths, global
@@ -472,18 +472,18 @@ so the platform's via values stay.
      - 12.5, 0.147
 
 On the same routed netlist, the global-route slack of the 2,000 latest setup
-endpoints at SS lies within 30 ps of their extracted slack for 97.4% of them
-(target 95%), with a mean difference of +9.2 ps and a spread of 10.6 ps. With
-the platform's values it was 75.0%, with a mean of -13.9 ps. A second fit on
-the layout that the first fit gave moves the capacitances by up to 9% (M2,
+endpoints at SS lies within 30 ps of their extracted slack for 98.2% of them
+(target 95%), with a mean difference of +2.7 ps and a spread of 10.9 ps. With
+the platform's values it was 75.0%, with a mean of -13.9 ps. Fits on the
+layouts that the fitted values gave move the capacitances by up to 9% (M2,
 0.172 fF/um); the values above are kept, since they meet the target.
 
 Stage margins
 -------------
 
 Each stage repairs setup to a margin of 1 to 1.5 times the slack that the
-next stage loses. The losses are those of the current layout, WNS at SS at
-the end of one stage against the next stage's reading before its own repair.
+next stage loses. A loss is the WNS at SS at the end of one stage against the
+next stage's reading before its own repair.
 
 .. list-table::
    :header-rows: 1
@@ -493,34 +493,37 @@ the end of one stage against the next stage's reading before its own repair.
      - Lost to the next stage (ps)
      - Setup margin (ps)
    * - placement
-     - +87.9
-     - 61.3, to the tree (ideal to propagated clocks)
+     - +84.9
+     - 72.6, to the tree (ideal to propagated clocks)
      - 80
    * - clock tree and repair
-     - +11.2
-     - 2.9, to global route
-     - 3
+     - +24.0
+     - 16.4, to global route
+     - 6
    * - global route and repair
-     - +8.4
-     - -5.0, gained at extraction
+     - +7.3
+     - -11.1, gained at extraction
      - 0
    * - final, extracted
-     - +13.4
+     - +18.4
      -
      -
 
 Most of the loss to the tree is on the slice boundary: before the tree the
 slices' clock pins are ideal, while their views count their own insertion
 delay, so paths out of a slice read late and paths into it early until the
-early branches exist. Hold is repaired to 15 ps after the tree and 10 ps on
-the global routes, and reads +10.0 ps at FF once extracted.
+early branches exist. Placement's margin of 80 ps is 1.1 times that loss. The
+loss from the tree to global route was 2.9, 5.0 and 16.4 ps in the last three
+layouts, so the tree's margin of 6 ps is 0.4 to 2.1 times it and is not yet
+settled. Hold is repaired to 15 ps after the tree and 10 ps on the global
+routes, and reads +11.9 ps at FF once extracted.
 
 Status
 ------
 
 The top reaches a filled, routed GDS with no router violation, the slice's
-own layout merged in, and setup of +13.4 ps and hold of +10.0 ps on the
-flow's extraction. Global route leaves 3 gcell edges over the capacity that
+own layout merged in, and setup of +18.4 ps and hold of +11.9 ps on the
+flow's extraction. Global route leaves 5 gcell edges over the capacity that
 it keeps free for detailed routing, all within its reserve. The SRAMs'
 timing views are typical only, so every figure that touches them is an
 estimate. The sign-off runs and what they found are in the run records.
