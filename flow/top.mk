@@ -31,6 +31,13 @@ $(TOP_BUILD)/report/final_m6.png: $(TOP_BUILD)/final/final.odb flow/mmu_top/pict
 	  PICTURE_CONGESTION= PICTURE_LAYERS=M6 openroad -no_splash -exit flow/mmu_top/picture.tcl > $(@D)/final_m6.picture.log 2>&1 \
 	  || { tail -20 $(@D)/final_m6.picture.log; exit 1; }
 
+# the clock nets of the final layout
+$(TOP_BUILD)/report/final_clock.png: $(TOP_BUILD)/final/final.odb flow/mmu_top/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/final/final.def PICTURE_LEFS="$(TOP_LEFS)" PICTURE_PNG=$@ \
+	  PICTURE_CONGESTION= PICTURE_CLOCK=1 openroad -no_splash -exit flow/mmu_top/picture.tcl > $(@D)/final_clock.picture.log 2>&1 \
+	  || { tail -20 $(@D)/final_clock.picture.log; exit 1; }
+
 floorplan-top: $(TOP_BUILD)/floorplan/floorplan.odb
 place-top: $(TOP_BUILD)/place/place.odb
 groute-top: $(TOP_BUILD)/groute/groute.odb

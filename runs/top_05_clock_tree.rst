@@ -61,6 +61,11 @@ of the top's:
      - 239.1 to 253.8
      - 293.0 to 308.0
 
+.. image:: top_05_clock_tree.png
+   :alt: the routed top with its clock nets over the blocks: the root on the
+         north edge between the slices and the SRAM row, the branches west to
+         the slices' north edges and the tree over the strips and the row
+
 Each slice is therefore driven 178 to 193 ps ahead of the top's registers at
 SS, 101 to 115 ps at FF and 129 to 144 ps at TT. The top's tree is 379 ps
 deep at SS, about 90 ps deeper than a tree without the slices (289 to 296 ps),

@@ -36,5 +36,10 @@ if {[info exists ::env(PICTURE_LAYERS)] && $::env(PICTURE_LAYERS) ne ""} {
     }
 }
 
+# with PICTURE_CLOCK set, the clock nets alone are drawn on every layer, over the cells
+if {[info exists ::env(PICTURE_CLOCK)] && $::env(PICTURE_CLOCK) ne ""} {
+    lappend options {Layers/* true} {Nets/* false} {Nets/Clock true}
+}
+
 # standard cells are drawn only from about 0.25 um a pixel, hence the width
 save_image -width 1800 {*}[concat {*}[lmap option $options { list -display_option $option }]] $::env(PICTURE_PNG)
