@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Per-layer wire values of the top, fitted against its extraction by least squares."""
 import argparse
 import collections
 
@@ -70,7 +69,7 @@ def fit(routes, route, nets, capacitance, resistance):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="per-layer wire values fitted against extraction by least squares")
     parser.add_argument("--lengths", required=True)
     parser.add_argument("--spef", required=True)
     parser.add_argument("--clock-nets", required=True)
