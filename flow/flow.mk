@@ -9,7 +9,8 @@ FORCE:
 
 # a design's RTL and macros, as its design description lists them
 level_rtl = $(shell python3 -c 'import json, glob; d = json.load(open("designs/$(1).json")); print(" ".join(f for p in d["files"] for f in sorted(glob.glob(p))))')
-level_macros = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["macros"]))')
+# the kit's SRAMs among them; hardened partitions come with views of their own
+level_macros = $(shell python3 -c 'import json; print(" ".join(m for m in json.load(open("designs/$(1).json"))["macros"] if m.startswith("fakeram")))')
 
 # a stamp holds the hash of its inputs and is rewritten only when that changes, so stages redo on content, not dates
 define update_stamp
