@@ -1,6 +1,8 @@
 const
   PMT_DEPTH: 2;
   SKID_DEPTH: 2;
+  -- s4 and the fabric together hold this many reads and writes without a
+  -- response
   ISSUE_DEPTH: 2;
   WRITE_ISSUE_DEPTH: 1;
   WRITE_QUEUE: 2;
