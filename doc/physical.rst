@@ -7,8 +7,8 @@ against the south edge, the cluster port on the west edge, the fabric port and
 the walker, fill, shootdown and status ports on the east edge, and clock,
 reset, test and scan on the north edge. Signals use M2 to M6, and the slice's
 supply pins are its M6 straps. The figures below are those of the current
-layout through global route (runs table, run L13), on the RTL of 6d84082 with
-``PMT_DEPTH`` 6.
+routed layout (runs table, run L17), on the RTL of 0ebf1c3 with
+``PMT_DEPTH`` 6. The floorplan's sizes have not changed since run L13.
 
 Technology setup
 ----------------
@@ -114,12 +114,110 @@ SRAMs. The taller slice also brings the die nearer the outline of 1.2 to 1:
 four slices of 71.28 um and three channels of 12 um give a die about 321 um
 tall.
 
-The placement stage aims at a setup margin of 50 ps at the slow corner. That
-is the slack lost from placement to global route with no margin (49 ps, run
-L10). With the margin the loss fell to 22 to 23 ps (runs L11 and L13), so the
-margin is now over twice the loss, above the target of 1 to 1.5 times; it is
-to be set again from the routed runs. The margins of the later stages are
-open.
+Each stage that repairs setup aims at a margin over 0 ps at the slow corner,
+sized to the slack that the next stage loses. The target is 1 to 1.5 times
+that loss. The table gives the setup slack at the slow corner as each stage
+ends and as the next one first reads it: run L14 with the platform's wire
+values, and runs L16 and L17 with the fitted ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Reading
+     - L14 (ps)
+     - L16 (ps)
+     - L17 (ps)
+     - Margin (ps)
+   * - placement
+     - placement estimates, ideal clock
+     - +68.3
+     - +62.9
+     - +64.7
+     - 50
+   * - clock tree
+     - placement estimates, propagated clock, before repair
+     - +16.8
+     - +24.5
+     - +35.2
+     -
+   * - clock tree
+     - after setup and hold repair
+     - +17.8
+     - +0.6
+     - +19.3
+     - 30
+   * - global route
+     - global-route estimates
+     - -31.9
+     - +22.4
+     - +24.2
+     - none
+   * - detailed route
+     - extracted by the flow, before repair
+     - +11.3
+     - +17.9
+     - +26.9
+     -
+   * - detailed route
+     - extracted by the flow, after repair
+     -
+     - +17.2
+     - +26.8
+     - 10
+   * - extraction
+     - sign-off
+     - +27.1
+     - +16.3
+     - +27.6
+     -
+
+.. list-table:: Slack lost to the next stage (ps)
+   :header-rows: 1
+
+   * - From
+     - To
+     - L14
+     - L16
+     - L17
+     - Margin over the loss, L16 and L17
+   * - placement
+     - clock tree
+     - 51.5
+     - 38.4
+     - 29.5
+     - 1.3 and 1.7
+   * - clock tree
+     - global route
+     - 49.7
+     - -21.8
+     - -4.9
+     - no loss
+   * - global route
+     - detailed route
+     - -43.2
+     - 4.5
+     - -2.7
+     - no margin, none needed
+   * - detailed route
+     - sign-off extraction
+     - -15.8
+     - 0.9
+     - -0.8
+     - no loss beyond 1 ps
+
+A negative loss is a gain. With the fitted values the placement margin of
+50 ps is 1.3 and 1.7 times the loss to the tree, about the upper end of the
+target, and stays until more runs narrow the loss. Global route no longer
+loses slack against the tree (with the platform's values it lost 49.7 ps,
+run L14), so the tree's stage needs no margin for the wires that follow. Its
+30 ps serve the hold repair in the same stage instead, which takes setup
+slack where cells make room for hold buffers. In run L17 setup repair reached
++38.5 ps, and the 2,520 hold buffers that followed took it back to +19.3 ps.
+The later stages lose under 5 ps each. The repair on extracted wires
+keeps 10 ps because of hold, not setup: sign-off read 2.4 to 8 ps less hold
+than the flow in runs L15 to L17, because the two count input delays from
+different registers near the mean clock arrival.
 
 Floorplan
 ---------
@@ -176,7 +274,8 @@ on M6 and overflowed there (run L8 in the runs table shows the change).
      - room for about five hold buffers on each of the 44 input pins of
        every SRAM, about 20 um2 an SRAM
    * - M6 strap keep-out
-     - the SRAM row, 62.3 to 117.0 um wide and up to 44.5 um high
+     - the SRAM row, 62.3 to 117.0 um wide and up to 44.5 um high, but
+       for one strap pair in two
      - M6 over the SRAMs carries the W and R datapaths and the lookup wires
 
 Pin plan
@@ -276,41 +375,77 @@ Power grid
      - vertical straps, VDD and VSS 0.072 um apart
      - 0.12
      - 5.4
+   * - M5 over the SRAMs
+     - vertical straps, VDD and VSS 0.072 um apart
+     - 0.12
+     - 1.35
    * - M6
      - horizontal straps, VDD and VSS 0.096 um apart; the slice's supply pins
      - 0.288
      - 5.4
 
-The M5 straps run over the SRAMs and join their M4 supply bars. No M6 strap
-crosses the SRAM row; the cells beside and between the SRAMs reach the M6
-straps through the M5 straps. The top joins the slice's M6 pins from its M7
-straps. The static drop may be at most 1.0% of the supply in the slice, with
-3 mW for each way SRAM; it has not been analysed yet.
+The M5 straps run over the SRAMs at a quarter of the core's pitch and join
+their M4 supply bars. Three M6 strap pairs, one in two, cross the SRAM row at
+about 12, 23 and 34 um above the south core edge and join those M5 straps;
+the others stop at the row. That costs about 32 of the 656 M6 tracks over the
+SRAMs. The cells beside and between the SRAMs reach the M6 straps through
+the M5 straps. The top joins the slice's M6 pins from its M7 straps.
+
+The static drop may be at most 1.0% of the supply in the slice, with 3 mW
+for each way SRAM. With no M6 strap over the row, the SRAMs were fed only
+down their M5 straps from the row's top, and sign-off read 32.7% on VDD and
+20.7% on VSS at ways 0 and 1 (run L16). The crossing pairs and the denser M5
+took the flow's own estimate of the worst drop from 62% to 0.7% on VDD, and
+sign-off now reads 0.50% on VDD and 0.48% on VSS, at a clock buffer beside
+the row (run L17).
 
 Clock
 -----
 
-The slice's clock tree is not built yet. Its insertion delay targets, from
-the pin ``clk`` to the register clock pins, are set so that the top can
-drive each slice early by that amount:
+The tree is built after placement from the LVT clock buffers of the
+generated list (BUFx4 to BUFx12f, no inverters, so every net carries the clock
+upright), with a BUFx12f at the root. It is priced with M5's wire values and
+routed on M4 and M5. It aims at 40 ps of slew at the register clock pins and
+at most 30 ps of skew at the slow corner. The RTL's clock gates take the LVT
+ICG of the same drive, and their branches are balanced against the ungated
+ones. Run L17 has 398 tree buffers in up to seven levels.
+
+The four way SRAMs leave the clock net while the tree is built, because the
+tree builder would give them a tree of their own, clocked ahead of the
+registers. Each is then hung on the register tree beside the leaf whose
+buffer stands nearest its clock pin, through a copy of that leaf buffer
+driven from the same net. The SRAM's clock pin carries 25 fF, and on the leaf
+itself it slowed the leaf's edges to 58.6 ps at the typical corner, against
+sign-off's 60 ps (run L15). With its own buffer the worst clock pin of the
+slice reads 41.1 ps at the typical corner at sign-off (run L17). The SRAMs ask 50 ps of hold at
+every input, and hold repair adds the delay.
+
+The insertion delay is the mean arrival of the clock at the register clock
+pins, measured from the pin ``clk`` on the extracted routed layout. It is the
+slice's insertion delay target, by which the top drives each slice's ``clk``
+pin early:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - Target (ps)
+     - Planned estimate (ps)
    * - slow
+     - 189
      - 230
    * - typical
+     - 140
      - 160
    * - fast
+     - 113
      - 115
 
-They assume a tree of four buffer levels of LVT clock cells routed on M5 over
-a block of 178 by 70 um, with one clock gate level, and scale with the
-corners' cell delays (fast about half of slow). They are estimates until the
-slice's first clock tree is measured. The SRAM clock pins are to be hung on
-the register tree, not on a tree of their own.
+The figures are sign-off's mean arrivals on run L17 (the flow's own
+extraction reads 188, 138 and 110 ps). The skew between registers is 19 ps
+and the port registers lie within 11 ps of the mean at every corner. After
+the tree the constraints are read again with the database marked as having
+a tree, so the port budgets count from the tree's mean arrival.
 
 Port budgets
 ------------
@@ -408,36 +543,53 @@ Layers and wires
 ----------------
 
 The slice routes signals on M2 to M6; M1 is used inside cells only. M7 and
-above are left to the top. The first per-layer values for placement and
-global-route estimates are those of the platform's ``setRC.tcl``, which the
-platform fitted on the aes, cva6, ibex and riscv32i designs. The fit against
-extraction on this block is to be made on routed runs.
+above are left to the top. Clock wires are routed on M4 and M5.
+
+The per-layer values of the estimates are fitted against extraction of the
+routed slice with the platform's rules (run L15 in the runs table).
+Placement and the clock tree estimate wires from placement, so they take the
+values fitted on the detailed route's lengths, which are the wires' own. The
+global route runs short nets through gcell centres and so reads longer wires,
+most on M3, and its estimates take the values fitted on its own lengths. With
+them, 99.8% of the 2,000 worst setup endpoints of run L17 read within 30 ps of
+extraction at global route, against the target of 95%. Vias keep the
+platform's values.
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
-     - R (ohm/um)
+     - Placement and tree: R (ohm/um)
      - C (fF/um)
-   * - M1
-     - 70.4
-     - 0 (the platform's fit gave a negative value)
+     - Global route: R (ohm/um)
+     - C (fF/um)
    * - M2
-     - 46.2
-     - 0.185
+     - 29.7
+     - 0.201
+     - 18.0
+     - 0.175
    * - M3
-     - 36.3
-     - 0.154
+     - 31.3
+     - 0.166
+     - 18.6
+     - 0.076
    * - M4
-     - 20.3
-     - 0.189
+     - 18.1
+     - 0.204
+     - 16.2
+     - 0.192
    * - M5
-     - 19.3
-     - 0.172
+     - 19.0
+     - 0.140
+     - 19.5
+     - 0.126
    * - M6
      - 11.9
-     - 0.176
+     - 0.175
+     - 14.4
+     - 0.173
 
-Signal wires are estimated at the mean of M2 to M6 (26.8 ohm/um, 0.175
-fF/um) and clock wires at M5's values. Global route takes 25% of the capacity
-of every signal layer for pin access and detailed routing.
+M1 keeps the platform's 70.4 ohm/um and no capacitance. Signal wires are
+estimated at the mean of M2 to M6 (22.0 ohm/um, 0.177 fF/um at placement) and
+clock wires at M5's values. Global route takes 25% of the capacity of every
+signal layer for pin access and detailed routing.

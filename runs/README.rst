@@ -4,10 +4,11 @@ Runs
 Each row is one run of the flow. Slack is setup at the slow corner and hold at
 the fast corner, with the SDC's 5% derates and uncertainty, on ideal clocks
 and estimated wires (placement estimates at placement, global-route
-estimates at global route). Cells and area are the level's own standard cells
-without taps and fill, and utilization adds the SRAMs. No run has reached
-detailed routing, so no DRC count exists yet. Records of the runs that
-decided something are linked in the last column.
+estimates at global route). Routed runs give sign-off's slack instead, on
+extracted wires with propagated clocks, over every corner. Cells and area are
+the level's own standard cells without taps and fill, and utilization adds
+the SRAMs. Records of the runs that decided something are linked in the last
+column.
 
 Synthesis
 ---------
@@ -213,6 +214,77 @@ Slice layout
      - 3
      - :doc:`slice_congestion`
 
+Slice routing and sign-off
+--------------------------
+
+Overflow is that of the global route. DRC counts the router's violations at
+the end of detailed route, and sign-off's DRC and routing checks found none
+beyond the kit's stock markers in these runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Stage
+     - Cells
+     - Area (um2)
+     - Util.
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Record
+   * - L14
+     - clock tree, detailed route, fill, GDS and views
+     - sign-off, FAIL
+     - 33,748
+     - 5,624.2
+     - 57.0%
+     - +27.1
+     - 0
+     - -7.3
+     - 22
+     - 0
+     - :doc:`slice_route_signoff`
+   * - L15
+     - setup and hold repaired on extracted wires after route
+     - sign-off, FAIL
+     - 34,688
+     - 5,694.0
+     - 57.5%
+     - +25.8
+     - 0
+     - +2.0
+     - 22
+     - 0
+     - :doc:`slice_route_signoff`
+   * - L16
+     - fitted wire values, SRAM clock buffers, clock wires on M4 and M5
+     - sign-off, FAIL
+     - 35,051
+     - 5,724.6
+     - 57.8%
+     - +16.3
+     - 0
+     - +7.4
+     - 8
+     - 0
+     - :doc:`slice_route_signoff`, :doc:`slice_rc_fit`
+   * - L17
+     - M6 pairs and dense M5 over the SRAM row, slew repair of the scan enable
+     - sign-off, FAIL (testbench coverage and mutants only)
+     - 34,572
+     - 5,689.2
+     - 57.5%
+     - +27.6
+     - 0
+     - +6.7
+     - 7
+     - 0
+     - :doc:`slice_route_signoff`
+
 Equivalence
 -----------
 
@@ -271,10 +343,11 @@ Notes
 
 Runs L1 to L9 are on the RTL of 682e627 and the edits that followed it up to
 98c3daa, with ``PMT_DEPTH`` 8; their cell counts move with those edits. The
-current layout is L13: 179.23 by 71.28 um, SLVT share 6.8%, four chains of
-2,125 to 2,126 flip-flops, no answer yet from the equivalence check, and
-its picture is ``slice_groute.png``.
+current layout is L17: 179.23 by 71.28 um, routed, SLVT share 7.1% of the
+final netlist, four chains of 2,125 to 2,126 flip-flops, and its picture is
+``slice_final.png`` (cells only). ``slice_groute.png`` shows run L13 after
+global route.
 
-.. image:: slice_groute.png
-   :alt: the slice after global route: way SRAMs in the middle of the south
-         edge, M6 straps beside and above them, pins on all four edges
+.. image:: slice_final.png
+   :alt: the routed slice of run L17, cells only: way SRAMs in the middle of
+         the south edge, the pin channels beside them
