@@ -104,7 +104,7 @@ $(TOP_BUILD)/final/final.gds: $(TOP_BUILD)/final/final.def flow/mmu_top/gds.py $
 gds-top: $(TOP_BUILD)/final/final.gds
 
 # the whole sign-off of the top, one run at a time on the machine; the slice's own run must have passed first
-signoff-top: $(TOP_BUILD)/final/final.gds
+signoff-top: $(TOP_BUILD)/final/final.gds $(TOP_BUILD)/power/ir.txt $(TOP_BUILD)/final/rc_fit.tcl
 	@mkdir -p $(BUILD)/signoff
 	flock /var/cache/kumasi/signoff.lock signoff run signoff/mmu_top.toml --out $(BUILD)/signoff/mmu_top
 
