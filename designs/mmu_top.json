@@ -22,7 +22,19 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=resets",
+      "+test=shootdown",
+      "+test=ecc",
+      "+test=pmt_full",
+      "+test=fill_race",
+      "+test=shared_tables",
+      "+test=ordering"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/mmu_tb_model.sv",
