@@ -396,7 +396,7 @@ Shootdown protocol
    broadcast its fill.
 2. The top raises ``sd_req`` with the range.
 3. Each slice stops lookup, lets its pipeline drain into the east port or its
-   pending-miss table, finishes or drops its pending way writes, clears its
+   pending-miss table, performs its queued way writes, clears its
    held fill, flips its epoch, scans its 256 sets and invalidates every way
    entry of ``sd_pid`` with ``sd_first <= vpn <= sd_last``. It then sets
    ``sd_scan_done`` and resumes lookup.

@@ -229,9 +229,9 @@ these states:
 S3 places a request in the PMT when it misses, when it faults, or when it
 hits but must wait behind an older request of its order class. A miss:
 
-1. takes the translation from the fill arriving in this cycle or from the
-   held fill, if either holds a valid entry for its page, and becomes
-   translated or fault;
+1. takes the translation from the fill arriving in this cycle for its page,
+   whatever that page's status, or from the held fill if it holds a valid
+   entry for its page, and becomes translated or fault;
 2. otherwise merges onto an entry of the same ``{pid, vpn}`` whose walk-pending
    bit is set, and becomes merged;
 3. otherwise becomes walk, sets its walk-pending bit and queues a walk
@@ -257,14 +257,21 @@ departures, and when one entry is left it goes to AR and AW in turn.
 
 A miss in S3 takes the fill that arrives in the same cycle for its page
 whatever that page's status, since it could otherwise merge onto an entry
-that the same fill resolves and wait forever. A walk request already in the
+that the same fill resolves and wait forever (the pipeline model found this
+case, see the Protocol models document). S3 sees the PMT as it stands at the
+start of the cycle: an entry freed in a cycle is reused from the next, the
+entry that S3 writes is not matched by that cycle's fill, and way writes are
+queued only for entries that already waited at the start of the cycle. An
+S3 hit that finds S4 full, or taken by a PMT entry in that cycle, enters the
+PMT as translated. A walk request already in the
 walk output register is sent even when a fill resolves its entry in the
 meantime, so one extra walk can happen.
 
 Held fill and way writes
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slice holds the valid entries of the last fill in a register. S3 and
+The slice holds the valid entries of the last fill in a register. Every
+fill loads it, so a fill with no valid entry empties it. S3 and
 every new PMT entry compare against it, so a request that read the ways just
 before the fill's way write still takes the fill (DR-1). Entries whose status
 is not valid are never held. The held fill is cleared at a shootdown's epoch
@@ -356,6 +363,12 @@ When ``sd_req`` rises, the slice:
    ``pid == sd_pid`` and ``sd_first <= vpn <= sd_last`` (the set gives back
    ``vpn[7:0]``), or a nonzero syndrome;
 7. sets ``sd_scan_done`` and resumes lookup.
+
+A request taken at the flip edge counts as taken before the flip, and a copy
+counts down only while it is above zero. The slice takes no fill between
+seeing ``sd_req`` and setting ``sd_scan_done``, and the top holds fills in
+that time, because the fill path to a slice is no longer than the ``sd_req``
+path and the engine raises ``sd_req`` only when no walk is in flight.
 
 ``sd_drained`` is high while ``sd_scan_done`` is set and every copy is zero.
 One ID's responses return in order, so the copy reaches zero exactly when the

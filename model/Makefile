@@ -10,14 +10,18 @@ CFLAGS := -std=c11 -O2 -mcx16
 # written, e.g. make pipeline OFF=RESERVE_BOTH_CHANNELS
 OFF ?=
 
-.PHONY: all $(MODELS) clean
+.PHONY: all $(MODELS) clean rumur-installed
 
 all: $(MODELS)
 
 $(BUILD):
 	mkdir -p $@
 
-$(MODELS): | $(BUILD)
+# the model checker comes from Debian's package
+rumur-installed:
+	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+
+$(MODELS): rumur-installed | $(BUILD)
 	sed -e '' $(foreach name,$(OFF),-e 's/^  $(name): true;/  $(name): false;/') $@.m > $(BUILD)/$@.m
 	for name in $(OFF); do grep -q "^  $$name: false;" $(BUILD)/$@.m || { echo "$@.m has no constant $$name"; exit 1; }; done
 	rumur $(RUMUR_FLAGS) --output $(BUILD)/$@.c $(BUILD)/$@.m
