@@ -97,7 +97,8 @@ $(FLOW_BUILD)/%/correlate/fit.tcl: $(FLOW_BUILD)/%/final/final.odb flow/lib/corr
 	  grep -h "^flow:" $(@D)/$$label.log; \
 	  if [ $$label = before ]; then \
 	    python3 flow/lib/rc_fit.py --lengths $(@D)/wire_lengths.txt --spef $(@D)/extracted_before.spef \
-	      --clock-nets $(@D)/clock_nets.txt --out $@.new | tee $(@D)/fit.log || exit 1; \
+	      --clock-nets $(@D)/clock_nets.txt --out $@.new > $(@D)/fit.log || { cat $(@D)/fit.log; exit 1; }; \
+	    cat $(@D)/fit.log; \
 	  fi; \
 	done
 	mv $@.new $@
