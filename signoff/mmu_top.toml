@@ -24,6 +24,33 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains stitched by location after global placement"
 
+# the control port answers every access with OKAY, as the interface specifies
+[[allow]]
+what = "constant_output"
+names = ["ctl_axi_bresp", "ctl_axi_rresp"]
+reason = "the control port answers every access with OKAY, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["ctl_axi_araddr[0]", "ctl_axi_araddr[1]", "ctl_axi_awaddr[0]", "ctl_axi_awaddr[1]"]
+reason = "control registers are word aligned and address bits 1 to 0 are ignored, as the interface specifies"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_ctl_n"]
+modes = ["func"]
+reason = "asynchronous resets, each into a two-register synchronizer on its own domain's clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_ctl_n"]
+modes = ["shift"]
+reason = "test_mode bypasses both synchronizers in shift, and the resets are held inactive by the tester"
+
+[[retimed]]
+registers = ["u_east0.u_r.*", "u_east1.u_r.*", "u_east2.u_r.*", "u_east3.u_r.*"]
+reason = "synthesis joins the reset rlast register of each east read register with its output net, which the RTL names apart"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mmu_top.func.sdc"]
