@@ -274,7 +274,7 @@ beyond the kit's stock markers in these runs.
      - :doc:`slice_route_signoff`, :doc:`slice_rc_fit`
    * - L17
      - M6 pairs and dense M5 over the SRAM row, slew repair of the scan enable
-     - sign-off, FAIL (testbench coverage and mutants only)
+     - sign-off, OPEN (mutants and the record row pending)
      - 34,572
      - 5,689.2
      - 57.5%

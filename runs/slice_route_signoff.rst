@@ -203,6 +203,14 @@ pseudo-LRU and shootdown control. The record check asks for the slice's row
 in ``runs/signoff.csv``, which a run with ``--record`` writes once the slice
 passes.
 
+A later whole run on the same layout, after the bench had gained all eleven
+of its runs, passed coverage and 26 checks in all, with the same slack and
+drop. Mutants (20 of 30 caught) and the record row stand on the pending list:
+
+::
+
+    SIGNOFF OPEN mmu_slice (not signed off): 26 passed; open: mutants, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 What was not checked
 --------------------
 
