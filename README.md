@@ -32,7 +32,7 @@ given there. Runs are described in `runs/README.rst`.
 | starting utilization | 52% each level | slice 52.0%, top 28.1% (open) | floorplan stages, own targets check |
 | channels between slices | 12 um at most | 11.47 um | top floorplan, own targets check |
 | SLVT share | 32% of instances at most | slice 8.1% after placement | CI flow, b737756 |
-| RC fit | 95% of 2,000 worst endpoints within 30 ps | recorded in `runs/slice_rc_fit.rst` and `doc/physical_top.rst` | |
+| RC fit | 95% of 2,000 worst endpoints within 30 ps | slice 99.8% (64.7% before the fit); top in `doc/physical_top.rst` | slice L17, `runs/slice_rc_fit.rst` |
 | slice cells | 25,000 planned | 26,421 synthesized, 34,572 placed | slice L17 sign-off |
 | top own cells | 12,000 planned | 11,509 synthesized, 32,185 placed | top run 1 |
 
@@ -45,8 +45,11 @@ given there. Runs are described in `runs/README.rst`.
 - RTL of both levels, and a self-checking testbench written from the
   specification: all eleven runs pass, with line and branch coverage of 100%
   (slice) and 99.8% and 99.6% (top).
-- Slice layout: routed with no router or DRC violation, LVS clean, setup and
-  hold met at every corner, clock and electrical checks pass.
+- Slice layout: its whole sign-off run ends at SIGNOFF OPEN (run L17), with
+  only mutants and the record row open. Routed with no router or DRC
+  violation, LVS clean, setup and hold met at every corner, clock, electrical,
+  power and IR checks pass. Measured insertion delays: 189, 140 and 113 ps at
+  SS, TT and FF.
 - Equivalence of the placed slice with the RTL (CI) and of the final
   netlists (sign-off `equiv` and `rtl` on the slice).
 - Early constraint checks of both levels (CI).
