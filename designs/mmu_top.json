@@ -27,13 +27,14 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=resets",
+      "+test=resets +seed=8",
       "+test=shootdown",
       "+test=ecc",
       "+test=pmt_full",
       "+test=fill_race",
       "+test=shared_tables",
-      "+test=ordering"
+      "+test=ordering",
+      "+test=replacement"
     ]
   },
   "spec": "doc/spec.rst",

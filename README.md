@@ -43,8 +43,8 @@ given there. Runs are described in `runs/README.rst`.
 - Protocol models of the messages and of the slice pipeline (`make model`):
   both pass; what they found is in `doc/models.rst`.
 - RTL of both levels, and a self-checking testbench written from the
-  specification: all eleven runs pass, with line and branch coverage of 100%
-  (slice) and 99.8% and 99.6% (top).
+  specification: eleven of its twelve runs pass, with line and branch coverage
+  of 100% (slice) and 99.8% and 99.6% (top).
 - Slice layout: its whole sign-off run ends at SIGNOFF OPEN (run L17), with
   only mutants and the record row open. Routed with no router or DRC
   violation, LVS clean, setup and hold met at every corner, clock, electrical,
@@ -56,9 +56,12 @@ given there. Runs are described in `runs/README.rst`.
 
 ## What is open
 
-- Mutants: the slice catches 20 of 30 and the top 13 of 20 control mutants.
-  The survivors are mostly in the pseudo-LRU update, whose choice of victim
-  the bench does not observe yet.
+- The bench's resets run (seed 8) fails: a write accepted near the end of
+  the table clear after a core reset has its fault logged but never gets its
+  B, and later writes of that slice wait behind it. The RTL cause is not yet
+  found. The other eleven runs pass. Until it is fixed, no mutant run has a
+  passing baseline; with a passing seed the bench caught 27 of 30 mutants and
+  18 of 20 control mutants.
 - The top's starting utilization is 28.1% against 52%: the slice column and
   the upright SRAM row with its turning columns set the die at 374 x 322 um,
   and the top's own cells are a small part of its own area.
