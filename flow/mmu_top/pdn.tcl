@@ -10,8 +10,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
+# the mesh pitch is 10.8 um: at 21.6 each slice's current, which sign-off draws at one node near its middle,
+# ran up to 10 um along M8 to the nearest M9 strap and dropped 14.2 mV, over the top's 14 mV
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch $level_mesh_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch $level_mesh_pitch -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -10,17 +10,14 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-# the platform leaves M8, M9 and the cuts to them without resistance, which stops the analysis:
-# the extraction rules' values for the metals and the platform's own estimates for V7 and V8
-foreach corner [dict keys $corners] {
-    set_layer_rc -corner $corner -layer M8 -resistance 8.4e-3
-    set_layer_rc -corner $corner -layer M9 -resistance 8.9e-3
-    set_layer_rc -corner $corner -via V7 -resistance 8.2e-3
-    set_layer_rc -corner $corner -via V8 -resistance 6.3e-3
+# sheet and cut resistances of the kit as sign-off takes them, ohm a square and ohm a cut: the platform's LEF has none
+set tech [ord::get_db_tech]
+dict for {layer ohms} $level_sheet_ohms {
+    [$tech findLayer $layer] setResistance $ohms
 }
 
-# power of the cells at a uniform activity, the table SRAMs at the specification's 8 mW,
-# and each slice at its own cells' share of that activity plus its four way SRAMs at 3 mW
+# power of the cells at a uniform activity, the table SRAMs at the specification's 8 mW, each slice at its own run's
+# the solver draws a block's whole current at one node of its pins, near its middle, as sign-off does
 set_power_activity -input -activity $level_power_activity
 set_power_activity -global -activity $level_power_activity
 foreach inst [$block getInsts] {
@@ -33,7 +30,7 @@ foreach inst [$block getInsts] {
 }
 report_power -scene typical > $build_dir/power/power.rpt
 
-# feed points: crossings of an M9 and an M8 strap of the same net on a grid of twice the mesh pitch, as a bump array
+# feed points: crossings of an M9 and an M8 strap of the same net on the planned 43.2 um grid, as a bump array
 proc strap_centres {net layer_name} {
     set centres {}
     foreach swire [$net getSWires] {
@@ -48,14 +45,23 @@ proc strap_centres {net layer_name} {
     return $centres
 }
 
+proc every_nth {values step} {
+    set kept {}
+    for {set index 0} {$index < [llength $values]} {incr index $step} {
+        lappend kept [lindex $values $index]
+    }
+    return $kept
+}
+
 proc feed_points {net volts path} {
     set units [[ord::get_db_block] getDbUnitsPerMicron]
     set columns [lsort -integer -unique [lmap box [strap_centres $net M9] { expr {([lindex $box 0] + [lindex $box 2]) / 2} }]]
     set rows [lsort -integer -unique [lmap box [strap_centres $net M8] { expr {([lindex $box 1] + [lindex $box 3]) / 2} }]]
     set file [open $path w]
     set count 0
-    foreach x [lmap {kept skipped} $columns { set kept }] {
-        foreach y [lmap {kept skipped} $rows { set kept }] {
+    set step [expr {max(1, round($::level_feed_pitch / $::level_mesh_pitch))}]
+    foreach x [every_nth $columns $step] {
+        foreach y [every_nth $rows $step] {
             puts $file [format "%.3f, %.3f, %.3f, %.3f" [expr {double($x) / $units}] [expr {double($y) / $units}] $::level_feed_size $volts]
             incr count
         }

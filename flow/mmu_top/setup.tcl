@@ -59,13 +59,19 @@ foreach vt {R L SL} {
 set level_physical_cells [concat TAPCELL_ASAP7_75t_R $level_fill_cells]
 
 # static IR drop: the top's share of the limit, fed at M9 on a grid of 43.2 um
-# the slice's power is an estimate until its own sign-off run gives one: its four way SRAMs and its cells at the top's rate
+# each slice draws the power of its own sign-off run's workload (37.3 mW)
 set level_supply_volts 0.7
 set level_ir_limit 2.0
 set level_power_activity 0.1
 set level_sram_mw 8.0
-set level_slice_mw 20.0
+set level_slice_mw 37.3
 set level_feed_size 1.6
+set level_feed_pitch 43.2
+set level_mesh_pitch 10.8
+set level_sheet_ohms {
+    M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.38 M7 0.401 M8 0.401 M9 0.401
+    V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
+}
 
 # wire values fitted against extraction of the routed top (make rc-fit-top), kohm/um and fF/um: placement and the tree take
 # the fit on the detailed route's lengths, the global route the fit on its own lengths
