@@ -291,7 +291,7 @@ Power grid
      - straps, across
      - 0.288
      - 5.4
-     - none over the SRAM row and 5.4 um beside it
+     - one pair in four over the SRAM row and 5.4 um beside it
    * - M7
      - straps, up
      - 0.544
@@ -300,12 +300,12 @@ Power grid
    * - M8
      - mesh, across
      - 1.6
-     - 21.6
-     - VDD and VSS 10.8 apart
+     - 10.8
+     - VDD and VSS 5.4 apart
    * - M9
      - mesh, up
      - 1.6
-     - 21.6
+     - 10.8
      - block pins, where the supply is fed
 
 M1 and M2 join at every crossing, M2 to M5 by stacked vias, and each strap
@@ -327,11 +327,11 @@ Static IR drop
 
 The top's share of the drop is 2.0% of the supply (14 mV of 0.7 V at TT). The
 supply is fed at the crossings of M9 and M8 straps of the same net on a
-43.2 um grid, every second crossing, which stands for a bump array of that
+43.2 um grid, every fourth crossing, which stands for a bump array of that
 pitch (72 points a net). ``make power-top`` analyses the drop with these feed
-points at the typical corner. The resistance of M8, M9, V7 and V8, which the
-platform leaves at 0, is set to the extraction rules' 8.4e-3 and 8.9e-3 ohm
-per um and the platform's 8.2e-3 and 6.3e-3 ohm a cut.
+points at the typical corner, with the kit's sheet and cut resistances as
+sign-off takes them (0.38 to 1.27 ohm a square on M1 to M6, 0.401 on M7 to
+M9, 6.3 to 17.2 ohm a cut), since the platform's LEF gives none.
 
 .. list-table::
    :header-rows: 1
@@ -341,15 +341,16 @@ per um and the platform's 8.2e-3 and 6.3e-3 ohm a cut.
    * - table SRAMs
      - 8 mW each, the specification's figure
    * - each slice
-     - 20 mW: four way SRAMs at 3 mW and its cells at the top's rate per
-       cell, an estimate until the slice's own sign-off run gives its power
+     - 37.3 mW, its own sign-off run's workload power
    * - the top's cells
      - at an activity of 0.1
 
-The worst drop is 6.02 mV (0.86%) on VDD and 4.77 mV (0.68%) on VSS. The
-whole sign-off run, with its own workload power and feed, read 8.14 mV
-(1.16%) on the layout of its first run. Both are estimates, since the slice's
-power is.
+The solver, like sign-off, draws a slice's whole current at one node of the
+slice's M6 pins near its middle. With the M8 and M9 mesh at a pitch of
+21.6 um, that current ran up to 10 um along M8 to the nearest M9 strap, and
+sign-off read 14.2 mV (2.03%) at ``u_slice3``. At 10.8 um the flow reads
+5.14 mV (0.73%) on VDD and 4.15 mV (0.59%) on VSS. M8 and M9 carry no
+signals, so the denser mesh costs no routing.
 
 Clock tree
 ----------
@@ -365,7 +366,7 @@ The tree builder takes each slice's ``clk`` pin as a sink whose insertion
 delay is the clock tree path of the slice's timing view, so each slice gets a
 branch of its own that reaches its pin that much ahead of the top's
 registers (DR-10). The top's tree is therefore as deep as the slice's
-insertion delay and the longest branch together: 365 ps at SS, against about
+insertion delay and the longest branch together: 368 ps at SS, against about
 290 ps for the top's registers alone. A view taken before the slice has a
 tree carries its whole clock net (about 2 pF) on the pin and no insertion
 delay; the clock stage then hangs the slices on the root, and no timing on
@@ -388,28 +389,29 @@ placed at its pin.
      - FF
      - TT
    * - top registers, mean
-     - 365.4
-     - 227.2
-     - 277.4
+     - 368.0
+     - 228.8
+     - 279.4
    * - ``u_slice0/clk`` to ``u_slice3/clk``
-     - 178.1 to 185.9
-     - 114.6 to 119.7
-     - 137.6 to 143.3
+     - 179.5 to 187.0
+     - 115.6 to 120.8
+     - 138.8 to 144.2
    * - early branch (register mean less slice pin)
-     - 179.5 to 187.3
-     - 107.5 to 112.6
-     - 134.1 to 139.8
+     - 181.0 to 188.5
+     - 108.0 to 113.2
+     - 135.2 to 140.6
    * - slice insertion delay, from its routed layout
      - 188.3
      - 110.4
      - 138.0
    * - table SRAMs
-     - 388.4 to 408.6
-     - 238.7 to 248.8
-     - 293.1 to 306.9
+     - 391.4 to 410.5
+     - 240.5 to 250.1
+     - 295.3 to 308.4
 
-The slices' registers come 1 to 9 ps after the top's at SS and within 3 ps of
-them at FF. The SDC is read again once the tree is built (``clock_tree_built``),
+By the slice's insertion delay, the slices' registers come within 7.3 ps of
+the top's at SS and within 2.8 ps at FF. The project's flat timing of the sign-off netlists, with the
+slices' own parasitics, puts them 10 to 15 ps ahead at SS. The SDC is read again once the tree is built (``clock_tree_built``),
 so that the port budgets count from the registers' mean arrival, and setup
 and hold are then repaired.
 
@@ -472,8 +474,8 @@ so the platform's via values stay.
      - 12.5, 0.147
 
 On the same routed netlist, the global-route slack of the 2,000 latest setup
-endpoints at SS lies within 30 ps of their extracted slack for 98.2% of them
-(target 95%), with a mean difference of +2.7 ps and a spread of 10.9 ps. With
+endpoints at SS lies within 30 ps of their extracted slack for 97.8% of them
+(target 95%), with a mean difference of +5.1 ps and a spread of 11.0 ps. With
 the platform's values it was 75.0%, with a mean of -13.9 ps. Fits on the
 layouts that the fitted values gave move the capacitances by up to 9% (M2,
 0.172 fF/um); the values above are kept, since they meet the target.
@@ -497,15 +499,15 @@ next stage's reading before its own repair.
      - 72.6, to the tree (ideal to propagated clocks)
      - 80
    * - clock tree and repair
-     - +24.0
-     - 16.4, to global route
+     - +23.4
+     - 19.4, to global route
      - 6
    * - global route and repair
-     - +7.3
-     - -11.1, gained at extraction
+     - +3.9
+     - -12.7, gained at extraction
      - 0
    * - final, extracted
-     - +18.4
+     - +16.6
      -
      -
 
@@ -513,17 +515,18 @@ Most of the loss to the tree is on the slice boundary: before the tree the
 slices' clock pins are ideal, while their views count their own insertion
 delay, so paths out of a slice read late and paths into it early until the
 early branches exist. Placement's margin of 80 ps is 1.1 times that loss. The
-loss from the tree to global route was 2.9, 5.0 and 16.4 ps in the last three
-layouts, so the tree's margin of 6 ps is 0.4 to 2.1 times it and is not yet
-settled. Hold is repaired to 15 ps after the tree and 10 ps on the global
-routes, and reads +11.9 ps at FF once extracted.
+loss from the tree to global route was 2.9, 5.0, 16.4 and 19.4 ps in the last
+four layouts, so the tree's margin of 6 ps is 0.3 to 2.1 times it and is not
+settled. Global route gains at extraction in every layout, so it keeps no
+margin. Hold is repaired to 15 ps after the tree and 10 ps on the global
+routes, and reads +12.7 ps at FF once extracted.
 
 Status
 ------
 
 The top reaches a filled, routed GDS with no router violation, the slice's
-own layout merged in, and setup of +18.4 ps and hold of +11.9 ps on the
-flow's extraction. Global route leaves 5 gcell edges over the capacity that
+own layout merged in, and setup of +16.6 ps and hold of +12.7 ps on the
+flow's extraction. Global route leaves 10 gcell edges over the capacity that
 it keeps free for detailed routing, all within its reserve. The SRAMs'
 timing views are typical only, so every figure that touches them is an
 estimate. The sign-off runs and what they found are in the run records.
