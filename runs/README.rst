@@ -296,47 +296,129 @@ Runs E1 to E6 are recorded in :doc:`slice_equivalence`: every run at
 Top layout
 ----------
 
-The top's runs place the slice by its abstract. Their records give the
-cause and fix of each.
+The top's runs place the slice by its abstract. Runs top 1 to top 4 end at
+global route, on estimated wires and ideal clocks. From top 6 on the runs
+reach GDS on the slice's routed views and GDS; their slack is sign-off's where
+a sign-off run judged the layout, and the flow's own extraction otherwise
+(marked "flow"). Overflow is the global route's beyond the capacity that it
+keeps free for detailed routing, and DRC counts the router's violations at
+the end of detailed route; sign-off's DRC found no marker beyond the kit's
+stock classes in the runs that it judged.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Die (um)
+     - Change
+     - Stage
      - Own cells
+     - Area (um2)
      - WNS (ps)
      - TNS (ps)
      - Hold (ps)
      - Overflow
+     - DRC
      - Record
    * - top 1
-     - 423.20 x 270.00
+     - first floorplan, 423.20 x 270.00 um
+     - global route
      - 32,096
+     -
      - -277.2
      - -9,117
      - -6.3
-     - 52 overfull edges
+     - 52 edges
+     -
      - :doc:`top_01_first_route`
    * - top 2
-     - 439.18 x 270.00
+     - wider columns, 439.18 x 270.00 um
+     - global route
      - 32,905
+     -
      - -276.9
      - -9,420
      -
-     - 66 overfull edges
+     - 66 edges
+     -
      - :doc:`top_02_column_widths`
    * - top 3
-     - 433.19 x 270.00
+     - east pins packed towards the strips, 433.19 x 270.00 um
+     - global route
      - 31,516
+     - 3,918.3
      - -277.0
      - -9,163
      - -5.8
-     - 0 overfull edges
+     - 0
+     -
      - :doc:`top_03_east_pins`
-
-These top runs used the slice's earlier abstract, 57.24 um tall; the slice is
-now 71.28 um tall (run L13).
+   * - top 4
+     - slice's own views (L11), west column 36 um, 374.22 x 321.84 um
+     - global route
+     - 28,873
+     - 3,657.3
+     - +7.9
+     - 0
+     - -6.2
+     - 0
+     -
+     - :doc:`top_04_slice_views`
+   * - top 5
+     - first clock tree, on the slice's placed views
+     - clock tree
+     - 36,558
+     - 4,447.1
+     - -2,963.0
+     - -3,157,170
+     - -3,304.9
+     -
+     -
+     - :doc:`top_05_clock_tree`
+   * - top 6
+     - slice's routed views, SRAMs on the nearest leaf
+     - GDS
+     - 32,951
+     - 4,007.9
+     - +25.6 (flow)
+     - 0
+     - +9.5 (flow)
+     - 0
+     - 0
+     - :doc:`top_05_clock_tree`
+   * - top 7
+     - one M6 strap pair in four across the SRAM row; sign-off run 1
+     - sign-off
+     - 32,185
+     - 3,996.1
+     - +19.4
+     - 0
+     - -0.4
+     - 0
+     - 0
+     - :doc:`top_06_row_straps`, :doc:`top_07_first_signoff`
+   * - top 8
+     - fitted wire values, stage margins, a leaf buffer for each SRAM,
+       synthesis of the current RTL; sign-off run 3 (IR drop 2.03%)
+     - sign-off
+     - 32,753
+     - 4,068.2
+     - +7.7
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - :doc:`top_07_first_signoff`
+   * - top 9
+     - M8 and M9 mesh at 10.8 um; sign-off run 4 (IR drop 1.30%)
+     - sign-off
+     - 32,685
+     - 4,062.2
+     - +5.8
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - :doc:`top_07_first_signoff`
 
 Notes
 -----

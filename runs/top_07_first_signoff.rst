@@ -136,36 +136,47 @@ the slice's own run is open.
    * - Figure
      - Run 1
      - Run 3
+     - Run 4
    * - placed cells (no taps or fill)
      - 32,185
      - 32,753
+     - 32,685
    * - cell area (um2)
      - 3,996.1
      - 4,068.2
+     - 4,062.2
    * - wire (um)
      - 807,370
      - 814,314
+     - 814,254
    * - router violations, DRC markers
+     - 0, 0
      - 0, 0
      - 0, 0
    * - setup at SS (ps)
      - +19.4
      - +7.7
+     - +5.8
    * - hold at FF (ps)
      - -0.4
      - +11.4
+     - +12.7
    * - clock latency, skew, port skew (ps)
      - 382.5, 48.3, 41.6
      - 366.9, 28.9, 20.8
+     - 370.1, 29.9, 21.2
    * - slowest clock edge at TT (ps)
      - 117.5
+     - 26.5
      - 26.5
    * - power (mW)
      - 67.6
      - 216.9
+     - 216.9
    * - IR drop
      - 1.16%
      - 2.03%
+     - 1.30%
 
 The project's flat timing at the final stage (``make check-flat
 CHECK_STAGE=final``) on run 3's netlists and parasitics met setup and hold
@@ -179,3 +190,30 @@ bits) as unannotated drivers.
 Still failing and not decided by the layout, as in run 1: ``levels`` (the
 slice's own run then said FAIL), ``record``, ``structure``, ``crossings``,
 ``gatesim``, ``coverage`` and ``mutants``.
+
+Run 4
+-----
+
+Run 4 judged the layout with the mesh at 10.8 um, on the slice's views and
+GDS of its run L17, with the configuration's new entries for the constant
+control responses, the ignored address bits and the reset crossings. It took
+36 minutes::
+
+    SIGNOFF FAIL mmu_top (not signed off): 21 passed; failed: coverage, slack, clocks, electrical; open: bench, mutants, gatesim, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+Every check that the layout decides passes: placement, grid, macros,
+routing, DRC, LVS, power, IR drop (9.11 mV, 1.30%), parasitics, corners,
+setup (+5.8 ps) and hold (+12.7 ps) in both modes at every corner, clock
+slew (26.5 ps at TT) and port skew, and the electrical limits. ``slack``,
+``clocks`` and ``electrical`` fail only on their rows in the pending list,
+which name the misses of run 1 and under which nothing fails now::
+
+    FAIL  slack        36 of 37 items passed, 749 s
+            fail pending/*: nothing fails under the pending row mmu_top:slack: remove the row
+
+``coverage`` stops with an error because the bench run ``test=resets,seed=8``
+fails (a write accepted near the end of the table clear never gets its B),
+which the pending list has under ``bench``. ``structure`` and ``crossings``
+pass with the configuration's new entries. ``levels`` is open because the
+slice's own run is open, and ``record`` because ``runs/signoff.csv`` has no
+row for the top yet.
