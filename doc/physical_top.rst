@@ -529,4 +529,6 @@ own layout merged in, and setup of +16.6 ps and hold of +12.7 ps on the
 flow's extraction. Global route leaves 10 gcell edges over the capacity that
 it keeps free for detailed routing, all within its reserve. The SRAMs'
 timing views are typical only, so every figure that touches them is an
-estimate. The sign-off runs and what they found are in the run records.
+estimate. The whole sign-off run of this layout passes every check that the
+layout decides, with +5.8 ps of setup, +12.7 ps of hold and a drop of 1.30%;
+the runs and what they found are in the run records.
