@@ -23,18 +23,18 @@ given there. Runs are described in `runs/README.rst`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS | 938 ps, slack >= 0 | slice +27.6 ps, top +19.4 ps | slice L17 sign-off, 4c4d50e; top run 1, 8703b29 |
-| hold at FF | slack >= 0 | slice +6.7 ps, top -0.4 ps | same runs |
+| core clock, setup at SS | 938 ps, slack >= 0 | slice +27.6 ps, top +5.8 ps | slice L17 sign-off, 4c4d50e; top sign-off run 4 (layout top 9), 10f8407 |
+| hold at FF | slack >= 0 | slice +6.7 ps, top +12.7 ps | same runs |
 | hit latency, west to east | 8 cycles | 6 | bench workload, 069af9c |
 | R and B latency, east to west | 4 cycles | 3 | bench workload, 069af9c |
 | hit throughput per slice and direction | 32.0 bytes per cycle | 32.0 | bench workload, 069af9c |
-| static IR drop, slice + top per rail | 3% (1.0% + 2.0%) | slice 0.50%, top 1.16% | slice L17 sign-off; top run 1 |
+| static IR drop, slice + top per rail | 3% (1.0% + 2.0%) | slice 0.50%, top 1.30% | slice L17 sign-off; top sign-off run 4 |
 | starting utilization | 52% each level | slice 52.0%, top 28.1% (open) | floorplan stages, own targets check |
 | channels between slices | 12 um at most | 11.47 um | top floorplan, own targets check |
 | SLVT share | 32% of instances at most | slice 8.1% after placement | CI flow, b737756 |
-| RC fit | 95% of 2,000 worst endpoints within 30 ps | slice 99.8% (64.7% before the fit); top in `doc/physical_top.rst` | slice L17, `runs/slice_rc_fit.rst` |
+| RC fit | 95% of 2,000 worst endpoints within 30 ps | slice 99.8% (64.7% before the fit), top 97.8% (75.0% before) | slice L17, `runs/slice_rc_fit.rst`; top layout 9, `doc/physical_top.rst` |
 | slice cells | 25,000 planned | 26,421 synthesized, 34,572 placed | slice L17 sign-off |
-| top own cells | 12,000 planned | 11,509 synthesized, 32,185 placed | top run 1 |
+| top own cells | 12,000 planned | 11,509 synthesized, 32,685 placed | top sign-off run 4 |
 
 ## What is closed
 
@@ -65,9 +65,10 @@ given there. Runs are described in `runs/README.rst`.
 - The top's starting utilization is 28.1% against 52%: the slice column and
   the upright SRAM row with its turning columns set the die at 374 x 322 um,
   and the top's own cells are a small part of its own area.
-- The top's first sign-off run missed hold by 0.4 ps, three clock pins over
-  60 ps of slew and three pins over the slew limit; fixes are in its flow and
-  await the next run (`runs/top_07_first_signoff.rst`).
+- The top's latest whole run (run 4) is FAIL only on checks that the layout
+  does not decide: the bench's resets run and what depends on it (coverage,
+  mutants, gate simulation), the slice's level, and the record row. Every
+  layout, timing and power check passes there (`runs/top_07_first_signoff.rst`).
 - Gate-level simulation from random and all-ones starts stops at a slice
   assertion that judges its state before reset has acted.
 - `runs/signoff.csv` (the record check) is not written yet.
