@@ -1,5 +1,6 @@
 source flow/$::env(FLOW_LEVEL)/setup.tcl
 source flow/lib/report.tcl
+source flow/lib/clock_pins.tcl
 
 read_db $build_dir/place/place.odb
 apply_layer_settings

@@ -10,14 +10,7 @@ foreach inst [$block getInsts] {
 
 # the tree builder would give the way SRAMs a macro tree of their own, clocked well ahead of the registers,
 # so their clock pins leave the net while the tree is built
-set sram_clocks {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $level_sram_master} {
-        set pin [$inst findITerm clk]
-        lappend sram_clocks $pin
-        $pin disconnect
-    }
-}
+set sram_clocks [disconnect_clock_pins $level_sram_master]
 
 # buffers only, so that every net of the tree carries the clock upright
 set clock_buffers [lsearch -all -inline -glob $clock_cells BUF*]

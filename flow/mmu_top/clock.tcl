@@ -1,6 +1,7 @@
 source flow/mmu_top/setup.tcl
 source flow/lib/report.tcl
 source flow/mmu_top/clock_report.tcl
+source flow/lib/clock_pins.tcl
 
 read_db $build_dir/place/place.odb
 read_sdc $level_sdc
@@ -8,26 +9,15 @@ apply_layer_settings
 set block [ord::get_db_block]
 
 # table SRAMs leave the clock net while the tree is built: on a macro tree of their own they were clocked far ahead of their registers
-set sram_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $level_sram_master} {
-        set iterm [$inst findITerm clk]
-        lappend sram_pins $iterm
-        $iterm disconnect
-    }
-}
+set sram_pins [disconnect_clock_pins $level_sram_master]
 
 # the slices are sinks with the insertion delay of their timing views, so that each gets a branch that much earlier
 # than the top's registers; a view taken before the slice's own tree has the whole clock net as its pin load (about 2 pF)
 # and no insertion delay, so such slices leave the net too and get a branch of their own from the root after the tree
 set slice_pins {}
 set slice_load [get_property [lindex [get_lib_pins */mmu_slice/clk] 0] capacitance]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "mmu_slice" && $slice_load > $level_slice_untreed_load} {
-        set iterm [$inst findITerm clk]
-        lappend slice_pins $iterm
-        $iterm disconnect
-    }
+if {$slice_load > $level_slice_untreed_load} {
+    set slice_pins [disconnect_clock_pins mmu_slice]
 }
 if {[llength $slice_pins]} {
     flow_note "clock: the slice views carry no tree, so [llength $slice_pins] slices hang on the root"
