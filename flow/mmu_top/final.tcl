@@ -3,11 +3,7 @@ source flow/lib/report.tcl
 source flow/mmu_top/rc_fit.tcl
 source flow/mmu_top/clock_report.tcl
 
-read_db $build_dir/route/route.odb
-set ::clock_tree_built 1
-read_sdc $level_sdc
-set_propagated_clock [all_clocks]
-apply_layer_settings
+read_tree_stage $build_dir/route/route.odb
 
 # every row filled, supplies of the new cells joined
 filler_placement $level_fill_cells

@@ -1,11 +1,7 @@
 source flow/mmu_top/setup.tcl
 source flow/lib/report.tcl
 
-read_db $build_dir/final/final.odb
-set ::clock_tree_built 1
-read_sdc $level_sdc
-set_propagated_clock [all_clocks]
-apply_layer_settings
+read_tree_stage $build_dir/final/final.odb
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]

@@ -2,14 +2,9 @@ source flow/mmu_top/setup.tcl
 source flow/lib/report.tcl
 source flow/mmu_top/rc_fit.tcl
 
-read_db $build_dir/cts/cts.odb
-set ::clock_tree_built 1
-read_sdc $level_sdc
-set_propagated_clock [all_clocks]
-
 # global routes run longer than the drawn wires, so their estimates take the values fitted on their own lengths
 set layer_rc [dict merge $layer_rc $level_groute_layer_rc]
-apply_layer_settings
+read_tree_stage $build_dir/cts/cts.odb
 
 # global route on M2 to M7; M8 and M9 carry the supply mesh only
 set_global_routing_layer_adjustment $level_min_layer-$level_max_layer $level_layer_adjustment

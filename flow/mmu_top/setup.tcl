@@ -99,3 +99,12 @@ source flow/lib/setup.tcl
 # the core is exactly as tall as the slice column
 set slice_master [[ord::get_db] findMaster mmu_slice]
 set level_core_height [expr {4.0 * [$slice_master getHeight] / [[ord::get_db_tech] getDbUnitsPerMicron] + 3 * $level_slice_channel}]
+
+# stages after the tree: its database, the constraints on the tree's arrivals with propagated clocks, and the wire settings
+proc read_tree_stage {database} {
+    read_db $database
+    set ::clock_tree_built 1
+    read_sdc $::level_sdc
+    set_propagated_clock [all_clocks]
+    apply_layer_settings
+}
