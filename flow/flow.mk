@@ -86,6 +86,9 @@ $(FLOW_BUILD)/%/final/inputs.stamp: $(FLOW_BUILD)/%/groute/groute.odb flow/lib/f
 $(FLOW_BUILD)/%/final/final.odb: $(FLOW_BUILD)/%/final/inputs.stamp
 	$(call run_stage,$*,final)
 
+# the wire fit covers the level's signal layers
+FIT_LAYERS_mmu_slice := M2 M3 M4 M5 M6
+
 # global-route slack against extracted slack on the routed netlist, the per-layer fit of the estimates, and the same
 # comparison with the fitted values
 $(FLOW_BUILD)/%/correlate/fit.tcl: $(FLOW_BUILD)/%/final/final.odb flow/lib/correlate.tcl flow/lib/rc_fit.py
@@ -96,7 +99,7 @@ $(FLOW_BUILD)/%/correlate/fit.tcl: $(FLOW_BUILD)/%/final/final.odb flow/lib/corr
 	    FLOW_RC_FIT=$$fit $(PNR_RUN) flow/lib/correlate.tcl > $(@D)/$$label.log 2>&1 || { tail -20 $(@D)/$$label.log; exit 1; }; \
 	  grep -h "^flow:" $(@D)/$$label.log; \
 	  if [ $$label = before ]; then \
-	    python3 flow/lib/rc_fit.py --lengths $(@D)/wire_lengths.txt --spef $(@D)/extracted_before.spef \
+	    python3 flow/lib/rc_fit.py --layers $(FIT_LAYERS_$*) --lengths $(@D)/wire_lengths.txt --spef $(@D)/extracted_before.spef \
 	      --clock-nets $(@D)/clock_nets.txt --out $@.new > $(@D)/fit.log || { cat $(@D)/fit.log; exit 1; }; \
 	    cat $(@D)/fit.log; \
 	  fi; \

@@ -116,8 +116,12 @@ $(TOP_BUILD)/power/ir.txt: $(TOP_BUILD)/final/final.odb flow/mmu_top/power.tcl
 power-top: $(TOP_BUILD)/power/ir.txt
 
 # per-layer wire values fitted on the routed top's two routes against its extraction, to be copied into its settings
-$(TOP_BUILD)/final/rc_fit.tcl: $(TOP_BUILD)/final/final.odb flow/mmu_top/rc_fit.py
-	python3 flow/mmu_top/rc_fit.py --lengths $(TOP_BUILD)/route/wire_lengths.txt --spef $(TOP_BUILD)/final/final.spef \
-	  --clock-nets $(TOP_BUILD)/route/clock_nets.txt --out $@ | tee $(TOP_BUILD)/final/rc_fit.log
+FIT_LAYERS_mmu_top := M2 M3 M4 M5 M6 M7
+
+$(TOP_BUILD)/final/rc_fit.tcl: $(TOP_BUILD)/final/final.odb flow/lib/rc_fit.py
+	python3 flow/lib/rc_fit.py --layers $(FIT_LAYERS_mmu_top) --lengths $(TOP_BUILD)/route/wire_lengths.txt \
+	  --spef $(TOP_BUILD)/final/final.spef --clock-nets $(TOP_BUILD)/route/clock_nets.txt --out $@ > $(TOP_BUILD)/final/rc_fit.log \
+	  || { cat $(TOP_BUILD)/final/rc_fit.log; rm -f $@; exit 1; }
+	@cat $(TOP_BUILD)/final/rc_fit.log
 
 rc-fit-top: $(TOP_BUILD)/final/rc_fit.tcl

@@ -11,7 +11,7 @@ set dir $build_dir/correlate
 set label before
 if {[info exists ::env(FLOW_RC_FIT)] && $::env(FLOW_RC_FIT) ne ""} {
     source $::env(FLOW_RC_FIT)
-    set layer_rc [dict merge $layer_rc $fitted_layer_rc]
+    set layer_rc [dict merge $layer_rc $global_layer_rc]
     set label after
 }
 

@@ -4,15 +4,15 @@ import collections
 
 import numpy as np
 
-LAYERS = ["M2", "M3", "M4", "M5", "M6"]
+UNITS = {"FF": 1.0, "PF": 1e3, "OHM": 1.0, "KOHM": 1e3}
 
 
-def route_lengths(path):
+def route_lengths(path, layers):
     """Per net and router (grt, drt): wire length per layer in um and the via count."""
     lengths, vias = {"grt:": {}, "drt:": {}}, {"grt:": {}, "drt:": {}}
     with open(path) as text:
         header = text.readline().split()
-        columns = [header.index(f"{layer}_wl") for layer in LAYERS]
+        columns = [header.index(f"{layer}_wl") for layer in layers]
         for line in text:
             words = line.split()
             if len(words) == len(header) and words[0] in lengths:
@@ -31,20 +31,21 @@ def extracted(spef_path):
             if not words:
                 continue
             if words[0] == "*C_UNIT":
-                c_scale = float(words[1]) * {"PF": 1e3, "FF": 1.0}[words[2].upper()]
+                c_scale = float(words[1]) * UNITS[words[2].upper()]
             elif words[0] == "*R_UNIT":
-                r_scale = float(words[1]) * {"OHM": 1.0, "KOHM": 1e3}[words[2].upper()]
+                r_scale = float(words[1]) * UNITS[words[2].upper()]
             elif section == "map" and words[0].startswith("*") and len(words) == 2 and words[0][1:].isdigit():
-                names[words[0]] = words[1]
+                # the name map escapes the dots and brackets of hierarchical names, which the length report leaves bare
+                names[words[0]] = words[1].replace("\\", "")
             elif words[0] == "*NAME_MAP":
                 section = "map"
             elif words[0] == "*D_NET":
                 net, section = names.get(words[1], words[1]), None
             elif words[0] in ("*CAP", "*RES"):
                 section = words[0]
-            elif words[0] in ("*CONN", "*END"):
+            elif words[0] in ("*CONN", "*END", "*PORTS"):
                 section = None
-            elif section == "*CAP" and len(words) >= 3:
+            elif section == "*CAP" and len(words) in (3, 4):
                 caps[net] += float(words[-1]) * c_scale
             elif section == "*RES" and len(words) == 4:
                 resistance[net] += float(words[-1]) * r_scale
@@ -62,36 +63,35 @@ def fit(lengths, vias, caps, resistance, nets):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description="per-layer wire values fitted against extraction by least squares")
+    parser.add_argument("--layers", required=True, nargs="+", help="the level's signal layers, such as M2 M3 M4 M5 M6")
     parser.add_argument("--lengths", required=True, help="report_wire_length -global_route -detailed_route -verbose -file")
     parser.add_argument("--spef", required=True)
     parser.add_argument("--clock-nets", required=True, help="names of the clock nets, one a line")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    lengths, vias = route_lengths(args.lengths)
+    lengths, vias = route_lengths(args.lengths, args.layers)
     caps, resistance = extracted(args.spef)
     with open(args.clock_nets) as text:
         clock = set(text.read().split())
     nets = sorted(net for net in lengths["grt:"] if net in lengths["drt:"] and net not in clock
                   and caps.get(net, 0) > 0 and sum(lengths["drt:"][net]) > 1.0)
+    if len(nets) < 100:
+        raise SystemExit(f"rc fit: only {len(nets)} nets to fit")
 
-    # the estimates price global routes, so their values are fitted on the global route's lengths;
-    # the fit on the detailed route's lengths gives the wires' own values, for comparison
-    fits = {router: fit(lengths[router], vias[router], caps, resistance, nets) for router in ("grt:", "drt:")}
-    for router, name in (("drt:", "detailed route"), ("grt:", "global route")):
-        c_fit, r_fit, error, totals = fits[router]
-        print(f"fit on {name} lengths: {len(nets)} nets, capacitance error {error:.3f} fF rms, via {r_fit[-1]:.1f} ohm")
-        for index, layer in enumerate(LAYERS):
-            print(f"fit:   {layer} {totals[index]:9.0f} um  R {r_fit[index]:6.1f} ohm/um  C {c_fit[index]:.4f} fF/um")
-
-    c_fit, r_fit, error, totals = fits["grt:"]
+    # the detailed route's lengths give the wires' own values, which placement and the tree take,
+    # and the global route's lengths the values of the global route's estimates
     with open(args.out, "w") as out:
-        out.write(f"# fit on the global route's lengths of {len(nets)} signal nets, kohm/um and fF/um\n")
-        out.write("set fitted_layer_rc {\n")
-        for index, layer in enumerate(LAYERS):
-            out.write(f"    {layer} {{{r_fit[index] / 1000:.6g} {c_fit[index]:.6g}}}\n")
-        out.write("}\n")
+        for router, name in (("drt:", "detailed"), ("grt:", "global")):
+            c_fit, r_fit, error, totals = fit(lengths[router], vias[router], caps, resistance, nets)
+            print(f"fit on {name} route lengths: {len(nets)} nets, capacitance error {error:.3f} fF rms, via {r_fit[-1]:.1f} ohm")
+            out.write(f"# fit on the {name} route's lengths of {len(nets)} signal nets, kohm/um and fF/um\n")
+            out.write(f"set {name}_layer_rc {{\n")
+            for index, layer in enumerate(args.layers):
+                print(f"fit:   {layer} {totals[index]:9.0f} um  R {r_fit[index]:6.1f} ohm/um  C {c_fit[index]:.4f} fF/um")
+                out.write(f"    {layer} {{{r_fit[index] / 1000:.6g} {c_fit[index]:.6g}}}\n")
+            out.write("}\n")
 
 
 if __name__ == "__main__":
