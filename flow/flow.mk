@@ -142,11 +142,14 @@ views-slice: $(FLOW_BUILD)/mmu_slice/views/views.done
 views: views-slice
 
 # the slice from a clean checkout to its GDS and views, then its whole sign-off
-# whole sign-off runs take much memory, so the machine's engineers take them one at a time under one lock
-SIGNOFF_LOCK ?= /var/cache/kumasi/signoff.lock
+# whole sign-off runs take much memory, so the machine's engineers take them one at a time under one lock,
+# which every clone on the machine shares
+SIGNOFF_LOCK ?= /tmp/kumasi-signoff.lock
+# options of both levels' runs, such as --record
+SIGNOFF_ARGS ?=
 
 signoff-slice: $(FLOW_BUILD)/mmu_slice/synth/netlist.v $(FLOW_BUILD)/mmu_slice/final/final.gds views-slice
-	flock $(SIGNOFF_LOCK) signoff run signoff/mmu_slice.toml --out $(BUILD)/signoff/mmu_slice
+	flock $(SIGNOFF_LOCK) signoff run signoff/mmu_slice.toml --out $(BUILD)/signoff/mmu_slice $(SIGNOFF_ARGS)
 
 # layout picture: the router draws none, so the open GUI renders the DEF off screen
 PICTURE_WIDTH ?= 700

@@ -106,7 +106,7 @@ gds-top: $(TOP_BUILD)/final/final.gds
 # the whole sign-off of the top, one run at a time on the machine; the slice's own run must have passed first
 signoff-top: $(TOP_BUILD)/final/final.gds $(TOP_BUILD)/power/ir.txt $(TOP_BUILD)/final/rc_fit.tcl
 	@mkdir -p $(BUILD)/signoff
-	flock /var/cache/kumasi/signoff.lock signoff run signoff/mmu_top.toml --out $(BUILD)/signoff/mmu_top
+	flock $(SIGNOFF_LOCK) signoff run signoff/mmu_top.toml --out $(BUILD)/signoff/mmu_top $(SIGNOFF_ARGS)
 
 # static IR drop at the planned feed points of the M9 mesh
 $(TOP_BUILD)/power/ir.txt: $(TOP_BUILD)/final/final.odb flow/mmu_top/power.tcl
