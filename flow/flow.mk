@@ -122,7 +122,7 @@ groute-slice: $(FLOW_BUILD)/mmu_slice/groute/groute.odb
 final-slice: $(FLOW_BUILD)/mmu_slice/final/final.odb
 gds-slice: $(FLOW_BUILD)/mmu_slice/final/final.gds
 
-# views of a hardened level: LEF, netlist, constraints, and timing view and SPEF per corner, each corner in a session of its own
+# hand-off views of a level: LEF, netlist, constraints, and timing view and SPEF per corner, each corner in a session of its own
 # the views' constraints leave out set_driving_cell, which would count the clock port's driver into every arc
 VIEW_CORNERS := slow fast typical
 
@@ -138,8 +138,7 @@ $(FLOW_BUILD)/%/views/views.done: $(FLOW_BUILD)/%/views/inputs.stamp
 	done
 	touch $@
 
-views-slice: $(FLOW_BUILD)/mmu_slice/views/views.done
-views: views-slice
+views-slice: $(FLOW_BUILD)/mmu_slice/views/views.done $(FLOW_BUILD)/mmu_slice/final/final.gds
 
 # the slice from a clean checkout to its GDS and views, then its whole sign-off
 # whole sign-off runs take much memory, so the machine's engineers take them one at a time under one lock,

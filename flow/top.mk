@@ -3,7 +3,8 @@ SLICE_VIEWS ?= $(FLOW_BUILD)/mmu_slice/views
 export FLOW_SLICE_VIEWS = $(SLICE_VIEWS)
 TOP_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(SLICE_VIEWS)/mmu_slice.lef
 
-.PHONY: floorplan-top place-top groute-top report-top picture-top cts-top route-top final-top gds-top power-top rc-fit-top signoff-top
+.PHONY: floorplan-top place-top groute-top report-top picture-top cts-top route-top final-top gds-top power-top rc-fit-top signoff-top \
+  views-top
 
 # the slice's abstract and timing views are inputs of every top stage; the slice's own flow makes them, never the top's
 SLICE_VIEW_FILES = $(addprefix $(SLICE_VIEWS)/,mmu_slice.lef mmu_slice_slow.lib mmu_slice_fast.lib mmu_slice_typical.lib)
@@ -102,6 +103,16 @@ $(TOP_BUILD)/final/final.gds: $(TOP_BUILD)/final/final.def flow/mmu_top/gds.py $
 	@grep -h "^gds:" $(@D)/gds.log
 
 gds-top: $(TOP_BUILD)/final/final.gds
+
+# the top's views are made by the slice's rule, and their sessions read the slice's views too
+$(TOP_BUILD)/views/inputs.stamp: $(SLICE_VIEW_FILES)
+
+views-top: $(TOP_BUILD)/views/views.done $(TOP_BUILD)/final/final.gds
+
+# hand-off views of both levels, the slice's first and in a make of their own, since the top reads them and the slice's GDS
+views:
+	$(MAKE) views-slice
+	$(MAKE) views-top
 
 # the whole sign-off of the top, one run at a time on the machine; the slice's own run must have passed first
 signoff-top: $(TOP_BUILD)/final/final.gds $(TOP_BUILD)/power/ir.txt $(TOP_BUILD)/final/rc_fit.tcl

@@ -4,7 +4,11 @@ source flow/$::env(FLOW_LEVEL)/setup.tcl
 set corner $::env(FLOW_CORNERS)
 read_db $build_dir/$level_view_source
 apply_layer_settings
-read_constraints $build_dir/views/$level.views.sdc
+
+# the source has its clock tree, so port budgets count from the tree's arrivals on propagated clocks
+set ::clock_tree_built 1
+read_sdc $build_dir/views/$level.views.sdc
+set_propagated_clock [all_clocks]
 
 # routed wires are extracted with the platform's rules, placed ones estimated
 set routed 0

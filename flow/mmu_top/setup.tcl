@@ -92,6 +92,9 @@ set level_groute_layer_rc {
     M7 {0.0177 0.1483}
 }
 
+# hand-off views, from the routed top
+set level_view_source final/final.odb
+
 set level_sdc constraints/mmu_top.func.sdc
 
 source flow/lib/setup.tcl
