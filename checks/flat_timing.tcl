@@ -126,19 +126,49 @@ if {$clocking eq "propagated"} {
 }
 
 # parasitics: both levels extracted, and every driver annotated
+proc drives_load {name} {
+    set driver [get_pins -quiet $name]
+    if {$driver eq ""} {
+        set driver [get_ports -quiet $name]
+        set net [get_nets -quiet $name]
+    } else {
+        set net [get_nets -quiet -of_objects $driver]
+    }
+    if {$driver eq ""} {
+        return 1
+    }
+    if {$net eq ""} {
+        return 0
+    }
+    foreach other [concat [get_pins -quiet -of_objects $net] [get_ports -quiet -of_objects $net]] {
+        if {[get_full_name $other] ne $name} {
+            return 1
+        }
+    }
+    return 0
+}
+
 if {[dict get $spef_files top] eq "none" || [dict get $spef_files slice] eq "none"} {
     judge 0 "parasitics: top [dict get $spef_files top], slices [dict get $spef_files slice], so wires are not timed"
 } else {
-    with_output_to_variable annotation { report_parasitic_annotation }
-    set unannotated 0
-    set partial 0
-    regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
-    regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
-    if {![regexp {Found \d+ unannotated drivers} $annotation]} {
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]
+        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
         judge 0 "parasitics: the annotation report could not be read"
     } else {
-        judge {$unannotated == 0 && $partial == 0} \
-            "parasitics: top [dict get $spef_files top], slices [dict get $spef_files slice]; $unannotated drivers unannotated, $partial in part"
+        # a driver that reaches no load has no wire to annotate: unused carry outputs and the ignored address bits
+        set names [lmap line [split $annotation "\n"] {
+            expr {[regexp {^\s+(\S+)\s*$} $line -> name] ? $name : [continue]}
+        }]
+        set unloaded 0
+        foreach name [lrange $names 0 [expr {$listed - 1}]] {
+            if {![drives_load $name]} {
+                incr unloaded
+            }
+        }
+        set unannotated [expr {$listed - $unloaded}]
+        judge {[llength $names] >= $listed && $unannotated == 0 && $partial == 0} \
+            "parasitics: top [dict get $spef_files top], slices [dict get $spef_files slice]; $unannotated drivers unannotated, $partial in part, $unloaded more drive no load"
     }
 }
 say "clocks: $clocking"

@@ -152,7 +152,8 @@ check-flat:
 	if [ $$failed -ne 0 ]; then echo "flat timing at $(CHECK_STAGE): FAIL (see $(FLAT_DIR))"; exit 1; fi; \
 	echo "flat timing at $(CHECK_STAGE): pass"
 
-# slices clocked late through a delay chain with no early branch, and a top SPEF that does not exist
+# slices clocked late through a delay chain with no early branch, a register output left without its wire beside an
+# unloaded half adder, and a top SPEF that does not exist
 FLAT_BAD_DIR = $(CHECKS_BUILD)/flat/bad
 flat_bad_environment = FLAT_CORNER=$(1) FLAT_CLOCKS=propagated FLAT_REPORT=$(FLAT_BAD_DIR)/$(2).rpt \
   FLAT_TOP_NETLIST=tests/cases/flat_late_slices_top.v FLAT_SLICE_NETLIST=tests/cases/flat_late_slices_slice.v \
@@ -164,6 +165,10 @@ check-flat-bad:
 	$(call expected_failure,$(FLAT_BAD_DIR)/late_slow.log,"FAIL hold into the slices" "FAIL port-register skew clk",flat timing of late slices at slow)
 	@env $(call flat_bad_environment,fast,late_fast,none) $(call check_timer,checks/flat_timing.tcl,$(FLAT_BAD_DIR)/late_fast.log); \
 	$(call expected_failure,$(FLAT_BAD_DIR)/late_fast.log,"FAIL hold into the slices" "FAIL port-register skew clk",flat timing of late slices at fast)
+	@env $(call flat_bad_environment,slow,unannotated,tests/cases/flat_unannotated_top.spef) \
+	  FLAT_TOP_NETLIST=tests/cases/flat_unannotated_top.v FLAT_SLICE_SPEF=tests/cases/flat_unannotated_slice.spef \
+	  $(call check_timer,checks/flat_timing.tcl,$(FLAT_BAD_DIR)/unannotated.log); \
+	$(call expected_failure,$(FLAT_BAD_DIR)/unannotated.log,"FAIL parasitics: .* 1 drivers unannotated. 0 in part. 2 more drive no load",flat timing with a register output left without its wire)
 	@env $(call flat_bad_environment,slow,missing,tests/cases/flat_absent.spef) $(call check_timer,checks/flat_timing.tcl,$(FLAT_BAD_DIR)/missing.log); \
 	$(call expected_failure,$(FLAT_BAD_DIR)/missing.log,"FAIL top parasitics: 'tests/cases/flat_absent.spef' is missing",flat timing without its top SPEF)
 
