@@ -47,6 +47,7 @@ set level_constant_net_length 80
 
 # route: repair on global routes, and the fit of their estimates against extraction on the latest endpoints
 set level_route_setup_margin 0
+set level_ready_outputs {m*_axi_rready m*_axi_bready s*_axi_arready s*_axi_awready s*_axi_wready}
 set level_route_hold_margin 10
 set level_fit_endpoints 2000
 set level_fit_window 30
