@@ -504,10 +504,10 @@ next stage's reading before its own repair.
      - 6
    * - global route and repair
      - +3.9
-     - -12.7, gained at extraction
+     - -21.2, gained at extraction
      - 0
    * - final, extracted
-     - +16.6
+     - +25.1
      -
      -
 
@@ -519,13 +519,24 @@ loss from the tree to global route was 2.9, 5.0, 16.4 and 19.4 ps in the last
 four layouts, so the tree's margin of 6 ps is 0.3 to 2.1 times it and is not
 settled. Global route gains at extraction in every layout, so it keeps no
 margin. Hold is repaired to 15 ps after the tree and 10 ps on the global
-routes, and reads +12.7 ps at FF once extracted.
+routes, and reads +12.4 ps at FF once extracted.
+
+The route stage takes off again any hold buffer that repair puts between a
+ready output (``m*_axi_rready``, ``m*_axi_bready``, ``s*_axi_*ready``) and
+the gate that drives it. The slices' timing views give their clock-to-ready
+arcs about 50 ps shorter than flat timing finds through their netlists, and
+flat timing also measures the port budgets from the mean arrival of every
+register of the MMU, which the slices' early trees put about 12 ps ahead of
+the top's own mean at SS. One such buffer on ``m0_axi_rready`` left flat
+timing 4.8 ps short there, while the top's own sign-off read +57.8 ps. The
+ports keep at least 36.9 ps of hold on the global routes without these
+buffers, and the stage fails if any falls under its hold margin.
 
 Status
 ------
 
 The top reaches a filled, routed GDS with no router violation, the slice's
-own layout merged in, and setup of +16.6 ps and hold of +12.7 ps on the
+own layout merged in, and setup of +25.1 ps and hold of +12.4 ps on the
 flow's extraction. Global route leaves 10 gcell edges over the capacity that
 it keeps free for detailed routing, all within its reserve. The SRAMs'
 timing views are typical only, so every figure that touches them is an
