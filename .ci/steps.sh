@@ -27,8 +27,9 @@ signoff_step() {
   signoff run "signoff/$level.toml" --only "$groups" --out "build/signoff/ci_$level"
 }
 
-step "mmu_slice function" signoff_step mmu_slice "${SLICE_GROUPS:-lock,design,bench}"
-step "mmu_top function" signoff_step mmu_top "${TOP_GROUPS:-lock,design,bench}"
+# coverage joins from RTL freeze on
+step "mmu_slice function" signoff_step mmu_slice "${SLICE_GROUPS:-lock,design,bench,coverage}"
+step "mmu_top function" signoff_step mmu_top "${TOP_GROUPS:-lock,design,bench,coverage}"
 step "layout through global placement" make ci-flow
 
 for name in "${failures[@]}"; do

@@ -284,6 +284,19 @@ beyond the kit's stock markers in these runs.
      - 7
      - 0
      - :doc:`slice_route_signoff`
+   * - L17 again
+     - the same layout rebuilt from a clean clone, byte for byte, and judged
+       with the bench's core-reset fix
+     - sign-off, PASS
+     - 34,572
+     - 5,689.2
+     - 57.5%
+     - +27.6
+     - 0
+     - +6.7
+     - 7
+     - 0
+     - :doc:`signoff_clean_build`, :doc:`bench_resets_seed8`
 
 Equivalence
 -----------
@@ -419,6 +432,29 @@ stock classes in the runs that it judged.
      - 0
      - 0
      - :doc:`top_07_first_signoff`
+   * - top 10
+     - route-stage setup margin of 20 ps; put back
+     - final (flow)
+     - 32,669
+     - 4,063.8
+     - +15.0
+     - 0
+     - +10.2
+     - not kept
+     - not kept
+     - :doc:`top_08_ready_outputs`
+   * - top 11
+     - hold buffers taken off the ready outputs, on the slice's L17 views;
+       sign-off run 5 from a clean clone
+     - sign-off, PASS
+     - 32,683
+     - 4,062.1
+     - +13.4
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - :doc:`top_08_ready_outputs`, :doc:`signoff_clean_build`
 
 Notes
 -----

@@ -9,32 +9,52 @@ translation slices (`mmu_slice`, four 256x34 way SRAMs each) sit under a top
 SRAMs, the shootdown engine and the AXI4-Lite control port. It is built on
 ASAP7 for 1,066 MHz (938 ps) at the slow corner.
 
-![The routed top: four slices in the west column, the table SRAM row in the middle of the east part](runs/top_07_first_signoff.png)
+![The routed top: four slices in the west column, the table SRAM row in the east part](runs/top_08_ready_outputs.png)
 
-**Status: first full pass, not signed off.** Both levels are routed to GDS
-and have had whole sign-off runs. Neither gives SIGNOFF PASS yet. The open
-items are listed below and, with their figures, in `signoff/pending`. RTL
-freeze is not declared.
+**Status: both levels signed off.** `signoff run` gives SIGNOFF PASS for
+`mmu_slice` and then for `mmu_top` (whose `levels` check reads the slice's
+PASS on the same GDS and RTL), on a build of both levels from a clean clone
+of commit 8eda01b; the layouts are those of the current commit. The
+project's own checks pass except the top's starting utilization, a lasting
+miss of the floorplan listed in `signoff/pending`. The runs and their report
+excerpts are in `runs/signoff_clean_build.rst`.
+
+**RTL freeze** is declared at commit 0ebf1c3, the last change under `rtl/`.
+A later RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit message, and CI runs coverage of both
+levels from freeze on.
 
 ## Targets
 
-Figures come from the sign-off runs named in the last column, on the commits
-given there. Runs are described in `runs/README.rst`.
+Figures come from the runs named in the last column. Runs are described in
+`runs/README.rst`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS | 938 ps, slack >= 0 | slice +27.6 ps, top +5.8 ps | slice L17 sign-off, 4c4d50e; top sign-off run 4 (layout top 9), 10f8407 |
-| hold at FF | slack >= 0 | slice +6.7 ps, top +12.7 ps | same runs |
-| hit latency, west to east | 8 cycles | 6 | bench workload, 069af9c |
-| R and B latency, east to west | 4 cycles | 3 | bench workload, 069af9c |
-| hit throughput per slice and direction | 32.0 bytes per cycle | 32.0 | bench workload, 069af9c |
-| static IR drop, slice + top per rail | 3% (1.0% + 2.0%) | slice 0.50%, top 1.30% | slice L17 sign-off; top sign-off run 4 |
-| starting utilization | 52% each level | slice 52.0%, top 28.1% (open) | floorplan stages, own targets check |
+| core clock, setup at SS | 938 ps, slack >= 0 | slice +27.6 ps, top +13.4 ps | whole sign-off runs of both levels, clean build of 8eda01b |
+| hold at FF | slack >= 0 | slice +6.7 ps, top +11.4 ps | same runs |
+| flat timing across the hierarchy (own check) | slack >= 0 at SS and FF | setup +27.3 ps into and +25.6 ps out of the slices (SS), hold +3.8 and +48.1 ps (FF), port-register skew 34.0 ps of 46.9 | `make check-own CHECK_STAGE=final` on those runs, 3cdf5e5 |
+| hit latency, west to east | 8 cycles | 6 | bench workload in both sign-off runs |
+| R and B latency, east to west | 4 cycles | 3 | same |
+| hit throughput per slice and direction | 32.0 bytes per cycle | 32.0 | same |
+| static IR drop, slice + top per rail | 3% (1.0% + 2.0%) | VDD 0.50% + 1.30% = 1.80%, VSS 0.48% + 1.26% = 1.73% | both sign-off runs |
+| starting utilization | 52% each level | slice 52.0%, top 28.1% (missed) | floorplan stages, own targets check |
 | channels between slices | 12 um at most | 11.47 um | top floorplan, own targets check |
-| SLVT share | 32% of instances at most | slice 8.1% after placement | CI flow, b737756 |
-| RC fit | 95% of 2,000 worst endpoints within 30 ps | slice 99.8% (64.7% before the fit), top 97.8% (75.0% before) | slice L17, `runs/slice_rc_fit.rst`; top layout 9, `doc/physical_top.rst` |
-| slice cells | 25,000 planned | 26,421 synthesized, 34,572 placed | slice L17 sign-off |
-| top own cells | 12,000 planned | 11,509 synthesized, 32,685 placed | top sign-off run 4 |
+| SLVT share | 32% of instances at most | slice 7.1%, top 1.9% of the final netlists | `checks/slvt_share.py` on the clean build |
+| RC fit | 95% of 2,000 worst endpoints within 30 ps | slice 99.8% (64.7% before the fit), top 97.9% (75.0% before) | `runs/slice_rc_fit.rst`; top final stage of the clean build |
+| coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.6% | both sign-off runs |
+| mutants | 85% (control 70%) | slice 90% and 90%, top 90% and 90% | both sign-off runs |
+| slice cells | 25,000 planned | 26,421 synthesized, 34,572 routed | slice sign-off run |
+| top own cells | 12,000 planned | 11,501 synthesized, 32,683 routed | top sign-off run |
+
+## Outline
+
+| level | die (um) | starting utilization | channels |
+|---|---|---|---|
+| `mmu_slice` | 179.23 x 71.28 | 52.0%, as the 52% target sizes its core (12,502 um2) | |
+| `mmu_top` | 374.22 x 321.84 | 28.1% by the plan's definition; 52% would need a die 274.4 um wide, 98 um less than the slice column, the SRAM row and its turning columns take | 11.47 um between the slices |
+
+The derivations are in the slice's and the top's physical plans.
 
 ## What is closed
 
@@ -42,37 +62,30 @@ given there. Runs are described in `runs/README.rst`.
   (`doc/`), with both rounds of review cases worked into the plan.
 - Protocol models of the messages and of the slice pipeline (`make model`):
   both pass; what they found is in `doc/models.rst`.
-- RTL of both levels, and a self-checking testbench written from the
-  specification: eleven of its twelve runs pass, with line and branch coverage
-  of 100% (slice) and 99.8% and 99.6% (top).
-- Slice layout: its whole sign-off run ends at SIGNOFF OPEN (run L17), with
-  only mutants and the record row open. Routed with no router or DRC
-  violation, LVS clean, setup and hold met at every corner, clock, electrical,
-  power and IR checks pass. Measured insertion delays: 189, 140 and 113 ps at
-  SS, TT and FF.
-- Equivalence of the placed slice with the RTL (CI) and of the final
-  netlists (sign-off `equiv` and `rtl` on the slice).
-- Early constraint checks of both levels (CI).
+- RTL of both levels, frozen, and a self-checking testbench written from the
+  specification: its twelve runs pass in both simulators and in gate
+  simulation from random and all-ones starts.
+- Both layouts, routed to GDS with no router or DRC violation, LVS clean, and
+  signed off at every corner in both modes. The top carries the slice's own
+  GDS.
+- Flat timing, scan shift through every chain (4 in the slice, 20 at the
+  top) and the four-state reset check, on the final netlists.
+- Hand-off views of both levels (`make views`): GDS, LEF, Liberty per corner
+  (each corner written alone, from constraints without driving cells), SPEF
+  per corner, netlist and SDC.
+- A clean clone builds both levels to GDS and views in about 5 minutes with
+  the same layouts, byte for byte, as the working build.
 
 ## What is open
 
-- The bench's resets run (seed 8) fails: a write accepted near the end of
-  the table clear after a core reset has its fault logged but never gets its
-  B, and later writes of that slice wait behind it. The RTL cause is not yet
-  found. The other eleven runs pass. Until it is fixed, no mutant run has a
-  passing baseline; with a passing seed the bench caught 27 of 30 mutants and
-  18 of 20 control mutants.
 - The top's starting utilization is 28.1% against 52%: the slice column and
   the upright SRAM row with its turning columns set the die at 374 x 322 um,
-  and the top's own cells are a small part of its own area.
-- The top's latest whole run (run 4) is FAIL only on checks that the layout
-  does not decide: the bench's resets run and what depends on it (coverage,
-  mutants, gate simulation), the slice's level, and the record row. Every
-  layout, timing and power check passes there (`runs/top_07_first_signoff.rst`).
-- Gate-level simulation from random and all-ones starts stops at a slice
-  assertion that judges its state before reset has acted.
-- `runs/signoff.csv` (the record check) is not written yet.
-- The protocol models' cases M1 to M8 are not all directed bench runs yet.
+  and the top's own cells are a small part of its own area. This is a lasting
+  miss of the plan's floorplan.
+- Hold into the slices has 3.8 ps of flat slack at FF, the least of any
+  boundary figure.
+- The surviving mutants (3 of 30 and 2 of 20 at each level) are being given
+  better tests; the sign-off bars are met without them.
 
 ## Documents
 
@@ -95,11 +108,12 @@ models (installed by `make model` from Debian's package when missing).
 
 ## Use
 
-    make ci          # what CI runs: lock, design and bench of both levels,
-                     # the slice through global placement with its checks,
-                     # equivalence, and the early sign-off of both levels
+    make ci          # what CI runs: lock, design, bench and coverage of both
+                     # levels, the slice through global placement with its
+                     # checks, equivalence, and the early sign-off of both levels
     make model       # the protocol models, outside CI
     make signoff     # both levels to GDS, their sign-off runs and the own checks
+                     # (SIGNOFF_ARGS=--record renews runs/signoff.csv)
     make views       # hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)
 
 The test command is `make ci`.
