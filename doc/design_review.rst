@@ -99,7 +99,9 @@ the runs table and in the README's list of open items.
      - high
      - An insertion target per corner for the slice, an early branch from the
        top to each slice's clock pin, and flat timing at SS and FF.
-     - flat timing script at SS and FF (after clock tree synthesis)
+     - flat timing script at SS and FF on the final netlists and sign-off
+       parasitics (``make check-own CHECK_STAGE=final``); it passes on layout
+       top 11, with 3.8 ps of hold into the slices at FF as the least slack
    * - DR-11
      - The locked cell ceiling of 50,000 admits a 75,000-cell slice.
      - medium
