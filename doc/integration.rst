@@ -69,3 +69,47 @@ control port, clock, resets and scan on the north edge. Signals use M1 to M7.
 M8 and M9 carry power only, and the grid is fed at M9. Each 256x34 SRAM is
 taken at 3 mW and each 2048x39 SRAM at 8 mW for the static drop, and the
 drop limit of 3% per rail is shared as 1.0% for a slice and 2.0% for the top.
+
+Hand-off views
+--------------
+
+``make views`` builds both levels to GDS and writes the views of each level
+into ``build/flow/LEVEL/views/``. ``mmu_top`` is the block to integrate, and
+the slice's views are needed only to read the top's netlist in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Notes
+   * - layout
+     - ``build/flow/mmu_top/final/final.gds``
+     - the slices' own layouts merged in; the nine SRAM cells are empty,
+       since the kit has no layout of its SRAMs, and must be filled from the
+       SRAMs' own GDS at chip assembly
+   * - abstract
+     - ``mmu_top.lef``
+     - 374.22 by 321.84 um, pins on M4 to M7, supply pins on M9
+   * - timing
+     - ``mmu_top_slow.lib``, ``mmu_top_typical.lib``, ``mmu_top_fast.lib``
+     - one corner per file, each written alone, from constraints without a
+       driving cell on the clock
+   * - netlist
+     - ``mmu_top.v``
+     - instantiates ``mmu_slice``, whose netlist is ``mmu_slice.v``
+   * - parasitics
+     - ``mmu_top_slow.spef`` and the others
+     - the top's own wires; the slices' are in their own SPEF files
+   * - constraints
+     - ``mmu_top.sdc``
+     - the functional mode
+
+The SRAMs have typical timing views only, so every arc that passes one is an
+estimate at the slow and fast corners. The slices' timing views give the
+clock-to-output arcs of their ready outputs about 50 ps shorter than their
+netlists do, and the top's view inherits that on the ports that the slices
+drive through the top (``m*_axi_rready``, ``m*_axi_bready`` and the west
+outputs). Flat timing through both netlists meets the port budgets there,
+with 25.6 ps to spare at SS, so chip-level timing of those ports should read
+the netlists and SPEF files rather than the top's view.
