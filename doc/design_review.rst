@@ -28,14 +28,16 @@ the runs table and in the README's list of open items.
      - A miss merges only onto an entry whose walk-pending bit is set. The
        last fill is held in a register that S3 and new entries compare
        against.
-     - ``+test=fill_race``, the pipeline model, model cases M2 and M3
+     - ``+test=fill_race`` with model cases M2 and M3, ``+test=pmt_full``
+       (a second miss beside a waiting fault, at every entry position), the
+       pipeline model
    * - DR-2
      - With a full pending-miss table, three to five accepted requests in S0
        to S3 have no entry. One is lost, or S3 stalls and a shootdown can never
        drain the pipeline.
      - high
      - A request is accepted only while a table entry is reserved for it.
-     - ``+test=pmt_full``, the pipeline model, model case M1
+     - ``+test=pmt_full`` with model case M1, the pipeline model
    * - DR-3
      - One count per epoch: a post-flip response of another ID is counted
        against the old epoch and ends the shootdown while an old read still
@@ -43,8 +45,8 @@ the runs table and in the README's list of open items.
      - high
      - At the flip, the outstanding count of each ID and direction is copied
        and counted down on that ID's responses.
-     - ``+test=shootdown`` with out-of-order fabric responses, message model,
-       model case M4
+     - ``+test=shootdown`` with out-of-order fabric responses and model case
+       M4, message model
    * - DR-4
      - Fill writes broadcast to every slice take lookup slots in all four,
        and one lost slot in 64 cycles drops 32 bytes per cycle to 31.5.
@@ -142,7 +144,7 @@ the runs table and in the README's list of open items.
      - A faulted request, hit or miss, stays in the pending-miss table until
        its local response has been accepted, so later requests of its order
        class wait behind it.
-     - ``+test=ordering``, model cases M7 and M8
+     - ``+test=ordering`` with model cases M7 and M8
    * - R2-4
      - A fill that arrives just before a shootdown can be written into a way
        after the scan passed its set, or answer a request after the flip from
@@ -150,7 +152,7 @@ the runs table and in the README's list of open items.
      - high
      - Before the flip the slice performs its queued way writes and clears
        the held fill. Entries whose status is not valid are never held.
-     - ``+test=shootdown``, pipeline model, model cases M5 and M6
+     - ``+test=shootdown`` with model cases M5 and M6, pipeline model
    * - R2-5
      - An asynchronous assertion of the control reset reaches the control
        registers inside their setup window, and a half-cleared table command
