@@ -456,6 +456,14 @@ stock classes in the runs that it judged.
      - 0
      - :doc:`top_08_ready_outputs`, :doc:`signoff_clean_build`
 
+Bench
+-----
+
+The bench's runs that decided something are recorded in
+:doc:`bench_resets_seed8` (the resets run with seed 8, a fault of the bench
+itself) and :doc:`bench_mutant_survivors` (checks for the mutants that
+survived, and the model cases as directed steps).
+
 Notes
 -----
 

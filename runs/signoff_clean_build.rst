@@ -85,6 +85,50 @@ Figures
      - 26,421
      - 11,501
 
+Repeat with make signoff
+------------------------
+
+A second fresh clone at commit 42add99, with an empty build folder, ran
+``make signoff`` whole: both levels to GDS and views, the slice's sign-off,
+the top's, and the own checks, in 53 minutes. Both levels gave SIGNOFF PASS
+again, the record check compared every figure of ``runs/signoff.csv`` and
+passed at both levels, and every figure above and below came out the same.
+``make signoff`` ends with exit status 2 only because the own targets check
+fails on the top's starting utilization::
+
+    SIGNOFF PASS mmu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS mmu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    flat timing at final: pass
+    FAIL  utilization mmu_top      28.1 % at the floorplan, the target is 52 %
+    make: *** [Makefile:25: signoff] Error 2
+
+Bench checks on the current bench
+---------------------------------
+
+The bench gained the checks of :doc:`bench_mutant_survivors` after commit
+42add99. Sign-off's bench, gate simulation, coverage and mutant checks were
+run again on commit 86fdaef, with the same netlists, and pass at both
+levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``mmu_slice``
+     - ``mmu_top``
+   * - bench, 12 runs
+     - 15 of 15 items
+     - 15 of 15 items
+   * - gatesim
+     - 24 of 24 items
+     - 24 of 24 items
+   * - coverage, lines and branches
+     - 100%, 100%
+     - 99.8%, 99.6%
+   * - mutants, all and control
+     - 30 of 30, 19 of 20
+     - 30 of 30, 20 of 20
+
 Own checks
 ----------
 
