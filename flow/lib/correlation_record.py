@@ -1,0 +1,231 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import re
+import statistics
+import subprocess
+import sys
+import textwrap
+
+COLUMNS = ["slack", "arrival", "launch", "required", "endpoint", "startpoint", "longest_net", "longest_um", "path_um", "macros"]
+NUMBERS = {"slack", "arrival", "launch", "required", "longest_um", "path_um"}
+LONG_NET_UM = 50.0
+OUTLIERS = 10
+
+
+class InputError(Exception):
+    pass
+
+
+def read_paths(path):
+    """Endpoint to its path figures, from a file of correlation_slacks.tcl."""
+    try:
+        with open(path) as text:
+            lines = text.read().splitlines()
+    except OSError as error:
+        raise InputError(f"{path}: {error.strerror}")
+    if not lines or lines[0].split("\t") != COLUMNS:
+        raise InputError(f"{path}: the header is not '{' '.join(COLUMNS)}'")
+    paths = {}
+    order = []
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != len(COLUMNS):
+            raise InputError(f"{path}:{number}: {len(fields)} fields, {len(COLUMNS)} expected")
+        entry = dict(zip(COLUMNS, fields))
+        for name in NUMBERS:
+            try:
+                entry[name] = float(entry[name])
+            except ValueError:
+                raise InputError(f"{path}:{number}: {name} '{entry[name]}' is not a number")
+            if not math.isfinite(entry[name]):
+                raise InputError(f"{path}:{number}: {name} is not finite")
+        if entry["endpoint"] in paths:
+            raise InputError(f"{path}:{number}: endpoint {entry['endpoint']} appears twice")
+        paths[entry["endpoint"]] = entry
+        order.append(entry["endpoint"])
+    return paths, order
+
+
+def read_layer_values(path):
+    try:
+        with open(path) as text:
+            lines = [line.split() for line in text if line.strip()]
+    except OSError as error:
+        raise InputError(f"{path}: {error.strerror}")
+    values = {}
+    for number, words in enumerate(lines, start=1):
+        try:
+            if len(words) != 3:
+                raise ValueError
+            values[words[0]] = (float(words[1]), float(words[2]))
+        except ValueError:
+            raise InputError(f"{path}:{number}: not 'layer resistance capacitance'")
+    if not values:
+        raise InputError(f"{path}: no layer values")
+    return values
+
+
+def compare(extracted, worst, estimate, label, window):
+    missing = [endpoint for endpoint in worst if endpoint not in estimate]
+    if missing:
+        raise InputError(f"{len(missing)} of the {len(worst)} endpoints have no {label} slack, the first {missing[0]}")
+    differences = [estimate[endpoint]["slack"] - extracted[endpoint]["slack"] for endpoint in worst]
+    if all(difference == 0.0 for difference in differences):
+        raise InputError(f"the {label} slacks equal the extracted ones at every endpoint, so the estimates were not applied")
+    within = sum(1 for difference in differences if abs(difference) <= window)
+    return {
+        "within": within,
+        "share": 100.0 * within / len(worst),
+        "mean": statistics.fmean(differences),
+        "spread": statistics.pstdev(differences),
+        "largest": max(differences, key=abs),
+        "differences": dict(zip(worst, differences)),
+    }
+
+
+def is_port(name):
+    return "/" not in name
+
+
+def cause(extracted, estimate, level):
+    """The part of the difference that the clock or the data path takes, and what the path passes."""
+    launch = estimate["launch"] - extracted["launch"]
+    capture = estimate["required"] - extracted["required"]
+    data = (estimate["arrival"] - estimate["launch"]) - (extracted["arrival"] - extracted["launch"])
+    clock = capture - launch
+    places = []
+    if is_port(extracted["startpoint"]):
+        places.append("input port")
+    if is_port(extracted["endpoint"]):
+        places.append("output port")
+    if level == "mmu_top":
+        if re.match(r"u_slice\d+/", extracted["startpoint"]):
+            places.append("slice output pin")
+        if re.match(r"u_slice\d+/", extracted["endpoint"]):
+            places.append("slice input pin")
+    if any(macro.startswith("fakeram") for macro in extracted["macros"].split(",")):
+        places.append("SRAM pin")
+    if extracted["longest_um"] >= LONG_NET_UM:
+        places.append(f"long net {extracted['longest_net']} ({extracted['longest_um']:.0f} um)")
+    if abs(clock) > abs(data):
+        text = f"clock arrival, {clock:+.1f} ps (launch {launch:+.1f}, capture {capture:+.1f})"
+    else:
+        text = f"data path, {-data:+.1f} ps over {extracted['path_um']:.0f} um of wire"
+    return text + ("; " + ", ".join(places) if places else "")
+
+
+def list_table(headers, rows, indent=""):
+    lines = [f"{indent}.. list-table::", f"{indent}   :header-rows: 1", ""]
+    for row in [headers] + rows:
+        for index, cell in enumerate(row):
+            lines.append(f"{indent}   {'*' if index == 0 else ' '} - {cell}")
+    return lines
+
+
+def git_commit():
+    try:
+        return subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError):
+        raise InputError("the commit could not be read with git")
+
+
+def record(args):
+    extracted, order = read_paths(f"{args.slacks}/extracted.txt")
+    if len(order) < args.endpoints:
+        raise InputError(f"{args.slacks}/extracted.txt: {len(order)} endpoints, {args.endpoints} expected")
+    worst = sorted(order, key=lambda endpoint: extracted[endpoint]["slack"])[:args.endpoints]
+    platform, _ = read_paths(f"{args.slacks}/platform.txt")
+    fitted, _ = read_paths(f"{args.slacks}/fitted.txt")
+    platform_values = read_layer_values(f"{args.slacks}/platform.rc")
+    fitted_values = read_layer_values(f"{args.slacks}/fitted.rc")
+    if set(platform_values) != set(fitted_values):
+        raise InputError("the platform's and the fitted values cover different layers")
+    before = compare(extracted, worst, platform, "platform", args.window)
+    after = compare(extracted, worst, fitted, "fitted", args.window)
+    commit = args.commit or git_commit()
+
+    title = f"Wire estimates against extraction: ``{args.level}``"
+    lines = [f".. Generated by {args.command} (flow/lib/correlation_record.py); regenerate it, never edit it.", "",
+             title, "=" * len(title), ""]
+    if args.provisional:
+        lines += [f"Provisional: {args.provisional}", ""]
+    met = "meets" if after["share"] >= args.target else "misses"
+    lines += [
+        f"The routed netlist of ``{args.level}`` in ``{args.build}`` was timed at the slow corner (SS) with the "
+        f"constraints' derates, uncertainty and propagated clocks, once on its extracted wires (the final stage's "
+        f"SPEF, from the platform's extraction rules) and twice on the estimates of one global route of the same "
+        f"netlist: with the platform's wire values and with the values fitted on this level. The comparison takes "
+        f"the {args.endpoints:,} endpoints with the least extracted setup slack. The build's sources were at "
+        f"commit {commit}.",
+        "",
+        f"With the fitted values {after['share']:.1f}% of the endpoints lie within {args.window:g} ps of extraction, "
+        f"so the level {met} the target of {args.target:g}%. A negative difference is a pessimistic estimate.",
+        "",
+    ]
+    rows = []
+    for label, result in (("platform", before), ("fitted", after)):
+        rows.append([label, f"{result['within']:,} of {args.endpoints:,}", f"{result['share']:.1f}%",
+                     f"{result['mean']:+.1f}", f"{result['spread']:.1f}", f"{result['largest']:+.1f}"])
+    lines += list_table(["Wire values", f"Within {args.window:g} ps", "Share", "Mean difference (ps)",
+                         "Spread (ps)", "Largest difference (ps)"], rows)
+    lines += ["", "Wire values", "-----------", "",
+              "The fitted values are the level's global-route values in its setup, over the platform's where the "
+              "setup gives none.", ""]
+    rows = []
+    for layer in sorted(platform_values, key=lambda name: int(name[1:]) if name[1:].isdigit() else 0):
+        platform_r, platform_c = platform_values[layer]
+        fitted_r, fitted_c = fitted_values[layer]
+        rows.append([layer, f"{platform_r * 1000:.1f}", f"{platform_c:.3f}", f"{fitted_r * 1000:.1f}", f"{fitted_c:.3f}"])
+    lines += list_table(["Layer", "Platform R (ohm/um)", "Platform C (fF/um)", "Fitted R (ohm/um)", "Fitted C (fF/um)"], rows)
+
+    lines += ["", "Outliers", "--------", "",
+              f"These are the {OUTLIERS} endpoints farthest from extraction with the fitted values. The cause splits "
+              f"the difference into the clock's part (capture less launch arrival) and the data path's part, and "
+              f"names the ports, slice pins, SRAM pins and nets of {LONG_NET_UM:g} um or more that the path passes. "
+              f"At a port the launch or capture time is the clock arrival at the register that the port's budget "
+              f"refers to, so the clock's part there is the estimate of that register's clock.",
+              ""]
+    ranked = sorted(worst, key=lambda endpoint: abs(after["differences"][endpoint]), reverse=True)[:OUTLIERS]
+    rows = []
+    for endpoint in ranked:
+        rows.append([f"``{endpoint}``", f"{extracted[endpoint]['slack']:.1f}", f"{fitted[endpoint]['slack']:.1f}",
+                     f"{after['differences'][endpoint]:+.1f}", f"{before['differences'][endpoint]:+.1f}",
+                     cause(extracted[endpoint], fitted[endpoint], args.level)])
+    lines += list_table(["Endpoint", "Extracted slack (ps)", "Estimated slack (ps)", "Difference (ps)",
+                         "Platform difference (ps)", "Likely cause"], rows)
+    lines += ["", "Not covered", "-----------", "",
+              "Hold, the fast corner and the scan shift mode are not compared. The causes are read from the path's "
+              "figures and names, not from a net-by-net comparison of delays.", ""]
+    text = []
+    for line in lines:
+        plain = line and not line.startswith((" ", ".", "=", "-", "*")) and not line.startswith(title)
+        text.extend(textwrap.wrap(line, 78) if plain else [line])
+    with open(args.out, "w") as out:
+        out.write("\n".join(text) + "\n")
+    print(f"{args.level}: {before['share']:.1f}% within {args.window:g} ps with the platform's values, "
+          f"{after['share']:.1f}% with the fitted values (target {args.target:g}%), written to {args.out}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="record of global-route slack against extracted slack on one routed netlist")
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--slacks", required=True, help="folder with extracted.txt, platform.txt, fitted.txt and their .rc values")
+    parser.add_argument("--build", required=True, help="the build folder, as the record names it")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--command", default="make correlation-records")
+    parser.add_argument("--commit", help="commit of the sources; git's HEAD when not given")
+    parser.add_argument("--provisional", help="a sentence that marks the record as provisional")
+    parser.add_argument("--endpoints", type=int, default=2000)
+    parser.add_argument("--window", type=float, default=30.0)
+    parser.add_argument("--target", type=float, default=95.0)
+    args = parser.parse_args()
+    try:
+        record(args)
+    except InputError as error:
+        print(f"correlation record of {args.level}: FAIL: {error}", file=sys.stderr)
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
