@@ -1,30 +1,361 @@
 Integration notes
 =================
 
-These notes are for the team that places ``mmu_top`` in the SSD controller.
-Ports and registers are specified in the Interface document, and the
-behaviour behind them in the specification.
+``mmu_top`` is delivered as one hard block with the four slices placed
+inside it. These notes give what the SoC team needs to place, clock, reset,
+supply and test it. Ports and registers are specified in the Interface
+document, and the behaviour behind them in the specification.
+
+The figures come from the layouts of runs L17 (slice) and top 11 and from
+their whole sign-off runs on a clean clone (``runs/signoff_clean_build.rst``
+and ``runs/signoff.csv``). Where a figure comes from another run, that run is
+named. The outline, the pin spans, the supply straps, the clock arrivals, the
+drop and the power will change with the floorplan that closes the design.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die, ``mmu_top``
+     - 374.22 by 321.84 um, lower-left corner at (0, 0), LEF ``SIZE`` and
+       ``FOREIGN mmu_top 0 0``, no ``ORIGIN`` offset
+   * - core
+     - inset 1.08 um on every side
+   * - signal layers
+     - M1 to M7; block pins on M4 to M7
+   * - supply layers
+     - M8 and M9, supply only; the supply pins are the M9 straps
+   * - obstruction
+     - the whole outline on M1 to M9, so nothing of the SoC routes over it
+   * - orientation
+     - built as R0 (N); the pin plan below assumes it
+
+The die is the one of layout top 11, measured on its final DEF and its LEF
+view.
+
+Pin plan
+--------
+
+The spans are measured on the final DEF of layout top 11, in um from the
+die's lower edge for the west and east edges and from its west edge for the
+north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Span (um)
+   * - west
+     - ``s0_axi_*``
+     - 682
+     - M4 395, M6 287
+     - 250.5 to 318.9
+   * - west
+     - ``s1_axi_*``
+     - 682
+     - M4 395, M6 287
+     - 167.7 to 236.2
+   * - west
+     - ``s2_axi_*``
+     - 682
+     - M4 395, M6 287
+     - 85.0 to 153.4
+   * - west
+     - ``s3_axi_*``
+     - 682
+     - M4 395, M6 287
+     - 2.2 to 70.7
+   * - east
+     - ``m0_axi_*``
+     - 670
+     - M4 382, M6 288
+     - 281.7 to 320.2
+   * - east
+     - ``m1_axi_*``
+     - 670
+     - M4 380, M6 290
+     - 243.1 to 281.6
+   * - east
+     - ``m2_axi_*``
+     - 670
+     - M4 381, M6 289
+     - 40.2 to 78.7
+   * - east
+     - ``m3_axi_*``
+     - 670
+     - M4 383, M6 287
+     - 1.7 to 40.1
+   * - north
+     - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - 40
+     - M5 21, M7 19
+     - 85.4 to 105.4
+   * - north
+     - ``clk_div_phase``, ``scan_en``, ``clk``, ``test_mode``,
+       ``rst_ctl_n``, ``rst_n``
+     - 6
+     - M5, ``clk_div_phase`` on M7
+     - 191.9 to 215.2 (``clk`` at 201.2)
+   * - north
+     - ``ctl_axi_*``, ``ctl_irq``
+     - 107
+     - M5 61, M7 46
+     - 221.2 to 349.0
+
+No pin stands on the south edge. The cluster ports are in cluster order from
+north to south, each at the height of the slice that serves it. The fabric
+ports are in the same order, ports 0 and 1 packed down from the north corner
+and ports 2 and 3 up from the south corner, so that nothing is placed
+opposite the table SRAM row. Within a fabric port the channels run R, W, B,
+AW, AR from north to south.
 
 Clocks
 ------
 
-``clk`` is the LPDDR5-8533 command clock, 1,066 MHz. The SoC's AXI4-Lite
-clock must be a synchronous divide-by-two of the same source, and
-``clk_div_phase`` must be high in each ``clk`` cycle that ends with a rising
-edge of that clock. The MMU makes its own ``ctl_clk`` from ``clk`` and
-``clk_div_phase``, so the control master and the MMU share one phase without
-a synchronizer. If ``clk_div_phase`` stops toggling, ``ctl_clk`` stops, and
-so does the control domain's reset.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - port ``clk``, the LPDDR5-8533 command clock
+     - 938 ps (1,066 MHz)
+     - 10 ns (100 MHz)
+   * - ``ctl_clk``
+     - the clock gate in ``u_ctl_clock_gate``, made from ``clk`` and
+       ``clk_div_phase``
+     - 1,876 ps (533 MHz)
+     - not created, the gate is held open
+
+The SoC's AXI4-Lite clock must be a synchronous divide-by-two of the source
+of ``clk``. ``clk_div_phase`` must be high in each ``clk`` cycle that ends
+with a rising edge of that clock, and it comes from the SoC divider's
+register on ``clk`` with an input budget of 469 ps. The MMU registers it
+twice and opens its clock gate with it, so ``ctl_clk`` passes every second
+``clk`` pulse and rises with the SoC's AXI4-Lite clock. The control master
+and the MMU therefore share one phase, and paths between ``clk`` and
+``ctl_clk`` are timed in one ``clk`` cycle without a synchronizer. If
+``clk_div_phase`` stops toggling, ``ctl_clk`` stops.
+
+Port budgets count from the mean clock arrival at the MMU's own registers,
+so the SoC should treat the block as a clock sink with that insertion delay.
+The arrivals below are the flow's extraction of layout top 11
+(``final/clock_tree.txt`` of the top's build), measured from the ``clk``
+pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - SS (ps)
+     - FF (ps)
+     - TT (ps)
+   * - the top's registers, mean
+     - 367.5
+     - 228.5
+     - 279.0
+   * - slice ``clk`` pins, driven early by the slices' own insertion delay
+     - 179.4 to 186.7
+     - 115.5 to 120.5
+     - 138.6 to 143.8
+   * - table SRAM clock pins
+     - 391.4 to 410.8
+     - 240.4 to 250.2
+     - 295.2 to 308.6
+
+Sign-off run 5 of the top put the skew of the port registers at 21.3 ps at SS
+against its limit of 46.9 ps, and the clock slew at 26.4 ps at TT against
+60 ps.
 
 Resets
 ------
 
-``rst_n`` and ``rst_ctl_n`` are asynchronous, active low, and can be asserted
-in any order. Hold ``rst_n`` for at least 8 cycles of ``clk`` and
-``rst_ctl_n`` for at least 4 cycles of the AXI4-Lite clock, with the clocks
-running. After ``rst_n`` the MMU clears its ways (256 cycles) and its page
-tables (2,048 cycles) before it serves requests. Software waits for
-``STATUS[0]`` and ``STATUS[1]`` before it programs the tables.
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Resets
+     - Ready after release
+   * - ``rst_n``
+     - 8 cycles of ``clk``
+     - the core and the control domain
+     - slices after their way clear (256 cycles, ``STATUS[1]``), tables
+       after their clear (2,048 cycles, ``STATUS[0]``)
+   * - ``rst_ctl_n``
+     - 4 cycles of ``ctl_clk`` (8 of ``clk``)
+     - the control domain only
+     - at once
+
+Both resets are active low and may be asserted and released asynchronously
+and in any order. Each enters a two-register synchronizer on its own
+domain's clock, so ``clk`` must run during ``rst_n`` and both ``clk`` and
+``clk_div_phase`` during ``rst_ctl_n``. The minimum lengths cover the two
+synchronizer edges and two further edges with the reset acting. While a
+domain is in reset, every ready and valid output of its ports is 0, so no
+port takes a transfer. A control reset alone leaves translation, walks, a
+running shootdown, the counters and the fault log untouched. The reset ports
+need no timing from the SoC beyond their length, since the block bounds the
+path to its synchronizers to one ``clk`` cycle itself.
+
+Port budgets
+------------
+
+Every input is timed as driven by a BUFx2_ASAP7_75t_R and every output
+against a load of 5 fF. Budgets are the time that the SoC takes outside the
+block, from the mean register clock arrival above, and every minimum delay is
+0.
+
+.. list-table:: Functional mode (``func``)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input (ps)
+     - Output (ps)
+   * - ``s*_axi_*`` (west)
+     - ``clk``
+     - 375
+     - 375
+   * - ``m*_axi_*`` (east)
+     - ``clk``
+     - 425
+     - 425
+   * - ``ctl_axi_*``, ``ctl_irq`` (north)
+     - ``ctl_clk``
+     - 940
+     - 940
+   * - ``clk_div_phase``
+     - ``clk``
+     - 469
+     -
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 469
+     - 469
+   * - ``rst_n``, ``rst_ctl_n``
+     - none
+     - asynchronous, no hold check
+     -
+
+.. list-table:: Scan shift mode (``shift``)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input (ps)
+     - Output (ps)
+   * - every data port
+     - ``clk``, 10 ns
+     - 2,000
+     - 2,000
+   * - ``rst_n``, ``rst_ctl_n``
+     - none
+     - held inactive by the tester
+     -
+
+Sign-off run 5 of the top met these budgets at every corner in both modes,
+with a worst setup slack of +13.4 ps at SS and a worst hold slack of
++11.4 ps at FF over all paths. The project's flat timing of the same
+netlists, which reads through the slices' netlists, gave +25.6 ps of setup
+out of the slices and +3.8 ps of hold into them.
+
+Supply
+------
+
+The supply pins are the M9 straps of the block, vertical, 1.6 um wide and
+from y = 1.071 to 320.769 um: 34 VDD straps at x = 9.68 to 366.08 um and 35
+VSS straps at x = 4.28 to 371.48 um, each net at a pitch of 10.8 um and the
+two nets 5.4 um apart. M8 carries a mesh of the same pitch across. The SoC
+must feed both nets on M9 at every strap or on a grid no coarser than the
+one that the drop analysis assumed.
+
+.. list-table:: Feed points assumed by the drop analyses
+   :header-rows: 1
+
+   * - Analysis
+     - Feed
+     - Drop, VDD and VSS
+   * - sign-off, run 5 of the top and the slice's run on the clean build
+     - every M9 strap of the block along its whole length
+     - top 1.30% and 1.26%, slice 0.50% and 0.48%
+   * - the flow's own (``make power-top``), layout top 9
+     - 72 points a net, at every fourth crossing of the M8 and M9 straps of
+       that net, a grid of 43.2 um that stands for a bump array of that
+       pitch
+     - 0.73% and 0.59% (top)
+
+The specification allows 3% of the supply per rail. The levels' drops add,
+so the limit is shared: 1.0% for a slice and 2.0% for the top. With the
+sign-off figures above the two levels together drop 1.80% on VDD and 1.73%
+on VSS. Both analyses run at the typical corner (0.70 V) and take each
+256x34 SRAM at 3 mW and each 2048x39 SRAM at 8 mW, the specification's
+figures, since the kit gives no power for them.
+
+Scan
+----
+
+The block has 20 inverting scan chains on ``clk``, since ASAP7's scan
+flip-flop has only a QN output. Chain N runs from ``scan_in[N]`` to
+``scan_out[N]``.
+
+.. list-table:: Chains of layouts L17 and top 11
+   :header-rows: 1
+
+   * - Chains
+     - Through
+     - Flip-flops per chain
+   * - 0 to 3
+     - ``u_slice0``
+     - 2,126, 2,126, 2,126, 2,125
+   * - 4 to 7, 8 to 11, 12 to 15
+     - ``u_slice1``, ``u_slice2``, ``u_slice3``
+     - as chains 0 to 3
+   * - 16 to 19
+     - the top's own logic
+     - 1,036, 1,036, 1,036, 1,033
+
+In shift mode ``test_mode`` and ``scan_en`` are 1, ``clk`` runs at up to
+100 MHz, every clock gate is open (``ctl_clk`` is then ``clk`` itself), both
+reset synchronizers are bypassed and the resets are held inactive. The four
+synchronizer registers and the two divider phase registers are the only
+flip-flops off the chains. The longest chain takes 2,126 shift cycles. In
+``func`` both ``test_mode`` and ``scan_en`` must be held at 0. The project's
+scan shift simulation passed through all 20 chains on the final netlists
+(38,153 flip-flops, ``runs/signoff_clean_build.rst``).
+
+Power
+-----
+
+.. list-table:: Power at TT on the bench's sustained workload
+   :header-rows: 1
+
+   * - Level
+     - Power (mW)
+     - Run
+   * - ``mmu_slice``, one instance
+     - 37.3
+     - the slice's sign-off run on the clean build
+   * - ``mmu_top``, the four slices and the table SRAMs included
+     - 216.9
+     - sign-off run 5 of the top
+
+Sign-off simulates the bench's workload run (``+test=workload``) on the final
+netlist with its extracted parasitics, at the signed-off period, and counts
+each slice in the top at its own run's power. The workload keeps every slice
+hitting at 32 bytes per cycle in each direction and then has slice 0 hit
+while slices 1 to 3 miss. Both figures are estimates, since the SRAMs are
+counted at the specification's fixed figures and their timing views are
+typical only.
 
 Software sequence
 -----------------
@@ -51,24 +382,6 @@ fabric may answer different IDs in any order and must keep order per ID.
 
 The cache, prot, QoS, region and lock signals of AXI4 are not carried.
 Fabric ports that need them tie them to their defaults outside the MMU.
-
-Test
-----
-
-``test_mode`` and ``scan_en`` are 0 in functional mode. In shift mode both
-are 1, every clock gate is open, both reset synchronizers are bypassed and
-all scan registers shift on ``clk`` at 100 MHz through 20 inverting chains
-(``scan_in[19:0]`` to ``scan_out[19:0]``).
-
-Physical
---------
-
-The four cluster ports are on the west edge in cluster order from north to
-south, the four fabric ports on the east edge in the same order, and the
-control port, clock, resets and scan on the north edge. Signals use M1 to M7.
-M8 and M9 carry power only, and the grid is fed at M9. Each 256x34 SRAM is
-taken at 3 mW and each 2048x39 SRAM at 8 mW for the static drop, and the
-drop limit of 3% per rail is shared as 1.0% for a slice and 2.0% for the top.
 
 Hand-off views
 --------------
