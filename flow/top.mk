@@ -3,7 +3,7 @@ SLICE_VIEWS ?= $(FLOW_BUILD)/mmu_slice/views
 export FLOW_SLICE_VIEWS = $(SLICE_VIEWS)
 TOP_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(SLICE_VIEWS)/mmu_slice.lef
 
-.PHONY: floorplan-top place-top groute-top report-top picture-top cts-top route-top final-top gds-top power-top rc-fit-top signoff-top \
+.PHONY: floorplan-top place-top groute-top report-top picture-top cts-top route-top eco-top final-top gds-top power-top rc-fit-top signoff-top \
   views-top
 
 # the slice's abstract and timing views are inputs of every top stage; the slice's own flow makes them, never the top's
@@ -58,7 +58,7 @@ define top_stage
 	@! grep -h -E "STA-036[0-9]|STA-0471" $(@D)/$(1).log || { echo "a constraint matches nothing"; rm -f $@; exit 1; }
 endef
 
-.PRECIOUS: $(TOP_BUILD)/cts/inputs.stamp $(TOP_BUILD)/route/inputs.stamp $(TOP_BUILD)/final/inputs.stamp $(TOP_BUILD)/final/slice_gds.stamp
+.PRECIOUS: $(TOP_BUILD)/cts/inputs.stamp $(TOP_BUILD)/route/inputs.stamp $(TOP_BUILD)/eco/inputs.stamp $(TOP_BUILD)/final/inputs.stamp $(TOP_BUILD)/final/slice_gds.stamp
 
 # clock tree, with setup and hold repair behind it
 $(TOP_BUILD)/cts/inputs.stamp: $(TOP_BUILD)/place/place.odb flow/mmu_top/clock.tcl flow/mmu_top/clock_report.tcl $(TOP_COMMON) FORCE
@@ -72,14 +72,21 @@ $(TOP_BUILD)/route/inputs.stamp: $(TOP_BUILD)/cts/cts.odb flow/mmu_top/route.tcl
 $(TOP_BUILD)/route/route.odb: $(TOP_BUILD)/route/inputs.stamp
 	$(call top_stage,route,route)
 
+# the last setup and hold repair on extracted wires, and an incremental route of the nets that it changed
+$(TOP_BUILD)/eco/inputs.stamp: $(TOP_BUILD)/route/route.odb flow/mmu_top/eco.tcl flow/mmu_top/rc_fit.tcl $(TOP_COMMON) FORCE
+	$(update_stamp)
+$(TOP_BUILD)/eco/eco.odb: $(TOP_BUILD)/eco/inputs.stamp
+	$(call top_stage,eco,eco)
+
 # fill, the final database, DEF and netlist, extracted timing and the fit of the estimates
-$(TOP_BUILD)/final/inputs.stamp: $(TOP_BUILD)/route/route.odb flow/mmu_top/final.tcl flow/mmu_top/rc_fit.tcl flow/mmu_top/clock_report.tcl $(TOP_COMMON) FORCE
+$(TOP_BUILD)/final/inputs.stamp: $(TOP_BUILD)/eco/eco.odb flow/mmu_top/final.tcl flow/mmu_top/rc_fit.tcl flow/mmu_top/clock_report.tcl $(TOP_COMMON) FORCE
 	$(update_stamp)
 $(TOP_BUILD)/final/final.odb $(TOP_BUILD)/final/final.def $(TOP_BUILD)/final/final.v &: $(TOP_BUILD)/final/inputs.stamp
 	$(call top_stage,final,final)
 
 cts-top: $(TOP_BUILD)/cts/cts.odb
 route-top: $(TOP_BUILD)/route/route.odb
+eco-top: $(TOP_BUILD)/eco/eco.odb
 final-top: $(TOP_BUILD)/final/final.odb
 
 # the layout streamed with the kit's cell layouts and the slice's own GDS; the kit has no layout of the fakeram macros
@@ -126,12 +133,12 @@ $(TOP_BUILD)/power/ir.txt: $(TOP_BUILD)/final/final.odb flow/mmu_top/power.tcl
 
 power-top: $(TOP_BUILD)/power/ir.txt
 
-# per-layer wire values fitted on the routed top's two routes against its extraction, to be copied into its settings
+# per-layer wire values fitted on the routed top's two routes against its extraction before the eco, to be copied into its settings
 FIT_LAYERS_mmu_top := M2 M3 M4 M5 M6 M7
 
 $(TOP_BUILD)/final/rc_fit.tcl: $(TOP_BUILD)/final/final.odb flow/lib/rc_fit.py
 	python3 flow/lib/rc_fit.py --layers $(FIT_LAYERS_mmu_top) --lengths $(TOP_BUILD)/route/wire_lengths.txt \
-	  --spef $(TOP_BUILD)/final/final.spef --clock-nets $(TOP_BUILD)/route/clock_nets.txt --out $@ > $(TOP_BUILD)/final/rc_fit.log \
+	  --spef $(TOP_BUILD)/eco/route.spef --clock-nets $(TOP_BUILD)/route/clock_nets.txt --out $@ > $(TOP_BUILD)/final/rc_fit.log \
 	  || { cat $(TOP_BUILD)/final/rc_fit.log; rm -f $@; exit 1; }
 	@cat $(TOP_BUILD)/final/rc_fit.log
 

@@ -3,7 +3,7 @@ source flow/lib/report.tcl
 source flow/mmu_top/rc_fit.tcl
 source flow/mmu_top/clock_report.tcl
 
-read_tree_stage $build_dir/route/route.odb
+read_tree_stage $build_dir/eco/eco.odb
 
 # every row filled, supplies of the new cells joined
 filler_placement $level_fill_cells
@@ -15,9 +15,11 @@ write_db $build_dir/final/final.odb
 write_def $build_dir/final/final.def
 write_verilog -remove_cells $level_physical_cells $build_dir/final/final.v
 
-# extracted timing, the clock branches as routed, and the fit of the global-route estimates
+# extracted timing and the clock branches as routed
 extract_wires $build_dir/final/final.spef
 report_clock_branches $build_dir/final/clock_tree.txt
 report_stage final
 write_endpoint_slacks $build_dir/final/extracted_slack.txt
-report_rc_fit $build_dir/route/groute_slack.txt $build_dir/final/extracted_slack.txt $build_dir/final/rc_fit.txt
+
+# the fit of the global-route estimates is read on the netlist that global route saw, extracted before the eco changed it
+report_rc_fit $build_dir/route/groute_slack.txt $build_dir/eco/route_slack.txt $build_dir/final/rc_fit.txt

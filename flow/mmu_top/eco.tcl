@@ -1,0 +1,39 @@
+source flow/mmu_top/setup.tcl
+source flow/lib/report.tcl
+source flow/mmu_top/rc_fit.tcl
+
+read_tree_stage $build_dir/route/route.odb
+
+# timing of the routed wires before any repair, and the slack of the netlist that global route estimated
+extract_wires $build_dir/eco/route.spef
+report_stage route
+write_endpoint_slacks $build_dir/eco/route_slack.txt
+
+# the repair on extracted wires takes the level's own eco margins, or those of the repair on global routes where it sets none
+foreach kind {setup hold} {
+    if {![info exists level_eco_${kind}_margin]} {
+        set level_eco_${kind}_margin [set level_route_${kind}_margin]
+    }
+}
+flow_note "eco: setup margin $level_eco_setup_margin ps, hold margin $level_eco_hold_margin ps"
+
+# the ready outputs keep the route stage's rule and get no hold buffer, so their nets are held while hold is repaired
+set ready_nets [get_nets -of_objects [get_ports $level_ready_outputs]]
+set_dont_touch $ready_nets
+
+# setup, then hold; repair_design stays out, as in the route stage, since it buffers long nets over the slices for crosstalk
+global_route -start_incremental
+repair_timing -setup -setup_margin $level_eco_setup_margin
+repair_timing -hold -hold_margin $level_eco_hold_margin -setup_margin $level_eco_setup_margin
+unset_dont_touch $ready_nets
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+detailed_route -bottom_routing_layer $level_min_layer -top_routing_layer $level_max_layer \
+    -output_drc $build_dir/eco/drc.rpt
+flow_note "eco: [count_markers $build_dir/eco/drc.rpt] routing violations"
+
+extract_wires $build_dir/eco/eco.spef
+report_stage eco
+write_db $build_dir/eco/eco.odb
