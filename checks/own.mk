@@ -201,3 +201,27 @@ check-targets-bad:
 	  --slice-figures tests/cases/targets_bad_slice.figures.txt --top-figures tests/cases/targets_bad_top.figures.txt \
 	  --top-def tests/cases/targets_bad_top.def --slice-lef tests/cases/targets_bad_slice.lef > $(CHECKS_BUILD)/targets/absent.txt; \
 	$(call expected_failure,$(CHECKS_BUILD)/targets/absent.txt,"FAIL  bench figures .*targets_absent.log cannot be read",targets without a bench log)
+
+# stage setup margins of both levels against the losses that the final build's stage reports and sign-off give
+.PHONY: check-margins check-margins-bad
+OWN_CHECKS += check-margins
+OWN_BAD_CHECKS += check-margins-bad
+MARGINS_DIR = $(CHECKS_BUILD)/margins
+
+check-margins:
+	@mkdir -p $(MARGINS_DIR)
+	@python3 checks/stage_margins.py --flow $(BUILD)/flow --settings flow --signoff $(BUILD)/signoff > $(MARGINS_DIR)/margins.txt; \
+	$(call verdict,$(MARGINS_DIR)/margins.txt,STAGE MARGINS PASS,.,stage margins)
+
+# slice margins over, off and under their windows, and a top with a sound placement margin, a tree margin that is no
+# number, a missing report, a garbled reading, no eco margin and a sign-off report of another layout
+check-margins-bad:
+	@rm -rf $(MARGINS_DIR)/bad
+	@python3 tests/cases/margins_bad.py $(MARGINS_DIR)/bad
+	@python3 checks/stage_margins.py --flow $(MARGINS_DIR)/bad/flow --settings $(MARGINS_DIR)/bad/settings \
+	  --signoff $(MARGINS_DIR)/bad/signoff > $(MARGINS_DIR)/bad.txt; \
+	$(call expected_failure,$(MARGINS_DIR)/bad.txt,"^PASS  placement" "mmu_slice placement: margin 50 ps is over 1.5 times" \
+	  "mmu_slice clock tree: margin 30 ps is not 0 although" "mmu_slice detailed route: margin 5 ps is under the loss" \
+	  "mmu_top clock tree: level_clock_setup_margin .* cannot be read" "mmu_top global route: .*eco/route.figures.txt cannot be read" \
+	  "mmu_top eco: .*eco/eco.figures.txt: setup_wns .n/a. is no number" "mmu_top eco: no level_eco_setup_margin" \
+	  "mmu_top eco: .*report.json is of another layout",stage margins of bad builds)

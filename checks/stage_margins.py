@@ -1,0 +1,186 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import re
+import sys
+
+# each stage: its name, its reading before its own repair, its reading after it, and the setting of its setup margin
+# a stage without a setting repairs nothing, so its losses fall to the stage with a repair before it
+STAGES = {
+    "mmu_slice": [
+        ("placement", "place/place_global", "place/place", "level_place_setup_margin"),
+        ("clock tree", "clock/clock_tree", "clock/clock", "level_clock_setup_margin"),
+        ("global route", "groute/groute", "groute/groute", None),
+        ("detailed route", "final/route", "final/final", "level_route_setup_margin"),
+    ],
+    "mmu_top": [
+        ("placement", "place/place_global", "place/place", "level_place_setup_margin"),
+        ("clock tree", "cts/cts_tree", "cts/cts", "level_clock_setup_margin"),
+        ("global route", "route/groute", "route/groute_repair", "level_route_setup_margin"),
+        ("eco", "eco/route", "eco/eco", "level_eco_setup_margin"),
+        ("final", "final/final", "final/final", None),
+    ],
+}
+LAST_REPORT = "final/final"
+SIGNOFF_FIGURE = "setup_slack_func_SS_ns"
+WINDOW = (1.0, 1.5)
+
+
+class Unreadable(Exception):
+    """A report or setting that is absent or cannot be parsed; the stages that need it fail."""
+
+
+def read_text(path):
+    try:
+        with open(path) as stream:
+            return stream.read()
+    except OSError as error:
+        raise Unreadable(f"{path} cannot be read ({error.strerror})")
+
+
+def read_figures(path):
+    figures = {}
+    for line in read_text(path).splitlines():
+        fields = line.split()
+        if len(fields) != 2:
+            raise Unreadable(f"{path}: the line '{line.strip()}' cannot be read")
+        figures[fields[0]] = fields[1]
+    return figures
+
+
+def figure(figures, name, path):
+    try:
+        return float(figures[name])
+    except KeyError:
+        raise Unreadable(f"{path} has no {name}")
+    except ValueError:
+        raise Unreadable(f"{path}: {name} '{figures[name]}' is no number")
+
+
+def read_settings(path):
+    """The setup margins that a level's settings file sets, in ps."""
+    settings = {}
+    for line in read_text(path).splitlines():
+        match = re.match(r"\s*set\s+(level_\w+_setup_margin)\s+(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def signoff_slack(report_path, final_path):
+    """Sign-off's setup WNS at SS in ps, from its report of the same layout as the flow's last reading."""
+    try:
+        report = json.loads(read_text(report_path))
+        figures = report["figures"]
+    except (json.JSONDecodeError, KeyError, TypeError):
+        raise Unreadable(f"{report_path} is no sign-off report")
+    if SIGNOFF_FIGURE not in figures:
+        raise Unreadable(f"{report_path} has no {SIGNOFF_FIGURE}")
+    final = read_figures(final_path)
+    cells = figure(final, "cells", final_path)
+    die = figure(final, "die_width", final_path) * figure(final, "die_height", final_path)
+    if figures.get("placed_cells") != cells or abs(figures.get("die_area_um2", 0.0) - die) > 0.01:
+        raise Unreadable(f"{report_path} is of another layout ({figures.get('placed_cells')} cells, "
+                         f"{figures.get('die_area_um2')} um2) than {final_path} ({cells:.0f} cells, {die:.2f} um2)")
+    return 1000.0 * figures[SIGNOFF_FIGURE]
+
+
+def window_text(loss):
+    if loss <= 0:
+        return "0"
+    return f"{WINDOW[0] * loss:.1f} to {WINDOW[1] * loss:.1f}"
+
+
+def check_level(level, flow_dir, settings_path, signoff_path):
+    """Prints the level's table and returns the number of stages that fail."""
+    stages = STAGES[level]
+    readings = {}
+    problems = {}
+    for report in {name for _, before, after, _ in stages for name in (before, after)} | {LAST_REPORT}:
+        path = os.path.join(flow_dir, level, report + ".figures.txt")
+        try:
+            readings[report] = figure(read_figures(path), "setup_wns", path)
+        except Unreadable as error:
+            problems[report] = str(error)
+    try:
+        settings = read_settings(settings_path)
+    except Unreadable as error:
+        settings = None
+        settings_problem = str(error)
+    try:
+        readings["signoff"] = signoff_slack(signoff_path, os.path.join(flow_dir, level, LAST_REPORT + ".figures.txt"))
+    except Unreadable as error:
+        problems["signoff"] = str(error)
+
+    def shown(report):
+        return f"{readings[report]:+8.1f}" if report in readings else f"{'?':>8}"
+
+    print(f"\n{level}: setup WNS at SS (ps), and the loss from each repair to the first reading of the next, before its repair")
+    print(f"      {'stage':<16}{'before':>8}{'after':>8}{'margin':>8}{'loss':>8}{'ratio':>7}  {'window':<16}loss to")
+    failures = 0
+    for index, (name, before, after, setting) in enumerate(stages):
+        if setting is None:
+            print(f"      {name:<16}{shown(before)}{shown(after)}{'-':>8}  no repair of its own")
+            continue
+        later = [stage for stage in stages[index + 1:] if stage[3] is not None]
+        target = later[0][1] if later else "signoff"
+        target_name = later[0][0] if later else "sign-off"
+        faults = [problems[report] for report in (before, after, target) if report in problems]
+        margin = None
+        if settings is None:
+            faults.append(settings_problem)
+        elif setting not in settings:
+            faults.append(f"no {setting} in {settings_path}")
+        else:
+            try:
+                margin = float(settings[setting])
+            except ValueError:
+                faults.append(f"{setting} '{settings[setting]}' in {settings_path} cannot be read as a number")
+        loss = None
+        if after in readings and target in readings:
+            loss = round(readings[after] - readings[target], 1)
+        ratio = "-"
+        if margin is not None and loss is not None:
+            if loss <= 0:
+                if margin != 0:
+                    faults.append(f"margin {margin:g} ps is not 0 although the next stage gains {-loss:.1f} ps")
+            else:
+                ratio = f"{margin / loss:.2f}"
+                if margin < WINDOW[0] * loss:
+                    faults.append(f"margin {margin:g} ps is under the loss of {loss:.1f} ps")
+                elif margin > WINDOW[1] * loss:
+                    faults.append(f"margin {margin:g} ps is over 1.5 times the loss of {loss:.1f} ps")
+        verdict = "FAIL" if faults else "PASS"
+        failures += bool(faults)
+        margin_text = f"{margin:8g}" if margin is not None else f"{'?':>8}"
+        loss_text = f"{loss:+8.1f}" if loss is not None else f"{'?':>8}"
+        window = window_text(loss) if loss is not None else "?"
+        print(f"{verdict}  {name:<16}{shown(before)}{shown(after)}{margin_text}{loss_text}{ratio:>7}  {window:<16}{target_name}")
+        for fault in faults:
+            print(f"FAIL  {level} {name}: {fault}")
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Stage setup margins of both levels against the slack that each stage loses.")
+    parser.add_argument("--flow", default="build/flow", help="the flow's build folder, with a folder for each level")
+    parser.add_argument("--settings", default="flow", help="the folder that holds each level's setup.tcl")
+    parser.add_argument("--signoff", default="build/signoff", help="the sign-off runs' folder, with a report.json for each level")
+    parser.add_argument("--levels", nargs="+", default=list(STAGES), choices=list(STAGES))
+    arguments = parser.parse_args()
+
+    failures = 0
+    for level in arguments.levels:
+        failures += check_level(level, arguments.flow, os.path.join(arguments.settings, level, "setup.tcl"),
+                                os.path.join(arguments.signoff, level, "report.json"))
+    print()
+    if failures:
+        print(f"STAGE MARGINS FAIL: {failures} stages")
+        return 1
+    print("STAGE MARGINS PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
