@@ -10,12 +10,31 @@ supply pins are its M6 straps. The figures below are those of the current
 routed layout (runs table, run L17), on the RTL of 0ebf1c3 with
 ``PMT_DEPTH`` 6. The floorplan's sizes have not changed since run L13.
 
-Technology setup
-----------------
+Flow library
+------------
 
-The setup reads the installed ASAP7 kit and only narrows it. The libraries
-are the kit's NLDM views of the AO, OA, SIMPLE, INVBUF and SEQ cells in all
-three threshold voltages.
+Both levels are built by one small Tcl library, driven by make
+(``flow/flow.mk``). ``flow/lib`` holds the stages (setup, floorplan,
+placement, clock tree, global route, final, views) and their shared
+procedures for scan, reports and wire settings. Each stage reads the last
+stage's database and writes its own, and make redoes a stage when the
+content of one of its inputs changes. ``flow/LEVEL`` holds what belongs to
+one block: ``setup.tcl`` with its settings by stage (the ``level_*``
+variables, ahead of the library's own setup), ``floorplan.tcl`` and
+``pdn.tcl``, and where the block needs them its own ``clock.tcl`` and
+``eco.tcl``. The top runs the library's stages through placement and its own
+scripts after that, on the same setup. The parts below are those that
+another block takes unchanged: the technology setup, the cell lists, the
+layer limits, the wire values and the stage margins, each with the runs that
+set it.
+
+Technology setup
+~~~~~~~~~~~~~~~~
+
+``flow/lib/setup.tcl`` reads the installed ASAP7 platform where it lies and
+only narrows it. The libraries are the kit's NLDM views of the AO, OA,
+SIMPLE, INVBUF and SEQ cells in all three threshold voltages, with the
+technology LEF and the cell LEFs of the same release.
 
 .. list-table::
    :header-rows: 1
@@ -41,8 +60,10 @@ ASAP7 has one set of wire data, so the max, min and typical RC of the
 estimates are the same values. The SRAM views are typical only and serve all
 three corners, with a derate of 10% in place of 5% on their cells.
 
-The cell lists are generated into the build folder from the kit's own
-Liberty files:
+``flow/setup/cell_lists.py`` writes the cell lists into the build folder
+(``setup/``) from the names in the kit's own SS Liberty files, so a list can
+only hold cells that the kit has, and it fails where a list would be empty.
+``make flow-lists`` runs it, and every stage reads its output.
 
 .. list-table::
    :header-rows: 1
@@ -67,52 +88,159 @@ Liberty files:
      - BUFx2, HB1xp67 to HB4xp67, RVT
      - hold repair, which alone frees the delay cells
 
-SLVT cells may make up at most 32% of the instances. The current layout holds
-3.7% after synthesis and 6.8% after placement.
+The generated lists hold 237 cells (dont-use for layout), 279 (dont-use for
+synthesis), 9 (clock cells) and 5 (hold buffers).
 
-Sizes and margins
------------------
-
-Utilization of a level is its own standard-cell and SRAM area over its core
-area less the footprints of the partitions placed in it. The slice starts at
-52%.
+SLVT cells may make up at most 32% of the instances. ``checks/slvt_share.py``
+counts them by cell name in a netlist, and CI runs it on the slice's
+synthesized and placed netlists (``check-slvt-slice``). On the build of runs
+L17 and top 11 it read:
 
 .. list-table::
    :header-rows: 1
 
-   * - Quantity
-     - Value
-     - Derivation
-   * - standard cells
-     - 5,001.0 um2
-     - synthesized area of 26,416 cells, flip-flops counted at the size of
-       their scan twins
-   * - SRAMs
-     - 1,500.2 um2
-     - 4 x 8.93 x 42.00 um
-   * - core area
-     - 12,502.3 um2
-     - (5,001.0 + 1,500.2) / 0.52
-   * - core height
-     - 70.20 um (260 rows)
-     - see below
-   * - core width
-     - 178.15 um
-     - core area over height, on the 0.054 um site grid
-   * - die
-     - 179.23 x 71.28 um
-     - core plus 0.54 um on every side
+   * - Netlist
+     - ``mmu_slice``
+     - ``mmu_top``
+   * - synthesized
+     - 3.7% (987 of 26,421)
+     - 0.6% (65 of 11,501)
+   * - final
+     - 7.1% (2,464 of 34,572)
+     - 1.9% (608 of 32,684)
 
-The plan's first estimate was 186 by 57 um for 25,000 cells. At a core height
-of 57.24 um the way row (42 um tall) left a strip of 14.7 um beside it, and
-the first global route overflowed by 1,574 tracks, 1,279 of them on M6 at the
-way row (run L3). Every wire that crosses the slice from west to east passes
-the way row either on M6 over the SRAMs or in the strip, so the height sets
-that capacity. At 70.2 um the strip is 27.6 um and holds 27.6 / 0.048 = 575
-M4 tracks and 27.6 / 0.064 = 431 M6 tracks beside the 656 M6 tracks over the
-SRAMs. The taller slice also brings the die nearer the outline of 1.2 to 1:
-four slices of 71.28 um and three channels of 12 um give a die about 321 um
-tall.
+The top's figures are not checked in CI.
+
+Layer limits
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signals
+     - Clock
+     - Supply
+   * - ``mmu_slice``
+     - M2 to M6 (M1 inside cells only)
+     - M4 and M5
+     - M1 and M2 rails, M5 and M6 straps, pins on M6
+   * - ``mmu_top``
+     - M2 to M7
+     - M2 to M7, priced at M5's values
+     - M1 and M2 rails, M5 to M7 straps, M8 and M9 mesh, pins on M9
+
+Each level's setup gives its layers (``level_min_layer``,
+``level_max_layer``, ``level_clock_layers``), and every stage sets them with
+``set_routing_layers`` after it reads its database. Global route takes 25% of
+the capacity of every signal layer for pin access and detailed routing
+(``level_layer_adjustment``). Sign-off holds each level to its top signal
+layer and its supply layer.
+
+Wire values
+~~~~~~~~~~~
+
+Every stage before extraction estimates wires with per-layer values. They
+start from the platform's own fit on four other designs (its
+``setRC.tcl``) and are replaced, layer by layer, by values fitted against
+extraction of this block's routed layouts with the platform's rules. The fit
+is a least-squares fit, over the signal nets with more than 1 um of wire and
+without the clock nets, of each net's extracted capacitance (to ground and
+coupled) against its length on each layer, and of the sum of its resistors
+against its lengths and its vias (``flow/lib/rc_fit.py``). The lengths come
+from the router's wire-length report, once from the detailed route and once
+from the global route. Placement and the tree estimate wires from placement,
+so they take the fit on the detailed route's lengths, which are the wires'
+own (``level_layer_rc``). The global route runs short nets through gcell
+centres and reads longer wires, most on M3, so its estimates take the fit on
+its own lengths (``level_groute_layer_rc``). The via terms came out near
+0 ohm, so vias keep the platform's values. Signal wires without a layer are
+estimated at the mean of the level's signal layers and clock wires at M5's
+values. M1 keeps the platform's 70.4 ohm/um and no capacitance.
+
+The slice's values were fitted on run L15 (``make correlate-slice``) and the
+top's on its routed layout before run top 8 (``make rc-fit-top``, commit
+0cd28d3).
+
+.. list-table:: Fitted values, R in ohm/um and C in fF/um
+   :header-rows: 1
+
+   * - Layer
+     - Platform R, C
+     - Slice, drawn: R, C
+     - Slice, global: R, C
+     - Top, drawn: R, C
+     - Top, global: R, C
+   * - M2
+     - 46.2, 0.185
+     - 29.7, 0.201
+     - 18.0, 0.175
+     - 29.7, 0.158
+     - 20.5, 0.135
+   * - M3
+     - 36.3, 0.154
+     - 31.3, 0.166
+     - 18.6, 0.076
+     - 31.3, 0.164
+     - 21.5, 0.153
+   * - M4
+     - 20.3, 0.189
+     - 18.1, 0.204
+     - 16.2, 0.192
+     - 18.1, 0.140
+     - 21.8, 0.143
+   * - M5
+     - 19.3, 0.172
+     - 19.0, 0.140
+     - 19.5, 0.126
+     - 19.0, 0.163
+     - 19.1, 0.152
+   * - M6
+     - 11.9, 0.176
+     - 11.9, 0.175
+     - 14.4, 0.173
+     - 11.9, 0.150
+     - 17.4, 0.152
+   * - M7
+     - 12.5, 0.147
+     -
+     -
+     - 12.5, 0.158
+     - 17.7, 0.148
+
+The resistances of the drawn wires agree between the levels, since both are
+fitted against the same extraction rules. The capacitances differ because
+the slice's wires run denser beside their neighbours than the top's long
+channel wires.
+
+``make correlation-records`` measures the fit on one routed netlist per
+level: it routes the final database globally again, times the 2,000 endpoints
+with the least extracted setup slack at SS on the estimates, once with the
+platform's values and once with the fitted ones, and compares them with the
+extracted slack. The records are ``runs/slice_correlation.rst`` and
+``runs/top_correlation.rst``. On the build of runs L17 and top 11 (provisional
+records):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Within 30 ps, platform values
+     - Within 30 ps, fitted values
+     - Mean and spread, fitted (ps)
+   * - ``mmu_slice``
+     - 90.6%
+     - 99.8%
+     - -3.6, 6.8
+   * - ``mmu_top``
+     - 76.2%
+     - 98.1%
+     - +5.0, 10.9
+
+The target is 95%.
+
+Stage margins
+~~~~~~~~~~~~~
 
 Each stage that repairs setup aims at a margin over 0 ps at the slow corner,
 sized to the slack that the next stage loses. The target is 1 to 1.5 times
@@ -218,6 +346,106 @@ The later stages lose under 5 ps each. The repair on extracted wires
 keeps 10 ps because of hold, not setup: sign-off read 2.4 to 8 ps less hold
 than the flow in runs L15 to L17, because the two count input delays from
 different registers near the mean clock arrival.
+
+The margin table of the library, with the loss that each margin was set
+against, is then:
+
+.. list-table:: Setup margins at SS (ps)
+   :header-rows: 1
+
+   * - Stage
+     - ``mmu_slice``
+     - Its loss to the next stage, L17
+     - ``mmu_top``
+     - Its loss to the next stage
+   * - placement
+     - 50
+     - 29.5 (1.7 times)
+     - 80
+     - 72.6 (1.1 times)
+   * - clock tree and repair
+     - 30
+     - -4.9, a gain
+     - 6
+     - 19.4 (0.3 times)
+   * - global or detailed route and repair
+     - 10
+     - -0.8, a gain
+     - 0
+     - -21.2, a gain
+
+The top's losses and readings are in its own physical plan (section Stage
+margins). Hold is repaired to 5 ps after the slice's tree and 10 ps on its
+extracted wires, and to 15 ps after the top's tree and 10 ps on its global
+routes. Four of the six setup margins lie outside the window of 1 to 1.5
+times the loss: the slice's placement (1.7 times), the slice's tree and
+route, which keep a margin where the next stage gains, and the top's tree
+(0.3 times). The margin table is therefore not settled. It is to be set again from the losses of the closing
+layouts.
+
+Taking the library to another block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A new block takes the library in these steps:
+
+1. its design description (``designs/NAME.json``) and its constraints by
+   mode (``constraints/NAME.func.sdc`` and ``NAME.shift.sdc``);
+2. ``flow/NAME/setup.tcl`` with its macros, layers, utilization, densities
+   and margins, which sources ``flow/lib/setup.tcl`` last, and its
+   ``floorplan.tcl`` and ``pdn.tcl``;
+3. a first run to the final stage with the platform's wire values (no
+   ``level_layer_rc``) and the margins above as a start;
+4. the fit on that routed layout (the rule of
+   ``build/flow/NAME/correlate/fit.tcl`` in ``flow/flow.mk``), copied into
+   ``level_layer_rc`` and ``level_groute_layer_rc``, a new run, and
+   ``flow/lib/correlation_record.py`` on its final database to show the 95%;
+5. the losses read from the stage figures (``STAGE.figures.txt``, setup WNS
+   at SS) of the fitted runs, and each margin set to 1 to 1.5 times the loss
+   to the next stage, or 0 where the next stage gains.
+
+Sizes
+-----
+
+Utilization of a level is its own standard-cell and SRAM area over its core
+area less the footprints of the partitions placed in it. The slice starts at
+52%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - standard cells
+     - 5,001.0 um2
+     - synthesized area of 26,416 cells, flip-flops counted at the size of
+       their scan twins
+   * - SRAMs
+     - 1,500.2 um2
+     - 4 x 8.93 x 42.00 um
+   * - core area
+     - 12,502.3 um2
+     - (5,001.0 + 1,500.2) / 0.52
+   * - core height
+     - 70.20 um (260 rows)
+     - see below
+   * - core width
+     - 178.15 um
+     - core area over height, on the 0.054 um site grid
+   * - die
+     - 179.23 x 71.28 um
+     - core plus 0.54 um on every side
+
+The plan's first estimate was 186 by 57 um for 25,000 cells. At a core height
+of 57.24 um the way row (42 um tall) left a strip of 14.7 um beside it, and
+the first global route overflowed by 1,574 tracks, 1,279 of them on M6 at the
+way row (run L3). Every wire that crosses the slice from west to east passes
+the way row either on M6 over the SRAMs or in the strip, so the height sets
+that capacity. At 70.2 um the strip is 27.6 um and holds 27.6 / 0.048 = 575
+M4 tracks and 27.6 / 0.064 = 431 M6 tracks beside the 656 M6 tracks over the
+SRAMs. The taller slice also brings the die nearer the outline of 1.2 to 1:
+four slices of 71.28 um and three channels of 12 um give a die about 321 um
+tall.
 
 Floorplan
 ---------
@@ -538,58 +766,3 @@ and ends near its ports on the north edge. In run L13 the four chains hold
 synchronizer, so no chain can end on one. ``scan_en`` is constant in the
 flow's functional constraints, so a fanout limit of 24 gives it its buffer
 tree for shift.
-
-Layers and wires
-----------------
-
-The slice routes signals on M2 to M6; M1 is used inside cells only. M7 and
-above are left to the top. Clock wires are routed on M4 and M5.
-
-The per-layer values of the estimates are fitted against extraction of the
-routed slice with the platform's rules (run L15 in the runs table).
-Placement and the clock tree estimate wires from placement, so they take the
-values fitted on the detailed route's lengths, which are the wires' own. The
-global route runs short nets through gcell centres and so reads longer wires,
-most on M3, and its estimates take the values fitted on its own lengths. With
-them, 99.8% of the 2,000 worst setup endpoints of run L17 read within 30 ps of
-extraction at global route, against the target of 95%. Vias keep the
-platform's values.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Layer
-     - Placement and tree: R (ohm/um)
-     - C (fF/um)
-     - Global route: R (ohm/um)
-     - C (fF/um)
-   * - M2
-     - 29.7
-     - 0.201
-     - 18.0
-     - 0.175
-   * - M3
-     - 31.3
-     - 0.166
-     - 18.6
-     - 0.076
-   * - M4
-     - 18.1
-     - 0.204
-     - 16.2
-     - 0.192
-   * - M5
-     - 19.0
-     - 0.140
-     - 19.5
-     - 0.126
-   * - M6
-     - 11.9
-     - 0.175
-     - 14.4
-     - 0.173
-
-M1 keeps the platform's 70.4 ohm/um and no capacitance. Signal wires are
-estimated at the mean of M2 to M6 (22.0 ohm/um, 0.177 fF/um at placement) and
-clock wires at M5's values. Global route takes 25% of the capacity of every
-signal layer for pin access and detailed routing.

@@ -415,6 +415,20 @@ slices' own parasitics, puts them 10 to 15 ps ahead at SS. The SDC is read again
 so that the port budgets count from the registers' mean arrival, and setup
 and hold are then repaired.
 
+Flow library
+------------
+
+The top is built with the flow library of the slice's physical plan (section
+Flow library): the same technology setup, cell lists, layer settings and wire
+fit, with the top's own settings in ``flow/mmu_top/setup.tcl``. It differs in
+its layers (signals on M2 to M7, M8 and M9 for the supply only), in its clock
+wires, which may take every signal layer, and in its own scripts for the
+stages after placement (``clock.tcl``, ``route.tcl`` and ``final.tcl`` in
+``flow/mmu_top``). The final stage writes the extracted slack that the fit
+and the correlation record compare. The top's fitted values and margins are
+given below, and the slice's plan lists both levels side by side with the
+runs that set them.
+
 Wire values
 -----------
 
