@@ -165,7 +165,9 @@ The control port takes one write and one read at a time. A write is taken
 when both its address and its data have arrived, in either order, and no B
 is waiting, so two writes are at least two ``ctl_clk`` cycles apart.
 ``ctl_irq`` follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` one ``ctl_clk`` cycle
-later.
+later. A read and a write made in the same ``ctl_clk`` cycle meet in a fixed
+order: the read returns the register as it was before the write. Otherwise
+the order of a read and a write is the order of their handshakes.
 
 Translation
 -----------
@@ -241,6 +243,8 @@ Ordering
    * - An R burst of the fabric and a local error burst
      - Bursts are never interleaved on the west R channel. Between bursts the
        slice alternates between the two sources when both wait.
+   * - A B of the fabric and a local error B
+     - The slice alternates between the two sources when both wait.
    * - AR and AW in the same cycle
      - Round robin for the lookup slot. Either may go first.
 
@@ -258,17 +262,43 @@ Misses and walks
    * - Requests that meet
      - Outcome
    * - Two misses to one page in one slice
-     - One walk. The second waits for the first walk's fill.
+     - The second joins the first while the first's walk is pending and takes
+       the same fill. A miss that comes after the fill has passed takes the
+       held fill if it holds the page, and walks again otherwise.
+   * - A fill that resolves an entry whose walk request is already in the
+       slice's walk output register
+     - The request is still sent, so one extra walk of that group can
+       happen. A walk request that has not reached that register is dropped.
    * - Two slices miss pages of one group (four pages ``vpn[12:2]``)
-     - The walker walks the group once and broadcasts it to all slices.
+     - A request that reaches the walker while a walk of the same group is in
+       flight and not yet broadcast is merged with it, and the group is
+       broadcast once to all slices. A request that reaches the walker after
+       the broadcast starts another walk.
+   * - A fill and a miss of one of its pages in S3 in the same cycle
+     - The miss takes the fill's outcome for its page, a translation or a
+       fault, whatever the page's status.
    * - A fill and a request that read the ways just before the fill's way
        write
-     - The request takes the fill's translation, as if it had hit.
+     - The request takes the fill's translation from the held fill, as if it
+       had hit.
    * - A fill for a page that no entry of a slice waited for
      - That slice does not write the fill into its ways.
    * - A fill entry with status unmapped or uncorrectable
      - Answers the waiting requests of that page with the fault. Never
-       written into a way.
+       written into a way and never held.
+   * - A way write (fill, invalidation, way clear or shootdown scan) and a
+       lookup
+     - The way write takes the lookup slot of that cycle, and the lookup
+       waits.
+   * - More way writes than the queue of four can hold
+     - The writes that find the queue full are dropped. The pages are walked
+       again when next missed.
+   * - Two fills of pages of one set in flight
+     - The victim choice counts replacement updates still in flight, so the
+       two never take the same way.
+   * - One free pending-miss entry and both an AR and an AW waiting
+     - The entry goes to the one that waits, alternating between AR and AW
+       when both wait.
 
 Cache errors
 ~~~~~~~~~~~~
@@ -276,7 +306,10 @@ Cache errors
 A way entry whose tag matches but whose code word shows an error never hits.
 It is written invalid, counted in ``WAY_ERRORS`` and the request is treated as
 a miss, so a single- or a double-bit error in a way is repaired by a walk and
-is never seen by the cluster.
+is never seen by the cluster. Where a clean way and a way with an error both
+match, the clean one hits and the other is still written invalid and
+counted. Where two clean ways match, which happens only after a table change
+without a shootdown, the lowest-numbered one hits.
 
 Slice ports
 -----------
@@ -564,9 +597,20 @@ core reset, busy stays 1 and a command waits. The core samples the index,
 the write data, the flip mask and ``INJECT_CTRL[1]`` when it takes the
 command. Only reads change ``TABLE_RDATA`` and the ECC status.
 
-A table write and a walk that reads the same entry in the same cycle may meet
-in either order. After changing a valid mapping, software must run a
-shootdown of that page before it reuses the old frame.
+An access takes one slot of the walk pipeline and writes or reads at the
+stage where a walk reads the same word, so the walker keeps the order of its
+slots: a walk granted before the access reads every word as it was before
+the write, and a walk granted after it reads the written word. A walk reads
+its directory and leaf words in different stages, so a walk can combine a
+directory entry and a leaf entry written by different accesses. Seen from
+the ports, the order of a table write and a walk of the same entry is free.
+After changing a valid mapping, software must run a shootdown of that page
+before it reuses the old frame.
+
+Corrections are not written back. A word with a single error is corrected
+and counted again by every walk and control read that reads it, until a
+control write replaces it, and a word with a double error is counted as
+uncorrectable each time in the same way.
 
 Shootdown
 ~~~~~~~~~
@@ -578,6 +622,30 @@ busy rises. When it completes, busy falls, the done toggle flips and
 ``IRQ_STATUS[0]`` is set. A shootdown has completed when pending and busy are
 0 and the two toggles are equal. A control reset clears a pending request
 that the core has not taken. It does not stop or forget a running one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests that meet
+     - Outcome
+   * - A start written while another shootdown runs or a start is pending
+     - It stays pending, or joins the pending one, and is taken when the
+       engine is idle and the tables are ready.
+   * - A request accepted on a slave port in the cycle of the epoch flip, or
+       held in S0 at the flip
+     - It counts as accepted before the shootdown, and ``sd_drained`` waits
+       for its response.
+   * - A fill that arrived just before ``sd_req``
+     - Its queued way writes are made before the scan and the held fill is
+       cleared, so the scan removes any page of the range that it wrote.
+   * - A miss during the shootdown
+     - The top takes no walk request from the start until every slice has
+       scanned. The miss is walked after that, on the tables as they are
+       then.
+   * - A table access during the shootdown
+     - It goes ahead. Walks after the scans read the written words in the
+       order of the walk pipeline's slots, as under Table access.
 
 Resets
 ------
