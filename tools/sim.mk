@@ -66,3 +66,26 @@ tb-random-start: $(TB_SOURCES) tools/sim.mk
 	  done; \
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# the slice's lookup checks, given a fill in the cycle after a scan read; TB_CASE_RTL can name a copy of rtl/
+TB_CASE_RTL ?= rtl
+TB_CASE_DIR = $(TB_DIR)/cases
+TB_CASE_LOG = $(TB_CASE_DIR)/lookup_fill_during_scan.log
+TB_CASE_SOURCES = $(addprefix $(TB_CASE_RTL)/,mmu_pkg.sv mmu_secded_pkg.sv mmu_sram_256x34.sv mmu_slice_lookup.sv) \
+  tb/models/fakeram7_256x34.sv tb/mmu_tb_slice_checks.sv tests/cases/lookup_fill_during_scan_tb.sv
+
+.PHONY: tb-checks-bad
+
+tb-checks-bad:
+	@mkdir -p $(TB_CASE_DIR)
+	@poppy sim --top lookup_fill_during_scan_tb --timescale 1ns/1ps --threads $(TB_THREADS) --build-threads $(TB_THREADS) \
+	  --cache $(TB_CASE_DIR)/cache $(TB_CASE_SOURCES) > $(TB_CASE_LOG) 2>&1; \
+	status=$$?; grep -h -e '^ERROR' -e '^LOOKUP CASE END' $(TB_CASE_LOG) | sort | uniq -c; \
+	if [ $$status -eq 0 ]; then echo "the lookup checks passed a fill during a scan"; exit 1; fi; \
+	for line in "queued while a scan write is pending" "queued while the slice scans" "^LOOKUP CASE END"; do \
+	  grep -q -e "$$line" $(TB_CASE_LOG) || { echo "the lookup checks missed '$$line', see $(TB_CASE_LOG)"; exit 1; }; \
+	done; \
+	if grep -q "taken while a scan write is pending" $(TB_CASE_LOG); then \
+	  echo "the lookup in $(TB_CASE_RTL) took a way write beside a pending scan write"; exit 1; \
+	fi; \
+	echo "lookup checks on a fill during a scan: failed as expected"
