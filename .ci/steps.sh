@@ -21,16 +21,49 @@ step() {
   fi
 }
 
-signoff_step() {
+# cores of the runner, split between the two levels while their sign-off steps run side by side
+cores=${CI_CORES:-$(nproc)}
+level_cores=$((cores / 2))
+if [ "$level_cores" -lt 1 ]; then
+  level_cores=1
+fi
+mkdir -p build/ci
+
+# coverage joins from RTL freeze on, mutants from the first passing bench on
+start_signoff() {
   local level=$1
   local groups=$2
-  signoff run "signoff/$level.toml" --only "$groups" --out "build/signoff/ci_$level"
+  local log=build/ci/$level.log
+  (
+    start=$SECONDS
+    signoff run "signoff/$level.toml" -j "$level_cores" --only "$groups" --out "build/signoff/ci_$level"
+    status=$?
+    echo "sign-off of $level took $((SECONDS - start)) s"
+    exit $status
+  ) > "$log" 2>&1 &
 }
 
-# coverage joins from RTL freeze on
-step "mmu_slice function" signoff_step mmu_slice "${SLICE_GROUPS:-lock,design,bench,coverage}"
-step "mmu_top function" signoff_step mmu_top "${TOP_GROUPS:-lock,design,bench,coverage}"
-step "layout through global placement" make ci-flow
+# a level's step passes on its own exit status, and its log is printed whole
+signoff_result() {
+  local level=$1
+  local status=$2
+  cat "build/ci/$level.log"
+  [ "$status" -eq 0 ]
+}
+
+start_signoff mmu_slice "${SLICE_GROUPS:-lock,design,bench,coverage,mutants}"
+slice_job=$!
+start_signoff mmu_top "${TOP_GROUPS:-lock,design,bench,coverage,mutants}"
+top_job=$!
+wait "$slice_job"
+slice_status=$?
+wait "$top_job"
+top_status=$?
+
+step "mmu_slice function" signoff_result mmu_slice "$slice_status"
+step "mmu_top function" signoff_result mmu_top "$top_status"
+step "bench checks on a bad input" make tb-checks-bad TB_THREADS="$cores"
+step "layout through global placement" make ci-flow FLOW_THREADS="$cores" CHECKS_THREADS="$cores" TB_THREADS="$cores"
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
