@@ -72,7 +72,7 @@ TB_CASE_RTL ?= rtl
 TB_CASE_DIR = $(TB_DIR)/cases
 TB_CASE_LOG = $(TB_CASE_DIR)/lookup_fill_during_scan.log
 TB_CASE_SOURCES = $(addprefix $(TB_CASE_RTL)/,mmu_pkg.sv mmu_secded_pkg.sv mmu_sram_256x34.sv mmu_slice_lookup.sv) \
-  tb/models/fakeram7_256x34.sv tb/mmu_tb_slice_checks.sv tests/cases/lookup_fill_during_scan_tb.sv
+  tb/models/fakeram7_256x34.sv tb/slice_checks.sv tests/cases/lookup_fill_during_scan_tb.sv
 
 .PHONY: tb-checks-bad
 
