@@ -62,6 +62,7 @@ top_status=$?
 
 step "mmu_slice function" signoff_result mmu_slice "$slice_status"
 step "mmu_top function" signoff_result mmu_top "$top_status"
+step "bench with the slice lookup checks" make tb-poppy TB_THREADS="$cores"
 step "bench checks on a bad input" make tb-checks-bad TB_THREADS="$cores"
 step "layout through global placement" make ci-flow FLOW_THREADS="$cores" CHECKS_THREADS="$cores" TB_THREADS="$cores"
 
