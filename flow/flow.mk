@@ -122,19 +122,37 @@ groute-slice: $(FLOW_BUILD)/mmu_slice/groute/groute.odb
 final-slice: $(FLOW_BUILD)/mmu_slice/final/final.odb
 gds-slice: $(FLOW_BUILD)/mmu_slice/final/final.gds
 
-# hand-off views of a level: LEF, netlist, constraints, and timing view and SPEF per corner, each corner in a session of its own
-# the views' constraints leave out set_driving_cell, which would count the clock port's driver into every arc
+# hand-off views of a level: LEF, netlist, the SDC of each mode, and timing view and SPEF per corner
+# every corner's timing view is written in a session of its own, from the functional constraints without set_driving_cell,
+# which would count the clock port's driver into every arc
+# the parasitics are the open extractor's, with the platform's via values: ASAP7 has one rule set, so one extraction serves
+# every corner
 VIEW_CORNERS := slow fast typical
+VIEW_MODES := func shift
+VIEW_BLOCK_LEFS_mmu_top = $(SLICE_VIEWS)/mmu_slice.lef
+view_environment = cd $(CURDIR) && FLOW_LEVEL=$(1) FLOW_STAGE=views FLOW_BUILD=$(FLOW_BUILD)/$(1) FLOW_LISTS=$(FLOW_LISTS) \
+  FLOW_THREADS=$(FLOW_THREADS)
 
-$(FLOW_BUILD)/%/views/inputs.stamp: $(FLOW_BUILD)/%/final/final.odb flow/lib/views.tcl $$(call STAGE_SCRIPTS,$$*) constraints/%.func.sdc FORCE
+$(FLOW_BUILD)/%/views/inputs.stamp: $(FLOW_BUILD)/%/final/final.odb flow/lib/views.tcl flow/lib/extract.tcl $$(call STAGE_SCRIPTS,$$*) \
+  constraints/%.func.sdc constraints/%.shift.sdc FORCE
 	$(update_stamp)
 $(FLOW_BUILD)/%/views/views.done: $(FLOW_BUILD)/%/views/inputs.stamp
+	rm -f $@
 	grep -v "^set_driving_cell" constraints/$*.func.sdc > $(@D)/$*.views.sdc
 	cp $(FLOW_BUILD)/$*/final/final.v $(@D)/$*.v
+	EXTRACT_DEF=$(FLOW_BUILD)/$*/final/final.def EXTRACT_SPEF=$(@D)/$*.spef \
+	  EXTRACT_LEFS="$(foreach macro,$(call level_macros,$*),$(PLATFORM_DIR)/lef/$(macro).lef) $(VIEW_BLOCK_LEFS_$*)" \
+	  openroad -no_init -threads $(FLOW_THREADS) -exit flow/lib/extract.tcl > $(@D)/extract.log 2>&1 \
+	  || { tail -20 $(@D)/extract.log; exit 1; }
+	for corner in $(VIEW_CORNERS); do cp $(@D)/$*.spef $(@D)/$*_$$corner.spef; done
+	rm $(@D)/$*.spef
 	for corner in $(VIEW_CORNERS); do \
-	  cd $(CURDIR) && FLOW_LEVEL=$* FLOW_STAGE=views FLOW_BUILD=$(FLOW_BUILD)/$* FLOW_LISTS=$(FLOW_LISTS) FLOW_THREADS=$(FLOW_THREADS) \
-	    FLOW_CORNERS=$$corner $(PNR_RUN) flow/lib/views.tcl > $(@D)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
+	  $(call view_environment,$*) FLOW_CORNERS=$$corner FLOW_VIEW_SDC=$(@D)/$*.views.sdc $(PNR_RUN) flow/lib/views.tcl \
+	    > $(@D)/views_$$corner.log 2>&1 || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+	for mode in $(VIEW_MODES); do \
+	  $(call view_environment,$*) FLOW_CORNERS=slow FLOW_VIEW_SDC=constraints/$*.$$mode.sdc FLOW_VIEW_MODE=$$mode $(PNR_RUN) \
+	    flow/lib/views.tcl > $(@D)/sdc_$$mode.log 2>&1 || { tail -20 $(@D)/sdc_$$mode.log; exit 1; }; \
 	done
 	touch $@
 

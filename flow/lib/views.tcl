@@ -7,25 +7,20 @@ apply_layer_settings
 
 # the source has its clock tree, so port budgets count from the tree's arrivals on propagated clocks
 set ::clock_tree_built 1
-read_sdc $build_dir/views/$level.views.sdc
+read_sdc $::env(FLOW_VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-# routed wires are extracted with the platform's rules, placed ones estimated
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        set routed 1
-        break
-    }
-}
-if {$routed} {
-    extract_wires $build_dir/views/${level}_$corner.spef
-} else {
-    estimate_parasitics -placement
+# the views' parasitics come from the open extractor with the platform's via values, the same extraction that the
+# sign-off timing of both levels reads; the router's own extraction put the slice's boundary paths up to 7 ps apart from it
+read_spef $build_dir/views/${level}_$corner.spef
+
+# a mode's constraints with the reference registers of its port budgets written out by name
+if {[info exists ::env(FLOW_VIEW_MODE)]} {
+    write_sdc $build_dir/views/$level.$::env(FLOW_VIEW_MODE).sdc
+    exit
 }
 
 write_timing_model -corner $corner -library_name ${level}_$corner -cell_name $level $build_dir/views/${level}_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build_dir/views/$level.lef
-    write_sdc $build_dir/views/$level.sdc
 }
