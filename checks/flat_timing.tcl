@@ -19,10 +19,14 @@ proc judge {condition text} {
 }
 
 proc finish {} {
+    set run $::corner
+    if {[info exists ::part] && $::part ne "flat"} {
+        append run " ($::part)"
+    }
     if {$::faults} {
-        say "FLAT TIMING FAIL at $::corner: $::faults faults"
+        say "FLAT TIMING FAIL at $run: $::faults faults"
     } else {
-        say "FLAT TIMING PASS at $::corner"
+        say "FLAT TIMING PASS at $run"
     }
     close $::report
     exit [expr {$::faults ? 1 : 0}]
@@ -47,10 +51,32 @@ if {$clocking ni {propagated ideal}} {
     incr faults
     finish
 }
+
+# flat: both levels' netlists, the check itself
+# views: the slices as their timing views, as the top's own timing reads them; writes their boundary slacks and the
+# constraints as read, with every reference register named
+# compare: both levels' netlists under the constraints of the views run, whose boundary slacks they must match
+set part flat
+if {[info exists ::env(FLAT_PART)]} {
+    set part $::env(FLAT_PART)
+}
+if {$part ni {flat views compare}} {
+    say "FAIL part '$part' is none of flat, views and compare"
+    incr faults
+    finish
+}
 set top_netlist $::env(FLAT_TOP_NETLIST)
-set slice_netlist $::env(FLAT_SLICE_NETLIST)
 need $top_netlist "top netlist"
-need $slice_netlist "slice netlist"
+if {$part eq "views"} {
+    set slice_view $::env(FLAT_SLICE_VIEW)
+    need $slice_view "slice timing view"
+} else {
+    set slice_netlist $::env(FLAT_SLICE_NETLIST)
+    need $slice_netlist "slice netlist"
+}
+if {$part eq "compare"} {
+    need $::env(FLAT_VIEW_SLACKS) "boundary slacks of the views run"
+}
 set spef_files {}
 foreach {level variable} {top FLAT_TOP_SPEF slice FLAT_SLICE_SPEF} {
     set path $::env($variable)
@@ -80,7 +106,11 @@ foreach macro {fakeram7_256x34 fakeram7_2048x39} {
 }
 
 # the top with every slice linked in as its netlist, the hierarchy kept so that its pins can be named
-read_verilog $slice_netlist
+if {$part eq "views"} {
+    read_liberty $slice_view
+} else {
+    read_verilog $slice_netlist
+}
 read_verilog $top_netlist
 if {[catch { link_design -hier mmu_top } message]} {
     say "FAIL the top did not link: $message"
@@ -88,7 +118,7 @@ if {[catch { link_design -hier mmu_top } message]} {
     finish
 }
 say "flat timing of mmu_top at the $corner corner ($corner_tag), [llength [get_cells -hier *]] instances with the hierarchy"
-say "netlists: $top_netlist, $slice_netlist"
+say "netlists: $top_netlist, [expr {$part eq "views" ? "slice view $slice_view" : $slice_netlist}]"
 say "constraints: $::env(FLAT_SDC)"
 set slices [get_cells -filter "ref_name == mmu_slice" *]
 set slice_names [lsort [lmap slice $slices { get_full_name $slice }]]
@@ -110,7 +140,7 @@ proc read_or_fail {what command} {
 if {[dict get $spef_files top] ne "none"} {
     read_or_fail "top parasitics" [list read_spef [dict get $spef_files top]]
 }
-if {[dict get $spef_files slice] ne "none"} {
+if {[dict get $spef_files slice] ne "none" && $part ne "views"} {
     foreach name $slice_names {
         read_or_fail "parasitics of $name" [list read_spef -path $name [dict get $spef_files slice]]
     }
@@ -148,7 +178,7 @@ proc drives_load {name} {
     return 0
 }
 
-if {[dict get $spef_files top] eq "none" || [dict get $spef_files slice] eq "none"} {
+if {[dict get $spef_files top] eq "none" || ([dict get $spef_files slice] eq "none" && $part ne "views")} {
     judge 0 "parasitics: top [dict get $spef_files top], slices [dict get $spef_files slice], so wires are not timed"
 } else {
     with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
@@ -168,7 +198,7 @@ if {[dict get $spef_files top] eq "none" || [dict get $spef_files slice] eq "non
         }
         set unannotated [expr {$listed - $unloaded}]
         judge {[llength $names] >= $listed && $unannotated == 0 && $partial == 0} \
-            "parasitics: top [dict get $spef_files top], slices [dict get $spef_files slice]; $unannotated drivers unannotated, $partial in part, $unloaded more drive no load"
+            "parasitics: top [dict get $spef_files top], slices [expr {$part eq "views" ? "in their view" : [dict get $spef_files slice]}]; $unannotated drivers unannotated, $partial in part, $unloaded more drive no load"
     }
 }
 say "clocks: $clocking"
@@ -202,6 +232,67 @@ foreach name $slice_names {
     lappend inward {*}[get_pins -filter "direction == input" $name/*]
     lappend outward {*}[get_pins -filter "direction == output" $name/*]
 }
+
+# boundary groups against the views: setup at the slow corner, hold at the fast one
+set boundary_check [dict get {slow setup fast hold} $corner]
+set boundary_bound 5.0
+
+proc worst_crossing {pins check} {
+    set delay [dict get {setup max hold min} $check]
+    set worst ""
+    foreach path_end [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] {
+        set slack [get_property $path_end slack]
+        if {[string is double -strict $slack] && ($worst eq "" || $slack < [lindex $worst 0])} {
+            set worst [list $slack [path_text $path_end]]
+        }
+    }
+    return $worst
+}
+
+if {$part eq "views"} {
+    set file [open $::env(FLAT_VIEW_SLACKS) w]
+    foreach {group pins} [list into $inward "out of" $outward] {
+        set worst [worst_crossing $pins $boundary_check]
+        if {$worst eq ""} {
+            judge 0 "$boundary_check $group the slices with their views: no timed path"
+        } else {
+            say [format "views: %s %s the slices, worst slack %.1f ps, worst path %s" $boundary_check $group {*}$worst]
+        }
+        puts $file [list $boundary_check $group {*}$worst]
+    }
+    close $file
+    write_sdc $::env(FLAT_VIEW_SDC)
+    finish
+}
+
+if {$part eq "compare"} {
+    set file [open $::env(FLAT_VIEW_SLACKS)]
+    set view_slacks {}
+    foreach line [split [string trim [read $file]] "\n"] {
+        if {[llength $line] == 4} {
+            dict set view_slacks [lrange $line 0 1] [lrange $line 2 3]
+        }
+    }
+    close $file
+    foreach {group pins} [list into $inward "out of" $outward] {
+        set worst [worst_crossing $pins $boundary_check]
+        if {![dict exists $view_slacks [list $boundary_check $group]]} {
+            judge 0 "$boundary_check $group the slices: no slack of the views run"
+            continue
+        }
+        lassign [dict get $view_slacks [list $boundary_check $group]] view_slack view_path
+        if {$worst eq "" || ![string is double -strict $view_slack]} {
+            judge 0 "$boundary_check $group the slices: flat '[lindex $worst 0]', views '$view_slack', not both timed"
+            continue
+        }
+        lassign $worst flat_slack flat_path
+        set apart [expr {abs($view_slack - $flat_slack)}]
+        judge {$apart <= $boundary_bound} [format "%s %s the slices: views %.1f ps, flat %.1f ps, %.1f ps apart (bound %.1f ps); views %s, flat %s" \
+            $boundary_check $group $view_slack $flat_slack $apart $boundary_bound $view_path $flat_path]
+    }
+    finish
+}
+
 foreach check {setup hold} {
     judge_crossing $inward "into the slices" $check
     judge_crossing $outward "out of the slices" $check

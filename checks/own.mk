@@ -131,8 +131,16 @@ flat_environment = FLAT_CORNER=$(1) FLAT_CLOCKS=$(FLAT_CLOCKS_$(CHECK_STAGE)) FL
   FLAT_TOP_SPEF=$(call flat_spef,mmu_top,$(1)) FLAT_SLICE_SPEF=$(call flat_spef,mmu_slice,$(1)) \
   FLAT_SDC="$(FLAT_SDC)" FLAT_ASYNC_INPUTS="rst_n rst_ctl_n"
 
+# the top on the slices' timing views, as its own timing reads them, and then both netlists under the constraints as that
+# run read them, so that only the views differ; each boundary group's worst slack must agree within 5 ps
+FLAT_SLICE_VIEWS ?= $(BUILD)/flow/mmu_slice/views
+flat_views_environment = $(call flat_environment,$(1)) FLAT_PART=$(2) FLAT_REPORT=$(FLAT_DIR)/$(2)_$(1).rpt \
+  FLAT_SLICE_VIEW=$(FLAT_SLICE_VIEWS)/mmu_slice_$(1).lib FLAT_VIEW_SLACKS=$(FLAT_DIR)/views_$(1).slacks \
+  FLAT_VIEW_SDC=$(FLAT_DIR)/views_$(1).sdc $(if $(filter compare,$(2)),FLAT_SDC=$(FLAT_DIR)/views_$(1).sdc)
+
 check-flat:
 	@mkdir -p $(FLAT_DIR)
+	@rm -f $(FLAT_DIR)/views_*.slacks $(FLAT_DIR)/views_*.sdc
 	@if [ $(CHECK_STAGE) = place ]; then \
 	  for level in mmu_slice mmu_top; do \
 	    rm -f $(FLAT_DIR)/$${level}_*.spef; \
@@ -149,6 +157,20 @@ check-flat:
 	  status=$$?; grep -h -E "^(PASS|FAIL|clock|FLAT)" $(FLAT_DIR)/$$corner.log; \
 	  if [ $$status -ne 0 ] || ! grep -q "^FLAT TIMING PASS" $(FLAT_DIR)/$$corner.log; then failed=1; fi; \
 	done; \
+	if [ $(CHECK_STAGE) = final ]; then \
+	  for run in views_slow compare_slow views_fast compare_fast; do \
+	    case $$run in \
+	      views_slow) env $(call flat_views_environment,slow,views) $(call check_timer,checks/flat_timing.tcl,$(FLAT_DIR)/$$run.log);; \
+	      compare_slow) env $(call flat_views_environment,slow,compare) $(call check_timer,checks/flat_timing.tcl,$(FLAT_DIR)/$$run.log);; \
+	      views_fast) env $(call flat_views_environment,fast,views) $(call check_timer,checks/flat_timing.tcl,$(FLAT_DIR)/$$run.log);; \
+	      compare_fast) env $(call flat_views_environment,fast,compare) $(call check_timer,checks/flat_timing.tcl,$(FLAT_DIR)/$$run.log);; \
+	    esac; \
+	    status=$$?; grep -h -E "^(PASS|FAIL|views|FLAT)" $(FLAT_DIR)/$$run.log; \
+	    if [ $$status -ne 0 ] || ! grep -q "^FLAT TIMING PASS" $(FLAT_DIR)/$$run.log; then failed=1; fi; \
+	  done; \
+	else \
+	  echo "views against flat timing: judged at the final stage only, where the slice's views and netlist are both routed"; \
+	fi; \
 	if [ $$failed -ne 0 ]; then echo "flat timing at $(CHECK_STAGE): FAIL (see $(FLAT_DIR))"; exit 1; fi; \
 	echo "flat timing at $(CHECK_STAGE): pass"
 
@@ -158,6 +180,11 @@ FLAT_BAD_DIR = $(CHECKS_BUILD)/flat/bad
 flat_bad_environment = FLAT_CORNER=$(1) FLAT_CLOCKS=propagated FLAT_REPORT=$(FLAT_BAD_DIR)/$(2).rpt \
   FLAT_TOP_NETLIST=tests/cases/flat_late_slices_top.v FLAT_SLICE_NETLIST=tests/cases/flat_late_slices_slice.v \
   FLAT_TOP_SPEF=$(3) FLAT_SLICE_SPEF=none FLAT_SDC=tests/cases/flat_late_slices.sdc FLAT_ASYNC_INPUTS=""
+
+# the late slices against a view of theirs written from an ideal clock, with arcs that leave out their clock chain
+flat_bad_views_environment = FLAT_PART=$(2) FLAT_SLICE_VIEW=tests/cases/flat_late_slices_view.lib \
+  FLAT_VIEW_SLACKS=$(FLAT_BAD_DIR)/ideal_view_$(1).slacks FLAT_VIEW_SDC=$(FLAT_BAD_DIR)/ideal_view_$(1).sdc \
+  $(if $(filter compare,$(2)),FLAT_SDC=$(FLAT_BAD_DIR)/ideal_view_$(1).sdc)
 
 check-flat-bad:
 	@mkdir -p $(FLAT_BAD_DIR)
@@ -171,6 +198,18 @@ check-flat-bad:
 	$(call expected_failure,$(FLAT_BAD_DIR)/unannotated.log,"FAIL parasitics: .* 1 drivers unannotated. 0 in part. 2 more drive no load",flat timing with a register output left without its wire)
 	@env $(call flat_bad_environment,slow,missing,tests/cases/flat_absent.spef) $(call check_timer,checks/flat_timing.tcl,$(FLAT_BAD_DIR)/missing.log); \
 	$(call expected_failure,$(FLAT_BAD_DIR)/missing.log,"FAIL top parasitics: 'tests/cases/flat_absent.spef' is missing",flat timing without its top SPEF)
+	@rm -f $(FLAT_BAD_DIR)/ideal_view_*
+	@for corner in slow fast; do \
+	  env $(call flat_bad_environment,$$corner,ideal_view_views_$$corner,none) $(call flat_bad_views_environment,$$corner,views) \
+	    $(call check_timer,checks/flat_timing.tcl,$(FLAT_BAD_DIR)/ideal_view_views_$$corner.log); \
+	  test -s $(FLAT_BAD_DIR)/ideal_view_$$corner.slacks || { echo "the views run of the ideal view wrote no slacks"; exit 1; }; \
+	done
+	@env $(call flat_bad_environment,slow,ideal_view_compare_slow,none) $(call flat_bad_views_environment,slow,compare) \
+	  $(call check_timer,checks/flat_timing.tcl,$(FLAT_BAD_DIR)/ideal_view_compare_slow.log); \
+	$(call expected_failure,$(FLAT_BAD_DIR)/ideal_view_compare_slow.log,"FAIL setup into the slices: views .* apart" "FAIL setup out of the slices: views .* apart",a view without the slices' clock chain at slow)
+	@env $(call flat_bad_environment,fast,ideal_view_compare_fast,none) $(call flat_bad_views_environment,fast,compare) \
+	  $(call check_timer,checks/flat_timing.tcl,$(FLAT_BAD_DIR)/ideal_view_compare_fast.log); \
+	$(call expected_failure,$(FLAT_BAD_DIR)/ideal_view_compare_fast.log,"FAIL hold into the slices: views .* apart" "FAIL hold out of the slices: views .* apart",a view without the slices' clock chain at fast)
 
 # targets that the sign-off command does not measure; TARGETS_BENCH_LOG can name another workload run's log,
 # such as the sign-off run's bench log
