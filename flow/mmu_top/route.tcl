@@ -20,46 +20,10 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $level_route_setup_margin
 repair_timing -hold -hold_margin $level_route_hold_margin -setup_margin $level_route_setup_margin
 
-# hold buffers between a ready output and its gate come out again: the slices' timing views give their clock-to-ready
-# paths about 50 ps shorter than flat timing does, so there the buffer's delay was missed, while the ports keep
-# ample hold without it
-set port_hold_buffers {}
-foreach port [get_ports $level_ready_outputs] {
-    set net [get_nets -of_objects $port]
-    while {$net ne ""} {
-        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-        if {[llength $driver] != 1} {
-            break
-        }
-        set inst [get_cells -of_objects $driver]
-        if {![string match BUF* [get_property $inst ref_name]]} {
-            break
-        }
-        if {[string match hold* [get_full_name $inst]]} {
-            lappend port_hold_buffers [get_full_name $inst]
-        }
-        set net [get_nets -of_objects [get_pins [get_full_name $inst]/A]]
-    }
-}
-if {[llength $port_hold_buffers]} {
-    remove_buffers {*}$port_hold_buffers
-    flow_note "route: hold buffers taken off the ready outputs: [join $port_hold_buffers {, }]"
-}
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage groute_repair
-set least_hold ""
-foreach port [get_ports $level_ready_outputs] {
-    set slack [get_property $port slack_min]
-    if {$least_hold eq "" || $slack < $least_hold} {
-        set least_hold $slack
-    }
-}
-if {$least_hold eq "" || $least_hold < $level_route_hold_margin} {
-    error "hold at the ready outputs is '$least_hold' ps, under the margin of $level_route_hold_margin ps"
-}
-flow_note [format "route: least hold at the ready outputs %.1f ps" $least_hold]
 
 # the routed netlist's slack on global-route estimates, for the fit against extraction at the final stage
 write_endpoint_slacks $build_dir/route/groute_slack.txt
