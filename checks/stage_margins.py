@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -22,7 +23,7 @@ STAGES = {
         ("final", "final/final", "final/final", None),
     ],
 }
-LAST_REPORT = "final/final"
+LAST_DEF = "final/final.def"
 SIGNOFF_FIGURE = "setup_slack_func_SS_ns"
 WINDOW = (1.0, 1.5)
 
@@ -68,21 +69,24 @@ def read_settings(path):
     return settings
 
 
-def signoff_slack(report_path, final_path):
-    """Sign-off's setup WNS at SS in ps, from its report of the same layout as the flow's last reading."""
+def signoff_slack(report_path, def_path):
+    """Sign-off's setup WNS at SS in ps, from its report on the same DEF as the flow's final stage wrote."""
     try:
         report = json.loads(read_text(report_path))
         figures = report["figures"]
+        inputs = report["inputs"]
     except (json.JSONDecodeError, KeyError, TypeError):
-        raise Unreadable(f"{report_path} is no sign-off report")
+        raise Unreadable(f"{report_path} is no sign-off report with its figures and inputs")
     if SIGNOFF_FIGURE not in figures:
         raise Unreadable(f"{report_path} has no {SIGNOFF_FIGURE}")
-    final = read_figures(final_path)
-    cells = figure(final, "cells", final_path)
-    die = figure(final, "die_width", final_path) * figure(final, "die_height", final_path)
-    if figures.get("placed_cells") != cells or abs(figures.get("die_area_um2", 0.0) - die) > 0.01:
-        raise Unreadable(f"{report_path} is of another layout ({figures.get('placed_cells')} cells, "
-                         f"{figures.get('die_area_um2')} um2) than {final_path} ({cells:.0f} cells, {die:.2f} um2)")
+    layouts = [digest for path, digest in inputs.items() if path.endswith(".def")]
+    try:
+        with open(def_path, "rb") as stream:
+            final = hashlib.file_digest(stream, "sha256").hexdigest()
+    except OSError as error:
+        raise Unreadable(f"{def_path} cannot be read ({error.strerror})")
+    if final not in layouts:
+        raise Unreadable(f"{report_path} is of another layout than {def_path}")
     return 1000.0 * figures[SIGNOFF_FIGURE]
 
 
@@ -97,7 +101,7 @@ def check_level(level, flow_dir, settings_path, signoff_path):
     stages = STAGES[level]
     readings = {}
     problems = {}
-    for report in {name for _, before, after, _ in stages for name in (before, after)} | {LAST_REPORT}:
+    for report in {name for _, before, after, _ in stages for name in (before, after)}:
         path = os.path.join(flow_dir, level, report + ".figures.txt")
         try:
             readings[report] = figure(read_figures(path), "setup_wns", path)
@@ -109,7 +113,7 @@ def check_level(level, flow_dir, settings_path, signoff_path):
         settings = None
         settings_problem = str(error)
     try:
-        readings["signoff"] = signoff_slack(signoff_path, os.path.join(flow_dir, level, LAST_REPORT + ".figures.txt"))
+        readings["signoff"] = signoff_slack(signoff_path, os.path.join(flow_dir, level, LAST_DEF))
     except Unreadable as error:
         problems["signoff"] = str(error)
 

@@ -4,6 +4,7 @@ sign-off reports of both levels. The slice's margins lie over, off and under the
 margin is sound, its tree margin is no number, the eco's first reading is missing, its last one is garbled, it has
 no eco margin, and its sign-off report is of another layout."""
 
+import hashlib
 import json
 import os
 import sys
@@ -18,16 +19,16 @@ def write(path, text):
         stream.write(text)
 
 
-def figures(level, report, setup_wns, layout=None):
-    lines = [f"setup_wns    {setup_wns}"]
-    if layout:
-        cells, width, height = layout
-        lines += [f"cells        {cells}", f"die_width    {width}", f"die_height   {height}"]
-    write(f"flow/{level}/{report}.figures.txt", "\n".join(lines) + "\n")
+def figures(level, report, setup_wns):
+    write(f"flow/{level}/{report}.figures.txt", f"setup_wns    {setup_wns}\n")
 
 
-def signoff(level, cells, area, setup_ns):
-    report = {"name": level, "figures": {"placed_cells": cells, "die_area_um2": area, "setup_slack_func_SS_ns": setup_ns}}
+# a final DEF of each level, and a sign-off report that names the DEF it read by its hash
+def signoff(level, layout, signed_layout, setup_ns):
+    write(f"flow/{level}/final/final.def", layout)
+    digest = hashlib.sha256(signed_layout.encode()).hexdigest()
+    report = {"name": level, "figures": {"setup_slack_func_SS_ns": setup_ns},
+              "inputs": {f"build/flow/{level}/final/final.def": digest}}
     write(f"signoff/{level}/report.json", json.dumps(report, indent=1) + "\n")
 
 
@@ -39,10 +40,10 @@ figures("mmu_slice", "clock/clock_tree", "50.000")
 figures("mmu_slice", "clock/clock", "20.000")
 figures("mmu_slice", "groute/groute", "25.000")
 figures("mmu_slice", "final/route", "28.000")
-figures("mmu_slice", "final/final", "27.000", (34572, 179.226, 71.28))
+figures("mmu_slice", "final/final", "27.000")
 write("settings/mmu_slice/setup.tcl",
       "set level_place_setup_margin 50\nset level_clock_setup_margin 30\nset level_route_setup_margin 5\n")
-signoff("mmu_slice", 34572, 12775.22928, 0.015)
+signoff("mmu_slice", "DESIGN mmu_slice ;\n", "DESIGN mmu_slice ;\n", 0.015)
 
 # top: placement loses 72.7 ps against a margin of 80, within its window
 figures("mmu_top", "place/place_global", "-100.000")
@@ -52,7 +53,7 @@ figures("mmu_top", "cts/cts", "23.400")
 figures("mmu_top", "route/groute", "4.000")
 figures("mmu_top", "route/groute_repair", "3.900")
 figures("mmu_top", "eco/eco", "n/a")
-figures("mmu_top", "final/final", "25.000", (33361, 374.22, 321.84))
+figures("mmu_top", "final/final", "25.000")
 write("settings/mmu_top/setup.tcl",
       "set level_place_setup_margin 80\nset level_clock_setup_margin [expr {2 * 3}]\nset level_route_setup_margin 0\n")
-signoff("mmu_top", 32685, 120438.9648, 0.0058)
+signoff("mmu_top", "DESIGN mmu_top ;\n", "DESIGN mmu_top ;\nCOMPONENTS 1 ;\n", 0.0058)
