@@ -546,6 +546,29 @@ timing 4.8 ps short there, while the top's own sign-off read +57.8 ps. The
 ports keep at least 36.9 ps of hold on the global routes without these
 buffers, and the stage fails if any falls under its hold margin.
 
+ECO stage
+~~~~~~~~~
+
+The last repair runs on the routed database, after detailed route and
+before fill (``make eco-top``). The stage extracts the routed wires, repairs
+setup and then hold on the extracted parasitics, legalizes the cells that it
+added and routes their nets again, first by an incremental global route and
+then by detailed route. It writes ``eco/eco.odb`` with its own reports, and
+the final stage fills that database and extracts it again. The margins are
+``level_eco_setup_margin`` and ``level_eco_hold_margin``, or the route
+stage's margins where these are not set. The ready outputs keep the route
+stage's rule, so their nets are held out of the repair. The repair of
+electrical limits stays out, as on the global routes. The fit of the
+global-route estimates is read against the extraction before the repair,
+which is of the same netlist.
+
+The repair also pads ends that meet the hold margin narrowly. On the routed
+database of top 11 it found no end under its margins (setup 0 ps, hold
+10 ps) and still added 678 hold buffers, which took hold at FF on the flow's
+extraction from +12.4 to +14.0 ps and left setup at SS at +25.0 ps, with no
+router violation. The run record "ECO stage of the top" gives the figures of
+both corners and of sign-off's timing.
+
 Status
 ------
 
