@@ -264,3 +264,32 @@ check-margins-bad:
 	  "mmu_top clock tree: level_clock_setup_margin .* cannot be read" "mmu_top global route: .*eco/route.figures.txt cannot be read" \
 	  "mmu_top eco: .*eco/eco.figures.txt: setup_wns .n/a. is no number" "mmu_top eco: no level_eco_setup_margin" \
 	  "mmu_top eco: .*report.json is of another layout",stage margins of bad builds)
+
+# each level's LEF abstract against its final DEF: outline, pins, their direction, layers and shapes
+OWN_CHECKS += check-views-lef
+OWN_BAD_CHECKS += check-views-lef-bad
+VIEWS_CHECK_DIR = $(CHECKS_BUILD)/views
+
+check-views-lef:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@failed=0; \
+	for level in mmu_slice mmu_top; do \
+	  python3 checks/lef_pins.py --macro $$level --lef $(BUILD)/flow/$$level/views/$$level.lef \
+	    --def $(BUILD)/flow/$$level/final/final.def > $(VIEWS_CHECK_DIR)/$$level.txt; \
+	  status=$$?; cat $(VIEWS_CHECK_DIR)/$$level.txt; \
+	  if [ $$status -ne 0 ] || ! grep -q "^LEF PINS PASS $$level" $(VIEWS_CHECK_DIR)/$$level.txt; then failed=1; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "LEF views: FAIL"; exit 1; fi; \
+	echo "LEF views: pass"
+
+# an abstract one row too tall, with a pin moved, one missing, one of its own and the supply's direction changed,
+# and then no abstract at all
+check-views-lef-bad:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@python3 checks/lef_pins.py --macro mmu_slice --lef tests/cases/lef_pins_bad.lef --def tests/cases/lef_pins_bad.def \
+	  > $(VIEWS_CHECK_DIR)/bad.txt; \
+	$(call expected_failure,$(VIEWS_CHECK_DIR)/bad.txt,"FAIL mmu_slice outline" "missing c" "not in the DEF d" \
+	  "first apart VDD: DEF INOUT POWER. LEF INPUT POWER" "first apart b:",LEF views of a bad abstract)
+	@python3 checks/lef_pins.py --macro mmu_slice --lef tests/cases/lef_pins_absent.lef --def tests/cases/lef_pins_bad.def \
+	  > $(VIEWS_CHECK_DIR)/absent.txt; \
+	$(call expected_failure,$(VIEWS_CHECK_DIR)/absent.txt,"FAIL mmu_slice: .*lef_pins_absent.lef",LEF views without an abstract)
