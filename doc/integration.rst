@@ -387,42 +387,59 @@ Hand-off views
 --------------
 
 ``make views`` builds both levels to GDS and writes the views of each level
-into ``build/flow/LEVEL/views/``. ``mmu_top`` is the block to integrate, and
-the slice's views are needed only to read the top's netlist in full.
+into ``build/flow/LEVEL/views/``, the slice's first, since the top is built
+on them. ``mmu_top`` is the block to integrate, and the slice's views serve
+to read the top's netlist in full. ``make check-views-lef`` holds each
+level's LEF to its final DEF (outline, and every pin's direction, layers and
+shapes).
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
-     - Notes
+     - Files
+     - Leaves out
    * - layout
-     - ``build/flow/mmu_top/final/final.gds``
-     - the slices' own layouts merged in; the nine SRAM cells are empty,
-       since the kit has no layout of its SRAMs, and must be filled from the
-       SRAMs' own GDS at chip assembly
+     - ``build/flow/LEVEL/final/final.gds``
+     - the SRAMs' layouts: the kit has none, so their cells (four in each
+       slice, five in the top) are empty and must be filled from the SRAMs'
+       own GDS at chip assembly
    * - abstract
-     - ``mmu_top.lef``
-     - 374.22 by 321.84 um, pins on M4 to M7, supply pins on M9
+     - ``LEVEL.lef``
+     - everything but the outline, the pins and an obstruction of every
+       layer in use over the whole outline
    * - timing
-     - ``mmu_top_slow.lib``, ``mmu_top_typical.lib``, ``mmu_top_fast.lib``
-     - one corner per file, each written alone, from constraints without a
-       driving cell on the clock
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - paths that neither start nor end at a port, and the shift mode; the
+       arcs are those of the functional mode, one corner a file, each written
+       in a session of its own without a driving cell on the clock
    * - netlist
-     - ``mmu_top.v``
-     - instantiates ``mmu_slice``, whose netlist is ``mmu_slice.v``
+     - ``LEVEL.v``
+     - the SRAMs' insides, since they are instances of the kit's macros;
+       ``mmu_top.v`` instantiates ``mmu_slice``, whose netlist is
+       ``mmu_slice.v``
    * - parasitics
-     - ``mmu_top_slow.spef`` and the others
-     - the top's own wires; the slices' are in their own SPEF files
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - the wires of the other level: the top's files hold its own wires only.
+       ASAP7 has one rule set, so the three files are one extraction
    * - constraints
-     - ``mmu_top.sdc``
-     - the functional mode
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - nothing; each is the mode's SDC as read on the routed layout
 
 The SRAMs have typical timing views only, so every arc that passes one is an
-estimate at the slow and fast corners. The slices' timing views give the
-clock-to-output arcs of their ready outputs about 50 ps shorter than their
-netlists do, and the top's view inherits that on the ports that the slices
-drive through the top (``m*_axi_rready``, ``m*_axi_bready`` and the west
-outputs). Flat timing through both netlists meets the port budgets there,
-with 25.6 ps to spare at SS, so chip-level timing of those ports should read
-the netlists and SPEF files rather than the top's view.
+estimate at the slow and fast corners. The timing views and SPEF files come
+from the same extraction as sign-off's timing (the open extractor, the kit's
+rule file and the platform's via values). Read on the same constraints, the
+top's boundary on the slices' views and flat timing through their netlists
+differ by at most 0.6 ps on the worst path of each boundary group, setup at
+SS and hold at FF (``runs/top_09_boundary_views.rst``, provisional layouts).
+``make check-flat`` fails where they differ by more than 5 ps.
+
+Every port budget in the SDC counts from a reference register of the block
+(``-reference_pin``), named in the written files. Timers differ in which
+arrival of that register they take. On ``m0_axi_rready`` of sign-off run 4,
+sign-off's timer took the late arrival without reconvergence credit and read
+44.3 ps more setup slack than the router's timer, which takes the early
+arrival and credits the common clock path. Chip-level timing of the output
+budgets should use a timer that takes the early arrival, or keep that
+difference as margin.

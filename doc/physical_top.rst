@@ -535,16 +535,16 @@ settled. Global route gains at extraction in every layout, so it keeps no
 margin. Hold is repaired to 15 ps after the tree and 10 ps on the global
 routes, and reads +12.4 ps at FF once extracted.
 
-The route stage takes off again any hold buffer that repair puts between a
-ready output (``m*_axi_rready``, ``m*_axi_bready``, ``s*_axi_*ready``) and
-the gate that drives it. The slices' timing views give their clock-to-ready
-arcs about 50 ps shorter than flat timing finds through their netlists, and
-flat timing also measures the port budgets from the mean arrival of every
-register of the MMU, which the slices' early trees put about 12 ps ahead of
-the top's own mean at SS. One such buffer on ``m0_axi_rready`` left flat
-timing 4.8 ps short there, while the top's own sign-off read +57.8 ps. The
-ports keep at least 36.9 ps of hold on the global routes without these
-buffers, and the stage fails if any falls under its hold margin.
+The route stage keeps every hold buffer that its repair adds. An earlier
+rule took them off the ready outputs (``m*_axi_rready``, ``m*_axi_bready``,
+``s*_axi_*ready``), on the reason that the slices' views read the
+clock-to-ready arcs about 50 ps short. They do not: through the views and
+through the netlists on one extraction and one set of constraints the arcs
+agree within 1.3 ps. The gap that the rule was meant to close lies in how
+sign-off's timer reads a port budget's reference register and in the flat
+check's wider mean (``runs/top_09_boundary_views.rst``). On the slice's
+views written from sign-off's extraction, the route stage's repair adds no
+hold buffer on a ready output, and the rule was taken out.
 
 ECO stage
 ~~~~~~~~~
