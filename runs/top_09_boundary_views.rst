@@ -45,8 +45,9 @@ the arc.
    budget of the top, with or without views.
 2. The views' extraction against sign-off's, 3.5 ps here and up to 7.5 ps at
    other slice pins of the current layout. The views were timed on the router's own extraction,
-   which gives the cuts no resistance, while flat timing and sign-off read
-   the open extractor's SPEF with the platform's via values.
+   which finds no via resistance in the technology LEF or the rule file,
+   while flat timing and sign-off read the open extractor's SPEF with the
+   platform's via values.
 3. The flat check's reference, 14.8 ps. Flat timing takes the mean arrival
    over every register of the MMU, the slices' included, and their early
    trees put it ahead of the top's own mean.
