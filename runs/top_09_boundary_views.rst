@@ -31,6 +31,14 @@ that slice pin is 603.6 ps through the view and 603.0 ps through the netlist
 at SS, and within 1 ps at FF too. The gap has three parts, none of which is
 the arc.
 
+The usual traps of a timing view were checked on the slice's slow view and
+ruled out. Each corner is written in a session of its own, the views' SDC
+has no driving cell, the arcs are tables over the output load (0.14 to
+92 fF) rather than figures at the SDC's 5 fF, and the clock is propagated,
+so each clock-to-output arc holds the slice's own insertion delay (about
+185 ps at SS), to which both readings add the top's branch to the slice's
+``clk`` pin.
+
 1. Sign-off against the router's timer, 44.3 ps. The output budget of
    ``m0_axi_rready`` counts from a reference register near the mean clock
    arrival (``-reference_pin``). Sign-off takes that register's late
