@@ -556,9 +556,8 @@ added and routes their nets again, first by an incremental global route and
 then by detailed route. It writes ``eco/eco.odb`` with its own reports, and
 the final stage fills that database and extracts it again. The margins are
 ``level_eco_setup_margin`` and ``level_eco_hold_margin``, or the route
-stage's margins where these are not set. The ready outputs keep the route
-stage's rule, so their nets are held out of the repair. The repair of
-electrical limits stays out, as on the global routes. The fit of the
+stage's margins where these are not set. The repair of electrical limits
+stays out, as on the global routes. The fit of the
 global-route estimates is read against the extraction before the repair,
 which is of the same netlist.
 

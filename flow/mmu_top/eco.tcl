@@ -17,15 +17,10 @@ foreach kind {setup hold} {
 }
 flow_note "eco: setup margin $level_eco_setup_margin ps, hold margin $level_eco_hold_margin ps"
 
-# the ready outputs keep the route stage's rule and get no hold buffer, so their nets are held while hold is repaired
-set ready_nets [get_nets -of_objects [get_ports $level_ready_outputs]]
-set_dont_touch $ready_nets
-
 # setup, then hold; repair_design stays out, as in the route stage, since it buffers long nets over the slices for crosstalk
 global_route -start_incremental
 repair_timing -setup -setup_margin $level_eco_setup_margin
 repair_timing -hold -hold_margin $level_eco_hold_margin -setup_margin $level_eco_setup_margin
-unset_dont_touch $ready_nets
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
