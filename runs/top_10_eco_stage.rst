@@ -22,7 +22,10 @@ No end missed either margin on the extracted wires. The repair still added
 also pads ends that meet the hold margin narrowly. The incremental detailed
 route of the changed nets ended with no violation. No hold buffer was put
 between a ready output and its gate, and the least hold at the ready outputs
-went from 45.0 to 45.2 ps.
+went from 45.0 to 45.2 ps. That run held the ready outputs' nets out of the
+repair, as the route stage then did. Once the route stage's rule was taken
+out, the stage without it (commit a2e2d47) wrote the same DEF from the same
+database.
 
 Sign-off's slack check alone (``signoff run --only slack``) was run on the
 final DEF without and with the stage. Flat timing (``checks/flat_timing.tcl``)
