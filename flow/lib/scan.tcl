@@ -68,13 +68,19 @@ proc swap_scan_flops {exclude} {
 
 # the chains run in vertical bands from west to east; in each band the chain goes down the band's west half and back up its east half,
 # so it starts and ends at the north edge next to its scan ports
-proc stitch_scan_chains {first count} {
+# with bands of rows, for ports at the east end of the north edge, the bands run from north to south, and a chain goes west
+# along its band's north half and back east along its south half, so it starts and ends at the east edge
+proc stitch_scan_chains {first count {bands columns}} {
     set block [ord::get_db_block]
     set flops [scan_flops]
     if {![llength $flops]} {
         error "no scan flip-flops to stitch"
     }
-    set ordered [lsort -integer -index 1 [lmap inst $flops { list $inst [lindex [$inst getLocation] 0] }]]
+    if {$bands eq "rows"} {
+        set ordered [lsort -integer -decreasing -index 1 [lmap inst $flops { list $inst [lindex [$inst getLocation] 1] }]]
+    } else {
+        set ordered [lsort -integer -index 1 [lmap inst $flops { list $inst [lindex [$inst getLocation] 0] }]]
+    }
     set per_chain [expr {int(ceil(double([llength $ordered]) / $count))}]
     set stripe [expr {2 * [[$block getTech] getDbUnitsPerMicron]}]
 
@@ -86,11 +92,11 @@ proc stitch_scan_chains {first count} {
         set up {}
         foreach pair [lrange $band 0 [expr {$half - 1}]] {
             lassign [[lindex $pair 0] getLocation] x y
-            lappend down [list [lindex $pair 0] [expr {$y / $stripe}] $x]
+            lappend down [expr {$bands eq "rows" ? [list [lindex $pair 0] [expr {$x / $stripe}] $y] : [list [lindex $pair 0] [expr {$y / $stripe}] $x]}]
         }
         foreach pair [lrange $band $half end] {
             lassign [[lindex $pair 0] getLocation] x y
-            lappend up [list [lindex $pair 0] [expr {$y / $stripe}] $x]
+            lappend up [expr {$bands eq "rows" ? [list [lindex $pair 0] [expr {$x / $stripe}] $y] : [list [lindex $pair 0] [expr {$y / $stripe}] $x]}]
         }
         set path [concat [serpentine $down decreasing] [serpentine $up increasing]]
 

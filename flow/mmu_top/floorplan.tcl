@@ -42,11 +42,11 @@ set area_width [expr {($own_area / $level_utilization + $slice_area) / $core_hei
 
 # die from the plan's columns, west to east: port buffers, slices, west turning column, SRAM row, east column
 # the SRAMs stand in two facing pairs behind the directory: D(N) L0(FN) channel L1(N) L2(FN) channel L3(N)
-set buffer_row 5.0
-set west_column 36.0
-set sram_channel 12.0
-set back_gap 1.08
-set east_column 24.0
+set buffer_row $level_buffer_row
+set west_column $level_west_column
+set sram_channel $level_sram_channel
+set back_gap $level_back_gap
+set east_column $level_east_column
 set row_width [expr {5 * $sram_width + 2 * $sram_channel + 2 * $back_gap}]
 set plan_width [expr {$buffer_row + $slice_width + $west_column + $row_width + $east_column}]
 
@@ -87,9 +87,13 @@ foreach name $slices index {0 1 2 3} {
 flow_note [format "top floorplan: slices at x %.3f um, channels between them %s um" $slice_x \
     [join [lmap upper [lrange $slice_boxes 0 2] lower [lrange $slice_boxes 1 3] { format %.2f [expr {[lindex $upper 1] - [lindex $lower 3]}] }] ", "]]
 
-# table SRAMs in one row in the middle of the core's height, against the east column
+# table SRAMs in one row against the east column, in the middle of the core's height or against its south edge
 set row_x [snap [expr {$core_x1 - $east_column - $row_width}] $grid_x]
-set row_y [snap [expr {($core_y0 + $core_y1 - $sram_height) / 2}] $grid_y]
+if {$level_row_place eq "south"} {
+    set row_y [expr {ceil($core_y0 / $grid_y - 1e-6) * $grid_y}]
+} else {
+    set row_y [snap [expr {($core_y0 + $core_y1 - $sram_height) / 2}] $grid_y]
+}
 if {$row_x < $slice_x + $slice_width + $west_column - $grid_x} {
     error [format "the SRAM row needs %.1f um east of the slices and gets %.1f" \
         [expr {$west_column + $row_width + $east_column}] [expr {$core_x1 - $slice_x - $slice_width}]]
@@ -149,8 +153,9 @@ foreach name $slices index {0 1 2 3} {
     flow_note "pins: left s${index}_axi $count ports beside $name"
 }
 
-# east pins: ports 0 and 1 packed down from the north end and ports 2 and 3 up from the south end, so that a channel
-# reaches its pins around the SRAM row as readily as over it; each port's channels keep the order of the slice's own east edge
+# east pins: a port whose channel crosses the SRAM row on M6 faces its own slice's east pins; of the others, those
+# north of the first crossing port are packed down from the north end and the rest up from the south end, so that
+# their channels reach them through the strips; each port keeps the order of the slice's own east edge
 # places are every second track of M4 and of M6
 proc edge_places {lower upper} {
     set places {}
@@ -165,7 +170,19 @@ proc edge_places {lower upper} {
 set places_per_micron [expr {1 / 0.096 + 1 / 0.128}]
 set north_end [expr {$core_y1 - 0.5}]
 set south_end [expr {$core_y0 + 0.5}]
-foreach index {0 1 3 2} {
+set first_crossing [expr {[llength $level_row_crossing] ? min(4, [tcl::mathfunc::min {*}$level_row_crossing]) : 2}]
+set north_ports {}
+set south_ports {}
+foreach index {0 1 2 3} {
+    if {$index in $level_row_crossing} {
+        continue
+    } elseif {$index < $first_crossing} {
+        lappend north_ports $index
+    } else {
+        set south_ports [linsert $south_ports 0 $index]
+    }
+}
+foreach index [concat $north_ports $south_ports $level_row_crossing] {
     set name [lindex $slices $index]
     set ordered {}
     foreach iterm [[$block findInst $name] getITerms] {
@@ -176,7 +193,14 @@ foreach index {0 1 3 2} {
     }
     set ordered [lsort -real -decreasing -index 1 $ordered]
     set length [expr {1.05 * [llength $ordered] / $places_per_micron}]
-    if {$index < 2} {
+    if {$index in $level_row_crossing} {
+        # spread over the height that the channel takes on M6 across the row, so that its wires reach their pins
+        # with short jogs in the east column
+        set length [expr {[llength $ordered] / $level_row_crossing_density}]
+        set middle [expr {([lindex $ordered 0 1] + [lindex $ordered end 1]) / 2}]
+        set lower [expr {$middle - $length / 2}]
+        set upper [expr {$middle + $length / 2}]
+    } elseif {$index in $north_ports} {
         set upper $north_end
         set lower [expr {$upper - $length}]
         set north_end $lower
@@ -209,9 +233,9 @@ proc port_names {patterns} {
     return [lsort -dictionary $names]
 }
 
-set middle [expr {$slice_x + $slice_width / 2}]
+set scan_east [expr {$slice_x + $slice_width - 2}]
 set_io_pin_constraint -pin_names [port_names {scan_in* scan_out*}] \
-    -region top:[format %.3f [expr {$middle - 10}]]-[format %.3f [expr {$middle + 10}]]
+    -region top:[format %.3f [expr {$scan_east - 20}]]-[format %.3f $scan_east]
 set_io_pin_constraint -pin_names [port_names {clk clk_div_phase rst_n rst_ctl_n scan_en test_mode}] \
     -region top:[format %.3f [expr {$slice_x + $slice_width + 2}]]-[format %.3f [expr {$row_x - 2}]]
 set_io_pin_constraint -pin_names [port_names {ctl_*}] \

@@ -19,6 +19,18 @@ set level_utilization 0.52
 set level_core_space 1.08
 set level_sram_master fakeram7_2048x39
 set level_slice_channel 11.5
+
+# columns west to east beside the slices (um), and the place of the SRAM row
+set level_buffer_row 5.0
+set level_west_column 36.0
+set level_sram_channel 12.0
+set level_back_gap 1.08
+set level_east_column 24.0
+set level_row_place middle
+# slices whose master channels cross the SRAM row on M6, straight to their east pins
+set level_row_crossing {}
+# wires a um that cross the row on M6: 12.5 tracks less the router's cut
+set level_row_crossing_density 11.8
 # one M6 strap pair in this many crosses the SRAM row
 set level_row_strap_step 4
 
