@@ -141,6 +141,66 @@ so that the walker cannot fill the room that the hold buffers at the SRAM
 inputs need. Those need about 50 ps at every corner, about five buffers on
 each of the 52 inputs of an SRAM, 520 buffers in a channel of two SRAMs.
 
+Outline at the 52% target
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan above is 120,439 um2, 35% over the specification's outline of
+89,000 um2. The plan below reaches the outline (run top 13) and is not yet the
+signed-off layout. Its settings are in ``runs/attempts/top_13_row_crossing.patch``.
+
+The slice is redrawn 63.72 um tall (core 62.64 um) and 200.72 um wide, 12,790
+um2, with its clock, reset, test and scan pins at the east end of its north
+edge and its chains stitched in bands of rows that start and end at its east
+edge. The channels between the slices shrink to 2.5 um, which holds only the
+blocks' halos and no row, so the core is
+
+    4 x 63.72 + 3 x 2.5 = 262.38 um, rounded up to 972 rows = 262.44 um.
+
+The channels of slices 1 and 2 cross the SRAM row on M6, straight to their east
+pins, which stand opposite their own slices. Those of slices 0 and 3 pass the
+row through the strips north and south of it, 47.9 um tall. The columns then
+shrink to what they hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column, west to east
+     - Width (um)
+     - Set by
+   * - port buffer row
+     - 4.5
+     - the west pins' buffers, 2,808 cells at 29% of its rows in run top 13
+   * - slice column
+     - 200.72
+     - the redrawn slice
+   * - west column
+     - 10.9
+     - the directory's pins, the walker links and the register slices of
+       ports 1 and 2
+   * - SRAM row
+     - 114.73
+     - 5 x 20.33, two pin channels of 6.0 and two gaps of 0.54
+   * - east column
+     - 3.0
+     - the turn of the crossing wires to their pins
+   * - total
+     - 333.85
+     -
+
+At 52.0% the top's own area sets a core 334.4 um wide and a die of 89,075 um2,
+75 um2 over the outline, because the flatter slice's footprint is 15 um2 over
+the one that the outline assumes. The plan therefore starts at 52.2%, inside
+the half point that the targets check allows, for a core of 333.9 um and a die
+of 336.10 by 264.60 um (88,932 um2, aspect 1.27).
+
+M6 over the row has 12.5 tracks a um, 2,080 over the row's 166.6 um. Slices 1
+and 2 cross with 1,340 wires, and another 270 wires of slices 0 and 3 and of the
+walker cross near the row's ends. The router's cut on M6 is therefore 5% in
+place of 25%, because M6 carries only the channels' straight wires over the row
+and in the strips. The crossing ports' east pins are spread over 56.7 um, the
+height that 670 wires take on M6 across the row, so that they reach their pins
+with short jogs in the 3-um east column.
+
 Pin plan
 --------
 
