@@ -297,6 +297,31 @@ beyond the kit's stock markers in these runs.
      - 7
      - 0
      - :doc:`signoff_clean_build`, :doc:`bench_resets_seed8`
+   * - L18
+     - core 62.64 um tall (die 200.72 x 63.72 um) for the outline attempts
+     - final (flow)
+     - 35,183
+     - 5,735.3
+     - 57.9%
+     - +10.5 (global route -33.6)
+     - 0
+     - +9.9
+     - 80
+     - 0
+     - :doc:`top_13_row_crossing`
+   * - L19
+     - L18 with clock, reset, test and scan pins at the east end of the north
+       edge, chains in bands of rows
+     - final (flow)
+     - 34,558
+     - 5,698.0
+     - 57.6%
+     - +12.9 (global route +1.7)
+     - 0
+     - +10.0
+     - 
+     - 0
+     - :doc:`top_13_row_crossing`
 
 Equivalence
 -----------
@@ -455,6 +480,63 @@ stock classes in the runs that it judged.
      - 0
      - 0
      - :doc:`top_08_ready_outputs`, :doc:`signoff_clean_build`
+   * - top 11, views
+     - the slices' and top's timing views on the open extractor's parasitics,
+       no hold-buffer removal at the ready outputs
+     - final (flow)
+     - 
+     - 
+     - flat +10.6 into, +22.3 out of the slices
+     - 
+     - flat +19.7 into, +42.1 out of the slices
+     - 
+     - 
+     - :doc:`top_09_boundary_views`
+   * - top 11, ECO
+     - ECO stage on the routed database, setup and hold on extracted wires
+     - final (flow)
+     - 
+     - 
+     - +25.0
+     - 0
+     - +14.0
+     - 
+     - 0
+     - :doc:`top_10_eco_stage`
+   * - top 12
+     - slice L18, channels 2.5 um, columns 24, 8 and 12 um, 363.69 x 264.60 um
+     - global route
+     - 19,669
+     - 2,755.0
+     - -11.7 (placed +18.8)
+     - -12
+     - -5.2
+     - 32 edges
+     - 
+     - :doc:`top_12_flat_slice_columns`
+   * - top 13
+     - slices 1 and 2 cross the SRAM row on M6, columns 10.9, 6 and 3 um,
+       336.10 x 264.60 um (88,932 um2), slice L19
+     - final (flow)
+     - 28,127
+     - 3,523.8
+     - -21.5 (global route +10.2 on L18)
+     - -132
+     - +8.8
+     - 14 edges at global route
+     - 0
+     - :doc:`top_13_row_crossing`
+   * - top 14
+     - SRAM row against the south edge, slices 2 and 3 cross it
+     - global route
+     - 19,836
+     - 2,764.6
+     - -387.0 (placed +21.3)
+     - -6,544
+     - -6.4
+     - 12,975 edges
+     - 
+     - :doc:`top_14_row_south`
 
 Bench
 -----
