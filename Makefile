@@ -11,6 +11,7 @@ all: views
 -include tools/equiv.mk
 -include flow/flow.mk
 -include flow/top.mk
+-include flow/records.mk
 -include checks/checks.mk
 -include checks/own.mk
 -include tools/checks.mk
