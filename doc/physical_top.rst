@@ -193,13 +193,21 @@ the one that the outline assumes. The plan therefore starts at 52.2%, inside
 the half point that the targets check allows, for a core of 333.9 um and a die
 of 336.10 by 264.60 um (88,932 um2, aspect 1.27).
 
-M6 over the row has 12.5 tracks a um, 2,080 over the row's 166.6 um. Slices 1
-and 2 cross with 1,340 wires, and another 270 wires of slices 0 and 3 and of the
-walker cross near the row's ends. The router's cut on M6 is therefore 5% in
-place of 25%, because M6 carries only the channels' straight wires over the row
-and in the strips. The crossing ports' east pins are spread over 56.7 um, the
-height that 670 wires take on M6 across the row, so that they reach their pins
-with short jogs in the 3-um east column.
+M6 over the row has 15.6 tracks a um, 2,603 over the row's 166.6 um, of which
+seven strap pairs take about 80. Slices 1 and 2 cross with 1,340 wires, and
+another 270 wires of slices 0 and 3 and of the walker cross near the row's
+ends, but the crossing is dense where a channel leaves its slice (14.6 wires a
+um). At the router's cut of 25% the first global route overflowed 227 M6 edges
+at the directory's west edge, so the cut on M6 is 5%; the detailed route of run
+top 13 then ended with no violation, with 95 to 101% of the M6 tracks used in
+slice 1's band at that edge (review case R3-5). The crossing ports' east pins
+are spread over 56.7 um, so that their wires reach them with short jogs in the
+3-um east column.
+
+Review round 3 of the design review found that this plan does not close
+timing as it stands: the register slices of ports 1 and 2 do not fit in the
+west column, the ready paths across the row and the scan paths to slices 2 and
+3 miss, and the clock balance step does not act (R3-1 to R3-4).
 
 Pin plan
 --------

@@ -38,7 +38,7 @@ set level_scan_exclude {}
 
 # placement
 set level_place_density 0.62
-set level_place_setup_margin 50
+set level_place_setup_margin 35
 set level_max_fanout 24
 
 # clock tree: limits at the slow corner, the layers of its wires, and the margins of the repair that follows it
@@ -48,14 +48,14 @@ set level_clock clk
 set level_clock_max_skew 30
 set level_clock_max_slew 40
 set level_clock_layers M4-M5
-set level_clock_setup_margin 30
+set level_clock_setup_margin 0
 set level_clock_hold_margin 5
 
 # global route: the platform's capacity cut on every signal layer
 set level_layer_adjustment 0.25
 
 # repair on extracted wires after detailed route
-set level_route_setup_margin 10
+set level_route_setup_margin 0
 set level_route_hold_margin 10
 
 # fill: the kit's plain fillers, no decap

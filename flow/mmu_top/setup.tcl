@@ -52,7 +52,7 @@ set level_clock_root BUFx12f_ASAP7_75t_L
 set level_clock_max_skew 25
 set level_clock_cluster_size 24
 set level_clock_cluster_diameter 40
-set level_clock_setup_margin 6
+set level_clock_setup_margin 22
 set level_clock_hold_margin 15
 set level_slice_untreed_load 100
 set level_constant_net_length 80
@@ -61,6 +61,7 @@ set level_constant_net_length 80
 set level_route_setup_margin 0
 set level_ready_outputs {m*_axi_rready m*_axi_bready s*_axi_arready s*_axi_awready s*_axi_wready}
 set level_route_hold_margin 10
+set level_eco_setup_margin 12
 set level_fit_endpoints 2000
 set level_fit_window 30
 
