@@ -52,7 +52,7 @@ set level_clock_root BUFx12f_ASAP7_75t_L
 set level_clock_max_skew 25
 set level_clock_cluster_size 24
 set level_clock_cluster_diameter 40
-set level_clock_setup_margin 22
+set level_clock_setup_margin 6
 set level_clock_hold_margin 15
 set level_slice_untreed_load 100
 set level_constant_net_length 80
