@@ -20,7 +20,7 @@ apply_layer_settings
 read_constraints
 
 # setup slack of every endpoint on the global route's estimates
-set_global_routing_layer_adjustment $level_min_layer-$level_max_layer $level_layer_adjustment
+apply_route_adjustments
 global_route -allow_congestion -congestion_iterations 100
 estimate_parasitics -global_routing
 if {$label eq "before"} {

@@ -101,7 +101,7 @@ set endpoints [lmap path_end $worst { get_property $path_end endpoint }]
 write_paths $worst $dir/extracted.txt
 
 # one global route of the same netlist serves both sets of wire values
-set_global_routing_layer_adjustment $level_min_layer-$level_max_layer $level_layer_adjustment
+apply_route_adjustments
 global_route -allow_congestion -congestion_iterations 100
 
 # the same endpoints on global-route estimates, with the kit's values and then with the level's fit

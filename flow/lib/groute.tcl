@@ -16,10 +16,7 @@ read_constraints
 apply_layer_settings
 
 # the congestion map is kept even where the route overflows, so that its cause can be read
-set_global_routing_layer_adjustment $level_min_layer-$level_max_layer $level_layer_adjustment
-foreach {layer adjustment} [expr {[info exists level_layer_adjustments] ? $level_layer_adjustments : {}}] {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+apply_route_adjustments
 global_route -allow_congestion -verbose -congestion_iterations 100 \
     -congestion_report_file $build_dir/groute/congestion.rpt \
     -guide_file $build_dir/groute/route.guide

@@ -9,6 +9,9 @@ check_macros {R0 MY}
 
 # global placement, then the scan chains by location
 global_placement -timing_driven -routability_driven -density $level_place_density
+if {[llength [info procs level_after_global_placement]]} {
+    level_after_global_placement
+}
 stitch_scan_chains $level_scan_first_chain $level_scan_chains [expr {[info exists level_scan_bands] ? $level_scan_bands : "columns"}]
 estimate_parasitics -placement
 report_stage place_global

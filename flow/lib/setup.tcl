@@ -124,3 +124,13 @@ proc read_constraints {{path ""}} {
     set ::clock_tree_built [expr {$property ne "NULL" && [$property getValue]}]
     read_sdc [expr {$path eq "" ? $::level_sdc : $path}]
 }
+
+# the router's capacity cut on every signal layer, and the level's own cut on some layers
+proc apply_route_adjustments {} {
+    set_global_routing_layer_adjustment $::level_min_layer-$::level_max_layer $::level_layer_adjustment
+    if {[info exists ::level_layer_adjustments]} {
+        foreach {layer adjustment} $::level_layer_adjustments {
+            set_global_routing_layer_adjustment $layer $adjustment
+        }
+    }
+}

@@ -104,10 +104,10 @@ place_edge_channels right $edge_top $edge_bottom {
     status {stat_*}
 }
 
-# clock, reset, test and scan in the middle of the north edge, over the SRAM column
-set middle [expr {($core_x0 + $core_x1) / 2}]
+# clock, reset, test and scan at the east end of the north edge: the top reaches them from its column beside the
+# slices, since its channels between the slices hold no rows for repeaters
 set_io_pin_constraint -pin_names [channel_ports {clk rst_n scan_en test_mode scan_in* scan_out*}] \
-    -region top:[format %.3f [expr {$middle - 8}]]-[format %.3f [expr {$middle + 8}]]
+    -region top:[format %.3f [expr {$core_x1 - 16.5}]]-[format %.3f [expr {$core_x1 - 0.5}]]
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 0.5 \
     -write_pin_placement $build_dir/floorplan/pins.tcl

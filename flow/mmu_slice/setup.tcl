@@ -27,13 +27,14 @@ set level_max_layer M6
 
 # floorplan
 set level_utilization 0.52
-set level_core_height 70.2
+set level_core_height 62.64
 set level_core_space 0.54
 set level_sram_master fakeram7_256x34
 set level_macro_halo 2.0
 set level_sram_strap_step 2
 set level_scan_first_chain 0
 set level_scan_chains 4
+set level_scan_bands rows
 set level_scan_exclude {}
 
 # placement

@@ -75,10 +75,53 @@ foreach iterm $sram_pins {
 detailed_placement
 estimate_parasitics -placement
 
+# the slices' scan outputs are driven by a chain's last flip-flop, whose arc into the 20 fF of a wire up the west column
+# was 80 ps longer than into a buffer at the pin
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == mmu_slice"] -filter "direction == output"] {
+    if {![string match scan_out* [get_property $pin lib_pin_name]]} {
+        continue
+    }
+    set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+    insert_buffer -buffer_cell $level_slice_pin_buffer -net [get_full_name [get_nets -of_objects $pin]] \
+        -location [pin_centre $iterm] -buffer_name [string map {/ _ [ _ ] _} [get_full_name $pin]]_buffer
+}
+detailed_placement
+estimate_parasitics -placement
+
 # port budgets now count from the registers' mean clock arrival
 set ::clock_tree_built 1
 read_sdc $level_sdc
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# the tree builder leaves the slices' pins up to 20 ps off their target, the registers' mean arrival less the slice's
+# own insertion delay, and an early slice costs the paths into it their setup: a clock buffer goes in front of each
+# slice pin that is early by more than the tolerance
+set insertion_file [file dirname $slice_views]/final/final.insertion.txt
+if {![file exists $insertion_file]} {
+    error "no insertion delay of the slice in $insertion_file"
+}
+set slice_insertion [dict get [read_file_words $insertion_file] slow]
+set register_mean [mean_clock_arrival clk slow]
+if {![string is double -strict $register_mean] || $register_mean <= $slice_insertion} {
+    error "the registers' mean clock arrival '$register_mean' ps is not above the slice's insertion delay of $slice_insertion ps"
+}
+set target [expr {$register_mean - $slice_insertion}]
+foreach inst [get_cells -filter "ref_name == mmu_slice"] {
+    set name [get_full_name $inst]
+    for {set step 0} {$step < $level_slice_pin_buffers} {incr step} {
+        set early [expr {$target - [clock_arrival $name/clk slow]}]
+        if {$early <= $level_slice_pin_tolerance} {
+            break
+        }
+        insert_buffer -buffer_cell $level_slice_pin_buffer -load_pins [list $name/clk] \
+            -location [pin_centre [[$block findInst $name] findITerm clk]] -buffer_name ${name}_clock_delay$step
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    flow_note [format "clock: %s/clk %.1f ps against a target of %.1f ps at SS" $name [clock_arrival $name/clk slow] $target]
+}
+
 report_clock_branches $build_dir/cts/clock_tree.txt
 report_stage cts_tree
 

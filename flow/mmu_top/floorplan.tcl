@@ -221,8 +221,9 @@ foreach index [concat $north_ports $south_ports $level_row_crossing] {
     flow_note [format "pins: right m%d_axi %d ports at %.1f to %.1f um" $index [llength $ordered] $lower $upper]
 }
 
-# north pins, west to east: the slices' scan chains over the slice column, then clock, resets and test,
-# then the control port over the SRAM row, where the control block sits under them
+# north pins: the slices' scan chains, clock, resets and test over the west column, where repeaters can stand on the
+# way to the slices' pins at the east ends of their north edges, and the control port over the SRAM row, where the
+# control block sits under them
 proc port_names {patterns} {
     set names {}
     foreach pattern $patterns {
@@ -233,11 +234,10 @@ proc port_names {patterns} {
     return [lsort -dictionary $names]
 }
 
-set scan_east [expr {$slice_x + $slice_width - 2}]
 set_io_pin_constraint -pin_names [port_names {scan_in* scan_out*}] \
-    -region top:[format %.3f [expr {$scan_east - 20}]]-[format %.3f $scan_east]
+    -region top:[format %.3f [expr {$slice_x + $slice_width + 0.6}]]-[format %.3f [expr {$row_x - 0.6}]]
 set_io_pin_constraint -pin_names [port_names {clk clk_div_phase rst_n rst_ctl_n scan_en test_mode}] \
-    -region top:[format %.3f [expr {$slice_x + $slice_width + 2}]]-[format %.3f [expr {$row_x - 2}]]
+    -region top:[format %.3f [expr {$slice_x + $slice_width + 0.6}]]-[format %.3f [expr {$row_x - 0.6}]]
 set_io_pin_constraint -pin_names [port_names {ctl_*}] \
     -region top:[format %.3f [lindex $sram_row 0]]-[format %.3f [lindex $sram_row 2]]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2 \

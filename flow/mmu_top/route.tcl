@@ -7,10 +7,7 @@ set layer_rc [dict merge $layer_rc $level_groute_layer_rc]
 read_tree_stage $build_dir/cts/cts.odb
 
 # global route on M2 to M7; M8 and M9 carry the supply mesh only
-set_global_routing_layer_adjustment $level_min_layer-$level_max_layer $level_layer_adjustment
-foreach {layer adjustment} [expr {[info exists level_layer_adjustments] ? $level_layer_adjustments : {}}] {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+apply_route_adjustments
 global_route -allow_congestion -congestion_iterations 100 \
     -congestion_report_file $build_dir/route/congestion.rpt \
     -guide_file $build_dir/route/route.guide

@@ -15,22 +15,68 @@ set level_min_layer M2
 set level_max_layer M7
 
 # floorplan
-set level_utilization 0.52
+set level_utilization 0.522
 set level_core_space 1.08
 set level_sram_master fakeram7_2048x39
-set level_slice_channel 11.5
+set level_slice_channel 2.5
 
 # columns west to east beside the slices (um), and the place of the SRAM row
-set level_buffer_row 5.0
-set level_west_column 36.0
-set level_sram_channel 12.0
-set level_back_gap 1.08
-set level_east_column 24.0
+set level_buffer_row 4.5
+set level_west_column 10.9
+set level_sram_channel 6.0
+set level_back_gap 0.54
+set level_east_column 3.0
 set level_row_place middle
 # slices whose master channels cross the SRAM row on M6, straight to their east pins
-set level_row_crossing {}
+set level_row_crossing {1 2}
 # wires a um that cross the row on M6: 12.5 tracks less the router's cut
 set level_row_crossing_density 11.8
+
+# the handshake gates between a crossing port's ready pin and its slice's ready pin go to the west column at the
+# slice pin's height: placed among their register slice's flip-flops in a strip, they doubled the path across the row
+proc level_after_global_placement {} {
+    set block [ord::get_db_block]
+    set slice_right ""
+    set row_left ""
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[[$inst getMaster] getName] eq "mmu_slice"} {
+            set slice_right [expr {$slice_right eq "" ? [$box xMax] : max($slice_right, [$box xMax])}]
+        } elseif {[[$inst getMaster] getName] eq $::level_sram_master} {
+            set row_left [expr {$row_left eq "" ? [$box xMin] : min($row_left, [$box xMin])}]
+        }
+    }
+    set x [expr {($slice_right + $row_left) / 2}]
+    foreach index $::level_row_crossing {
+        set slice u_slice$index
+        set moved 0
+        foreach pin [get_pins $slice/m_axi_*ready] {
+            set name [get_property $pin lib_pin_name]
+            set port [get_ports m${index}_[string range $name 2 end]]
+            if {[get_property $pin direction] eq "input"} {
+                set cone [get_fanin -to $pin -flat -only_cells]
+                set reach [get_fanout -from $port -flat -only_cells]
+            } else {
+                set cone [get_fanout -from $pin -flat -only_cells]
+                set reach [get_fanin -to $port -flat -only_cells]
+            }
+            set reached [lmap cell $reach { get_full_name $cell }]
+            set box [[[$block findInst $slice] findITerm $name] getBBox]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            foreach cell $cone {
+                set cell_name [get_full_name $cell]
+                if {$cell_name eq "" || $cell_name ni $reached
+                    || [regexp {^(mmu_slice|SDF|DFF|ICG|DHL|DLL)} [get_property $cell ref_name]]} {
+                    continue
+                }
+                set inst [sta::sta_to_db_inst $cell]
+                $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+                incr moved
+            }
+        }
+        flow_note "place: $moved handshake cells of m${index}_axi moved beside $slice"
+    }
+}
 # one M6 strap pair in this many crosses the SRAM row
 set level_row_strap_step 4
 
@@ -44,18 +90,33 @@ set level_place_density 0.60
 set level_place_setup_margin 80
 set level_max_fanout 24
 
-# global route: the platform's capacity cut on every signal layer
+# global route: the platform's capacity cut on every signal layer but M6, which carries the channels' long straight
+# wires across the SRAM row and the strips, with no pins but at the die's edges, so the detailed router needs less of it
 set level_layer_adjustment 0.25
+set level_layer_adjustments {M6 0.05}
 
 # clock tree: skew within the sign-off bound on port registers (30 ps), margins for the stages that follow it
 set level_clock_root BUFx12f_ASAP7_75t_L
 set level_clock_max_skew 25
 set level_clock_cluster_size 24
 set level_clock_cluster_diameter 40
+# the tree is priced with M5's values, and its global routes on M2 and M3 ran twice the length of its drawn wires,
+# which put the registers' mean arrival 80 ps late on the global routes, so its wires are routed on M4 and M5
+set level_clock_layers M4-M5
 set level_clock_setup_margin 6
 set level_clock_hold_margin 15
 set level_slice_untreed_load 100
 set level_constant_net_length 80
+# slices' clock pins: how early they may be, and the buffers that may go in front of each
+set level_slice_pin_tolerance 6
+set level_slice_pin_buffers 3
+set level_slice_pin_buffer BUFx4f_ASAP7_75t_L
+proc read_file_words {path} {
+    set file [open $path]
+    set words [read $file]
+    close $file
+    return $words
+}
 
 # route: repair on global routes, and the fit of their estimates against extraction on the latest endpoints
 set level_route_setup_margin 0
@@ -90,20 +151,20 @@ set level_sheet_ohms {
 # wire values fitted against extraction of the routed top (make rc-fit-top), kohm/um and fF/um: placement and the tree take
 # the fit on the detailed route's lengths, the global route the fit on its own lengths
 set level_layer_rc {
-    M2 {0.0297 0.1582}
-    M3 {0.0313 0.1639}
-    M4 {0.0181 0.1398}
-    M5 {0.0190 0.1630}
-    M6 {0.0119 0.1498}
-    M7 {0.0125 0.1584}
+    M2 {0.0297 0.1831}
+    M3 {0.0313 0.2071}
+    M4 {0.0180 0.1973}
+    M5 {0.0190 0.1875}
+    M6 {0.0119 0.1889}
+    M7 {0.0125 0.1821}
 }
 set level_groute_layer_rc {
-    M2 {0.0205 0.1353}
-    M3 {0.0215 0.1533}
-    M4 {0.0218 0.1425}
-    M5 {0.0191 0.1517}
-    M6 {0.0174 0.1517}
-    M7 {0.0177 0.1483}
+    M2 {0.0207 0.1800}
+    M3 {0.0201 0.1796}
+    M4 {0.0196 0.1828}
+    M5 {0.0174 0.1729}
+    M6 {0.0139 0.1831}
+    M7 {0.0167 0.1663}
 }
 
 # hand-off views, from the routed top
