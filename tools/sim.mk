@@ -19,7 +19,7 @@ else \
 fi
 endef
 
-.PHONY: tb tb-verilator tb-poppy tb-random-start
+.PHONY: tb tb-verilator tb-poppy tb-four-state tb-random-start
 
 tb: tb-verilator tb-poppy tb-random-start
 
@@ -41,6 +41,9 @@ tb-verilator: $(TB_DIR)/verilator/bench
 	  grep -h '^- Verilator: cpu' $$log | sed 's/^/      /'; \
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# the tool-neutral name that CI calls
+tb-four-state: tb-poppy
 
 tb-poppy: $(TB_SOURCES) tools/sim.mk
 	@mkdir -p $(TB_DIR)/poppy
