@@ -43,11 +43,11 @@ start_signoff() {
   ) > "$log" 2>&1 &
 }
 
-# a level's step passes on its own exit status, and its log is printed whole
-signoff_result() {
-  local level=$1
+# a step run in the background passes on its own exit status, and its log is printed whole
+print_result() {
+  local name=$1
   local status=$2
-  cat "build/ci/$level.log"
+  cat "build/ci/$name.log"
   [ "$status" -eq 0 ]
 }
 
@@ -55,16 +55,28 @@ start_signoff mmu_slice "${SLICE_GROUPS:-lock,design,bench,coverage,mutants}"
 slice_job=$!
 start_signoff mmu_top "${TOP_GROUPS:-lock,design,bench,coverage,mutants}"
 top_job=$!
+
+# the slice's step ends well before the top's, so the layout steps take its cores while the top's runs on
 wait "$slice_job"
 slice_status=$?
+(
+  start=$SECONDS
+  make ci-flow FLOW_THREADS="$level_cores" CHECKS_THREADS="$level_cores" TB_THREADS="$level_cores"
+  status=$?
+  echo "the layout steps took $((SECONDS - start)) s"
+  exit $status
+) > build/ci/flow.log 2>&1 &
+flow_job=$!
 wait "$top_job"
 top_status=$?
+wait "$flow_job"
+flow_status=$?
 
-step "mmu_slice function" signoff_result mmu_slice "$slice_status"
-step "mmu_top function" signoff_result mmu_top "$top_status"
-step "bench with the slice lookup checks" make tb-poppy TB_THREADS="$cores"
+step "mmu_slice function" print_result mmu_slice "$slice_status"
+step "mmu_top function" print_result mmu_top "$top_status"
+step "layout through global placement" print_result flow "$flow_status"
+step "bench with the slice lookup checks" make tb-four-state TB_THREADS="$cores"
 step "bench checks on a bad input" make tb-checks-bad TB_THREADS="$cores"
-step "layout through global placement" make ci-flow FLOW_THREADS="$cores" CHECKS_THREADS="$cores" TB_THREADS="$cores"
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
