@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and worked only from the requirements and the plan. Each finding below
 came with a concrete failing case, and the plan was corrected before the RTL
-was written. A second round of cases (R2-1 to R2-5) was read from the plan and
+was written. A second round of cases (R2-1 to R2-6) was read from the plan and
 the requirements later and worked into the specification in the same way.
 The cover column names the testbench run (``+test=NAME``), model or layout
 run that exercises the case. Model cases M1 to M8 are the counterexample
@@ -76,7 +76,8 @@ the runs table and in the README's list of open items.
      - high
      - Busy, start toggle and done toggle are core registers that a control
        reset does not clear.
-     - ``+test=shootdown``
+     - ``+test=shootdown``, step "DR-7 and R2-6, control reset while
+       draining" (see R2-6)
    * - DR-8
      - The control clock's phase was set by each core reset, so half of all
        resets put it a ``clk`` cycle away from the control master's clock.
@@ -152,7 +153,10 @@ the runs table and in the README's list of open items.
      - high
      - Before the flip the slice performs its queued way writes and clears
        the held fill. Entries whose status is not valid are never held.
-     - ``+test=shootdown`` with model cases M5 and M6, pipeline model
+     - ``+test=shootdown`` with model cases M5 and M6, pipeline model, and
+       the lookup checks bound into every slice in every run (no way write
+       is queued while the slice scans or a scan write is pending), with
+       the case ``make tb-checks-bad`` on which they must fire
    * - R2-5
      - An asynchronous assertion of the control reset reaches the control
        registers inside their setup window, and a half-cleared table command
@@ -161,3 +165,19 @@ the runs table and in the README's list of open items.
      - Both synchronizers assert and release through two registers without
        asynchronous clear.
      - ``+test=resets`` (control reset alone, in mid-traffic)
+   * - R2-6
+     - A control reset while a shootdown waits for an older write clears
+       its status, and its done is then taken for the next shootdown,
+       whose scan never ran. A done flag or toggle that the reset cleared
+       would read as complete after one parity of the shootdown count and
+       as busy forever after the other.
+     - high
+     - As DR-7. Software takes a shootdown as complete only when pending
+       and busy are 0 and the two toggles are equal, and all three are core
+       registers.
+     - ``+test=shootdown``, step "DR-7 and R2-6, control reset while
+       draining": a write held by the fabric keeps a shootdown draining
+       through a control reset, and a second shootdown started after the
+       reset must wait, scan and invalidate its pages. The step runs twice,
+       with the reset after an odd and after an even number of completed
+       shootdowns, and fails unless both occur.
