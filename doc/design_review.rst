@@ -154,9 +154,10 @@ the runs table and in the README's list of open items.
      - Before the flip the slice performs its queued way writes and clears
        the held fill. Entries whose status is not valid are never held.
      - ``+test=shootdown`` with model cases M5 and M6, pipeline model, and
-       the lookup checks bound into every slice in every run (no way write
-       is queued while the slice scans or a scan write is pending), with
-       the case ``make tb-checks-bad`` on which they must fire
+       the lookup checks that the project's own bench runs bind into every
+       slice (no way write is queued while the slice scans or a scan write
+       is pending), with the case ``make tb-checks-bad`` on which they must
+       fire
    * - R2-5
      - An asynchronous assertion of the control reset reaches the control
        registers inside their setup window, and a half-cleared table command
@@ -180,4 +181,6 @@ the runs table and in the README's list of open items.
        through a control reset, and a second shootdown started after the
        reset must wait, scan and invalidate its pages. The step runs twice,
        with the reset after an odd and after an even number of completed
-       shootdowns, and fails unless both occur.
+       shootdowns, and fails unless both occur. A start toggle cleared by
+       the reset passed the one-round step and fails the second round
+       (run record "Control reset during a shootdown, at both parities").
