@@ -21,18 +21,24 @@ step() {
   fi
 }
 
-# cores of the runner, split between the two levels while their sign-off steps run side by side
+# cores of the runner, split between the two levels while their sign-off steps run side by side; the top's step
+# with its mutants takes about twice the slice's, so it gets two thirds
 cores=${CI_CORES:-$(nproc)}
-level_cores=$((cores / 2))
-if [ "$level_cores" -lt 1 ]; then
-  level_cores=1
+slice_cores=$((cores / 3))
+if [ "$slice_cores" -lt 1 ]; then
+  slice_cores=1
+fi
+top_cores=$((cores - slice_cores))
+if [ "$top_cores" -lt 1 ]; then
+  top_cores=1
 fi
 mkdir -p build/ci
 
 # coverage joins from RTL freeze on, mutants from the first passing bench on
 start_signoff() {
   local level=$1
-  local groups=$2
+  local level_cores=$2
+  local groups=$3
   local log=build/ci/$level.log
   (
     start=$SECONDS
@@ -51,9 +57,9 @@ print_result() {
   [ "$status" -eq 0 ]
 }
 
-start_signoff mmu_slice "${SLICE_GROUPS:-lock,design,bench,coverage,mutants}"
+start_signoff mmu_slice "$slice_cores" "${SLICE_GROUPS:-lock,design,bench,coverage,mutants}"
 slice_job=$!
-start_signoff mmu_top "${TOP_GROUPS:-lock,design,bench,coverage,mutants}"
+start_signoff mmu_top "$top_cores" "${TOP_GROUPS:-lock,design,bench,coverage,mutants}"
 top_job=$!
 
 # the slice's step ends well before the top's, so the layout steps take its cores while the top's runs on
@@ -61,7 +67,7 @@ wait "$slice_job"
 slice_status=$?
 (
   start=$SECONDS
-  make ci-flow FLOW_THREADS="$level_cores" CHECKS_THREADS="$level_cores" TB_THREADS="$level_cores"
+  make ci-flow FLOW_THREADS="$slice_cores" CHECKS_THREADS="$slice_cores" TB_THREADS="$slice_cores"
   status=$?
   echo "the layout steps took $((SECONDS - start)) s"
   exit $status
