@@ -17,17 +17,20 @@ estimate_parasitics -placement
 report_stage place_global
 
 # port buffers, electrical repair, then setup
+if {![info exists level_repair_options]} {
+    set level_repair_options {}
+}
 # scan_en and test_mode are constant in func, so only a fanout limit gets them a buffer tree for shift
 buffer_ports -inputs -outputs
 set_max_fanout $level_max_fanout [current_design]
 repair_design -case_ports
-repair_timing -setup -setup_margin $level_place_setup_margin
+repair_timing -setup -setup_margin $level_place_setup_margin {*}$level_repair_options
 report_stage place_repair
 detailed_placement
 
 # legalizing moves the repair's new buffers off the macros and halos, so the repair is run again on legal places
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $level_place_setup_margin
+repair_timing -setup -setup_margin $level_place_setup_margin {*}$level_repair_options
 detailed_placement
 check_placement -verbose
 global_connect

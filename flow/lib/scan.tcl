@@ -76,7 +76,25 @@ proc stitch_scan_chains {first count {bands columns}} {
     if {![llength $flops]} {
         error "no scan flip-flops to stitch"
     }
+    # with bands of rows, each chain starts and ends at the flip-flops nearest its ports, so that the ports' paths
+    # inside the level are short; its other flip-flops stay in its band
+    set heads {}
+    set tails {}
     if {$bands eq "rows"} {
+        for {set index 0} {$index < $count} {incr index} {
+            set chain [expr {$first + $index}]
+            foreach {port ends} [list scan_in\[$chain\] heads scan_out\[$chain\] tails] {
+                set box [[$block findBTerm $port] getBBox]
+                set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+                set nearest [lindex [lsort -integer -index 1 [lmap inst $flops {
+                    lassign [$inst getLocation] x y
+                    list $inst [expr {abs($x - $port_x) + abs($y - $port_y)}]
+                }]] 0 0]
+                dict set $ends $chain $nearest
+                set flops [lsearch -all -inline -exact -not $flops $nearest]
+            }
+        }
         set ordered [lsort -integer -decreasing -index 1 [lmap inst $flops { list $inst [lindex [$inst getLocation] 1] }]]
     } else {
         set ordered [lsort -integer -index 1 [lmap inst $flops { list $inst [lindex [$inst getLocation] 0] }]]
@@ -99,6 +117,9 @@ proc stitch_scan_chains {first count {bands columns}} {
             lappend up [expr {$bands eq "rows" ? [list [lindex $pair 0] [expr {$x / $stripe}] $y] : [list [lindex $pair 0] [expr {$y / $stripe}] $x]}]
         }
         set path [concat [serpentine $down decreasing] [serpentine $up increasing]]
+        if {[dict exists $heads $chain]} {
+            set path [concat [list [dict get $heads $chain]] $path [list [dict get $tails $chain]]]
+        }
 
         set previous [scan_port_net scan_in\[$chain\]]
         foreach inst $path {

@@ -126,10 +126,15 @@ report_clock_branches $build_dir/cts/clock_tree.txt
 report_stage cts_tree
 
 # electrical limits, then setup and hold; hold buffers at the SRAM inputs use the room kept in their pin channels
-repair_design
+# the scan enable is constant in func, so its tree is repaired for slew with the case analysis lifted; sign-off reads
+# the slew at every enable pin in both modes
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 10
+read_sdc $level_sdc
+set_propagated_clock [all_clocks]
 strengthen_constant_nets $level_constant_net_length
-repair_timing -setup -setup_margin $level_clock_setup_margin
-repair_timing -hold -hold_margin $level_clock_hold_margin -setup_margin $level_clock_setup_margin
+repair_timing -setup -setup_margin $level_clock_setup_margin {*}$level_repair_options
+repair_timing -hold -hold_margin $level_clock_hold_margin -setup_margin $level_clock_setup_margin {*}$level_repair_options
 detailed_placement
 check_placement -verbose
 

@@ -19,8 +19,8 @@ flow_note "eco: setup margin $level_eco_setup_margin ps, hold margin $level_eco_
 
 # setup, then hold; repair_design stays out, as in the route stage, since it buffers long nets over the slices for crosstalk
 global_route -start_incremental
-repair_timing -setup -setup_margin $level_eco_setup_margin
-repair_timing -hold -hold_margin $level_eco_hold_margin -setup_margin $level_eco_setup_margin
+repair_timing -setup -setup_margin $level_eco_setup_margin {*}$level_repair_options
+repair_timing -hold -hold_margin $level_eco_hold_margin -setup_margin $level_eco_setup_margin {*}$level_repair_options
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

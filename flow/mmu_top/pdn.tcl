@@ -35,21 +35,33 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 # temporary obstructions keep the other straps off it; pairs stand at 0.513 um above the core's edge and every 5.4 um
 lassign $sram_row row_x0 row_y0 row_x1 row_y1
 set m6 [[ord::get_db_tech] findLayer M6]
-set keepouts {}
-set lower $row_y0
-set first [expr {int(ceil(($row_y0 + 2.0 - $core_y0 - 0.513) / 5.4))}]
-for {set pair $first} {$core_y0 + 0.513 + $pair * 5.4 + 0.672 < $row_y1 - 2.0} {incr pair} {
-    if {$pair % $level_row_strap_step} {
-        continue
+
+# keep-outs between x0 and x1 over the row's height, which leave one strap pair in step
+proc strap_keepouts {x0 x1 step} {
+    lassign $::sram_row row_x0 row_y0 row_x1 row_y1
+    set keepouts {}
+    set lower $row_y0
+    set first [expr {int(ceil(($row_y0 + 2.0 - $::core_y0 - 0.513) / 5.4))}]
+    for {set pair $first} {$::core_y0 + 0.513 + $pair * 5.4 + 0.672 < $row_y1 - 2.0} {incr pair} {
+        if {$pair % $step} {
+            continue
+        }
+        set centre [expr {$::core_y0 + 0.513 + $pair * 5.4}]
+        lappend keepouts [odb::dbObstruction_create $::block $::m6 [dbu $x0] [dbu $lower] [dbu $x1] [dbu [expr {$centre - 0.5}]]]
+        set lower [expr {$centre + 0.384 + 0.5}]
     }
-    set centre [expr {$core_y0 + 0.513 + $pair * 5.4}]
-    lappend keepouts [odb::dbObstruction_create $block $m6 [dbu [expr {$row_x0 - 5.4}]] [dbu $lower] \
-        [dbu [expr {$row_x1 + 5.4}]] [dbu [expr {$centre - 0.5}]]]
-    set lower [expr {$centre + 0.384 + 0.5}]
+    lappend keepouts [odb::dbObstruction_create $::block $::m6 [dbu $x0] [dbu $lower] [dbu $x1] [dbu $row_y1]]
+    return $keepouts
 }
-lappend keepouts [odb::dbObstruction_create $block $m6 [dbu [expr {$row_x0 - 5.4}]] [dbu $lower] \
-    [dbu [expr {$row_x1 + 5.4}]] [dbu $row_y1]]
+
+lassign $level_row_strap_margin west_margin east_margin
+set keepouts [strap_keepouts [expr {$row_x0 - $west_margin}] [expr {$row_x1 + $east_margin}] $level_row_strap_step]
 flow_note "power grid: [expr {[llength $keepouts] - 1}] M6 strap pairs cross the SRAM row"
+# the west column's cells draw the densest current of the top, so where its own strap pairs are kept, they stand closer
+if {$level_column_strap_step} {
+    lappend keepouts {*}[strap_keepouts [expr {$row_x0 - $level_west_column - 1.0}] [expr {$row_x0 - $west_margin}] \
+        $level_column_strap_step]
+}
 pdngen
 foreach keepout $keepouts {
     odb::dbObstruction_destroy $keepout

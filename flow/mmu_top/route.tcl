@@ -17,8 +17,8 @@ report_stage groute
 # setup and hold on the global routes; repair_design is left out here, since on global routes it buffers
 # every net over a slice for crosstalk (15,000 buffers), which no limit asks for
 global_route -start_incremental
-repair_timing -setup -setup_margin $level_route_setup_margin
-repair_timing -hold -hold_margin $level_route_hold_margin -setup_margin $level_route_setup_margin
+repair_timing -setup -setup_margin $level_route_setup_margin {*}$level_repair_options
+repair_timing -hold -hold_margin $level_route_hold_margin -setup_margin $level_route_setup_margin {*}$level_repair_options
 
 detailed_placement
 global_route -end_incremental

@@ -77,8 +77,13 @@ proc level_after_global_placement {} {
         flow_note "place: $moved handshake cells of m${index}_axi moved beside $slice"
     }
 }
-# one M6 strap pair in this many crosses the SRAM row
+# one M6 strap pair in this many crosses the SRAM row, which keeps M6 as free for a margin west and east of it (um)
 set level_row_strap_step 4
+set level_row_strap_margin {1.0 5.4}
+# one M6 strap pair in this many crosses the west column beside the row, 0 for no such rule: with only the row's pairs
+# across it, the column's cells dropped 2.6% of the supply, and with every pair the channels' wires into the row lost
+# their way to M6
+set level_column_strap_step 2
 
 # the synchronizers and the divider phase registers stay off the chains
 set level_scan_exclude {u_core_reset_sync.* u_control_reset_sync.* phase_early* phase_late*}
@@ -87,6 +92,8 @@ set level_scan_chains 4
 
 # placement
 set level_place_density 0.60
+# every repair keeps the port buffers, which a setup repair took off three ports that sign-off then found unbuffered
+set level_repair_options {-skip_buffer_removal}
 set level_place_setup_margin 80
 set level_max_fanout 24
 
