@@ -6,6 +6,10 @@ it and worked only from the requirements and the plan. Each finding below
 came with a concrete failing case, and the plan was corrected before the RTL
 was written. A second round of cases (R2-1 to R2-6) was read from the plan and
 the requirements later and worked into the specification in the same way.
+A third round (R3-1 to R3-10) worked concrete cases through the floorplan at
+the 52% outline, the section of that name in the top's physical plan, on the
+build of run top 13, after that run and before the layouts of runs top 15
+and 16 were built.
 The cover column names the testbench run (``+test=NAME``), model or layout
 run that exercises the case. Model cases M1 to M8 are the counterexample
 cases of the Protocol models document. The status of each cover is given in
@@ -184,3 +188,89 @@ the runs table and in the README's list of open items.
        shootdowns, and fails unless both occur. A start toggle cleared by
        the reset passed the one-round step and fails the second round
        (run record "Control reset during a shootdown, at both parities").
+   * - R3-1
+     - The register slices of ports 1 and 2 do not fit in the 10.9-um west
+       column: placement put ``u_east1`` and ``u_east2`` in the strips, 20 to
+       40 um off their slices' channel bands, and the column was already 49%
+       full (82% with both, against a density of 60%).
+     - medium
+     - The register slices stay in the strips. Only the handshake gates
+       between a crossing port's ready pin and its slice's ready pin go to
+       the west column at the slice pin's height after global placement,
+       and the table of columns says what the column holds.
+     - Runs top 15 and 16 (placement log: 15 and 13 handshake cells moved
+       beside ``u_slice1`` and ``u_slice2``)
+   * - R3-2
+     - The ready paths pass through the east register slices without a
+       register, and with the ready gates in the strips they ran 245 um
+       between pins 130 um apart: ``m2_axi_arready`` to ``u_slice2`` missed
+       by 21.5 ps at SS on the flow's extraction.
+     - high
+     - The gates moved beside the slices (R3-1), with no RTL change. The
+       registered ready that the review proposed stays unused.
+     - Run top 16, final stage and sign-off's slack check
+   * - R3-3
+     - The scan paths between the north scan ports and the scan pins of
+       slices 2 and 3 missed their half-cycle budgets by up to 21.5 ps: the
+       slice's clock-to-scan-out arc took 447 ps, and the ports stood over
+       slice 0, so all 40 scan nets ran through the 1.2 um above it.
+     - high
+     - The scan, clock, reset and test ports stand over the west column,
+       and each slice chain starts and ends at the flip-flops nearest its
+       ports, which took the arc to 338 ps.
+     - Run top 16, final stage, sign-off's slack check, and the scan shift
+       check of every chain
+   * - R3-4
+     - The step that buffers an early slice clock pin read a register mean
+       of 0.0 ps, took a negative target and added no buffer, and did not
+       fail; the slices' registers were 5 to 18 ps early.
+     - medium
+     - The step runs after the constraints are read again with the tree
+       built, reads the mean there, and stops the stage with an error when
+       the mean is not above the slice's insertion delay.
+     - Runs top 15 and 16 (tree log: each slice pin against its target)
+   * - R3-5
+     - The plan counted M6 at 12.5 tracks a um over the row and eight strap
+       pairs; the kit's M6 gives 15.6 (2,603 over the row) and seven pairs
+       cross it, and slice 1's band used 95 to 101% of the tracks at the
+       directory's edge.
+     - low
+     - The section was corrected. The router's 5% cut on M6 stands on the
+       measured route, which ended with no violation.
+     - Run top 13, route stage
+   * - R3-6
+     - The west and east columns route at the router's capacity, 70% and
+       72% of their raw vertical tracks, with nothing left for an ECO.
+     - low
+     - No change: the fixes of R3-2 and R3-3 add no wire along either
+       column.
+     - Runs top 13 and 16, route stage, no router violation
+   * - R3-7
+     - The correlation scripts routed with the 25% cut on every layer and
+       left out the 5% on M6, and the fit missed its target (63.2%).
+     - medium
+     - One procedure of the flow library applies the level's cuts wherever a
+       global route runs. The tree's wires run on M4 and M5. The fit target
+       is still missed on the outline layouts and stands in the open items.
+     - Correlation records of run top 16
+   * - R3-8
+     - Holds: pin density on every edge is at most 42% of a layer's tracks,
+       and the strips have room for the channels of slices 0 and 3.
+     - none
+     - None.
+     - Run top 13, floorplan and route stages
+   * - R3-9
+     - Holds, by reasoning: the plan adds no register, so a hit takes 6
+       cycles and R and B 3.
+     - none
+     - None.
+     - Sign-off's bench on run top 16 (hit and response latency figures)
+   * - R3-10
+     - Holds within the top's 2.0% share by estimate (5.5 mV at the row);
+       no drop had been analysed on run top 13.
+     - medium
+     - The flow's analysis of the builds that led to run top 16 found the
+       west column's cells at 2.0 to 2.6%, fed
+       by M6 only at the row's strap pairs. The column now has a pair every
+       10.8 um beside the row.
+     - ``make power-top`` and sign-off's IR check on run top 16
