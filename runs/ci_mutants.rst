@@ -17,6 +17,8 @@ Timed runs
 Both runs were made as CI makes them, on a fresh clone with the locked
 limits beside it, by ``env -u HOME CI=true CI_CORES=3 bash .ci/run``. The
 machine was shared with other work, so CI was given three of its 15 cores.
+Run 1 placed the slice of the earlier floorplan, and run 2 the slice of the
+52% outline (run top 15), which commit 53b760c carries.
 
 .. list-table::
    :header-rows: 1
