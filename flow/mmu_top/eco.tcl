@@ -21,6 +21,12 @@ flow_note "eco: setup margin $level_eco_setup_margin ps, hold margin $level_eco_
 global_route -start_incremental
 repair_timing -setup -setup_margin $level_eco_setup_margin {*}$level_repair_options
 repair_timing -hold -hold_margin $level_eco_hold_margin -setup_margin $level_eco_setup_margin {*}$level_repair_options
+
+# the scan enable is constant in func, so the slew of its tree is repaired with the case analysis lifted: the routed
+# tree left 32 enable pins up to 20% over sign-off's limit, where the flow's extraction found 10, so the margin is wide
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 30 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
