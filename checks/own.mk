@@ -218,28 +218,44 @@ targets_arguments = --limits signoff/mmu_top.limits.toml \
   --reports $(BUILD)/signoff/mmu_slice/report.json $(BUILD)/signoff/mmu_top/report.json \
   --slice-figures $(BUILD)/flow/mmu_slice/floorplan/floorplan.figures.txt \
   --top-figures $(BUILD)/flow/mmu_top/floorplan/floorplan.figures.txt \
-  --top-def $(BUILD)/flow/mmu_top/floorplan/floorplan.def --slice-lef $(BUILD)/flow/mmu_slice/views/mmu_slice.lef
+  --top-def $(BUILD)/flow/mmu_top/floorplan/floorplan.def --slice-lef $(BUILD)/flow/mmu_slice/views/mmu_slice.lef \
+  --slice-correlation $(BUILD)/flow/mmu_slice/records --top-rc-fit $(BUILD)/flow/mmu_top/final/rc_fit.txt
 
+# sign-off does not make the slice's correlation slacks, so they are made here, and again only when the routed slice
+# changes; the top's final stage writes its own wire fit
 check-targets:
 	@mkdir -p $(CHECKS_BUILD)/targets
 	@if [ "$(TARGETS_BENCH_LOG)" = "$(CHECKS_BENCH_LOG)" ]; then $(MAKE) --no-print-directory check-bench-workload || true; fi
+	@$(MAKE) --no-print-directory $(FLOW_BUILD)/mmu_slice/records/slacks.done FLOW_THREADS=$(CHECKS_THREADS) \
+	  || rm -f $(FLOW_BUILD)/mmu_slice/records/slacks.done
 	@python3 checks/targets_check.py --bench-log "$(TARGETS_BENCH_LOG)" $(targets_arguments) | tee $(CHECKS_BUILD)/targets/targets.txt; \
 	exit $${PIPESTATUS[0]}
 
-# late and slow bench figures, a drop over the sum, both levels off 52%, a wide channel, and then no bench log at all
+# late and slow bench figures, a drop over the sum, both levels off 52%, a wide channel, both wire fits under 95%;
+# then no bench log, no wire fit of the top and a slack of the slice's that is no number
+TARGETS_BAD_SLACKS = $(CHECKS_BUILD)/targets/bad_slacks
+
 check-targets-bad:
 	@mkdir -p $(CHECKS_BUILD)/targets
+	@rm -rf $(TARGETS_BAD_SLACKS)
+	@python3 tests/cases/targets_bad_slacks.py $(TARGETS_BAD_SLACKS)
 	@python3 checks/targets_check.py --bench-log tests/cases/targets_bad_bench.log --limits signoff/mmu_top.limits.toml \
 	  --reports tests/cases/targets_bad_slice_report.json tests/cases/targets_bad_top_report.json \
 	  --slice-figures tests/cases/targets_bad_slice.figures.txt --top-figures tests/cases/targets_bad_top.figures.txt \
-	  --top-def tests/cases/targets_bad_top.def --slice-lef tests/cases/targets_bad_slice.lef > $(CHECKS_BUILD)/targets/bad.txt; \
+	  --top-def tests/cases/targets_bad_top.def --slice-lef tests/cases/targets_bad_slice.lef \
+	  --slice-correlation $(TARGETS_BAD_SLACKS)/under --top-rc-fit tests/cases/targets_bad_top_rc_fit.txt > $(CHECKS_BUILD)/targets/bad.txt; \
 	$(call expected_failure,$(CHECKS_BUILD)/targets/bad.txt,"FAIL  hit_bytes_per_cycle" "FAIL  hit_latency" "FAIL  response_latency" \
-	  "FAIL  ir_drop_pct VDD" "FAIL  utilization mmu_slice" "FAIL  utilization mmu_top" "FAIL  channels",targets of bad inputs)
+	  "FAIL  ir_drop_pct VDD" "FAIL  utilization mmu_slice" "FAIL  utilization mmu_top" "FAIL  channels" \
+	  "FAIL  rc_fit mmu_slice .* 1.880 of 2.000 worst endpoints within 30 ps (94.0 %)" \
+	  "FAIL  rc_fit mmu_top .* 1.622 of 2.000 worst endpoints within 30 ps (81.1 %)",targets of bad inputs)
 	@python3 checks/targets_check.py --bench-log tests/cases/targets_absent.log --limits signoff/mmu_top.limits.toml \
 	  --reports tests/cases/targets_bad_slice_report.json tests/cases/targets_bad_top_report.json \
 	  --slice-figures tests/cases/targets_bad_slice.figures.txt --top-figures tests/cases/targets_bad_top.figures.txt \
-	  --top-def tests/cases/targets_bad_top.def --slice-lef tests/cases/targets_bad_slice.lef > $(CHECKS_BUILD)/targets/absent.txt; \
-	$(call expected_failure,$(CHECKS_BUILD)/targets/absent.txt,"FAIL  bench figures .*targets_absent.log cannot be read",targets without a bench log)
+	  --top-def tests/cases/targets_bad_top.def --slice-lef tests/cases/targets_bad_slice.lef \
+	  --slice-correlation $(TARGETS_BAD_SLACKS)/garbled --top-rc-fit tests/cases/targets_absent_rc_fit.txt > $(CHECKS_BUILD)/targets/absent.txt; \
+	$(call expected_failure,$(CHECKS_BUILD)/targets/absent.txt,"FAIL  bench figures .*targets_absent.log cannot be read" \
+	  "FAIL  rc_fit mmu_slice .*fitted.txt:1503: the slack 'n/a' is no number" \
+	  "FAIL  rc_fit mmu_top .*targets_absent_rc_fit.txt cannot be read",targets without a bench log or a top wire fit)
 
 # stage setup margins of both levels against the losses that the final build's stage reports and sign-off give
 .PHONY: check-margins check-margins-bad

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import math
+import os
 import re
 import sys
 import tomllib
@@ -11,6 +13,9 @@ UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.005
 CHANNEL_MAX_UM = 12.0
 PARTITION = "mmu_slice"
+RC_FIT_ENDPOINTS = 2000
+RC_FIT_WINDOW_PS = 30.0
+RC_FIT_SHARE_PCT = 95
 LEVELS = ("mmu_slice", "mmu_top")
 
 
@@ -221,6 +226,82 @@ def check_channels(top_def, slice_lef):
     judge("channels", narrowest[0] >= 0 and widest[0] <= CHANNEL_MAX_UM, f"{text} um, at most {CHANNEL_MAX_UM:g}", source)
 
 
+def top_rc_fit(path):
+    """Endpoints ranked, compared and within the window, from the top's final stage report."""
+    text = read_text(path)
+    ranked = re.search(r"^endpoints\s+(\d+) latest after extraction, (\d+) compared, (\d+) without a global-route slack$",
+                       text, re.M)
+    within = re.search(r"^within (\S+) ps\s+(\d+) \(", text, re.M)
+    if not ranked or not within:
+        raise Missing(f"{path} gives no endpoint count or no count within the window")
+    try:
+        window = float(within.group(1))
+    except ValueError:
+        raise Missing(f"{path}: the window '{within.group(1)}' is no number")
+    count, compared, missing = (int(group) for group in ranked.groups())
+    if compared + missing != count or int(within.group(2)) > compared:
+        raise Missing(f"{path}: the endpoint counts do not add up")
+    return count, int(within.group(2)), missing, window
+
+
+def path_slacks(path):
+    """Setup slack of each endpoint, from a tab-separated path file of the correlation step."""
+    lines = read_text(path).splitlines()
+    header = lines[0].split("\t") if lines else []
+    if "slack" not in header or "endpoint" not in header:
+        raise Missing(f"{path} has no header with slack and endpoint")
+    slacks = {}
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != len(header):
+            raise Missing(f"{path}:{number}: {len(fields)} fields, {len(header)} expected")
+        entry = dict(zip(header, fields))
+        try:
+            slack = float(entry["slack"])
+        except ValueError:
+            raise Missing(f"{path}:{number}: the slack '{entry['slack']}' is no number")
+        if not math.isfinite(slack):
+            raise Missing(f"{path}:{number}: the slack is not finite")
+        slacks[entry["endpoint"]] = slack
+    return slacks
+
+
+def slice_rc_fit(directory):
+    """The same figures from the correlation step's extracted and fitted slacks."""
+    done = os.path.join(directory, "slacks.done")
+    if not os.path.exists(done):
+        raise Missing(f"{done} is missing, so the correlation step did not end")
+    extracted = path_slacks(os.path.join(directory, "extracted.txt"))
+    estimated = path_slacks(os.path.join(directory, "fitted.txt"))
+    worst = sorted(extracted, key=extracted.get)[:RC_FIT_ENDPOINTS]
+    compared = [endpoint for endpoint in worst if endpoint in estimated]
+    within = sum(1 for endpoint in compared if abs(estimated[endpoint] - extracted[endpoint]) <= RC_FIT_WINDOW_PS)
+    return len(worst), within, len(worst) - len(compared), RC_FIT_WINDOW_PS
+
+
+def check_rc_fit(slice_directory, top_report):
+    """Global-route slack against extracted slack at SS on the worst setup endpoints of each level."""
+    for level, source, reader in (("mmu_slice", slice_directory, slice_rc_fit), ("mmu_top", top_report, top_rc_fit)):
+        name = f"rc_fit {level}"
+        try:
+            ranked, within, missing, window = reader(source)
+        except Missing as error:
+            judge(name, False, str(error), source)
+            continue
+        if ranked < RC_FIT_ENDPOINTS:
+            judge(name, False, f"{ranked:,} endpoints ranked, {RC_FIT_ENDPOINTS:,} needed", source)
+            continue
+        if window != RC_FIT_WINDOW_PS:
+            judge(name, False, f"the reading counts within {window:g} ps, not {RC_FIT_WINDOW_PS:g}", source)
+            continue
+        # endpoints without a global-route slack count as outside the window
+        share = 100 * within / ranked
+        text = f"{within:,} of {ranked:,} worst endpoints within {window:g} ps ({share:.1f} %), at least {RC_FIT_SHARE_PCT} %"
+        if missing:
+            text += f", {missing:,} without a global-route slack"
+        judge(name, 100 * within >= RC_FIT_SHARE_PCT * ranked, text, source)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--bench-log", required=True, help="log of the workload run of the testbench")
@@ -230,12 +311,15 @@ def main():
     parser.add_argument("--top-figures", required=True, help="figures of the top's floorplan stage")
     parser.add_argument("--top-def", required=True, help="the top's floorplan DEF")
     parser.add_argument("--slice-lef", required=True, help="the slice's abstract")
+    parser.add_argument("--slice-correlation", required=True, help="the slice's correlation slacks folder")
+    parser.add_argument("--top-rc-fit", required=True, help="the top's final stage report of the wire fit")
     args = parser.parse_args()
 
     check_bench(args.bench_log, args.limits)
     check_ir(args.reports)
     check_utilization(args.slice_figures, args.top_figures, args.top_def, args.slice_lef)
     check_channels(args.top_def, args.slice_lef)
+    check_rc_fit(args.slice_correlation, args.top_rc_fit)
 
     failed = results.count(False)
     print(f"targets: {results.count(True)} passed, {failed} failed")
