@@ -149,6 +149,12 @@ utilization is the miss that the physical plan explains: the SRAM row and the
 turning columns set the die's width. The IR drop target waits for the first
 whole sign-off run of both levels.
 
+The RC fit target of each level (``rc_fit mmu_slice`` and ``rc_fit mmu_top``)
+was added to the check later. On a copy of the build of run top 16 (commit
+fafd890, taken before the top's sign-off ended) it read 1,980 of 2,000
+endpoints within 30 ps at the slice (99.0%, pass) and 1,622 at the top (81.1%,
+FAIL).
+
 Not run yet
 -----------
 
