@@ -19,10 +19,12 @@ all: views
 ci:
 	bash .ci/steps.sh
 
-# every level from a clean checkout to GDS, the sign-off of each, then the project's own checks on the final netlists
+# every level from a clean checkout to GDS, the sign-off of each, the hand-off views, then the project's own checks
+# on the final netlists and views
 signoff:
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
+	$(MAKE) views
 	$(MAKE) check-own CHECK_STAGE=final
 
 model:
