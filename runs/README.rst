@@ -322,6 +322,32 @@ beyond the kit's stock markers in these runs.
      - 
      - 0
      - :doc:`top_13_row_crossing`
+   * - L20
+     - place margin 35 ps, tree and route 0; pins of clock, reset, test and
+       scan at the east end of the north edge (for top 15)
+     - sign-off, PASS
+     - 34,972
+     - 5,717.5
+     - 57.7%
+     - +6.4
+     - 0
+     - +7.2
+     - 
+     - 0
+     - :doc:`top_16_outline_signoff`
+   * - L21
+     - each chain starts and ends at the flip-flops nearest its ports (for
+       top 16)
+     - sign-off, PASS
+     - 34,276
+     - 5,668.7
+     - 57.3%
+     - +7.5
+     - 0
+     - +7.0
+     - 
+     - 0
+     - :doc:`top_16_outline_signoff`
 
 Equivalence
 -----------
@@ -537,6 +563,31 @@ stock classes in the runs that it judged.
      - 12,975 edges
      - 
      - :doc:`top_14_row_south`
+   * - top 15
+     - the fixes of review round 3, slice L20; sign-off from a fresh clone of
+       0b494aa
+     - sign-off, FAIL (electrical)
+     - 
+     - 
+     - +9.4
+     - 0
+     - +10.0
+     - 
+     - 0
+     - :doc:`top_16_outline_signoff`
+   * - top 16
+     - chains end beside their ports (slice L21), port buffers kept, scan
+       enable repaired for slew, M6 pairs in the west column; sign-off from
+       a fresh clone of fafd890
+     - sign-off, PASS
+     - 30,879
+     - 3,747.9
+     - +20.9
+     - 0
+     - +13.7
+     - 
+     - 0
+     - :doc:`top_16_outline_signoff`
 
 Bench
 -----
@@ -544,16 +595,21 @@ Bench
 The bench's runs that decided something are recorded in
 :doc:`bench_resets_seed8` (the resets run with seed 8, a fault of the bench
 itself) and :doc:`bench_mutant_survivors` (checks for the mutants that
-survived, and the model cases as directed steps).
+survived, and the model cases as directed steps),
+:doc:`bench_control_reset_parity` (the control reset during a shootdown at
+both parities) and :doc:`ci_mutants` (CI with the mutant check at both levels,
+and where its time goes). The correlation of global-route and extracted slack
+of each level is in :doc:`slice_correlation` and :doc:`top_correlation`, and the
+stage losses in :doc:`stage_margins`.
 
 Notes
 -----
 
 Runs L1 to L9 are on the RTL of 682e627 and the edits that followed it up to
 98c3daa, with ``PMT_DEPTH`` 8; their cell counts move with those edits. The
-current layout is L17: 179.23 by 71.28 um, routed, SLVT share 7.1% of the
-final netlist, four chains of 2,125 to 2,126 flip-flops, and its picture is
-``slice_final.png`` (cells only). ``slice_groute.png`` shows run L13 after
+current layouts are L21, 200.72 by 63.72 um with four chains of 2,125 to
+2,126 flip-flops, and top 16, whose picture is ``top_16_outline_signoff.png``.
+``slice_final.png`` shows the earlier slice L17 (cells only). ``slice_groute.png`` shows run L13 after
 global route.
 
 .. image:: slice_final.png
