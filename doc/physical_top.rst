@@ -3,20 +3,19 @@ Top-level physical design
 
 The top level ``mmu_top`` holds four hardened slices (``u_slice0`` to
 ``u_slice3``) in one column along the west edge, the five table SRAMs in one
-row in the east part of the die, and its own logic in the channels between
-them: the port buffers, the walker, the shootdown engine, the control block
-and the east register slices. Signals route on M2 to M7, and M8 and M9 carry
-only the supply mesh. This document gives the floorplan, the pin plan, the
-channel plan, the power grid, the clock tree, the wire values and the stage
-margins, and derives their sizes. The scripts that build it are
-``flow/mmu_top/*.tcl``, and ``make floorplan-top``, ``place-top``,
-``cts-top``, ``route-top``, ``final-top``, ``gds-top``, ``power-top`` and
-``signoff-top`` run them in that order.
+row east of them, and its own logic around them: the port buffers, the
+walker, the shootdown engine, the control block and the east register slices.
+The fabric channels of slices 1 and 2 cross the SRAM row on M6, and those of
+slices 0 and 3 pass it through the strips north and south of it. Signals route
+on M2 to M7, and M8 and M9 carry only the supply mesh. The scripts that build
+it are ``flow/mmu_top/*.tcl``, and ``make floorplan-top``, ``place-top``,
+``cts-top``, ``route-top``, ``eco-top``, ``final-top``, ``gds-top``,
+``power-top`` and ``signoff-top`` run them in that order.
 
-The sizes below were first taken with the slice's views of its layout through
-global route (its run L11), a block of 179.226 by 71.28 um. The scripts read
-every size from the LEF views at run time, and the slice's routed views have
-the same outline.
+Every size is read from the slice's LEF view at run time. The figures below
+are those of the closing layouts, run top 16 on the slice of run L21, built
+and signed off from a clean clone of commit fafd890. Figures of other runs
+name their run.
 
 Floorplan
 ---------
@@ -24,60 +23,69 @@ Floorplan
 Die
 ~~~
 
-The core is exactly as tall as the slice column, four slices and three
-channels of 11.5 um, which keeps every channel under the 12 um limit after the
-slices are put on their placement grid:
+The core is exactly as tall as the slice column, four slices of 63.72 um and
+three channels of 2.5 um. The channels hold only the blocks' halos and no row:
 
-    4 x 71.28 + 3 x 11.5 = 319.62 um, rounded up to 1,184 rows of 0.27 um = 319.68 um
+    4 x 63.72 + 3 x 2.5 = 262.38 um, rounded up to 972 rows of 0.27 um = 262.44 um
 
-Its width is the larger of two figures. At the starting utilization of 52%,
-the top's own area (cells at the size of their scan flip-flops, 2,104 um2,
-and five SRAMs of 20.33 by 166.6 um, 16,935 um2) over the core less the four
-slice footprints (51,101 um2) gives
+Its width is the larger of two figures. At the starting utilization of 52.2%
+(see below), the top's own area (cells at the size of their scan flip-flops,
+2,103.6 um2, and five SRAMs of 20.33 by 166.6 um, 16,935.4 um2) over the core
+less the four slice footprints (51,159.0 um2) gives
 
-    (19,039 / 0.52 + 51,101) / 319.68 = 274.4 um.
+    (19,039.0 / 0.522 + 51,159.0) / 262.44 = 333.9 um.
 
-The plan's columns need more:
+The plan's columns, west to east, need about as much:
 
 .. list-table::
    :header-rows: 1
 
-   * - Column, west to east
-     - Width (um)
+   * - Column
+     - Planned width (um)
+     - Width in run top 16 (um)
      - Set by
    * - port buffer row
-     - 5.0
-     - one buffer for each of 682 west pins per slice, with room for hold buffers
+     - 4.5
+     - 4.10
+     - the west pins' buffers, 2,808 cells at 29% of its rows in run top 13
    * - slice column
-     - 179.23
+     - 200.72
+     - 200.72
      - the slice abstract
-   * - west turning column
-     - 36.0
-     - the turn of one slice channel and the walker links, see below
+   * - west column
+     - 10.9
+     - 11.25
+     - the directory's pins, the walker links and the handshake gates of
+       ports 1 and 2
    * - SRAM row
-     - 127.81
-     - 5 x 20.33, two pin channels of 12.0 and two gaps of 1.08
+     - 114.73
+     - 114.73
+     - 5 x 20.33, two pin channels of 6.0 and two gaps of 0.54
    * - east column
-     - 24.0
-     - the east port buffers and the turn to the east pins
+     - 3.0
+     - 3.13
+     - the turn of the crossing wires to their pins
    * - total
-     - 372.0
+     - 333.85
+     - 333.94
      -
 
-The core is therefore 372.06 by 319.68 um, inside a margin of 1.08 um, and the
-die 374.22 by 321.84 um, an aspect ratio of 1.16. The top's utilization as
-the plan defines it is 28.1% after the floorplan and 30.4% after placement
-and repair, against the 52% target. The SRAM row and the turning columns set
-the width, and the top's own cells take only a tenth of its own area. A die
-at 52% would leave 90 um beside the slices for a row that needs 128 um
-without its columns.
+The columns in the layout differ from the plan because the slices stand on a
+grid of 0.576 um and the core is rounded to the site grid. At 52.0% the top's
+own area sets a core 334.4 um wide and a die of 89,075 um2, 75 um2 over the
+outline goal of 89,000 um2, because the slice's footprint is 15 um2 over the
+one that the goal assumes. The plan therefore starts at 52.2%
+(``level_utilization``), inside the half point that the targets check
+allows. The core is 333.94 by 262.44 um inside a margin of 1.08 um, and the die
+336.10 by 264.60 um (88,931 um2, aspect ratio 1.27). Sign-off's goals check
+reads 88,931 um2 against the goal (run top 16).
 
 Blocks
 ~~~~~~
 
 The slices stand on a grid of 0.576 um across and 0.192 um up, and the SRAM
 row on the same grid up, so that the blocks' pins on M4, M5 and M6 stay on the
-top's tracks.
+top's tracks. The corners below are read from the final DEF of run top 16.
 
 .. list-table::
    :header-rows: 1
@@ -88,49 +96,50 @@ top's tracks.
      - Pins face
    * - ``u_slice0``
      - N
-     - 5.760, 249.408
+     - 5.184, 199.680
      - cluster port west, master port and walker links east
    * - ``u_slice1``
      - N
-     - 5.760, 166.656
+     - 5.184, 133.440
      - as ``u_slice0``
    * - ``u_slice2``
      - N
-     - 5.760, 83.904
+     - 5.184, 67.200
      - as ``u_slice0``
    * - ``u_slice3``
      - N
-     - 5.760, 1.152
+     - 5.184, 1.152
      - as ``u_slice0``
    * - ``u_directory.u_ram``
      - N
-     - 221.184, 77.568
-     - west, into the west turning column
+     - 217.152, 48.960
+     - west, into the west column
    * - ``u_leaf0.u_ram``
      - FN
-     - 242.594, 77.568
+     - 238.022, 48.960
      - east, into the first pin channel
    * - ``u_leaf1.u_ram``
      - N
-     - 274.924, 77.568
+     - 264.352, 48.960
      - west, into the first pin channel
    * - ``u_leaf2.u_ram``
      - FN
-     - 296.334, 77.568
+     - 285.222, 48.960
      - east, into the second pin channel
    * - ``u_leaf3.u_ram``
      - N
-     - 328.664, 77.568
+     - 311.552, 48.960
      - west, into the second pin channel
 
-The slices are found as the instances of ``mmu_slice`` and the SRAMs as those
-of ``fakeram7_2048x39``, the macro behind ``mmu_sram_2048x39``. The directory
-is read first by every walk, so it faces the column where the walk requests
-arrive. The leaf banks stand in two back-to-back pairs, so that each pin
-channel serves two banks and the walker's leaf stage sits between them. The
-row's middle is at the middle of the core's height, which leaves strips of
-76.5 um above and below it. Slices 0 and 3 face the strips, and slices 1 and 2
-face the row.
+The channels between the slices come out at 2.52, 2.52 and 2.33 um on that
+grid. The slices are found as the instances of ``mmu_slice`` and the SRAMs as
+those of ``fakeram7_2048x39``, the macro behind ``mmu_sram_2048x39``. The
+directory is read first by every walk, so it faces the column where the walk
+requests arrive. The leaf banks stand in two back-to-back pairs, so that each
+pin channel serves two banks and the walker's leaf stage sits between them.
+The row's middle is at the middle of the core's height, which leaves strips
+of 47.9 um above and below it. Slices 1 and 2 face the row, and slices 0 and 3
+face mostly the strips.
 
 Keep-outs
 ~~~~~~~~~
@@ -139,80 +148,31 @@ No row lies within 1.08 um of a slice or an SRAM. Each SRAM pin channel
 carries a placement blockage of 50% density from 2.08 um inside its edges,
 so that the walker cannot fill the room that the hold buffers at the SRAM
 inputs need. Those need about 50 ps at every corner, about five buffers on
-each of the 52 inputs of an SRAM, 520 buffers in a channel of two SRAMs.
+each of the 52 inputs of an SRAM, 520 buffers in a channel of two SRAMs. M6 is
+kept free of straps over the row and beside it, but for the pairs given under
+Power grid.
 
-Outline at the 52% target
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Earlier floorplan
+~~~~~~~~~~~~~~~~~
 
-The floorplan above is 120,439 um2, 35% over the specification's outline of
-89,000 um2. The plan below reaches the outline (run top 13) and is not yet the
-signed-off layout. Its settings are in ``runs/attempts/top_13_row_crossing.patch``.
-
-The slice is redrawn 63.72 um tall (core 62.64 um) and 200.72 um wide, 12,790
-um2, with its clock, reset, test and scan pins at the east end of its north
-edge and its chains stitched in bands of rows that start and end at its east
-edge. The channels between the slices shrink to 2.5 um, which holds only the
-blocks' halos and no row, so the core is
-
-    4 x 63.72 + 3 x 2.5 = 262.38 um, rounded up to 972 rows = 262.44 um.
-
-The channels of slices 1 and 2 cross the SRAM row on M6, straight to their east
-pins, which stand opposite their own slices. Those of slices 0 and 3 pass the
-row through the strips north and south of it, 47.9 um tall. The columns then
-shrink to what they hold:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Column, west to east
-     - Width (um)
-     - Set by
-   * - port buffer row
-     - 4.5
-     - the west pins' buffers, 2,808 cells at 29% of its rows in run top 13
-   * - slice column
-     - 200.72
-     - the redrawn slice
-   * - west column
-     - 10.9
-     - the directory's pins, the walker links and the register slices of
-       ports 1 and 2
-   * - SRAM row
-     - 114.73
-     - 5 x 20.33, two pin channels of 6.0 and two gaps of 0.54
-   * - east column
-     - 3.0
-     - the turn of the crossing wires to their pins
-   * - total
-     - 333.85
-     -
-
-At 52.0% the top's own area sets a core 334.4 um wide and a die of 89,075 um2,
-75 um2 over the outline, because the flatter slice's footprint is 15 um2 over
-the one that the outline assumes. The plan therefore starts at 52.2%, inside
-the half point that the targets check allows, for a core of 333.9 um and a die
-of 336.10 by 264.60 um (88,932 um2, aspect 1.27).
-
-M6 over the row has 15.6 tracks a um, 2,603 over the row's 166.6 um, of which
-seven strap pairs take about 80. Slices 1 and 2 cross with 1,340 wires, and
-another 270 wires of slices 0 and 3 and of the walker cross near the row's
-ends, but the crossing is dense where a channel leaves its slice (14.6 wires a
-um). At the router's cut of 25% the first global route overflowed 227 M6 edges
-at the directory's west edge, so the cut on M6 is 5%; the detailed route of run
-top 13 then ended with no violation, with 95 to 101% of the M6 tracks used in
-slice 1's band at that edge (review case R3-5). The crossing ports' east pins
-are spread over 56.7 um, so that their wires reach them with short jogs in the
-3-um east column.
-
-Review round 3 of the design review found that this plan does not close
-timing as it stands: the register slices of ports 1 and 2 do not fit in the
-west column, the ready paths across the row and the scan paths to slices 2 and
-3 miss, and the clock balance step does not act (R3-1 to R3-4).
+Runs top 1 to 11 used the floorplan that was signed off in run top 11. Its
+slices were 179.23 by 71.28 um with channels of 11.5 um, and the slices'
+channels turned around the SRAM row through a west column of 36 um, pin
+channels of 12 um and an east column of 24 um. The die was 374.22 by 321.84 um
+(120,439 um2), with the top's own utilization at 28.1% against 52%. It was
+left because the columns beside the row and the turns around it, not the
+cells, set its width, and the die was 35% over the outline goal. Of the three
+attempts at the outline that followed (run records "Top 12: flatter slice,
+columns sized by their use", "Top 13: slices 1 and 2 cross the SRAM row on M6"
+and "Top 14: SRAM row against the south edge"), only top 13 met the goal and
+reached a detailed route with no violation. The plan here is that of top 13
+with the fixes of review round 3 of the design review.
 
 Pin plan
 --------
 
-.. list-table::
+.. list-table:: Pins of run top 16 (spans from the die's south edge, on the
+   north edge from its west edge)
    :header-rows: 1
 
    * - Edge
@@ -223,116 +183,123 @@ Pin plan
    * - west
      - ``s0_axi_*``
      - 682
-     - M4 385, M6 297
-     - 250.5 to 319.3
+     - M4 388, M6 294
+     - 200.7 to 262.3
    * - west
      - ``s1_axi_*``
      - 682
-     - M4 385, M6 297
-     - 167.7 to 236.6
+     - M4 388, M6 294
+     - 134.5 to 196.0
    * - west
      - ``s2_axi_*``
      - 682
-     - M4 385, M6 297
-     - 85.0 to 153.8
+     - M4 388, M6 294
+     - 68.3 to 129.8
    * - west
      - ``s3_axi_*``
      - 682
-     - M4 385, M6 297
-     - 2.2 to 71.1
+     - M4 388, M6 294
+     - 2.2 to 63.8
    * - east
      - ``m0_axi_*``
      - 670
      - M4 382, M6 288
-     - 281.7 to 320.2
+     - 224.5 to 263.0
    * - east
      - ``m1_axi_*``
      - 670
-     - M4 380, M6 290
-     - 243.1 to 281.6
+     - M4 382, M6 288
+     - 144.4 to 201.1
    * - east
      - ``m2_axi_*``
      - 670
-     - M4 381, M6 289
-     - 40.2 to 78.7
+     - M4 383, M6 287
+     - 78.2 to 134.9
    * - east
      - ``m3_axi_*``
      - 670
      - M4 383, M6 287
      - 1.7 to 40.1
    * - north
-     - ``scan_in``, ``scan_out``
+     - ``scan_in[19:0]``, ``scan_out[19:0]``
      - 40
-     - M5, M7
-     - 85.4 to 105.4
+     - M5 21, M7 19
+     - 206.5 to 216.5
    * - north
      - ``clk``, ``clk_div_phase``, ``rst_n``, ``rst_ctl_n``, ``scan_en``,
        ``test_mode``
      - 6
-     - M5, M7
-     - 187.0 to 219.2
+     - M5 4, M7 2 (``rst_n``, ``scan_en``)
+     - 207.6 to 216.4 (``clk`` at 216.3)
    * - north
      - ``ctl_axi_*``, ``ctl_irq``
      - 107
-     - M5, M7
-     - 221.2 to 349.0
+     - M5 66, M7 41
+     - 217.2 to 331.8
 
 Each west pin stands at the height and on the layer of the slice pin that it
 faces, so the cluster ports cross the port buffer row straight. The east pins
-keep the slice's own east-edge order (R, W, B, AW, AR from north to south)
-on every second track of M4 and of M6, 18.2 places per um. Ports 0 and 1 are
-packed down from the north end of the edge and ports 2 and 3 up from the south
-end, each in 38.6 um. A channel of slice 1 or 2 then reaches its pins by a
-path around the SRAM row that is no longer than the one over it. The scan
-ports stand over the middle of the slice column, and the control port over
-the SRAM row, with the control block near it.
+keep the slice's own east-edge order (R, W, B, AW, AR from north to south) on
+every second track of M4 and of M6. The ports of slices 1 and 2, whose
+channels cross the SRAM row, stand opposite their own slices' fabric pins and
+are spread over 56.7 um each, the height that their 670 wires take on M6 over
+the row, so that the wires reach their pins with short jogs in the 3-um east
+column. Port 0 is packed down from the north end of the edge and port 3 up
+from the south end, each in 38.6 um, and their channels reach them through the
+strips. No pin stands on the south edge.
+
+The scan, clock, reset and test ports stand over the west column, between the
+slice column and the SRAM row, where repeaters can stand on the way to the
+slices' pins at the east ends of their north edges. The control port stands
+over the SRAM row, with the control block near it. Review round 3 found pin
+density on every edge at most 42% of a layer's tracks (R3-8).
 
 Channel plan
 ------------
 
 Each slice's master port leaves its east edge as one channel of 670 wires
-(R 265, W 291, B 8, AW 53, AR 53). The walker links add 69 wires of each
-slice (walk, scan done, drained and status) and 153 wires that all four share
-(fill and shootdown range). The channels of slices 0 and 1 pass north of the
-SRAM row and those of slices 2 and 3 south of it, on M2 to M6, and turn on
-M3, M5 and M7 in the west column and again in the east column. Over an SRAM
-only M6 runs across, and M6 stays free of straps over the row and for one
-strap pitch (5.4 um) beside it.
+(R 265, W 291, B 8, AW 53, AR 53). The walker links add 69 wires of each slice
+(walk, scan done, drained and status) and 153 wires that all four share (fill
+and shootdown range). The channels of slices 1 and 2 cross the SRAM row on M6,
+straight to their east pins. Those of slices 0 and 3 pass the row through the
+north and south strips on M2 to M6 and turn on M3, M5 and M7 in the west and
+east columns. Over an SRAM only M6 runs across, and the router's capacity cut
+on M6 is 5% where every other layer's is 25% (``level_layer_adjustments``),
+because M6 carries only straight wires there, with no pin or via.
 
-.. list-table:: Capacity of the router, after its 25% cut and the straps
+.. list-table:: Capacity and demand, as measured in review round 3 (run top 13)
    :header-rows: 1
 
    * - Region
      - Layers
-     - Tracks per um
+     - Capacity
      - Demand
-     - Needed (um)
-   * - north or south strip, across
-     - M2, M4, M6
-     - about 45
-     - two channels, 1,340 wires
-     - 30, against 76.5
-   * - west column, up
-     - M3, M5, M7
-     - about 45
-     - one channel turning and the walker links, about 1,100 wires
-     - 24.5, set at 36
    * - over the SRAM row, across
      - M6
-     - about 10.5
-     - what must cross, 166.6 um of row
-     - 1,950 tracks in all
+     - 15.6 tracks a um, 2,603 over the row's 166.6 um, about 80 of them
+       taken by seven strap pairs
+     - 1,340 wires of slices 1 and 2, and about 270 of slices 0 and 3 and of
+       the walker near the row's ends
+   * - where a crossing channel leaves its slice, at the directory's west edge
+     - M6
+     - 14.8 tracks a um after the 5% cut
+     - 14.6 wires a um, with 95 to 101% of the tracks used in slice 1's band after
+       detailed route (R3-5)
+   * - north or south strip, across
+     - M2, M4, M6
+     - 47.9 um of strip
+     - one channel of 670 wires and the walker links
+   * - west and east columns, up
+     - M3, M5, M7
+     - 70% and 72% of their raw tracks used after detailed route (R3-6)
+     - the turns into the strips and into the east pins
 
-The W and R wires of one slice, 556 of them, leave its east edge within about
-35 um, 16 a um. Facing the row, they can cross it on M6 at only 10.5 a um.
-With the east pins of ports 1 and 2 beside the row, the router took that
-crossing as the short way, and the first global route overflowed at the
-directory's west edge. Packing those pins towards the strips made the path
-around the row as short, and the global route ended with no overflow and 7.6%
-less wire. On the slice's own views, the same plan left 4 tracks over at the
-directory's west edge with a west column of 30 um, and none with 36 um, where
-the bundles have room to spread before they meet the row. The top's run
-records in ``runs/`` give the steps.
+At the router's cut of 25% on M6 the first global route of run top 13
+overflowed 227 M6 edges at the directory's west edge, which the 5% cut
+cleared. On run top 16 global route leaves 222 gcell edges one track over the
+capacity that it keeps free for detailed routing, all within that reserve,
+and detailed route ends with no violation. The columns have no tracks to
+spare for an ECO that adds wire along them.
 
 Power grid
 ----------
@@ -359,7 +326,8 @@ Power grid
      - straps, across
      - 0.288
      - 5.4
-     - one pair in four over the SRAM row and 5.4 um beside it
+     - over the SRAM row one pair in four, in the west column beside the
+       row one pair in two
    * - M7
      - straps, up
      - 0.544
@@ -383,12 +351,21 @@ break the kit's cut spacing. The SRAMs' M4 bars take the M5 straps that cross
 them, and the slices' M6 pins the M7 straps. The M9 straps are the block's
 supply pins.
 
-M6 is kept free of straps over the SRAM row and 5.4 um beside it, for the
-channels that cross the row, except for one strap pair in four: eight pairs
-at 21.6 um cross the row. M5 and M7 both run up the die, so without M6 the
-row is fed only along its thin M5 straps from its ends, 83 um from its
-middle, and the SRAM supply pins then dropped 106 mV. The eight pairs take
-about 100 of the 2,600 M6 tracks over the row.
+M6 over the SRAM row is left to the channels that cross it. Temporary
+obstructions keep the M6 straps off the row's height from 1.0 um west of the
+row to 5.4 um east of it, but for one pair in four (``level_row_strap_step``),
+so that seven pairs at 21.6 um cross the row in run top 16. M5 and M7 both run
+up the die, so without M6 the row is fed only along its thin M5 straps from
+its ends, 83 um from its middle, and the SRAM supply pins then dropped 106 mV
+(run record "Top, static IR drop: M6 straps across the SRAM row"). The seven
+pairs take about 80 of the 2,603 M6 tracks over the row.
+
+The west column beside the row holds the densest cells of the top, and with
+only the row's pairs across it the flow's analysis read 2.0 to 2.6% there in
+the builds before run top 16 (R3-10). It therefore keeps one M6 pair in two
+(``level_column_strap_step``), a pair every 10.8 um over the row's height,
+and every second pair continues across the row. In run top 16 that is 15
+pairs between 55.6 and 206.8 um.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -396,10 +373,11 @@ Static IR drop
 The top's share of the drop is 2.0% of the supply (14 mV of 0.7 V at TT). The
 supply is fed at the crossings of M9 and M8 straps of the same net on a
 43.2 um grid, every fourth crossing, which stands for a bump array of that
-pitch (72 points a net). ``make power-top`` analyses the drop with these feed
-points at the typical corner, with the kit's sheet and cut resistances as
-sign-off takes them (0.38 to 1.27 ohm a square on M1 to M6, 0.401 on M7 to
-M9, 6.3 to 17.2 ohm a cut), since the platform's LEF gives none.
+pitch (48 points a net on this die). ``make power-top`` analyses the drop with
+these feed points at the typical corner, with the kit's sheet and cut
+resistances as sign-off takes them (0.38 to 1.27 ohm a square on M1 to M6,
+0.401 on M7 to M9, 6.3 to 17.2 ohm a cut), since the platform's LEF gives
+none.
 
 .. list-table::
    :header-rows: 1
@@ -414,42 +392,76 @@ M9, 6.3 to 17.2 ohm a cut), since the platform's LEF gives none.
      - at an activity of 0.1
 
 The solver, like sign-off, draws a slice's whole current at one node of the
-slice's M6 pins near its middle. With the M8 and M9 mesh at a pitch of
-21.6 um, that current ran up to 10 um along M8 to the nearest M9 strap, and
-sign-off read 14.2 mV (2.03%) at ``u_slice3``. At 10.8 um the flow reads
-5.14 mV (0.73%) on VDD and 4.15 mV (0.59%) on VSS. M8 and M9 carry no
-signals, so the denser mesh costs no routing.
+slice's M6 pins near its middle, and the mesh pitch of 10.8 um keeps that
+current near an M9 strap. At a pitch of 21.6 um sign-off read 2.03% at
+``u_slice3`` (run top 8, sign-off run 3).
+
+.. list-table:: Worst static drop, run top 16
+   :header-rows: 1
+
+   * - Analysis
+     - Feed
+     - VDD
+     - VSS
+   * - the flow's own (``power/ir.txt``)
+     - 48 points a net on the 43.2 um grid
+     - 8.50 mV (1.21%)
+     - 8.80 mV (1.26%)
+   * - sign-off
+     - every M9 strap along its whole length
+     - 8.99 mV (1.28%), at a cell by the row's north-east corner
+     - 13.0 mV (1.86%), at ``u_slice3``
+
+The flow's worst points lie in the west column, at clock buffers. Sign-off's
+worst VSS point is the node near the middle of ``u_slice3`` at which it draws
+that slice's whole current, 0.14 points under the top's share of 2.0%. With
+the slice's own 0.62% on both rails (run L21), the two levels together drop
+1.91% on VDD and 2.48% on VSS at sign-off, against the specification's 3% a
+rail (the project's targets check). All these figures are estimates, since
+the SRAMs' power is the specification's fixed figure.
 
 Clock tree
 ----------
 
-The clock enters on the north edge at x = 203.8 um, between the slice column
-and the SRAM row. Most of the top's own registers are in the east register
-slices, which placement puts in the north and south strips between the
-slices and the east pins, and the rest in the walker and the control block
-around the row. The slices' ``clk`` pins stand on each slice's north edge at
-x = 103.1 um.
+The clock enters on the north edge at x = 216.3 um, over the west column
+between the slice column and the SRAM row. Most of the top's own registers are
+in the east register slices, which placement puts in the north and south
+strips, and the rest in the walker and the control block around the row. The
+slices' ``clk`` pins stand at the east ends of their north edges, at
+x = 189.0 um, 28 to 227 um from the root.
 
 The tree builder takes each slice's ``clk`` pin as a sink whose insertion
 delay is the clock tree path of the slice's timing view, so each slice gets a
 branch of its own that reaches its pin that much ahead of the top's
-registers (DR-10). The top's tree is therefore as deep as the slice's
-insertion delay and the longest branch together: 368 ps at SS, against about
-290 ps for the top's registers alone. A view taken before the slice has a
-tree carries its whole clock net (about 2 pF) on the pin and no insertion
-delay; the clock stage then hangs the slices on the root, and no timing on
-such views is meaningful. The tree is built from the clock cells of the cell
-lists (LVT buffers, BUFx12f at the root), with a skew limit of 25 ps, clusters
-of at most 24 sinks within 40 um, wires estimated at M5's values, and no copies
-of clock gates, so that the constraints still find the one gate of
-``ctl_clk``.
+registers (DR-10). A view taken before the slice has a tree carries its whole
+clock net (about 2 pF) on the pin and no insertion delay. The clock stage then
+hangs the slices on the root, and no timing on such views is meaningful. The
+tree is built from the clock cells of the cell lists (LVT buffers, BUFx12f at
+the root), with a skew limit of 25 ps, clusters of at most 24 sinks within
+40 um, and no copies of clock gates, so that the constraints still find the
+one gate of ``ctl_clk``. It is priced at M5's values, and its wires are set
+to M4 and M5 (``level_clock_layers``). In run top 16 it has 381 buffers in up
+to 13 levels for 4,151 sinks, and 56% of its drawn wire lies on M4 and M5 and
+42% on M2 and M3 (10,700 um in all, ``route/wire_lengths.txt``).
 
 The SRAM clock pins are taken off the net while the tree is built, because a
 macro tree of their own clocked them far ahead of their registers. Each then
 gets a twin of the nearest ungated leaf buffer, fed from the same net and
 placed at its pin.
 
-.. list-table:: Clock arrival after extraction (ps), from ``build/flow/mmu_top/final/clock_tree.txt``
+Once the tree is built, the SDC is read again (``clock_tree_built``), so that
+the port budgets count from the registers' mean arrival. A balance step then
+reads that mean at SS, takes the slice's insertion delay from the slice's
+build (``final/final.insertion.txt``, 228.3 ps at SS for run L21) and sets
+each slice pin's target to the difference, 167.8 ps in run top 16. It puts a
+BUFx4f in front of every slice pin that is early by more than 6 ps, up to
+three each, and stops the stage with an error where the mean is not above the
+slice's insertion delay. In run top 16 it added one buffer, at ``u_slice0``,
+and left the pins at 162.3 to 177.9 ps at SS. Setup and hold are repaired
+after it.
+
+.. list-table:: Clock arrival of run top 16 on the flow's extraction (ps),
+   from ``final/clock_tree.txt``
    :header-rows: 1
 
    * - Pin
@@ -457,31 +469,34 @@ placed at its pin.
      - FF
      - TT
    * - top registers, mean
-     - 368.0
-     - 228.8
-     - 279.4
+     - 383.7
+     - 230.7
+     - 286.3
    * - ``u_slice0/clk`` to ``u_slice3/clk``
-     - 179.5 to 187.0
-     - 115.6 to 120.8
-     - 138.8 to 144.2
+     - 150.5 to 165.0
+     - 94.5 to 102.0
+     - 114.5 to 124.7
    * - early branch (register mean less slice pin)
-     - 181.0 to 188.5
-     - 108.0 to 113.2
-     - 135.2 to 140.6
-   * - slice insertion delay, from its routed layout
-     - 188.3
-     - 110.4
-     - 138.0
+     - 218.7 to 233.2
+     - 128.7 to 136.2
+     - 161.6 to 171.8
+   * - slice insertion delay, flow's extraction of run L21
+     - 228.3
+     - 139.6
+     - 171.6
    * - table SRAMs
-     - 391.4 to 410.5
-     - 240.5 to 250.1
-     - 295.3 to 308.4
+     - 399.2 to 431.5
+     - 239.4 to 255.1
+     - 297.5 to 319.0
 
-By the slice's insertion delay, the slices' registers come within 7.3 ps of
-the top's at SS and within 2.8 ps at FF. The project's flat timing of the sign-off netlists, with the
-slices' own parasitics, puts them 10 to 15 ps ahead at SS. The SDC is read again once the tree is built (``clock_tree_built``),
-so that the port budgets count from the registers' mean arrival, and setup
-and hold are then repaired.
+By the slice's insertion delay, the slices' registers arrive between 4.9 ps
+before and 9.6 ps after the top's mean at SS, and between 3.4 and 10.9 ps
+after it at FF. The project's flat timing of the sign-off netlists, with the
+slices' own parasitics, reads the mean arrival of each slice's registers
+between 5.4 ps before and 7.3 ps after the top's at SS (383.1 to 395.8 ps
+against 388.5 ps), and 6.0 to 12.0 ps after it at FF. Sign-off puts the port
+registers within 25.5 ps of their mean at SS (limit 46.9 ps) and the worst
+clock slew at 35.8 ps at TT (limit 60 ps).
 
 Flow library
 ------------
@@ -489,9 +504,9 @@ Flow library
 The top is built with the flow library of the slice's physical plan (section
 Flow library): the same technology setup, cell lists, layer settings and wire
 fit, with the top's own settings in ``flow/mmu_top/setup.tcl``. It differs in
-its layers (signals on M2 to M7, M8 and M9 for the supply only), in its clock
-wires, which may take every signal layer, and in its own scripts for the
-stages after placement (``clock.tcl``, ``route.tcl`` and ``final.tcl`` in
+its layers (signals on M2 to M7, M8 and M9 for the supply only), in the
+router's 5% cut on M6, and in its own scripts for the stages after placement
+(``clock.tcl``, ``route.tcl``, ``eco.tcl`` and ``final.tcl`` in
 ``flow/mmu_top``). The final stage writes the extracted slack that the fit
 and the correlation record compare. The top's fitted values and margins are
 given below, and the slice's plan lists both levels side by side with the
@@ -502,14 +517,16 @@ Wire values
 
 The estimates of placement, the tree and global route take per-layer values
 fitted against extraction of the routed top (``make rc-fit-top``): a
-least-squares fit over the 35,053 signal nets with more than 1 um of wire,
-of each net's extracted capacitance (to ground and coupled) against its
-length on each layer, and of its resistance against its lengths and vias.
-Placement and the tree take the fit on the detailed route's lengths, global
-route the fit on its own, longer lengths. The via terms came out near 0 ohm,
-so the platform's via values stay.
+least-squares fit over the signal nets with more than 1 um of wire, of each
+net's extracted capacitance (to ground and coupled) against its length on
+each layer, and of its resistance against its lengths and vias. Placement and
+the tree take the fit on the detailed route's lengths, global route the fit on
+its own, longer lengths. The via terms came out near 0 ohm, so the platform's
+via values stay. The values now in ``flow/mmu_top/setup.tcl`` were fitted on
+the routed layout of run top 13, since the fit of run top 11 read the
+global-route slack of the new wires 18.5 ps too high.
 
-.. list-table:: Fitted values (R in ohm/um, C in fF/um)
+.. list-table:: Fitted values on run top 13 (R in ohm/um, C in fF/um)
    :header-rows: 1
 
    * - Layer
@@ -520,88 +537,133 @@ so the platform's via values stay.
      - platform's R and C
    * - M2
      - 29.7
-     - 0.158
-     - 20.5
-     - 0.135
+     - 0.183
+     - 20.7
+     - 0.180
      - 46.2, 0.185
    * - M3
      - 31.3
-     - 0.164
-     - 21.5
-     - 0.153
+     - 0.207
+     - 20.1
+     - 0.180
      - 36.3, 0.154
    * - M4
-     - 18.1
-     - 0.140
-     - 21.8
-     - 0.143
+     - 18.0
+     - 0.197
+     - 19.6
+     - 0.183
      - 20.3, 0.189
    * - M5
      - 19.0
-     - 0.163
-     - 19.1
-     - 0.152
+     - 0.188
+     - 17.4
+     - 0.173
      - 19.3, 0.172
    * - M6
      - 11.9
-     - 0.150
-     - 17.4
-     - 0.152
+     - 0.189
+     - 13.9
+     - 0.183
      - 11.9, 0.176
    * - M7
      - 12.5
-     - 0.158
-     - 17.7
-     - 0.148
+     - 0.182
+     - 16.7
+     - 0.166
      - 12.5, 0.147
 
-On the same routed netlist, the global-route slack of the 2,000 latest setup
-endpoints at SS lies within 30 ps of their extracted slack for 97.8% of them
-(target 95%), with a mean difference of +5.1 ps and a spread of 11.0 ps. With
-the platform's values it was 75.0%, with a mean of -13.9 ps. Fits on the
-layouts that the fitted values gave move the capacitances by up to 9% (M2,
-0.172 fF/um); the values above are kept, since they meet the target.
+The final stage of run top 16 compares, on the same routed netlist, the
+global-route slack of the 2,000 latest setup endpoints at SS with their
+extracted slack (``final/rc_fit.txt``). It reads 81.1% of them within 30 ps
+(1,622 of 2,000), with a mean difference of +2.9 ps and a spread of 22.9 ps,
+against the target of 95%. The fit therefore misses its target on the closing
+layout and stands among the open items.
+
+The misses come from the clock tree. Its global routes are 39% longer than
+its drawn wires in run top 16 (14,903 against 10,700 um over the 442 clock
+nets, from ``route/wire_lengths.txt``), and 77% of the excess lies on M2 and
+M3. The signal nets run 12% longer on their global routes, and the
+global-route values are fitted on those lengths. The longer tree puts the
+registers' mean clock arrival 66 to 80 ps late on the estimate (open items,
+runs top 15 and 16). On run top 16 the endpoints farthest off are ports and
+slice pins, whose slack turns on that arrival: global route reads 60 to 71 ps
+less slack than extraction on ``u_slice0/m_axi_arready``, ``scan_out[12]``
+and the west ports' ready and valid outputs. One set of per-layer values
+cannot fit both the tree and the signal nets of this layout.
 
 Stage margins
 -------------
 
-Each stage repairs setup to a margin of 1 to 1.5 times the slack that the
-next stage loses. A loss is the WNS at SS at the end of one stage against the
-next stage's reading before its own repair.
+Each stage that repairs setup aims at a margin of 1 to 1.5 times the slack
+that is lost before the next repair can act, and at 0 where the next stage
+gains. A loss is the WNS at SS after a stage's own repair less the WNS at SS
+that the next stage with a repair reads before its repair, and after the last
+repair the next reading is sign-off's (run record "Stage margins of both
+levels"). ``make check-margins``, one of the project's own checks in ``make
+signoff``, reads these figures from the final build and sign-off's report of
+the same DEF, and judges every margin against its window.
 
-.. list-table::
+.. list-table:: Setup margins now set (ps)
    :header-rows: 1
 
    * - Stage
-     - WNS at its end (ps)
-     - Lost to the next stage (ps)
-     - Setup margin (ps)
+     - Setting
+     - Setup margin
+     - Hold margin
    * - placement
-     - +84.9
-     - 72.6, to the tree (ideal to propagated clocks)
+     - ``level_place_setup_margin``
      - 80
+     -
    * - clock tree and repair
-     - +23.4
-     - 19.4, to global route
+     - ``level_clock_setup_margin``
      - 6
+     - 15
    * - global route and repair
-     - +3.9
-     - -21.2, gained at extraction
+     - ``level_route_setup_margin``
      - 0
-   * - final, extracted
-     - +25.1
-     -
-     -
+     - 10
+   * - ECO on the routed database
+     - ``level_eco_setup_margin``
+     - 12
+     - 10, the route stage's
 
-Most of the loss to the tree is on the slice boundary: before the tree the
-slices' clock pins are ideal, while their views count their own insertion
-delay, so paths out of a slice read late and paths into it early until the
-early branches exist. Placement's margin of 80 ps is 1.1 times that loss. The
-loss from the tree to global route was 2.9, 5.0, 16.4 and 19.4 ps in the last
-four layouts, so the tree's margin of 6 ps is 0.3 to 2.1 times it and is not
-settled. Global route gains at extraction in every layout, so it keeps no
-margin. Hold is repaired to 15 ps after the tree and 10 ps on the global
-routes, and reads +12.4 ps at FF once extracted.
+In the sign-off run from the clean clone of fafd890 the check reads, for the
+top (run top 16):
+
+::
+
+    mmu_top: setup WNS at SS (ps), and the loss from each repair to the first reading of the next, before its repair
+          stage             before   after  margin    loss  ratio  window          loss to
+    PASS  placement         -328.4   +47.2      80   +56.5   1.42  56.5 to 84.8    clock tree
+    FAIL  clock tree          -9.3   +13.9       6  +102.6   0.06  102.6 to 153.9  global route
+    FAIL  mmu_top clock tree: margin 6 ps is under the loss of 102.6 ps
+    PASS  global route       -88.7   -42.8       0   -63.6      -  0               eco
+    FAIL  eco                +20.8   +20.0      12    -0.9      -  0               sign-off
+    FAIL  mmu_top eco: margin 12 ps is not 0 although the next stage gains 0.9 ps
+          final              +20.0   +20.0       -  no repair of its own
+    STAGE MARGINS FAIL: 3 stages
+
+The placement margin of 80 ps is 1.42 times its loss and within its window.
+In run top 11 most of the loss to the tree lay on the slice boundary: before
+the tree the slices' clock pins are ideal, while their views count their own
+insertion delay, so paths out of a slice read late and paths into it early
+until the early branches exist.
+
+The tree's loss of 102.6 ps lies mostly in the global-route estimate: global
+route reads -88.7 ps before its repair and -42.8 ps after it, while the
+extraction of the same routed netlist reads +20.8 ps. It follows the tree's
+long global routes (section Wire values), so the check's window for this
+margin is set by the estimate's error more than by the wires. The ECO margin
+of 12 ps was set when the ECO stage lost 10.6 ps to sign-off (run top 11). On
+run top 16 sign-off reads 0.9 ps more than the ECO stage's end, so the rule
+asks for 0. Neither margin has been set again from run top 16, and the check
+fails on these two stages of the top and on the slice's placement (the
+slice's physical plan, section Stage margins). All three stand in the open
+items.
+
+Hold is repaired to 15 ps after the tree and to 10 ps on the global routes
+and in the ECO stage, and reads +15.4 ps at FF on the flow's extraction of run
+top 16 and +13.7 ps at sign-off.
 
 The route stage keeps every hold buffer that its repair adds. An earlier
 rule took them off the ready outputs (``m*_axi_rready``, ``m*_axi_bready``,
@@ -610,7 +672,7 @@ clock-to-ready arcs about 50 ps short. They do not: through the views and
 through the netlists on one extraction and one set of constraints the arcs
 agree within 1.3 ps. The gap that the rule was meant to close lies in how
 sign-off's timer reads a port budget's reference register and in the flat
-check's wider mean (``runs/top_09_boundary_views.rst``). On the slice's
+check's wider mean (run record "Boundary views of the slice"). On the slice's
 views written from sign-off's extraction, the route stage's repair adds no
 hold buffer on a ready output, and the rule was taken out.
 
@@ -625,25 +687,49 @@ then by detailed route. It writes ``eco/eco.odb`` with its own reports, and
 the final stage fills that database and extracts it again. The margins are
 ``level_eco_setup_margin`` and ``level_eco_hold_margin``, or the route
 stage's margins where these are not set. The repair of electrical limits
-stays out, as on the global routes. The fit of the
-global-route estimates is read against the extraction before the repair,
-which is of the same netlist.
+stays out, as on the global routes, but for one pass with the case analysis
+lifted for the scan enable's tree (see below). The fit of the global-route
+estimates is read against the extraction before the repair, which is of the
+same netlist.
 
 The repair also pads ends that meet the hold margin narrowly. On the routed
-database of top 11 it found no end under its margins (setup 0 ps, hold
-10 ps) and still added 678 hold buffers, which took hold at FF on the flow's
-extraction from +12.4 to +14.0 ps and left setup at SS at +25.0 ps, with no
-router violation. The run record "ECO stage of the top" gives the figures of
-both corners and of sign-off's timing.
+database of run top 16 it took a setup margin of 12 ps and a hold margin of
+10 ps, read +20.8 ps of setup at SS and +6.3 ps of hold at FF before its
+repair, resized 637 cells and added 1,914 hold buffers. The run record "ECO
+stage of the top" gives the figures of both corners and of sign-off's timing
+on run top 11.
+
+The scan enable is constant in the functional mode, so its tree is repaired
+for slew with the case analysis of ``scan_en`` and ``test_mode`` lifted, once
+after the tree and once more in the ECO stage with a slew margin of 30%. The
+sign-off run from a clean clone of ffa9b43, which had only the first pass,
+failed its electrical check on 32 enable pins of ``u_east2`` at SS, the worst
+at 384 ps against 320 ps, where the flow's extraction had found 10. The second
+pass found 39 pins over the limit less its margin and added 107 buffers on
+101 nets, and the run ended at +20.0 ps of setup and +15.4 ps of hold on the
+flow's extraction, with no router violation. Sign-off then read no pin over
+its limit, the worst at 263 ps.
 
 Status
 ------
 
-The top reaches a filled, routed GDS with no router violation, the slice's
-own layout merged in, and setup of +25.1 ps and hold of +12.4 ps on the
-flow's extraction. Global route leaves 10 gcell edges over the capacity that
-it keeps free for detailed routing, all within its reserve. The SRAMs'
-timing views are typical only, so every figure that touches them is an
-estimate. The whole sign-off run of this layout passes every check that the
-layout decides, with +5.8 ps of setup, +12.7 ps of hold and a drop of 1.30%;
-the runs and what they found are in the run records.
+Run top 16 reaches a filled, routed GDS with the slice's own layout merged in
+and no router violation, with +20.0 ps of setup at SS and +15.4 ps of hold at
+FF on the flow's extraction. Global route leaves 222 gcell edges one track
+over the capacity that it keeps free for detailed routing, all within that
+reserve. The whole sign-off run of both levels from a clean clone of fafd890
+(``make signoff``) gives SIGNOFF PASS at both levels. At the top it reads
++20.9 ps of setup at SS, +13.7 ps of hold at FF, a drop of 1.28% on VDD and
+1.86% on VSS, 216.3 mW on the workload, and a die of 88,931 um2 against the
+goal of 89,000 um2.
+
+In the same run the project's own checks pass the scan shift through all 20
+chains, the four-state reset of both levels, the flat timing with the views'
+comparison at SS and FF, and the targets. Two fail: ``check-margins``, on
+three stages (section Stage margins), and ``check-views-lef``, because that
+``make signoff`` built no LEF view of the top. From commit 35831cf on,
+``make signoff`` builds the hand-off views before its own checks. The
+wire-value fit of the top reads 81.1% against 95% (section Wire values). The
+design is therefore not signed off, since its own checks must pass as well.
+The SRAMs' timing views are typical only, so every figure that touches them
+is an estimate.
