@@ -2,13 +2,14 @@ Physical plan
 =============
 
 The translation slice ``mmu_slice`` is hardened once and placed four times at
-the top. It is a block of 179.23 by 71.28 um with its four way SRAMs in one row
+the top. It is a block of 200.72 by 63.72 um with its four way SRAMs in one row
 against the south edge, the cluster port on the west edge, the fabric port and
 the walker, fill, shootdown and status ports on the east edge, and clock,
-reset, test and scan on the north edge. Signals use M2 to M6, and the slice's
-supply pins are its M6 straps. The figures below are those of the current
-routed layout (runs table, run L17), on the RTL of 0ebf1c3 with
-``PMT_DEPTH`` 6. The floorplan's sizes have not changed since run L13.
+reset, test and scan at the east end of the north edge. Signals use M2 to M6,
+and the slice's supply pins are its M6 straps. The figures below are those of
+the closing layout, run L21, built and signed off from a clean clone of commit
+fafd890 on the RTL of 0ebf1c3 with ``PMT_DEPTH`` 6. Figures of other runs name
+their run.
 
 Flow library
 ------------
@@ -93,8 +94,8 @@ synthesis), 9 (clock cells) and 5 (hold buffers).
 
 SLVT cells may make up at most 32% of the instances. ``checks/slvt_share.py``
 counts them by cell name in a netlist, and CI runs it on the slice's
-synthesized and placed netlists (``check-slvt-slice``). On the build of runs
-L17 and top 11 it read:
+synthesized and placed netlists (``check-slvt-slice``). On the netlists of
+runs L21 and top 16 (clean clone of fafd890) it reads:
 
 .. list-table::
    :header-rows: 1
@@ -106,8 +107,8 @@ L17 and top 11 it read:
      - 3.7% (987 of 26,421)
      - 0.6% (65 of 11,501)
    * - final
-     - 7.1% (2,464 of 34,572)
-     - 1.9% (608 of 32,684)
+     - 7.2% (2,472 of 34,276)
+     - 5.9% (1,813 of 30,879)
 
 The top's figures are not checked in CI.
 
@@ -127,15 +128,19 @@ Layer limits
      - M1 and M2 rails, M5 and M6 straps, pins on M6
    * - ``mmu_top``
      - M2 to M7
-     - M2 to M7, priced at M5's values
+     - M4 and M5
      - M1 and M2 rails, M5 to M7 straps, M8 and M9 mesh, pins on M9
 
 Each level's setup gives its layers (``level_min_layer``,
 ``level_max_layer``, ``level_clock_layers``), and every stage sets them with
-``set_routing_layers`` after it reads its database. Global route takes 25% of
-the capacity of every signal layer for pin access and detailed routing
-(``level_layer_adjustment``). Sign-off holds each level to its top signal
-layer and its supply layer.
+``set_routing_layers`` after it reads its database. Both levels price the
+tree's wires at M5's values and set them to M4 and M5. Global route takes 25% of the capacity of every signal layer for
+pin access and detailed routing (``level_layer_adjustment``), except M6 at the
+top, where it takes 5% (``level_layer_adjustments``), because M6 there carries
+long straight wires across the SRAM row with no pin. One procedure of the
+library applies these cuts wherever a global route runs, in the flow and in
+the correlation scripts. Sign-off holds each level to its top signal layer and
+its supply layer.
 
 Wire values
 ~~~~~~~~~~~
@@ -159,8 +164,8 @@ estimated at the mean of the level's signal layers and clock wires at M5's
 values. M1 keeps the platform's 70.4 ohm/um and no capacitance.
 
 The slice's values were fitted on run L15 (``make correlate-slice``) and the
-top's on its routed layout before run top 8 (``make rc-fit-top``, commit
-0cd28d3).
+top's on the routed layout of run top 13 (``make rc-fit-top``, commit
+b3c778c).
 
 .. list-table:: Fitted values, R in ohm/um and C in fF/um
    :header-rows: 1
@@ -175,51 +180,49 @@ top's on its routed layout before run top 8 (``make rc-fit-top``, commit
      - 46.2, 0.185
      - 29.7, 0.201
      - 18.0, 0.175
-     - 29.7, 0.158
-     - 20.5, 0.135
+     - 29.7, 0.183
+     - 20.7, 0.180
    * - M3
      - 36.3, 0.154
      - 31.3, 0.166
      - 18.6, 0.076
-     - 31.3, 0.164
-     - 21.5, 0.153
+     - 31.3, 0.207
+     - 20.1, 0.180
    * - M4
      - 20.3, 0.189
      - 18.1, 0.204
      - 16.2, 0.192
-     - 18.1, 0.140
-     - 21.8, 0.143
+     - 18.0, 0.197
+     - 19.6, 0.183
    * - M5
      - 19.3, 0.172
      - 19.0, 0.140
      - 19.5, 0.126
-     - 19.0, 0.163
-     - 19.1, 0.152
+     - 19.0, 0.188
+     - 17.4, 0.173
    * - M6
      - 11.9, 0.176
      - 11.9, 0.175
      - 14.4, 0.173
-     - 11.9, 0.150
-     - 17.4, 0.152
+     - 11.9, 0.189
+     - 13.9, 0.183
    * - M7
      - 12.5, 0.147
      -
      -
-     - 12.5, 0.158
-     - 17.7, 0.148
+     - 12.5, 0.182
+     - 16.7, 0.166
 
 The resistances of the drawn wires agree between the levels, since both are
-fitted against the same extraction rules. The capacitances differ because
-the slice's wires run denser beside their neighbours than the top's long
-channel wires.
+fitted against the same extraction rules.
 
 ``make correlation-records`` measures the fit on one routed netlist per
 level: it routes the final database globally again, times the 2,000 endpoints
 with the least extracted setup slack at SS on the estimates, once with the
 platform's values and once with the fitted ones, and compares them with the
 extracted slack. The records are ``runs/slice_correlation.rst`` and
-``runs/top_correlation.rst``. On the build of runs L17 and top 11 (provisional
-records):
+``runs/top_correlation.rst``. They have not been made again on the closing
+layouts, and give the build of runs L17 and top 11 (provisional records):
 
 .. list-table::
    :header-rows: 1
@@ -237,151 +240,91 @@ records):
      - 98.1%
      - +5.0, 10.9
 
-The target is 95%.
+The target is 95%. On the closing layouts the project's targets check reads
+the same comparison from each level's final stage: 99.0% of the slice's
+endpoints within 30 ps (run L21) and 81.1% of the top's (run top 16), on a copy
+of the build of fafd890. The top misses the target because the tree's global
+routes run far longer than its drawn wires, and its physical plan gives the
+figures.
 
 Stage margins
 ~~~~~~~~~~~~~
 
 Each stage that repairs setup aims at a margin over 0 ps at the slow corner,
-sized to the slack that the next stage loses. The target is 1 to 1.5 times
-that loss. The table gives the setup slack at the slow corner as each stage
-ends and as the next one first reads it: run L14 with the platform's wire
-values, and runs L16 and L17 with the fitted ones.
+sized to the slack that is lost before the next repair can act. The target is
+1 to 1.5 times that loss, and 0 where the next stage gains. A loss is the WNS
+at SS after a stage's own repair less the WNS at SS that the next stage with a
+repair reads before its repair. After the last repair the next reading is
+sign-off's setup slack at SS on the same final DEF. A stage without a repair
+of its own, such as the slice's global route, adds its loss to the stage
+before it. The readings are the ``setup_wns`` lines of the stage figures
+(``STAGE.figures.txt``), and the run record "Stage margins of both levels"
+lists which report serves each stage. ``make check-margins``, one of the
+project's own checks in ``make signoff``, reads them from the final build,
+reads the margins from each level's ``setup.tcl``, and fails where a margin
+lies outside its window or a report is missing.
 
-.. list-table::
-   :header-rows: 1
+The slice's margins are 35 ps for placement and 0 for the tree and for the
+repair on extracted wires, set from the losses of run L17 (placement lost
+29.5 ps to the tree, and the later stages gained). On run L21 and its sign-off
+report the check reads:
 
-   * - Stage
-     - Reading
-     - L14 (ps)
-     - L16 (ps)
-     - L17 (ps)
-     - Margin (ps)
-   * - placement
-     - placement estimates, ideal clock
-     - +68.3
-     - +62.9
-     - +64.7
-     - 50
-   * - clock tree
-     - placement estimates, propagated clock, before repair
-     - +16.8
-     - +24.5
-     - +35.2
-     -
-   * - clock tree
-     - after setup and hold repair
-     - +17.8
-     - +0.6
-     - +19.3
-     - 30
-   * - global route
-     - global-route estimates
-     - -31.9
-     - +22.4
-     - +24.2
-     - none
-   * - detailed route
-     - extracted by the flow, before repair
-     - +11.3
-     - +17.9
-     - +26.9
-     -
-   * - detailed route
-     - extracted by the flow, after repair
-     -
-     - +17.2
-     - +26.8
-     - 10
-   * - extraction
-     - sign-off
-     - +27.1
-     - +16.3
-     - +27.6
-     -
+::
 
-.. list-table:: Slack lost to the next stage (ps)
-   :header-rows: 1
+    mmu_slice: setup WNS at SS (ps), and the loss from each repair to the first reading of the next, before its repair
+          stage             before   after  margin    loss  ratio  window          loss to
+    FAIL  placement          -17.5   +51.6      35   +39.3   0.89  39.3 to 58.9    clock tree
+    FAIL  mmu_slice placement: margin 35 ps is under the loss of 39.3 ps
+    PASS  clock tree         +12.4    +3.0       0    -3.7      -  0               detailed route
+          global route       -15.0   -15.0       -  no repair of its own
+    PASS  detailed route      +6.7    +6.5       0    -1.0      -  0               sign-off
 
-   * - From
-     - To
-     - L14
-     - L16
-     - L17
-     - Margin over the loss, L16 and L17
-   * - placement
-     - clock tree
-     - 51.5
-     - 38.4
-     - 29.5
-     - 1.3 and 1.7
-   * - clock tree
-     - global route
-     - 49.7
-     - -21.8
-     - -4.9
-     - no loss
-   * - global route
-     - detailed route
-     - -43.2
-     - 4.5
-     - -2.7
-     - no margin, none needed
-   * - detailed route
-     - sign-off extraction
-     - -15.8
-     - 0.9
-     - -0.8
-     - no loss beyond 1 ps
+The tree and the repair on extracted wires keep no margin, since the stages
+after them gain. The placement margin of 35 ps is 0.89 times the loss of run
+L21, under its window of 39.3 to 58.9 ps, so the check fails there. The loss
+to the tree grew from 29.5 ps (run L17) to 39.3 ps (run L21) with the redrawn
+outline and the clock pin's move to the east end of the north edge, and moved
+between 34 and 39 ps over the last builds. A margin of 45 ps met the window in
+two later builds but took the tree's own loss from -3.7 to +5.1 and +9.2 ps,
+out of its window, so the signed-off margin was kept (run record "Top 15 and
+16: the outline layouts to sign-off"). The miss stands in the open items.
 
-A negative loss is a gain. With the fitted values the placement margin of
-50 ps is 1.3 and 1.7 times the loss to the tree, about the upper end of the
-target, and stays until more runs narrow the loss. Global route no longer
-loses slack against the tree (with the platform's values it lost 49.7 ps,
-run L14), so the tree's stage needs no margin for the wires that follow. Its
-30 ps serve the hold repair in the same stage instead, which takes setup
-slack where cells make room for hold buffers. In run L17 setup repair reached
-+38.5 ps, and the 2,520 hold buffers that followed took it back to +19.3 ps.
-The later stages lose under 5 ps each. The repair on extracted wires
-keeps 10 ps because of hold, not setup: sign-off read 2.4 to 8 ps less hold
-than the flow in runs L15 to L17, because the two count input delays from
-different registers near the mean clock arrival.
-
-The margin table of the library, with the loss that each margin was set
-against, is then:
-
-.. list-table:: Setup margins at SS (ps)
+.. list-table:: Setup margins at SS (ps), with the losses that the margin
+   check reads on runs L21 and top 16
    :header-rows: 1
 
    * - Stage
      - ``mmu_slice``
-     - Its loss to the next stage, L17
+     - Its loss, L21
      - ``mmu_top``
-     - Its loss to the next stage
+     - Its loss, top 16
    * - placement
-     - 50
-     - 29.5 (1.7 times)
+     - 35
+     - 39.3 (0.89 times, fails)
      - 80
-     - 72.6 (1.1 times)
+     - 56.5 (1.42 times)
    * - clock tree and repair
-     - 30
-     - -4.9, a gain
-     - 6
-     - 19.4 (0.3 times)
-   * - global or detailed route and repair
-     - 10
-     - -0.8, a gain
      - 0
-     - -21.2, a gain
+     - -3.7, a gain
+     - 6
+     - 102.6 (0.06 times, fails)
+   * - global route and repair
+     - none
+     - no repair of its own
+     - 0
+     - -63.6, a gain
+   * - detailed route or ECO, and repair
+     - 0
+     - -1.0, a gain
+     - 12
+     - -0.9, a gain (fails, since the rule asks 0)
 
 The top's losses and readings are in its own physical plan (section Stage
-margins). Hold is repaired to 5 ps after the slice's tree and 10 ps on its
-extracted wires, and to 15 ps after the top's tree and 10 ps on its global
-routes. Four of the six setup margins lie outside the window of 1 to 1.5
-times the loss: the slice's placement (1.7 times), the slice's tree and
-route, which keep a margin where the next stage gains, and the top's tree
-(0.3 times). The margin table is therefore not settled. It is to be set again from the losses of the closing
-layouts.
+margins).
+
+Hold is repaired to 5 ps after the slice's tree and 10 ps on its extracted
+wires, and to 15 ps after the top's tree and 10 ps on its global routes and
+in its ECO stage.
 
 Taking the library to another block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -401,7 +344,8 @@ A new block takes the library in these steps:
    ``flow/lib/correlation_record.py`` on its final database to show the 95%;
 5. the losses read from the stage figures (``STAGE.figures.txt``, setup WNS
    at SS) of the fitted runs, and each margin set to 1 to 1.5 times the loss
-   to the next stage, or 0 where the next stage gains.
+   to the next stage, or 0 where the next stage gains, and ``make
+   check-margins`` run on the final build.
 
 Sizes
 -----
@@ -417,41 +361,49 @@ area less the footprints of the partitions placed in it. The slice starts at
      - Value
      - Derivation
    * - standard cells
-     - 5,001.0 um2
-     - synthesized area of 26,416 cells, flip-flops counted at the size of
+     - 5,001.1 um2
+     - synthesized area of 26,420 cells, flip-flops counted at the size of
        their scan twins
    * - SRAMs
      - 1,500.2 um2
      - 4 x 8.93 x 42.00 um
    * - core area
-     - 12,502.3 um2
-     - (5,001.0 + 1,500.2) / 0.52
+     - 12,505.3 um2
+     - (5,001.1 + 1,500.2) / 0.52 = 12,502.6 um2, on the site grid
    * - core height
-     - 70.20 um (260 rows)
+     - 62.64 um (232 rows)
      - see below
    * - core width
-     - 178.15 um
+     - 199.64 um
      - core area over height, on the 0.054 um site grid
    * - die
-     - 179.23 x 71.28 um
+     - 200.72 x 63.72 um, 12,789.8 um2
      - core plus 0.54 um on every side
 
-The plan's first estimate was 186 by 57 um for 25,000 cells. At a core height
-of 57.24 um the way row (42 um tall) left a strip of 14.7 um beside it, and
-the first global route overflowed by 1,574 tracks, 1,279 of them on M6 at the
-way row (run L3). Every wire that crosses the slice from west to east passes
-the way row either on M6 over the SRAMs or in the strip, so the height sets
-that capacity. At 70.2 um the strip is 27.6 um and holds 27.6 / 0.048 = 575
-M4 tracks and 27.6 / 0.064 = 431 M6 tracks beside the 656 M6 tracks over the
-SRAMs. The taller slice also brings the die nearer the outline of 1.2 to 1:
-four slices of 71.28 um and three channels of 12 um give a die about 321 um
-tall.
+The die meets the slice's outline goal of 12,800 um2, which stands for the
+specification's starting utilization of 52% with the core margin (sign-off's
+goals check on run L21: 12,790 um2).
+
+The height is set by the top. At the top's outline of about 89,000 um2 and
+1.2 to 1, its slice column may be about 270 um tall, which leaves about 65 um
+for each of four slices with channels of a few um. A core of 232 rows gives a
+top core of 262.44 um with channels of 2.5 um (the top's physical plan derives
+it). Every wire that crosses the slice from west to east passes the way row
+either on M6 over the SRAMs or in the strip above it, so the height also sets
+that capacity. At 62.64 um the
+strip between the row's halo and the core's north edge is 18.6 um and holds
+18.6 / 0.048 = 387 M4 tracks and 18.6 / 0.064 = 290 M6 tracks, beside the 656
+M6 tracks over the SRAMs. The first 57-um slice overflowed by 1,574 tracks
+(run L3), with the ways in two facing pairs, so that the channels crossed an
+outer SRAM on M6. With the outer ways facing outwards (run L8) the global route
+of run L21 ends with 197 tracks over on 192 gcell edges, none short of tracks,
+and detailed route ends with no violation.
 
 Floorplan
 ---------
 
 .. list-table:: Way SRAMs (``fakeram7_256x34``), found by master name and
-   sorted by instance name
+   sorted by instance name, from the final DEF of run L21
    :header-rows: 1
 
    * - Way
@@ -459,19 +411,19 @@ Floorplan
      - Orientation
      - Pins face
    * - 0
-     - 62.262, 0.576
+     - 73.008, 0.576
      - N
      - west, the open logic area
    * - 1
-     - 73.192, 0.576
+     - 83.938, 0.576
      - FN
      - east, the central channel
    * - 2
-     - 97.122, 0.576
+     - 107.868, 0.576
      - N
      - west, the central channel
    * - 3
-     - 108.052, 0.576
+     - 118.798, 0.576
      - FN
      - east, the open logic area
 
@@ -481,9 +433,10 @@ their pins are on one edge, on M4. Ways 1 and 2 face each other across a
 central channel of 15 um, and ways 0 and 3 face the open areas on either
 side. Each way's read registers stand at its pins: those of ways 1 and 2 in
 the central channel, those of ways 0 and 3 just west and east of the row.
-Ways 0 and 1, and ways 2 and 3, stand back to back with a gap of 2 um. With pins facing inward in two
-channels, as first planned, each channel's wires had to cross an outer SRAM
-on M6 and overflowed there (run L8 in the runs table shows the change).
+Ways 0 and 1, and ways 2 and 3, stand back to back with a gap of 2 um. With
+pins facing inward in two channels, as first planned, each channel's wires
+had to cross an outer SRAM on M6 and overflowed there (run L8 in the runs
+table shows the change).
 
 .. list-table:: Keep-outs
    :header-rows: 1
@@ -502,7 +455,7 @@ on M6 and overflowed there (run L8 in the runs table shows the change).
      - room for about five hold buffers on each of the 44 input pins of
        every SRAM, about 20 um2 an SRAM
    * - M6 strap keep-out
-     - the SRAM row, 62.3 to 117.0 um wide and up to 44.5 um high, but
+     - the SRAM row, 73.0 to 127.7 um across and up to 44.5 um high, but
        for one strap pair in two
      - M6 over the SRAMs carries the W and R datapaths and the lookup wires
 
@@ -512,78 +465,83 @@ Pin plan
 Pins are placed by query of the port names. On the west and east edges each
 channel gets a stretch of the edge in proportion to its pin count, in the same
 order from north to south on both edges, so that the R and W buses cross
-straight through the strip and over the SRAMs. Pins lie on M4 (pitch 0.048
-um) and M6 (pitch 0.064 um), at least two tracks apart, which gives 6,270
-places for the 1,586 pins.
+straight through the strip and over the SRAMs. Pins lie on M4 (track pitch
+0.048 um) and M6 (0.064 um). The east edge, the fuller one, holds 892 pins
+(512 on M4 and 380 on M6) in 61.7 um, and the west edge 682 (388 and 294).
 
-.. list-table::
+.. list-table:: Pins of run L21, stretches in um above the die's south edge
    :header-rows: 1
 
    * - Edge
      - Channel
      - Pins
-     - Stretch (um from the south core edge)
+     - Stretch (um)
    * - west
      - ``s_axi_r*``
      - 265
-     - 43.4 to 70.2
+     - 38.7 to 62.7
    * - west
      - ``s_axi_w*``
      - 291
-     - 13.8 to 43.4
+     - 12.4 to 38.7
    * - west
      - ``s_axi_b*``
      - 8
-     - 13.0 to 13.8
+     - 11.7 to 12.4
    * - west
      - ``s_axi_aw*``
      - 59
-     - 7.0 to 13.0
+     - 6.4 to 11.7
    * - west
      - ``s_axi_ar*``
      - 59
-     - 1.0 to 7.0
+     - 1.0 to 6.4
    * - east
      - ``m_axi_r*``
      - 265
-     - 49.7 to 70.2
+     - 44.4 to 62.7
    * - east
      - ``m_axi_w*``
      - 291
-     - 27.1 to 49.7
+     - 24.3 to 44.4
    * - east
      - ``m_axi_b*``
      - 8
-     - 26.5 to 27.1
+     - 23.7 to 24.3
    * - east
      - ``m_axi_aw*``
      - 53
-     - 22.4 to 26.5
+     - 20.0 to 23.7
    * - east
      - ``m_axi_ar*``
      - 53
-     - 18.3 to 22.4
+     - 16.4 to 20.0
    * - east
      - ``walk_*``
      - 21
-     - 16.6 to 18.3
+     - 14.9 to 16.4
    * - east
      - ``fill_*``
      - 120
-     - 7.3 to 16.6
+     - 6.6 to 14.9
    * - east
      - ``sd_*``
      - 35
-     - 4.6 to 7.3
+     - 4.2 to 6.6
    * - east
      - ``stat_*``
      - 46
-     - 1.0 to 4.6
+     - 1.0 to 4.2
    * - north
      - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[3:0]``,
        ``scan_out[3:0]``
      - 12
-     - within 8 um of the middle of the width, on M5
+     - 183.76 to 199.60 um from the west edge, on M5 (``clk`` at 183.85)
+
+Clock, reset, test and scan stand in the last 16 um of the north edge, next
+to the east edge. At the top the channels between the slices are 2.5 um and
+hold no rows, so the top reaches these pins from its column east of the
+slices, where its repeaters can stand.
 
 Power grid
 ----------
@@ -613,30 +571,31 @@ Power grid
      - 5.4
 
 The M5 straps run over the SRAMs at a quarter of the core's pitch and join
-their M4 supply bars. Three M6 strap pairs, one in two, cross the SRAM row at
-about 12, 23 and 34 um above the south core edge and join those M5 straps;
-the others stop at the row. That costs about 32 of the 656 M6 tracks over the
-SRAMs. The cells beside and between the SRAMs reach the M6 straps through
-the M5 straps. The top joins the slice's M6 pins from its M7 straps.
+their M4 supply bars. Three M6 strap pairs, one in two, cross the SRAM row and
+join those M5 straps, and the others stop at the row. That costs about 32 of
+the 656 M6 tracks over the SRAMs. The cells beside and between the SRAMs reach
+the M6 straps through the M5 straps. The top joins the slice's M6 pins from
+its M7 straps.
 
-The static drop may be at most 1.0% of the supply in the slice, with 3 mW
-for each way SRAM. With no M6 strap over the row, the SRAMs were fed only
-down their M5 straps from the row's top, and sign-off read 32.7% on VDD and
-20.7% on VSS at ways 0 and 1 (run L16). The crossing pairs and the denser M5
-took the flow's own estimate of the worst drop from 62% to 0.7% on VDD, and
-sign-off now reads 0.50% on VDD and 0.48% on VSS, at a clock buffer beside
-the row (run L17).
+The static drop may be at most 1.0% of the supply in the slice, with 3 mW for
+each way SRAM. With no M6 strap over the row, the SRAMs were fed only down
+their M5 straps from the row's top, and sign-off read 32.7% on VDD and 20.7%
+on VSS at ways 0 and 1 (run L16). With the crossing pairs and the denser M5,
+sign-off reads 0.62% on VDD (4.36 mV, at the clock buffer of way 2) and 0.62%
+on VSS (4.31 mV, at a leaf clock buffer beside the row) on run L21, fed over
+the 18 M6 pin shapes of each net. Both figures are estimates, since the SRAMs'
+power is the specification's fixed figure.
 
 Clock
 -----
 
 The tree is built after placement from the LVT clock buffers of the
 generated list (BUFx4 to BUFx12f, no inverters, so every net carries the clock
-upright), with a BUFx12f at the root. It is priced with M5's wire values and
-routed on M4 and M5. It aims at 40 ps of slew at the register clock pins and
+upright), with a BUFx12f at the root. It is priced with M5's wire values, and
+its wires are set to M4 and M5. It aims at 40 ps of slew at the register clock pins and
 at most 30 ps of skew at the slow corner. The RTL's clock gates take the LVT
 ICG of the same drive, and their branches are balanced against the ungated
-ones. Run L17 has 398 tree buffers in up to seven levels.
+ones. Run L21 has 349 tree buffers in up to eight levels for 8,503 sinks.
 
 The four way SRAMs leave the clock net while the tree is built, because the
 tree builder would give them a tree of their own, clocked ahead of the
@@ -645,35 +604,38 @@ buffer stands nearest its clock pin, through a copy of that leaf buffer
 driven from the same net. The SRAM's clock pin carries 25 fF, and on the leaf
 itself it slowed the leaf's edges to 58.6 ps at the typical corner, against
 sign-off's 60 ps (run L15). With its own buffer the worst clock pin of the
-slice reads 41.1 ps at the typical corner at sign-off (run L17). The SRAMs ask 50 ps of hold at
-every input, and hold repair adds the delay.
+slice reads 43.0 ps at the typical corner at sign-off (run L21). The SRAMs
+ask 50 ps of hold at every input, and hold repair adds the delay.
 
 The insertion delay is the mean arrival of the clock at the register clock
 pins, measured from the pin ``clk`` on the extracted routed layout. It is the
 slice's insertion delay target, by which the top drives each slice's ``clk``
 pin early:
 
-.. list-table::
+.. list-table:: Insertion delay of run L21 (ps)
    :header-rows: 1
 
    * - Corner
-     - Target (ps)
-     - Planned estimate (ps)
+     - Sign-off
+     - The flow's extraction (``final/final.insertion.txt``)
    * - slow
-     - 189
-     - 230
+     - 233.7
+     - 228.3
    * - typical
-     - 140
-     - 160
+     - 178.3
+     - 171.6
    * - fast
-     - 113
-     - 115
+     - 147.2
+     - 139.6
 
-The figures are sign-off's mean arrivals on run L17 (the flow's own
-extraction reads 188, 138 and 110 ps). The skew between registers is 19 ps
-and the port registers lie within 11 ps of the mean at every corner. After
-the tree the constraints are read again with the database marked as having
-a tree, so the port budgets count from the tree's mean arrival.
+The top's clock stage takes the flow's figure at the slow corner. Moving the
+clock pin from the middle of the north edge to its east end lengthened the
+tree from 195.9 to 221.9 ps at SS (runs L18 and L19), since it now starts at
+the die's north-east corner and reaches 180 um to the west. The skew between registers is 16.8 ps,
+and the port registers lie within 8.5 ps of the mean at every corner
+(sign-off, run L21). After the tree the constraints are read again with the
+database marked as having a tree, so the port budgets count from the tree's
+mean arrival.
 
 Port budgets
 ------------
@@ -737,9 +699,9 @@ resets keep their bound.
      - 610
      - 610
      - register to register across the die: of 908 ps (period less setup
-       uncertainty) the top takes 610 for the route around its SRAM row and
-       its register's setup, and the slice keeps 298 for its port register
-       and port buffer
+       uncertainty) the top takes 610 for the route across or around its
+       SRAM row and its register's setup, and the slice keeps 298 for its
+       port register and port buffer
    * - ``rst_n``
      - 300
      -
@@ -753,16 +715,36 @@ resets keep their bound.
 The slice has 458 ps from a west pin to its S0 register and 298 ps from its
 port registers to the east pins. In ``shift`` every slice port gets 2,000 ps.
 
+
 Scan
 ----
 
 After the floorplan every DFFHQNxN is replaced by the SDFHxN of the same
 threshold voltage, by an odb script. ASAP7's scan flip-flop has only QN, so
 the chains invert. After the first global placement the flip-flops are
-stitched into four chains in vertical bands from west to east; each chain
-runs down the west half of its band and back up its east half, so it starts
-and ends near its ports on the north edge. In run L13 the four chains hold
-2,126, 2,126, 2,126 and 2,125 of the 8,503 flip-flops. The slice has no
+stitched into four chains in bands of rows from north to south
+(``level_scan_bands rows``). Each chain first takes the flip-flop nearest its
+``scan_in`` pin as its head and the one nearest its ``scan_out`` pin as its
+tail, then runs west along the north half of its band and back east along its
+south half. The ports' paths inside the slice are then short, since the scan
+pins stand at the east end of the north edge.
+
+.. list-table:: Chains of run L21
+   :header-rows: 1
+
+   * - Chain
+     - Flip-flops
+   * - 0, 1, 2
+     - 2,126 each
+   * - 3
+     - 2,125
+
+With chains that only ended at the east edge, the clock-to-output arc of a
+``scan_out`` pin in the slice's slow timing view was 416 ps (run L20). Ending
+each chain at the flip-flop nearest its pin took it to 338 ps (run L21), which
+the top's scan paths need within their half-cycle budget. The slice has no
 synchronizer, so no chain can end on one. ``scan_en`` is constant in the
 flow's functional constraints, so a fanout limit of 24 gives it its buffer
-tree for shift.
+tree for shift. The project's scan shift simulation in ``make signoff`` passed
+through all four chains of the final netlist (8,503 flip-flops) in the run
+from the clean clone of fafd890.
