@@ -6,11 +6,10 @@ inside it. These notes give what the SoC team needs to place, clock, reset,
 supply and test it. Ports and registers are specified in the Interface
 document, and the behaviour behind them in the specification.
 
-The figures come from the layouts of runs L17 (slice) and top 11 and from
-their whole sign-off runs on a clean clone (``runs/signoff_clean_build.rst``
-and ``runs/signoff.csv``). Where a figure comes from another run, that run is
-named. The outline, the pin spans, the supply straps, the clock arrivals, the
-drop and the power will change with the floorplan that closes the design.
+The figures come from the closing layouts, run L21 of the slice and run top 16
+of the top, and from the whole sign-off run of both levels from a clean clone
+of commit fafd890 (``make signoff``). Where a figure comes from another run,
+that run is named.
 
 Outline
 -------
@@ -21,8 +20,8 @@ Outline
    * - Item
      - Value
    * - die, ``mmu_top``
-     - 374.22 by 321.84 um, lower-left corner at (0, 0), LEF ``SIZE`` and
-       ``FOREIGN mmu_top 0 0``, no ``ORIGIN`` offset
+     - 336.10 by 264.60 um (88,931 um2), lower-left corner at (0, 0), LEF
+       ``SIZE`` and ``FOREIGN mmu_top 0 0``, no ``ORIGIN`` offset
    * - core
      - inset 1.08 um on every side
    * - signal layers
@@ -34,13 +33,13 @@ Outline
    * - orientation
      - built as R0 (N); the pin plan below assumes it
 
-The die is the one of layout top 11, measured on its final DEF and its LEF
-view.
+The die is measured on the final DEF of layout top 16 and is the one that
+sign-off's size and goals checks read.
 
 Pin plan
 --------
 
-The spans are measured on the final DEF of layout top 11, in um from the
+The spans are measured on the final DEF of layout top 16, in um from the
 die's lower edge for the west and east edges and from its west edge for the
 north edge.
 
@@ -55,38 +54,38 @@ north edge.
    * - west
      - ``s0_axi_*``
      - 682
-     - M4 395, M6 287
-     - 250.5 to 318.9
+     - M4 388, M6 294
+     - 200.7 to 262.3
    * - west
      - ``s1_axi_*``
      - 682
-     - M4 395, M6 287
-     - 167.7 to 236.2
+     - M4 388, M6 294
+     - 134.5 to 196.0
    * - west
      - ``s2_axi_*``
      - 682
-     - M4 395, M6 287
-     - 85.0 to 153.4
+     - M4 388, M6 294
+     - 68.3 to 129.8
    * - west
      - ``s3_axi_*``
      - 682
-     - M4 395, M6 287
-     - 2.2 to 70.7
+     - M4 388, M6 294
+     - 2.2 to 63.8
    * - east
      - ``m0_axi_*``
      - 670
      - M4 382, M6 288
-     - 281.7 to 320.2
+     - 224.5 to 263.0
    * - east
      - ``m1_axi_*``
      - 670
-     - M4 380, M6 290
-     - 243.1 to 281.6
+     - M4 382, M6 288
+     - 144.4 to 201.1
    * - east
      - ``m2_axi_*``
      - 670
-     - M4 381, M6 289
-     - 40.2 to 78.7
+     - M4 383, M6 287
+     - 78.2 to 134.9
    * - east
      - ``m3_axi_*``
      - 670
@@ -96,25 +95,27 @@ north edge.
      - ``scan_in[19:0]``, ``scan_out[19:0]``
      - 40
      - M5 21, M7 19
-     - 85.4 to 105.4
+     - 206.5 to 216.5
    * - north
-     - ``clk_div_phase``, ``scan_en``, ``clk``, ``test_mode``,
-       ``rst_ctl_n``, ``rst_n``
+     - ``clk_div_phase``, ``test_mode``, ``scan_en``, ``rst_n``, ``clk``,
+       ``rst_ctl_n``
      - 6
-     - M5, ``clk_div_phase`` on M7
-     - 191.9 to 215.2 (``clk`` at 201.2)
+     - M5, ``rst_n`` and ``scan_en`` on M7
+     - 207.6 to 216.4 (``clk`` at 216.3)
    * - north
      - ``ctl_axi_*``, ``ctl_irq``
      - 107
-     - M5 61, M7 46
-     - 221.2 to 349.0
+     - M5 66, M7 41
+     - 217.2 to 331.8
 
 No pin stands on the south edge. The cluster ports are in cluster order from
 north to south, each at the height of the slice that serves it. The fabric
-ports are in the same order, ports 0 and 1 packed down from the north corner
-and ports 2 and 3 up from the south corner, so that nothing is placed
-opposite the table SRAM row. Within a fabric port the channels run R, W, B,
-AW, AR from north to south.
+ports are in the same order. Ports 1 and 2 stand opposite their slices, across
+the table SRAM row, each spread over 56.7 um, while port 0 is packed down from
+the north corner and port 3 up from the south corner. Within a fabric port
+the channels run R, W, B, AW, AR from north to south. The scan, clock, reset
+and test pins are interleaved in the 10 um of the north edge between the
+slice column and the SRAM row.
 
 Clocks
 ------
@@ -148,7 +149,7 @@ and the MMU therefore share one phase, and paths between ``clk`` and
 
 Port budgets count from the mean clock arrival at the MMU's own registers,
 so the SoC should treat the block as a clock sink with that insertion delay.
-The arrivals below are the flow's extraction of layout top 11
+The arrivals below are the flow's extraction of layout top 16
 (``final/clock_tree.txt`` of the top's build), measured from the ``clk``
 pin.
 
@@ -160,21 +161,22 @@ pin.
      - FF (ps)
      - TT (ps)
    * - the top's registers, mean
-     - 367.5
-     - 228.5
-     - 279.0
+     - 383.7
+     - 230.7
+     - 286.3
    * - slice ``clk`` pins, driven early by the slices' own insertion delay
-     - 179.4 to 186.7
-     - 115.5 to 120.5
-     - 138.6 to 143.8
+     - 150.5 to 165.0
+     - 94.5 to 102.0
+     - 114.5 to 124.7
    * - table SRAM clock pins
-     - 391.4 to 410.8
-     - 240.4 to 250.2
-     - 295.2 to 308.6
+     - 399.2 to 431.5
+     - 239.4 to 255.1
+     - 297.5 to 319.0
 
-Sign-off run 5 of the top put the skew of the port registers at 21.3 ps at SS
-against its limit of 46.9 ps, and the clock slew at 26.4 ps at TT against
-60 ps.
+Sign-off of layout top 16 puts the mean register arrival at 388.4 ps at SS,
+239.2 ps at FF and 293.4 ps at TT, the port registers within 25.5 ps of that
+mean at SS against a limit of 46.9 ps, and the worst clock slew at 35.8 ps at
+TT against 60 ps.
 
 Resets
 ------
@@ -263,43 +265,48 @@ block, from the mean register clock arrival above, and every minimum delay is
      - held inactive by the tester
      -
 
-Sign-off run 5 of the top met these budgets at every corner in both modes,
-with a worst setup slack of +13.4 ps at SS and a worst hold slack of
-+11.4 ps at FF over all paths. The project's flat timing of the same
-netlists, which reads through the slices' netlists, gave +25.6 ps of setup
-out of the slices and +3.8 ps of hold into them.
+The sign-off run of layout top 16 met these budgets at every corner in both
+modes, with a worst setup slack of +20.9 ps at SS and a worst hold slack of
++13.7 ps at FF over all paths. The project's flat timing of the same
+netlists, which reads through the slices' netlists with their own
+parasitics, gave +21.5 ps of setup into the slices and +29.3 ps out of them at
+SS, and +22.4 ps of hold into them and +49.2 ps out of them at FF.
 
 Supply
 ------
 
 The supply pins are the M9 straps of the block, vertical, 1.6 um wide and
-from y = 1.071 to 320.769 um: 34 VDD straps at x = 9.68 to 366.08 um and 35
-VSS straps at x = 4.28 to 371.48 um, each net at a pitch of 10.8 um and the
-two nets 5.4 um apart. M8 carries a mesh of the same pitch across. The SoC
-must feed both nets on M9 at every strap or on a grid no coarser than the
-one that the drop analysis assumed.
+from y = 1.071 to 263.529 um: 31 VDD straps centred at x = 10.48 to 334.48 um
+and 31 VSS straps centred at x = 5.08 to 329.08 um, each net at a pitch of
+10.8 um and the two nets 5.4 um apart (final DEF of layout top 16). M8 carries
+a mesh of the same pitch across. The SoC must feed both nets on M9 at every
+strap or on a grid no coarser than the one that the drop analysis assumed.
 
-.. list-table:: Feed points assumed by the drop analyses
+.. list-table:: Static drop of layouts L21 and top 16, with the feed points
+   assumed
    :header-rows: 1
 
    * - Analysis
      - Feed
      - Drop, VDD and VSS
-   * - sign-off, run 5 of the top and the slice's run on the clean build
-     - every M9 strap of the block along its whole length
-     - top 1.30% and 1.26%, slice 0.50% and 0.48%
-   * - the flow's own (``make power-top``), layout top 9
-     - 72 points a net, at every fourth crossing of the M8 and M9 straps of
+   * - sign-off of both levels, clean clone of fafd890
+     - every M9 strap of the top and every M6 pin shape of the slice, along
+       its whole length
+     - top 1.28% and 1.86%, slice 0.62% and 0.62%
+   * - the flow's own (``make power-top``), layout top 16
+     - 48 points a net, at every fourth crossing of the M8 and M9 straps of
        that net, a grid of 43.2 um that stands for a bump array of that
        pitch
-     - 0.73% and 0.59% (top)
+     - 1.21% and 1.26% (top)
 
 The specification allows 3% of the supply per rail. The levels' drops add,
 so the limit is shared: 1.0% for a slice and 2.0% for the top. With the
-sign-off figures above the two levels together drop 1.80% on VDD and 1.73%
-on VSS. Both analyses run at the typical corner (0.70 V) and take each
-256x34 SRAM at 3 mW and each 2048x39 SRAM at 8 mW, the specification's
-figures, since the kit gives no power for them.
+sign-off figures above the two levels together drop 1.91% on VDD and 2.48%
+on VSS (the project's targets check). The top's worst VSS point at sign-off is
+the node near the middle of ``u_slice3`` at which the check draws the
+slice's whole current. Both analyses run at the typical corner (0.70 V) and
+take each 256x34 SRAM at 3 mW and each 2048x39 SRAM at 8 mW, the
+specification's figures, since the kit gives no power for them.
 
 Scan
 ----
@@ -308,7 +315,7 @@ The block has 20 inverting scan chains on ``clk``, since ASAP7's scan
 flip-flop has only a QN output. Chain N runs from ``scan_in[N]`` to
 ``scan_out[N]``.
 
-.. list-table:: Chains of layouts L17 and top 11
+.. list-table:: Chains of layouts L21 and top 16
    :header-rows: 1
 
    * - Chains
@@ -331,7 +338,7 @@ synchronizer registers and the two divider phase registers are the only
 flip-flops off the chains. The longest chain takes 2,126 shift cycles. In
 ``func`` both ``test_mode`` and ``scan_en`` must be held at 0. The project's
 scan shift simulation passed through all 20 chains on the final netlists
-(38,153 flip-flops, ``runs/signoff_clean_build.rst``).
+(38,153 flip-flops) in ``make signoff`` from the clean clone of fafd890.
 
 Power
 -----
@@ -344,10 +351,10 @@ Power
      - Run
    * - ``mmu_slice``, one instance
      - 37.3
-     - the slice's sign-off run on the clean build
+     - sign-off of run L21 from the clean clone of fafd890
    * - ``mmu_top``, the four slices and the table SRAMs included
-     - 216.9
-     - sign-off run 5 of the top
+     - 216.3
+     - sign-off of run top 16 from the same clone
 
 Sign-off simulates the bench's workload run (``+test=workload``) on the final
 netlist with its extracted parasitics, at the signed-off period, and counts
@@ -391,7 +398,10 @@ into ``build/flow/LEVEL/views/``, the slice's first, since the top is built
 on them. ``mmu_top`` is the block to integrate, and the slice's views serve
 to read the top's netlist in full. ``make check-views-lef`` holds each
 level's LEF to its final DEF (outline, and every pin's direction, layers and
-shapes).
+shapes). In the sign-off run from the clean clone of fafd890 it passed for the
+slice (1,588 of 1,588 pins, with the supply pins) and failed for the top,
+whose views that run did not build. From commit 35831cf on, ``make signoff``
+builds the hand-off views before its own checks.
 
 .. list-table::
    :header-rows: 1
@@ -431,9 +441,12 @@ estimate at the slow and fast corners. The timing views and SPEF files come
 from the same extraction as sign-off's timing (the open extractor, the kit's
 rule file and the platform's via values). Read on the same constraints, the
 top's boundary on the slices' views and flat timing through their netlists
-differ by at most 0.6 ps on the worst path of each boundary group, setup at
-SS and hold at FF (``runs/top_09_boundary_views.rst``, provisional layouts).
-``make check-flat`` fails where they differ by more than 5 ps.
+differ by at most 4.7 ps on the worst path of each boundary group, setup at
+SS and hold at FF: setup into the slices reads +16.4 ps on the views and
++21.1 ps flat, setup out of them +16.4 and +16.9 ps, hold into them +16.0 ps
+on both, and hold out of them +49.4 and +49.2 ps (``make check-flat`` in the
+sign-off run from the clean clone of fafd890). ``make check-flat`` fails where
+they differ by more than 5 ps.
 
 Every port budget in the SDC counts from a reference register of the block
 (``-reference_pin``), named in the written files. Timers differ in which
