@@ -5,7 +5,7 @@ The second attempt narrows the east part. The channels of slices 1 and 2 cross
 the SRAM row on M6 straight to east pins opposite their slices, so only the
 channels of slices 0 and 3 use the strips, and the columns beside the row keep
 only what they hold. The plan is described in the top's physical plan, section
-Outline at the 52% target. Its settings are in
+Die (it began as a section of its own, Outline at the 52% target). Its settings are in
 ``attempts/top_13_row_crossing.patch``, against commit 38ee60b. It was built
 before the independent review of that section (review round 3 in the design
 review), whose findings are entered there.

@@ -29,7 +29,7 @@ set level_east_column 3.0
 set level_row_place middle
 # slices whose master channels cross the SRAM row on M6, straight to their east pins
 set level_row_crossing {1 2}
-# wires a um that cross the row on M6: 12.5 tracks less the router's cut
+# wires a um that a crossing port's pins take on the east edge, about what 670 wires need of M6 over the row
 set level_row_crossing_density 11.8
 
 # the handshake gates between a crossing port's ready pin and its slice's ready pin go to the west column at the
@@ -127,7 +127,6 @@ proc read_file_words {path} {
 
 # route: repair on global routes, and the fit of their estimates against extraction on the latest endpoints
 set level_route_setup_margin 0
-set level_ready_outputs {m*_axi_rready m*_axi_bready s*_axi_arready s*_axi_awready s*_axi_wready}
 set level_route_hold_margin 10
 set level_eco_setup_margin 12
 set level_fit_endpoints 2000
