@@ -221,8 +221,8 @@ level: it routes the final database globally again, times the 2,000 endpoints
 with the least extracted setup slack at SS on the estimates, once with the
 platform's values and once with the fitted ones, and compares them with the
 extracted slack. The records are ``runs/slice_correlation.rst`` and
-``runs/top_correlation.rst``. They have not been made again on the closing
-layouts, and give the build of runs L17 and top 11 (provisional records):
+``runs/top_correlation.rst``, made from the build of the release run of
+commit 35831cf (runs L21 and top 16):
 
 .. list-table::
    :header-rows: 1
@@ -232,20 +232,20 @@ layouts, and give the build of runs L17 and top 11 (provisional records):
      - Within 30 ps, fitted values
      - Mean and spread, fitted (ps)
    * - ``mmu_slice``
-     - 90.6%
-     - 99.8%
-     - -3.6, 6.8
+     - 84.3%
+     - 99.0%
+     - -6.5, 8.2
    * - ``mmu_top``
-     - 76.2%
-     - 98.1%
-     - +5.0, 10.9
+     - 66.4%
+     - 63.5%
+     - -4.5, 29.4
 
-The target is 95%. On the closing layouts the project's targets check reads
-the same comparison from each level's final stage: 99.0% of the slice's
-endpoints within 30 ps (run L21) and 81.1% of the top's (run top 16), on a copy
-of the build of fafd890. The top misses the target because the tree's global
-routes run far longer than its drawn wires, and its physical plan gives the
-figures.
+The target is 95%. The project's targets check reads the flow's own
+comparison from each level's final stage, the global route of the route stage
+against the extraction of the same netlist after detailed routing: 99.0% of
+the slice's endpoints within 30 ps and 81.1% of the top's. The top misses the
+target because the tree's global routes run far longer than its drawn wires,
+and its physical plan gives the figures.
 
 Stage margins
 ~~~~~~~~~~~~~
