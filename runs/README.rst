@@ -578,7 +578,7 @@ stock classes in the runs that it judged.
    * - top 16
      - chains end beside their ports (slice L21), port buffers kept, scan
        enable repaired for slew, M6 pairs in the west column; sign-off from
-       a fresh clone of fafd890
+       fresh clones of fafd890 (recorded) and 35831cf (release run)
      - sign-off, PASS
      - 30,879
      - 3,747.9

@@ -104,6 +104,21 @@ found 32 enable pins over the limit, up to 384 ps, where the flow's own
 extraction found 10, so the ECO stage repairs them again with a wider margin
 (fafd890); that run was stopped once the top's other checks had passed.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of 35831cf (the
+record above, and make signoff building the views before the own checks)
+took 42.5 minutes with 8 threads and gave the same figures::
+
+    SIGNOFF PASS mmu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mmu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    LEF PINS PASS mmu_slice
+    LEF PINS PASS mmu_top
+    PASS  rc_fit mmu_slice         1,980 of 2,000 worst endpoints within 30 ps (99.0 %), at least 95 %
+    FAIL  rc_fit mmu_top           1,622 of 2,000 worst endpoints within 30 ps (81.1 %), at least 95 %
+    check-own: failed: check-targets check-margins
+
 Stage margins
 -------------
 

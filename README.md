@@ -13,13 +13,13 @@ ASAP7 for 1,066 MHz (938 ps) at the slow corner.
 
 **Status: both levels give SIGNOFF PASS at the specification's outline, and
 the design is not signed off.** `make signoff SIGNOFF_ARGS=--release` on a
-fresh clone of commit 35831cf (section Release 1.0) built both levels to GDS
-and views, and sign-off passed every check of both levels with the record
-compared. The project's own checks pass the flat timing, scan, reset and
-outline targets, and miss the top's RC fit (81.1% against 95%) and three stage
-margins, so the job is not done. The layouts and checks are those of the
-current commit; commits after 35831cf change documents, records and comments
-only.
+fresh clone of commit 35831cf built both levels to GDS and views, and sign-off
+passed every check of both levels with the record compared (section Release
+1.0). The project's own checks pass flat timing, scan shift, the four-state
+reset, the views' LEF and the outline targets, and miss the top's RC fit
+(81.1% against 95%) and three stage margins, so the job is not done. Commits
+after 35831cf change documents, records, comments and one setting that no
+flow step reads.
 
 ## Targets
 
@@ -105,6 +105,34 @@ to 14) are in the runs table.
 The wire fit and the three margins are listed in `signoff/pending` with their
 figures, and `make signoff` ends with an error in the project's own checks
 there, while both levels give SIGNOFF PASS.
+
+## Release 1.0
+
+Release 1.0 is commit 35831cf. On a fresh clone of it, with an empty build
+folder, `make signoff SIGNOFF_ARGS=--release` ran in 42.5 minutes with 8
+threads:
+
+    SIGNOFF PASS mmu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mmu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    flat timing at final: pass
+    LEF views: pass
+    FAIL  rc_fit mmu_top           1,622 of 2,000 worst endpoints within 30 ps (81.1 %), at least 95 %
+    STAGE MARGINS FAIL: 3 stages
+    check-own: failed: check-targets check-margins
+
+The figures equal those of the recording run on fafd890 (`runs/signoff.csv`,
+`runs/top_16_outline_signoff.rst`). On fresh clones, `make ci` passed its five
+steps in 26 minutes on five cores with an empty HOME, and `make model` passed
+both models in 5.7 minutes.
+
+The release is not signed off. What remains:
+
+| item | figure | cause |
+|---|---|---|
+| RC fit of the top | 81.1% within 30 ps against 95% (63.5% on a fresh global route of the final netlist) | the tree's global routes run 36 to 39% longer than its drawn wires, mostly on M2 and M3, so the global-route estimate puts the registers 66 to 80 ps late |
+| slice placement margin | 35 ps against a loss of 39.3 ps (0.89 times) | the loss moved between 34 and 39 ps over the last builds, and a margin of 45 ps moved the tree's loss out of its window |
+| top tree margin | 6 ps against a loss of 102.6 ps | the loss is mostly the tree's global-route estimate, as for the RC fit |
+| top ECO margin | 12 ps where sign-off gains 0.9 ps | the rule asks 0, which changes the signed-off layout |
 
 ## Documents
 
