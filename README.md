@@ -25,7 +25,9 @@ flow step reads.
 
 Figures come from the runs named in the last column, which are described in
 `runs/README.rst`. "Release run" is `make signoff SIGNOFF_ARGS=--release` on a
-fresh clone of the release commit (section Release 1.0).
+fresh clone of the release commit (section Release 1.0). The SRAMs have
+typical-only timing views, so the slack, power and drop figures of paths and
+loads that touch them are estimates, as sign-off notes.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
