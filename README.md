@@ -170,4 +170,4 @@ models (installed by `make model` from Debian's package when missing).
                      # SPEF per corner, SDC per mode)
 
 The test command is `make ci`. A whole `make signoff` takes about 55 minutes
-with 8 threads, and CI about 26 minutes on five cores.
+with 8 threads, and CI 9.3 minutes on 15 cores (26 minutes on five).
