@@ -16,10 +16,11 @@ stitch_scan_chains $level_scan_first_chain $level_scan_chains [expr {[info exist
 estimate_parasitics -placement
 report_stage place_global
 
-# port buffers, electrical repair, then setup
 if {![info exists level_repair_options]} {
     set level_repair_options {}
 }
+
+# port buffers, electrical repair, then setup
 # scan_en and test_mode are constant in func, so only a fanout limit gets them a buffer tree for shift
 buffer_ports -inputs -outputs
 set_max_fanout $level_max_fanout [current_design]

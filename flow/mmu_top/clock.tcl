@@ -101,7 +101,7 @@ set insertion_file [file dirname $slice_views]/final/final.insertion.txt
 if {![file exists $insertion_file]} {
     error "no insertion delay of the slice in $insertion_file"
 }
-set slice_insertion [dict get [read_file_words $insertion_file] slow]
+set slice_insertion [dict get [join [read_list $insertion_file]] slow]
 set register_mean [mean_clock_arrival clk slow]
 if {![string is double -strict $register_mean] || $register_mean <= $slice_insertion} {
     error "the registers' mean clock arrival '$register_mean' ps is not above the slice's insertion delay of $slice_insertion ps"

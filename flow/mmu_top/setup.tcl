@@ -107,8 +107,8 @@ set level_clock_root BUFx12f_ASAP7_75t_L
 set level_clock_max_skew 25
 set level_clock_cluster_size 24
 set level_clock_cluster_diameter 40
-# the tree is priced with M5's values, and its global routes on M2 and M3 ran twice the length of its drawn wires,
-# which put the registers' mean arrival 80 ps late on the global routes, so its wires are routed on M4 and M5
+# the tree is priced with M5's values and routed on M4 and M5 as in the slice; its global routes still run 36 to 39%
+# longer than its drawn wires, mostly in the pin access on M2 and M3, and read the registers 66 to 80 ps late
 set level_clock_layers M4-M5
 set level_clock_setup_margin 6
 set level_clock_hold_margin 15
@@ -118,12 +118,6 @@ set level_constant_net_length 80
 set level_slice_pin_tolerance 6
 set level_slice_pin_buffers 3
 set level_slice_pin_buffer BUFx4f_ASAP7_75t_L
-proc read_file_words {path} {
-    set file [open $path]
-    set words [read $file]
-    close $file
-    return $words
-}
 
 # route: repair on global routes, and the fit of their estimates against extraction on the latest endpoints
 set level_route_setup_margin 0
