@@ -18,8 +18,10 @@ passed every check of both levels with the record compared (section Release
 1.0). The project's own checks pass flat timing, scan shift, the four-state
 reset, the views' LEF and the outline targets, and miss the top's RC fit
 (81.1% against 95%) and three stage margins, so the job is not done. Commits
-after 35831cf change documents, records, comments and one setting that no
-flow step reads.
+after 35831cf change documents, records, comments, one setting that no flow
+step reads and one file reader; a fresh clone of 67dbf35 rebuilt both levels
+with final DEFs, netlists and the slice's views byte-identical to the release
+run's.
 
 ## Targets
 
