@@ -49,3 +49,46 @@ correlation-records-bad:
 	  if [ $$status -eq 0 ]; then echo "correlation-records-bad: the generator passed a bad input"; exit 1; fi; \
 	  grep -q "is not a number" $(BUILD)/records_bad/record.log || { echo "correlation-records-bad: the generator missed the bad slack"; exit 1; }; \
 	  echo "correlation-records-bad: failed as expected"
+
+# cells by class at synthesis and after every layout stage of both levels
+.PHONY: cell-records cell-records-bad
+
+CELL_STAGES_mmu_slice := synth floorplan place clock groute final
+CELL_STAGES_mmu_top := synth floorplan place cts route eco final
+CELL_FILES = $(foreach level,mmu_slice mmu_top,$(foreach stage,$(CELL_STAGES_$(level)),$(FLOW_BUILD)/$(level)/$(stage)/cell_classes.txt))
+
+# a stage's netlist or database is read as it stands, never rebuilt here: the stamp follows its content
+# and fails where the stage has not run
+$(FLOW_BUILD)/%/cell_classes.stamp: FORCE
+	@input=$(FLOW_BUILD)/$*/$(if $(filter synth,$(notdir $*)),netlist.v,$(notdir $*).odb); \
+	  test -s $$input || { echo "$$input is missing: run the flow of $(patsubst %/,%,$(dir $*)) to its $(notdir $*) stage first"; exit 1; }; \
+	  sum=$$(sha256sum < $$input | cut -d' ' -f1); \
+	  if [ "$$sum" != "$$(cat $@ 2>/dev/null)" ]; then echo $$sum > $@; echo "$@ changed"; fi
+
+.PRECIOUS: $(FLOW_BUILD)/%/cell_classes.stamp
+
+# every stage after synthesis compares its masters with the list that the synthesis run writes
+$(FLOW_BUILD)/%/cell_classes.txt: $(FLOW_BUILD)/%/cell_classes.stamp flow/lib/cell_classes.tcl \
+  $$(if $$(filter-out synth,$$(notdir $$*)),$$(FLOW_BUILD)/$$(dir $$*)synth/cell_classes.txt)
+	cd $(CURDIR) && FLOW_LEVEL=$(patsubst %/,%,$(dir $*)) FLOW_STAGE=$(notdir $*) FLOW_BUILD=$(FLOW_BUILD)/$(patsubst %/,%,$(dir $*)) \
+	  FLOW_LISTS=$(FLOW_LISTS) FLOW_THREADS=$(FLOW_THREADS) $(PNR_RUN) flow/lib/cell_classes.tcl > $(@D)/cell_classes.log 2>&1 \
+	  || { tail -20 $(@D)/cell_classes.log; rm -f $@; exit 1; }
+	@grep -h "^flow:" $(@D)/cell_classes.log
+
+cell-records: $(CELL_FILES) flow/lib/cell_record.py
+	python3 flow/lib/cell_record.py --build $(FLOW_BUILD) --slice-stages "$(CELL_STAGES_mmu_slice)" \
+	  --top-stages "$(CELL_STAGES_mmu_top)" --provisional "$(RECORD_PROVISIONAL)" $(if $(RECORD_COMMIT),--commit $(RECORD_COMMIT)) \
+	  --slice-out runs/slice_cells.rst --top-out runs/top_cells.rst
+
+# the classifier must fail on an instance that no rule knows
+cell-records-bad:
+	@mkdir -p $(BUILD)/records_bad
+	@FLOW_LEVEL=mmu_slice FLOW_STAGE=place FLOW_BUILD=$(BUILD)/records_bad FLOW_LISTS=$(FLOW_LISTS) FLOW_THREADS=1 \
+	  FLOW_CELLS_INPUT=tests/cases/cell_classes_bad.def FLOW_CELLS_SYNTHESIS=tests/cases/cell_classes_bad.masters \
+	  FLOW_CELLS_OUT=$(BUILD)/records_bad/cell_classes.txt $(PNR_RUN) flow/lib/cell_classes.tcl > $(BUILD)/records_bad/cell_classes.log 2>&1; \
+	  status=$$?; grep -h -E "^(flow|unclassified):|unclassified instances" $(BUILD)/records_bad/cell_classes.log; \
+	  if [ $$status -eq 0 ]; then echo "cell-records-bad: the classifier passed an unclassified instance"; exit 1; fi; \
+	  grep -q "^unclassified: spare_buffer_0 " $(BUILD)/records_bad/cell_classes.log \
+	    && grep -q "1 unclassified instances in place" $(BUILD)/records_bad/cell_classes.log \
+	    || { echo "cell-records-bad: the classifier failed without naming the unclassified instance"; exit 1; }; \
+	  echo "cell-records-bad: failed as expected"
