@@ -219,15 +219,16 @@ targets_arguments = --limits signoff/mmu_top.limits.toml \
   --slice-figures $(BUILD)/flow/mmu_slice/floorplan/floorplan.figures.txt \
   --top-figures $(BUILD)/flow/mmu_top/floorplan/floorplan.figures.txt \
   --top-def $(BUILD)/flow/mmu_top/floorplan/floorplan.def --slice-lef $(BUILD)/flow/mmu_slice/views/mmu_slice.lef \
-  --slice-correlation $(BUILD)/flow/mmu_slice/records --top-rc-fit $(BUILD)/flow/mmu_top/final/rc_fit.txt
+  --correlation $(BUILD)/flow/mmu_slice/records $(BUILD)/flow/mmu_top/records
 
-# sign-off does not make the slice's correlation slacks, so they are made here, and again only when the routed slice
-# changes; the top's final stage writes its own wire fit
+# sign-off does not make the correlation slacks, so they are made here, and again only when a routed level changes
 check-targets:
 	@mkdir -p $(CHECKS_BUILD)/targets
 	@if [ "$(TARGETS_BENCH_LOG)" = "$(CHECKS_BENCH_LOG)" ]; then $(MAKE) --no-print-directory check-bench-workload || true; fi
-	@$(MAKE) --no-print-directory $(FLOW_BUILD)/mmu_slice/records/slacks.done FLOW_THREADS=$(CHECKS_THREADS) \
-	  || rm -f $(FLOW_BUILD)/mmu_slice/records/slacks.done
+	@for level in mmu_slice mmu_top; do \
+	  $(MAKE) --no-print-directory $(FLOW_BUILD)/$$level/records/slacks.done FLOW_THREADS=$(CHECKS_THREADS) \
+	    || rm -f $(FLOW_BUILD)/$$level/records/slacks.done; \
+	done
 	@python3 checks/targets_check.py --bench-log "$(TARGETS_BENCH_LOG)" $(targets_arguments) | tee $(CHECKS_BUILD)/targets/targets.txt; \
 	exit $${PIPESTATUS[0]}
 
@@ -243,7 +244,7 @@ check-targets-bad:
 	  --reports tests/cases/targets_bad_slice_report.json tests/cases/targets_bad_top_report.json \
 	  --slice-figures tests/cases/targets_bad_slice.figures.txt --top-figures tests/cases/targets_bad_top.figures.txt \
 	  --top-def tests/cases/targets_bad_top.def --slice-lef tests/cases/targets_bad_slice.lef \
-	  --slice-correlation $(TARGETS_BAD_SLACKS)/under --top-rc-fit tests/cases/targets_bad_top_rc_fit.txt > $(CHECKS_BUILD)/targets/bad.txt; \
+	  --correlation $(TARGETS_BAD_SLACKS)/under $(TARGETS_BAD_SLACKS)/top_under > $(CHECKS_BUILD)/targets/bad.txt; \
 	$(call expected_failure,$(CHECKS_BUILD)/targets/bad.txt,"FAIL  hit_bytes_per_cycle" "FAIL  hit_latency" "FAIL  response_latency" \
 	  "FAIL  ir_drop_pct VDD" "FAIL  utilization mmu_slice" "FAIL  utilization mmu_top" "FAIL  channels" \
 	  "FAIL  rc_fit mmu_slice .* 1.880 of 2.000 worst endpoints within 30 ps (94.0 %)" \
@@ -252,10 +253,10 @@ check-targets-bad:
 	  --reports tests/cases/targets_bad_slice_report.json tests/cases/targets_bad_top_report.json \
 	  --slice-figures tests/cases/targets_bad_slice.figures.txt --top-figures tests/cases/targets_bad_top.figures.txt \
 	  --top-def tests/cases/targets_bad_top.def --slice-lef tests/cases/targets_bad_slice.lef \
-	  --slice-correlation $(TARGETS_BAD_SLACKS)/garbled --top-rc-fit tests/cases/targets_absent_rc_fit.txt > $(CHECKS_BUILD)/targets/absent.txt; \
+	  --correlation $(TARGETS_BAD_SLACKS)/garbled $(TARGETS_BAD_SLACKS)/absent > $(CHECKS_BUILD)/targets/absent.txt; \
 	$(call expected_failure,$(CHECKS_BUILD)/targets/absent.txt,"FAIL  bench figures .*targets_absent.log cannot be read" \
 	  "FAIL  rc_fit mmu_slice .*fitted.txt:1503: the slack 'n/a' is no number" \
-	  "FAIL  rc_fit mmu_top .*targets_absent_rc_fit.txt cannot be read",targets without a bench log or a top wire fit)
+	  "FAIL  rc_fit mmu_top .*absent/slacks.done is missing",targets without a bench log or the top's correlation slacks)
 
 # stage setup margins of both levels against the losses that the final build's stage reports and sign-off give
 .PHONY: check-margins check-margins-bad
@@ -309,3 +310,6 @@ check-views-lef-bad:
 	@python3 checks/lef_pins.py --macro mmu_slice --lef tests/cases/lef_pins_absent.lef --def tests/cases/lef_pins_bad.def \
 	  > $(VIEWS_CHECK_DIR)/absent.txt; \
 	$(call expected_failure,$(VIEWS_CHECK_DIR)/absent.txt,"FAIL mmu_slice: .*lef_pins_absent.lef",LEF views without an abstract)
+
+# the final netlists of both levels against the RTL, as CI proves the placed one
+OWN_CHECKS += equiv-final-slice equiv-final-top

@@ -226,24 +226,6 @@ def check_channels(top_def, slice_lef):
     judge("channels", narrowest[0] >= 0 and widest[0] <= CHANNEL_MAX_UM, f"{text} um, at most {CHANNEL_MAX_UM:g}", source)
 
 
-def top_rc_fit(path):
-    """Endpoints ranked, compared and within the window, from the top's final stage report."""
-    text = read_text(path)
-    ranked = re.search(r"^endpoints\s+(\d+) latest after extraction, (\d+) compared, (\d+) without a global-route slack$",
-                       text, re.M)
-    within = re.search(r"^within (\S+) ps\s+(\d+) \(", text, re.M)
-    if not ranked or not within:
-        raise Missing(f"{path} gives no endpoint count or no count within the window")
-    try:
-        window = float(within.group(1))
-    except ValueError:
-        raise Missing(f"{path}: the window '{within.group(1)}' is no number")
-    count, compared, missing = (int(group) for group in ranked.groups())
-    if compared + missing != count or int(within.group(2)) > compared:
-        raise Missing(f"{path}: the endpoint counts do not add up")
-    return count, int(within.group(2)), missing, window
-
-
 def path_slacks(path):
     """Setup slack of each endpoint, from a tab-separated path file of the correlation step."""
     lines = read_text(path).splitlines()
@@ -266,25 +248,27 @@ def path_slacks(path):
     return slacks
 
 
-def slice_rc_fit(directory):
-    """The same figures from the correlation step's extracted and fitted slacks."""
+def correlation_rc_fit(directory):
+    """Endpoints ranked, within the window and without an estimate, from the correlation step's extracted and fitted
+    slacks of one routed netlist."""
     done = os.path.join(directory, "slacks.done")
     if not os.path.exists(done):
         raise Missing(f"{done} is missing, so the correlation step did not end")
-    extracted = path_slacks(os.path.join(directory, "extracted.txt"))
-    estimated = path_slacks(os.path.join(directory, "fitted.txt"))
+    # the routed netlist that global route estimated, before any repair on extracted wires
+    extracted = path_slacks(os.path.join(directory, "route", "extracted.txt"))
+    estimated = path_slacks(os.path.join(directory, "route", "fitted.txt"))
     worst = sorted(extracted, key=extracted.get)[:RC_FIT_ENDPOINTS]
     compared = [endpoint for endpoint in worst if endpoint in estimated]
     within = sum(1 for endpoint in compared if abs(estimated[endpoint] - extracted[endpoint]) <= RC_FIT_WINDOW_PS)
     return len(worst), within, len(worst) - len(compared), RC_FIT_WINDOW_PS
 
 
-def check_rc_fit(slice_directory, top_report):
+def check_rc_fit(directories):
     """Global-route slack against extracted slack at SS on the worst setup endpoints of each level."""
-    for level, source, reader in (("mmu_slice", slice_directory, slice_rc_fit), ("mmu_top", top_report, top_rc_fit)):
+    for level, source in zip(("mmu_slice", "mmu_top"), directories):
         name = f"rc_fit {level}"
         try:
-            ranked, within, missing, window = reader(source)
+            ranked, within, missing, window = correlation_rc_fit(source)
         except Missing as error:
             judge(name, False, str(error), source)
             continue
@@ -311,15 +295,15 @@ def main():
     parser.add_argument("--top-figures", required=True, help="figures of the top's floorplan stage")
     parser.add_argument("--top-def", required=True, help="the top's floorplan DEF")
     parser.add_argument("--slice-lef", required=True, help="the slice's abstract")
-    parser.add_argument("--slice-correlation", required=True, help="the slice's correlation slacks folder")
-    parser.add_argument("--top-rc-fit", required=True, help="the top's final stage report of the wire fit")
+    parser.add_argument("--correlation", nargs=2, required=True, metavar=("SLICE", "TOP"),
+                        help="correlation slacks folder of each level")
     args = parser.parse_args()
 
     check_bench(args.bench_log, args.limits)
     check_ir(args.reports)
     check_utilization(args.slice_figures, args.top_figures, args.top_def, args.slice_lef)
     check_channels(args.top_def, args.slice_lef)
-    check_rc_fit(args.slice_correlation, args.top_rc_fit)
+    check_rc_fit(args.correlation)
 
     failed = results.count(False)
     print(f"targets: {results.count(True)} passed, {failed} failed")

@@ -45,7 +45,7 @@ synth-slice: $(FLOW_BUILD)/mmu_slice/synth/netlist.v
 synth-top: $(FLOW_BUILD)/mmu_top/synth/netlist.v
 
 # layout stages: each reads the previous stage's database and writes its own
-STAGE_SCRIPTS = flow/lib/setup.tcl flow/lib/report.tcl flow/lib/scan.tcl flow/lib/clock_pins.tcl $(wildcard flow/$(1)/*.tcl)
+STAGE_SCRIPTS = flow/lib/setup.tcl flow/lib/report.tcl flow/lib/rc_fit.tcl flow/lib/scan.tcl flow/lib/clock_pins.tcl $(wildcard flow/$(1)/*.tcl)
 
 define run_stage
 	@mkdir -p $(@D)
@@ -100,7 +100,7 @@ $(FLOW_BUILD)/%/correlate/fit.tcl: $(FLOW_BUILD)/%/final/final.odb flow/lib/corr
 	  grep -h "^flow:" $(@D)/$$label.log; \
 	  if [ $$label = before ]; then \
 	    python3 flow/lib/rc_fit.py --layers $(FIT_LAYERS_$*) --lengths $(@D)/wire_lengths.txt --spef $(@D)/extracted_before.spef \
-	      --clock-nets $(@D)/clock_nets.txt --out $@.new > $(@D)/fit.log || { cat $(@D)/fit.log; exit 1; }; \
+	      --clock-nets $(@D)/clock_nets.txt --placement-nets $(@D)/placement_estimate_nets.txt --out $@.new > $(@D)/fit.log || { cat $(@D)/fit.log; exit 1; }; \
 	    cat $(@D)/fit.log; \
 	  fi; \
 	done

@@ -6,32 +6,39 @@ RECORD_PROVISIONAL ?=
 # the commit of the build's sources, where it is not the checkout's
 RECORD_COMMIT ?=
 
-# the routed database and its SPEF are read as they stand, never rebuilt here: the stamp follows their content
+# the routed databases and their SPEF files are read as they stand, never rebuilt here: the stamp follows their content
 # and fails where the level's final stage has not run
+RECORD_FILES_mmu_slice = final/route.odb final/route.spef final/final.odb final/final.spef
+RECORD_FILES_mmu_top = route/route.odb eco/route.spef final/final.odb final/final.spef
+
 $(FLOW_BUILD)/%/records/final.stamp: FORCE
 	@mkdir -p $(@D)
-	@for file in $(FLOW_BUILD)/$*/final/final.odb $(FLOW_BUILD)/$*/final/final.spef; do \
+	@for file in $(addprefix $(FLOW_BUILD)/$*/,$(RECORD_FILES_$*)); do \
 	  test -s $$file || { echo "$$file is missing: run the flow of $* to its final stage first"; exit 1; }; \
 	done
-	@sum=$$(cat $(FLOW_BUILD)/$*/final/final.odb $(FLOW_BUILD)/$*/final/final.spef flow/$*/setup.tcl | sha256sum | cut -d' ' -f1); \
+	@sum=$$(cat $(addprefix $(FLOW_BUILD)/$*/,$(RECORD_FILES_$*)) flow/$*/setup.tcl flow/lib/setup.tcl | sha256sum | cut -d' ' -f1); \
 	  if [ "$$sum" != "$$(cat $@ 2>/dev/null)" ]; then echo $$sum > $@; echo "$@ changed"; fi
 
 .PRECIOUS: $(FLOW_BUILD)/%/records/final.stamp
 
-# global-route slack with the platform's and the fitted wire values, and extracted slack, of the same endpoints
-$(FLOW_BUILD)/%/records/slacks.done: $(FLOW_BUILD)/%/records/final.stamp flow/lib/correlation_slacks.tcl
+# global-route slack with the platform's and the fitted wire values, and extracted slack, of the same endpoints: on the
+# routed netlist that global route saw (the target's reading), and on the final netlist
+$(FLOW_BUILD)/%/records/slacks.done: $(FLOW_BUILD)/%/records/final.stamp flow/lib/correlation_slacks.tcl flow/lib/setup.tcl
 	rm -f $@
-	cd $(CURDIR) && FLOW_LEVEL=$* FLOW_STAGE=records FLOW_BUILD=$(FLOW_BUILD)/$* FLOW_LISTS=$(FLOW_LISTS) FLOW_THREADS=$(FLOW_THREADS) \
-	  FLOW_RECORD_ENDPOINTS=$(RECORD_ENDPOINTS) $(PNR_RUN) flow/lib/correlation_slacks.tcl > $(@D)/slacks.log 2>&1 \
-	  || { tail -20 $(@D)/slacks.log; exit 1; }
-	@grep -h "^flow:" $(@D)/slacks.log
+	for netlist in route final; do \
+	  cd $(CURDIR) && FLOW_LEVEL=$* FLOW_STAGE=records FLOW_BUILD=$(FLOW_BUILD)/$* FLOW_LISTS=$(FLOW_LISTS) FLOW_THREADS=$(FLOW_THREADS) \
+	    FLOW_RECORD_ENDPOINTS=$(RECORD_ENDPOINTS) FLOW_RECORD_NETLIST=$$netlist $(PNR_RUN) flow/lib/correlation_slacks.tcl \
+	    > $(@D)/slacks_$$netlist.log 2>&1 || { tail -20 $(@D)/slacks_$$netlist.log; exit 1; }; \
+	  grep -h "^flow:" $(@D)/slacks_$$netlist.log; \
+	done
 	touch $@
 
 correlation-slacks: $(FLOW_BUILD)/mmu_slice/records/slacks.done $(FLOW_BUILD)/mmu_top/records/slacks.done
 
 # one record per level in runs/
 define correlation_record
-	python3 flow/lib/correlation_record.py --level $(1) --slacks $(FLOW_BUILD)/$(1)/records --build $(FLOW_BUILD) \
+	python3 flow/lib/correlation_record.py --level $(1) --slacks $(FLOW_BUILD)/$(1)/records/route \
+	  --final-slacks $(FLOW_BUILD)/$(1)/records/final --build $(FLOW_BUILD) \
 	  --endpoints $(RECORD_ENDPOINTS) --provisional "$(RECORD_PROVISIONAL)" \
 	  $(if $(RECORD_COMMIT),--commit $(RECORD_COMMIT)) --out runs/$(2)_correlation.rst
 endef
@@ -43,7 +50,8 @@ correlation-records: correlation-slacks
 # the generator must fail on a file that it cannot read
 correlation-records-bad:
 	@mkdir -p $(BUILD)/records_bad
-	@python3 flow/lib/correlation_record.py --level mmu_slice --slacks tests/cases/correlation_bad --build tests/cases/correlation_bad \
+	@python3 flow/lib/correlation_record.py --level mmu_slice --slacks tests/cases/correlation_bad \
+	  --final-slacks tests/cases/correlation_bad --build tests/cases/correlation_bad \
 	  --endpoints 4 --out $(BUILD)/records_bad/record.rst > $(BUILD)/records_bad/record.log 2>&1; \
 	  status=$$?; cat $(BUILD)/records_bad/record.log; \
 	  if [ $$status -eq 0 ]; then echo "correlation-records-bad: the generator passed a bad input"; exit 1; fi; \

@@ -67,19 +67,19 @@ $(TOP_BUILD)/cts/cts.odb: $(TOP_BUILD)/cts/inputs.stamp
 	$(call top_stage,cts,clock)
 
 # global and detailed route
-$(TOP_BUILD)/route/inputs.stamp: $(TOP_BUILD)/cts/cts.odb flow/mmu_top/route.tcl flow/mmu_top/rc_fit.tcl $(TOP_COMMON) FORCE
+$(TOP_BUILD)/route/inputs.stamp: $(TOP_BUILD)/cts/cts.odb flow/mmu_top/route.tcl flow/lib/rc_fit.tcl $(TOP_COMMON) FORCE
 	$(update_stamp)
 $(TOP_BUILD)/route/route.odb: $(TOP_BUILD)/route/inputs.stamp
 	$(call top_stage,route,route)
 
 # the last setup and hold repair on extracted wires, and an incremental route of the nets that it changed
-$(TOP_BUILD)/eco/inputs.stamp: $(TOP_BUILD)/route/route.odb flow/mmu_top/eco.tcl flow/mmu_top/rc_fit.tcl $(TOP_COMMON) FORCE
+$(TOP_BUILD)/eco/inputs.stamp: $(TOP_BUILD)/route/route.odb flow/mmu_top/eco.tcl flow/lib/rc_fit.tcl $(TOP_COMMON) FORCE
 	$(update_stamp)
 $(TOP_BUILD)/eco/eco.odb: $(TOP_BUILD)/eco/inputs.stamp
 	$(call top_stage,eco,eco)
 
 # fill, the final database, DEF and netlist, extracted timing and the fit of the estimates
-$(TOP_BUILD)/final/inputs.stamp: $(TOP_BUILD)/eco/eco.odb flow/mmu_top/final.tcl flow/mmu_top/rc_fit.tcl flow/mmu_top/clock_report.tcl $(TOP_COMMON) FORCE
+$(TOP_BUILD)/final/inputs.stamp: $(TOP_BUILD)/eco/eco.odb flow/mmu_top/final.tcl flow/lib/rc_fit.tcl flow/mmu_top/clock_report.tcl $(TOP_COMMON) FORCE
 	$(update_stamp)
 $(TOP_BUILD)/final/final.odb $(TOP_BUILD)/final/final.def $(TOP_BUILD)/final/final.v &: $(TOP_BUILD)/final/inputs.stamp
 	$(call top_stage,final,final)
@@ -138,7 +138,8 @@ FIT_LAYERS_mmu_top := M2 M3 M4 M5 M6 M7
 
 $(TOP_BUILD)/final/rc_fit.tcl: $(TOP_BUILD)/final/final.odb flow/lib/rc_fit.py
 	python3 flow/lib/rc_fit.py --layers $(FIT_LAYERS_mmu_top) --lengths $(TOP_BUILD)/route/wire_lengths.txt \
-	  --spef $(TOP_BUILD)/eco/route.spef --clock-nets $(TOP_BUILD)/route/clock_nets.txt --out $@ > $(TOP_BUILD)/final/rc_fit.log \
+	  --spef $(TOP_BUILD)/eco/route.spef --clock-nets $(TOP_BUILD)/route/clock_nets.txt \
+	  --placement-nets $(TOP_BUILD)/route/placement_estimate_nets.txt --out $@ > $(TOP_BUILD)/final/rc_fit.log \
 	  || { cat $(TOP_BUILD)/final/rc_fit.log; rm -f $@; exit 1; }
 	@cat $(TOP_BUILD)/final/rc_fit.log
 

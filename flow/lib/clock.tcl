@@ -18,7 +18,7 @@ report_insertion_delay $level_clock clock_tree
 report_stage clock_tree
 
 repair_timing -setup -setup_margin $level_clock_setup_margin
-repair_timing -hold -hold_margin $level_clock_hold_margin
+repair_timing -hold -hold_margin $level_clock_hold_margin -setup_margin $level_clock_setup_margin
 detailed_placement
 check_placement -verbose
 global_connect

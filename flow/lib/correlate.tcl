@@ -22,7 +22,7 @@ read_constraints
 # setup slack of every endpoint on the global route's estimates
 apply_route_adjustments
 global_route -allow_congestion -congestion_iterations 100
-estimate_parasitics -global_routing
+estimate_global_routes
 if {$label eq "before"} {
     report_wire_length -net * -global_route -detailed_route -verbose -file $dir/wire_lengths.txt
     set file [open $dir/clock_nets.txt w]

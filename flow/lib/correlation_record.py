@@ -143,6 +143,12 @@ def record(args):
         raise InputError("the platform's and the fitted values cover different layers")
     before = compare(extracted, worst, platform, "platform", args.window)
     after = compare(extracted, worst, fitted, "fitted", args.window)
+    final_extracted, final_order = read_paths(f"{args.final_slacks}/extracted.txt")
+    if len(final_order) < args.endpoints:
+        raise InputError(f"{args.final_slacks}/extracted.txt: {len(final_order)} endpoints, {args.endpoints} expected")
+    final_worst = sorted(final_order, key=lambda endpoint: final_extracted[endpoint]["slack"])[:args.endpoints]
+    final_fitted, _ = read_paths(f"{args.final_slacks}/fitted.txt")
+    final = compare(final_extracted, final_worst, final_fitted, "final fitted", args.window)
     commit = args.commit or git_commit()
 
     title = f"Wire estimates against extraction: ``{args.level}``"
@@ -152,15 +158,21 @@ def record(args):
         lines += [f"Provisional: {args.provisional}", ""]
     met = "meets" if after["share"] >= args.target else "misses"
     lines += [
-        f"The routed netlist of ``{args.level}`` in ``{args.build}`` was timed at the slow corner (SS) with the "
-        f"constraints' derates, uncertainty and propagated clocks, once on its extracted wires (the final stage's "
-        f"SPEF, from the platform's extraction rules) and twice on the estimates of one global route of the same "
-        f"netlist: with the platform's wire values and with the values fitted on this level. The comparison takes "
-        f"the {args.endpoints:,} endpoints with the least extracted setup slack. The build's sources were at "
-        f"commit {commit}.",
+        f"The netlist of ``{args.level}`` that the flow's last global route estimated, routed and not yet repaired "
+        f"on extracted wires, was timed from ``{args.build}`` at the slow corner (SS) with the constraints' derates, "
+        f"uncertainty and propagated clocks. It was timed once on its extracted wires (the platform's extraction "
+        f"rules) and twice on the global-route stages' estimate of the global routes stored with it: with the "
+        f"platform's wire values and with the values fitted on this level. The comparison takes the "
+        f"{args.endpoints:,} endpoints with the least extracted setup slack. The build's sources were at commit "
+        f"{commit}.",
         "",
         f"With the fitted values {after['share']:.1f}% of the endpoints lie within {args.window:g} ps of extraction, "
         f"so the level {met} the target of {args.target:g}%. A negative difference is a pessimistic estimate.",
+        "",
+        f"Beside it, the final netlist, which the repair on extracted wires has changed, reads "
+        f"{final['share']:.1f}% within {args.window:g} ps (mean {final['mean']:+.1f} ps, spread "
+        f"{final['spread']:.1f} ps) on the same stored global routes, as its last incremental route left them, "
+        f"against its final extraction. No global-route stage saw that netlist, so it is not the target's reading.",
         "",
     ]
     rows = []
@@ -211,6 +223,7 @@ def main():
     parser = argparse.ArgumentParser(description="record of global-route slack against extracted slack on one routed netlist")
     parser.add_argument("--level", required=True)
     parser.add_argument("--slacks", required=True, help="folder with extracted.txt, platform.txt, fitted.txt and their .rc values")
+    parser.add_argument("--final-slacks", required=True, help="the same for the final netlist; extracted.txt and fitted.txt are read")
     parser.add_argument("--build", required=True, help="the build folder, as the record names it")
     parser.add_argument("--out", required=True)
     parser.add_argument("--command", default="make correlation-records")

@@ -1,7 +1,12 @@
 source flow/$::env(FLOW_LEVEL)/setup.tcl
 source flow/lib/report.tcl
 
-set dir $build_dir/records
+# the target's reading is the routed netlist that global route saw, before any repair on extracted wires; the final
+# netlist, which the ECO has changed, is read beside it
+set netlist $::env(FLOW_RECORD_NETLIST)
+set dir $build_dir/records/$netlist
+file mkdir $dir
+lassign [dict get $level_fit_netlists $netlist] database spef
 set endpoint_count $::env(FLOW_RECORD_ENDPOINTS)
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -81,16 +86,16 @@ proc write_paths {path_ends path} {
 
 # the routed database with the constraints on the tree's arrivals
 if {[info procs read_tree_stage] ne ""} {
-    read_tree_stage $build_dir/final/final.odb
+    read_tree_stage $build_dir/$database
 } else {
-    read_db $build_dir/final/final.odb
+    read_db $build_dir/$database
     apply_layer_settings
     read_constraints
 }
 
-# extracted timing: the final stage's SPEF in every corner
+# extracted timing in every corner
 foreach corner [dict keys $corners] {
-    read_spef -corner $corner $build_dir/final/final.spef
+    read_spef -corner $corner $build_dir/$spef
 }
 set worst [find_timing_paths -path_delay max -scene slow -group_path_count $endpoint_count -endpoint_path_count 1 -sort_by_slack]
 set worst [lrange $worst 0 [expr {$endpoint_count - 1}]]
@@ -100,7 +105,8 @@ if {[llength $worst] < $endpoint_count} {
 set endpoints [lmap path_end $worst { get_property $path_end endpoint }]
 write_paths $worst $dir/extracted.txt
 
-# one global route of the same netlist serves both sets of wire values
+# on a routed database the router returns the global routes stored with it, those of the route stage as the ECO's
+# incremental route left them, so both sets of wire values are read on the routes that the flow repaired against
 apply_route_adjustments
 global_route -allow_congestion -congestion_iterations 100
 
@@ -109,10 +115,11 @@ set fitted_layer_rc $layer_rc
 if {[info exists level_groute_layer_rc]} {
     set fitted_layer_rc [dict merge $fitted_layer_rc $level_groute_layer_rc]
 }
-foreach {label values} [list platform [dict merge $layer_rc [platform_layer_rc]] fitted $fitted_layer_rc] {
+set platform_layer_rc [dict merge $layer_rc [platform_layer_rc]]
+foreach {label values clock_values} [list platform $platform_layer_rc $platform_layer_rc fitted $fitted_layer_rc $drawn_layer_rc] {
     set layer_rc $values
     apply_layer_settings
-    estimate_parasitics -global_routing
+    estimate_global_routes $clock_values
     set paths [find_timing_paths -path_delay max -scene slow -to $endpoints -group_path_count [expr {2 * $endpoint_count}] \
         -endpoint_path_count 1 -sort_by_slack]
     write_paths $paths $dir/$label.txt

@@ -1,5 +1,6 @@
 source flow/$::env(FLOW_LEVEL)/setup.tcl
 source flow/lib/report.tcl
+source flow/lib/rc_fit.tcl
 
 read_db $build_dir/groute/groute.odb
 apply_layer_settings
@@ -8,9 +9,11 @@ read_constraints
 detailed_route -bottom_routing_layer $level_min_layer -top_routing_layer $level_max_layer \
     -output_drc $build_dir/final/route_drc.rpt -verbose 1
 
-# timing of the routed wires, before any repair on them
+# timing of the routed wires, before any repair on them, and the routed netlist that global route estimated
 extract_wires $build_dir/final/route.spef
 report_stage route
+write_endpoint_slacks $build_dir/final/route_slack.txt
+write_db $build_dir/final/route.odb
 
 # repairs on extracted wires, where the level asks for them
 if {[file exists flow/$level/eco.tcl]} {
@@ -35,3 +38,6 @@ write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $level_fill_cells] $buil
 extract_wires $build_dir/final/final.spef
 report_insertion_delay $level_clock final
 report_stage final
+
+# the fit of the global-route estimates, on the netlist that global route saw, extracted before any repair changed it
+report_rc_fit $build_dir/groute/groute_slack.txt $build_dir/final/route_slack.txt $build_dir/final/rc_fit.txt

@@ -68,6 +68,8 @@ def main():
     parser.add_argument("--lengths", required=True, help="report_wire_length -global_route -detailed_route -verbose -file")
     parser.add_argument("--spef", required=True)
     parser.add_argument("--clock-nets", required=True, help="names of the clock nets, one a line")
+    parser.add_argument("--placement-nets", required=True,
+                        help="nets that the global-route stages estimate from placement, left out of the global fit")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -77,16 +79,19 @@ def main():
         clock = set(text.read().split())
     nets = sorted(net for net in lengths["grt:"] if net in lengths["drt:"] and net not in clock
                   and caps.get(net, 0) > 0 and sum(lengths["drt:"][net]) > 1.0)
-    if len(nets) < 100:
-        raise SystemExit(f"rc fit: only {len(nets)} nets to fit")
+    with open(args.placement_nets) as text:
+        placement = set(text.read().split())
+    routed = [net for net in nets if net not in placement]
+    if min(len(nets), len(routed)) < 100:
+        raise SystemExit(f"rc fit: only {len(nets)} nets, {len(routed)} of them on global routes, to fit")
 
-    # the detailed route's lengths give the wires' own values, which placement and the tree take,
-    # and the global route's lengths the values of the global route's estimates
+    # the detailed route's lengths give the wires' own values, which placement and the tree take, and the global route's
+    # lengths of the nets that the global-route stages estimate on their routes the values of those estimates
     with open(args.out, "w") as out:
-        for router, name in (("drt:", "detailed"), ("grt:", "global")):
-            c_fit, r_fit, error, totals = fit(lengths[router], vias[router], caps, resistance, nets)
-            print(f"fit on {name} route lengths: {len(nets)} nets, capacitance error {error:.3f} fF rms, via {r_fit[-1]:.1f} ohm")
-            out.write(f"# fit on the {name} route's lengths of {len(nets)} signal nets, kohm/um and fF/um\n")
+        for router, name, fitted in (("drt:", "detailed", nets), ("grt:", "global", routed)):
+            c_fit, r_fit, error, totals = fit(lengths[router], vias[router], caps, resistance, fitted)
+            print(f"fit on {name} route lengths: {len(fitted)} nets, capacitance error {error:.3f} fF rms, via {r_fit[-1]:.1f} ohm")
+            out.write(f"# fit on the {name} route's lengths of {len(fitted)} signal nets, kohm/um and fF/um\n")
             out.write(f"set {name}_layer_rc {{\n")
             for index, layer in enumerate(args.layers):
                 print(f"fit:   {layer} {totals[index]:9.0f} um  R {r_fit[index]:6.1f} ohm/um  C {c_fit[index]:.4f} fF/um")

@@ -69,6 +69,7 @@ set via_rc {V1 0.0172 V2 0.0172 V3 0.0172 V4 0.0118 V5 0.0118 V6 0.0082}
 if {[info exists level_layer_rc]} {
     set layer_rc [dict merge $layer_rc $level_layer_rc]
 }
+set drawn_layer_rc $layer_rc
 
 # wires and routing layers need the design loaded, so each stage calls this after reading it
 proc apply_layer_settings {} {
@@ -132,5 +133,79 @@ proc apply_route_adjustments {} {
         foreach {layer adjustment} $::level_layer_adjustments {
             set_global_routing_layer_adjustment $layer $adjustment
         }
+    }
+}
+
+# a SPEF file cut down to the named nets; the file's name map escapes the dots and brackets of hierarchical names
+proc write_spef_nets {source names target} {
+    set input [open $source]
+    set output [open $target w]
+    set map {}
+    set in_map 0
+    set keep 1
+    while {[gets $input line] >= 0} {
+        set first [lindex [split [string trim $line]] 0]
+        if {$first eq "*NAME_MAP"} {
+            set in_map 1
+        } elseif {$in_map && [regexp {^\*[0-9]+$} $first]} {
+            dict set map $first [string map {\\ ""} [lindex [split [string trim $line]] 1]]
+        } elseif {$first eq "*D_NET"} {
+            set in_map 0
+            set id [lindex [split [string trim $line]] 1]
+            set name [expr {[dict exists $map $id] ? [dict get $map $id] : [string map {\\ ""} $id]}]
+            set keep [dict exists $names $name]
+        }
+        if {$keep} {
+            puts $output $line
+        }
+        if {$first eq "*END"} {
+            set keep 1
+        }
+    }
+    close $input
+    close $output
+}
+
+# estimates for the stages between the tree and detailed routing: nets on their global routes, except the clock nets and
+# the nets whose pins span less than this (um), which take the placement estimate with the drawn wires' values. Their
+# global routes detour through the gcells round the pins: over the tree they ran 40% longer than the drawn wires and
+# read the top's registers' clocks 55 ps late, and nets under 20 um ran 26 to 64% longer.
+set placement_estimate_span 20.0
+
+proc estimate_global_routes {{placement_rc ""}} {
+    if {$placement_rc eq ""} {
+        set placement_rc $::drawn_layer_rc
+    }
+    set groute_rc $::layer_rc
+    set ::layer_rc $placement_rc
+    apply_layer_settings
+    set base $::build_dir/$::env(FLOW_STAGE)/placement_estimate
+    file mkdir [file dirname $base]
+    estimate_parasitics -placement -spef_file $base.spef
+    set ::layer_rc $groute_rc
+    apply_layer_settings
+    estimate_parasitics -global_routing
+
+    set block [ord::get_db_block]
+    set span [expr {$::placement_estimate_span * [$block getDbUnitsPerMicron]}]
+    set names {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            dict set names [$net getName] 1
+        } elseif {[$net getSigType] eq "SIGNAL"} {
+            set box [$net getTermBBox]
+            if {[$box dx] + [$box dy] < $span} {
+                dict set names [$net getName] 1
+            }
+        }
+    }
+    set file [open ${base}_nets.txt w]
+    puts $file [join [dict keys $names] "\n"]
+    close $file
+    # with one corner loaded the estimate is written to the base name alone
+    foreach corner [dict keys $::corners] {
+        set source [expr {[file exists ${base}_$corner.spef] ? "${base}_$corner.spef" : "$base.spef"}]
+        write_spef_nets $source $names ${base}_${corner}_nets.spef
+        read_spef -corner $corner ${base}_${corner}_nets.spef
     }
 }

@@ -2,9 +2,9 @@ set level mmu_slice
 set level_macros {fakeram7_256x34}
 set level_blocks {}
 
-# wire values fitted against extraction of the routed slice (run L15), kohm/um and fF/um
-# placement and the tree take the fit on the detailed route's lengths, global route the fit on its own,
-# longer lengths, which is why its M3 capacitance is half the wire's
+# wire values fitted against extraction of the routed slice (make correlate-slice), kohm/um and fF/um: placement and the
+# tree take the fit on the detailed route's lengths (run L15); the global route takes the fit on its own lengths of the
+# nets that its stages estimate on their routes (run L22)
 set level_layer_rc {
     M2 {0.0297 0.2008}
     M3 {0.0313 0.1664}
@@ -13,11 +13,11 @@ set level_layer_rc {
     M6 {0.0119 0.1750}
 }
 set level_groute_layer_rc {
-    M2 {0.0180 0.1747}
-    M3 {0.0186 0.0762}
-    M4 {0.0162 0.1917}
-    M5 {0.0195 0.1262}
-    M6 {0.0144 0.1725}
+    M2 {0.0186 0.2127}
+    M3 {0.0198 0.0927}
+    M4 {0.0157 0.1878}
+    M5 {0.0171 0.1106}
+    M6 {0.0140 0.1763}
 }
 
 # routing: the slice keeps M7 and above for the top
@@ -39,7 +39,7 @@ set level_scan_exclude {}
 
 # placement
 set level_place_density 0.62
-set level_place_setup_margin 35
+set level_place_setup_margin 45
 set level_max_fanout 24
 
 # clock tree: limits at the slow corner, the layers of its wires, and the margins of the repair that follows it
@@ -49,7 +49,7 @@ set level_clock clk
 set level_clock_max_skew 30
 set level_clock_max_slew 40
 set level_clock_layers M4-M5
-set level_clock_setup_margin 0
+set level_clock_setup_margin 8
 set level_clock_hold_margin 5
 
 # global route: the platform's capacity cut on every signal layer
@@ -61,6 +61,9 @@ set level_route_hold_margin 10
 
 # fill: the kit's plain fillers, no decap
 set level_fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# the routed netlist that global route estimated, and the final one, each with its extraction
+set level_fit_netlists {route {final/route.odb final/route.spef} final {final/final.odb final/final.spef}}
 
 # abstract and timing views for the top, from the routed slice
 set level_view_source final/final.odb

@@ -134,7 +134,7 @@ read_sdc $level_sdc
 set_propagated_clock [all_clocks]
 strengthen_constant_nets $level_constant_net_length
 repair_timing -setup -setup_margin $level_clock_setup_margin {*}$level_repair_options
-repair_timing -hold -hold_margin $level_clock_hold_margin -setup_margin $level_clock_setup_margin {*}$level_repair_options
+repair_timing -hold -hold_margin $level_clock_hold_margin -setup_margin 0 {*}$level_repair_options
 detailed_placement
 check_placement -verbose
 

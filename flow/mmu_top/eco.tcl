@@ -1,6 +1,6 @@
 source flow/mmu_top/setup.tcl
 source flow/lib/report.tcl
-source flow/mmu_top/rc_fit.tcl
+source flow/lib/rc_fit.tcl
 
 read_tree_stage $build_dir/route/route.odb
 

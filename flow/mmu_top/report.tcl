@@ -7,7 +7,7 @@ read_db $build_dir/$stage/$stage.odb
 read_sdc $level_sdc
 apply_layer_settings
 if {$stage eq "groute"} {
-    estimate_parasitics -global_routing
+    estimate_global_routes
 } else {
     estimate_parasitics -placement
 }

@@ -1,17 +1,23 @@
 source flow/mmu_top/setup.tcl
 source flow/lib/report.tcl
-source flow/mmu_top/rc_fit.tcl
+source flow/lib/rc_fit.tcl
+
+read_tree_stage $build_dir/cts/cts.odb
+
+# the router orders the nets by their slack, so it reads the tree stage's timing on the placement estimate: with no
+# wires it read none late, and a reset net to the ready outputs ran far round and read 85 ps late
+estimate_parasitics -placement
 
 # global routes run longer than the drawn wires, so their estimates take the values fitted on their own lengths
 set layer_rc [dict merge $layer_rc $level_groute_layer_rc]
-read_tree_stage $build_dir/cts/cts.odb
+apply_layer_settings
 
 # global route on M2 to M7; M8 and M9 carry the supply mesh only
 apply_route_adjustments
 global_route -allow_congestion -congestion_iterations 100 \
     -congestion_report_file $build_dir/route/congestion.rpt \
     -guide_file $build_dir/route/route.guide
-estimate_parasitics -global_routing
+estimate_global_routes
 report_stage groute
 
 # setup and hold on the global routes; repair_design is left out here, since on global routes it buffers
@@ -22,7 +28,7 @@ repair_timing -hold -hold_margin $level_route_hold_margin -setup_margin $level_r
 
 detailed_placement
 global_route -end_incremental
-estimate_parasitics -global_routing
+estimate_global_routes
 report_stage groute_repair
 
 # the routed netlist's slack on global-route estimates, for the fit against extraction at the final stage

@@ -107,10 +107,9 @@ set level_clock_root BUFx12f_ASAP7_75t_L
 set level_clock_max_skew 25
 set level_clock_cluster_size 24
 set level_clock_cluster_diameter 40
-# the tree is priced with M5's values and routed on M4 and M5 as in the slice; its global routes still run 36 to 39%
-# longer than its drawn wires, mostly in the pin access on M2 and M3, and read the registers 66 to 80 ps late
+# the tree is priced with M5's values and routed on M4 and M5 as in the slice
 set level_clock_layers M4-M5
-set level_clock_setup_margin 6
+set level_clock_setup_margin 90
 set level_clock_hold_margin 15
 set level_slice_untreed_load 100
 set level_constant_net_length 80
@@ -119,12 +118,13 @@ set level_slice_pin_tolerance 6
 set level_slice_pin_buffers 3
 set level_slice_pin_buffer BUFx4f_ASAP7_75t_L
 
-# route: repair on global routes, and the fit of their estimates against extraction on the latest endpoints
+# route: repair on global routes
 set level_route_setup_margin 0
 set level_route_hold_margin 10
-set level_eco_setup_margin 12
-set level_fit_endpoints 2000
-set level_fit_window 30
+set level_eco_setup_margin 0
+# just under 0: at 0 and over, the hold repair also pads ends that meet hold narrowly, which took 400 to 1,400 buffers
+# on routed layouts whose route stage had already met its hold margin of 10 ps
+set level_eco_hold_margin 10
 
 # final: the kit's plain fillers in each threshold voltage, since a gap takes the implant of the cells beside it
 set level_fill_cells {}
@@ -148,8 +148,9 @@ set level_sheet_ohms {
     V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
 }
 
-# wire values fitted against extraction of the routed top (make rc-fit-top), kohm/um and fF/um: placement and the tree take
-# the fit on the detailed route's lengths, the global route the fit on its own lengths
+# wire values fitted against extraction of the routed top (make rc-fit-top), kohm/um and fF/um: placement and the tree
+# take the fit on the detailed route's lengths (run top 13); the global route takes the fit on its own lengths of the
+# nets that its stages estimate on their routes (run top 18)
 set level_layer_rc {
     M2 {0.0297 0.1831}
     M3 {0.0313 0.2071}
@@ -159,13 +160,16 @@ set level_layer_rc {
     M7 {0.0125 0.1821}
 }
 set level_groute_layer_rc {
-    M2 {0.0207 0.1800}
-    M3 {0.0201 0.1796}
-    M4 {0.0196 0.1828}
-    M5 {0.0174 0.1729}
-    M6 {0.0139 0.1831}
-    M7 {0.0167 0.1663}
+    M2 {0.0215 0.1886}
+    M3 {0.0213 0.1833}
+    M4 {0.0207 0.1811}
+    M5 {0.0173 0.1704}
+    M6 {0.0151 0.1980}
+    M7 {0.0165 0.1643}
 }
+
+# the routed netlist that global route estimated, and the final one, each with its extraction
+set level_fit_netlists {route {route/route.odb eco/route.spef} final {final/final.odb final/final.spef}}
 
 # hand-off views, from the routed top
 set level_view_source final/final.odb

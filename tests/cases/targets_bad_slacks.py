@@ -10,9 +10,9 @@ def row(slack, endpoint):
 
 
 def write(directory, rows):
-    os.makedirs(directory, exist_ok=True)
-    with open(os.path.join(directory, "extracted.txt"), "w") as extracted, \
-            open(os.path.join(directory, "fitted.txt"), "w") as fitted:
+    os.makedirs(os.path.join(directory, "route"), exist_ok=True)
+    with open(os.path.join(directory, "route", "extracted.txt"), "w") as extracted, \
+            open(os.path.join(directory, "route", "fitted.txt"), "w") as fitted:
         for stream in (extracted, fitted):
             stream.write("\t".join(COLUMNS) + "\n")
         for endpoint, slack, estimate in rows:
@@ -35,10 +35,18 @@ for index in range(2050):
         rows.append((endpoint, slack, slack - 45.0))
 write(os.path.join(sys.argv[1], "under"), rows)
 
+# the top's: 1,622 of the 2,000 worst within 30 ps
+top_rows = []
+for index in range(2000):
+    slack = 0.1 * index
+    offset = -20.0 if index < 1622 else -60.0
+    top_rows.append((f"u_top.q_reg[{index}]/D", slack, slack + offset))
+write(os.path.join(sys.argv[1], "top_under"), top_rows)
+
 # a global-route slack that is no number, on line 1503 of fitted.txt
 garbled = os.path.join(sys.argv[1], "garbled")
 write(garbled, rows)
-path = os.path.join(garbled, "fitted.txt")
+path = os.path.join(garbled, "route", "fitted.txt")
 with open(path) as stream:
     lines = stream.read().splitlines()
 fields = lines[1502].split("\t")
