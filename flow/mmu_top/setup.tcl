@@ -94,7 +94,7 @@ set level_scan_chains 4
 set level_place_density 0.60
 # every repair keeps the port buffers, which a setup repair took off three ports that sign-off then found unbuffered
 set level_repair_options {-skip_buffer_removal}
-set level_place_setup_margin 80
+set level_place_setup_margin 70
 set level_max_fanout 24
 
 # global route: the platform's capacity cut on every signal layer but M6, which carries the channels' long straight
@@ -109,7 +109,7 @@ set level_clock_cluster_size 24
 set level_clock_cluster_diameter 40
 # the tree is priced with M5's values and routed on M4 and M5 as in the slice
 set level_clock_layers M4-M5
-set level_clock_setup_margin 90
+set level_clock_setup_margin 70
 set level_clock_hold_margin 15
 set level_slice_untreed_load 100
 set level_constant_net_length 80
@@ -122,8 +122,6 @@ set level_slice_pin_buffer BUFx4f_ASAP7_75t_L
 set level_route_setup_margin 0
 set level_route_hold_margin 10
 set level_eco_setup_margin 0
-# just under 0: at 0 and over, the hold repair also pads ends that meet hold narrowly, which took 400 to 1,400 buffers
-# on routed layouts whose route stage had already met its hold margin of 10 ps
 set level_eco_hold_margin 10
 
 # final: the kit's plain fillers in each threshold voltage, since a gap takes the implant of the cells beside it
