@@ -122,7 +122,9 @@ set level_slice_pin_buffer BUFx4f_ASAP7_75t_L
 set level_route_setup_margin 0
 set level_route_hold_margin 10
 set level_eco_setup_margin 0
-set level_eco_hold_margin 10
+# just under 0, so that the ECO mends only the ends that miss hold: at 0 and over the repair also pads every end that
+# meets hold narrowly, which put 800 to 1,900 buffers on routed layouts whose route stage had met its own hold margin
+set level_eco_hold_margin -0.1
 
 # final: the kit's plain fillers in each threshold voltage, since a gap takes the implant of the cells beside it
 set level_fill_cells {}
