@@ -5,6 +5,8 @@ RECORD_ENDPOINTS ?= 2000
 RECORD_PROVISIONAL ?=
 # the commit of the build's sources, where it is not the checkout's
 RECORD_COMMIT ?=
+# the release and layouts of the build, where it is a release's
+RECORD_RELEASE ?=
 
 # the routed databases and their SPEF files are read as they stand, never rebuilt here: the stamp follows their content
 # and fails where the level's final stage has not run
@@ -86,7 +88,7 @@ $(FLOW_BUILD)/%/cell_classes.txt: $(FLOW_BUILD)/%/cell_classes.stamp flow/lib/ce
 cell-records: $(CELL_FILES) flow/lib/cell_record.py
 	python3 flow/lib/cell_record.py --build $(FLOW_BUILD) --slice-stages "$(CELL_STAGES_mmu_slice)" \
 	  --top-stages "$(CELL_STAGES_mmu_top)" --provisional "$(RECORD_PROVISIONAL)" $(if $(RECORD_COMMIT),--commit $(RECORD_COMMIT)) \
-	  --slice-out runs/slice_cells.rst --top-out runs/top_cells.rst
+	  $(if $(RECORD_RELEASE),--release "$(RECORD_RELEASE)") --slice-out runs/slice_cells.rst --top-out runs/top_cells.rst
 
 # the classifier must fail on an instance that no rule knows
 cell-records-bad:
