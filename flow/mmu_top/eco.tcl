@@ -18,13 +18,11 @@ foreach kind {setup hold} {
 flow_note "eco: setup margin $level_eco_setup_margin ps, hold margin $level_eco_hold_margin ps"
 
 # setup, then hold; repair_design stays out, as in the route stage, since it buffers long nets over the slices for crosstalk
-global_route -start_incremental
-
-# clock gates whose enable sign-off reads later than the flow get a buffer in front of their clock pin
-foreach gate $level_eco_delayed_gates {
-    insert_buffer -buffer_cell $level_eco_gate_delay_cell -load_pins [list $gate/CLK] -buffer_name [string map {. _} $gate]_clock_delay
-    flow_note "eco: $level_eco_gate_delay_cell in front of $gate/CLK"
+# the router's own settings for this repair, where its tools file gives some
+if {[info exists ::env(FLOW_ECO_HOOK)] && $::env(FLOW_ECO_HOOK) ne ""} {
+    source $::env(FLOW_ECO_HOOK)
 }
+global_route -start_incremental
 repair_timing -setup -setup_margin $level_eco_setup_margin {*}$level_repair_options
 repair_timing -hold -hold_margin $level_eco_hold_margin -setup_margin $level_eco_setup_margin {*}$level_repair_options
 

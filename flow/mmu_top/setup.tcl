@@ -124,11 +124,6 @@ set level_route_hold_margin 10
 # sign-off reads a port budget's reference register later than the flow's timer; on run top 28 it read the enable of
 # u_east2.u_r's clock gate, fed from m2_axi_rvalid and clocked 230 ps before the mean register, 17.7 ps below the ECO's end
 set level_eco_setup_margin 20
-# the gate of u_east2.u_r is clocked about 230 ps before the mean register, and sign-off failed its enable from
-# m2_axi_rvalid by 15.9 ps on run top 28, where no repair move gained; a buffer in front of its clock pin gives the
-# enable about 19 ps, which its 264 registers spare (83 ps of setup out of them, 9.9 ps of hold into them at FF)
-set level_eco_delayed_gates {u_east2.u_r.u_data_gate.u_icg}
-set level_eco_gate_delay_cell BUFx2_ASAP7_75t_L
 # just under 0, so that the ECO mends only the ends that miss hold: at 0 and over the repair also pads every end that
 # meets hold narrowly, which put 800 to 1,900 buffers on routed layouts whose route stage had met its own hold margin
 set level_eco_hold_margin -0.1
