@@ -73,7 +73,7 @@ $(TOP_BUILD)/route/route.odb: $(TOP_BUILD)/route/inputs.stamp
 	$(call top_stage,route,route)
 
 # the last setup and hold repair on extracted wires, and an incremental route of the nets that it changed
-$(TOP_BUILD)/eco/inputs.stamp: $(TOP_BUILD)/route/route.odb flow/mmu_top/eco.tcl flow/lib/rc_fit.tcl $(FLOW_ECO_HOOK) $(TOP_COMMON) FORCE
+$(TOP_BUILD)/eco/inputs.stamp: $(TOP_BUILD)/route/route.odb flow/mmu_top/eco.tcl flow/lib/rc_fit.tcl $(TOP_COMMON) FORCE
 	$(update_stamp)
 $(TOP_BUILD)/eco/eco.odb: $(TOP_BUILD)/eco/inputs.stamp
 	$(call top_stage,eco,eco)

@@ -18,10 +18,6 @@ foreach kind {setup hold} {
 flow_note "eco: setup margin $level_eco_setup_margin ps, hold margin $level_eco_hold_margin ps"
 
 # setup, then hold; repair_design stays out, as in the route stage, since it buffers long nets over the slices for crosstalk
-# the router's own settings for this repair, where its tools file gives some
-if {[info exists ::env(FLOW_ECO_HOOK)] && $::env(FLOW_ECO_HOOK) ne ""} {
-    source $::env(FLOW_ECO_HOOK)
-}
 global_route -start_incremental
 repair_timing -setup -setup_margin $level_eco_setup_margin {*}$level_repair_options
 repair_timing -hold -hold_margin $level_eco_hold_margin -setup_margin $level_eco_setup_margin {*}$level_repair_options

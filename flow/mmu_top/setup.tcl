@@ -121,9 +121,7 @@ set level_slice_pin_buffer BUFx4f_ASAP7_75t_L
 # route: repair on global routes
 set level_route_setup_margin 0
 set level_route_hold_margin 10
-# sign-off reads a port budget's reference register later than the flow's timer; on run top 28 it read the enable of
-# u_east2.u_r's clock gate, fed from m2_axi_rvalid and clocked 230 ps before the mean register, 17.7 ps below the ECO's end
-set level_eco_setup_margin 20
+set level_eco_setup_margin 0
 # just under 0, so that the ECO mends only the ends that miss hold: at 0 and over the repair also pads every end that
 # meets hold narrowly, which put 800 to 1,900 buffers on routed layouts whose route stage had met its own hold margin
 set level_eco_hold_margin -0.1
