@@ -6,10 +6,13 @@ inside it. These notes give what the SoC team needs to place, clock, reset,
 supply and test it. Ports and registers are specified in the Interface
 document, and the behaviour behind them in the specification.
 
-The figures come from the closing layouts, run L21 of the slice and run top 16
-of the top, and from the whole sign-off run of both levels from a clean clone
-of commit fafd890 (``make signoff``). Where a figure comes from another run,
-that run is named.
+The figures are those of release 1.1, layouts L26 of the slice and top 28 of
+the top, built by ``make signoff`` from a fresh clone of commit 8658810. Its
+sign-off passed the slice and failed the top on one setup path (section Port
+budgets), so the run stopped before the project's own checks. The flat timing,
+the targets check and the scan shift simulation were then run on its
+netlists, extraction and reports. Where a figure comes from another run, that
+run is named.
 
 Outline
 -------
@@ -33,13 +36,13 @@ Outline
    * - orientation
      - built as R0 (N); the pin plan below assumes it
 
-The die is measured on the final DEF of layout top 16 and is the one that
+The die is measured on the final DEF of layout top 28 and is the one that
 sign-off's size and goals checks read.
 
 Pin plan
 --------
 
-The spans are measured on the final DEF of layout top 16, in um from the
+The spans are measured on the final DEF of layout top 28, in um from the
 die's lower edge for the west and east edges and from its west edge for the
 north edge.
 
@@ -149,9 +152,10 @@ and the MMU therefore share one phase, and paths between ``clk`` and
 
 Port budgets count from the mean clock arrival at the MMU's own registers,
 so the SoC should treat the block as a clock sink with that insertion delay.
-The arrivals below are the flow's extraction of layout top 16
+The arrivals below are the flow's extraction of layout top 28
 (``final/clock_tree.txt`` of the top's build), measured from the ``clk``
-pin.
+pin. The slice's own insertion delay on layout L26 is 223.3 ps at SS,
+135.5 ps at FF and 167.1 ps at TT.
 
 .. list-table::
    :header-rows: 1
@@ -161,21 +165,21 @@ pin.
      - FF (ps)
      - TT (ps)
    * - the top's registers, mean
-     - 383.7
-     - 230.7
-     - 286.3
+     - 423.3
+     - 246.9
+     - 310.9
    * - slice ``clk`` pins, driven early by the slices' own insertion delay
-     - 150.5 to 165.0
-     - 94.5 to 102.0
-     - 114.5 to 124.7
+     - 196.7 to 216.4
+     - 112.4 to 124.9
+     - 142.9 to 158.2
    * - table SRAM clock pins
-     - 399.2 to 431.5
-     - 239.4 to 255.1
-     - 297.5 to 319.0
+     - 445.8 to 480.3
+     - 258.1 to 273.6
+     - 326.2 to 348.5
 
-Sign-off of layout top 16 puts the mean register arrival at 388.4 ps at SS,
-239.2 ps at FF and 293.4 ps at TT, the port registers within 25.5 ps of that
-mean at SS against a limit of 46.9 ps, and the worst clock slew at 35.8 ps at
+Sign-off of layout top 28 puts the mean register arrival at 427.2 ps at SS,
+255.0 ps at FF and 317.5 ps at TT, the port registers within 38.2 ps of that
+mean at SS against a limit of 46.9 ps, and the worst clock slew at 26.0 ps at
 TT against 60 ps.
 
 Resets
@@ -265,12 +269,14 @@ block, from the mean register clock arrival above, and every minimum delay is
      - held inactive by the tester
      -
 
-The sign-off run of layout top 16 met these budgets at every corner in both
-modes, with a worst setup slack of +20.9 ps at SS and a worst hold slack of
-+13.7 ps at FF over all paths. The project's flat timing of the same
-netlists, which reads through the slices' netlists with their own
-parasitics, gave +21.5 ps of setup into the slices and +29.3 ps out of them at
-SS, and +22.4 ps of hold into them and +49.2 ps out of them at FF.
+The sign-off run of layout top 28 met these budgets at every corner in both
+modes but for one input. The path from ``m2_axi_rvalid`` to the enable of the
+clock gate ``u_east2.u_r.u_data_gate`` misses setup by 15.9 ps at SS, the
+only one of 11,966 endpoints to miss. The worst hold slack over all paths is
++8.3 ps at FF. The project's flat timing of the same netlists, which
+reads through the slices' netlists with their own parasitics, gave +2.6 ps of
+setup into the slices and +46.5 ps out of them at SS, and +16.0 ps of hold
+into them and +36.4 ps out of them at FF.
 
 Supply
 ------
@@ -278,30 +284,30 @@ Supply
 The supply pins are the M9 straps of the block, vertical, 1.6 um wide and
 from y = 1.071 to 263.529 um: 31 VDD straps centred at x = 10.48 to 334.48 um
 and 31 VSS straps centred at x = 5.08 to 329.08 um, each net at a pitch of
-10.8 um and the two nets 5.4 um apart (final DEF of layout top 16). M8 carries
+10.8 um and the two nets 5.4 um apart (final DEF of layout top 28). M8 carries
 a mesh of the same pitch across. The SoC must feed both nets on M9 at every
 strap or on a grid no coarser than the one that the drop analysis assumed.
 
-.. list-table:: Static drop of layouts L21 and top 16, with the feed points
+.. list-table:: Static drop of layouts L26 and top 28, with the feed points
    assumed
    :header-rows: 1
 
    * - Analysis
      - Feed
      - Drop, VDD and VSS
-   * - sign-off of both levels, clean clone of fafd890
+   * - sign-off of both levels, fresh clone of 8658810
      - every M9 strap of the top and every M6 pin shape of the slice, along
        its whole length
-     - top 1.28% and 1.86%, slice 0.62% and 0.62%
-   * - the flow's own (``make power-top``), layout top 16
+     - top 1.32% and 1.87%, slice 0.57% and 0.49%
+   * - the flow's own (``make power-top``), layout top 28
      - 48 points a net, at every fourth crossing of the M8 and M9 straps of
        that net, a grid of 43.2 um that stands for a bump array of that
        pitch
-     - 1.21% and 1.26% (top)
+     - 1.05% and 1.16% (top)
 
 The specification allows 3% of the supply per rail. The levels' drops add,
 so the limit is shared: 1.0% for a slice and 2.0% for the top. With the
-sign-off figures above the two levels together drop 1.91% on VDD and 2.48%
+sign-off figures above the two levels together drop 1.89% on VDD and 2.36%
 on VSS (the project's targets check). The top's worst VSS point at sign-off is
 the node near the middle of ``u_slice3`` at which the check draws the
 slice's whole current. Both analyses run at the typical corner (0.70 V) and
@@ -315,7 +321,7 @@ The block has 20 inverting scan chains on ``clk``, since ASAP7's scan
 flip-flop has only a QN output. Chain N runs from ``scan_in[N]`` to
 ``scan_out[N]``.
 
-.. list-table:: Chains of layouts L21 and top 16
+.. list-table:: Chains of layouts L26 and top 28
    :header-rows: 1
 
    * - Chains
@@ -338,7 +344,7 @@ synchronizer registers and the two divider phase registers are the only
 flip-flops off the chains. The longest chain takes 2,126 shift cycles. In
 ``func`` both ``test_mode`` and ``scan_en`` must be held at 0. The project's
 scan shift simulation passed through all 20 chains on the final netlists
-(38,153 flip-flops) in ``make signoff`` from the clean clone of fafd890.
+(38,153 flip-flops) of the sign-off run of 8658810.
 
 Power
 -----
@@ -350,11 +356,11 @@ Power
      - Power (mW)
      - Run
    * - ``mmu_slice``, one instance
-     - 37.3
-     - sign-off of run L21 from the clean clone of fafd890
+     - 37.4
+     - sign-off of run L26 from the fresh clone of 8658810
    * - ``mmu_top``, the four slices and the table SRAMs included
-     - 216.3
-     - sign-off of run top 16 from the same clone
+     - 216.5
+     - sign-off of run top 28 from the same clone
 
 Sign-off simulates the bench's workload run (``+test=workload``) on the final
 netlist with its extracted parasitics, at the signed-off period, and counts
@@ -441,12 +447,12 @@ estimate at the slow and fast corners. The timing views and SPEF files come
 from the same extraction as sign-off's timing (the open extractor, the kit's
 rule file and the platform's via values). Read on the same constraints, the
 top's boundary on the slices' views and flat timing through their netlists
-differ by at most 4.7 ps on the worst path of each boundary group, setup at
-SS and hold at FF: setup into the slices reads +16.4 ps on the views and
-+21.1 ps flat, setup out of them +16.4 and +16.9 ps, hold into them +16.0 ps
-on both, and hold out of them +49.4 and +49.2 ps (``make check-flat`` in the
-sign-off run from the clean clone of fafd890). ``make check-flat`` fails where
-they differ by more than 5 ps.
+differ by at most 0.5 ps on the worst path of each boundary group, setup at
+SS and hold at FF. Setup into the slices reads +5.4 ps on both, setup out of
+them +28.4 ps on the views and +28.9 ps flat, hold into them +10.9 and
++10.8 ps, and hold out of them +36.5 and +36.4 ps (``make check-flat`` on the
+netlists and extraction of the sign-off run of 8658810). ``make check-flat``
+fails where they differ by more than 5 ps.
 
 Every port budget in the SDC counts from a reference register of the block
 (``-reference_pin``), named in the written files. Timers differ in which

@@ -95,7 +95,8 @@ synthesis), 9 (clock cells) and 5 (hold buffers).
 SLVT cells may make up at most 32% of the instances. ``checks/slvt_share.py``
 counts them by cell name in a netlist, and CI runs it on the slice's
 synthesized and placed netlists (``check-slvt-slice``). On the netlists of
-runs L21 and top 16 (clean clone of fafd890) it reads:
+runs L21 and top 16 (release 1.0, clean clone of fafd890) it reads as below;
+on the final netlists of release 1.1 (L26 and top 28) it reads 7.8% and 3.3%:
 
 .. list-table::
    :header-rows: 1
@@ -156,16 +157,27 @@ against its lengths and its vias (``flow/lib/rc_fit.py``). The lengths come
 from the router's wire-length report, once from the detailed route and once
 from the global route. Placement and the tree estimate wires from placement,
 so they take the fit on the detailed route's lengths, which are the wires'
-own (``level_layer_rc``). The global route runs short nets through gcell
-centres and reads longer wires, most on M3, so its estimates take the fit on
-its own lengths (``level_groute_layer_rc``). The via terms came out near
-0 ohm, so vias keep the platform's values. Signal wires without a layer are
-estimated at the mean of the level's signal layers and clock wires at M5's
-values. M1 keeps the platform's 70.4 ohm/um and no capacitance.
+own (``level_layer_rc``). The via terms came out near 0 ohm, so vias keep
+the platform's values. Signal wires without a layer are estimated at the mean
+of the level's signal layers and clock wires at M5's values. M1 keeps the
+platform's 70.4 ohm/um and no capacitance.
 
-The slice's values were fitted on run L15 (``make correlate-slice``) and the
-top's on the routed layout of run top 13 (``make rc-fit-top``, commit
-b3c778c).
+The stages between the tree and detailed routing (the slice's global route,
+the top's route stage) estimate each net on its global route, with two
+exceptions that take the placement estimate with the drawn wires' values
+(``estimate_global_routes`` in ``flow/lib/setup.tcl``). The clock nets are
+the first. The tree's leaf nets are routed on the signal layers, and their
+global routes detour through the 0.57 um gcells round the flip-flops: on the
+release 1.0 top they ran 39% longer than the drawn wires and read the
+registers' clocks 55 ps late on average, where the placement estimate reads
+them 13 ps late with a spread of 3.6 ps (run record "Top 17: the clock nets on
+the placement estimate at global route").
+The second are the signal nets whose pins span less than 20 um, whose global
+routes run 26 to 64% longer than their drawn wires for the same reason. The
+global-route values (``level_groute_layer_rc``) are fitted only on the nets
+that the global-route estimate serves. Before the global route the router
+reads the timing of the stage before on the placement estimate, since it
+orders the nets by their slack.
 
 .. list-table:: Fitted values, R in ohm/um and C in fF/um
    :header-rows: 1
@@ -179,73 +191,93 @@ b3c778c).
    * - M2
      - 46.2, 0.185
      - 29.7, 0.201
-     - 18.0, 0.175
+     - 18.6, 0.213
      - 29.7, 0.183
-     - 20.7, 0.180
+     - 21.5, 0.189
    * - M3
      - 36.3, 0.154
      - 31.3, 0.166
-     - 18.6, 0.076
+     - 19.8, 0.093
      - 31.3, 0.207
-     - 20.1, 0.180
+     - 21.3, 0.183
    * - M4
      - 20.3, 0.189
      - 18.1, 0.204
-     - 16.2, 0.192
+     - 15.7, 0.188
      - 18.0, 0.197
-     - 19.6, 0.183
+     - 20.7, 0.181
    * - M5
      - 19.3, 0.172
      - 19.0, 0.140
-     - 19.5, 0.126
+     - 17.1, 0.111
      - 19.0, 0.188
-     - 17.4, 0.173
+     - 17.3, 0.170
    * - M6
      - 11.9, 0.176
      - 11.9, 0.175
-     - 14.4, 0.173
+     - 14.0, 0.176
      - 11.9, 0.189
-     - 13.9, 0.183
+     - 15.1, 0.198
    * - M7
      - 12.5, 0.147
      -
      -
      - 12.5, 0.182
-     - 16.7, 0.166
+     - 16.5, 0.164
 
-The resistances of the drawn wires agree between the levels, since both are
-fitted against the same extraction rules.
+The drawn values were fitted on runs L15 (``make correlate-slice``) and
+top 13 (``make rc-fit-top``), and the global-route values on runs L22 (3,807
+nets) and top 18 (10,063 nets). The resistances of the drawn wires agree
+between the levels, since both are fitted against the same extraction rules.
+A fit that weighted each net by its capacitance was tried and dropped
+(run record "Top 18: a fit weighted by each net's capacitance").
 
-``make correlation-records`` measures the fit on one routed netlist per
-level: it routes the final database globally again, times the 2,000 endpoints
-with the least extracted setup slack at SS on the estimates, once with the
-platform's values and once with the fitted ones, and compares them with the
-extracted slack. The records are ``runs/slice_correlation.rst`` and
-``runs/top_correlation.rst``, made from the build of the release run of
-commit 35831cf (runs L21 and top 16):
+RC fit
+~~~~~~
+
+The target is read one way at both levels. The netlist that the flow's last
+global route estimated (the slice's clock-tree netlist, the top's netlist
+after the route stage's repair) is timed at SS on the global-route stages'
+estimate, and again on its extraction once it is detailed-routed and before
+any repair on extracted wires changes it. Of the 2,000 endpoints with the
+least extracted setup slack, 95% must read within 30 ps. The flow reports it
+at each level's final stage (``final/rc_fit.txt``), and ``make
+correlation-records`` writes the records ``runs/slice_correlation.rst`` and
+``runs/top_correlation.rst`` from the same netlists, with the platform's
+values beside the fitted ones and the endpoints farthest off. The targets
+check reads the records' slacks.
+
+Beside it, the records give the final netlist on the same global routes, as
+the ECO's incremental route left them, against the final extraction. That is
+not the target's reading, because no global-route stage saw that netlist: the
+ECO's hold buffers and resized cells enter it with routes that no estimate
+was judged on. On a routed database the router returns the routes stored
+with it, so no fresh global route of the final netlist is made.
+
+On release 1.1 (runs L26 and top 28, the build of commit 8658810) both levels
+meet the target:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Within 30 ps, platform values
-     - Within 30 ps, fitted values
+     - Within 30 ps, fitted values (the target's reading)
      - Mean and spread, fitted (ps)
+     - Final netlist beside it
    * - ``mmu_slice``
-     - 84.3%
-     - 99.0%
-     - -6.5, 8.2
+     - 96.9%
+     - 99.5%
+     - -8.2, 7.7
+     - 99.2%
    * - ``mmu_top``
-     - 66.4%
-     - 63.5%
-     - -4.5, 29.4
+     - 93.9%
+     - 96.6%
+     - +2.7, 17.3
+     - 96.5%
 
-The target is 95%. The project's targets check reads the flow's own
-comparison from each level's final stage, the global route of the route stage
-against the extraction of the same netlist after detailed routing: 99.0% of
-the slice's endpoints within 30 ps and 81.1% of the top's. The top misses the
-target because the tree's global routes run far longer than its drawn wires,
-and its physical plan gives the figures.
+Release 1.0 read 99.0% and 81.1% the same way, and 63.5% at the top on the
+final netlist.
 
 Stage margins
 ~~~~~~~~~~~~~
@@ -264,67 +296,66 @@ project's own checks in ``make signoff``, reads them from the final build,
 reads the margins from each level's ``setup.tcl``, and fails where a margin
 lies outside its window or a report is missing.
 
-The slice's margins are 35 ps for placement and 0 for the tree and for the
-repair on extracted wires, set from the losses of run L17 (placement lost
-29.5 ps to the tree, and the later stages gained). On run L21 and its sign-off
-report the check reads:
+The slice's margins are 45 ps for placement, 8 ps for the tree and 0 for
+the repair on extracted wires, set from the losses of runs L24 to L26 (run
+record "Top 28: release 1.1"). The tree's and the ECO's hold repairs keep the
+setup margin of their stage. On run L26 and its sign-off report the check
+reads:
 
 ::
 
-    mmu_slice: setup WNS at SS (ps), and the loss from each repair to the first reading of the next, before its repair
-          stage             before   after  margin    loss  ratio  window          loss to
-    FAIL  placement          -17.5   +51.6      35   +39.3   0.89  39.3 to 58.9    clock tree
-    FAIL  mmu_slice placement: margin 35 ps is under the loss of 39.3 ps
-    PASS  clock tree         +12.4    +3.0       0    -3.7      -  0               detailed route
-          global route       -15.0   -15.0       -  no repair of its own
-    PASS  detailed route      +6.7    +6.5       0    -1.0      -  0               sign-off
+    stage             after  margin    loss  ratio  window          loss to
+    placement         +54.0      45   +35.8   1.26  35.8 to 53.7    clock tree
+    clock tree        +11.6       8    +6.8   1.18  6.8 to 10.2     detailed route
+    global route       +2.1       -  no repair of its own
+    detailed route     +7.4       0    +0.9      -  0.9 to 1.4      sign-off
 
-The tree and the repair on extracted wires keep no margin, since the stages
-after them gain. The placement margin of 35 ps is 0.89 times the loss of run
-L21, under its window of 39.3 to 58.9 ps, so the check fails there. The loss
-to the tree grew from 29.5 ps (run L17) to 39.3 ps (run L21) with the redrawn
-outline and the clock pin's move to the east end of the north edge, and moved
-between 34 and 39 ps over the last builds. A margin of 45 ps met the window in
-two later builds but took the tree's own loss from -3.7 to +5.1 and +9.2 ps,
-out of its window, so the signed-off margin was kept (run record "Top 15 and
-16: the outline layouts to sign-off"). The miss stands in the open items.
+(read from the stage figures of run L26 and its sign-off report, +6.5 ps at
+SS)
+
+The placement and tree margins lie inside their windows. The repair on
+extracted wires ends at +7.4 ps and sign-off reads +6.5 ps, a loss of 0.9 ps
+that asks a margin of 0.9 to 1.4 ps where the setting is 0; moving it would
+change the signed-off layout, so it stands in the open items.
 
 .. list-table:: Setup margins at SS (ps), with the losses that the margin
-   check reads on runs L21 and top 16
+   check reads on runs L26 and top 28
    :header-rows: 1
 
    * - Stage
      - ``mmu_slice``
-     - Its loss, L21
+     - Its loss, L26
      - ``mmu_top``
-     - Its loss, top 16
+     - Its loss, top 28
    * - placement
-     - 35
-     - 39.3 (0.89 times, fails)
-     - 80
-     - 56.5 (1.42 times)
+     - 45
+     - 35.8 (1.26 times)
+     - 70
+     - 175.9 (0.40 times, fails)
    * - clock tree and repair
-     - 0
-     - -3.7, a gain
-     - 6
-     - 102.6 (0.06 times, fails)
+     - 8
+     - 6.8 (1.18 times)
+     - 70
+     - 103.7 (0.67 times, fails)
    * - global route and repair
      - none
      - no repair of its own
      - 0
-     - -63.6, a gain
+     - -18.8, a gain
    * - detailed route or ECO, and repair
      - 0
-     - -1.0, a gain
-     - 12
-     - -0.9, a gain (fails, since the rule asks 0)
+     - 0.9 (fails, since the margin is 0)
+     - 0
+     - 17.7 (fails, sign-off reads one clock-gate enable far below the
+       flow)
 
 The top's losses and readings are in its own physical plan (section Stage
 margins).
 
 Hold is repaired to 5 ps after the slice's tree and 10 ps on its extracted
-wires, and to 15 ps after the top's tree and 10 ps on its global routes and
-in its ECO stage.
+wires, and to 15 ps after the top's tree and 10 ps on its global routes. The
+top's ECO stage mends only the ends that miss hold (section ECO stage of the
+top's physical plan).
 
 Taking the library to another block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -748,3 +779,87 @@ flow's functional constraints, so a fanout limit of 24 gives it its buffer
 tree for shift. The project's scan shift simulation in ``make signoff`` passed
 through all four chains of the final netlist (8,503 flip-flops) in the run
 from the clean clone of fafd890.
+
+Cell count
+----------
+
+The slice synthesizes to 26,421 standard cells beside its four way SRAMs and
+holds 35,555 once routed, 1.35 times as many. ``make cell-records``
+classifies every instance of the synthesized netlist and of each stage's
+database with ``flow/lib/cell_classes.tcl``. A cell of synthesis keeps its
+name through the flow. The cells that the layout adds are told by the names
+that the layout tool's commands give them, and the repeaters that the flow's
+own scripts place are told by what they drive. Taps, end caps and fillers are
+counted apart from the standard cells, and an instance that no rule knows
+fails the target. The run record "Cells by class: mmu_slice" gives every
+class after every stage. The figures here are those of the release 1.1 build
+of commit 8658810 (layout L26).
+
+.. list-table:: Standard cells of the slice, release 1.1 build
+   :header-rows: 1
+
+   * - Class
+     - Synthesis
+     - Placement
+     - Final
+   * - flip-flops
+     - 8,503
+     - 8,503
+     - 8,503
+   * - other cells of synthesis
+     - 17,918
+     - 17,431
+     - 17,431
+   * - setup repair buffers and remapped gates
+     - 0
+     - 3,134
+     - 3,134
+   * - port buffers
+     - 0
+     - 1,475
+     - 1,475
+   * - electrical repair buffers
+     - 0
+     - 390
+     - 390
+   * - clock tree and SRAM clock-pin buffers
+     - 0
+     - 0
+     - 316
+   * - hold buffers
+     - 0
+     - 0
+     - 4,306
+   * - **standard cells**
+     - **26,421**
+     - **30,933**
+     - **35,555**
+
+Placement adds 4,512 cells. All 742 outputs and 733 of the 844 inputs get a
+port buffer. The setup repair adds 2,825 buffers and 309 remapped gates in
+place of 486 cells of synthesis, and the fanout limit of 24 gives the
+high-fanout nets 390 buffers. The tie cell that held the scan outputs low goes
+when the chains are stitched.
+
+The tree stage adds 312 clock buffers, a clock-pin buffer in front of each
+SRAM and 3,400 hold buffers. Global route adds no cell, and the final stage's
+repair on extracted wires adds 906 more hold buffers, so hold buffers make up
+12% of the routed slice. A query of the final DEF of the same build, which
+follows each hold buffer through any further hold buffers to the pins that it
+feeds, puts 2,494 of them on 2,378 scan chain links, 956 in front of 455 input
+port buffers, 761 in front of 665 flip-flop data inputs and 55 in front of
+SRAM inputs. A chain link runs from one flip-flop's QN straight to the next
+one's SI, and an input's minimum delay of 0 counts from the registers' mean
+clock arrival. Neither path has enough delay of its own to meet the hold
+uncertainty of 10 ps and the repair's margin.
+
+Release 1.0 (layout L21) synthesized to the same 26,421 cells and held 34,276
+once routed. Release 1.1 holds 1,279 more, mostly 968 more hold buffers, 241
+more setup repair buffers and 127 more remapped gates. Its placement repairs
+setup to a margin of 45 ps in place of 35 ps, and its setup repair buffers
+stay at 2,825 through the tree stage, where release 1.0's tree stage took 121
+out.
+
+Routing leaves 1,079 flip-flops and 4,192 other cells of synthesis on another
+master than synthesis gave them, the scan swap not counted, and the tree
+stage resizes all 34 clock gates.

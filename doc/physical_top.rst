@@ -12,10 +12,12 @@ it are ``flow/mmu_top/*.tcl``, and ``make floorplan-top``, ``place-top``,
 ``cts-top``, ``route-top``, ``eco-top``, ``final-top``, ``gds-top``,
 ``power-top`` and ``signoff-top`` run them in that order.
 
-Every size is read from the slice's LEF view at run time. The figures below
-are those of the closing layouts, run top 16 on the slice of run L21, built
-and signed off from a clean clone of commit fafd890. Figures of other runs
-name their run.
+Every size is read from the slice's LEF view at run time. The floorplan,
+pins, power grid and clock plan below carry the figures of run top 16
+(release 1.0, on the slice of run L21, signed off from a clean clone of
+commit fafd890); release 1.1 (run top 28) keeps the same outline, pins and
+grid. The sections Wire values, Stage margins, ECO stage, Cell count and
+Status give release 1.1. Figures of other runs name their run.
 
 Floorplan
 ---------
@@ -515,81 +517,55 @@ runs that set them.
 Wire values
 -----------
 
-The estimates of placement, the tree and global route take per-layer values
-fitted against extraction of the routed top (``make rc-fit-top``): a
-least-squares fit over the signal nets with more than 1 um of wire, of each
-net's extracted capacitance (to ground and coupled) against its length on
-each layer, and of its resistance against its lengths and vias. Placement and
-the tree take the fit on the detailed route's lengths, global route the fit on
-its own, longer lengths. The via terms came out near 0 ohm, so the platform's
-via values stay. The values now in ``flow/mmu_top/setup.tcl`` were fitted on
-the routed layout of run top 13, since the fit of run top 11 read the
-global-route slack of the new wires 18.5 ps too high.
+The top takes the flow library's estimates and fit (the slice's physical
+plan, sections Wire values and RC fit): per-layer values fitted against
+extraction, the clock nets and the nets under 20 um on the placement
+estimate at the route stage, and the target read on the route stage's
+netlist against its extraction before the ECO. The drawn values were fitted
+on run top 13 and the global-route values on run top 18.
 
-.. list-table:: Fitted values on run top 13 (R in ohm/um, C in fF/um)
+Release 1.0 read 81.1% within 30 ps at its final stage. The misses came from
+the tree: its global routes ran 39% longer than its drawn wires (14,903
+against 10,700 um), and the estimate read the registers' clocks 55 ps late on
+average, 20 ps at the slices' clock pins and up to 81 ps at the walker's
+registers. Three attempts followed, each from a cause read in the reports:
+
+.. list-table:: Attempts at the RC fit of the top (share within 30 ps of the 2,000 latest endpoints)
    :header-rows: 1
 
-   * - Layer
-     - R, drawn wires
-     - C, drawn wires
-     - R, global routes
-     - C, global routes
-     - platform's R and C
-   * - M2
-     - 29.7
-     - 0.183
-     - 20.7
-     - 0.180
-     - 46.2, 0.185
-   * - M3
-     - 31.3
-     - 0.207
-     - 20.1
-     - 0.180
-     - 36.3, 0.154
-   * - M4
-     - 18.0
-     - 0.197
-     - 19.6
-     - 0.183
-     - 20.3, 0.189
-   * - M5
-     - 19.0
-     - 0.188
-     - 17.4
-     - 0.173
-     - 19.3, 0.172
-   * - M6
-     - 11.9
-     - 0.189
-     - 13.9
-     - 0.183
-     - 11.9, 0.176
-   * - M7
-     - 12.5
-     - 0.182
-     - 16.7
-     - 0.166
-     - 12.5, 0.147
+   * - Run
+     - Change
+     - Top
+     - Slice
+   * - top 16 (release 1.0)
+     -
+     - 81.1% (final netlist on stored routes 63.5%)
+     - 99.0%
+   * - top 17
+     - clock nets on the placement estimate
+     - 87.7% (86.0%); 95.2% on top 16's netlist
+     - 99.1%
+   * - top 18
+     - fit weighted by each net's capacitance
+     - 90.7% (87.0%)
+     - 90.8%
+   * - top 20
+     - nets under 20 um on the placement estimate, global-route values fitted
+       on the other nets
+     - 95.5% (94.8%)
+     - 99.3%
 
-The final stage of run top 16 compares, on the same routed netlist, the
-global-route slack of the 2,000 latest setup endpoints at SS with their
-extracted slack (``final/rc_fit.txt``). It reads 81.1% of them within 30 ps
-(1,622 of 2,000), with a mean difference of +2.9 ps and a spread of 22.9 ps,
-against the target of 95%. The fit therefore misses its target on the closing
-layout and stands among the open items.
+The third attempt meets the target on the route stage's netlist, and the
+later runs that set the stage margins read 93.2% to 97.9% on the same
+estimate (run record "Top 28: release 1.1"). What remains off lies mostly on
+long wires: single-layer wires of the top extract at 0.13 to 0.24 fF/um
+between the 10th and the 90th percentile, so one value per layer leaves about
+20% on such a wire, and a repair that works on the estimate leaves among the
+latest endpoints the paths that it reads too fast.
 
-The misses come from the clock tree. Its global routes are 39% longer than
-its drawn wires in run top 16 (14,903 against 10,700 um over the 442 clock
-nets, from ``route/wire_lengths.txt``), and 77% of the excess lies on M2 and
-M3. The signal nets run 12% longer on their global routes, and the
-global-route values are fitted on those lengths. The longer tree puts the
-registers' mean clock arrival 66 to 80 ps late on the estimate (open items,
-runs top 15 and 16). On run top 16 the endpoints farthest off are ports and
-slice pins, whose slack turns on that arrival: global route reads 60 to 71 ps
-less slack than extraction on ``u_slice0/m_axi_arready``, ``scan_out[12]``
-and the west ports' ready and valid outputs. One set of per-layer values
-cannot fit both the tree and the signal nets of this layout.
+On release 1.1 (run top 28) the top reads 96.6% within 30 ps (mean +2.7 ps,
+spread 17.3 ps), and the final netlist beside it 96.5%, so the fit meets its
+target at both levels.
 
 Stage margins
 -------------
@@ -603,78 +579,59 @@ levels"). ``make check-margins``, one of the project's own checks in ``make
 signoff``, reads these figures from the final build and sign-off's report of
 the same DEF, and judges every margin against its window.
 
-.. list-table:: Setup margins now set (ps)
+.. list-table:: Setup margins of release 1.1 and the losses of run top 28 (ps)
    :header-rows: 1
 
    * - Stage
      - Setting
      - Setup margin
      - Hold margin
+     - After, next reading, loss
    * - placement
      - ``level_place_setup_margin``
-     - 80
+     - 70
      -
+     - +42.2, -133.7, 175.9 (0.40 times, fails)
    * - clock tree and repair
      - ``level_clock_setup_margin``
-     - 6
+     - 70
      - 15
+     - -8.3, -112.0, 103.7 (0.67 times, fails)
    * - global route and repair
      - ``level_route_setup_margin``
      - 0
      - 10
+     - -17.0, +1.8, a gain
    * - ECO on the routed database
      - ``level_eco_setup_margin``
-     - 12
-     - 10, the route stage's
+     - 0
+     - -0.1
+     - +1.8, -15.9 at sign-off, 17.7 (fails)
 
-In the sign-off run from the clean clone of fafd890 the check reads, for the
-top (run top 16):
+The losses of the top did not settle over runs top 20 to 27: with the
+placement margin between 45 and 200 ps the loss to the tree ran from 37 to
+194 ps, and with the tree's margin between 6 and 120 ps its loss to global
+route ran from 15 to 106 ps, while neither repair reached a margin over about
+80 ps at placement or 20 ps at the tree (run record "Top 28: release 1.1").
+The placement's loss comes mostly from paths that the tree makes: port
+budgets follow the tree's mean arrival, and the clock gates of the register
+slices, whose enables come from the ports, are clocked early. The tree's loss
+is the placement estimate's view of long nets against their global routes.
+Release 1.1 keeps the margins of run top 22, and the three misses stand in
+the open items.
 
-::
+Sign-off reads a port budget against its reference register later than the
+flow's timer, by 17.7 ps on the enable of ``u_east2.u_r``'s clock gate, which
+is fed from ``m2_axi_rvalid`` and clocked about 230 ps before the mean
+register. Sign-off failed that enable by 15.9 ps on run top 28, where the
+flow read +1.8 ps. An ECO margin of 20 ps found no repair move, at any
+price, and a buffer in front of the gate's clock pin moved the reference
+register of every port budget (the final stage then read -30.2 ps), so both
+were taken out again and the miss stands open.
 
-    mmu_top: setup WNS at SS (ps), and the loss from each repair to the first reading of the next, before its repair
-          stage             before   after  margin    loss  ratio  window          loss to
-    PASS  placement         -328.4   +47.2      80   +56.5   1.42  56.5 to 84.8    clock tree
-    FAIL  clock tree          -9.3   +13.9       6  +102.6   0.06  102.6 to 153.9  global route
-    FAIL  mmu_top clock tree: margin 6 ps is under the loss of 102.6 ps
-    PASS  global route       -88.7   -42.8       0   -63.6      -  0               eco
-    FAIL  eco                +20.8   +20.0      12    -0.9      -  0               sign-off
-    FAIL  mmu_top eco: margin 12 ps is not 0 although the next stage gains 0.9 ps
-          final              +20.0   +20.0       -  no repair of its own
-    STAGE MARGINS FAIL: 3 stages
-
-The placement margin of 80 ps is 1.42 times its loss and within its window.
-In run top 11 most of the loss to the tree lay on the slice boundary: before
-the tree the slices' clock pins are ideal, while their views count their own
-insertion delay, so paths out of a slice read late and paths into it early
-until the early branches exist.
-
-The tree's loss of 102.6 ps lies mostly in the global-route estimate: global
-route reads -88.7 ps before its repair and -42.8 ps after it, while the
-extraction of the same routed netlist reads +20.8 ps. It follows the tree's
-long global routes (section Wire values), so the check's window for this
-margin is set by the estimate's error more than by the wires. The ECO margin
-of 12 ps was set when the ECO stage lost 10.6 ps to sign-off (run top 11). On
-run top 16 sign-off reads 0.9 ps more than the ECO stage's end, so the rule
-asks for 0. Neither margin has been set again from run top 16, and the check
-fails on these two stages of the top and on the slice's placement (the
-slice's physical plan, section Stage margins). All three stand in the open
-items.
-
-Hold is repaired to 15 ps after the tree and to 10 ps on the global routes
-and in the ECO stage, and reads +15.4 ps at FF on the flow's extraction of run
-top 16 and +13.7 ps at sign-off.
-
-The route stage keeps every hold buffer that its repair adds. An earlier
-rule took them off the ready outputs (``m*_axi_rready``, ``m*_axi_bready``,
-``s*_axi_*ready``), on the reason that the slices' views read the
-clock-to-ready arcs about 50 ps short. They do not: through the views and
-through the netlists on one extraction and one set of constraints the arcs
-agree within 1.3 ps. The gap that the rule was meant to close lies in how
-sign-off's timer reads a port budget's reference register and in the flat
-check's wider mean (run record "Boundary views of the slice"). On the slice's
-views written from sign-off's extraction, the route stage's repair adds no
-hold buffer on a ready output, and the rule was taken out.
+Hold is repaired to 15 ps after the tree and to 10 ps on the global routes,
+and reads +9.2 ps at FF on the flow's extraction of run top 28 and +8.3 ps at
+sign-off.
 
 ECO stage
 ~~~~~~~~~
@@ -692,12 +649,13 @@ lifted for the scan enable's tree (see below). The fit of the global-route
 estimates is read against the extraction before the repair, which is of the
 same netlist.
 
-The repair also pads ends that meet the hold margin narrowly. On the routed
-database of run top 16 it took a setup margin of 12 ps and a hold margin of
-10 ps, read +20.8 ps of setup at SS and +6.3 ps of hold at FF before its
-repair, resized 637 cells and added 1,914 hold buffers. The run record "ECO
-stage of the top" gives the figures of both corners and of sign-off's timing
-on run top 11.
+The hold repair pads every end that meets its margin narrowly whenever the
+margin is 0 or more. On release 1.0 the ECO stage took a hold margin of
+10 ps, found 14 ends under it, and added 1,914 hold buffers and resized 637
+cells. Release 1.1 repairs hold at the tree and the route stage and gives the
+ECO a hold margin of -0.1 ps, so that it mends only ends that miss. On run
+top 28 it found none, added no hold buffer, and its only changes were the 96
+buffers and 126 resized cells of the scan enable's slew repair (below).
 
 The scan enable is constant in the functional mode, so its tree is repaired
 for slew with the case analysis of ``scan_en`` and ``test_mode`` lifted, once
@@ -710,26 +668,156 @@ pass found 39 pins over the limit less its margin and added 107 buffers on
 flow's extraction, with no router violation. Sign-off then read no pin over
 its limit, the worst at 263 ps.
 
+Cell count
+----------
+
+The top synthesizes to 11,501 standard cells of its own beside the four slices
+and the five table SRAMs, and holds 29,422 after its ECO stage, 2.56 times as
+many. The cells are counted as the slice's physical plan describes (section
+Cell count), and the run record "Cells by class: mmu_top" gives every class
+after every stage. The figures here are those of the release 1.1 build of
+commit 8658810 (layouts L26 and top 28).
+
+.. list-table:: Standard cells of the top, release 1.1 build
+   :header-rows: 1
+
+   * - Class
+     - Synthesis
+     - Placement
+     - Final
+   * - flip-flops
+     - 4,147
+     - 4,147
+     - 4,147
+   * - other cells of synthesis
+     - 7,354
+     - 7,299
+     - 7,284
+   * - setup repair buffers and remapped gates
+     - 0
+     - 5,976
+     - 6,214
+   * - port and slice scan-out buffers
+     - 0
+     - 4,669
+     - 4,685
+   * - electrical repair buffers
+     - 0
+     - 351
+     - 448
+   * - clock tree and clock-pin buffers
+     - 0
+     - 0
+     - 499
+   * - hold buffers
+     - 0
+     - 0
+     - 6,145
+   * - **standard cells**
+     - **11,501**
+     - **22,442**
+     - **29,422**
+
+The top's own logic is small against its boundary of 5,561 port bits, 3.5
+times the slice's, with the slices' pins besides. Placement adds 10,941 cells:
+port buffers on 1,931 of the 2,819 inputs and 2,738 of the 2,742 outputs,
+5,910 setup repair buffers with 66 remapped gates in place of 55 cells of
+synthesis, and 351 electrical repair buffers. The data channels cross the die
+between the slice column and the east edge within a fixed latency, and a query
+of the final DEF of the same build finds 4,502 of the 6,136 setup repair
+buffers on paths that run, through buffers alone, from a port or a slice
+output or to a port or a slice input.
+
+The tree stage adds 490 clock buffers, a clock-pin buffer in front of each of
+the five table SRAMs and each slice, a buffer behind each of the 16 slice scan
+outputs, 3,499 hold buffers and 28 setup repair buffers. The route stage's
+repair on global routes adds 2,646 hold buffers and 198 setup repair buffers.
+The ECO stage adds no hold buffer, because it mends only the ends that miss
+hold and found none. Its slew repair of the scan enable's tree adds 96 buffers
+on 94 nets and resizes 126 cells. Hold buffers make up a fifth of the top's
+cells at the end. The same query puts 2,398 of them in front of 1,562 slice
+input pins, 2,189 in front of 1,122 flip-flop data inputs and 1,196 on 600
+scan chain links.
+
+Release 1.0 (layouts L21 and top 16) synthesized to the same 11,501 cells and
+held 30,879 after its ECO stage, which added 1,914 hold buffers. Release 1.1
+holds 1,457 fewer. Its tree and route stages add 258 more hold buffers than
+release 1.0's and its tree 109 more clock buffers, against the 1,914 that its
+ECO stage no longer adds.
+
+Design as placed
+~~~~~~~~~~~~~~~~
+
+The specification plans about 112,000 instances and 21 SRAMs (section
+Hierarchy): four slices of about 25,000 cells with four 256x34 SRAMs each, and
+about 12,000 cells of the top's own with five 2048x39 SRAMs. The design's
+count adds four times the slice's standard cells to the top's.
+
+.. list-table:: The design against the specification's plan, release 1.1 build
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - Synthesis
+     - As placed
+     - As routed
+   * - cells of one slice
+     - 25,000
+     - 26,421
+     - 30,933
+     - 35,555
+   * - cells of four slices
+     - 100,000
+     - 105,684
+     - 123,732
+     - 142,220
+   * - cells of the top
+     - 12,000
+     - 11,501
+     - 22,442
+     - 29,422
+   * - **cells of the design**
+     - **112,000**
+     - **117,185**
+     - **146,174**
+     - **171,642**
+   * - SRAMs
+     - 21
+     - 21
+     - 21
+     - 21
+   * - taps and end caps, not counted above
+     - not planned
+     - 0
+     - 15,299
+     - 15,299
+
+The 21 SRAMs are as planned, and synthesis lands within 5% of the plan, the
+slice 5.7% over it with ``PMT_DEPTH`` 6 and the top 4.2% under it. As placed
+the design holds 31% more cells than planned, and as routed 53% more, because
+the plan counts the cells of the function and the layout adds cells for the
+boundaries and for timing. As placed these are 10,569 port buffers, 17,210
+setup repair buffers with 1,302 remapped gates and 1,911 electrical repair
+buffers, less 2,003 cells of synthesis that the repair and the scan stitching
+took out. A data bit from a cluster port to a fabric port passes up to four
+port buffers, into and out of the top and into and out of its slice. After
+placement the clock trees add 1,763 buffers and the hold repairs 23,369 hold
+buffers, about one in seven cells of the routed design. Fillers are not
+counted either. Release 1.0 held 167,983 cells as routed, 3,659 fewer, with
+1,279 fewer in each slice and 1,457 more in the top.
+
 Status
 ------
 
-Run top 16 reaches a filled, routed GDS with the slice's own layout merged in
-and no router violation, with +20.0 ps of setup at SS and +15.4 ps of hold at
-FF on the flow's extraction. Global route leaves 222 gcell edges one track
-over the capacity that it keeps free for detailed routing, all within that
-reserve. The whole sign-off run of both levels from a clean clone of fafd890
-(``make signoff``) gives SIGNOFF PASS at both levels. At the top it reads
-+20.9 ps of setup at SS, +13.7 ps of hold at FF, a drop of 1.28% on VDD and
-1.86% on VSS, 216.3 mW on the workload, and a die of 88,931 um2 against the
-goal of 89,000 um2.
-
-In the same run the project's own checks pass the scan shift through all 20
-chains, the four-state reset of both levels, the flat timing with the views'
-comparison at SS and FF, and the targets. Two fail: ``check-margins``, on
-three stages (section Stage margins), and ``check-views-lef``, because that
-``make signoff`` built no LEF view of the top. From commit 35831cf on,
-``make signoff`` builds the hand-off views before its own checks. The
-wire-value fit of the top reads 81.1% against 95% (section Wire values). The
-design is therefore not signed off, since its own checks must pass as well.
-The SRAMs' timing views are typical only, so every figure that touches them
-is an estimate.
+Run top 28 (release 1.1) reaches a filled, routed GDS with the slice's own
+layout merged in and no router violation, with +1.8 ps of setup at SS and
++9.2 ps of hold at FF on the flow's extraction. Its RC fit meets the target
+(96.6%). Sign-off of the top fails on one endpoint: setup at SS reads -15.9 ps
+on the enable of ``u_east2.u_r``'s clock gate (1 of 11,966 endpoints), and
+every other check of the top passes, with +8.3 ps of hold at FF, a drop of
+1.32% on VDD and 1.87% on VSS, 216.5 mW on the workload and the die of
+88,931 um2. The slice passes sign-off. Three stage margins of the top and one
+of the slice miss their windows (section Stage margins). The design is
+therefore not signed off. Release 1.0 (run top 16) is the last layout of the
+top that sign-off passed. The SRAMs' timing views are typical only, so every
+figure that touches them is an estimate.

@@ -348,6 +348,61 @@ beyond the kit's stock markers in these runs.
      - 
      - 0
      - :doc:`top_16_outline_signoff`
+   * - L22
+     - weighted fit, placement margin 45 ps, tree 6 ps kept through its hold repair (for top 18)
+     - final, flow
+     - 35,144
+     - 5,730.3
+     - 57.8%
+     - +21.2 (flow)
+     - 0
+     - +10.3 (flow)
+     - 
+     - :doc:`top_18_weighted_fit`
+   * - L23
+     - drawn values fitted again on L22 (for top 19)
+     - final, flow
+     - 34,682
+     - 5,686.7
+     - 57.5%
+     - +3.2 (flow)
+     - 0
+     - +9.7 (flow)
+     - 
+     - :doc:`top_20_short_nets`
+   * - L24
+     - nets under 20 um on the placement estimate, tree margin 0 (for top 20)
+     - final, flow
+     - 35,605
+     - 5,768.9
+     - 58.1%
+     - +1.3 (flow)
+     - 0
+     - +10.1 (flow)
+     - 
+     - :doc:`top_20_short_nets`
+   * - L25
+     - tree margin 4 ps (for top 21)
+     - final, flow
+     - 35,543
+     - 5,766.6
+     - 58.1%
+     - +3.0 (flow)
+     - 0
+     - +10.0 (flow)
+     - 
+     - :doc:`top_28_release_1_1`
+   * - L26
+     - tree margin 8 ps (for tops 22 to 28); release 1.1
+     - sign-off, PASS (8658810)
+     - 35,555
+     - 5,765.2
+     - 58.1%
+     - +6.5
+     - 0
+     - +7.2
+     - 
+     - :doc:`top_28_release_1_1`
 
 Equivalence
 -----------
@@ -356,6 +411,10 @@ The placed slice netlist is proved against the RTL with ``scan_en`` held at 0.
 Runs E1 to E6 are recorded in :doc:`slice_equivalence`: every run at
 ``PMT_DEPTH`` 6 ended without an answer, up to 1,500 s, and the same RTL at
 ``PMT_DEPTH`` 8 proved equal in 10 s.
+Runs E8 to E13 in :doc:`equivalence_final` prove the placed and the final
+netlists of both levels equal to the RTL, at 8 s or less each, and show that
+every register that sign-off's own comparison leaves to random simulation
+reaches a compared pin.
 
 Top layout
 ----------
@@ -588,6 +647,171 @@ stock classes in the runs that it judged.
      - 
      - 0
      - :doc:`top_16_outline_signoff`
+   * - top 17
+     - clock nets on the placement estimate at the route stage (slice L21)
+     - final, flow
+     - 29,567
+     - 3,585.9
+     - +7.5 (flow)
+     - 0
+     - +13.6 (flow)
+     - 341 edges
+     - 0
+     - :doc:`top_17_clock_estimate`
+   * - top 18
+     - fit weighted by capacitance (slice L22)
+     - final, flow
+     - 29,520
+     - 3,568.0
+     - +1.9 (flow)
+     - 0
+     - +8.5 (flow)
+     - 1,420 edges
+     - 0
+     - :doc:`top_18_weighted_fit`
+   * - top 19
+     - drawn values fitted again (slice L23); tree stage at -106.3 ps
+     - tree, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`top_20_short_nets`
+   * - top 20
+     - nets under 20 um on the placement estimate, ECO setup margin 0 (slice L24)
+     - final, flow
+     - 29,750
+     - 3,610.5
+     - +3.9 (flow)
+     - 0
+     - +13.7 (flow)
+     - 1,011 edges
+     - 0
+     - :doc:`top_20_short_nets`
+   * - top 21
+     - placement margin 45 ps, tree 90 ps (slice L25)
+     - final, flow
+     - 28,917
+     - 3,537.9
+     - +18.6 (flow)
+     - 0
+     - +6.5 (flow)
+     - 273 edges
+     - 0
+     - :doc:`top_28_release_1_1`
+   * - top 22
+     - placement timing read before global route, margins 70 and 70 ps (slice L26)
+     - final, flow
+     - 30,238
+     - 3,645.7
+     - +1.7 (flow)
+     - 0
+     - +11.1 (flow)
+     - 134 edges
+     - 0
+     - :doc:`top_28_release_1_1`
+   * - top 23
+     - margins 200 and 120 ps
+     - final, flow
+     - 30,171
+     - 3,695.7
+     - +2.8 (flow)
+     - 0
+     - +10.6 (flow)
+     - 128 edges
+     - 0
+     - :doc:`top_28_release_1_1`
+   * - top 24
+     - margins 80 and 90 ps, ECO hold margin -0.1 ps
+     - final, flow
+     - 30,269
+     - 3,635.5
+     - +7.8 (flow)
+     - 0
+     - +2.4 (flow)
+     - 96 edges
+     - 0
+     - :doc:`top_28_release_1_1`
+   * - top 25
+     - margins 80 and 100 ps
+     - final, flow
+     - 31,703
+     - 3,743.9
+     - -0.5 (flow)
+     - -1
+     - +0.1 (flow)
+     - 66 edges
+     - 0
+     - :doc:`top_28_release_1_1`
+   * - top 26
+     - margins 100 and 90 ps
+     - final, flow
+     - 35,279
+     - 4,059.5
+     - -85.0 (flow)
+     - -18,830
+     - +1.2 (flow)
+     - 143 edges
+     - 0
+     - :doc:`top_28_release_1_1`
+   * - top 27
+     - margins 90 and 110 ps
+     - final, flow
+     - 29,456
+     - 3,571.1
+     - +2.8 (flow)
+     - 0
+     - +10.8 (flow)
+     - 240 edges
+     - 0
+     - :doc:`top_28_release_1_1`
+   * - top 28
+     - margins 70 and 70 ps, ECO hold margin -0.1 ps (slice L26); release 1.1
+     - sign-off, FAIL (slack, one endpoint; 8658810)
+     - 29,421
+     - 3,582.9
+     - -15.9
+     - -16
+     - +8.3
+     - 134 edges
+     - 0
+     - :doc:`top_28_release_1_1`
+   * - top 29
+     - ECO setup margin 20 ps (no repair move gained)
+     - final, flow
+     - 29,421
+     - 3,583.0
+     - +3.8 (flow)
+     - 0
+     - +9.2 (flow)
+     - 134 edges
+     - 0
+     - :doc:`top_28_release_1_1`
+   * - top 30
+     - clock-gate checks with 25 ps more uncertainty from the tree on
+     - final, flow
+     - 29,120
+     -
+     - -15.8 (flow, with that uncertainty)
+     - -109
+     - +1.4 (flow)
+     -
+     - 0
+     - :doc:`top_28_release_1_1`
+   * - top 31
+     - a buffer in front of ``u_east2.u_r``'s clock gate in the ECO
+     - final, flow
+     - 29,422
+     - 3,583.0
+     - -30.2 (flow)
+     - -361
+     - -12.2 (flow)
+     - 134 edges
+     - 0
+     - :doc:`top_28_release_1_1`
 
 Bench
 -----
@@ -607,8 +831,10 @@ Notes
 
 Runs L1 to L9 are on the RTL of 682e627 and the edits that followed it up to
 98c3daa, with ``PMT_DEPTH`` 8; their cell counts move with those edits. The
-current layouts are L21, 200.72 by 63.72 um with four chains of 2,125 to
-2,126 flip-flops, and top 16, whose picture is ``top_16_outline_signoff.png``.
+current layouts are L26, 200.72 by 63.72 um with four chains of 2,125 to
+2,126 flip-flops, and top 28 (release 1.1), whose picture is
+``top_28_release_1_1.png``; top 16 (release 1.0) is the last top that sign-off
+passed.
 ``slice_final.png`` shows the earlier slice L17 (cells only). ``slice_groute.png`` shows run L13 after
 global route.
 

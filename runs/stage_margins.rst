@@ -62,78 +62,51 @@ bad build.
 Losses of the current layouts
 -----------------------------
 
-The figures are provisional, since both floorplans are being redrawn. They
-come from the build folder ``build/h_margins`` at commit 54eb1b7: the slice's
-layout L17 with its whole sign-off run on the same DEF, and the top's layout
-top 11 taken through the ECO stage, with sign-off's slack check alone on its
-final DEF.
-
-::
-
-    mmu_slice: setup WNS at SS (ps), and the loss from each repair to the first reading of the next, before its repair
-          stage             before   after  margin    loss  ratio  window          loss to
-    FAIL  placement          +19.9   +64.7      50   +29.5   1.69  29.5 to 44.2    clock tree
-    FAIL  clock tree         +35.2   +19.3      30    -7.6      -  0               detailed route
-          global route       +24.2   +24.2       -  no repair of its own
-    FAIL  detailed route     +26.9   +26.8      10    -0.8      -  0               sign-off
-
-    mmu_top: setup WNS at SS (ps), and the loss from each repair to the first reading of the next, before its repair
-          stage             before   after  margin    loss  ratio  window          loss to
-    PASS  placement         -103.1   +84.9      80   +72.6   1.10  72.6 to 108.9   clock tree
-    FAIL  clock tree         +12.3   +23.4       6   +19.4   0.31  19.4 to 29.1    global route
-    PASS  global route        +4.0    +3.9       0   -21.1      -  0               eco
-    FAIL  eco                +25.1   +25.0       ?   +10.6      -  10.6 to 15.9    sign-off
-          final              +25.0   +25.0       -  no repair of its own
-
-The losses call for these margins:
+The section that stood here gave the losses of runs L17 and top 11, from
+which the first margins were set. The margins of release 1.1 and the losses
+of its layouts (L26 and top 28), with the runs top 20 to 27 that tried other
+top margins, are in :doc:`top_28_release_1_1`. On release 1.1:
 
 .. list-table::
    :header-rows: 1
 
    * - Level and stage
+     - Margin (ps)
      - Loss (ps)
-     - Margin now (ps)
      - Window (ps)
    * - slice placement
-     - 29.5
-     - 50
-     - 29.5 to 44.2
+     - 45
+     - 35.8
+     - 35.8 to 53.7
    * - slice clock tree
-     - gain of 7.6
-     - 30
-     - 0
+     - 8
+     - 6.8
+     - 6.8 to 10.2
    * - slice detailed route
-     - gain of 0.8
-     - 10
      - 0
+     - 0.9 (to sign-off)
+     - 0.9 to 1.4 (fails)
    * - top placement
-     - 72.6
-     - 80
-     - 72.6 to 108.9
+     - 70
+     - 175.9
+     - 175.9 to 263.9 (fails)
    * - top clock tree
-     - 19.4
-     - 6
-     - 19.4 to 29.1
+     - 70
+     - 103.7
+     - 103.7 to 155.6 (fails)
    * - top global route
-     - gain of 21.1
      - 0
+     - gain of 18.8
      - 0
    * - top ECO
-     - 10.6
-     - none set, 0 taken from the route stage
-     - 10.6 to 15.9
-
-The top loses 10.6 ps from the ECO stage to sign-off on the path from
-``m1_axi_arready`` into ``u_slice1``. Sign-off counts its input budget from
-the clock pin of one register at 398.2 ps, where the flow counts it from the
-mean arrival of 394.4 ps, and its extraction gives the path about 7.6 ps
-more. The flow reads +25.0 ps after the ECO stage, above any margin in the
-window, so on this layout the margin would change nothing.
+     - 0
+     - 17.7 (to sign-off)
+     - 17.7 to 26.6 (fails)
 
 A margin changes the loss that follows it: the slice's placement loss fell
-from 49.4 to 21.6 ps when its margin went from 0 to 50 ps (runs L10 and L11).
-The margins are therefore set on the closing layouts and measured again
-there. With the slice's tree margin at 0 the tree's setup repair aims at
-0 ps, and the hold repair behind it can take setup below that (with a margin
-of 30 ps it ended at +0.6 ps in run L16). The routed stages gained slack in
-runs L16 and L17, and the repair on extracted wires can recover such ends.
+from 49.4 to 21.6 ps when its margin went from 0 to 50 ps (runs L10 and L11),
+and at the top the losses moved by over 100 ps between builds whose margins
+differed by 10 ps. ``make check-margins`` was not run on release 1.1, since
+``make signoff`` stopped at the top's sign-off before the own checks; the
+losses above are read by hand from the same stage figures and sign-off
+reports that it reads.
