@@ -336,7 +336,7 @@ change the signed-off layout, so it stands in the open items.
      - 8
      - 6.8 (1.18 times)
      - 70
-     - 103.7 (0.67 times, fails)
+     - 103.6 (0.67 times, fails)
    * - global route and repair
      - none
      - no repair of its own

@@ -596,7 +596,7 @@ the same DEF, and judges every margin against its window.
      - ``level_clock_setup_margin``
      - 70
      - 15
-     - -8.3, -112.0, 103.7 (0.67 times, fails)
+     - -8.3, -112.0, 103.6 (0.67 times, fails)
    * - global route and repair
      - ``level_route_setup_margin``
      - 0

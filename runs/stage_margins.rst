@@ -92,8 +92,8 @@ top margins, are in :doc:`top_28_release_1_1`. On release 1.1:
      - 175.9 to 263.9 (fails)
    * - top clock tree
      - 70
-     - 103.7
-     - 103.7 to 155.6 (fails)
+     - 103.6
+     - 103.6 to 155.6 (fails)
    * - top global route
      - 0
      - gain of 18.8
@@ -106,7 +106,6 @@ top margins, are in :doc:`top_28_release_1_1`. On release 1.1:
 A margin changes the loss that follows it: the slice's placement loss fell
 from 49.4 to 21.6 ps when its margin went from 0 to 50 ps (runs L10 and L11),
 and at the top the losses moved by over 100 ps between builds whose margins
-differed by 10 ps. ``make check-margins`` was not run on release 1.1, since
-``make signoff`` stopped at the top's sign-off before the own checks; the
-losses above are read by hand from the same stage figures and sign-off
-reports that it reads.
+differed by 10 ps. ``make signoff`` stopped at the top's sign-off before the
+own checks, so ``make check-margins`` was run alone on the same fresh clone of
+401bef9; it gave the figures above and failed on four stages.

@@ -72,7 +72,7 @@ and the paths that end latest, and with them the loss:
      - 94.0%
    * - top 22
      - 70, +42.2, -133.7, 175.9
-     - 70, -8.3, -112.0, 103.7
+     - 70, -8.3, -112.0, 103.6
      - +1.7, +11.1
      - 96.6%
    * - top 23
@@ -129,8 +129,9 @@ that miss.
 Sign-off
 --------
 
-``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of 8658810 ran in
-29 minutes past the slice's flow and gave:
+``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of 8658810 gave the
+lines below, and the same command on a fresh clone of 401bef9 (40.9 minutes),
+whose flow equals 8658810's, repeated them figure for figure:
 
 ::
 
@@ -202,6 +203,6 @@ at sign-off, with an ICGx8DC gate, after a route repair that worked against
 the pessimistic estimate of the tree. A closing run on a fresh clone of the
 closing commit is in the README's section Release 1.1.
 
-Not checked: the views and the project's own checks did not run in the
-recording run, since ``make signoff`` stops at the top's sign-off; they were
-run alone on the same build (README, section Release 1.1).
+The views and the project's own checks do not run in ``make signoff`` once
+the top's sign-off fails. They were run alone on the fresh clone of 401bef9
+and passed but for the stage margins (README, section Release 1.1).

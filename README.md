@@ -9,47 +9,46 @@ translation slices (`mmu_slice`, four 256x34 way SRAMs each) sit under a top
 SRAMs, the shootdown engine and the AXI4-Lite control port. It is built on
 ASAP7 for 1,066 MHz (938 ps) at the slow corner.
 
-<img src="runs/top_16_outline_signoff.png" width="480" alt="The routed top at the 52% outline: four slices in the west column, the table SRAM row in the east part, with the north and south strips">
+<img src="runs/top_28_release_1_1.png" width="480" alt="The routed top of release 1.1 at the 52% outline: four slices in the west column, the table SRAM row in the east part, with the north and south strips">
 
-**Status: both levels give SIGNOFF PASS at the specification's outline, and
-the design is not signed off.** `make signoff SIGNOFF_ARGS=--release` on a
-fresh clone of commit 35831cf built both levels to GDS and views, and sign-off
-passed every check of both levels with the record compared (section Release
-1.0). The project's own checks pass flat timing, scan shift, the four-state
-reset, the views' LEF and the outline targets, and miss the top's RC fit
-(81.1% against 95%) and three stage margins, so the job is not done. Commits
-after 35831cf change documents, records, comments, one setting that no flow
-step reads and one file reader; a fresh clone of 67dbf35 rebuilt both levels
-with final DEFs, netlists and the slice's views byte-identical to the release
-run's.
+**Status: release 1.1 is not signed off.** Its global-route estimate now meets
+the RC-fit target at both levels (slice 99.5%, top 96.6%), and the slice gives
+SIGNOFF PASS, but sign-off of the top fails on one endpoint: -15.9 ps of setup
+at SS on the enable of a register slice's clock gate fed from `m2_axi_rvalid`.
+Four stage margins miss their windows. Release 1.0 (commit 35831cf) remains
+the last release that gave SIGNOFF PASS at both levels; its RC fit and three
+margins missed. Both are described below, and `signoff/pending` lists every
+open item with its figure.
 
 ## Targets
 
 Figures come from the runs named in the last column, which are described in
-`runs/README.rst`. "Release run" is `make signoff SIGNOFF_ARGS=--release` on a
-fresh clone of the release commit (section Release 1.0). The SRAMs have
-typical-only timing views, so the slack, power and drop figures of paths and
-loads that touch them are estimates, as sign-off notes.
+`runs/README.rst`. "Recording run" is `make signoff SIGNOFF_ARGS=--record` on a
+fresh clone of commit 8658810 (layouts L26 and top 28, release 1.1), which
+stopped after the top's sign-off; the own checks marked so were then run alone
+on the same build. The SRAMs have typical-only timing views, so the slack,
+power and drop figures of paths and loads that touch them are estimates, as
+sign-off notes.
 
-| target | limit | measured | run, commit |
+| target | limit | measured, release 1.1 | run, commit |
 |---|---|---|---|
-| core clock, setup at SS | 938 ps, slack >= 0 | slice +7.5 ps, top +20.9 ps | release run (sign-off of both levels) |
-| hold at FF | slack >= 0 | slice +7.0 ps, top +13.7 ps | release run |
-| outline (die area goal) | slice 12,800 um2, top 89,000 um2 | slice 12,789.8 um2 (200.72 x 63.72 um), top 88,931.0 um2 (336.10 x 264.60 um) | release run, sign-off's goals check |
-| starting utilization | 52% each level | slice 52.0%, top 52.2% | floorplan stages, own targets check |
-| channels between slices | 12 um at most | 2.33 to 2.52 um | top floorplan, own targets check |
-| flat timing across the hierarchy (own check) | slack >= 0 at SS and FF, views within 5 ps of flat | setup +21.5 ps into and +29.3 ps out of the slices (SS), hold +22.4 and +49.2 ps (FF), port-register skew 26.5 of 46.9 ps, views at most 4.7 ps from flat | release run, `make check-own` |
-| hit latency, west to east | 8 cycles | 6 | bench workload in the release run |
+| core clock, setup at SS | 938 ps, slack >= 0 | slice +6.5 ps; top -15.9 ps on one endpoint (missed) | recording run (sign-off of both levels) |
+| hold at FF | slack >= 0 | slice +7.2 ps, top +8.3 ps | recording run |
+| outline (die area goal) | slice 12,800 um2, top 89,000 um2 | slice 12,789.8 um2 (200.72 x 63.72 um), top 88,931 um2 (336.10 x 264.60 um) | recording run, sign-off's figures |
+| starting utilization | 52% each level | slice 52.0%, top 52.2% | floorplan stages |
+| channels between slices | 12 um at most | 2.33 to 2.52 um | top floorplan |
+| flat timing across the hierarchy (own check) | slack >= 0 at SS and FF, views within 5 ps of flat | setup +2.6 ps into and +46.5 ps out of the slices (SS), hold +16.0 and +36.4 ps (FF), views within 0.5 ps of flat | `make check-flat` alone on the recording run's build |
+| hit latency, west to east | 8 cycles | 6 | bench workload in the recording run |
 | R and B latency, east to west | 4 cycles | 3 | same |
 | hit throughput per slice and direction | 32.0 bytes per cycle | 32.0 | same |
-| static IR drop, slice + top per rail | 3% (1.0% + 2.0%) | VDD 0.62% + 1.28% = 1.91%, VSS 0.62% + 1.86% = 2.48% | release run, own targets check |
-| SLVT share | 32% of instances at most | slice 7.2%, top 5.9% of the final netlists | `checks/slvt_share.py` on the release run's final netlists |
-| RC fit | 95% of 2,000 worst endpoints within 30 ps | slice 99.0%, top 81.1% (missed); a fresh global route of the final netlists gives slice 99.0%, top 63.5% | own targets check, release run; `runs/slice_correlation.rst`, `runs/top_correlation.rst` (commit 35831cf) |
-| stage margins (own check) | 1 to 1.5 times the loss to the next repair, 0 where it gains | 4 of 7 stages within their windows; slice placement (0.89 times), top tree and top ECO stage missed | `make check-own` (check-margins), release run; `runs/stage_margins.rst` |
-| coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.6% | sign-off coverage, release run |
-| mutants | 85% (control 70%) | slice 100% and 95%, top 100% and 100% | sign-off mutants, release run; `runs/bench_mutant_survivors.rst` |
-| slice cells | 25,000 planned | 26,421 synthesized, 34,276 routed | release run |
-| top own cells | 12,000 planned | 11,501 synthesized, 30,879 routed | release run |
+| static IR drop, slice + top per rail | 3% (1.0% + 2.0%) | VDD 0.57% + 1.32% = 1.89%, VSS 0.49% + 1.87% = 2.36% | recording run, targets check alone |
+| RC fit | 95% of 2,000 worst endpoints within 30 ps | slice 99.5%, top 96.6% on the route stage's netlist (the final netlists beside it: 99.2% and 96.5%) | `make correlation-records` on the recording run's build; `runs/slice_correlation.rst`, `runs/top_correlation.rst` |
+| stage margins (own check) | 1 to 1.5 times the loss to the next repair, 0 where it gains | 3 of 7 stages within their windows; the slice's route stage (0 against 0.9 ps), the top's placement (0.40 times), tree (0.67 times) and ECO (0 against 17.7 ps) missed | stage figures of L26 and top 28 and the recording run's sign-off; `runs/top_28_release_1_1.rst` |
+| SLVT share | 32% of instances at most | slice 7.8%, top 3.3% of the final netlists | `checks/slvt_share.py` on the recording run's final netlists |
+| coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.6% | sign-off coverage, recording run |
+| mutants | 85% (control 70%) | slice 100% and 95%, top 100% and 100% | sign-off mutants, recording run |
+| slice cells | 25,000 planned | 26,421 synthesized, 35,555 routed | `runs/slice_cells.rst` |
+| top own cells | 12,000 planned | 11,501 synthesized, 29,421 routed | `runs/top_cells.rst` |
 
 ## Outline
 
@@ -60,59 +59,100 @@ loads that touch them are estimates, as sign-off notes.
 
 Slices 1 and 2 cross the SRAM row on M6 to east pins opposite them, so the
 columns beside the row hold only what they must. The derivations are in the
-slice's and the top's physical plans. The earlier floorplan (runs top 1 to 11,
-374.22 x 321.84 um, 28.1%) and the three attempts at the outline (runs top 12
-to 14) are in the runs table.
+slice's and the top's physical plans.
 
 ## What is closed
 
 - Specification, interface, integration notes and the review table
-  (`doc/`), with three rounds of review cases worked into the plan; the third
-  round worked through the floorplan at the outline.
-- Protocol models of the messages and of the slice pipeline (`make model`):
-  both pass; what they found is in `doc/models.rst`.
+  (`doc/`), with three rounds of review cases worked into the plan.
+- Protocol models of the messages and of the slice pipeline (`make model`).
 - RTL of both levels, frozen at 0ebf1c3, and a self-checking testbench
   written from the specification: its twelve runs pass in both simulators
-  and in gate simulation from random and all-ones starts. Every mutant that
-  survived an earlier bench has a check that catches it, but one that the
-  ports cannot reach; the lookup checks that the project's bench binds into
-  every slice show that state does not occur in any run.
-- Both layouts at the specification's outline, routed to GDS with no router
-  or DRC violation, LVS clean, and SIGNOFF PASS at every corner in both modes,
-  the top with the slice's own GDS and the die area goal met.
-- Flat timing with the slices' views compared against flat timing on every
-  boundary group, scan shift through every chain (4 in the slice, 20 at the
-  top) and the four-state reset check, on the final netlists.
-- Hand-off views of both levels (`make views`): GDS, LEF (checked against
-  the final DEF), Liberty at the slow, typical and fast corners (each written
-  alone), SPEF per corner, netlist and SDC of both modes.
-- CI runs lock, design, bench, coverage and mutants of both levels side by
-  side, the slice through global placement with its checks, equivalence, the
-  early sign-off of both levels and the bench's runs with the lookup checks.
+  and in gate simulation.
+- The RC fit at both levels. The stages between the tree and detailed routing
+  estimate the clock nets and the nets under 20 um from placement, since their
+  global routes detour round the pins, and the global-route values are fitted
+  on the other nets (`doc/physical.rst`, sections Wire values and RC fit; the
+  three attempts are in `runs/top_17_clock_estimate.rst`,
+  `runs/top_18_weighted_fit.rst` and `runs/top_20_short_nets.rst`).
+- Hold is repaired at the tree and the route stage; the top's ECO stage mends
+  only ends that miss, and on release 1.1 it added no hold buffer (release 1.0:
+  1,914).
+- The slice's layout L26 routed with no violation and SIGNOFF PASS.
+- Equivalence: the placed and final netlists of both levels are proved against
+  the RTL by the project's own run, including every register that sign-off's
+  comparison leaves to 20,000 random cycles (817 of 26,427 compare points of
+  the slice, 8 of 18,804 of the top); `runs/equivalence_final.rst`.
+- Cell accounting by class and stage for both levels (`make cell-records`,
+  `runs/slice_cells.rst`, `runs/top_cells.rst`).
 
 ## What is open
 
-- The top's RC fit reads 81.1% against 95%: the tree's global routes run
-  about 36% longer than its drawn wires, so the global-route estimate puts
-  the registers' mean clock arrival 66 to 80 ps late. One set of per-layer
-  values cannot fit both the tree and the signal nets of this layout.
-- Three stage margins lie outside their windows on the final layouts: the
-  slice's placement margin of 35 ps against a loss of 39.3 ps, the top's tree
-  margin of 6 ps against a loss of 102.6 ps that the tree's global-route
-  estimate makes, and the top's ECO margin of 12 ps where sign-off gains
-  0.9 ps. Moving them changes the layouts, and the signed-off layouts were
-  kept.
+- The top's sign-off: -15.9 ps of setup at SS on `m2_axi_rvalid` to the enable
+  of `u_east2.u_r`'s clock gate. Sign-off reads the port's budget against a
+  reference register 17.7 ps later than the flow's timer, and the gate is
+  clocked about 230 ps before the mean register. Three fixes on the layout
+  failed (runs top 29 to 31).
+- Four stage margins: the top's placement (70 ps against a loss of 175.9 ps)
+  and tree (70 against 103.6 ps), whose losses moved by over 100 ps between
+  builds, the top's ECO (0 where sign-off loses 17.7 ps on that enable), and
+  the slice's route stage (0 where sign-off loses 0.9 ps).
 - One mutant of the slice's control logic survives (a pending scan write
-  ignored when a way write is chosen); it cannot be reached from the ports
-  and stays a known survivor (`runs/bench_mutant_survivors.rst`).
+  ignored when a way write is chosen); it cannot be reached from the ports.
 
-The wire fit and the three margins are listed in `signoff/pending` with their
-figures, and `make signoff` ends with an error in the project's own checks
-there, while both levels give SIGNOFF PASS.
+These items are listed in `signoff/pending` with their figures, and `make
+signoff` ends with an error at the top's sign-off.
+
+## Release 1.1
+
+Release 1.1 is the flow of commit 8658810, whose layouts are L26 and top 28;
+the commits after it up to 401bef9 tried three fixes of the top's sign-off
+miss and reverted them, and change no layout. On a fresh clone of 401bef9,
+with an empty build folder, `make signoff SIGNOFF_ARGS=--record` ran in 40.9
+minutes with 8 threads and stopped at the top's sign-off:
+
+    SIGNOFF PASS mmu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL mmu_top (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+    fail setup/func/SS: -0.015857 ns (at least 0), m2_axi_rvalid to u_east2.u_r.u_data_gate.u_icg/ENA; 1 of 11966 endpoints miss
+
+It repeated, figure for figure, the recording run on a fresh clone of
+8658810, and its figures are those in `runs/signoff.csv`. A second run that
+compares with the record (`--release`) was not made, since it would stop at
+the same failure. In the same clone, `make views` and `make check-own CHECK_STAGE=final` then
+passed scan shift through all chains (4 and 20), the four-state reset of both
+levels, flat timing with the views' comparison at SS and FF (views within
+0.5 ps of flat), the targets (RC fit 99.5% and 96.6%, IR 1.89% and 2.36% per
+rail), the views' LEF and the equivalence of both final netlists, and failed
+`check-margins` on four stages. On a fresh clone of 4ce70f8, `make ci`
+with an empty HOME passed its five steps in 14.2 minutes beside that sign-off
+run.
+
+| figure | release 1.0 | release 1.1 |
+|---|---|---|
+| RC fit, slice and top | 99.0%, 81.1% | 99.5%, 96.6% |
+| top setup at SS, hold at FF (sign-off) | +20.9, +13.7 ps | -15.9 ps on one endpoint, +8.3 ps |
+| slice setup at SS, hold at FF (sign-off) | +7.5, +7.0 ps | +6.5, +7.2 ps |
+| flat hold into the slices at FF | +22.4 ps | +16.0 ps |
+| top port-register skew at SS | 25.5 ps | 38.2 ps |
+| workload power of the top | 216.3 mW | 216.5 mW |
+| top's ECO stage | 1,914 hold buffers, 637 resized | no hold buffer |
+| top's own cells, routed | 30,879 | 29,421 |
+
+The release is not signed off. What remains:
+
+| item | figure | cause |
+|---|---|---|
+| top setup at SS | -15.9 ps on `u_east2.u_r.u_data_gate.u_icg/ENA` | sign-off reads the port budget of `m2_axi_rvalid` against a reference register 17.7 ps later than the flow's timer, and the gate is clocked about 230 ps early; no repair move gained |
+| top placement margin | 70 ps against a loss of 175.9 ps | the loss moved from 37 to 194 ps between builds |
+| top tree margin | 70 ps against a loss of 103.6 ps | the loss moved from 15 to 106 ps between builds |
+| top ECO margin | 0 where sign-off loses 17.7 ps | the same clock-gate enable |
+| slice route-stage margin | 0 where sign-off loses 0.9 ps | moving it would change the signed-off slice |
+
 
 ## Release 1.0
 
-Release 1.0 is commit 35831cf. On a fresh clone of it, with an empty build
+Release 1.0 is commit 35831cf, the last release whose layouts gave SIGNOFF
+PASS at both levels. On a fresh clone of it, with an empty build
 folder, `make signoff SIGNOFF_ARGS=--release` ran in 42.5 minutes with 8
 threads:
 
@@ -171,5 +211,6 @@ models (installed by `make model` from Debian's package when missing).
     make views       # hand-off views (GDS, LEF, Liberty per corner, netlist,
                      # SPEF per corner, SDC per mode)
 
-The test command is `make ci`. A whole `make signoff` takes about 55 minutes
-with 8 threads, and CI 9.3 minutes on 15 cores (26 minutes on five).
+The test command is `make ci`. A whole `make signoff` takes about 41 to 55
+minutes with 8 threads, and CI 9.3 minutes alone on 15 cores, 14.2 minutes
+beside a sign-off run.
