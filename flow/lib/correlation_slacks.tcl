@@ -105,8 +105,8 @@ if {[llength $worst] < $endpoint_count} {
 set endpoints [lmap path_end $worst { get_property $path_end endpoint }]
 write_paths $worst $dir/extracted.txt
 
-# on a routed database the router returns the global routes stored with it, those of the route stage as the ECO's
-# incremental route left them, so both sets of wire values are read on the routes that the flow repaired against
+# on a routed database the router returns the global routes stored with it: the last global route's on the netlist that
+# it estimated, and on the final netlist as the ECO's incremental route left them
 apply_route_adjustments
 global_route -allow_congestion -congestion_iterations 100
 
