@@ -25,7 +25,7 @@ $(FLOW_BUILD)/%/records/final.stamp: FORCE
 
 # global-route slack with the platform's and the fitted wire values, and extracted slack, of the same endpoints: on the
 # routed netlist that global route saw (the target's reading), and on the final netlist
-$(FLOW_BUILD)/%/records/slacks.done: $(FLOW_BUILD)/%/records/final.stamp flow/lib/correlation_slacks.tcl flow/lib/setup.tcl
+$(FLOW_BUILD)/%/records/slacks.done: $(FLOW_BUILD)/%/records/final.stamp flow/lib/correlation_slacks.tcl
 	rm -f $@
 	for netlist in route final; do \
 	  cd $(CURDIR) && FLOW_LEVEL=$* FLOW_STAGE=records FLOW_BUILD=$(FLOW_BUILD)/$* FLOW_LISTS=$(FLOW_LISTS) FLOW_THREADS=$(FLOW_THREADS) \
