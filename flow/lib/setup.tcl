@@ -99,13 +99,38 @@ proc apply_layer_settings {} {
     }
 }
 
-# extraction with the platform's rules, read back into every corner; ASAP7 has one rule set for all of them
+# extraction as sign-off makes it: the open extractor on the DEF with the platform's via values (flow/lib/extract.tcl),
+# read back into every corner, since ASAP7 has one rule set for all of them. The router's own extraction splits the wires
+# into other segments: on the top of release 1.1 it read the enable of u_east2.u_r's clock gate 15.6 ps sooner than
+# sign-off's parasitics, on which the router's timer then read sign-off's slack within 0.7 ps.
 proc extract_wires {spef} {
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $spef
+    set base [file rootname $spef]
+    write_def $base.extract.def
+    set lefs {}
+    foreach macro $::level_macros {
+        lappend lefs $::platform_dir/lef/$macro.lef
+    }
+    foreach {block views} $::level_blocks {
+        lappend lefs [dict get $views lef]
+    }
+    exec env EXTRACT_DEF=$base.extract.def EXTRACT_SPEF=$spef EXTRACT_LEFS=[join $lefs " "] \
+        openroad -no_init -threads $::env(FLOW_THREADS) -exit flow/lib/extract.tcl >& $base.extract.log
+    file delete $base.extract.def
     foreach corner [dict keys $::corners] {
         read_spef -corner $corner $spef
     }
+    read_constraints_on_wires
+}
+
+# port budgets count from the register nearest the mean clock arrival, which the constraints name as they are read: once
+# the tree is built, every stage reads them again when its wires' parasitics are in, as sign-off reads them after its
+# extraction. Read on a tree without wires, the top's reference register stood 17.7 ps off sign-off's.
+proc read_constraints_on_wires {} {
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+        return
+    }
+    read_sdc $::level_sdc
+    set_propagated_clock [all_clocks]
 }
 
 # the clock stage marks the database, and every later stage then reads the constraints with the tree's arrivals
@@ -208,4 +233,17 @@ proc estimate_global_routes {{placement_rc ""}} {
         write_spef_nets $source $names ${base}_${corner}_nets.spef
         read_spef -corner $corner ${base}_${corner}_nets.spef
     }
+    read_constraints_on_wires
+}
+
+# global routes of the placed design and their estimate, with the values fitted on global routes' own lengths where the
+# level has them: the repairs of placement and of the tree read this estimate, as the stages after them do
+proc estimate_on_global_routes {} {
+    if {[info exists ::level_groute_layer_rc]} {
+        set ::layer_rc [dict merge $::layer_rc $::level_groute_layer_rc]
+    }
+    apply_layer_settings
+    apply_route_adjustments
+    global_route -allow_congestion -congestion_iterations 100
+    estimate_global_routes
 }

@@ -7,6 +7,7 @@ read_tree_stage $build_dir/cts/cts.odb
 # the router orders the nets by their slack, so it reads the tree stage's timing on the placement estimate: with no
 # wires it read none late, and a reset net to the ready outputs ran far round and read 85 ps late
 estimate_parasitics -placement
+read_constraints_on_wires
 
 # global routes run longer than the drawn wires, so their estimates take the values fitted on their own lengths
 set layer_rc [dict merge $layer_rc $level_groute_layer_rc]
