@@ -1,5 +1,6 @@
 source flow/$::env(FLOW_LEVEL)/setup.tcl
 source flow/lib/report.tcl
+source flow/lib/clock_gates.tcl
 source flow/lib/clock_pins.tcl
 
 read_db $build_dir/place/place.odb
@@ -26,6 +27,7 @@ check_supplies
 
 estimate_parasitics -placement
 report_insertion_delay $level_clock clock
+report_clock_gates $build_dir/clock/clock_gates.txt
 report_stage clock
 write_db $build_dir/clock/clock.odb
 write_def $build_dir/clock/clock.def

@@ -1,5 +1,6 @@
 source flow/$::env(FLOW_LEVEL)/setup.tcl
 source flow/lib/report.tcl
+source flow/lib/clock_gates.tcl
 source flow/lib/rc_fit.tcl
 
 read_db $build_dir/groute/groute.odb
@@ -37,6 +38,8 @@ write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $level_fill_cells] $buil
 
 extract_wires $build_dir/final/final.spef
 report_insertion_delay $level_clock final
+report_clock_gates $build_dir/final/clock_gates.txt
+report_port_references $build_dir/final/port_references.txt
 report_stage final
 
 # the fit of the global-route estimates, on the netlist that global route saw, extracted before any repair changed it

@@ -1,17 +1,21 @@
 source flow/$::env(FLOW_LEVEL)/setup.tcl
 source flow/lib/report.tcl
 source flow/lib/scan.tcl
+source flow/lib/clock_gates.tcl
 
 read_db $build_dir/floorplan/floorplan.odb
 read_sdc $level_sdc
 apply_layer_settings
 check_macros {R0 MY}
+apply_tree_model
 
 # global placement, then the scan chains by location
 global_placement -timing_driven -routability_driven -density $level_place_density
 if {[llength [info procs level_after_global_placement]]} {
     level_after_global_placement
 }
+report_clock_gates $build_dir/place/clock_gates_global.txt
+place_clock_gates
 stitch_scan_chains $level_scan_first_chain $level_scan_chains [expr {[info exists level_scan_bands] ? $level_scan_bands : "columns"}]
 estimate_parasitics -placement
 report_stage place_global
@@ -40,6 +44,7 @@ check_constraints
 
 estimate_parasitics -placement
 report_stage place
+report_clock_gates $build_dir/place/clock_gates.txt
 write_db $build_dir/place/place.odb
 write_def $build_dir/place/place.def
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build_dir/place/place.v

@@ -4,7 +4,7 @@ set level_blocks {}
 
 # wire values fitted against extraction of the routed slice (make correlate-slice), kohm/um and fF/um: placement and the
 # tree take the fit on the detailed route's lengths (run L15); the global route takes the fit on its own lengths of the
-# nets that its stages estimate on their routes (run L22)
+# nets that its stages estimate on their routes, against the open extractor's parasitics that sign-off reads (run L31)
 set level_layer_rc {
     M2 {0.0297 0.2008}
     M3 {0.0313 0.1664}
@@ -13,11 +13,11 @@ set level_layer_rc {
     M6 {0.0119 0.1750}
 }
 set level_groute_layer_rc {
-    M2 {0.0186 0.2127}
-    M3 {0.0198 0.0927}
-    M4 {0.0157 0.1878}
-    M5 {0.0171 0.1106}
-    M6 {0.0140 0.1763}
+    M2 {0.0171 0.2127}
+    M3 {0.0209 0.0682}
+    M4 {0.0150 0.2002}
+    M5 {0.0153 0.0924}
+    M6 {0.0115 0.2004}
 }
 
 # routing: the slice keeps M7 and above for the top
@@ -39,7 +39,12 @@ set level_scan_exclude {}
 
 # placement
 set level_place_density 0.62
-set level_place_setup_margin 45
+set level_place_setup_margin 8
+# the tree to come, as placement models it (physical plan of the slice, section Clock gates): each gate's clock is advanced
+# by its planned branch, the gate's own 30 ps at SS and 25 ps for each tree level that its registers need (none up to 16
+# registers, one up to 80, two above), and the setup uncertainty adds the planned skew
+set level_generated_clock_gates {}
+set level_plan_gate_advance {16 30 80 55 100000 80}
 set level_max_fanout 24
 
 # clock tree: limits at the slow corner, the layers of its wires, and the margins of the repair that follows it
@@ -47,13 +52,15 @@ set level_max_fanout 24
 # the way SRAMs ask 50 ps of hold at every input, and the hold margin is kept on top of that
 set level_clock clk
 set level_clock_max_skew 30
+set level_plan_setup_uncertainty [expr {30 + $level_clock_max_skew}]
 set level_clock_max_slew 40
 set level_clock_layers M4-M5
-set level_clock_setup_margin 8
+set level_clock_setup_margin 10
 set level_clock_hold_margin 5
 
-# global route: the platform's capacity cut on every signal layer
+# global route: the platform's capacity cut on every signal layer, and the setup repair on its routes
 set level_layer_adjustment 0.25
+set level_groute_setup_margin 18
 
 # repair on extracted wires after detailed route
 set level_route_setup_margin 0

@@ -2,6 +2,7 @@ source flow/mmu_top/setup.tcl
 source flow/lib/report.tcl
 source flow/mmu_top/clock_report.tcl
 source flow/lib/clock_pins.tcl
+source flow/lib/clock_gates.tcl
 
 read_db $build_dir/place/place.odb
 read_sdc $level_sdc
@@ -24,10 +25,13 @@ if {[llength $slice_pins]} {
 }
 
 # the gate of ctl_clk is balanced with the rest and is not copied, so that the SDC still finds one
+# the clock gates stay at their registers' median point (physical plan, section Clock gates)
 set tree_cells [lsearch -all -inline -not -glob $clock_cells ICG*]
+flow_note "clock: [hold_clock_gates FIRM] clock gates held in place while the tree is built"
 clock_tree_synthesis -buf_list $tree_cells -root_buf $level_clock_root -max_skew $level_clock_max_skew \
     -sink_clustering_size $level_clock_cluster_size -sink_clustering_max_diameter $level_clock_cluster_diameter \
     -no_gate_clones
+hold_clock_gates PLACED
 estimate_parasitics -placement
 
 set root_net [[$block findBTerm clk] getNet]
@@ -133,12 +137,21 @@ repair_design -slew_margin 20 -cap_margin 10
 read_sdc $level_sdc
 set_propagated_clock [all_clocks]
 strengthen_constant_nets $level_constant_net_length
+
+# setup and hold are repaired on global routes with their fitted values, the estimate that the route stage reads next: the
+# placement estimate takes each net's shortest tree, where the long nets' global routes go round the slices and the SRAM
+# row, so a repair on it left the loss to global route to the next stage (15 to 106 ps over runs top 20 to 27)
+estimate_on_global_routes
+report_stage cts_groute
+global_route -start_incremental
 repair_timing -setup -setup_margin $level_clock_setup_margin {*}$level_repair_options
 repair_timing -hold -hold_margin $level_clock_hold_margin -setup_margin 0 {*}$level_repair_options
 detailed_placement
+global_route -end_incremental
 check_placement -verbose
 
-estimate_parasitics -placement
+estimate_global_routes
 report_clock_branches $build_dir/cts/clock_tree.txt
+report_clock_gates $build_dir/cts/clock_gates.txt
 report_stage cts
 write_db $build_dir/cts/cts.odb

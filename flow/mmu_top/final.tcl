@@ -2,6 +2,7 @@ source flow/mmu_top/setup.tcl
 source flow/lib/report.tcl
 source flow/lib/rc_fit.tcl
 source flow/mmu_top/clock_report.tcl
+source flow/lib/clock_gates.tcl
 
 read_tree_stage $build_dir/eco/eco.odb
 
@@ -18,6 +19,8 @@ write_verilog -remove_cells $level_physical_cells $build_dir/final/final.v
 # extracted timing and the clock branches as routed
 extract_wires $build_dir/final/final.spef
 report_clock_branches $build_dir/final/clock_tree.txt
+report_clock_gates $build_dir/final/clock_gates.txt
+report_port_references $build_dir/final/port_references.txt
 report_stage final
 write_endpoint_slacks $build_dir/final/extracted_slack.txt
 

@@ -94,7 +94,14 @@ set level_scan_chains 4
 set level_place_density 0.60
 # every repair keeps the port buffers, which a setup repair took off three ports that sign-off then found unbuffered
 set level_repair_options {-skip_buffer_removal}
-set level_place_setup_margin 70
+set level_place_setup_margin 110
+# the tree to come, as placement models it (physical plan of the top, section Clock gates): each gate's clock is advanced by
+# its planned branch, the gate's own 25 ps at SS and 30 ps for each tree level that its registers need in clusters of 24
+# within 40 um (none up to 16 registers, one up to 64, three above), and the setup uncertainty adds the planned skew
+set level_generated_clock_gates {u_ctl_clock_gate.*}
+# the tree builder neither moves nor sizes a gate that it must keep in place, so the plan sizes each gate by its registers
+set level_gate_cells {16 {} 64 ICGx4_ASAP7_75t_L 100000 ICGx8DC_ASAP7_75t_L}
+set level_plan_gate_advance {16 25 64 55 100000 115}
 set level_max_fanout 24
 
 # global route: the platform's capacity cut on every signal layer but M6, which carries the channels' long straight
@@ -105,11 +112,12 @@ set level_layer_adjustments {M6 0.05}
 # clock tree: skew within the sign-off bound on port registers (30 ps), margins for the stages that follow it
 set level_clock_root BUFx12f_ASAP7_75t_L
 set level_clock_max_skew 25
+set level_plan_setup_uncertainty [expr {30 + $level_clock_max_skew}]
 set level_clock_cluster_size 24
 set level_clock_cluster_diameter 40
 # the tree is priced with M5's values and routed on M4 and M5 as in the slice
 set level_clock_layers M4-M5
-set level_clock_setup_margin 70
+set level_clock_setup_margin 16
 set level_clock_hold_margin 15
 set level_slice_untreed_load 100
 set level_constant_net_length 80
@@ -119,12 +127,18 @@ set level_slice_pin_buffers 3
 set level_slice_pin_buffer BUFx4f_ASAP7_75t_L
 
 # route: repair on global routes
-set level_route_setup_margin 0
+set level_route_setup_margin 4
 set level_route_hold_margin 10
 set level_eco_setup_margin 0
 # just under 0, so that the ECO mends only the ends that miss hold: at 0 and over the repair also pads every end that
 # meets hold narrowly, which put 800 to 1,900 buffers on routed layouts whose route stage had met its own hold margin
 set level_eco_hold_margin -0.1
+# a build that checks how the flow settles raises every setup margin by this step (ps)
+if {[info exists ::env(FLOW_MARGIN_STEP)]} {
+    foreach name {level_place_setup_margin level_clock_setup_margin level_route_setup_margin level_eco_setup_margin} {
+        set $name [expr {[set $name] + $::env(FLOW_MARGIN_STEP)}]
+    }
+}
 
 # final: the kit's plain fillers in each threshold voltage, since a gap takes the implant of the cells beside it
 set level_fill_cells {}
@@ -150,7 +164,7 @@ set level_sheet_ohms {
 
 # wire values fitted against extraction of the routed top (make rc-fit-top), kohm/um and fF/um: placement and the tree
 # take the fit on the detailed route's lengths (run top 13); the global route takes the fit on its own lengths of the
-# nets that its stages estimate on their routes (run top 18)
+# nets that its stages estimate on their routes, against the open extractor's parasitics that sign-off reads (run top 36)
 set level_layer_rc {
     M2 {0.0297 0.1831}
     M3 {0.0313 0.2071}
@@ -160,12 +174,12 @@ set level_layer_rc {
     M7 {0.0125 0.1821}
 }
 set level_groute_layer_rc {
-    M2 {0.0215 0.1886}
-    M3 {0.0213 0.1833}
-    M4 {0.0207 0.1811}
-    M5 {0.0173 0.1704}
-    M6 {0.0151 0.1980}
-    M7 {0.0165 0.1643}
+    M2 {0.0235 0.1790}
+    M3 {0.0250 0.1742}
+    M4 {0.0224 0.1814}
+    M5 {0.0180 0.1596}
+    M6 {0.0156 0.1851}
+    M7 {0.0171 0.1565}
 }
 
 # the routed netlist that global route estimated, and the final one, each with its extraction
