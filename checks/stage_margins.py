@@ -12,12 +12,12 @@ STAGES = {
     "mmu_slice": [
         ("placement", "place/place_global", "place/place", "level_place_setup_margin"),
         ("clock tree", "clock/clock_tree", "clock/clock", "level_clock_setup_margin"),
-        ("global route", "groute/groute", "groute/groute", None),
+        ("global route", "groute/groute", "groute/groute_repair", "level_groute_setup_margin"),
         ("detailed route", "final/route", "final/final", "level_route_setup_margin"),
     ],
     "mmu_top": [
         ("placement", "place/place_global", "place/place", "level_place_setup_margin"),
-        ("clock tree", "cts/cts_tree", "cts/cts", "level_clock_setup_margin"),
+        ("clock tree", "cts/cts_groute", "cts/cts", "level_clock_setup_margin"),
         ("global route", "route/groute", "route/groute_repair", "level_route_setup_margin"),
         ("eco", "eco/route", "eco/eco", "level_eco_setup_margin"),
         ("final", "final/final", "final/final", None),

@@ -28,6 +28,18 @@ global_route -allow_congestion -verbose -congestion_iterations 100 \
 
 estimate_global_routes
 report_stage groute
+
+# setup repair on the global routes, where the level asks for it: the tree's repair reads the placement estimate, and a
+# long net that global route sends round reads up to 100 ps later here (run L30)
+if {[info exists level_groute_setup_margin]} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $level_groute_setup_margin
+    detailed_placement
+    global_route -end_incremental
+    check_placement -verbose
+    estimate_global_routes
+    report_stage groute_repair
+}
 write_endpoint_slacks $build_dir/groute/groute_slack.txt
 write_db $build_dir/groute/groute.odb
 write_def $build_dir/groute/groute.def

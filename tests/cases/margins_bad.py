@@ -39,16 +39,18 @@ figures("mmu_slice", "place/place", "70.000")
 figures("mmu_slice", "clock/clock_tree", "50.000")
 figures("mmu_slice", "clock/clock", "20.000")
 figures("mmu_slice", "groute/groute", "25.000")
+figures("mmu_slice", "groute/groute_repair", "26.000")
 figures("mmu_slice", "final/route", "28.000")
 figures("mmu_slice", "final/final", "27.000")
 write("settings/mmu_slice/setup.tcl",
-      "set level_place_setup_margin 50\nset level_clock_setup_margin 30\nset level_route_setup_margin 5\n")
+      "set level_place_setup_margin 50\nset level_clock_setup_margin 30\nset level_groute_setup_margin 0\n"
+      "set level_route_setup_margin 5\n")
 signoff("mmu_slice", "DESIGN mmu_slice ;\n", "DESIGN mmu_slice ;\n", 0.015)
 
 # top: placement loses 72.7 ps against a margin of 80, within its window
 figures("mmu_top", "place/place_global", "-100.000")
 figures("mmu_top", "place/place", "85.000")
-figures("mmu_top", "cts/cts_tree", "12.300")
+figures("mmu_top", "cts/cts_groute", "12.300")
 figures("mmu_top", "cts/cts", "23.400")
 figures("mmu_top", "route/groute", "4.000")
 figures("mmu_top", "route/groute_repair", "3.900")
