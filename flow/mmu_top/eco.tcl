@@ -36,5 +36,30 @@ detailed_route -bottom_routing_layer $level_min_layer -top_routing_layer $level_
 flow_note "eco: [count_markers $build_dir/eco/drc.rpt] routing violations"
 
 extract_wires $build_dir/eco/eco.spef
+
+# the repair's buffers are sized on estimated wires, and a routed one can still break the slew limit (run top 40: a
+# BUFx2 that the repair put on a long net drove 347 ps into its load, against 320): where extraction finds such pins, the
+# repair runs again on the extracted wires, and the nets that it changed are routed again
+for {set round 1} {$round <= 2} {incr round} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    with_output_to_variable report {report_check_types -max_slew -violators}
+    set over [regexp -all {VIOLATED} $report]
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    if {$over == 0} {
+        break
+    }
+    flow_note "eco: round $round for $over pins over the slew limit on extracted wires"
+    global_route -start_incremental
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin 30 -cap_margin 10
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $level_min_layer -top_routing_layer $level_max_layer \
+        -output_drc $build_dir/eco/drc_$round.rpt
+    flow_note "eco: round $round, [count_markers $build_dir/eco/drc_$round.rpt] routing violations"
+    extract_wires $build_dir/eco/eco.spef
+}
 report_stage eco
 write_db $build_dir/eco/eco.odb
