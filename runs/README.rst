@@ -358,6 +358,7 @@ beyond the kit's stock markers in these runs.
      - 0
      - +10.3 (flow)
      - 
+     - -
      - :doc:`top_18_weighted_fit`
    * - L23
      - drawn values fitted again on L22 (for top 19)
@@ -369,6 +370,7 @@ beyond the kit's stock markers in these runs.
      - 0
      - +9.7 (flow)
      - 
+     - -
      - :doc:`top_20_short_nets`
    * - L24
      - nets under 20 um on the placement estimate, tree margin 0 (for top 20)
@@ -380,6 +382,7 @@ beyond the kit's stock markers in these runs.
      - 0
      - +10.1 (flow)
      - 
+     - -
      - :doc:`top_20_short_nets`
    * - L25
      - tree margin 4 ps (for top 21)
@@ -391,6 +394,7 @@ beyond the kit's stock markers in these runs.
      - 0
      - +10.0 (flow)
      - 
+     - -
      - :doc:`top_28_release_1_1`
    * - L26
      - tree margin 8 ps (for tops 22 to 28); release 1.1
@@ -402,7 +406,80 @@ beyond the kit's stock markers in these runs.
      - 0
      - +7.2
      - 
+     - -
      - :doc:`top_28_release_1_1`
+   * - L27
+     - open extraction, constraints read again on each stage's parasitics, clock gates at their registers' median, placement model of the tree (registers moved with their gates)
+     - final, flow
+     - 35,194
+     - 5,729.8
+     - 57.8%
+     - +2.1 (flow)
+     - 0
+     - +9.9 (flow)
+     - 
+     - -
+     - :doc:`top_45_release_1_2`
+   * - L28
+     - placement and tree repaired on global routes
+     - final, flow
+     - 35,893
+     - 5,789.1
+     - 58.3%
+     - +2.0 (flow)
+     - 0
+     - +9.9 (flow)
+     - 
+     - -
+     - :doc:`top_45_release_1_2`
+   * - L29
+     - placement repaired on global routes, tree on the placement estimate
+     - final, flow
+     - 35,483
+     - 5,761.6
+     - 58.1%
+     - -8.7 (flow)
+     - -440
+     - +10.0 (flow)
+     - 
+     - -
+     - :doc:`top_45_release_1_2`
+   * - L30
+     - model mended: registers below a gate held at the edge
+     - final, flow
+     - 35,225
+     - 5,733.9
+     - 57.8%
+     - +0.1 (flow)
+     - 0
+     - +9.9 (flow)
+     - 
+     - -
+     - :doc:`top_45_release_1_2`
+   * - L31
+     - setup repair on global routes, margin 0 ps
+     - final, flow
+     - 35,233
+     - 5,734.8
+     - 57.9%
+     - +0.5 (flow)
+     - 0
+     - +9.5 (flow)
+     - 
+     - -
+     - :doc:`top_45_release_1_2`
+   * - L32
+     - global-route values fitted on L31, margins 8, 10, 18 and 0 ps; release 1.2
+     - sign-off, PASS (aed322b and 9335960)
+     - 35,475
+     - 5,752.7
+     - 58.0%
+     - +20.8
+     - 0
+     - +9.8
+     - 
+     - -
+     - :doc:`top_45_release_1_2`
 
 Equivalence
 -----------
@@ -812,6 +889,160 @@ stock classes in the runs that it judged.
      - 134 edges
      - 0
      - :doc:`top_28_release_1_1`
+   * - top 32
+     - open extraction, constraints read again, gates at their median, model with registers moved, tree repaired on global routes (slice views of release 1.1)
+     - ECO, flow
+     - 32,257
+     - 3,857.0
+     - +14.4 (flow)
+     - 0
+     - +11.4 (flow)
+     - -
+     - 0
+     - :doc:`top_45_release_1_2`
+   * - top 33
+     - placement also repaired on global routes, tree margin 5 ps
+     - ECO, flow
+     - 29,559
+     - 3,592.6
+     - -18.2 (flow)
+     - -18
+     - +4.9 (flow)
+     - -
+     - 0
+     - :doc:`top_45_release_1_2`
+   * - top 34
+     - top 33 with tree margin 70 ps
+     - ECO, flow
+     - 29,554
+     - 3,592.3
+     - -17.8 (flow)
+     - -18
+     - +5.0 (flow)
+     - -
+     - 0
+     - :doc:`top_45_release_1_2`
+   * - top 35
+     - model mended, placement on its estimate again, margins 70, 70, 0, 0 ps
+     - ECO, flow
+     - 30,270
+     - 3,653.2
+     - +3.3 (flow)
+     - 0
+     - +3.9 (flow)
+     - -
+     - 0
+     - :doc:`top_45_release_1_2`
+   * - top 36
+     - margins 110, 16, 4 and 0 ps
+     - final, flow
+     - 31,820
+     - 3,769.9
+     - +7.6 (flow)
+     - 0
+     - +0.1 (flow)
+     - -
+     - 0
+     - :doc:`top_45_release_1_2`
+   * - top 37
+     - global-route values fitted on top 36
+     - final, flow
+     - 31,622
+     - 3,741.7
+     - -22.2 (flow)
+     - -135
+     - -0.4 (flow)
+     - -
+     - 0
+     - :doc:`top_45_release_1_2`
+   * - top 38
+     - slice L32's views; the tree builder moved gates
+     - final, flow
+     - 39,204
+     - 4,498.1
+     - -195.9 (flow)
+     - -20,990
+     - -137.1 (flow)
+     - -
+     - 0
+     - :doc:`top_45_release_1_2`
+   * - top 39
+     - gates held FIRM while the tree is built
+     - final, flow
+     - 30,311
+     - 3,633.6
+     - -39.1 (flow)
+     - -45
+     - +3.8 (flow)
+     - -
+     - 0
+     - :doc:`top_45_release_1_2`
+   * - top 40
+     - gates sized by register count
+     - sign-off, FAIL (electrical, one pin over the slew limit; aed322b)
+     - 30,402
+     - 3,639.5
+     - +8.5
+     - 0
+     - +3.5
+     - -
+     - 0
+     - :doc:`top_45_release_1_2`
+   * - top 41
+     - drawn values fitted on top 40, margins 155, 46, 0 and 0 ps
+     - final, flow
+     - 30,176
+     - 3,619.5
+     - -48.9 (flow)
+     - -198
+     - -24.4 (flow)
+     - -
+     - 0
+     - :doc:`top_45_release_1_2`
+   * - top 42
+     - top 41 with every margin 10 ps higher
+     - final, flow
+     - 29,632
+     - 3,565.1
+     - -34.2 (flow)
+     - -38
+     - -3.4 (flow)
+     - -
+     - 0
+     - :doc:`top_45_release_1_2`
+   * - top 43
+     - top 40 with every margin 10 ps higher
+     - final, flow
+     - 30,327
+     - 3,635.5
+     - -31.9 (flow)
+     - -124
+     - +8.6 (flow)
+     - -
+     - 0
+     - :doc:`top_45_release_1_2`
+   * - top 44
+     - top 40 again (same figures)
+     - final, flow
+     - 30,402
+     - 3,639.5
+     - +8.7 (flow)
+     - 0
+     - +3.4 (flow)
+     - -
+     - 0
+     - :doc:`top_45_release_1_2`
+   * - top 45
+     - up to two more rounds of the ECO's electrical repair on extracted wires; release 1.2
+     - sign-off, PASS (9335960)
+     - 30,443
+     - 3,642.2
+     - +9.6
+     - 0
+     - +3.5
+     - -
+     - 0
+     - :doc:`top_45_release_1_2`
 
 Bench
 -----
@@ -831,10 +1062,10 @@ Notes
 
 Runs L1 to L9 are on the RTL of 682e627 and the edits that followed it up to
 98c3daa, with ``PMT_DEPTH`` 8; their cell counts move with those edits. The
-current layouts are L26, 200.72 by 63.72 um with four chains of 2,125 to
-2,126 flip-flops, and top 28 (release 1.1), whose picture is
-``top_28_release_1_1.png``; top 16 (release 1.0) is the last top that sign-off
-passed.
+current layouts are L32, 200.72 by 63.72 um with four chains of 2,125 to
+2,126 flip-flops, and top 45 (release 1.2, SIGNOFF PASS at both levels),
+whose picture is ``top_45_release_1_2.png``; top 28 (release 1.1) failed
+sign-off on one endpoint, and top 16 is release 1.0.
 ``slice_final.png`` shows the earlier slice L17 (cells only). ``slice_groute.png`` shows run L13 after
 global route.
 

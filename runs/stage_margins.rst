@@ -29,7 +29,11 @@ functional mode at SS, from the report of a run on the same final DEF.
    * - slice
      - clock tree, ``level_clock_setup_margin``
      - ``clock/clock``
-     - ``final/route`` (global route repairs nothing)
+     - ``groute/groute``
+   * - slice
+     - global route, ``level_groute_setup_margin`` (from run L31)
+     - ``groute/groute_repair``
+     - ``final/route``
    * - slice
      - detailed route, ``level_route_setup_margin``
      - ``final/final``
@@ -37,7 +41,8 @@ functional mode at SS, from the report of a run on the same final DEF.
    * - top
      - placement, ``level_place_setup_margin``
      - ``place/place``
-     - ``cts/cts_tree``
+     - ``cts/cts_groute`` (the tree's repair reads global routes from run
+       top 32; before, ``cts/cts_tree``)
    * - top
      - clock tree, ``level_clock_setup_margin``
      - ``cts/cts``
@@ -62,10 +67,101 @@ bad build.
 Losses of the current layouts
 -----------------------------
 
-The section that stood here gave the losses of runs L17 and top 11, from
-which the first margins were set. The margins of release 1.1 and the losses
-of its layouts (L26 and top 28), with the runs top 20 to 27 that tried other
-top margins, are in :doc:`top_28_release_1_1`. On release 1.1:
+Release 1.2 (layouts L32 and top 45) set the margins from the losses of
+runs L31 and top 35 with the extraction, the clock gates and the repairs of
+the run record "Top 45: release 1.2". The check reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and stage
+     - Margin (ps)
+     - After, next reading (ps)
+     - Loss (ps)
+     - Verdict
+   * - slice placement
+     - 8
+     - +27.8, +19.3
+     - 8.5
+     - 0.94 times, fails
+   * - slice clock tree
+     - 10
+     - +16.0, -23.9
+     - 39.9
+     - 0.25 times, fails
+   * - slice global route
+     - 18
+     - +2.2, +13.4
+     - a gain of 11.2
+     - fails, since the margin is not 0
+   * - slice detailed route
+     - 0
+     - +13.4, +20.8 at sign-off
+     - a gain of 7.4
+     - passes
+   * - top placement
+     - 110
+     - +32.6, -95.8
+     - 128.4
+     - 0.86 times, fails
+   * - top clock tree
+     - 16
+     - +1.6, -36.6
+     - 38.2
+     - 0.42 times, fails
+   * - top global route
+     - 4
+     - +4.2, +8.9
+     - a gain of 4.7
+     - fails, since the margin is not 0
+   * - top ECO
+     - 0
+     - +8.4, +9.6 at sign-off
+     - a gain of 1.2
+     - passes
+
+Both repairs after routing now end within 1.2 ps of sign-off or below it,
+since the flow extracts as sign-off does and reads the port budgets on its
+own parasitics; on release 1.1 sign-off read 0.9 ps (slice) and 17.7 ps
+(top) less than the flow.
+
+The top's placement repair ends well under its margin (+28 to +61 ps with
+margins of 110 to 165 ps, runs top 36 to 43), and its loss to the tree's
+global routes (91 to 179 ps over runs top 35 to 43) is what the tree's repair then mends. With every
+top margin 10 ps higher (run top 43, against top 40 with the same slice and
+settings):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Top 40: margin, loss
+     - Top 43: margin, loss
+   * - placement
+     - 110, 128.4
+     - 120, 142.6
+   * - clock tree
+     - 16, 38.2
+     - 26, 26.6
+   * - global route
+     - 4, a gain of 4.7
+     - 14, a gain of 7.3
+   * - ECO, final setup
+     - 0, +8.7
+     - 10, -31.9
+
+The 10 ps moved the placement's loss by +14.2 ps, the tree's by -11.6 ps,
+and the final setup by -40.6 ps. The top's flow has not settled: the tree's
+global routes, refreshed at the route stage, read 0.1 to 49.5 ps below the
+tree's own over runs top 32 to 44, and the final slack of builds with equal
+settings but for the margins spread over 50 ps. Three attempts at the
+causes are recorded (placement repaired on global routes, runs top 33 and 34;
+the tree repaired on global routes, from top 32; margins set from the losses,
+top 36 and 41); the margins that miss stand in the open items with these
+figures.
+
+Release 1.1 (layouts L26 and top 28), with the runs top 20 to 27 that tried
+other top margins, is in :doc:`top_28_release_1_1`. On release 1.1:
 
 .. list-table::
    :header-rows: 1
