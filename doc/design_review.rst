@@ -10,6 +10,9 @@ A third round (R3-1 to R3-10) worked concrete cases through the floorplan at
 the 52% outline, the section of that name in the top's physical plan, on the
 build of run top 13, after that run and before the layouts of runs top 15
 and 16 were built.
+A fourth round (R4-1 to R4-9) read the section Clock gates of the top's
+physical plan, with only the specification and that plan, after runs top 32
+to 34 and before the layouts from run top 35 on.
 The cover column names the testbench run (``+test=NAME``), model or layout
 run that exercises the case. Model cases M1 to M8 are the counterexample
 cases of the Protocol models document. The status of each cover is given in
@@ -274,3 +277,78 @@ the runs table and in the README's list of open items.
        by M6 only at the row's strap pairs. The column now has a pair every
        10.8 um beside the row.
      - ``make power-top`` and sign-off's IR check on run top 16
+   * - R4-1
+     - The model of the tree at placement sets each gate's advance as a
+       clock latency on its clock pin. An ideal clock's latency passes on to
+       every pin behind it, so the 262 registers below ``u_east2.u_r``'s gate
+       would be clocked 115 ps early as well, and the enable check would
+       see no advance.
+     - high
+     - Confirmed by a probe on release 1.1's placement (a register below
+       the gate read 100 ps early). Each register below a gate now gets a
+       latency of 0 of its own. Runs L27 to L29 and top 32 to 34 were made
+       before the fix.
+     - Runs L30 on and top 35 on (placement log: gates advanced); the probe
+       in the run record "Top 45: release 1.2"
+   * - R4-2
+     - A gate whose registers lie on both sides of the SRAM row has its
+       median inside the row. The branch must go round the row on M4 and
+       M5, and nothing acts on a branch over the bound.
+     - high
+     - Partly. The legalizer puts such a gate beside the row, and the tables
+       of every stage give each gate's distance from the median, its levels
+       and its branch. Gates are not split (RTL frozen, and a copied gate
+       was not paired by the equivalence run). The gates over the bound and
+       their enables' slack are listed in the run record and the open items.
+     - Runs top 39 and 40, ``cts/clock_gates.txt`` and
+       ``final/clock_gates.txt``; sign-off's slack check
+   * - R4-3
+     - The median follows the majority of the registers, while the branch
+       is set by the farthest ones: 200 registers north and 62 south put the
+       median 167 um from the 62.
+     - medium
+     - Not changed: the median keeps the gate among most of its registers
+       and off the row. The spread and the branch are in the tables.
+     - Runs top 39 and 40, ``cts/clock_gates.txt``
+   * - R4-4
+     - The bound's arithmetic gives +16 ps for ``u_east2.u_r`` on release
+       1.1, where the flow read +1.8 and sign-off -15.9 ps: 32 ps off.
+     - medium
+     - The flow now extracts as sign-off does and reads the constraints
+       again on its parasitics (15.6 and 3.5 ps of the 32). The bound was
+       lowered from 150 to 140 ps.
+     - Probe on release 1.1 (the router's timer on sign-off's parasitics:
+       -16.6 ps); runs top 39 and 40, ``final/port_references.txt``
+   * - R4-5
+     - Moving the gate to its registers lengthens its enable by up to the
+       186 um that it moves; with a branch of 150 ps the enable may take only
+       261 ps.
+     - medium
+     - The tables give each enable's worst setup slack and where its path
+       starts, at every stage from the tree on.
+     - Runs top 39 and 40, ``final/clock_gates.txt``; sign-off's slack
+       check
+   * - R4-6
+     - The model plans each branch from the register count alone, 115 ps for
+       ``u_east2.u_r``, where the tree gave it 150 to 229 ps.
+     - medium
+     - Not changed: the plan's figures stand, and the loss that this leaves
+       to the tree is in the stage margins record.
+     - Run record "Stage margins of both levels"
+   * - R4-7
+     - The placement margin was set on losses that the model now charges,
+       and the added 25 ps of skew is counted twice.
+     - medium
+     - The margins were set again from the losses of runs with the model.
+     - Run record "Stage margins of both levels"
+   * - R4-8
+     - The gate of ``ctl_clk`` can't meet the bound once the control
+       block's gates stand below it, and needn't.
+     - low
+     - The gate of ``ctl_clk`` is exempt from the bound and from the model.
+     - Runs top 39 and 40, ``final/clock_gates.txt``
+   * - R4-9
+     - The tables give SS only, so a gate's shift at FF goes unseen.
+     - low
+     - The tables give SS and FF.
+     - Runs top 39 and 40

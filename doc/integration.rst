@@ -6,11 +6,10 @@ inside it. These notes give what the SoC team needs to place, clock, reset,
 supply and test it. Ports and registers are specified in the Interface
 document, and the behaviour behind them in the specification.
 
-The figures are those of release 1.1, layouts L26 of the slice and top 28 of
-the top, built by ``make signoff`` from a fresh clone of commit 8658810. Its
-sign-off passed the slice and failed the top on one setup path (section Port
-budgets), so the run stopped before the project's own checks. The flat timing,
-the targets check and the scan shift simulation were then run on its
+The figures are those of release 1.2, layouts L32 of the slice and top 45 of
+the top, built by ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of
+commit 9335960, whose sign-off passed both levels and which then ran the
+project's own checks (flat timing, scan shift, reset, targets) on its
 netlists, extraction and reports. Where a figure comes from another run, that
 run is named.
 
@@ -36,13 +35,13 @@ Outline
    * - orientation
      - built as R0 (N); the pin plan below assumes it
 
-The die is measured on the final DEF of layout top 28 and is the one that
+The die is measured on the final DEF of layout top 45 and is the one that
 sign-off's size and goals checks read.
 
 Pin plan
 --------
 
-The spans are measured on the final DEF of layout top 28, in um from the
+The spans are measured on the final DEF of layout top 45, in um from the
 die's lower edge for the west and east edges and from its west edge for the
 north edge.
 
@@ -152,10 +151,10 @@ and the MMU therefore share one phase, and paths between ``clk`` and
 
 Port budgets count from the mean clock arrival at the MMU's own registers,
 so the SoC should treat the block as a clock sink with that insertion delay.
-The arrivals below are the flow's extraction of layout top 28
-(``final/clock_tree.txt`` of the top's build), measured from the ``clk``
-pin. The slice's own insertion delay on layout L26 is 223.3 ps at SS,
-135.5 ps at FF and 167.1 ps at TT.
+The arrivals below are the flow's extraction of layout top 45
+(``final/clock_tree.txt`` of the top's build, the extraction that sign-off
+runs), measured from the ``clk`` pin. The slice's own insertion delay on
+layout L32 is 230.6 ps at SS, 146.2 ps at FF and 176.6 ps at TT.
 
 .. list-table::
    :header-rows: 1
@@ -165,22 +164,23 @@ pin. The slice's own insertion delay on layout L26 is 223.3 ps at SS,
      - FF (ps)
      - TT (ps)
    * - the top's registers, mean
-     - 423.3
-     - 246.9
-     - 310.9
+     - 408.0
+     - 252.1
+     - 308.2
    * - slice ``clk`` pins, driven early by the slices' own insertion delay
-     - 196.7 to 216.4
-     - 112.4 to 124.9
-     - 142.9 to 158.2
+     - 184.4 to 190.5
+     - 116.6 to 120.4
+     - 140.9 to 145.7
    * - table SRAM clock pins
-     - 445.8 to 480.3
-     - 258.1 to 273.6
-     - 326.2 to 348.5
+     - 421.6 to 466.3
+     - 256.1 to 280.4
+     - 315.8 to 347.8
 
-Sign-off of layout top 28 puts the mean register arrival at 427.2 ps at SS,
-255.0 ps at FF and 317.5 ps at TT, the port registers within 38.2 ps of that
-mean at SS against a limit of 46.9 ps, and the worst clock slew at 26.0 ps at
-TT against 60 ps.
+Sign-off of layout top 45 puts the mean register arrival at 407.8 ps at SS,
+252.0 ps at FF and 308.2 ps at TT, the port registers within 27.9 ps of that
+mean at SS against a limit of 46.9 ps, and the worst clock slew at 40.2 ps at
+TT against 60 ps. On release 1.1 these were 427.2, 255.0 and 317.5 ps, 38.2 ps
+and 26.0 ps.
 
 Resets
 ------
@@ -269,14 +269,14 @@ block, from the mean register clock arrival above, and every minimum delay is
      - held inactive by the tester
      -
 
-The sign-off run of layout top 28 met these budgets at every corner in both
-modes but for one input. The path from ``m2_axi_rvalid`` to the enable of the
-clock gate ``u_east2.u_r.u_data_gate`` misses setup by 15.9 ps at SS, the
-only one of 11,966 endpoints to miss. The worst hold slack over all paths is
-+8.3 ps at FF. The project's flat timing of the same netlists, which
-reads through the slices' netlists with their own parasitics, gave +2.6 ps of
-setup into the slices and +46.5 ps out of them at SS, and +16.0 ps of hold
-into them and +36.4 ps out of them at FF.
+The sign-off run of layout top 45 met these budgets at every corner in both
+modes, with +9.6 ps of setup at SS and +3.5 ps of hold at FF over all paths.
+The enable of the clock gate ``u_east2.u_r.u_data_gate`` from
+``m2_axi_rvalid``, which missed by 15.9 ps on release 1.1, is the nearest of
+the port-fed enables at +20.6 ps. The project's flat timing of the same
+netlists, which reads through the slices' netlists with their own
+parasitics, gave +6.6 ps of setup into the slices and +10.1 ps out of them at
+SS, and +26.7 ps of hold into them and +40.9 ps out of them at FF.
 
 Supply
 ------
@@ -284,31 +284,32 @@ Supply
 The supply pins are the M9 straps of the block, vertical, 1.6 um wide and
 from y = 1.071 to 263.529 um: 31 VDD straps centred at x = 10.48 to 334.48 um
 and 31 VSS straps centred at x = 5.08 to 329.08 um, each net at a pitch of
-10.8 um and the two nets 5.4 um apart (final DEF of layout top 28). M8 carries
+10.8 um and the two nets 5.4 um apart (final DEF of layout top 45). M8 carries
 a mesh of the same pitch across. The SoC must feed both nets on M9 at every
 strap or on a grid no coarser than the one that the drop analysis assumed.
 
-.. list-table:: Static drop of layouts L26 and top 28, with the feed points
+.. list-table:: Static drop of layouts L32 and top 45, with the feed points
    assumed
    :header-rows: 1
 
    * - Analysis
      - Feed
      - Drop, VDD and VSS
-   * - sign-off of both levels, fresh clone of 8658810
+   * - sign-off of both levels, fresh clone of 9335960
      - every M9 strap of the top and every M6 pin shape of the slice, along
        its whole length
-     - top 1.32% and 1.87%, slice 0.57% and 0.49%
-   * - the flow's own (``make power-top``), layout top 28
+     - top 1.44% and 1.99%, slice 0.59% and 0.55%
+   * - the flow's own (``make power-top``), layout top 45
      - 48 points a net, at every fourth crossing of the M8 and M9 straps of
        that net, a grid of 43.2 um that stands for a bump array of that
        pitch
-     - 1.05% and 1.16% (top)
+     - 1.24% and 1.32% (top)
 
 The specification allows 3% of the supply per rail. The levels' drops add,
 so the limit is shared: 1.0% for a slice and 2.0% for the top. With the
-sign-off figures above the two levels together drop 1.89% on VDD and 2.36%
-on VSS (the project's targets check). The top's worst VSS point at sign-off is
+sign-off figures above the two levels together drop 2.03% on VDD and 2.54%
+on VSS (the project's targets check). The top's VSS drop lies 0.01 points
+under its 2.0% share. The top's worst VSS point at sign-off is
 the node near the middle of ``u_slice3`` at which the check draws the
 slice's whole current. Both analyses run at the typical corner (0.70 V) and
 take each 256x34 SRAM at 3 mW and each 2048x39 SRAM at 8 mW, the
@@ -321,7 +322,7 @@ The block has 20 inverting scan chains on ``clk``, since ASAP7's scan
 flip-flop has only a QN output. Chain N runs from ``scan_in[N]`` to
 ``scan_out[N]``.
 
-.. list-table:: Chains of layouts L26 and top 28
+.. list-table:: Chains of layouts L32 and top 45
    :header-rows: 1
 
    * - Chains
@@ -344,7 +345,7 @@ synchronizer registers and the two divider phase registers are the only
 flip-flops off the chains. The longest chain takes 2,126 shift cycles. In
 ``func`` both ``test_mode`` and ``scan_en`` must be held at 0. The project's
 scan shift simulation passed through all 20 chains on the final netlists
-(38,153 flip-flops) of the sign-off run of 8658810.
+(38,153 flip-flops) of the sign-off run of 9335960.
 
 Power
 -----
@@ -356,11 +357,11 @@ Power
      - Power (mW)
      - Run
    * - ``mmu_slice``, one instance
-     - 37.4
-     - sign-off of run L26 from the fresh clone of 8658810
+     - 37.3
+     - sign-off of run L32 from the fresh clone of 9335960
    * - ``mmu_top``, the four slices and the table SRAMs included
-     - 216.5
-     - sign-off of run top 28 from the same clone
+     - 216.3
+     - sign-off of run top 45 from the same clone
 
 Sign-off simulates the bench's workload run (``+test=workload``) on the final
 netlist with its extracted parasitics, at the signed-off period, and counts
@@ -447,11 +448,12 @@ estimate at the slow and fast corners. The timing views and SPEF files come
 from the same extraction as sign-off's timing (the open extractor, the kit's
 rule file and the platform's via values). Read on the same constraints, the
 top's boundary on the slices' views and flat timing through their netlists
-differ by at most 0.5 ps on the worst path of each boundary group, setup at
-SS and hold at FF. Setup into the slices reads +5.4 ps on both, setup out of
-them +28.4 ps on the views and +28.9 ps flat, hold into them +10.9 and
-+10.8 ps, and hold out of them +36.5 and +36.4 ps (``make check-flat`` on the
-netlists and extraction of the sign-off run of 8658810). ``make check-flat``
+differ by at most 1.3 ps on the worst path of each boundary group, setup at
+SS and hold at FF. Setup into the slices reads +8.6 ps on the views and
++9.9 ps flat, setup out of them +8.6 and +9.2 ps, hold into them +20.1 ps on
+both, and hold out of them +40.9 ps on both (``make check-flat`` on the
+netlists and extraction of the sign-off run of 9335960; release 1.1 differed
+by at most 0.5 ps). ``make check-flat``
 fails where they differ by more than 5 ps.
 
 Every port budget in the SDC counts from a reference register of the block

@@ -149,7 +149,12 @@ Wire values
 Every stage before extraction estimates wires with per-layer values. They
 start from the platform's own fit on four other designs (its
 ``setRC.tcl``) and are replaced, layer by layer, by values fitted against
-extraction of this block's routed layouts with the platform's rules. The fit
+extraction of this block's routed layouts with the platform's rules. From
+runs L27 and top 32 on, every stage extracts as sign-off does, with the open
+extractor on the stage's DEF and the platform's via values
+(``extract_wires``); the router's own extraction split the wires into other
+segments and read a long net's far pin up to 7 ps sooner (run record "Top
+40: release 1.2"). The fit
 is a least-squares fit, over the signal nets with more than 1 um of wire and
 without the clock nets, of each net's extracted capacitance (to ground and
 coupled) against its length on each layer, and of the sum of its resistors
@@ -191,43 +196,49 @@ orders the nets by their slack.
    * - M2
      - 46.2, 0.185
      - 29.7, 0.201
-     - 18.6, 0.213
+     - 17.1, 0.213
      - 29.7, 0.183
-     - 21.5, 0.189
+     - 23.5, 0.179
    * - M3
      - 36.3, 0.154
      - 31.3, 0.166
-     - 19.8, 0.093
+     - 20.9, 0.068
      - 31.3, 0.207
-     - 21.3, 0.183
+     - 25.0, 0.174
    * - M4
      - 20.3, 0.189
      - 18.1, 0.204
-     - 15.7, 0.188
+     - 15.0, 0.200
      - 18.0, 0.197
-     - 20.7, 0.181
+     - 22.4, 0.181
    * - M5
      - 19.3, 0.172
      - 19.0, 0.140
-     - 17.1, 0.111
+     - 15.3, 0.092
      - 19.0, 0.188
-     - 17.3, 0.170
+     - 18.0, 0.160
    * - M6
      - 11.9, 0.176
      - 11.9, 0.175
-     - 14.0, 0.176
+     - 11.5, 0.200
      - 11.9, 0.189
-     - 15.1, 0.198
+     - 15.6, 0.185
    * - M7
      - 12.5, 0.147
      -
      -
      - 12.5, 0.182
-     - 16.5, 0.164
+     - 17.1, 0.157
 
 The drawn values were fitted on runs L15 (``make correlate-slice``) and
-top 13 (``make rc-fit-top``), and the global-route values on runs L22 (3,807
-nets) and top 18 (10,063 nets). The resistances of the drawn wires agree
+top 13 (``make rc-fit-top``) against the router's own extraction, and the
+global-route values on runs L31 (3,753 nets) and top 36 (10,020 nets)
+against the open extraction. The top's drawn values fitted again on the open
+extraction of run top 40 (M5 0.167 fF/um for 0.188) left runs top 41 and 42
+at -48.9 and -34.2 ps and were not kept. The low capacitance of the slice's
+global M3 and M5 is what a plain fit gives where those layers' lengths go
+with other layers' on the same nets; the fit is judged by the slack it
+predicts, below. The resistances of the drawn wires agree
 between the levels, since both are fitted against the same extraction rules.
 A fit that weighted each net by its capacitance was tried and dropped
 (run record "Top 18: a fit weighted by each net's capacitance").
@@ -279,6 +290,12 @@ meet the target:
 Release 1.0 read 99.0% and 81.1% the same way, and 63.5% at the top on the
 final netlist.
 
+Release 1.2 (runs L32 and top 45), on the open extraction that every stage
+now makes and with the global-route values fitted on it, reads 99.1% at the
+slice (mean -10.8 ps) and 92.2% at the top (mean -4.0 ps, spread 14.9 ps),
+so the top misses the target; its runs with the same values read 92.2% to
+97.0% (the top's physical plan, section Wire values).
+
 Stage margins
 ~~~~~~~~~~~~~
 
@@ -296,58 +313,59 @@ project's own checks in ``make signoff``, reads them from the final build,
 reads the margins from each level's ``setup.tcl``, and fails where a margin
 lies outside its window or a report is missing.
 
-The slice's margins are 45 ps for placement, 8 ps for the tree and 0 for
-the repair on extracted wires, set from the losses of runs L24 to L26 (run
-record "Top 28: release 1.1"). The tree's and the ECO's hold repairs keep the
-setup margin of their stage. On run L26 and its sign-off report the check
-reads:
+The slice's margins are 8 ps for placement, 10 ps for the tree, 18 ps for
+the repair on global routes (from run L31; the slice's global route repaired
+nothing before) and 0 for the repair on extracted wires, set from the losses
+of run L31 (run record "Top 45: release 1.2"). The tree's and the ECO's hold
+repairs keep the setup margin of their stage. On run L32 and its sign-off
+report the check reads:
 
 ::
 
-    stage             after  margin    loss  ratio  window          loss to
-    placement         +54.0      45   +35.8   1.26  35.8 to 53.7    clock tree
-    clock tree        +11.6       8    +6.8   1.18  6.8 to 10.2     detailed route
-    global route       +2.1       -  no repair of its own
-    detailed route     +7.4       0    +0.9      -  0.9 to 1.4      sign-off
+    stage             before   after  margin    loss  ratio  window          loss to
+    placement          -57.5   +27.8       8    +8.5   0.94  8.5 to 12.8     clock tree
+    clock tree         +19.3   +16.0      10   +39.9   0.25  39.9 to 59.8    global route
+    global route       -23.9    +2.2      18   -11.2      -  0               detailed route
+    detailed route     +13.4   +13.4       0    -7.4      -  0               sign-off
 
-(read from the stage figures of run L26 and its sign-off report, +6.5 ps at
+(read from the stage figures of run L32 and its sign-off report, +20.8 ps at
 SS)
 
-The placement and tree margins lie inside their windows. The repair on
-extracted wires ends at +7.4 ps and sign-off reads +6.5 ps, a loss of 0.9 ps
-that asks a margin of 0.9 to 1.4 ps where the setting is 0; moving it would
-change the signed-off layout, so it stands in the open items.
+Only the repair on extracted wires lies in its window: the flow now extracts
+as sign-off does and ends 7.4 ps under sign-off's reading, where release 1.1
+ended 0.9 ps over it. The other three moved between runs L30 and L32 by more
+than their windows (the tree's loss from 6.8 to 113 ps with one long net read
+late on global routes) and stand in the open items.
 
 .. list-table:: Setup margins at SS (ps), with the losses that the margin
-   check reads on runs L26 and top 28
+   check reads on runs L32 and top 45
    :header-rows: 1
 
    * - Stage
      - ``mmu_slice``
-     - Its loss, L26
+     - Its loss, L32
      - ``mmu_top``
-     - Its loss, top 28
+     - Its loss, top 45
    * - placement
-     - 45
-     - 35.8 (1.26 times)
-     - 70
-     - 175.9 (0.40 times, fails)
-   * - clock tree and repair
      - 8
-     - 6.8 (1.18 times)
-     - 70
-     - 103.6 (0.67 times, fails)
+     - 8.5 (0.94 times, fails)
+     - 110
+     - 128.4 (0.86 times, fails)
+   * - clock tree and repair
+     - 10
+     - 39.9 (0.25 times, fails)
+     - 16
+     - 38.2 (0.42 times, fails)
    * - global route and repair
-     - none
-     - no repair of its own
-     - 0
-     - -18.8, a gain
+     - 18
+     - a gain of 11.2 (fails, since the margin is not 0)
+     - 4
+     - a gain of 4.7 (fails, since the margin is not 0)
    * - detailed route or ECO, and repair
      - 0
-     - 0.9 (fails, since the margin is 0)
+     - a gain of 7.4
      - 0
-     - 17.7 (fails, sign-off reads one clock-gate enable far below the
-       flow)
+     - a gain of 1.2
 
 The top's losses and readings are in its own physical plan (section Stage
 margins).
@@ -627,6 +645,18 @@ its wires are set to M4 and M5. It aims at 40 ps of slew at the register clock p
 at most 30 ps of skew at the slow corner. The RTL's clock gates take the LVT
 ICG of the same drive, and their branches are balanced against the ungated
 ones. Run L21 has 349 tree buffers in up to eight levels for 8,503 sinks.
+
+Each of the 34 clock gates goes to its registers' median point after global
+placement, and placement times each gate's clock advanced by a planned
+branch: the gate's 30 ps at SS and 25 ps a tree level, none up to 16
+registers, one up to 80 and two above (30, 55 and 80 ps), with the planned
+skew of 30 ps added to the setup uncertainty and the registers held at the
+ideal edge (``place_clock_gates`` and ``apply_tree_model`` in the flow
+library; the top's physical plan, section Clock gates, gives the reasoning).
+On run L32 every gate stands within 1.0 um of its registers' median after
+placement and within 17.2 um after the tree, which moves gates a little, and
+no branch is longer than 96.5 ps at SS; the worst enable has +33.8 ps. The
+slice's tree is left to place its gates, unlike the top's.
 
 The four way SRAMs leave the clock net while the tree is built, because the
 tree builder would give them a tree of their own, clocked ahead of the

@@ -15,9 +15,10 @@ it are ``flow/mmu_top/*.tcl``, and ``make floorplan-top``, ``place-top``,
 Every size is read from the slice's LEF view at run time. The floorplan,
 pins, power grid and clock plan below carry the figures of run top 16
 (release 1.0, on the slice of run L21, signed off from a clean clone of
-commit fafd890); release 1.1 (run top 28) keeps the same outline, pins and
-grid. The sections Wire values, Stage margins, ECO stage, Cell count and
-Status give release 1.1. Figures of other runs name their run.
+commit fafd890); releases 1.1 and 1.2 (runs top 28 and 45) keep the same
+outline, pins and grid. The sections Clock gates, Port budgets and
+extraction, Wire values, Stage margins and Status give release 1.2, and ECO
+stage and Cell count release 1.1. Figures of other runs name their run.
 
 Floorplan
 ---------
@@ -441,7 +442,8 @@ hangs the slices on the root, and no timing on such views is meaningful. The
 tree is built from the clock cells of the cell lists (LVT buffers, BUFx12f at
 the root), with a skew limit of 25 ps, clusters of at most 24 sinks within
 40 um, and no copies of clock gates, so that the constraints still find the
-one gate of ``ctl_clk``. It is priced at M5's values, and its wires are set
+one gate of ``ctl_clk``. The clock gates are held in place while it builds
+(section Clock gates). It is priced at M5's values, and its wires are set
 to M4 and M5 (``level_clock_layers``). In run top 16 it has 381 buffers in up
 to 13 levels for 4,151 sinks, and 56% of its drawn wire lies on M4 and M5 and
 42% on M2 and M3 (10,700 um in all, ``route/wire_lengths.txt``).
@@ -500,6 +502,93 @@ against 388.5 ps), and 6.0 to 12.0 ps after it at FF. Sign-off puts the port
 registers within 25.5 ps of their mean at SS (limit 46.9 ps) and the worst
 clock slew at 35.8 ps at TT (limit 60 ps).
 
+Clock gates
+-----------
+
+The top has 54 clock gates: one for ``ctl_clk`` and 53 that hold the
+registers of an enable, from 6 to 288 registers each (the east register
+slices' data and control registers, the walker's pipeline and arbiter
+entries, the control block, status and shootdown). The tree builder balances
+each gate's branch against the rest of the tree, so a gate is clocked ahead
+of the registers' mean by its branch below it: the gate's own delay and the
+tree levels that its registers need. An enable that comes from a port has
+then less than a cycle.
+
+Bound. An east input counts 425 ps from the reference register, which stands
+at the registers' mean arrival M. A gate with a branch B below it is clocked
+at M - B, and at SS its check takes the 30 ps of setup uncertainty and about
+40 ps of the cell's own setup. The enable's path p from the port into the
+gate must then meet::
+
+    425 + p <= 938 - B - 30 - 40, that is p + B <= 443 ps.
+
+The east ready and valid enables run from the port pins through the port
+buffer and two to four handshake gates, about 200 ps at SS where they cross
+the die (197 ps on release 1.1). With the placement margin of 70 ps on top,
+the branch below a gate fed from an east port is bounded to
+B <= 443 - 200 - 70 = 173 ps, about four tree levels. A west input (375 ps)
+leaves 50 ps more. Sign-off read release 1.1's gate of ``u_east2.u_r`` 32 ps
+worse than this arithmetic (review R4-4): 15.6 ps of it was the flow's own
+extraction and 3.5 ps its reference register, both since brought to
+sign-off's reading (section Port budgets and extraction), and the rest the
+enable's slower edge at the gate. The plan bounds the branch below a gate
+fed from a port to 140 ps at SS. The gate of ``ctl_clk`` is exempt: its
+enable comes from the divider's phase registers and has over 600 ps, and the
+control block's gates stand below it (review R4-8).
+
+Rule. Each gate stands at the median point of its registers
+(``place_clock_gates`` in the flow library, right after global placement),
+where the branch below it is as short as their spread allows, so that the
+delay that balances its registers lies in front of the gate. Global placement
+puts a gate beside its enable's logic: on release 1.1, ``u_east2.u_r``'s gate
+stood 186 um from its 262 registers' median, at the port side of the row,
+with six cell levels and 229 ps below it, and the enable from
+``m2_axi_rvalid`` missed sign-off by 15.9 ps. Gates are not split by register
+group: the tree builder runs without gate copies so that the constraints
+find the one gate of ``ctl_clk``, and the equivalence run did not pair a
+copied gate (a probe that copied ``u_east2.u_r``'s gate in release 1.1's
+final netlist ended without an answer, the copy having no gate of the RTL to
+stand for).
+
+Placement's model of the tree. Placement times on ideal clocks, where a gate
+is clocked with its registers. It gets the tree's plan instead
+(``apply_tree_model``): each gate's clock is advanced by its planned branch,
+25 ps for the gate and 30 ps a level, with none for up to 16 registers, one
+for up to 64 and three above (25, 55 and 115 ps), and the setup uncertainty
+takes the planned skew of 25 ps on top of the constraints' 30 ps. An ideal
+clock's latency on a pin passes on to every pin behind it, so each register
+below a gate is held at the ideal edge by a latency of its own (review R4-1:
+without it, a probe on release 1.1's placement read a register below
+``u_east2.u_r``'s gate 100 ps early, and the first runs with the model,
+L27 to L29 and top 32 to 34, moved every gated register with its gate). The
+gate of ``ctl_clk`` is left out, since its clock is the source of
+``ctl_clk``. The constraints that sign-off reads are not changed.
+
+Each stage from placement on writes a table of every gate
+(``place/clock_gates.txt``, ``cts/clock_gates.txt``,
+``final/clock_gates.txt``): its registers, their spread, the gate's distance
+from their median, the cell levels below it, at SS and at FF the gate's
+clock, the registers' mean arrival and the branch between them (review
+R4-9), and the enable's worst setup slack at SS with the pin where its path
+starts.
+
+Port budgets and extraction
+---------------------------
+
+Port budgets count from the register nearest the mean clock arrival, which
+the constraints name as they are read. From the tree on, every stage reads
+the constraints again once its parasitics are in (placement estimate, global
+routes or extraction), as sign-off reads them after its own extraction; read
+on a tree without wires, release 1.1's reference register stood 3.5 ps off
+sign-off's at SS. The flow extracts as sign-off does: the open extractor on
+the stage's DEF with the platform's via values, the extraction that the
+views already used. On release 1.1 the router's own extraction read the
+enable of ``u_east2.u_r``'s gate 15.6 ps sooner than sign-off's parasitics
+(a long net's resistance in other segments), and the router's timer on
+sign-off's parasitics read -16.6 ps where sign-off read -15.9 ps. The final
+stage writes the reference register of each clock with its arrival and the
+registers' mean at each corner (``final/port_references.txt``).
+
 Flow library
 ------------
 
@@ -522,7 +611,9 @@ plan, sections Wire values and RC fit): per-layer values fitted against
 extraction, the clock nets and the nets under 20 um on the placement
 estimate at the route stage, and the target read on the route stage's
 netlist against its extraction before the ECO. The drawn values were fitted
-on run top 13 and the global-route values on run top 18.
+on run top 13 and the global-route values on run top 18, and again on run
+top 36 against the open extraction that every stage has made since run
+top 32 (section Port budgets and extraction).
 
 Release 1.0 read 81.1% within 30 ps at its final stage. The misses came from
 the tree: its global routes ran 39% longer than its drawn wires (14,903
@@ -567,6 +658,13 @@ On release 1.1 (run top 28) the top reads 96.6% within 30 ps (mean +2.7 ps,
 spread 17.3 ps), and the final netlist beside it 96.5%, so the fit meets its
 target at both levels.
 
+Release 1.2 (run top 40) reads 92.2% (mean -4.0 ps, spread 14.9 ps), under
+the target. Its worst endpoints, 58 to 72 ps off, are ``u_status``'s fault
+code, ``u_slice2``'s read data and the m2 port's address outputs, where the
+global-route estimate reads less slack than the extraction. The runs with
+the same values read 92.2% to 97.0% (top 39 to 44), and the fit stands in the
+open items (run record "Top 45: release 1.2").
+
 Stage margins
 -------------
 
@@ -579,7 +677,7 @@ levels"). ``make check-margins``, one of the project's own checks in ``make
 signoff``, reads these figures from the final build and sign-off's report of
 the same DEF, and judges every margin against its window.
 
-.. list-table:: Setup margins of release 1.1 and the losses of run top 28 (ps)
+.. list-table:: Setup margins of release 1.2 and the losses of run top 45 (ps)
    :header-rows: 1
 
    * - Stage
@@ -589,49 +687,44 @@ the same DEF, and judges every margin against its window.
      - After, next reading, loss
    * - placement
      - ``level_place_setup_margin``
-     - 70
+     - 110
      -
-     - +42.2, -133.7, 175.9 (0.40 times, fails)
-   * - clock tree and repair
+     - +32.6, -95.8 (tree, global routes), 128.4 (0.86 times, fails)
+   * - clock tree and repair on global routes
      - ``level_clock_setup_margin``
-     - 70
+     - 16
      - 15
-     - -8.3, -112.0, 103.6 (0.67 times, fails)
+     - +1.6, -36.6, 38.2 (0.42 times, fails)
    * - global route and repair
      - ``level_route_setup_margin``
-     - 0
+     - 4
      - 10
-     - -17.0, +1.8, a gain
+     - +4.2, +8.9, a gain (fails, since the margin is not 0)
    * - ECO on the routed database
      - ``level_eco_setup_margin``
      - 0
      - -0.1
-     - +1.8, -15.9 at sign-off, 17.7 (fails)
+     - +8.4, +9.6 at sign-off, a gain of 1.2 (passes)
 
-The losses of the top did not settle over runs top 20 to 27: with the
-placement margin between 45 and 200 ps the loss to the tree ran from 37 to
-194 ps, and with the tree's margin between 6 and 120 ps its loss to global
-route ran from 15 to 106 ps, while neither repair reached a margin over about
-80 ps at placement or 20 ps at the tree (run record "Top 28: release 1.1").
-The placement's loss comes mostly from paths that the tree makes: port
-budgets follow the tree's mean arrival, and the clock gates of the register
-slices, whose enables come from the ports, are clocked early. The tree's loss
-is the placement estimate's view of long nets against their global routes.
-Release 1.1 keeps the margins of run top 22, and the three misses stand in
-the open items.
+The margins were set from the losses of runs top 35 and 36 with the
+extraction, the clock gates and the tree's repair of release 1.2. The
+placement repair ends under its margin (+28 to +61 ps with margins of 110 to
+165 ps, runs top 36 to 43), and the tree's global routes, refreshed at the
+route stage, read 0.1 to 49.5 ps below the tree's own. With every margin
+10 ps higher (run top 43) the losses moved by +14.2 ps (placement) and
+-11.6 ps (tree) and the final setup by -40.6 ps, so the losses have not
+settled and the margins that miss stand in the open items (run records
+"Stage margins of both levels" and "Top 45: release 1.2").
 
-Sign-off reads a port budget against its reference register later than the
-flow's timer, by 17.7 ps on the enable of ``u_east2.u_r``'s clock gate, which
-is fed from ``m2_axi_rvalid`` and clocked about 230 ps before the mean
-register. Sign-off failed that enable by 15.9 ps on run top 28, where the
-flow read +1.8 ps. An ECO margin of 20 ps found no repair move, at any
-price, and a buffer in front of the gate's clock pin moved the reference
-register of every port budget (the final stage then read -30.2 ps), so both
-were taken out again and the miss stands open.
+Release 1.1's margins (70, 70, 0 and 0 ps) missed at placement (175.9 ps),
+the tree (103.6 ps) and the ECO, where sign-off read one clock-gate enable
+17.7 ps below the flow. That difference was the flow's own extraction and
+reference register (section Port budgets and extraction); on release 1.2 the
+flow and sign-off agree within 1.2 ps at the ECO's end.
 
 Hold is repaired to 15 ps after the tree and to 10 ps on the global routes,
-and reads +9.2 ps at FF on the flow's extraction of run top 28 and +8.3 ps at
-sign-off.
+and reads +3.4 ps at FF on the flow's extraction of run top 45 and
++3.5 ps at sign-off.
 
 ECO stage
 ~~~~~~~~~
@@ -809,15 +902,15 @@ counted either. Release 1.0 held 167,983 cells as routed, 3,659 fewer, with
 Status
 ------
 
-Run top 28 (release 1.1) reaches a filled, routed GDS with the slice's own
-layout merged in and no router violation, with +1.8 ps of setup at SS and
-+9.2 ps of hold at FF on the flow's extraction. Its RC fit meets the target
-(96.6%). Sign-off of the top fails on one endpoint: setup at SS reads -15.9 ps
-on the enable of ``u_east2.u_r``'s clock gate (1 of 11,966 endpoints), and
-every other check of the top passes, with +8.3 ps of hold at FF, a drop of
-1.32% on VDD and 1.87% on VSS, 216.5 mW on the workload and the die of
-88,931 um2. The slice passes sign-off. Three stage margins of the top and one
-of the slice miss their windows (section Stage margins). The design is
-therefore not signed off. Release 1.0 (run top 16) is the last layout of the
-top that sign-off passed. The SRAMs' timing views are typical only, so every
-figure that touches them is an estimate.
+Run top 45 (release 1.2) reaches a filled, routed GDS with the slice's own
+layout merged in and no router violation, with +8.4 ps of setup at SS and
++3.4 ps of hold at FF on the flow's extraction, which is now sign-off's.
+Sign-off passes both levels on a fresh clone of 9335960: the top with +9.6 ps
+of setup and +3.5 ps of hold, 1.44% of drop on VDD and 1.99% on VSS, 216.3 mW
+on the workload and the die of 88,931 um2; the slice with +20.8 ps and
++9.8 ps. Every enable fed from a port passes, the worst by +20.6 ps on the
+final extraction. The project's own checks miss the top's RC fit (94.4%
+against 95%) and six stage margins (section Stage margins), and one gate's
+branch (``u_east2.u_r``, 206.7 ps) exceeds the plan's bound, so the design is
+not closed against all of its targets. The SRAMs' timing views are typical
+only, so every figure that touches them is an estimate.
