@@ -52,6 +52,18 @@ proc gate_pin_arrival {pin corner} {
     return [expr {($early + $late) / 2.0}]
 }
 
+# the x and y of each sink pin, in database units
+proc sink_points {sinks} {
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lassign [$sink getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list $xs $ys]
+}
+
 proc median {values} {
     set sorted [lsort -real $values]
     set count [llength $sorted]
@@ -79,13 +91,7 @@ proc report_clock_gates {path {corners {slow fast}}} {
     puts $file $head
     foreach {inst branch} [level_clock_gates] {
         lassign $branch sinks depth
-        set xs {}
-        set ys {}
-        foreach sink $sinks {
-            lassign [$sink getAvgXY] found x y
-            lappend xs $x
-            lappend ys $y
-        }
+        lassign [sink_points $sinks] xs ys
         set span 0.0
         set off 0.0
         if {[llength $xs]} {
@@ -150,13 +156,7 @@ proc place_clock_gates {} {
         if {![llength $sinks]} {
             continue
         }
-        set xs {}
-        set ys {}
-        foreach sink $sinks {
-            lassign [$sink getAvgXY] found x y
-            lappend xs $x
-            lappend ys $y
-        }
+        lassign [sink_points $sinks] xs ys
         set master [$inst getMaster]
         lassign [[$inst findITerm CLK] getAvgXY] found gate_x gate_y
         set x [expr {round([median $xs])}]

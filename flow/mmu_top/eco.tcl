@@ -24,9 +24,12 @@ repair_timing -hold -hold_margin $level_eco_hold_margin -setup_margin $level_eco
 
 # the scan enable is constant in func, so the slew of its tree is repaired with the case analysis lifted: the routed
 # tree left 32 enable pins up to 20% over sign-off's limit, where the flow's extraction found 10, so the margin is wide
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 30 -cap_margin 10
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+proc repair_slew_with_scan_free {} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin 30 -cap_margin 10
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+repair_slew_with_scan_free
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -50,9 +53,7 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     flow_note "eco: round $round for $over pins over the slew limit on extracted wires"
     global_route -start_incremental
-    unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_design -slew_margin 30 -cap_margin 10
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    repair_slew_with_scan_free
     detailed_placement
     check_placement -verbose
     global_route -end_incremental
