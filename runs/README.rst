@@ -1043,6 +1043,17 @@ stock classes in the runs that it judged.
      - -
      - 0
      - :doc:`top_45_release_1_2`
+   * - top 46
+     - top 45 rebuilt after d955e37 (two procedures shared, no change in behaviour): final DEF identical
+     - final, flow
+     - 30,443
+     - 3,642.2
+     - +8.4 (flow)
+     - 0
+     - +3.4 (flow)
+     - -
+     - 0
+     - :doc:`top_45_release_1_2`
 
 Bench
 -----

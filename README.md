@@ -9,46 +9,47 @@ translation slices (`mmu_slice`, four 256x34 way SRAMs each) sit under a top
 SRAMs, the shootdown engine and the AXI4-Lite control port. It is built on
 ASAP7 for 1,066 MHz (938 ps) at the slow corner.
 
-<img src="runs/top_28_release_1_1.png" width="480" alt="The routed top of release 1.1 at the 52% outline: four slices in the west column, the table SRAM row in the east part, with the north and south strips">
+<img src="runs/top_45_release_1_2.png" width="480" alt="The routed top of release 1.2 at the 52% outline: four slices in the west column, the table SRAM row in the east part, with the north and south strips">
 
-**Status: release 1.1 is not signed off.** Its global-route estimate now meets
-the RC-fit target at both levels (slice 99.5%, top 96.6%), and the slice gives
-SIGNOFF PASS, but sign-off of the top fails on one endpoint: -15.9 ps of setup
-at SS on the enable of a register slice's clock gate fed from `m2_axi_rvalid`.
-Four stage margins miss their windows. Release 1.0 (commit 35831cf) remains
-the last release that gave SIGNOFF PASS at both levels; its RC fit and three
-margins missed. Both are described below, and `signoff/pending` lists every
-open item with its figure.
+**Status: release 1.2 gives SIGNOFF PASS at both levels** (`make signoff
+SIGNOFF_ARGS=--record` on a fresh clone of commit 9335960, layouts L32 and
+top 45): the slice with +20.8 ps of setup and +9.8 ps of hold, the top with
++9.6 ps and +3.5 ps. It is not closed against every target: the project's own
+checks miss the top's RC fit (94.4% within 30 ps against 95%) and six stage
+margins, and one clock gate's branch exceeds the plan's bound while its
+enable passes. `signoff/pending` lists each open item with its figure.
+Releases 1.1 (failed the top's sign-off on one endpoint) and 1.0 (SIGNOFF PASS,
+RC fit and three margins missed) are described below.
 
 ## Targets
 
 Figures come from the runs named in the last column, which are described in
 `runs/README.rst`. "Recording run" is `make signoff SIGNOFF_ARGS=--record` on a
-fresh clone of commit 8658810 (layouts L26 and top 28, release 1.1), which
-stopped after the top's sign-off; the own checks marked so were then run alone
-on the same build. The SRAMs have typical-only timing views, so the slack,
-power and drop figures of paths and loads that touch them are estimates, as
-sign-off notes.
+fresh clone of commit 9335960 (layouts L32 and top 45, release 1.2), with the
+views and the project's own checks that `make signoff` runs after the two
+sign-offs. The SRAMs have typical-only timing views, so the slack, power and
+drop figures of paths and loads that touch them are estimates, as sign-off
+notes.
 
-| target | limit | measured, release 1.1 | run, commit |
+| target | limit | measured, release 1.2 | run, commit |
 |---|---|---|---|
-| core clock, setup at SS | 938 ps, slack >= 0 | slice +6.5 ps; top -15.9 ps on one endpoint (missed) | recording run (sign-off of both levels) |
-| hold at FF | slack >= 0 | slice +7.2 ps, top +8.3 ps | recording run |
+| core clock, setup at SS | 938 ps, slack >= 0 | slice +20.8 ps, top +9.6 ps | recording run (sign-off of both levels) |
+| hold at FF | slack >= 0 | slice +9.8 ps, top +3.5 ps | recording run |
 | outline (die area goal) | slice 12,800 um2, top 89,000 um2 | slice 12,789.8 um2 (200.72 x 63.72 um), top 88,931 um2 (336.10 x 264.60 um) | recording run, sign-off's figures |
 | starting utilization | 52% each level | slice 52.0%, top 52.2% | floorplan stages |
 | channels between slices | 12 um at most | 2.33 to 2.52 um | top floorplan |
-| flat timing across the hierarchy (own check) | slack >= 0 at SS and FF, views within 5 ps of flat | setup +2.6 ps into and +46.5 ps out of the slices (SS), hold +16.0 and +36.4 ps (FF), views within 0.5 ps of flat | `make check-flat` alone on the recording run's build |
+| flat timing across the hierarchy (own check) | slack >= 0 at SS and FF, views within 5 ps of flat | setup +6.6 ps into and +10.1 ps out of the slices (SS), hold +26.7 and +40.9 ps (FF), views within 0.0 ps of flat at FF | recording run, `check-flat` |
 | hit latency, west to east | 8 cycles | 6 | bench workload in the recording run |
 | R and B latency, east to west | 4 cycles | 3 | same |
 | hit throughput per slice and direction | 32.0 bytes per cycle | 32.0 | same |
-| static IR drop, slice + top per rail | 3% (1.0% + 2.0%) | VDD 0.57% + 1.32% = 1.89%, VSS 0.49% + 1.87% = 2.36% | recording run, targets check alone |
-| RC fit | 95% of 2,000 worst endpoints within 30 ps | slice 99.5%, top 96.6% on the route stage's netlist (the final netlists beside it: 99.2% and 96.5%) | `make correlation-records` on the recording run's build; `runs/slice_correlation.rst`, `runs/top_correlation.rst` |
-| stage margins (own check) | 1 to 1.5 times the loss to the next repair, 0 where it gains | 3 of 7 stages within their windows; the slice's route stage (0 against 0.9 ps), the top's placement (0.40 times), tree (0.67 times) and ECO (0 against 17.7 ps) missed | stage figures of L26 and top 28 and the recording run's sign-off; `runs/top_28_release_1_1.rst` |
-| SLVT share | 32% of instances at most | slice 7.8%, top 3.3% of the final netlists | `checks/slvt_share.py` on the recording run's final netlists |
+| static IR drop, slice + top per rail | 3% (1.0% + 2.0%) | VDD 0.59% + 1.44% = 2.03%, VSS 0.55% + 1.99% = 2.54% | recording run, targets check |
+| RC fit | 95% of 2,000 worst endpoints within 30 ps | slice 99.2%, top 94.4% (missed) on the route stage's netlist | recording run's records; `runs/slice_correlation.rst`, `runs/top_correlation.rst` |
+| stage margins (own check) | 1 to 1.5 times the loss to the next repair, 0 where it gains | 2 of 8 stages pass (both repairs after routing); 6 miss | recording run, `check-margins`; `runs/stage_margins.rst` |
+| SLVT share | 32% of instances at most | slice 7.9%, top 3.3% of the final netlists | `checks/slvt_share.py` on the recording run's final netlists |
 | coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.6% | sign-off coverage, recording run |
 | mutants | 85% (control 70%) | slice 100% and 95%, top 100% and 100% | sign-off mutants, recording run |
-| slice cells | 25,000 planned | 26,421 synthesized, 35,555 routed | `runs/slice_cells.rst` |
-| top own cells | 12,000 planned | 11,501 synthesized, 29,421 routed | `runs/top_cells.rst` |
+| slice cells | 25,000 planned | 26,421 synthesized, 35,475 routed | `runs/slice_cells.rst` |
+| top own cells | 12,000 planned | 11,501 synthesized, 30,444 routed | `runs/top_cells.rst` |
 
 ## Outline
 
@@ -64,44 +65,110 @@ slice's and the top's physical plans.
 ## What is closed
 
 - Specification, interface, integration notes and the review table
-  (`doc/`), with three rounds of review cases worked into the plan.
+  (`doc/`), with four rounds of review cases worked into the plan (the
+  fourth on the top's clock gates, R4-1 to R4-9).
 - Protocol models of the messages and of the slice pipeline (`make model`).
 - RTL of both levels, frozen at 0ebf1c3, and a self-checking testbench
   written from the specification: its twelve runs pass in both simulators
   and in gate simulation.
-- The RC fit at both levels. The stages between the tree and detailed routing
-  estimate the clock nets and the nets under 20 um from placement, since their
-  global routes detour round the pins, and the global-route values are fitted
-  on the other nets (`doc/physical.rst`, sections Wire values and RC fit; the
-  three attempts are in `runs/top_17_clock_estimate.rst`,
-  `runs/top_18_weighted_fit.rst` and `runs/top_20_short_nets.rst`).
-- Hold is repaired at the tree and the route stage; the top's ECO stage mends
-  only ends that miss, and on release 1.1 it added no hold buffer (release 1.0:
-  1,914).
-- The slice's layout L26 routed with no violation and SIGNOFF PASS.
+- SIGNOFF PASS of both levels on release 1.2 (layouts L32 and top 45), with
+  the hand-off views and flat timing across the hierarchy passing.
+- The flow reads timing as sign-off does: every routed stage extracts with
+  the open extractor that sign-off runs, and reads the port budgets again on
+  its own parasitics. The top's last flow reading (+8.4 ps) lies 1.2 ps under
+  sign-off's, where release 1.1's lay 17.7 ps over it
+  (`runs/top_45_release_1_2.rst`).
+- Clock gates stand at their registers' median and are held there through
+  the tree; placement times each gate with its planned branch; every enable
+  fed from a port passes (worst +20.6 ps); the top's physical plan, section
+  Clock gates.
+- Hold is repaired at the tree and the route stage, and the top's ECO mends
+  only ends that miss; it also repairs the slew limit again on extracted
+  wires.
 - Equivalence: the placed and final netlists of both levels are proved against
-  the RTL by the project's own run, including every register that sign-off's
-  comparison leaves to 20,000 random cycles (817 of 26,427 compare points of
-  the slice, 8 of 18,804 of the top); `runs/equivalence_final.rst`.
+  the RTL by the project's own run (`runs/equivalence_final.rst`; passed again
+  on release 1.2's final netlists).
 - Cell accounting by class and stage for both levels (`make cell-records`,
   `runs/slice_cells.rst`, `runs/top_cells.rst`).
 
 ## What is open
 
-- The top's sign-off: -15.9 ps of setup at SS on `m2_axi_rvalid` to the enable
-  of `u_east2.u_r`'s clock gate. Sign-off reads the port's budget against a
-  reference register 17.7 ps later than the flow's timer, and the gate is
-  clocked about 230 ps before the mean register. Three fixes on the layout
-  failed (runs top 29 to 31).
-- Four stage margins: the top's placement (70 ps against a loss of 175.9 ps)
-  and tree (70 against 103.6 ps), whose losses moved by over 100 ps between
-  builds, the top's ECO (0 where sign-off loses 17.7 ps on that enable), and
-  the slice's route stage (0 where sign-off loses 0.9 ps).
+- The top's RC fit: 94.4% of the 2,000 latest endpoints within 30 ps against
+  95% (the flow's final stage reads 92.2%); the runs with the same values read
+  92.2% to 97.0%.
+- Six stage margins: the slice's placement (8 ps against 8.5), tree (10
+  against 39.9) and global route (18 where the next stage gains), and the
+  top's placement (110 against 128.4), tree (16 against 38.2) and global route
+  (4 where the next stage gains). The top's losses have not settled: every
+  margin 10 ps higher moved the final setup by -40.6 ps (run top 43).
+- `u_east2.u_r`'s clock gate has 206.7 ps below it against the plan's 140 ps,
+  since its 262 registers span 302 um round the SRAM row; its enable passes.
 - One mutant of the slice's control logic survives (a pending scan write
   ignored when a way write is chosen); it cannot be reached from the ports.
 
-These items are listed in `signoff/pending` with their figures, and `make
-signoff` ends with an error at the top's sign-off.
+These items are listed in `signoff/pending` with their figures; `make
+signoff` passes both sign-offs and ends with an error at the own checks'
+targets and margins.
+
+## Release 1.2
+
+Release 1.2 is the flow of commit 9335960 (layouts L32 and top 45). On a
+fresh clone of it, with an empty build folder, `make signoff
+SIGNOFF_ARGS=--record` ran in 38.3 minutes with 8 threads:
+
+    SIGNOFF PASS mmu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mmu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    flat timing at final: pass
+    FAIL  rc_fit mmu_top           1,888 of 2,000 worst endpoints within 30 ps (94.4 %), at least 95 %
+    STAGE MARGINS FAIL: 6 stages
+    check-own: failed: check-targets check-margins
+
+The comparison run, `make signoff SIGNOFF_ARGS=--release` on a fresh clone of
+6a81ea2 (which adds the recorded figures and records to 9335960 and changes no
+layout), ran in 37.0 minutes and gave the same figures:
+
+    SIGNOFF PASS mmu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mmu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    flat timing at final: pass
+    FAIL  rc_fit mmu_top           1,888 of 2,000 worst endpoints within 30 ps (94.4 %), at least 95 %
+    STAGE MARGINS FAIL: 6 stages
+    check-own: failed: check-targets check-margins
+
+Scan shift through 4 and 20 chains, the four-state reset of both levels, flat
+timing with the views' comparison, the views' LEF and the equivalence of both
+final netlists passed in both runs. `make ci` on fresh clones with an empty
+HOME passed its five steps in 11.6 minutes (aed322b) and 11.0 minutes
+(b6d3e6d) beside these sign-off runs. The commits after 6a81ea2 change
+documents and records, and d955e37 shares two procedures of the flow with no
+change in behaviour (run top 46 rebuilt top 45's final DEF identically).
+
+| figure | release 1.1 | release 1.2 |
+|---|---|---|
+| slice setup at SS, hold at FF (sign-off) | +6.5, +7.2 ps | +20.8, +9.8 ps |
+| top setup at SS, hold at FF (sign-off) | -15.9 ps on one endpoint, +8.3 ps | +9.6, +3.5 ps |
+| flow's last top setup against sign-off's | +1.8 against -15.9 ps | +8.4 against +9.6 ps |
+| RC fit, slice and top | 99.5%, 96.6% | 99.2%, 94.4% |
+| flat hold into the slices at FF | +16.0 ps | +26.7 ps |
+| top port-register skew at SS | 38.2 ps | 27.9 ps |
+| top registers' mean clock arrival at SS, FF, TT | 427.2, 255.0, 317.5 ps | 407.8, 252.0, 308.2 ps |
+| workload power of the top | 216.5 mW | 216.3 mW |
+| hold buffers, slice and top | 4,306, 6,145 | 4,413, 6,898 |
+| top's own cells, routed | 29,422 | 30,444 |
+
+What changed, with the runs in `runs/top_45_release_1_2.rst` and the review
+in `doc/design_review.rst`: the open extraction and the port budgets read
+again at every stage; the clock gates at their registers' median, held FIRM
+and sized by the plan through the tree; placement's model of the tree; the
+top's tree repaired on fitted global routes and the slice's global route
+repairing setup; global-route values fitted again on the open extraction; the
+top's ECO repairing slew again on extracted wires; margins set from the
+losses of runs L31 and top 35 and 36. What remains:
+
+| item | figure | cause |
+|---|---|---|
+| top RC fit | 94.4% against 95% | the worst endpoints (u_status's fault code, u_slice2's read data, the m2 address outputs) read 58 to 72 ps under extraction on global routes |
+| six stage margins | see above and `runs/stage_margins.rst` | the losses move with each build by more than the windows; the top's placement repair ends at +28 to +61 ps whatever its margin |
+| `u_east2.u_r`'s gate branch | 206.7 ps against the plan's 140 ps | its registers span 302 um; a split gate was not proved equal, and the RTL is frozen |
 
 ## Release 1.1
 
@@ -194,8 +261,11 @@ The project needs the installed `signoff` command, which is the sign-off:
 only its SIGNOFF PASS signs a level off. Synthesis, place and route,
 simulation and equivalence use the team's tools, whose versions and use per
 step are listed in `tools/README.rst`. Open tools do the rest: OpenROAD for
-pictures and the extraction of the hand-off views, KLayout for the GDS merge, Verilator, and rumur for the protocol
-models (installed by `make model` from Debian's package when missing).
+pictures and for the extraction of every routed database and of the hand-off
+views (the router's own extraction read a clock gate's enable 15.6 ps sooner
+than sign-off's), KLayout for the GDS merge, Verilator, and rumur for the
+protocol models (installed by `make model` from Debian's package when
+missing).
 
 ## Use
 
@@ -211,6 +281,6 @@ models (installed by `make model` from Debian's package when missing).
     make views       # hand-off views (GDS, LEF, Liberty per corner, netlist,
                      # SPEF per corner, SDC per mode)
 
-The test command is `make ci`. A whole `make signoff` takes about 41 to 55
-minutes with 8 threads, and CI 9.3 minutes alone on 15 cores, 14.2 minutes
-beside a sign-off run.
+The test command is `make ci`. A whole `make signoff` takes about 35 to 55
+minutes with 8 threads (38.3 minutes for release 1.2), and CI 9.3 minutes
+alone on 15 cores, 11.6 to 14.2 minutes beside a sign-off run.
