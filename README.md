@@ -138,7 +138,7 @@ Scan shift through 4 and 20 chains, the four-state reset of both levels, flat
 timing with the views' comparison, the views' LEF and the equivalence of both
 final netlists passed in both runs. `make ci` on fresh clones with an empty
 HOME passed its five steps in 11.6 minutes (aed322b) and 11.0 minutes
-(b6d3e6d) beside these sign-off runs. The commits after 6a81ea2 change
+(b6d3e6d) beside these sign-off runs, and in 8.8 minutes alone (90807c4). The commits after 6a81ea2 change
 documents and records, and d955e37 shares two procedures of the flow with no
 change in behaviour (run top 46 rebuilt top 45's final DEF identically).
 
@@ -283,4 +283,5 @@ missing).
 
 The test command is `make ci`. A whole `make signoff` takes about 35 to 55
 minutes with 8 threads (38.3 minutes for release 1.2), and CI 9.3 minutes
-alone on 15 cores, 11.6 to 14.2 minutes beside a sign-off run.
+alone on 15 cores (8.8 minutes on 90807c4), 11.0 to 14.2 minutes beside a
+sign-off run.
