@@ -124,7 +124,7 @@ proc extract_wires {spef} {
 
 # port budgets count from the register nearest the mean clock arrival, which the constraints name as they are read: once
 # the tree is built, every stage reads them again when its wires' parasitics are in, as sign-off reads them after its
-# extraction. Read on a tree without wires, the top's reference register stood 17.7 ps off sign-off's.
+# extraction. Read on a tree without wires, release 1.1's reference register stood 3.5 ps off sign-off's at SS.
 proc read_constraints_on_wires {} {
     if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
         return
@@ -237,7 +237,7 @@ proc estimate_global_routes {{placement_rc ""}} {
 }
 
 # global routes of the placed design and their estimate, with the values fitted on global routes' own lengths where the
-# level has them: the repairs of placement and of the tree read this estimate, as the stages after them do
+# level has them: the top's tree repairs on this estimate, as the stages after it do
 proc estimate_on_global_routes {} {
     if {[info exists ::level_groute_layer_rc]} {
         set ::layer_rc [dict merge $::layer_rc $::level_groute_layer_rc]

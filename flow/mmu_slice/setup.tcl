@@ -40,7 +40,7 @@ set level_scan_exclude {}
 # placement
 set level_place_density 0.62
 set level_place_setup_margin 8
-# the tree to come, as placement models it (physical plan of the slice, section Clock gates): each gate's clock is advanced
+# the tree to come, as placement models it (physical plan of the slice, section Clock): each gate's clock is advanced
 # by its planned branch, the gate's own 30 ps at SS and 25 ps for each tree level that its registers need (none up to 16
 # registers, one up to 80, two above), and the setup uncertainty adds the planned skew
 set level_generated_clock_gates {}
