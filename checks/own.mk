@@ -282,6 +282,21 @@ check-margins-bad:
 	  "mmu_top eco: .*eco/eco.figures.txt: setup_wns .n/a. is no number" "mmu_top eco: no level_eco_setup_margin" \
 	  "mmu_top eco: .*report.json is of another layout",stage margins of bad builds)
 
+# global routes of a slice with two SRAMs, one segment cut short and a worst path on a net that no input has
+.PHONY: check-survey-bad
+OWN_BAD_CHECKS += check-survey-bad
+SURVEY_CHECK_DIR = $(CHECKS_BUILD)/survey
+
+check-survey-bad:
+	@rm -rf $(SURVEY_CHECK_DIR)/bad
+	@python3 tests/cases/route_survey_bad.py $(SURVEY_CHECK_DIR)/bad
+	@python3 flow/lib/route_survey.py --level mmu_slice --def $(SURVEY_CHECK_DIR)/bad/survey.def \
+	  --segments $(SURVEY_CHECK_DIR)/bad/segments.txt --pins $(SURVEY_CHECK_DIR)/bad/net_pins.txt \
+	  --paths $(SURVEY_CHECK_DIR)/bad/worst_paths.txt --lef $(SURVEY_CHECK_DIR)/bad/tiny.lef \
+	  --out $(SURVEY_CHECK_DIR)/bad/survey > $(SURVEY_CHECK_DIR)/bad.txt; \
+	$(call expected_failure,$(SURVEY_CHECK_DIR)/bad.txt,"^SURVEY FAIL .*segments.txt:5: cannot read the segment" \
+	  "^SURVEY FAIL .*worst_paths.txt: nets in no other input (1): u_lost.enable.2.",route survey of a bad input)
+
 # each level's LEF abstract against its final DEF: outline, pins, their direction, layers and shapes
 OWN_CHECKS += check-views-lef
 OWN_BAD_CHECKS += check-views-lef-bad

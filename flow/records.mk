@@ -102,3 +102,26 @@ cell-records-bad:
 	    && grep -q "1 unclassified instances in place" $(BUILD)/records_bad/cell_classes.log \
 	    || { echo "cell-records-bad: the classifier failed without naming the unclassified instance"; exit 1; }; \
 	  echo "cell-records-bad: failed as expected"
+
+# congestion by region and layer and the nets that global route sends round, on the global routes that the tree stage
+# and the route stage of each level leave (flow/lib/route_survey.py); the stages write their routes into survey/
+.PHONY: survey
+SURVEY_STAGES_mmu_slice := clock groute
+SURVEY_STAGES_mmu_top := cts route
+
+survey:
+	@for level in mmu_slice mmu_top; do \
+	  stages="$(SURVEY_STAGES_mmu_slice)"; lefs="$(foreach macro,$(call level_macros,mmu_slice),$(PLATFORM_DIR)/lef/$(macro).lef)"; \
+	  if [ $$level = mmu_top ]; then \
+	    stages="$(SURVEY_STAGES_mmu_top)"; lefs="$(foreach macro,$(call level_macros,mmu_top),$(PLATFORM_DIR)/lef/$(macro).lef) $(VIEW_BLOCK_LEFS_mmu_top)"; \
+	  fi; \
+	  for stage in $$stages; do \
+	    dir=$(FLOW_BUILD)/$$level/$$stage/survey; \
+	    python3 flow/lib/route_survey.py --level $$level --def $$dir/survey.def --segments $$dir/segments.txt \
+	      --pins $$dir/net_pins.txt --paths $$dir/worst_paths.txt --worst $(RECORD_ENDPOINTS) \
+	      --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $$lefs --title "$$level $$stage" --out $$dir/report \
+	      > $$dir/survey.log 2>&1; \
+	    status=$$?; tail -1 $$dir/survey.log; \
+	    if [ $$status -ne 0 ]; then echo "survey of $$level $$stage failed"; exit 1; fi; \
+	  done; \
+	done
