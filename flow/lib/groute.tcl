@@ -1,6 +1,7 @@
 source flow/$::env(FLOW_LEVEL)/setup.tcl
 source flow/lib/report.tcl
 source flow/lib/rc_fit.tcl
+source flow/lib/survey.tcl
 
 # the stage before: the clock tree where the level has one, else the placement
 set from place
@@ -11,26 +12,28 @@ read_db $build_dir/$from/$from.odb
 read_constraints
 apply_layer_settings
 
-# the router orders the nets by their slack, so it reads the stage before on the placement estimate
-estimate_parasitics -placement
-
-# global routes run longer than the detailed routes on short nets, so their estimates take values fitted on their own lengths
+# global routes run longer than the drawn wires on short nets, so their estimates take values fitted on their own lengths
 if {[info exists level_groute_layer_rc]} {
     set layer_rc [dict merge $layer_rc $level_groute_layer_rc]
 }
 apply_layer_settings
-
-# the congestion map is kept even where the route overflows, so that its cause can be read
 apply_route_adjustments
-global_route -allow_congestion -verbose -congestion_iterations 100 \
-    -congestion_report_file $build_dir/groute/congestion.rpt \
-    -guide_file $build_dir/groute/route.guide
 
+# a stage before that repaired on global routes leaves them, and this stage goes on from them as they stand
+set segments $build_dir/$from/$from.segments
+if {[file exists $segments]} {
+    read_global_route_segments $segments
+} else {
+    # the router orders the nets by their slack, so it reads the stage before on the placement estimate
+    estimate_parasitics -placement
+    global_route -allow_congestion -verbose -congestion_iterations 100 \
+        -congestion_report_file $build_dir/groute/congestion.rpt \
+        -guide_file $build_dir/groute/route.guide
+}
 estimate_global_routes
 report_stage groute
 
-# setup repair on the global routes, where the level asks for it: the tree's repair reads the placement estimate, and a
-# long net that global route sends round reads up to 100 ps later here (run L30)
+# setup repair on the global routes, where the level asks for it
 if {[info exists level_groute_setup_margin]} {
     global_route -start_incremental
     repair_timing -setup -setup_margin $level_groute_setup_margin
@@ -40,6 +43,7 @@ if {[info exists level_groute_setup_margin]} {
     estimate_global_routes
     report_stage groute_repair
 }
+write_route_survey $build_dir/groute/survey
 write_endpoint_slacks $build_dir/groute/groute_slack.txt
 write_db $build_dir/groute/groute.odb
 write_def $build_dir/groute/groute.def

@@ -9,6 +9,31 @@ apply_layer_settings
 check_macros {R0 MY}
 apply_tree_model
 
+# register groups that the level keeps to a region of the die; other cells may stand there too
+if {[llength [info procs level_placement_regions]]} {
+    set block [ord::get_db_block]
+    foreach {name box patterns} [level_placement_regions] {
+        set region [odb::dbRegion_create $block $name]
+        odb::dbBox_create $region {*}[lmap value $box { expr {round($value * [$block getDbUnitsPerMicron])} }]
+        $region setRegionType INCLUSIVE
+        set group [odb::dbGroup_create $region $name]
+        set members 0
+        foreach inst [$block getInsts] {
+            foreach pattern $patterns {
+                if {[string match $pattern [$inst getName]]} {
+                    $group addInst $inst
+                    incr members
+                    break
+                }
+            }
+        }
+        if {$members == 0} {
+            error "no instance matches $patterns for the region $name"
+        }
+        flow_note [format "place: %d cells of %s kept to %.1f %.1f %.1f %.1f um" $members [join $patterns] {*}$box]
+    }
+}
+
 # global placement, then the scan chains by location
 global_placement -timing_driven -routability_driven -density $level_place_density
 if {[llength [info procs level_after_global_placement]]} {

@@ -247,3 +247,23 @@ proc estimate_on_global_routes {} {
     global_route -allow_congestion -congestion_iterations 100
     estimate_global_routes
 }
+
+# setup and hold repair on global routes, each round followed by a fresh global route of the repaired design, on which
+# the stage ends and which the next stage takes over as it stands: a repair's incremental routes keep the overflow that it
+# adds (8,419 tracks after the tree's hold buffers on run top 48), and a fresh global route of the repaired tree stage
+# read 0.1 to 49.5 ps lower (runs top 32 to 44). A last repair on incremental routes read the same as the fresh route
+# before it on run top 52 (-39.7 ps), since the rerouted nets took what it had gained.
+proc repair_on_global_routes {stage setup_margin hold_margin rounds {options {}}} {
+    for {set round 1} {$round <= $rounds} {incr round} {
+        global_route -start_incremental
+        repair_timing -setup -setup_margin $setup_margin {*}$options
+        repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$options
+        detailed_placement
+        global_route -end_incremental
+        estimate_on_global_routes
+        report_stage ${stage}_round$round
+        if {[worst_slack -max -scene slow] >= $setup_margin && [worst_slack -min -scene fast] >= 0} {
+            break
+        }
+    }
+}

@@ -39,7 +39,7 @@ set level_scan_exclude {}
 
 # placement
 set level_place_density 0.62
-set level_place_setup_margin 8
+set level_place_setup_margin 7
 # the tree to come, as placement models it (physical plan of the slice, section Clock): each gate's clock is advanced
 # by its planned branch, the gate's own 30 ps at SS and 25 ps for each tree level that its registers need (none up to 16
 # registers, one up to 80, two above), and the setup uncertainty adds the planned skew
@@ -55,12 +55,14 @@ set level_clock_max_skew 30
 set level_plan_setup_uncertainty [expr {30 + $level_clock_max_skew}]
 set level_clock_max_slew 40
 set level_clock_layers M4-M5
-set level_clock_setup_margin 10
+# the tree's last repair is on the global routes that the next stage takes over, so it loses nothing to them
+set level_clock_setup_margin 0
 set level_clock_hold_margin 5
+set level_clock_repair_rounds 3
 
 # global route: the platform's capacity cut on every signal layer, and the setup repair on its routes
 set level_layer_adjustment 0.25
-set level_groute_setup_margin 18
+set level_groute_setup_margin 0
 
 # repair on extracted wires after detailed route
 set level_route_setup_margin 0

@@ -3,6 +3,7 @@ source flow/lib/report.tcl
 source flow/mmu_top/clock_report.tcl
 source flow/lib/clock_pins.tcl
 source flow/lib/clock_gates.tcl
+source flow/lib/survey.tcl
 
 read_db $build_dir/place/place.odb
 read_sdc $level_sdc
@@ -143,15 +144,14 @@ strengthen_constant_nets $level_constant_net_length
 # row, so a repair on it left the loss to global route to the next stage (15 to 106 ps over runs top 20 to 27)
 estimate_on_global_routes
 report_stage cts_groute
-global_route -start_incremental
-repair_timing -setup -setup_margin $level_clock_setup_margin {*}$level_repair_options
-repair_timing -hold -hold_margin $level_clock_hold_margin -setup_margin 0 {*}$level_repair_options
-detailed_placement
-global_route -end_incremental
+repair_on_global_routes cts $level_clock_setup_margin $level_clock_hold_margin $level_clock_repair_rounds $level_repair_options
 check_placement -verbose
 
-estimate_global_routes
 report_clock_branches $build_dir/cts/clock_tree.txt
 report_clock_gates $build_dir/cts/clock_gates.txt
 report_stage cts
+write_route_survey $build_dir/cts/survey
+
+# the route stage goes on from the last fresh global route as it stands
+write_global_route_segments $build_dir/cts/cts.segments
 write_db $build_dir/cts/cts.odb

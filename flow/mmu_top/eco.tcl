@@ -1,6 +1,7 @@
 source flow/mmu_top/setup.tcl
 source flow/lib/report.tcl
 source flow/lib/rc_fit.tcl
+source flow/mmu_top/clock_report.tcl
 
 read_tree_stage $build_dir/route/route.odb
 
@@ -8,6 +9,39 @@ read_tree_stage $build_dir/route/route.odb
 extract_wires $build_dir/eco/route.spef
 report_stage route
 write_endpoint_slacks $build_dir/eco/route_slack.txt
+
+# slice clock pins on the routed clock wires: the tree stage balances them against its estimate, and the routed wires put
+# slices 0 and 1 13 to 14 ps ahead of their target on run top 50, which the paths from the crossing ports' ready inputs
+# into slice 1 paid; a clock buffer goes in front of each pin that is early by more than the tolerance, and its nets are
+# routed and extracted again before the next look
+set slice_insertion [dict get [join [read_list [file dirname $slice_views]/final/final.insertion.txt]] slow]
+set block [ord::get_db_block]
+for {set round 0} {$round < $level_slice_pin_buffers} {incr round} {
+    set target [expr {[mean_clock_arrival clk slow] - $slice_insertion}]
+    set early_pins {}
+    foreach inst [get_cells -filter "ref_name == mmu_slice"] {
+        set name [get_full_name $inst]
+        set arrival [clock_arrival $name/clk slow]
+        flow_note [format "eco: %s/clk %.1f ps against a target of %.1f ps at SS" $name $arrival $target]
+        if {$target - $arrival > $level_slice_pin_tolerance} {
+            lappend early_pins $name
+        }
+    }
+    if {![llength $early_pins]} {
+        break
+    }
+    global_route -start_incremental
+    foreach name $early_pins {
+        insert_buffer -buffer_cell $level_slice_pin_buffer -load_pins [list $name/clk] \
+            -location [pin_centre [[$block findInst $name] findITerm clk]] -buffer_name ${name}_clock_eco$round
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $level_min_layer -top_routing_layer $level_max_layer \
+        -output_drc $build_dir/eco/drc_clock_$round.rpt
+    flow_note "eco: [llength $early_pins] slice clock pins delayed, [count_markers $build_dir/eco/drc_clock_$round.rpt] routing violations"
+    extract_wires $build_dir/eco/clock.spef
+}
 
 # the repair on extracted wires takes the level's own eco margins, or those of the repair on global routes where it sets none
 foreach kind {setup hold} {

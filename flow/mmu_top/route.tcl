@@ -1,23 +1,18 @@
 source flow/mmu_top/setup.tcl
 source flow/lib/report.tcl
 source flow/lib/rc_fit.tcl
+source flow/lib/survey.tcl
 
 read_tree_stage $build_dir/cts/cts.odb
-
-# the router orders the nets by their slack, so it reads the tree stage's timing on the placement estimate: with no
-# wires it read none late, and a reset net to the ready outputs ran far round and read 85 ps late
-estimate_parasitics -placement
-read_constraints_on_wires
 
 # global routes run longer than the drawn wires, so their estimates take the values fitted on their own lengths
 set layer_rc [dict merge $layer_rc $level_groute_layer_rc]
 apply_layer_settings
-
-# global route on M2 to M7; M8 and M9 carry the supply mesh only
 apply_route_adjustments
-global_route -allow_congestion -congestion_iterations 100 \
-    -congestion_report_file $build_dir/route/congestion.rpt \
-    -guide_file $build_dir/route/route.guide
+
+# the tree stage's own global routes, on which it made its last repair: a fresh global route of its database read
+# 0.1 to 49.5 ps below them (runs top 32 to 44), so that the tree's margin had to cover detours that no later stage kept
+read_global_route_segments $build_dir/cts/cts.segments
 estimate_global_routes
 report_stage groute
 
@@ -31,6 +26,8 @@ detailed_placement
 global_route -end_incremental
 estimate_global_routes
 report_stage groute_repair
+
+write_route_survey $build_dir/route/survey
 
 # the routed netlist's slack on global-route estimates, for the fit against extraction at the final stage
 write_endpoint_slacks $build_dir/route/groute_slack.txt

@@ -92,9 +92,34 @@ set level_scan_chains 4
 
 # placement
 set level_place_density 0.60
+# the read-data registers of the second port whose channel crosses the SRAM row stay south of the row, in the middle
+# half of its width, clear of the west column and of the next port's pins: left free, the placer spread u_east2.u_r
+# round the row (302 um), with 206.7 ps of tree below its gate (release 1.2). The first crossing port's registers
+# already stand north of the row within 110 um.
+proc level_placement_regions {} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set xs {}
+    set ys {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $::level_sram_master} {
+            set box [$inst getBBox]
+            lappend xs [expr {double([$box xMin]) / $units}] [expr {double([$box xMax]) / $units}]
+            lappend ys [expr {double([$box yMin]) / $units}]
+        }
+    }
+    set row_x0 [tcl::mathfunc::min {*}$xs]
+    set row_x1 [tcl::mathfunc::max {*}$xs]
+    set row_y0 [tcl::mathfunc::min {*}$ys]
+    set core_y0 [expr {double([[$block getCoreArea] yMin]) / $units}]
+    set index [lindex $::level_row_crossing end]
+    set box [list [expr {(3 * $row_x0 + $row_x1) / 4}] $core_y0 [expr {($row_x0 + 3 * $row_x1) / 4}] $row_y0]
+    return [list east${index}_read $box [list u_east${index}.u_r.*]]
+}
+
 # every repair keeps the port buffers, which a setup repair took off three ports that sign-off then found unbuffered
 set level_repair_options {-skip_buffer_removal}
-set level_place_setup_margin 110
+set level_place_setup_margin 70
 # the tree to come, as placement models it (physical plan of the top, section Clock gates): each gate's clock is advanced by
 # its planned branch, the gate's own 25 ps at SS and 30 ps for each tree level that its registers need in clusters of 24
 # within 40 um (none up to 16 registers, one up to 64, three above), and the setup uncertainty adds the planned skew
@@ -117,8 +142,10 @@ set level_clock_cluster_size 24
 set level_clock_cluster_diameter 40
 # the tree is priced with M5's values and routed on M4 and M5 as in the slice
 set level_clock_layers M4-M5
-set level_clock_setup_margin 16
+# the tree's last repair is on the global routes that the route stage takes over, so it loses nothing to them
+set level_clock_setup_margin 0
 set level_clock_hold_margin 15
+set level_clock_repair_rounds 3
 set level_slice_untreed_load 100
 set level_constant_net_length 80
 # slices' clock pins: how early they may be, and the buffers that may go in front of each
