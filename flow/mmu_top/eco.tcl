@@ -11,9 +11,9 @@ report_stage route
 write_endpoint_slacks $build_dir/eco/route_slack.txt
 
 # slice clock pins on the routed clock wires: the tree stage balances them against its estimate, and the routed wires put
-# slices 0 and 1 13 to 14 ps ahead of their target on run top 50, which the paths from the crossing ports' ready inputs
-# into slice 1 paid; a clock buffer goes in front of each pin that is early by more than the tolerance, and its nets are
-# routed and extracted again before the next look
+# slices 0 and 1 18 to 19 ps ahead of their target on run top 50, which the path from port 1's ready input into slice 1
+# paid; a clock buffer goes in front of each pin that is early by more than the tolerance, and its nets are routed and
+# extracted again before the next look
 set slice_insertion [dict get [join [read_list [file dirname $slice_views]/final/final.insertion.txt]] slow]
 set block [ord::get_db_block]
 for {set round 0} {$round < $level_slice_pin_buffers} {incr round} {
