@@ -480,6 +480,78 @@ beyond the kit's stock markers in these runs.
      - 
      - -
      - :doc:`top_45_release_1_2`
+   * - L33
+     - the tree repairs once more on global routes, and the global-route stage reads its routes (margins 9, 10, 18, 0); stopped in its final stage
+     - global route, flow
+     - 34,341
+     - 5,664.8
+     - 57.3%
+     - +11.4 (flow)
+     - 0
+     - +5.7 (flow)
+     - 
+     - -
+     - :doc:`top_56_release_1_3`
+   * - L34
+     - tree: up to three rounds of repair, each ended by a fresh global route; margins 9, 0, 0, 0
+     - final, flow
+     - 35,927
+     - 5,782.0
+     - 58.2%
+     - +6.8 (flow)
+     - 0
+     - +10.0 (flow)
+     - 
+     - -
+     - :doc:`top_56_release_1_3`
+   * - L35
+     - placement margin 4
+     - final, flow
+     - 35,488
+     - 5,745.2
+     - 57.9%
+     - +2.1 (flow)
+     - 0
+     - +10.0 (flow)
+     - 
+     - -
+     - :doc:`top_56_release_1_3`
+   * - L36
+     - placement margin 7
+     - final, flow
+     - 35,464
+     - 5,739.9
+     - 57.9%
+     - +7.6 (flow)
+     - 0
+     - +10.2 (flow)
+     - 
+     - -
+     - :doc:`top_56_release_1_3`
+   * - L37
+     - tree: a repair on a fresh route, then a last one on incremental routes
+     - final, flow
+     - 35,343
+     - 5,732.9
+     - 57.8%
+     - -12.8 (flow)
+     - -600
+     - +9.9 (flow)
+     - 
+     - -
+     - :doc:`top_56_release_1_3`
+   * - L38
+     - L36 built again from 15be09b (that commit's message calls it L37); release 1.3
+     - sign-off, PASS (15be09b)
+     - 35,464
+     - 5,739.9
+     - 57.9%
+     - +11.2
+     - 0
+     - +10.2
+     - 
+     - -
+     - :doc:`top_56_release_1_3`
 
 Equivalence
 -----------
@@ -1054,6 +1126,127 @@ stock classes in the runs that it judged.
      - -
      - 0
      - :doc:`top_45_release_1_2`
+   * - top 47
+     - release 1.2's flow rebuilt for the route survey (same figures as top 45)
+     - final, flow
+     - 30,443
+     - 3,642.2
+     - +8.4 (flow)
+     - 0
+     - +3.4 (flow)
+     - -
+     - 0
+     - :doc:`route_survey`
+   * - top 48
+     - L32; one tree repair whose routes the route stage reads; read registers of ports 1 and 2 kept to the east half of the row's width
+     - tree, flow
+     - 28,869
+     - 3,531.2
+     - -115.8 (flow)
+     - -367
+     - -19.0 (flow)
+     - -
+     - -
+     - :doc:`top_56_release_1_3`
+   * - top 49
+     - L34; regions over the whole north and south fields
+     - placement, flow
+     - 28,400
+     - 3,851.2
+     - -763.3 (flow)
+     - -131,657
+     - +0.3 (flow)
+     - -
+     - -
+     - :doc:`top_56_release_1_3`
+   * - top 50
+     - L35; port 2's read registers south of the row over the middle half of its width
+     - final, flow
+     - 29,502
+     - 3,565.1
+     - -8.8 (flow)
+     - -13
+     - +8.6 (flow)
+     - -
+     - 0
+     - :doc:`top_56_release_1_3`
+   * - top 51
+     - L36; up to five tree rounds
+     - tree, flow
+     - 30,562
+     - 3,662.6
+     - -11.1 (flow)
+     - -11
+     - +15.2 (flow)
+     - -
+     - -
+     - :doc:`top_56_release_1_3`
+   * - top 52
+     - L37; the tree's last repair on incremental routes
+     - tree, flow
+     - 29,809
+     - 3,583.5
+     - -39.7 (flow)
+     - -107
+     - +13.2 (flow)
+     - -
+     - -
+     - :doc:`top_56_release_1_3`
+   * - top 53
+     - L38; three tree rounds; the ECO looks at the slice clock pins first; margins 110, 0, 0, 0
+     - final, flow
+     - 30,651
+     - 3,667.9
+     - +0.1 (flow)
+     - 0
+     - +1.7 (flow)
+     - -
+     - 0
+     - :doc:`top_56_release_1_3`
+   * - top 54
+     - placement margin 70, route margin 4
+     - final, flow
+     - 31,008
+     - 3,699.8
+     - +7.1 (flow)
+     - 0
+     - +3.8 (flow)
+     - -
+     - 0
+     - :doc:`top_56_release_1_3`
+   * - top 55
+     - placement margin 85, route margin 0
+     - final, flow
+     - 30,239
+     - 3,637.0
+     - -27.3 (flow)
+     - -27
+     - +3.5 (flow)
+     - -
+     - 0
+     - :doc:`top_56_release_1_3`
+   * - top 56
+     - top 54 built again: final DEF identical; release 1.3
+     - sign-off, PASS (15be09b)
+     - 31,008
+     - 3,699.8
+     - +7.4
+     - 0
+     - +3.9
+     - -
+     - 0
+     - :doc:`top_56_release_1_3`
+   * - top 57
+     - top 56 with every top margin 10 ps higher (settling build)
+     - final, flow
+     - 31,798
+     - 3,774.2
+     - +16.5 (flow)
+     - 0
+     - +2.8 (flow)
+     - -
+     - 0
+     - :doc:`stage_margins`
 
 Bench
 -----
@@ -1073,9 +1266,9 @@ Notes
 
 Runs L1 to L9 are on the RTL of 682e627 and the edits that followed it up to
 98c3daa, with ``PMT_DEPTH`` 8; their cell counts move with those edits. The
-current layouts are L32, 200.72 by 63.72 um with four chains of 2,125 to
-2,126 flip-flops, and top 45 (release 1.2, SIGNOFF PASS at both levels),
-whose picture is ``top_45_release_1_2.png``; top 28 (release 1.1) failed
+current layouts are L38, 200.72 by 63.72 um with four chains of 2,125 to
+2,126 flip-flops, and top 56 (release 1.3, SIGNOFF PASS at both levels),
+whose picture is ``top_56_release_1_3.png``; top 45 is release 1.2, top 28 (release 1.1) failed
 sign-off on one endpoint, and top 16 is release 1.0.
 ``slice_final.png`` shows the earlier slice L17 (cells only). ``slice_groute.png`` shows run L13 after
 global route.

@@ -67,9 +67,114 @@ bad build.
 Losses of the current layouts
 -----------------------------
 
-Release 1.2 (layouts L32 and top 45) set the margins from the losses of
-runs L31 and top 35 with the extraction, the clock gates and the repairs of
-the run record "Top 45: release 1.2". The check reads:
+Release 1.3 (layouts L38 and top 56) changes what the tree stages read: each
+repairs on global routes in up to three rounds, each ended by a fresh global
+route, and the next stage reads the last of them as it stands, so the tree
+loses nothing to it (section One reading from the tree to the route in
+:doc:`top_56_release_1_3`). Every margin was then set from the losses of the
+run before. The check reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and stage
+     - Margin (ps)
+     - After, next reading (ps)
+     - Loss (ps)
+     - Verdict
+   * - slice placement
+     - 7
+     - +29.1, +22.1
+     - 7.0
+     - 1.00 times, passes
+   * - slice clock tree
+     - 0
+     - -15.8, -15.8
+     - 0
+     - passes
+   * - slice global route
+     - 0
+     - -15.0, +7.8
+     - a gain of 22.8
+     - passes
+   * - slice detailed route
+     - 0
+     - +7.6, +11.2 at sign-off
+     - a gain of 3.6
+     - passes
+   * - top placement
+     - 70
+     - +61.5, -21.7
+     - 83.2
+     - 0.84 times, fails
+   * - top clock tree
+     - 0
+     - -12.7, -12.7
+     - 0
+     - passes
+   * - top global route
+     - 4
+     - +4.7, +7.3
+     - a gain of 2.6
+     - fails, since the margin is not 0
+   * - top ECO
+     - 0
+     - +7.1, +7.4 at sign-off
+     - a gain of 0.2
+     - passes
+
+Attempts at the margins that missed, each set from the loss of the run
+before (runs table):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run, margin, loss (ps)
+   * - slice placement
+     - L34: 9, 3.0; L35: 4, 6.4; L36 and L38: 7, 7.0 (passes)
+   * - top placement
+     - top 53: 110, 61.6; top 54: 70, 83.2; top 55: 85, 90.7
+   * - top global route
+     - top 53: 0, 3.5; top 54: 4, a gain of 2.6; top 55: 0, a gain of 14.1
+
+The slice's placement loss followed its margin no closer than 3 ps, and
+its 7 ps passes on the release with no room (1.00 times). The top's
+placement repair ends near +60 ps whatever its margin (+58.4 to +61.5 ps
+on these runs), and its loss follows the tree's first fresh global route,
+which read -2.3, -21.7 and -32.3 ps on the same three runs. The route stage's
+loss follows how far detailed route strays from the global routes, within
+about 15 ps either way. Both top misses stand in the open items.
+
+With every top margin 10 ps higher (run top 57, against top 56 with the same
+slice and settings):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Top 56: margin, loss
+     - Top 57: margin, loss
+   * - placement
+     - 70, 83.2
+     - 80, 94.4
+   * - clock tree
+     - 0, 0
+     - 10, 0
+   * - global route
+     - 4, a gain of 2.6
+     - 14, a gain of 4.3
+   * - ECO, final setup
+     - 0, +7.1
+     - 10, +16.5
+
+The 10 ps moved the placement's loss by +11.2 ps, left the tree's at 0, moved
+the route stage's gain by 1.7 ps and the final setup by +9.4 ps, with 790
+more cells. On release 1.2 (top 43 against top 40) the same step had moved
+the final setup by -40.6 ps. Top 57 was not signed off.
+
+Release 1.2 (layouts L32 and top 45) had set the margins from the losses of
+runs L31 and top 35:
 
 .. list-table::
    :header-rows: 1
