@@ -296,6 +296,13 @@ slice (mean -10.8 ps) and 92.2% at the top (mean -4.0 ps, spread 14.9 ps),
 so the top misses the target; its runs with the same values read 92.2% to
 97.0% (the top's physical plan, section Wire values).
 
+Release 1.3 (runs L38 and top 56), with the same values, reads 99.8% at the
+slice and 93.8% at the top on the records (95.1% on the flow's final stage).
+The flow's final stage read 92.7% to 95.5% on runs top 50 to 55. A fit on
+run top 53 moved no layer's values by more than 4%, so they were kept; the largest differences
+follow the crowding of the columns beside the SRAM row (run record
+"Global-route crowding and detours").
+
 Stage margins
 ~~~~~~~~~~~~~
 
@@ -313,59 +320,66 @@ project's own checks in ``make signoff``, reads them from the final build,
 reads the margins from each level's ``setup.tcl``, and fails where a margin
 lies outside its window or a report is missing.
 
-The slice's margins are 8 ps for placement, 10 ps for the tree, 18 ps for
-the repair on global routes (from run L31; the slice's global route repaired
-nothing before) and 0 for the repair on extracted wires, set from the losses
-of run L31 (run record "Top 45: release 1.2"). The tree's and the ECO's hold
-repairs keep the setup margin of their stage. On run L32 and its sign-off
-report the check reads:
+The tree's repair ends on global routes: after the repair on the placement
+estimate, the tree stage repairs setup and hold on global routes in up to
+three rounds, each ended by a fresh global route of the repaired design, and
+stops once a fresh route meets the setup margin and 0 ps of hold
+(``repair_on_global_routes`` in the flow library). It writes the last route's
+segments, and the global-route stage reads them in place of a global route
+of its own. On release 1.2 the global-route stage routed the tree's database
+afresh and read 39.9 ps lower (L32), with single long nets sent round.
+
+The slice's margins of release 1.3 are 7 ps for placement and 0 for the
+tree, the global route and the repair on extracted wires, set from the
+losses of the runs before (runs L34 to L36, run record "Top 56: release
+1.3"). The tree's and the ECO's hold repairs keep the setup margin of their
+stage. On run L38 and its sign-off report the check reads:
 
 ::
 
     stage             before   after  margin    loss  ratio  window          loss to
-    placement          -57.5   +27.8       8    +8.5   0.94  8.5 to 12.8     clock tree
-    clock tree         +19.3   +16.0      10   +39.9   0.25  39.9 to 59.8    global route
-    global route       -23.9    +2.2      18   -11.2      -  0               detailed route
-    detailed route     +13.4   +13.4       0    -7.4      -  0               sign-off
+    placement          -57.5   +29.1       7    +7.0   1.00  7.0 to 10.5     clock tree
+    clock tree         +22.1   -15.8       0     0.0      -  0               global route
+    global route       -15.8   -15.0       0   -22.8      -  0               detailed route
+    detailed route      +7.8    +7.6       0    -3.6      -  0               sign-off
 
-(read from the stage figures of run L32 and its sign-off report, +20.8 ps at
+(read from the stage figures of run L38 and its sign-off report, +11.2 ps at
 SS)
 
-Only the repair on extracted wires lies in its window: the flow now extracts
-as sign-off does and ends 7.4 ps under sign-off's reading, where release 1.1
-ended 0.9 ps over it. The other three moved between runs L30 and L32 by more
-than their windows (the tree's loss from 6.8 to 113 ps with one long net read
-late on global routes) and stand in the open items.
+Every stage lies in its window, the placement with no room to spare: its
+loss was 3.0, 6.4 and 7.0 ps with margins of 9, 4 and 7 ps (runs L34 to
+L36). The tree now ends below 0 on its global routes, and detailed route
+gains 22.8 ps on them.
 
 .. list-table:: Setup margins at SS (ps), with the losses that the margin
-   check reads on runs L32 and top 45
+   check reads on runs L38 and top 56
    :header-rows: 1
 
    * - Stage
      - ``mmu_slice``
-     - Its loss, L32
+     - Its loss, L38
      - ``mmu_top``
-     - Its loss, top 45
+     - Its loss, top 56
    * - placement
-     - 8
-     - 8.5 (0.94 times, fails)
-     - 110
-     - 128.4 (0.86 times, fails)
+     - 7
+     - 7.0 (1.00 times, passes)
+     - 70
+     - 83.2 (0.84 times, fails)
    * - clock tree and repair
-     - 10
-     - 39.9 (0.25 times, fails)
-     - 16
-     - 38.2 (0.42 times, fails)
+     - 0
+     - 0 (passes)
+     - 0
+     - 0 (passes)
    * - global route and repair
-     - 18
-     - a gain of 11.2 (fails, since the margin is not 0)
+     - 0
+     - a gain of 22.8 (passes)
      - 4
-     - a gain of 4.7 (fails, since the margin is not 0)
+     - a gain of 2.6 (fails, since the margin is not 0)
    * - detailed route or ECO, and repair
      - 0
-     - a gain of 7.4
+     - a gain of 3.6
      - 0
-     - a gain of 1.2
+     - a gain of 0.2
 
 The top's losses and readings are in its own physical plan (section Stage
 margins).

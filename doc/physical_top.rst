@@ -15,10 +15,11 @@ it are ``flow/mmu_top/*.tcl``, and ``make floorplan-top``, ``place-top``,
 Every size is read from the slice's LEF view at run time. The floorplan,
 pins, power grid and clock plan below carry the figures of run top 16
 (release 1.0, on the slice of run L21, signed off from a clean clone of
-commit fafd890); releases 1.1 and 1.2 (runs top 28 and 45) keep the same
-outline, pins and grid. The sections Clock gates, Port budgets and
-extraction, Wire values, Stage margins and Status give release 1.2, and ECO
-stage and Cell count release 1.1. Figures of other runs name their run.
+commit fafd890); releases 1.1, 1.2 and 1.3 (runs top 28, 45 and 56) keep the
+same outline, pins and grid. The sections Clock gates, Routing congestion,
+Stage margins and Status give release 1.3, Port budgets and extraction and
+Wire values release 1.2, and ECO stage and Cell count release 1.1. Figures of
+other runs name their run.
 
 Floorplan
 ---------
@@ -550,6 +551,29 @@ copied gate (a probe that copied ``u_east2.u_r``'s gate in release 1.1's
 final netlist ended without an answer, the copy having no gate of the RTL to
 stand for).
 
+Region of ``u_east2.u_r``. Port 2's read data enter at the east edge beside
+the SRAM row and leave at slice 2's east edge, so no side of the row is
+nearer for its registers. Left free, the placer put 211 of them south of the
+row, 22 north and 29 in the columns beside it (run top 47), a spread of
+302 um with 209 ps of tree below the gate. The registers of ``u_east2.u_r``
+are therefore kept to a region south of the row over the middle half of its
+width (``level_placement_regions`` in the top's settings, applied before
+global placement), clear of the west column and of port 3's pins at the
+south end of the east edge. Such a region takes room from the other cells,
+which the placer mostly keeps out of it: the whole north and south fields as regions for both crossing ports
+(run top 49) pushed the walker apart and its placement read -2,467 ps, and a
+region against the east edge (run top 48) pushed port 3's output buffers
+away from their pins. On release 1.3 (run top 56) the registers span 62 um,
+the branch is 77.4 ps at SS and the enable passes by +122.3 ps. Port 1's
+read registers stand north of the row within 138 um (75.9 ps) without a
+region. The gates fed from ports now have at most 131.3 ps below them
+(``u_east3.u_r``). ``u_walk_pipeline.u_fill_gate`` has 147.3 ps below it; its
+enable comes from a register with 356.6 ps of slack, so the bound does not
+apply. Port 2's write registers are the next at risk: with a placement margin
+of 85 ps (run top 55) their 288 registers, spread over 182 um, took four
+levels and 161 ps below their gate, and the enable from ``m2_axi_wready``
+missed by 27.3 ps.
+
 Placement's model of the tree. Placement times on ideal clocks, where a gate
 is clocked with its registers. It gets the tree's plan instead
 (``apply_tree_model``): each gate's clock is advanced by its planned branch,
@@ -665,6 +689,23 @@ global-route estimate reads less slack than the extraction. The runs with
 the same values read 92.2% to 97.0% (top 39 to 44), and the fit stands in the
 open items (run record "Top 45: release 1.2").
 
+Routing congestion
+------------------
+
+Every tree and route stage writes its global routes, and ``make survey``
+gives their usage by region and layer, a map and the nets that global route
+sends round (run record "Global-route crowding and detours"). The west column
+is the most crowded region: on run top 56's route stage it uses 51.9% of its
+free M3 tracks, 46.6% of M5 and 48.5% of M7 (41.9% over M2 to M7, against
+44.5% on release 1.2), and the east column follows with 31.0%. The fields
+north and south of the row stay near 22%, and only M7 crosses the slices.
+The column widths are kept, since the die stands at the outline goal and the
+west column, the only one that could give width to the east column, is the
+fuller one. Release 1.3 lowered the detours (991 nets and 27,981 um of excess
+on the route stage, against 1,331 nets and 39,387 um) and took them off the
+latest paths, through the region of ``u_east2.u_r`` and the tree's repairs
+on fresh global routes.
+
 Stage margins
 -------------
 
@@ -677,7 +718,21 @@ levels"). ``make check-margins``, one of the project's own checks in ``make
 signoff``, reads these figures from the final build and sign-off's report of
 the same DEF, and judges every margin against its window.
 
-.. list-table:: Setup margins of release 1.2 and the losses of run top 45 (ps)
+Tree to route. The tree stage repairs setup and hold on global routes in up
+to three rounds, each ended by a fresh global route of the repaired design,
+and stops once a fresh route reads no setup below the margin and no hold
+below 0 (``repair_on_global_routes`` in the flow library). It writes the last
+route's segments, and the route stage reads them in place of a global route
+of its own, so both stages read the same routes. On release 1.2 the route
+stage routed the tree's database afresh, which read 0.1 to 49.5 ps below the
+tree's own repaired routes (38.2 ps on top 45). A repair's own incremental
+routes keep the overflow that it adds (8,419 tracks after the tree's hold
+buffers on run top 48), and on run top 52 a last repair on them gained
+nothing (-39.7 ps), so the stage ends on a fresh route. Fresh routes of the
+same design read far apart after each repair: five rounds on run top 51 read
+-56, -3, -37, -5 and -11 ps.
+
+.. list-table:: Setup margins of release 1.3 and the losses of run top 56 (ps)
    :header-rows: 1
 
    * - Stage
@@ -687,44 +742,37 @@ the same DEF, and judges every margin against its window.
      - After, next reading, loss
    * - placement
      - ``level_place_setup_margin``
-     - 110
+     - 70
      -
-     - +32.6, -95.8 (tree, global routes), 128.4 (0.86 times, fails)
+     - +61.5, -21.7 (tree, global routes), 83.2 (0.84 times, fails)
    * - clock tree and repair on global routes
      - ``level_clock_setup_margin``
-     - 16
+     - 0
      - 15
-     - +1.6, -36.6, 38.2 (0.42 times, fails)
+     - -12.7, -12.7, 0 (passes)
    * - global route and repair
      - ``level_route_setup_margin``
      - 4
      - 10
-     - +4.2, +8.9, a gain (fails, since the margin is not 0)
+     - +4.7, +7.3, a gain of 2.6 (fails, since the margin is not 0)
    * - ECO on the routed database
      - ``level_eco_setup_margin``
      - 0
      - -0.1
-     - +8.4, +9.6 at sign-off, a gain of 1.2 (passes)
+     - +7.1, +7.4 at sign-off, a gain of 0.2 (passes)
 
-The margins were set from the losses of runs top 35 and 36 with the
-extraction, the clock gates and the tree's repair of release 1.2. The
-placement repair ends under its margin (+28 to +61 ps with margins of 110 to
-165 ps, runs top 36 to 43), and the tree's global routes, refreshed at the
-route stage, read 0.1 to 49.5 ps below the tree's own. With every margin
-10 ps higher (run top 43) the losses moved by +14.2 ps (placement) and
--11.6 ps (tree) and the final setup by -40.6 ps, so the losses have not
-settled and the margins that miss stand in the open items (run records
-"Stage margins of both levels" and "Top 45: release 1.2").
-
-Release 1.1's margins (70, 70, 0 and 0 ps) missed at placement (175.9 ps),
-the tree (103.6 ps) and the ECO, where sign-off read one clock-gate enable
-17.7 ps below the flow. That difference was the flow's own extraction and
-reference register (section Port budgets and extraction); on release 1.2 the
-flow and sign-off agree within 1.2 ps at the ECO's end.
+The placement and route margins were each set from the loss of the run
+before and missed on the next (run record "Stage margins of both levels"):
+with placement margins of 110, 70 and 85 ps the loss was 61.6, 83.2 and
+90.7 ps (runs top 53, 54 and 55), and with route margins of 0, 4 and 0 ps the
+route stage lost 3.5 ps, gained 2.6 ps and gained 14.1 ps. The placement
+repair still ends near +60 ps whatever its margin, and the loss follows the
+first fresh global route after the tree (-2.3 to -35.8 ps on runs top 53 to
+57). With every margin 10 ps higher (run top 57) the placement loss rose by
+11.2 ps and the final setup by 9.4 ps. The misses stand in the open items.
 
 Hold is repaired to 15 ps after the tree and to 10 ps on the global routes,
-and reads +3.4 ps at FF on the flow's extraction of run top 45 and
-+3.5 ps at sign-off.
+and reads +3.8 ps at FF on the flow's extraction of run top 56.
 
 ECO stage
 ~~~~~~~~~
@@ -902,15 +950,15 @@ counted either. Release 1.0 held 167,983 cells as routed, 3,659 fewer, with
 Status
 ------
 
-Run top 45 (release 1.2) reaches a filled, routed GDS with the slice's own
-layout merged in and no router violation, with +8.4 ps of setup at SS and
-+3.4 ps of hold at FF on the flow's extraction, which is now sign-off's.
-Sign-off passes both levels on a fresh clone of 9335960: the top with +9.6 ps
-of setup and +3.5 ps of hold, 1.44% of drop on VDD and 1.99% on VSS, 216.3 mW
-on the workload and the die of 88,931 um2; the slice with +20.8 ps and
-+9.8 ps. Every enable fed from a port passes, the worst by +20.6 ps on the
-final extraction. The project's own checks miss the top's RC fit (94.4%
-against 95%) and six stage margins (section Stage margins), and one gate's
-branch (``u_east2.u_r``, 206.7 ps) exceeds the plan's bound, so the design is
-not closed against all of its targets. The SRAMs' timing views are typical
-only, so every figure that touches them is an estimate.
+Run top 56 (release 1.3) reaches a filled, routed GDS with the slice's own
+layout merged in and no router violation, with +7.1 ps of setup at SS and
++3.8 ps of hold at FF on the flow's extraction. Sign-off passes both levels
+on a fresh clone of 15be09b: the top with +7.4 ps of setup and +3.9 ps of
+hold, 1.02% of drop on VDD and 1.87% on VSS, 217.1 mW on the workload and
+the die of 88,931 um2; the slice with +11.2 ps and +10.2 ps. Every gate fed
+from a port has at most 131.3 ps below it, within the plan's 140 ps, and its
+enable passes. The project's own checks miss the top's RC fit (93.8% on the
+records against 95%; the flow's final stage reads 95.1%) and two of its
+stage margins, placement and global route (section Stage margins), so the
+design is not closed against all of its targets. The SRAMs' timing views are
+typical only, so every figure that touches them is an estimate.

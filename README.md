@@ -9,47 +9,48 @@ translation slices (`mmu_slice`, four 256x34 way SRAMs each) sit under a top
 SRAMs, the shootdown engine and the AXI4-Lite control port. It is built on
 ASAP7 for 1,066 MHz (938 ps) at the slow corner.
 
-<img src="runs/top_45_release_1_2.png" width="480" alt="The routed top of release 1.2 at the 52% outline: four slices in the west column, the table SRAM row in the east part, with the north and south strips">
+<img src="runs/top_56_release_1_3.png" width="480" alt="The routed top of release 1.3 at the 52% outline: four slices in the west column, the table SRAM row in the east part, and the region of port 2's read registers south of the row">
 
-**Status: release 1.2 gives SIGNOFF PASS at both levels** (`make signoff
-SIGNOFF_ARGS=--record` on a fresh clone of commit 9335960, layouts L32 and
-top 45): the slice with +20.8 ps of setup and +9.8 ps of hold, the top with
-+9.6 ps and +3.5 ps. It is not closed against every target: the project's own
-checks miss the top's RC fit (94.4% within 30 ps against 95%) and six stage
-margins, and one clock gate's branch exceeds the plan's bound while its
-enable passes. `signoff/pending` lists each open item with its figure.
-Releases 1.1 (failed the top's sign-off on one endpoint) and 1.0 (SIGNOFF PASS,
-RC fit and three margins missed) are described below.
+**Status: release 1.3 gives SIGNOFF PASS at both levels** (`make signoff
+SIGNOFF_ARGS=--record` on a fresh clone of commit 15be09b, layouts L38 and
+top 56): the slice with +11.2 ps of setup and +10.2 ps of hold, the top with
++7.4 ps and +3.9 ps. The job is not complete: the project's own checks miss
+the top's RC fit (93.8% within 30 ps against 95%) and two of the eight stage
+margins (the top's placement and global route). `signoff/pending` lists each
+open item with its figure. Releases 1.2 (SIGNOFF PASS, RC fit, six margins and
+one clock gate's branch missed), 1.1 (failed the top's sign-off on one
+endpoint) and 1.0 are described below.
 
 ## Targets
 
 Figures come from the runs named in the last column, which are described in
 `runs/README.rst`. "Recording run" is `make signoff SIGNOFF_ARGS=--record` on a
-fresh clone of commit 9335960 (layouts L32 and top 45, release 1.2), with the
+fresh clone of commit 15be09b (layouts L38 and top 56, release 1.3), with the
 views and the project's own checks that `make signoff` runs after the two
 sign-offs. The SRAMs have typical-only timing views, so the slack, power and
 drop figures of paths and loads that touch them are estimates, as sign-off
 notes.
 
-| target | limit | measured, release 1.2 | run, commit |
+| target | limit | measured, release 1.3 | run, commit |
 |---|---|---|---|
-| core clock, setup at SS | 938 ps, slack >= 0 | slice +20.8 ps, top +9.6 ps | recording run (sign-off of both levels) |
-| hold at FF | slack >= 0 | slice +9.8 ps, top +3.5 ps | recording run |
+| core clock, setup at SS | 938 ps, slack >= 0 | slice +11.2 ps, top +7.4 ps | recording run (sign-off of both levels) |
+| hold at FF | slack >= 0 | slice +10.2 ps, top +3.9 ps | recording run |
 | outline (die area goal) | slice 12,800 um2, top 89,000 um2 | slice 12,789.8 um2 (200.72 x 63.72 um), top 88,931 um2 (336.10 x 264.60 um) | recording run, sign-off's figures |
-| starting utilization | 52% each level | slice 52.0%, top 52.2% | floorplan stages |
-| channels between slices | 12 um at most | 2.33 to 2.52 um | top floorplan |
-| flat timing across the hierarchy (own check) | slack >= 0 at SS and FF, views within 5 ps of flat | setup +6.6 ps into and +10.1 ps out of the slices (SS), hold +26.7 and +40.9 ps (FF), views within 0.0 ps of flat at FF | recording run, `check-flat` |
+| starting utilization | 52% each level | slice 52.0%, top 52.2% | floorplan stages, targets check |
+| channels between slices | 12 um at most | 2.33 to 2.52 um | top floorplan, targets check |
+| flat timing across the hierarchy (own check) | slack >= 0 at SS and FF, views within 5 ps of flat | setup +11.6 ps into and +24.4 ps out of the slices (SS), hold +18.3 and +28.3 ps (FF), views within 0.6 ps of flat | recording run, `check-flat` |
 | hit latency, west to east | 8 cycles | 6 | bench workload in the recording run |
 | R and B latency, east to west | 4 cycles | 3 | same |
 | hit throughput per slice and direction | 32.0 bytes per cycle | 32.0 | same |
-| static IR drop, slice + top per rail | 3% (1.0% + 2.0%) | VDD 0.59% + 1.44% = 2.03%, VSS 0.55% + 1.99% = 2.54% | recording run, targets check |
-| RC fit | 95% of 2,000 worst endpoints within 30 ps | slice 99.2%, top 94.4% (missed) on the route stage's netlist | recording run's records; `runs/slice_correlation.rst`, `runs/top_correlation.rst` |
-| stage margins (own check) | 1 to 1.5 times the loss to the next repair, 0 where it gains | 2 of 8 stages pass (both repairs after routing); 6 miss | recording run, `check-margins`; `runs/stage_margins.rst` |
-| SLVT share | 32% of instances at most | slice 7.9%, top 3.3% of the final netlists | `checks/slvt_share.py` on the recording run's final netlists |
+| static IR drop, slice + top per rail | 3% (1.0% + 2.0%) | VDD 0.56% + 1.02% = 1.59%, VSS 0.59% + 1.87% = 2.46% | recording run, targets check |
+| RC fit | 95% of 2,000 worst endpoints within 30 ps | slice 99.8%, top 93.8% (missed; the flow's final stage reads 95.1%) on the route stage's netlist | recording run's records; `runs/slice_correlation.rst`, `runs/top_correlation.rst` |
+| stage margins (own check) | 1 to 1.5 times the loss to the next repair, 0 where it gains | 6 of 8 stages pass; the top's placement (70 ps against 83.2) and global route (4 ps where the next stage gains 2.6) miss | recording run, `check-margins`; `runs/stage_margins.rst` |
+| clock-gate branch fed from a port (plan) | 140 ps at SS | 131.3 ps at most (`u_east3.u_r`) | final stage of top 56 |
+| SLVT share | 32% of instances at most | slice 7.9%, top 3.0% of the final netlists | `checks/slvt_share.py` on the recording run's final netlists |
 | coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.6% | sign-off coverage, recording run |
 | mutants | 85% (control 70%) | slice 100% and 95%, top 100% and 100% | sign-off mutants, recording run |
-| slice cells | 25,000 planned | 26,421 synthesized, 35,475 routed | `runs/slice_cells.rst` |
-| top own cells | 12,000 planned | 11,501 synthesized, 30,444 routed | `runs/top_cells.rst` |
+| slice cells | 25,000 planned | 26,421 synthesized, 35,464 routed | `runs/slice_cells.rst` |
+| top own cells | 12,000 planned | 11,501 synthesized, 31,009 routed | `runs/top_cells.rst` |
 
 ## Outline
 
@@ -71,44 +72,88 @@ slice's and the top's physical plans.
 - RTL of both levels, frozen at 0ebf1c3, and a self-checking testbench
   written from the specification: its twelve runs pass in both simulators
   and in gate simulation.
-- SIGNOFF PASS of both levels on release 1.2 (layouts L32 and top 45), with
+- SIGNOFF PASS of both levels on release 1.3 (layouts L38 and top 56), with
   the hand-off views and flat timing across the hierarchy passing.
 - The flow reads timing as sign-off does: every routed stage extracts with
   the open extractor that sign-off runs, and reads the port budgets again on
-  its own parasitics. The top's last flow reading (+8.4 ps) lies 1.2 ps under
-  sign-off's, where release 1.1's lay 17.7 ps over it
-  (`runs/top_45_release_1_2.rst`).
+  its own parasitics. The top's last flow reading (+7.1 ps) lies 0.2 ps under
+  sign-off's (`runs/top_56_release_1_3.rst`).
+- The tree stages repair on global routes and the next stage takes their last
+  route over, so neither tree loses slack to the next stage (39.9 and 38.2 ps
+  on release 1.2).
 - Clock gates stand at their registers' median and are held there through
-  the tree; placement times each gate with its planned branch; every enable
-  fed from a port passes (worst +20.6 ps); the top's physical plan, section
-  Clock gates.
-- Hold is repaired at the tree and the route stage, and the top's ECO mends
-  only ends that miss; it also repairs the slew limit again on extracted
-  wires.
+  the tree; `u_east2.u_r`'s registers are kept south of the SRAM row; every
+  gate fed from a port has at most 131.3 ps below it against the plan's
+  140 ps, and every enable passes.
+- Six of the eight stage margins, and the slice's RC fit (99.8%).
+- The routes' crowding by region and layer and the nets sent round, at the
+  tree and route stages of both levels (`make survey`,
+  `runs/route_survey.rst`).
 - Equivalence: the placed and final netlists of both levels are proved against
   the RTL by the project's own run (`runs/equivalence_final.rst`; passed again
-  on release 1.2's final netlists).
+  on release 1.3's final netlists).
 - Cell accounting by class and stage for both levels (`make cell-records`,
   `runs/slice_cells.rst`, `runs/top_cells.rst`).
 
 ## What is open
 
-- The top's RC fit: 94.4% of the 2,000 latest endpoints within 30 ps against
-  95% (the flow's final stage reads 92.2%); the runs with the same values read
-  92.2% to 97.0%.
-- Six stage margins: the slice's placement (8 ps against 8.5), tree (10
-  against 39.9) and global route (18 where the next stage gains), and the
-  top's placement (110 against 128.4), tree (16 against 38.2) and global route
-  (4 where the next stage gains). The top's losses have not settled: every
-  margin 10 ps higher moved the final setup by -40.6 ps (run top 43).
-- `u_east2.u_r`'s clock gate has 206.7 ps below it against the plan's 140 ps,
-  since its 262 registers span 302 um round the SRAM row; its enable passes.
+- The top's RC fit: 93.8% of the 2,000 latest endpoints within 30 ps against
+  95% on the records (the flow's final stage reads 95.1%); runs with the same
+  values read 92.7% to 95.5%. The largest differences follow the crowding of
+  the columns beside the SRAM row.
+- Two of the top's stage margins: placement (70 ps against a loss of 83.2)
+  and global route (4 ps where the next stage gains 2.6). Three settings each
+  were tried; the losses follow the tree's first fresh global route and the
+  detailed router's detours, not the margin.
+- `u_east2.u_w`'s gate (117.2 ps) is the next port-fed gate at risk: with
+  another placement margin (run top 55) it took 161 ps and its enable missed
+  by 27.3 ps in the flow.
 - One mutant of the slice's control logic survives (a pending scan write
   ignored when a way write is chosen); it cannot be reached from the ports.
 
-These items are listed in `signoff/pending` with their figures; `make
-signoff` passes both sign-offs and ends with an error at the own checks'
-targets and margins.
+The RC fit and the two margins are listed in `signoff/pending` with their
+figures; `make signoff` passes both sign-offs and ends with an error at the
+own checks' targets and margins. The job is therefore not complete.
+
+## Release 1.3
+
+Release 1.3 is the flow of commit 15be09b (layouts L38 and top 56). On a
+fresh clone of it, with an empty build folder, `make signoff
+SIGNOFF_ARGS=--record` ran in 32.7 minutes with 8 threads:
+
+    SIGNOFF PASS mmu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mmu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    flat timing at final: pass
+    FAIL  rc_fit mmu_top           1,875 of 2,000 worst endpoints within 30 ps (93.8 %), at least 95 %
+    STAGE MARGINS FAIL: 2 stages
+    check-own: failed: check-targets check-margins
+
+| figure | release 1.2 | release 1.3 |
+|---|---|---|
+| slice setup at SS, hold at FF (sign-off) | +20.8, +9.8 ps | +11.2, +10.2 ps |
+| top setup at SS, hold at FF (sign-off) | +9.6, +3.5 ps | +7.4, +3.9 ps |
+| RC fit, slice and top | 99.2%, 94.4% | 99.8%, 93.8% |
+| stage margins that pass | 2 of 8 | 6 of 8 |
+| tree's loss to the next stage, slice and top | 39.9, 38.2 ps | 0, 0 |
+| west column usage on the top's route stage, M2 to M7 | 44.5% | 41.9% |
+| nets sent round on the top's route stage | 1,331 (39,387 um) | 991 (27,981 um) |
+| largest branch below a port-fed gate | 206.7 ps | 131.3 ps |
+| flat hold into the slices at FF | +26.7 ps | +18.3 ps |
+| top port-register skew at SS | 27.9 ps | 24.6 ps |
+| top registers' mean clock arrival at SS, FF, TT | 407.8, 252.0, 308.2 ps | 387.2, 243.9, 295.8 ps |
+| workload power of the top | 216.3 mW | 217.1 mW |
+| hold buffers, slice and top | 4,413, 6,898 | 4,214, 7,841 |
+| drop of the top, VDD and VSS | 1.44%, 1.99% | 1.02%, 1.87% |
+| drop of the slice, VDD and VSS | 0.59%, 0.55% | 0.56%, 0.59% |
+| top's own cells, routed | 30,444 | 31,009 |
+
+What changed, with the runs in `runs/top_56_release_1_3.rst`,
+`runs/route_survey.rst` and `runs/stage_margins.rst`: a survey of the global
+routes at every tree and route stage; `u_east2.u_r`'s registers kept to a
+region south of the SRAM row; the tree stages of both levels repairing on
+global routes in up to three rounds, each ended by a fresh route that the
+next stage takes over; the top's ECO looking first at the slices' clock pins
+on the extracted wires; margins set from the losses. The RTL is unchanged.
 
 ## Release 1.2
 
