@@ -251,8 +251,8 @@ proc estimate_on_global_routes {} {
 # setup and hold repair on global routes, each round followed by a fresh global route of the repaired design, on which
 # the stage ends and which the next stage takes over as it stands: a repair's incremental routes keep the overflow that it
 # adds (8,419 tracks after the tree's hold buffers on run top 48), and a fresh global route of the repaired tree stage
-# read 0.1 to 49.5 ps lower (runs top 32 to 44). A last repair on incremental routes read the same as the fresh route
-# before it on run top 52 (-39.7 ps), since the rerouted nets took what it had gained.
+# read 0.1 to 49.5 ps lower (runs top 32 to 44). A last repair on incremental routes gained nothing on run top 52
+# (-39.7 ps before and after it).
 proc repair_on_global_routes {stage setup_margin hold_margin rounds {options {}}} {
     for {set round 1} {$round <= $rounds} {incr round} {
         global_route -start_incremental

@@ -10,8 +10,9 @@ set layer_rc [dict merge $layer_rc $level_groute_layer_rc]
 apply_layer_settings
 apply_route_adjustments
 
-# the tree stage's own global routes, on which it made its last repair: a fresh global route of its database read
-# 0.1 to 49.5 ps below them (runs top 32 to 44), so that the tree's margin had to cover detours that no later stage kept
+# the tree stage's last fresh global route, on which it read its own timing last: routed afresh here, the tree's
+# database read 0.1 to 49.5 ps below the tree (runs top 32 to 44), so that the tree's margin had to cover detours that
+# no later stage kept
 read_global_route_segments $build_dir/cts/cts.segments
 estimate_global_routes
 report_stage groute
