@@ -6,12 +6,15 @@ inside it. These notes give what the SoC team needs to place, clock, reset,
 supply and test it. Ports and registers are specified in the Interface
 document, and the behaviour behind them in the specification.
 
-The figures are those of release 1.2, layouts L32 of the slice and top 45 of
+The figures are those of release 1.3, layouts L38 of the slice and top 56 of
 the top, built by ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of
-commit 9335960, whose sign-off passed both levels and which then ran the
+commit 15be09b, whose sign-off passed both levels and which then ran the
 project's own checks (flat timing, scan shift, reset, targets) on its
-netlists, extraction and reports. Where a figure comes from another run, that
-run is named.
+netlists, extraction and reports. The targets check failed on one item, the
+top's RC fit (93.8% of the 2,000 worst endpoints within 30 ps, against 95%),
+and the stage margins check of the same run failed on two stages of the top.
+Neither changes a figure of the signed-off layout given here. Where a
+figure comes from another run, that run is named.
 
 Outline
 -------
@@ -35,13 +38,13 @@ Outline
    * - orientation
      - built as R0 (N); the pin plan below assumes it
 
-The die is measured on the final DEF of layout top 45 and is the one that
+The die is measured on the final DEF of layout top 56 and is the one that
 sign-off's size and goals checks read.
 
 Pin plan
 --------
 
-The spans are measured on the final DEF of layout top 45, in um from the
+The spans are measured on the final DEF of layout top 56, in um from the
 die's lower edge for the west and east edges and from its west edge for the
 north edge.
 
@@ -151,10 +154,10 @@ and the MMU therefore share one phase, and paths between ``clk`` and
 
 Port budgets count from the mean clock arrival at the MMU's own registers,
 so the SoC should treat the block as a clock sink with that insertion delay.
-The arrivals below are the flow's extraction of layout top 45
+The arrivals below are the flow's extraction of layout top 56
 (``final/clock_tree.txt`` of the top's build, the extraction that sign-off
 runs), measured from the ``clk`` pin. The slice's own insertion delay on
-layout L32 is 230.6 ps at SS, 146.2 ps at FF and 176.6 ps at TT.
+layout L38 is 237.8 ps at SS, 148.7 ps at FF and 180.9 ps at TT.
 
 .. list-table::
    :header-rows: 1
@@ -164,22 +167,23 @@ layout L32 is 230.6 ps at SS, 146.2 ps at FF and 176.6 ps at TT.
      - FF (ps)
      - TT (ps)
    * - the top's registers, mean
-     - 408.0
-     - 252.1
-     - 308.2
+     - 387.4
+     - 244.0
+     - 295.9
    * - slice ``clk`` pins, driven early by the slices' own insertion delay
-     - 184.4 to 190.5
-     - 116.6 to 120.4
-     - 140.9 to 145.7
+     - 149.4 to 157.0
+     - 100.7 to 107.1
+     - 118.3 to 124.9
    * - table SRAM clock pins
-     - 421.6 to 466.3
-     - 256.1 to 280.4
-     - 315.8 to 347.8
+     - 394.6 to 419.0
+     - 242.5 to 257.4
+     - 297.7 to 316.1
 
-Sign-off of layout top 45 puts the mean register arrival at 407.8 ps at SS,
-252.0 ps at FF and 308.2 ps at TT, the port registers within 27.9 ps of that
-mean at SS against a limit of 46.9 ps, and the worst clock slew at 40.2 ps at
-TT against 60 ps. On release 1.1 these were 427.2, 255.0 and 317.5 ps, 38.2 ps
+Sign-off of layout top 56 puts the mean register arrival at 387.2 ps at SS,
+243.9 ps at FF and 295.8 ps at TT, the port registers within 24.6 ps of that
+mean at SS against a limit of 46.9 ps, and the worst clock slew at 48.5 ps at
+TT against 60 ps. On release 1.2 these were 407.8, 252.0 and 308.2 ps,
+27.9 ps and 40.2 ps, and on release 1.1 427.2, 255.0 and 317.5 ps, 38.2 ps
 and 26.0 ps.
 
 Resets
@@ -269,14 +273,20 @@ block, from the mean register clock arrival above, and every minimum delay is
      - held inactive by the tester
      -
 
-The sign-off run of layout top 45 met these budgets at every corner in both
-modes, with +9.6 ps of setup at SS and +3.5 ps of hold at FF over all paths.
-The enable of the clock gate ``u_east2.u_r.u_data_gate`` from
-``m2_axi_rvalid``, which missed by 15.9 ps on release 1.1, is the nearest of
-the port-fed enables at +20.6 ps. The project's flat timing of the same
-netlists, which reads through the slices' netlists with their own
-parasitics, gave +6.6 ps of setup into the slices and +10.1 ps out of them at
-SS, and +26.7 ps of hold into them and +40.9 ps out of them at FF.
+The sign-off run of layout top 56 met these budgets at every corner in both
+modes, with +7.4 ps of setup at SS and +3.9 ps of hold at FF over all paths
+(+9.6 and +3.5 ps on release 1.2). The enable of the clock gate
+``u_east2.u_r.u_data_gate`` from ``m2_axi_rvalid`` missed by 15.9 ps on
+release 1.1 and was the nearest of the port-fed enables on release 1.2, at
++20.6 ps. Its registers are now kept south of the SRAM row, and the enable
+has +122.3 ps. The nearest port-fed enables are those of
+``u_east1.u_w.u_data_gate`` and ``u_east2.u_w.u_data_gate``, from
+``m1_axi_wready`` and ``m2_axi_wready``, at +55.5 ps each (the flow's
+extraction of layout top 56, ``final/clock_gates.txt`` of the top's build).
+The project's flat timing of the same netlists, which reads through the
+slices' netlists with their own parasitics, gave +11.6 ps of setup into the
+slices and +24.4 ps out of them at SS, and +18.3 ps of hold into them and
++28.3 ps out of them at FF.
 
 Supply
 ------
@@ -284,36 +294,36 @@ Supply
 The supply pins are the M9 straps of the block, vertical, 1.6 um wide and
 from y = 1.071 to 263.529 um: 31 VDD straps centred at x = 10.48 to 334.48 um
 and 31 VSS straps centred at x = 5.08 to 329.08 um, each net at a pitch of
-10.8 um and the two nets 5.4 um apart (final DEF of layout top 45). M8 carries
+10.8 um and the two nets 5.4 um apart (final DEF of layout top 56). M8 carries
 a mesh of the same pitch across. The SoC must feed both nets on M9 at every
 strap or on a grid no coarser than the one that the drop analysis assumed.
 
-.. list-table:: Static drop of layouts L32 and top 45, with the feed points
+.. list-table:: Static drop of layouts L38 and top 56, with the feed points
    assumed
    :header-rows: 1
 
    * - Analysis
      - Feed
      - Drop, VDD and VSS
-   * - sign-off of both levels, fresh clone of 9335960
+   * - sign-off of both levels, fresh clone of 15be09b
      - every M9 strap of the top and every M6 pin shape of the slice, along
        its whole length
-     - top 1.44% and 1.99%, slice 0.59% and 0.55%
-   * - the flow's own (``make power-top``), layout top 45
+     - top 1.02% and 1.87%, slice 0.56% and 0.59%
+   * - the flow's own (``make power-top``), layout top 56
      - 48 points a net, at every fourth crossing of the M8 and M9 straps of
        that net, a grid of 43.2 um that stands for a bump array of that
        pitch
-     - 1.24% and 1.32% (top)
+     - 1.36% and 1.64% (top)
 
 The specification allows 3% of the supply per rail. The levels' drops add,
 so the limit is shared: 1.0% for a slice and 2.0% for the top. With the
-sign-off figures above the two levels together drop 2.03% on VDD and 2.54%
-on VSS (the project's targets check). The top's VSS drop lies 0.01 points
-under its 2.0% share. The top's worst VSS point at sign-off is
-the node near the middle of ``u_slice3`` at which the check draws the
-slice's whole current. Both analyses run at the typical corner (0.70 V) and
-take each 256x34 SRAM at 3 mW and each 2048x39 SRAM at 8 mW, the
-specification's figures, since the kit gives no power for them.
+sign-off figures above the two levels together drop 1.59% on VDD and 2.46%
+on VSS (the project's targets check), against 2.03% and 2.54% on release 1.2.
+The top's VSS drop lies 0.13 points under its 2.0% share. The top's worst VSS
+point at sign-off is the node near the middle of ``u_slice3`` at which the
+check draws the slice's whole current. Both analyses run at the typical
+corner (0.70 V) and take each 256x34 SRAM at 3 mW and each 2048x39 SRAM at
+8 mW, the specification's figures, since the kit gives no power for them.
 
 Scan
 ----
@@ -322,7 +332,7 @@ The block has 20 inverting scan chains on ``clk``, since ASAP7's scan
 flip-flop has only a QN output. Chain N runs from ``scan_in[N]`` to
 ``scan_out[N]``.
 
-.. list-table:: Chains of layouts L32 and top 45
+.. list-table:: Chains of layouts L38 and top 56
    :header-rows: 1
 
    * - Chains
@@ -345,7 +355,7 @@ synchronizer registers and the two divider phase registers are the only
 flip-flops off the chains. The longest chain takes 2,126 shift cycles. In
 ``func`` both ``test_mode`` and ``scan_en`` must be held at 0. The project's
 scan shift simulation passed through all 20 chains on the final netlists
-(38,153 flip-flops) of the sign-off run of 9335960.
+(38,153 flip-flops) of the sign-off run of 15be09b.
 
 Power
 -----
@@ -357,11 +367,11 @@ Power
      - Power (mW)
      - Run
    * - ``mmu_slice``, one instance
-     - 37.3
-     - sign-off of run L32 from the fresh clone of 9335960
+     - 37.4
+     - sign-off of run L38 from the fresh clone of 15be09b
    * - ``mmu_top``, the four slices and the table SRAMs included
-     - 216.3
-     - sign-off of run top 45 from the same clone
+     - 217.1
+     - sign-off of run top 56 from the same clone
 
 Sign-off simulates the bench's workload run (``+test=workload``) on the final
 netlist with its extracted parasitics, at the signed-off period, and counts
@@ -408,7 +418,9 @@ level's LEF to its final DEF (outline, and every pin's direction, layers and
 shapes). In the sign-off run from the clean clone of fafd890 it passed for the
 slice (1,588 of 1,588 pins, with the supply pins) and failed for the top,
 whose views that run did not build. From commit 35831cf on, ``make signoff``
-builds the hand-off views before its own checks.
+builds the hand-off views before its own checks. In the recording run of
+15be09b it passed for both levels, with 1,588 of 1,588 pins of the slice and
+5,563 of 5,563 of the top.
 
 .. list-table::
    :header-rows: 1
@@ -448,13 +460,13 @@ estimate at the slow and fast corners. The timing views and SPEF files come
 from the same extraction as sign-off's timing (the open extractor, the kit's
 rule file and the platform's via values). Read on the same constraints, the
 top's boundary on the slices' views and flat timing through their netlists
-differ by at most 1.3 ps on the worst path of each boundary group, setup at
-SS and hold at FF. Setup into the slices reads +8.6 ps on the views and
-+9.9 ps flat, setup out of them +8.6 and +9.2 ps, hold into them +20.1 ps on
-both, and hold out of them +40.9 ps on both (``make check-flat`` on the
-netlists and extraction of the sign-off run of 9335960; release 1.1 differed
-by at most 0.5 ps). ``make check-flat``
-fails where they differ by more than 5 ps.
+differ by at most 0.6 ps on the worst path of each boundary group, setup at
+SS and hold at FF. Setup into the slices reads +7.2 ps on both, setup out of
+them +28.0 ps on the views and +28.5 ps flat, hold into them +14.6 and
++14.5 ps, and hold out of them +28.2 and +28.3 ps (``make check-flat`` on the
+netlists and extraction of the sign-off run of 15be09b). Release 1.2
+differed by at most 1.3 ps and release 1.1 by at most 0.5 ps.
+``make check-flat`` fails where they differ by more than 5 ps.
 
 Every port budget in the SDC counts from a reference register of the block
 (``-reference_pin``), named in the written files. Timers differ in which
