@@ -128,6 +128,24 @@ SIGNOFF_ARGS=--record` ran in 32.7 minutes with 8 threads:
     STAGE MARGINS FAIL: 2 stages
     check-own: failed: check-targets check-margins
 
+The comparison run, `make signoff SIGNOFF_ARGS=--release` on a fresh clone of
+3498807 (which adds the recorded figures and records to 15be09b and changes no
+layout), ran in 35.6 minutes beside a CI run and gave the same figures:
+
+    SIGNOFF PASS mmu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mmu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    flat timing at final: pass
+    FAIL  rc_fit mmu_top           1,875 of 2,000 worst endpoints within 30 ps (93.8 %), at least 95 %
+    STAGE MARGINS FAIL: 2 stages
+    check-own: failed: check-targets check-margins
+
+Scan shift through 4 and 20 chains, the four-state reset of both levels, flat
+timing with the views' comparison, the views' LEF and the equivalence of both
+final netlists passed in both runs. `make ci` on a fresh clone of 47d6d2d with
+an empty HOME passed its five steps in 11.0 minutes beside the comparison run.
+The commits after 3498807 change documents, records, tools notes and
+comments only.
+
 | figure | release 1.2 | release 1.3 |
 |---|---|---|
 | slice setup at SS, hold at FF (sign-off) | +20.8, +9.8 ps | +11.2, +10.2 ps |
@@ -298,7 +316,7 @@ The release is not signed off. What remains:
 - `doc/models.rst`: the protocol models
 - `doc/design_review.rst`: review findings and the runs that cover them
 - `doc/integration.rst`: notes for chip integration
-- `runs/`: the runs table and a record of each run that decided something
+- `runs/`: the runs table and a record of each run that decided something, with the global routes' crowding in `runs/route_survey.rst`
 
 ## Tools
 
@@ -325,8 +343,10 @@ missing).
                      # runs/signoff.csv, SIGNOFF_ARGS=--release compares with it
     make views       # hand-off views (GDS, LEF, Liberty per corner, netlist,
                      # SPEF per corner, SDC per mode)
+    make survey      # crowding by region and layer, a map and the nets sent
+                     # round, on the tree and route stages' global routes
 
 The test command is `make ci`. A whole `make signoff` takes about 35 to 55
-minutes with 8 threads (38.3 minutes for release 1.2), and CI 9.3 minutes
+minutes with 8 threads (32.7 minutes for release 1.3), and CI 9.3 minutes
 alone on 15 cores (8.8 minutes on 90807c4), 11.0 to 14.2 minutes beside a
 sign-off run.
