@@ -542,7 +542,7 @@ beyond the kit's stock markers in these runs.
      - :doc:`top_56_release_1_3`
    * - L38
      - L36 built again from 15be09b (that commit's message calls it L37); release 1.3
-     - sign-off, PASS (15be09b)
+     - sign-off, PASS (15be09b and 3498807)
      - 35,464
      - 5,739.9
      - 57.9%
@@ -1227,7 +1227,7 @@ stock classes in the runs that it judged.
      - :doc:`top_56_release_1_3`
    * - top 56
      - top 54 built again: final DEF identical; release 1.3
-     - sign-off, PASS (15be09b)
+     - sign-off, PASS (15be09b and 3498807)
      - 31,008
      - 3,699.8
      - +7.4

@@ -586,6 +586,11 @@ from 1.99% to 1.87% of its 2.0% share. Flat hold into the slices falls from
 aimed at 18 ps. The top's tree now takes 943 more hold buffers, over three
 rounds of repair.
 
+The comparison run, ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone
+of 3498807 (35.6 minutes), gave the same figures, SIGNOFF PASS at both levels
+(29 and 30 checks passed, the recorded figures among them), and the same two
+own checks failed.
+
 What was not run: no build with every slice margin 10 ps higher, the
 settling build top 57 was not signed off, and the tree stage of release 1.2
 was not surveyed.
