@@ -102,16 +102,7 @@ estimate_parasitics -placement
 # the tree builder leaves the slices' pins up to 20 ps off their target, the registers' mean arrival less the slice's
 # own insertion delay, and an early slice costs the paths into it their setup: a clock buffer goes in front of each
 # slice pin that is early by more than the tolerance
-set insertion_file [file dirname $slice_views]/final/final.insertion.txt
-if {![file exists $insertion_file]} {
-    error "no insertion delay of the slice in $insertion_file"
-}
-set slice_insertion [dict get [join [read_list $insertion_file]] slow]
-set register_mean [mean_clock_arrival clk slow]
-if {![string is double -strict $register_mean] || $register_mean <= $slice_insertion} {
-    error "the registers' mean clock arrival '$register_mean' ps is not above the slice's insertion delay of $slice_insertion ps"
-}
-set target [expr {$register_mean - $slice_insertion}]
+set target [slice_clock_target]
 foreach inst [get_cells -filter "ref_name == mmu_slice"] {
     set name [get_full_name $inst]
     for {set step 0} {$step < $level_slice_pin_buffers} {incr step} {
@@ -119,8 +110,7 @@ foreach inst [get_cells -filter "ref_name == mmu_slice"] {
         if {$early <= $level_slice_pin_tolerance} {
             break
         }
-        insert_buffer -buffer_cell $level_slice_pin_buffer -load_pins [list $name/clk] \
-            -location [pin_centre [[$block findInst $name] findITerm clk]] -buffer_name ${name}_clock_delay$step
+        delay_slice_clock $name ${name}_clock_delay$step
         detailed_placement
         estimate_parasitics -placement
     }

@@ -69,6 +69,26 @@ proc clock_arrival {pin corner} {
     return [expr {($early + $late) / 2.0}]
 }
 
+# the target of each slice's clk pin at SS: the registers' mean arrival less the slice's own insertion delay
+proc slice_clock_target {} {
+    set insertion_file [file dirname $::slice_views]/final/final.insertion.txt
+    if {![file exists $insertion_file]} {
+        error "no insertion delay of the slice in $insertion_file"
+    }
+    set slice_insertion [dict get [join [read_list $insertion_file]] slow]
+    set register_mean [mean_clock_arrival clk slow]
+    if {![string is double -strict $register_mean] || $register_mean <= $slice_insertion} {
+        error "the registers' mean clock arrival '$register_mean' ps is not above the slice's insertion delay of $slice_insertion ps"
+    }
+    return [expr {$register_mean - $slice_insertion}]
+}
+
+# a clock buffer in front of a slice's clk pin, at the pin
+proc delay_slice_clock {name buffer_name} {
+    insert_buffer -buffer_cell $::level_slice_pin_buffer -load_pins [list $name/clk] \
+        -location [pin_centre [[[ord::get_db_block] findInst $name] findITerm clk]] -buffer_name $buffer_name
+}
+
 # the early branches: each slice's clk pin and each SRAM's against the mean arrival at the top's own registers
 proc report_clock_branches {path} {
     set block [ord::get_db_block]

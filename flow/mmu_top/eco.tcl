@@ -14,10 +14,8 @@ write_endpoint_slacks $build_dir/eco/route_slack.txt
 # slices 0 and 1 18 to 19 ps ahead of their target on run top 50, which the path from port 1's ready input into slice 1
 # paid; a clock buffer goes in front of each pin that is early by more than the tolerance, and its nets are routed and
 # extracted again before the next look
-set slice_insertion [dict get [join [read_list [file dirname $slice_views]/final/final.insertion.txt]] slow]
-set block [ord::get_db_block]
 for {set round 0} {$round < $level_slice_pin_buffers} {incr round} {
-    set target [expr {[mean_clock_arrival clk slow] - $slice_insertion}]
+    set target [slice_clock_target]
     set early_pins {}
     foreach inst [get_cells -filter "ref_name == mmu_slice"] {
         set name [get_full_name $inst]
@@ -32,8 +30,7 @@ for {set round 0} {$round < $level_slice_pin_buffers} {incr round} {
     }
     global_route -start_incremental
     foreach name $early_pins {
-        insert_buffer -buffer_cell $level_slice_pin_buffer -load_pins [list $name/clk] \
-            -location [pin_centre [[$block findInst $name] findITerm clk]] -buffer_name ${name}_clock_eco$round
+        delay_slice_clock $name ${name}_clock_eco$round
     }
     detailed_placement
     global_route -end_incremental
