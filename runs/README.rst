@@ -1247,6 +1247,17 @@ stock classes in the runs that it judged.
      - -
      - 0
      - :doc:`stage_margins`
+   * - top 58
+     - top 56 rebuilt after a5a716f (the slice pins' target and buffer shared by the tree and the ECO, no change in behaviour): final DEF identical
+     - final, flow
+     - 31,008
+     - 3,699.8
+     - +7.1 (flow)
+     - 0
+     - +3.8 (flow)
+     - -
+     - 0
+     - :doc:`top_56_release_1_3`
 
 Bench
 -----
