@@ -152,6 +152,15 @@ and the MMU therefore share one phase, and paths between ``clk`` and
 ``ctl_clk`` are timed in one ``clk`` cycle without a synchronizer. If
 ``clk_div_phase`` stops toggling, ``ctl_clk`` stops.
 
+The flow's stages load the three corners together and sign-off loads one at
+a time. With several corners loaded, a timer can give a generated clock
+another corner's latency up to its gate, and the flow would then repair hold
+misses that sign-off does not see, or miss some that it does. ``make
+corner-probe`` reads the hold at FF into and out of ``ctl_clk`` on the top's
+final database both ways. On layout top 56 (rebuilt as run top 58), both
+readings are +18.02 ps into ``ctl_clk`` and +37.47 ps out of it, so the
+corners do not mix on this clock.
+
 Port budgets count from the mean clock arrival at the MMU's own registers,
 so the SoC should treat the block as a clock sink with that insertion delay.
 The arrivals below are the flow's extraction of layout top 56
@@ -467,6 +476,11 @@ them +28.0 ps on the views and +28.5 ps flat, hold into them +14.6 and
 netlists and extraction of the sign-off run of 15be09b). Release 1.2
 differed by at most 1.3 ps and release 1.1 by at most 0.5 ps.
 ``make check-flat`` fails where they differ by more than 5 ps.
+A view written with several corners loaded can carry the slow corner's
+clock-to-output arcs in its fast file, which would hide hold misses at the
+top. The views of layout L38 give ``m_axi_arvalid`` a clock-to-output of
+194.5 ps at FF, 242.2 ps at TT and 325.4 ps at SS (the first value of each
+file's table for that arc), so each file holds its own corner's delays.
 
 Every port budget in the SDC counts from a reference register of the block
 (``-reference_pin``), named in the written files. Timers differ in which

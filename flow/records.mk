@@ -125,3 +125,18 @@ survey:
 	    if [ $$status -ne 0 ]; then echo "survey of $$level $$stage failed"; exit 1; fi; \
 	  done; \
 	done
+
+# the hold at FF of the paths into and out of the top's divided clock, with all three corners loaded as the flow's stages
+# load them and with the fast corner alone as sign-off loads it (flow/lib/corner_probe.tcl); a report, not a check
+.PHONY: corner-probe
+corner-probe:
+	@test -s $(FLOW_BUILD)/mmu_top/final/final.odb || { echo "corner-probe: run the top's flow to its final stage first"; exit 1; }
+	@mkdir -p $(FLOW_BUILD)/mmu_top/records
+	@for corners in "slow fast typical" fast; do \
+	  log=$(FLOW_BUILD)/mmu_top/records/corner_probe_$$(echo $$corners | tr ' ' _).log; \
+	  cd $(CURDIR) && FLOW_LEVEL=mmu_top FLOW_STAGE=records FLOW_BUILD=$(FLOW_BUILD)/mmu_top FLOW_LISTS=$(FLOW_LISTS) \
+	    FLOW_THREADS=$(FLOW_THREADS) FLOW_CORNERS="$$corners" $(PNR_RUN) flow/lib/corner_probe.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; \
+	  test $$(grep -c "^corner-probe:" $$log) -eq 2 || { echo "corner-probe: $$log lacks its two readings"; exit 1; }; \
+	  grep "^corner-probe:" $$log; \
+	done

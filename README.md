@@ -345,6 +345,8 @@ missing).
                      # SPEF per corner, SDC per mode)
     make survey      # crowding by region and layer, a map and the nets sent
                      # round, on the tree and route stages' global routes
+    make corner-probe  # hold at FF into and out of ctl_clk on the top's final
+                       # database, with three corners loaded and with one
 
 The test command is `make ci`. A whole `make signoff` takes about 35 to 55
 minutes with 8 threads (32.7 minutes for release 1.3), and CI 9.3 minutes
