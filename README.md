@@ -352,3 +352,8 @@ The test command is `make ci`. A whole `make signoff` takes about 35 to 55
 minutes with 8 threads (32.7 minutes for release 1.3), and CI 9.3 minutes
 alone on 15 cores (8.8 minutes on 90807c4), 11.0 to 14.2 minutes beside a
 sign-off run.
+A whole `make signoff` leaves about 8 GB in its build folder (7.9 GB for
+release 1.3's comparison run), and CI about 1.4 GB. CI's run of the stop
+after release 1.3 failed in synthesis with a write error, as the machine's
+disk was full with earlier build folders; `.ci/run` prints the free space of
+`build/` first.
