@@ -2,10 +2,7 @@
 # FLOW_CORNERS loaded: the flow's stages load all three corners, sign-off one at a time, so the two readings show whether
 # the generated clock's latency at FF takes another corner's delays when several are loaded
 source flow/$::env(FLOW_LEVEL)/setup.tcl
-read_db $build_dir/final/final.odb
-set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
-set_propagated_clock [all_clocks]
+read_tree_stage $build_dir/final/final.odb
 foreach corner [dict keys $::corners] {
     read_spef -corner $corner $build_dir/final/final.spef
 }
