@@ -169,7 +169,7 @@ signoff-slice: $(FLOW_BUILD)/mmu_slice/synth/netlist.v $(FLOW_BUILD)/mmu_slice/f
 	flock $(SIGNOFF_LOCK) signoff run signoff/mmu_slice.toml --out $(BUILD)/signoff/mmu_slice $(SIGNOFF_ARGS)
 
 # layout picture: the router draws none, so the open GUI renders the DEF off screen
-PICTURE_WIDTH ?= 700
+PICTURE_WIDTH ?= 1800
 $(FLOW_BUILD)/%/groute/layout.png: $(FLOW_BUILD)/%/groute/groute.odb flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(foreach macro,$(call level_macros,$*),$(PLATFORM_DIR)/lef/$(macro).lef)" \
 	  PICTURE_DEF=$(FLOW_BUILD)/$*/groute/groute.def PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_PNG=$@ \

@@ -497,6 +497,17 @@ ones (up to 59 ps).
          in the east, and the region of u_east2.u_r's registers drawn as a
          grey box south of the row
 
+The slice of layout L38, drawn by ``make picture-slice`` with its cells on M1
+and no supply nets, fill or taps. The picture comes from the slice's flow run
+again on commit 0f1d215, whose final DEF is byte for byte that
+of the release run on a fresh clone of 3498807. At 700 pixels wide, the
+default until then, the renderer left out the cells and drew the SRAMs alone,
+so the default width is now 1,800.
+
+.. image:: slice_L38_release_1_3.png
+   :alt: the routed slice of layout L38: its four way SRAMs in two pairs on
+         the south edge of the middle, the logic around and above them
+
 Sign-off
 --------
 
