@@ -297,6 +297,9 @@ check-survey-bad:
 	$(call expected_failure,$(SURVEY_CHECK_DIR)/bad.txt,"^SURVEY FAIL .*segments.txt:5: cannot read the segment" \
 	  "^SURVEY FAIL .*worst_paths.txt: nets in no other input (1): u_lost.enable.2.",route survey of a bad input)
 
+# the hold account's table generator on a pin without a slack (target in flow/records.mk)
+OWN_BAD_CHECKS += hold-account-bad
+
 # each level's LEF abstract against its final DEF: outline, pins, their direction, layers and shapes
 OWN_CHECKS += check-views-lef
 OWN_BAD_CHECKS += check-views-lef-bad

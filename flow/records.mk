@@ -140,3 +140,43 @@ corner-probe:
 	  test $$(grep -c "^corner-probe:" $$log) -eq 2 || { echo "corner-probe: $$log lacks its two readings"; exit 1; }; \
 	  grep "^corner-probe:" $$log; \
 	done
+
+# hold buffers of both levels' final databases by cause, the hold that each class needs at FF once they are all taken out
+# (functional and shift constraints), setup repair buffers by net class, and the top's earliest arrival at the slice pins
+# (flow/lib/hold_account.tcl, flow/lib/boundary_arrival.tcl); HOLD_ACCOUNT_TITLE heads the generated tables
+.PHONY: hold-account hold-account-bad
+HOLD_ACCOUNT_TITLE ?= Hold account of the build in $(FLOW_BUILD)
+HOLD_ACCOUNT_OUT ?= $(FLOW_BUILD)/hold_account.rst
+
+hold-account:
+	@for level in mmu_slice mmu_top; do \
+	  test -s $(FLOW_BUILD)/$$level/final/final.odb || { echo "hold-account: run the flow of $$level to its final stage first"; exit 1; }; \
+	  mkdir -p $(FLOW_BUILD)/$$level/records; \
+	  for mode in func shift; do \
+	    out=$(FLOW_BUILD)/$$level/records/hold_account_$$mode; \
+	    cd $(CURDIR) && FLOW_LEVEL=$$level FLOW_STAGE=records FLOW_BUILD=$(FLOW_BUILD)/$$level FLOW_LISTS=$(FLOW_LISTS) \
+	      FLOW_THREADS=$(FLOW_THREADS) FLOW_HOLD_INPUT=$(FLOW_BUILD)/$$level/final/final.odb FLOW_HOLD_SDC=constraints/$$level.$$mode.sdc \
+	      FLOW_HOLD_OUT=$$out.tsv $(PNR_RUN) flow/lib/hold_account.tcl > $$out.log 2>&1 || { tail -20 $$out.log; exit 1; }; \
+	    grep -h "^hold-account:" $$out.log; \
+	  done; \
+	done
+	cd $(CURDIR) && FLOW_LEVEL=mmu_top FLOW_STAGE=records FLOW_BUILD=$(FLOW_BUILD)/mmu_top FLOW_LISTS=$(FLOW_LISTS) \
+	  FLOW_THREADS=$(FLOW_THREADS) FLOW_BOUNDARY_INPUT=$(FLOW_BUILD)/mmu_top/final/final.odb \
+	  FLOW_BOUNDARY_INSERTION=$(FLOW_BUILD)/mmu_slice/final/final.insertion.txt \
+	  FLOW_BOUNDARY_OUT=$(FLOW_BUILD)/mmu_top/records/boundary_arrival.tsv $(PNR_RUN) flow/lib/boundary_arrival.tcl \
+	  > $(FLOW_BUILD)/mmu_top/records/boundary_arrival.log 2>&1 || { tail -20 $(FLOW_BUILD)/mmu_top/records/boundary_arrival.log; exit 1; }
+	@grep -h "^boundary-arrival:" $(FLOW_BUILD)/mmu_top/records/boundary_arrival.log
+	python3 flow/lib/hold_record.py --title "$(HOLD_ACCOUNT_TITLE)" \
+	  $(foreach level,mmu_slice mmu_top,--level $(level) $(FLOW_BUILD)/$(level)/records/hold_account_func.tsv $(FLOW_BUILD)/$(level)/records/hold_account_shift.tsv) \
+	  --boundary $(FLOW_BUILD)/mmu_top/records/boundary_arrival.tsv > $(HOLD_ACCOUNT_OUT)
+	@echo "hold-account: tables in $(HOLD_ACCOUNT_OUT)"
+
+# the tables' generator must fail on a pin without a slack
+hold-account-bad:
+	@mkdir -p $(BUILD)/records_bad
+	@python3 flow/lib/hold_record.py --title bad --level mmu_slice tests/cases/hold_account_bad.tsv tests/cases/hold_account_bad.tsv \
+	  > $(BUILD)/records_bad/hold_account.log 2>&1; status=$$?; cat $(BUILD)/records_bad/hold_account.log; \
+	  if [ $$status -eq 0 ]; then echo "hold-account-bad: the generator passed a pin without a slack"; exit 1; fi; \
+	  grep -q "pin u_a/D has no slack (untimed)" $(BUILD)/records_bad/hold_account.log \
+	    || { echo "hold-account-bad: the generator failed without naming the untimed pin"; exit 1; }; \
+	  echo "hold-account-bad: failed as expected"
