@@ -20,7 +20,7 @@ report_insertion_delay $level_clock clock_tree
 report_stage clock_tree
 
 repair_timing -setup -setup_margin $level_clock_setup_margin
-repair_timing -hold -hold_margin $level_clock_hold_margin -setup_margin $level_clock_setup_margin
+repair_hold $level_clock_hold_margin $level_clock_setup_margin
 detailed_placement
 estimate_parasitics -placement
 report_stage clock_repair

@@ -52,6 +52,8 @@ set dont_use_cells [read_list $lists_dir/dont_use.txt]
 set clock_cells [read_list $lists_dir/clock_cells.txt]
 set hold_cells [read_list $lists_dir/hold_buffers.txt]
 set_dont_use $dont_use_cells
+# the hold cells that the dont-use list bars, barred again after each hold repair
+set hold_cells_barred [lmap cell $hold_cells { expr {$cell in $dont_use_cells ? $cell : [continue]} }]
 
 # wire estimates per layer, ohm and fF per um, taken from the platform's setRC.tcl (its fit on aes, cva6, ibex and riscv32i)
 set layer_rc {
@@ -248,6 +250,16 @@ proc estimate_on_global_routes {} {
     estimate_global_routes
 }
 
+# hold repair, the one step that may use the kit's hold cells (the hold-buffer list): they are freed for it alone and
+# barred again after it, so that no other repair adds or resizes to them
+proc repair_hold {hold_margin setup_margin {options {}}} {
+    unset_dont_use $::hold_cells
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$options
+    if {[llength $::hold_cells_barred]} {
+        set_dont_use $::hold_cells_barred
+    }
+}
+
 # setup and hold repair on global routes, each round followed by a fresh global route of the repaired design, on which
 # the stage ends and which the next stage takes over as it stands: a repair's incremental routes keep the overflow that it
 # adds (8,419 tracks after the tree's hold buffers on run top 48), and a fresh global route of the repaired tree stage
@@ -257,7 +269,7 @@ proc repair_on_global_routes {stage setup_margin hold_margin rounds {options {}}
     for {set round 1} {$round <= $rounds} {incr round} {
         global_route -start_incremental
         repair_timing -setup -setup_margin $setup_margin {*}$options
-        repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$options
+        repair_hold $hold_margin $setup_margin $options
         detailed_placement
         global_route -end_incremental
         estimate_on_global_routes

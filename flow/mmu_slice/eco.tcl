@@ -8,7 +8,7 @@ read_constraints
 
 # hold on extracted wires: the estimates leave a few ends at the fast corner some ps short of sign-off's reading
 repair_timing -setup -setup_margin $level_route_setup_margin
-repair_timing -hold -hold_margin $level_route_hold_margin -setup_margin $level_route_setup_margin
+repair_hold $level_route_hold_margin $level_route_setup_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer $level_min_layer -top_routing_layer $level_max_layer \

@@ -49,7 +49,7 @@ set level_max_fanout 24
 
 # clock tree: limits at the slow corner, the layers of its wires, and the margins of the repair that follows it
 # the tree is priced with M5's values, so its wires, leaves too, are routed on M4 and M5
-# the way SRAMs ask 50 ps of hold at every input, and the hold margin is kept on top of that
+# the way SRAMs ask 50 ps of hold at every input
 set level_clock clk
 set level_clock_max_skew 30
 set level_plan_setup_uncertainty [expr {30 + $level_clock_max_skew}]
@@ -57,7 +57,10 @@ set level_clock_max_slew 40
 set level_clock_layers M4-M5
 # the tree's last repair is on the global routes that the next stage takes over, so it loses nothing to them
 set level_clock_setup_margin 0
-set level_clock_hold_margin 5
+# hold just under 0, so that the repair pads only the ends that miss: the final stage's repair on extracted wires mends
+# what the tree's ends lose to routing (4 ps at the worst end on L38, 9 buffers on run L41), where the former margin of
+# 5 ps padded every end within it (run L39: 1,414 more hold buffers than run L41)
+set level_clock_hold_margin -0.1
 set level_clock_repair_rounds 3
 
 # global route: the platform's capacity cut on every signal layer, and the setup repair on its routes
@@ -66,7 +69,9 @@ set level_groute_setup_margin 0
 
 # repair on extracted wires after detailed route
 set level_route_setup_margin 0
-set level_route_hold_margin 10
+# sign-off read as much hold as the final stage (10.2 ps against 10.2 on L38), so the last repair's margin is just under
+# 0 too; at 10 ps it put 739 hold buffers on L38
+set level_route_hold_margin -0.1
 
 # fill: the kit's plain fillers, no decap
 set level_fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

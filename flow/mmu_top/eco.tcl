@@ -48,10 +48,9 @@ foreach kind {setup hold} {
 }
 flow_note "eco: setup margin $level_eco_setup_margin ps, hold margin $level_eco_hold_margin ps"
 
-# setup, then hold; repair_design stays out, as in the route stage, since it buffers long nets over the slices for crosstalk
+# setup first; repair_design stays out, as in the route stage, since it buffers long nets over the slices for crosstalk
 global_route -start_incremental
 repair_timing -setup -setup_margin $level_eco_setup_margin {*}$level_repair_options
-repair_timing -hold -hold_margin $level_eco_hold_margin -setup_margin $level_eco_setup_margin {*}$level_repair_options
 
 # the scan enable is constant in func, so the slew of its tree is repaired with the case analysis lifted: the routed
 # tree left 32 enable pins up to 20% over sign-off's limit, where the flow's extraction found 10, so the margin is wide
@@ -61,6 +60,9 @@ proc repair_slew_with_scan_free {} {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 repair_slew_with_scan_free
+# hold last: the slew repair gives the drivers of nets into the slices sharper edges, which resized hold cells to faster
+# buffers and left hold at -15.1 ps on run top 60, where the hold repair before it had ended at +0.2 ps
+repair_hold $level_eco_hold_margin $level_eco_setup_margin $level_repair_options
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -85,6 +87,7 @@ for {set round 1} {$round <= 2} {incr round} {
     flow_note "eco: round $round for $over pins over the slew limit on extracted wires"
     global_route -start_incremental
     repair_slew_with_scan_free
+    repair_hold $level_eco_hold_margin $level_eco_setup_margin $level_repair_options
     detailed_placement
     check_placement -verbose
     global_route -end_incremental

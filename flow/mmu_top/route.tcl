@@ -21,7 +21,7 @@ report_stage groute
 # every net over a slice for crosstalk (15,000 buffers), which no limit asks for
 global_route -start_incremental
 repair_timing -setup -setup_margin $level_route_setup_margin {*}$level_repair_options
-repair_timing -hold -hold_margin $level_route_hold_margin -setup_margin $level_route_setup_margin {*}$level_repair_options
+repair_hold $level_route_hold_margin $level_route_setup_margin $level_repair_options
 
 detailed_placement
 global_route -end_incremental

@@ -144,7 +144,10 @@ set level_clock_cluster_diameter 40
 set level_clock_layers M4-M5
 # the tree's last repair is on the global routes that the route stage takes over, so it loses nothing to them
 set level_clock_setup_margin 0
-set level_clock_hold_margin 15
+# hold: just under 0 at the tree and the route stage, whose losses the next repair mends at the ends that miss; margins
+# of 15 and 10 ps padded every end within them, and the top held 7,841 hold buffers, of which the ends without them
+# needed a fraction (hold account of release 1.3, section Hold margins of the hold record)
+set level_clock_hold_margin -0.1
 set level_clock_repair_rounds 3
 set level_slice_untreed_load 100
 set level_constant_net_length 80
@@ -155,7 +158,7 @@ set level_slice_pin_buffer BUFx4f_ASAP7_75t_L
 
 # route: repair on global routes
 set level_route_setup_margin 4
-set level_route_hold_margin 10
+set level_route_hold_margin -0.1
 set level_eco_setup_margin 0
 # just under 0, so that the ECO mends only the ends that miss hold: at 0 and over the repair also pads every end that
 # meets hold narrowly, which put 800 to 1,900 buffers on routed layouts whose route stage had met its own hold margin
