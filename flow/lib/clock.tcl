@@ -3,6 +3,7 @@ source flow/lib/report.tcl
 source flow/lib/clock_gates.tcl
 source flow/lib/clock_pins.tcl
 source flow/lib/survey.tcl
+source flow/lib/scan.tcl
 
 read_db $build_dir/place/place.odb
 apply_layer_settings
@@ -12,6 +13,9 @@ estimate_parasitics -placement
 # the level's own tree: cells, limits and the macro clock pins that it leaves out and hangs on again
 source flow/$level/clock.tcl
 mark_clock_tree_built
+
+# the scan chains take their flip-flops leaf by leaf, before any repair sees the links
+order_scan_chains_by_leaf $level_scan_first_chain $level_scan_chains
 
 # port budgets count from the tree's mean arrival from here on, so the constraints are read again before any repair
 estimate_parasitics -placement

@@ -209,3 +209,146 @@ proc remove_unread_tie {net} {
         odb::dbNet_destroy $net
     }
 }
+
+# the SI pins that a net reaches directly or through buffers, hold cells and pairs of inverters (clock buffers aside):
+# placement's setup repair moves some links behind an inverter of synthesis and one of its own
+proc scan_successors {net {inverted 0}} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+            if {$inverted} {
+                error "[$inst getName]/SI reads its chain's link through an odd number of inverters"
+            }
+            lappend found $iterm
+        } elseif {[regexp {^(BUF|HB|INV)} $master] && ![string match clkbuf* [$inst getName]]} {
+            set out [[$inst findITerm Y] getNet]
+            if {$out ne "NULL"} {
+                lappend found {*}[scan_successors $out [expr {[string match INV* $master] ? !$inverted : $inverted}]]
+            }
+        }
+    }
+    return $found
+}
+
+# a chain's flip-flops in shift order, from its scan_in port
+proc scan_chain_flops {chain} {
+    set flops {}
+    set net [scan_port_net scan_in\[$chain\]]
+    while 1 {
+        set next [scan_successors $net]
+        if {[llength $next] == 0} {
+            break
+        }
+        if {[llength $next] > 1} {
+            error "scan chain $chain branches after [llength $flops] flip-flops"
+        }
+        set inst [[lindex $next 0] getInst]
+        lappend flops $inst
+        set net [[$inst findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            error "scan chain $chain: [$inst getName] has no QN net"
+        }
+    }
+    return $flops
+}
+
+proc clock_leaf {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
+# after the tree, each chain takes its flip-flops leaf by leaf: a link between two flip-flops on one leaf net has no skew
+# to pay for, and on the chains stitched by location alone 62% of the links ran between leaves and every chain link that
+# hold repair buffered was one of them (runs L42 and L43). The chain keeps its flip-flops, its first and its last; the leaves
+# follow in the order in which the location order first reached them, and each leaf's flip-flops keep their location
+# order. Buffers and inverters that drove nothing but an old link are taken out with it.
+proc order_scan_chains_by_leaf {first count} {
+    set block [ord::get_db_block]
+    set before 0
+    set after 0
+    set moved 0
+    set old_nets {}
+    for {set chain $first} {$chain < $first + $count} {incr chain} {
+        set flops [scan_chain_flops $chain]
+        if {[llength $flops] < 3} {
+            error "scan chain $chain holds [llength $flops] flip-flops"
+        }
+        set leaves {}
+        foreach inst [lrange $flops 1 end-1] {
+            dict lappend leaves [clock_leaf $inst] $inst
+        }
+        set order [list [lindex $flops 0]]
+        dict for {leaf members} $leaves {
+            lappend order {*}$members
+        }
+        lappend order [lindex $flops end]
+        if {[llength $order] != [llength $flops]} {
+            error "scan chain $chain: [llength $order] flip-flops ordered of [llength $flops]"
+        }
+        for {set index 1} {$index < [llength $order]} {incr index} {
+            if {[clock_leaf [lindex $flops $index-1]] ne [clock_leaf [lindex $flops $index]]} {
+                incr before
+            }
+            set previous [lindex $order $index-1]
+            set inst [lindex $order $index]
+            if {[clock_leaf $previous] ne [clock_leaf $inst]} {
+                incr after
+            }
+            set net [[$previous findITerm QN] getNet]
+            set si [$inst findITerm SI]
+            if {[$si getNet] ne $net} {
+                if {[$si getNet] ne "NULL"} {
+                    lappend old_nets [[$si getNet] getName]
+                }
+                $si disconnect
+                $si connect $net
+                incr moved
+            }
+        }
+        set check [scan_chain_flops $chain]
+        if {$check ne $order} {
+            error "scan chain $chain: the new order does not read back from its port"
+        }
+    }
+    # buffers left with no load on the old links, followed back through the buffers before them
+    set removed 0
+    while {[llength $old_nets]} {
+        set net [$block findNet [lindex $old_nets 0]]
+        set old_nets [lrange $old_nets 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads [llength [$net getBTerms]]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            } elseif {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$loads || $driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]] || [string match clkbuf* [$driver getName]]} {
+            continue
+        }
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+        if {$input ne "NULL"} {
+            lappend old_nets [$input getName]
+        }
+    }
+    set chained 0
+    for {set chain $first} {$chain < $first + $count} {incr chain} {
+        incr chained [llength [scan_chain_flops $chain]]
+    }
+    if {$chained != [llength [scan_flops]]} {
+        error "scan chains $first to [expr {$first + $count - 1}] read back $chained flip-flops of [llength [scan_flops]]"
+    }
+    puts "flow: scan: chains $first to [expr {$first + $count - 1}] by clock leaf: $before links between leaves before, $after after, $moved SI pins moved, $removed unloaded buffers removed"
+}

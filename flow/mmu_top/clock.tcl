@@ -4,6 +4,7 @@ source flow/mmu_top/clock_report.tcl
 source flow/lib/clock_pins.tcl
 source flow/lib/clock_gates.tcl
 source flow/lib/survey.tcl
+source flow/lib/scan.tcl
 
 read_db $build_dir/place/place.odb
 read_sdc $level_sdc
@@ -91,6 +92,10 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == mmu_slice"] -f
         -location [pin_centre $iterm] -buffer_name [string map {/ _ [ _ ] _} [get_full_name $pin]]_buffer
 }
 detailed_placement
+estimate_parasitics -placement
+
+# the top's own scan chains take their flip-flops leaf by leaf, before any repair sees the links
+order_scan_chains_by_leaf $level_scan_first_chain $level_scan_chains
 estimate_parasitics -placement
 
 # port budgets now count from the registers' mean clock arrival
