@@ -36,13 +36,17 @@ set_output_delay {*}$outside -min 0 $west_outputs
 set east_inputs [get_ports -filter "direction == input" {m_axi_* walk_* fill_* sd_*}]
 set east_outputs [get_ports -filter "direction == output" {m_axi_* walk_* sd_* stat_*}]
 set_input_delay {*}$outside -max 610 $east_inputs
-set_input_delay {*}$outside -min 0 $east_inputs
+# the top's earliest arrival at these pins at FF, less 10 ps (slice plan, section Port budgets, minimum input delays)
+set_input_delay {*}$outside -min 11 [get_ports -filter "direction == input" m_axi_*]
+set_input_delay {*}$outside -min 29 [get_ports -filter "direction == input" walk_*]
+set_input_delay {*}$outside -min 13 [get_ports -filter "direction == input" fill_*]
+set_input_delay {*}$outside -min 9 [get_ports -filter "direction == input" sd_*]
 set_output_delay {*}$outside -max 610 $east_outputs
 set_output_delay {*}$outside -min 0 $east_outputs
 
 # core reset from the top's synchronizer, which keeps 300 ps and leaves the slice time for its reset tree
 set_input_delay {*}$outside -max 300 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min 56 [get_ports rst_n]
 
 # scan ports, north edge
 set_input_delay {*}$outside -max 469 [get_ports scan_in*]

@@ -790,6 +790,72 @@ resets keep their bound.
 The slice has 458 ps from a west pin to its S0 register and 298 ps from its
 port registers to the east pins. In ``shift`` every slice port gets 2,000 ps.
 
+Minimum input delays
+~~~~~~~~~~~~~~~~~~~~
+
+Up to release 1.3 every minimum delay of the slice was 0, so the slice padded
+each input for data that reaches its pin when its registers' clock does, and
+the top padded the same paths again in front of the slice pins wherever the
+real data came earlier. From release 1.4 a minimum input delay is the top's
+earliest arrival at FF at the pins of its group, against the slice registers'
+mean clock arrival, less 10 ps. ``make hold-account``
+(``flow/lib/boundary_arrival.tcl``) reads that arrival on the top's final
+database with all of the top's hold buffers taken out, over the pins of all
+four slices: the clock at each slice's ``clk`` pin, midway between early and
+late, plus the slice's own mean insertion delay at FF.
+
+.. list-table:: Earliest arrival at FF against the slice registers' clock (ps), and the minimum input delay taken
+   :header-rows: 1
+
+   * - Inputs
+     - run top 55
+     - run top 56 (release 1.3)
+     - minimum input delay
+   * - ``m_axi_*``
+     - +21.6
+     - +21.6
+     - 11
+   * - ``walk_*``
+     - +42.8
+     - +39.1
+     - 29
+   * - ``fill_*``
+     - +23.1
+     - +23.2
+     - 13
+   * - ``sd_*``
+     - +23.5
+     - +19.8
+     - 9
+   * - ``rst_n``
+     - +66.5
+     - +68.6
+     - 56
+   * - ``s_axi_*``
+     - -18.3
+     - -19.2
+     - 0
+   * - ``scan_in``
+     - -8.9
+     - -14.8
+     - 0
+
+The two builds differ by at most 3.7 ps, so the 10 ps margin holds the
+spread between builds of the top and leaves the slice's own hold uncertainty
+and derates untouched. The east inputs come from the top's register slices,
+walker and fill logic across the die, whose paths reach the slice pins
+20 ps and more after the slice's registers are clocked. ``s_axi_*`` and
+``scan_in`` come straight from the top's ports through its port buffers and
+arrive before the slice's registers: their minimum delay stays 0, the slice
+pads its own paths up to that point, and the top pads the 15 to 19 ps that it
+alone sees in front of the pin, so each part of the need is padded once, at
+the level that sees it. Taking their derived figure (about -29 ps) into the
+slice instead would move the top's padding into every branch behind the
+pin, where each input fans out to two registers on average. The top's own
+budgets are unchanged. The project's flat check times every boundary path of
+the routed design at FF through both levels' netlists and parasitics, so it
+would show a boundary endpoint that these budgets leave short.
+
 
 Scan
 ----

@@ -27,7 +27,8 @@ sdc = ["constraints/mmu_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/mmu_slice.shift.sdc"]
 
-# port budgets of the slice, derived from the top's in the physical plan, section Port budgets
+# port budgets of the slice, derived from the top's in the physical plan, section Port budgets; the minimum input delays of
+# the east inputs and the reset from the top's earliest arrival at the slice pins, less 10 ps
 [[timing.port]]
 name = "s_axi_*"
 modes = ["func"]
@@ -37,24 +38,24 @@ output_ns = [0.0, 0.450]
 [[timing.port]]
 name = "m_axi_*"
 modes = ["func"]
-input_ns = [0.0, 0.610]
+input_ns = [0.011, 0.610]
 output_ns = [0.0, 0.610]
 
 [[timing.port]]
 name = "walk_*"
 modes = ["func"]
-input_ns = [0.0, 0.610]
+input_ns = [0.029, 0.610]
 output_ns = [0.0, 0.610]
 
 [[timing.port]]
 name = "fill_*"
 modes = ["func"]
-input_ns = [0.0, 0.610]
+input_ns = [0.013, 0.610]
 
 [[timing.port]]
 name = "sd_*"
 modes = ["func"]
-input_ns = [0.0, 0.610]
+input_ns = [0.009, 0.610]
 output_ns = [0.0, 0.610]
 
 [[timing.port]]
@@ -65,7 +66,7 @@ output_ns = [0.0, 0.610]
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.056, 0.300]
 
 [[timing.port]]
 name = "scan_*"
