@@ -270,7 +270,8 @@ check-margins:
 	$(call verdict,$(MARGINS_DIR)/margins.txt,STAGE MARGINS PASS,.,stage margins)
 
 # slice margins over, off and under their windows, and a top with a sound placement margin, a tree margin that is no
-# number, a missing report, a garbled reading, no eco margin and a sign-off report of another layout
+# number, a missing report, a garbled reading, no eco margin and a sign-off report of another layout; slice hold margins
+# of 5 ps before a stage that repairs hold again, and just under 0 where sign-off reads 6 ps less
 check-margins-bad:
 	@rm -rf $(MARGINS_DIR)/bad
 	@python3 tests/cases/margins_bad.py $(MARGINS_DIR)/bad
@@ -280,7 +281,8 @@ check-margins-bad:
 	  "mmu_slice clock tree: margin 30 ps is not 0 although" "mmu_slice detailed route: margin 5 ps is under the loss" \
 	  "mmu_top clock tree: level_clock_setup_margin .* cannot be read" "mmu_top global route: .*eco/route.figures.txt cannot be read" \
 	  "mmu_top eco: .*eco/eco.figures.txt: setup_wns .n/a. is no number" "mmu_top eco: no level_eco_setup_margin" \
-	  "mmu_top eco: .*report.json is of another layout",stage margins of bad builds)
+	  "mmu_top eco: .*report.json is of another layout" "mmu_slice hold clock tree: margin 5 ps is not just under 0" \
+  "mmu_slice hold detailed route: margin -0.1 ps is outside 1 to 1.5 times the loss of 6.0 ps",stage margins of bad builds)
 
 # global routes of a slice with two SRAMs, one segment cut short and a worst path on a net that no input has
 .PHONY: check-survey-bad

@@ -23,9 +23,30 @@ STAGES = {
         ("final", "final/final", "final/final", None),
     ],
 }
+# each stage that repairs hold: its name, its reading after its repair, and the setting of its hold margin
+HOLD_STAGES = {
+    "mmu_slice": [
+        ("clock tree", "clock/clock", "level_clock_hold_margin"),
+        ("detailed route", "final/final", "level_route_hold_margin"),
+    ],
+    "mmu_top": [
+        ("clock tree", "cts/cts", "level_clock_hold_margin"),
+        ("global route", "route/groute_repair", "level_route_hold_margin"),
+        ("eco", "eco/eco", "level_eco_hold_margin"),
+    ],
+}
+# the first reading of each stage's database before its own repair, where the hold of the stage before it is read
+HOLD_NEXT = {
+    "mmu_slice": {"detailed route": "final/route"},
+    "mmu_top": {"global route": "route/groute", "eco": "eco/route"},
+}
 LAST_DEF = "final/final.def"
 SIGNOFF_FIGURE = "setup_slack_func_SS_ns"
+SIGNOFF_HOLD_FIGURE = "hold_slack_func_FF_ns"
 WINDOW = (1.0, 1.5)
+# a hold margin just under 0 pads only the ends that miss hold; at 0 and over the layout tool also pads ends that meet
+# it narrowly
+JUST_UNDER = (-1.0, 0.0)
 
 
 class Unreadable(Exception):
@@ -63,22 +84,22 @@ def read_settings(path):
     """The setup margins that a level's settings file sets, in ps."""
     settings = {}
     for line in read_text(path).splitlines():
-        match = re.match(r"\s*set\s+(level_\w+_setup_margin)\s+(.*?)\s*$", line)
+        match = re.match(r"\s*set\s+(level_\w+_(?:setup|hold)_margin)\s+(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
     return settings
 
 
-def signoff_slack(report_path, def_path):
-    """Sign-off's setup WNS at SS in ps, from its report on the same DEF as the flow's final stage wrote."""
+def signoff_slack(report_path, def_path, name=SIGNOFF_FIGURE):
+    """Sign-off's setup WNS at SS (or the named figure) in ps, from its report on the same DEF as the flow's final stage wrote."""
     try:
         report = json.loads(read_text(report_path))
         figures = report["figures"]
         inputs = report["inputs"]
     except (json.JSONDecodeError, KeyError, TypeError):
         raise Unreadable(f"{report_path} is no sign-off report with its figures and inputs")
-    if SIGNOFF_FIGURE not in figures:
-        raise Unreadable(f"{report_path} has no {SIGNOFF_FIGURE}")
+    if name not in figures:
+        raise Unreadable(f"{report_path} has no {name}")
     layouts = [digest for path, digest in inputs.items() if path.endswith(".def")]
     try:
         with open(def_path, "rb") as stream:
@@ -87,7 +108,7 @@ def signoff_slack(report_path, def_path):
         raise Unreadable(f"{def_path} cannot be read ({error.strerror})")
     if final not in layouts:
         raise Unreadable(f"{report_path} is of another layout than {def_path}")
-    return 1000.0 * figures[SIGNOFF_FIGURE]
+    return 1000.0 * figures[name]
 
 
 def window_text(loss):
@@ -166,6 +187,76 @@ def check_level(level, flow_dir, settings_path, signoff_path):
     return failures
 
 
+def check_hold(level, flow_dir, settings_path, signoff_path):
+    """Prints the level's hold table and returns the number of hold stages that fail. A stage whose next stage repairs
+    hold again takes a margin just under 0: that repair mends the hold lost in between at the ends that miss, where a
+    margin pads every end within it. The last repair's margin is 1 to 1.5 times its loss to sign-off, just under 0 where
+    sign-off reads as much hold or more."""
+    stages = HOLD_STAGES[level]
+    readings = {}
+    problems = {}
+    reports = {after for _, after, _ in stages} | set(HOLD_NEXT[level].values())
+    for report in reports:
+        path = os.path.join(flow_dir, level, report + ".figures.txt")
+        try:
+            readings[report] = figure(read_figures(path), "hold_wns", path)
+        except Unreadable as error:
+            problems[report] = str(error)
+    try:
+        readings["signoff"] = signoff_slack(signoff_path, os.path.join(flow_dir, level, LAST_DEF), SIGNOFF_HOLD_FIGURE)
+    except Unreadable as error:
+        problems["signoff"] = str(error)
+    try:
+        settings = read_settings(settings_path)
+        settings_problem = None
+    except Unreadable as error:
+        settings = None
+        settings_problem = str(error)
+
+    def shown(report):
+        return f"{readings[report]:+8.1f}" if report in readings else f"{'?':>8}"
+
+    print(f"\n{level}: hold WNS at FF (ps) after each hold repair, and the loss to the next stage's reading before its repair")
+    print(f"      {'stage':<16}{'after':>8}{'next':>8}{'margin':>8}{'loss':>8}  {'rule':<40}next reading")
+    failures = 0
+    for index, (name, after, setting) in enumerate(stages):
+        last = index == len(stages) - 1
+        target = "signoff" if last else HOLD_NEXT[level][stages[index + 1][0]]
+        target_name = "sign-off" if last else stages[index + 1][0]
+        faults = [problems[report] for report in (after, target) if report in problems]
+        margin = None
+        if settings is None:
+            faults.append(settings_problem)
+        elif setting not in settings:
+            faults.append(f"no {setting} in {settings_path}")
+        else:
+            try:
+                margin = float(settings[setting])
+            except ValueError:
+                faults.append(f"{setting} '{settings[setting]}' in {settings_path} cannot be read as a number")
+        loss = round(readings[after] - readings[target], 1) if after in readings and target in readings else None
+        if not last:
+            rule = "just under 0 (the next repair mends)"
+            if margin is not None and not JUST_UNDER[0] <= margin < JUST_UNDER[1]:
+                faults.append(f"margin {margin:g} ps is not just under 0, though {target_name} repairs hold again")
+        elif loss is not None and loss > 0:
+            rule = f"{WINDOW[0] * loss:.1f} to {WINDOW[1] * loss:.1f}"
+            if margin is not None and not WINDOW[0] * loss <= margin <= WINDOW[1] * loss:
+                faults.append(f"margin {margin:g} ps is outside 1 to 1.5 times the loss of {loss:.1f} ps to sign-off")
+        else:
+            rule = "just under 0 (sign-off reads no less)"
+            if margin is not None and loss is not None and not JUST_UNDER[0] <= margin < JUST_UNDER[1]:
+                faults.append(f"margin {margin:g} ps is not just under 0, though sign-off reads {-loss:.1f} ps more")
+        verdict = "FAIL" if faults else "PASS"
+        failures += bool(faults)
+        margin_text = f"{margin:8g}" if margin is not None else f"{'?':>8}"
+        loss_text = f"{loss:+8.1f}" if loss is not None else f"{'?':>8}"
+        print(f"{verdict}  {name:<16}{shown(after)}{shown(target)}{margin_text}{loss_text}  {rule:<40}{target_name}")
+        for fault in faults:
+            print(f"FAIL  {level} hold {name}: {fault}")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description="Stage setup margins of both levels against the slack that each stage loses.")
     parser.add_argument("--flow", default="build/flow", help="the flow's build folder, with a folder for each level")
@@ -178,6 +269,8 @@ def main():
     for level in arguments.levels:
         failures += check_level(level, arguments.flow, os.path.join(arguments.settings, level, "setup.tcl"),
                                 os.path.join(arguments.signoff, level, "report.json"))
+        failures += check_hold(level, arguments.flow, os.path.join(arguments.settings, level, "setup.tcl"),
+                               os.path.join(arguments.signoff, level, "report.json"))
     print()
     if failures:
         print(f"STAGE MARGINS FAIL: {failures} stages")
