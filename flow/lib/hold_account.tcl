@@ -2,11 +2,11 @@
 #
 # A hold buffer is one that the layout tool's hold repair named hold<N>. Each is followed forward through further hold
 # buffers to the pins that it feeds and back to the pin that drives the first of them; the class comes from these ends,
-# in this order: chain link (a flip-flop's QN or a level input into an SI pin), level input (a port or its port buffer
-# drives it), slice input pin (the top's own paths into a slice), SRAM input, flip-flop data input (fed from inside the
-# level), output (a port or its port buffer is fed), other. Then every hold buffer is taken out, the wires are estimated
-# as placement estimates them, and the hold slack at FF of each pin that the buffers fed is read in the mode of
-# FLOW_HOLD_SDC (the level's functional constraints when unset), on the clock tree as it stands.
+# in this order: chain link (a flip-flop's QN or a level input into an SI pin), slice input pin (the top's paths into a
+# slice, from its ports too), level input (a port or its port buffer drives it), SRAM input, flip-flop data input (fed
+# from inside the level), output (a port or its port buffer is fed), other. Then every hold buffer is taken out, the
+# wires are estimated as placement estimates them, and the hold slack at FF of each pin that the buffers fed is read in
+# the mode of FLOW_HOLD_SDC (the level's functional constraints when unset), on the clock tree as it stands.
 #
 # FLOW_HOLD_INPUT names the database, FLOW_HOLD_OUT the TSV file of buffers and pins.
 source flow/$::env(FLOW_LEVEL)/setup.tcl
@@ -157,11 +157,11 @@ proc hold_class {source_kind sink_kinds} {
     if {"si" in $sink_kinds && $source_kind in {qn input}} {
         return chain_link
     }
-    if {$source_kind eq "input"} {
-        return level_input
-    }
     if {"slice" in $sink_kinds} {
         return slice_input_pin
+    }
+    if {$source_kind eq "input"} {
+        return level_input
     }
     if {"sram" in $sink_kinds} {
         return sram_input
