@@ -119,10 +119,15 @@ proc level_placement_regions {} {
 
 # every repair keeps the port buffers, which a setup repair took off three ports that sign-off then found unbuffered
 set level_repair_options {-skip_buffer_removal}
-set level_place_setup_margin 70
+# placement: from the spread of its loss to the tree's first global route over three builds of release 1.4's flow at a
+# margin of 70 ps (106.3 to 121.6 ps, runs top 66, 68 and 69), the least margin that holds each within 1 to 1.5 times;
+# at 122 the same three views gave losses of 53.1, 82.3 and 151.1 ps (runs top 70 to 72), since the repair ends at +34 to
+# +50 ps whatever its margin and the tree's first global route reads -18.8 to -105.4 ps (stage margins record)
+set level_place_setup_margin 122
 # the tree to come, as placement models it (physical plan of the top, section Clock gates): each gate's clock is advanced by
 # its planned branch, the gate's own 25 ps at SS and 30 ps for each tree level that its registers need in clusters of 24
-# within 40 um (none up to 16 registers, one up to 64, three above), and the setup uncertainty adds the planned skew
+# within 40 um as the plan drew them (none up to 16 registers, one up to 64, three above), and the setup uncertainty adds
+# the planned skew
 set level_generated_clock_gates {u_ctl_clock_gate.*}
 # the tree builder neither moves nor sizes a gate that it must keep in place, so the plan sizes each gate by its registers
 set level_gate_cells {16 {} 64 ICGx4_ASAP7_75t_L 100000 ICGx8DC_ASAP7_75t_L}
@@ -139,7 +144,10 @@ set level_clock_root BUFx12f_ASAP7_75t_L
 set level_clock_max_skew 25
 set level_plan_setup_uncertainty [expr {30 + $level_clock_max_skew}]
 set level_clock_cluster_size 24
-set level_clock_cluster_diameter 40
+# clusters may span 60 um (40 up to release 1.3): the branch below u_east2.u_w's gate, whose 291 registers span 186 um,
+# depends on how the tree splits that span; at 40 um three builds of release 1.4's flow gave it 98.2 to 152.6 ps
+# (runs top 62 to 64), against the plan's 140, and at 60 um six builds 99.6 to 150.9 ps, one over 140 (top 66 to 72)
+set level_clock_cluster_diameter 60
 # the tree is priced with M5's values and routed on M4 and M5 as in the slice
 set level_clock_layers M4-M5
 # the tree's last repair is on the global routes that the route stage takes over, so it loses nothing to them
@@ -156,8 +164,8 @@ set level_slice_pin_tolerance 6
 set level_slice_pin_buffers 3
 set level_slice_pin_buffer BUFx4f_ASAP7_75t_L
 
-# route: repair on global routes
-set level_route_setup_margin 4
+# route: repair on global routes; the ECO gained on it in each of runs top 66 and 68 to 72 (8.1 to 29.1 ps), so 0
+set level_route_setup_margin 0
 set level_route_hold_margin -0.1
 set level_eco_setup_margin 0
 # just under 0, so that the ECO mends only the ends that miss hold: at 0 and over the repair also pads every end that
