@@ -250,13 +250,38 @@ proc estimate_on_global_routes {} {
     estimate_global_routes
 }
 
+# the hold uncertainty of each clock in the level's constraints, as the SDC sets it
+proc sdc_hold_uncertainties {} {
+    set file [open $::level_sdc]
+    set text [read $file]
+    close $file
+    set found {}
+    foreach {line value clock} [regexp -all -inline -line {^\s*set_clock_uncertainty\s+-hold\s+([0-9.]+)\s+\[get_clocks\s+(\S+)\]} $text] {
+        dict set found $clock $value
+    }
+    if {![dict size $found]} {
+        error "$::level_sdc sets no hold uncertainty"
+    }
+    return $found
+}
+
 # hold repair, the one step that may use the kit's hold cells (the hold-buffer list): they are freed for it alone and
-# barred again after it, so that no other repair adds or resizes to them
+# barred again after it, so that no other repair adds or resizes to them. A margin just under 0 leaves the ends that it
+# mends at that margin (-0.1 ps on run top 72), so the repair reads each clock's hold uncertainty hold_repair_aim
+# higher than the constraints set it, and the ends that it mends end at or above 0 on the constraints themselves
+set hold_repair_aim 0.2
 proc repair_hold {hold_margin setup_margin {options {}}} {
+    set uncertainties [sdc_hold_uncertainties]
+    dict for {clock value} $uncertainties {
+        set_clock_uncertainty -hold [expr {$value + $::hold_repair_aim}] [get_clocks $clock]
+    }
     unset_dont_use $::hold_cells
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$options
     if {[llength $::hold_cells_barred]} {
         set_dont_use $::hold_cells_barred
+    }
+    dict for {clock value} $uncertainties {
+        set_clock_uncertainty -hold $value [get_clocks $clock]
     }
 }
 

@@ -74,19 +74,24 @@ flow_note "eco: [count_markers $build_dir/eco/drc.rpt] routing violations"
 extract_wires $build_dir/eco/eco.spef
 
 # the repair's buffers are sized on estimated wires, and a routed one can still break the slew limit (run top 40: a
-# BUFx2 that the repair put on a long net drove 347 ps into its load, against 320): where extraction finds such pins, the
-# repair runs again on the extracted wires, and the nets that it changed are routed again
+# BUFx2 that the repair put on a long net drove 347 ps into its load, against 320), and routing the hold repair's own
+# cells can leave an end short of hold (an SRAM input at -2.5 ps on run top 72 with the hold aim, rebuilt): where
+# extraction finds either, the repairs run again on the extracted wires, hold last, and the nets that they changed are
+# routed again
 for {set round 1} {$round <= 2} {incr round} {
     unset_case_analysis [get_ports {scan_en test_mode}]
     with_output_to_variable report {report_check_types -max_slew -violators}
     set over [regexp -all {VIOLATED} $report]
     set_case_analysis 0 [get_ports {scan_en test_mode}]
-    if {$over == 0} {
+    set hold [worst_slack -min -scene fast]
+    if {$over == 0 && $hold >= 0} {
         break
     }
-    flow_note "eco: round $round for $over pins over the slew limit on extracted wires"
+    flow_note [format "eco: round %d for %d pins over the slew limit and hold WNS %.1f ps on extracted wires" $round $over $hold]
     global_route -start_incremental
-    repair_slew_with_scan_free
+    if {$over} {
+        repair_slew_with_scan_free
+    }
     repair_hold $level_eco_hold_margin $level_eco_setup_margin $level_repair_options
     detailed_placement
     check_placement -verbose
