@@ -46,7 +46,7 @@ set_output_delay {*}$outside -min 0 $east_outputs
 
 # core reset from the top's synchronizer, which keeps 300 ps and leaves the slice time for its reset tree
 set_input_delay {*}$outside -max 300 [get_ports rst_n]
-set_input_delay {*}$outside -min 56 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # scan ports, north edge
 set_input_delay {*}$outside -max 469 [get_ports scan_in*]

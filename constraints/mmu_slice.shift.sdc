@@ -27,5 +27,11 @@ set outside [at_mean_arrival clk]
 # every port: the tester keeps a fifth of the shift period
 set_input_delay {*}$outside -max 2000 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
+# inputs that the top drives from its own logic across the die: the top's earliest arrival at FF in shift, as in func,
+# less 10 ps (slice plan, section Port budgets, minimum input delays)
+set_input_delay {*}$outside -min 11 [get_ports -filter "direction == input" m_axi_*]
+set_input_delay {*}$outside -min 29 [get_ports -filter "direction == input" walk_*]
+set_input_delay {*}$outside -min 13 [get_ports -filter "direction == input" fill_*]
+set_input_delay {*}$outside -min 9 [get_ports -filter "direction == input" sd_*]
 set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -28,7 +28,7 @@ name = "shift"
 sdc = ["constraints/mmu_slice.shift.sdc"]
 
 # port budgets of the slice, derived from the top's in the physical plan, section Port budgets; the minimum input delays of
-# the east inputs and the reset from the top's earliest arrival at the slice pins, less 10 ps
+# the east inputs from the top's earliest arrival at the slice pins, less 10 ps
 [[timing.port]]
 name = "s_axi_*"
 modes = ["func"]
@@ -66,7 +66,7 @@ output_ns = [0.0, 0.610]
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.056, 0.300]
+input_ns = [0.0, 0.300]
 
 [[timing.port]]
 name = "scan_*"
@@ -74,12 +74,43 @@ modes = ["func"]
 input_ns = [0.0, 0.469]
 output_ns = [0.0, 0.469]
 
-# shift: the tester keeps a fifth of the 10 ns period
+# shift: the tester keeps a fifth of the 10 ns period; the inputs that the top drives from its own logic keep the
+# minimum delays of func, and every other input 0
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.029, 2.0]
 output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "m_axi_*"
+modes = ["shift"]
+input_ns = [0.011, 2.0]
+
+[[timing.port]]
+name = "fill_*"
+modes = ["shift"]
+input_ns = [0.013, 2.0]
+
+[[timing.port]]
+name = "sd_*"
+modes = ["shift"]
+input_ns = [0.009, 2.0]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = "*"

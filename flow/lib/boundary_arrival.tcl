@@ -23,6 +23,10 @@ if {$insertion eq ""} {
     error "$insertion_file has no fast line"
 }
 
+# the mode's constraints: the level's functional ones, or those that FLOW_BOUNDARY_SDC names
+if {[info exists ::env(FLOW_BOUNDARY_SDC)]} {
+    set ::level_sdc $::env(FLOW_BOUNDARY_SDC)
+}
 read_tree_stage $::env(FLOW_BOUNDARY_INPUT)
 set block [ord::get_db_block]
 set buffers {}
@@ -54,7 +58,7 @@ proc arrivals {pin} {
 }
 
 set out [open $output w]
-puts $out "# earliest arrival at FF at the slice input pins of [file tail $::env(FLOW_BOUNDARY_INPUT)], [llength $buffers] top hold buffers taken out; slice insertion at FF $insertion ps"
+puts $out "# earliest arrival at FF at the slice input pins of [file tail $::env(FLOW_BOUNDARY_INPUT)] in the mode of $::level_sdc, [llength $buffers] top hold buffers taken out; slice insertion at FF $insertion ps"
 puts $out "pin\tearly_arrival_ps\tslice_register_clock_ps\tagainst_registers_ps"
 set counted 0
 set untimed 0
