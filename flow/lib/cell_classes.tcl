@@ -47,7 +47,7 @@ close $file
 set named_classes {
     {^(input|output)\d+$} port_buffer
     {^clkbuf_} clock_tree
-    {^(fanout|load_slew|wire)\d+$} repair_buffer
+    {^(fanout|load_slew|wire|max_length)\d+$} repair_buffer
     {^rebuffer\d+$} setup_buffer
     {^remap\d+$} setup_gate
     {^hold\d+$} hold_buffer

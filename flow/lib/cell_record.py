@@ -29,6 +29,9 @@ KINDS = {name: kind for name, kind, _ in CLASSES}
 STAGE_TITLES = {"synth": "synthesis"}
 
 
+# the specification's plan of the whole design, section Hierarchy
+PLANNED_INSTANCES = 112_000
+
 class InputError(Exception):
     pass
 
@@ -203,8 +206,13 @@ def record(args):
                      f"{slices * slice_cells + top_cells:,}", f"{srams}"])
     lines += ["", "Whole design", "------------", "",
               "The design holds every slice's cells and the top's own, at each stage that both levels run. Its SRAMs "
-              "are the slices' way SRAMs and the top's table SRAMs.", ""]
-    lines += list_table(["Stage", "Slice cells", "Slices", "Top cells", "Design cells", "SRAMs"], rows)
+              "are the slices' way SRAMs and the top's table SRAMs. The last column sets the design's cells and SRAMs "
+              f"against the specification's plan of about {PLANNED_INSTANCES:,} instances (section Hierarchy: four "
+              "slices of about 25,000 cells and 12,000 of the top's own, with 21 SRAMs).", ""]
+    for row, stage in zip(rows, common):
+        instances = int(row[4].replace(",", "")) + int(row[5])
+        row.append(f"{instances / PLANNED_INSTANCES:.2f}")
+    lines += list_table(["Stage", "Slice cells", "Slices", "Top cells", "Design cells", "SRAMs", "Against the plan"], rows)
     with open(args.top_out, "w") as out:
         out.write(wrap(lines))
     place = common.index("place") if "place" in common else len(common) - 1

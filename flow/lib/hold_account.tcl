@@ -229,7 +229,7 @@ if {$counted != [llength $buffers]} {
 # (port, repair, setup and hold buffers) back to the pin that drives the net and on to the pins that it feeds; a net
 # between a port or a slice pin at one end and a port or a slice pin at the other, through repeaters alone, is a channel
 proc is_repeater {inst} {
-    return [regexp {^(rebuffer|input|output|fanout|load_slew|wire|hold)\d+$} [$inst getName]]
+    return [regexp {^(rebuffer|input|output|fanout|load_slew|wire|max_length|hold)\d+$} [$inst getName]]
 }
 
 proc repeated_source {inst} {
