@@ -13,6 +13,9 @@ and 16 were built.
 A fourth round (R4-1 to R4-9) read the section Clock gates of the top's
 physical plan, with only the specification and that plan, after runs top 32
 to 34 and before the layouts from run top 35 on.
+R5-1 to R5-7 are the seven findings from reading release 1.3 that opened the
+work on release 1.4 (hold and repeater recovery); each cover names the run
+record that answers it.
 The cover column names the testbench run (``+test=NAME``), model or layout
 run that exercises the case. Model cases M1 to M8 are the counterexample
 cases of the Protocol models document. The status of each cover is given in
@@ -352,3 +355,76 @@ the runs table and in the README's list of open items.
      - low
      - The tables give SS and FF.
      - Runs top 39 and 40
+   * - R5-1
+     - The records placed the hold buffers by cause (release 1.1 build), and
+       no release acted on these causes.
+     - medium
+     - ``make hold-account`` classes every hold buffer of both final
+       databases by cause and reads the hold that each class needs at FF
+       once all are taken out, in both modes; on release 1.3 only 466 of the
+       top's 4,128 buffered pins and 969 of the slice's 3,653 missed hold
+       without them.
+     - Run record "Hold buffers and repeaters of both levels" (release 1.3
+       and 1.4 accounts)
+   * - R5-2
+     - Chain links run from one flip-flop's QN straight to the next one's SI,
+       stitched without regard to the clock tree, so a link whose capture
+       clock comes later needs hold buffers.
+     - medium
+     - Confirmed in part: every buffered chain link ran between two clock
+       leaves (1,148 of 5,179, run L43; none of the 3,234 within a leaf), but
+       the margins, not the order, put most of them there. The tree stage
+       now orders each chain leaf by leaf before any repair (533 links
+       between leaves in the slice, 319 in the top's own chains).
+     - Runs L44, L45 and top 62 on; the recording run's scan shift through
+       every chain
+   * - R5-3
+     - The slice pads its inputs for a minimum delay of 0 and the top pads
+       the same paths again in front of the slice pins.
+     - medium
+     - The slice's east inputs and reset take the top's earliest arrival at
+       FF less 10 ps (slice plan, Minimum input delays); ``s_axi`` and
+       ``scan_in`` arrive before the slice registers' clock and keep 0. The
+       top's 2,559 buffers in front of slice pins on release 1.3 fed pins
+       none of which missed hold without them: its margins, not the
+       boundary, had put them there.
+     - Run L43; boundary table of the hold account; the recording run's
+       flat check at FF
+   * - R5-4
+     - Hold margins of 5 to 15 ps sit on top of the uncertainty and the
+       derates, set from no measured loss.
+     - high
+     - Every hold repair takes -0.1 ps and reads each clock's hold
+       uncertainty 0.2 ps higher, and the last repair of each level runs
+       again after routing where an end is still short. The margin table
+       has a hold column with its rule; the kit's hold cells are freed for
+       hold repair alone.
+     - Runs L39 to L42 and top 59 to 62; run record "Stage margins of both
+       levels"
+   * - R5-5
+     - The top's placement margin (70 ps) was set from one build while the
+       loss spread from 61.6 to 90.7 ps.
+     - medium
+     - Set to 122 ps from three builds of the new flow (106.3 to 121.6 ps);
+       at 122 the loss spread from 53.1 to 151.1 ps over the same three
+       slice views, so the margin still misses on some builds and stays
+       open.
+     - Runs top 66 and 68 to 72; run record "Stage margins of both levels"
+   * - R5-6
+     - Setup repair buffers are the second class, most of them repeaters on
+       the channels that cross the die.
+     - low
+     - Classed by net in the hold account (6,014 in the top on release 1.3,
+       2,918 of them from a port or slice output into the top's logic, 26
+       on channels between boundary pins alone). Their layers were not read,
+       and no layer range was changed.
+     - Run record "Hold buffers and repeaters of both levels" (Not done)
+   * - R5-7
+     - ``u_east2.u_w``'s gate is the next port-fed gate at risk (161 ps on
+       run top 55).
+     - medium
+     - Tree clusters up to 60 um; the branch still depends on how the tree
+       splits its 186 um span (99.6 to 150.9 ps over six builds, one over
+       140), and release 1.4's build gives it 102.1 ps. Regions for its
+       registers failed on setup (runs top 65 and 67).
+     - Runs top 62 to 72, ``final/clock_gates.txt``

@@ -87,7 +87,11 @@ only hold cells that the kit has, and it fails where a list would be empty.
      - clock tree
    * - hold buffers
      - BUFx2, HB1xp67 to HB4xp67, RVT
-     - hold repair, which alone frees the delay cells
+     - hold repair, which alone frees the delay cells: at FF HB4xp67 gives
+       about 40 ps in 0.102 um2 and HB3xp67 30 ps in 0.087, against 15 ps in
+       0.073 for BUFx2, the most delay per area in the kit's buffers, and
+       RVT the least leakage; BUFx2 stays for loads that a hold cell drives
+       too slowly
 
 The generated lists hold 237 cells (dont-use for layout), 279 (dont-use for
 synthesis), 9 (clock cells) and 5 (hold buffers).
@@ -384,10 +388,19 @@ gains 22.8 ps on them.
 The top's losses and readings are in its own physical plan (section Stage
 margins).
 
-Hold is repaired to 5 ps after the slice's tree and 10 ps on its extracted
-wires, and to 15 ps after the top's tree and 10 ps on its global routes. The
-top's ECO stage mends only the ends that miss hold (section ECO stage of the
-top's physical plan).
+Up to release 1.3 hold was repaired to 5 ps after the slice's tree and 10 ps
+on its extracted wires, and to 15 ps after the top's tree and 10 ps on its
+global routes. From release 1.4 every hold repair of both levels takes a
+margin just under 0 (-0.1 ps), so that it pads only the ends that miss hold:
+at 0 and over the layout tool also pads ends that meet hold narrowly. The
+hold that an end loses between the tree and the routed design is mended by
+the last repair on extracted wires, which sign-off reads alike, at the ends
+that then miss. The hold column of the margin table (run record "Stage
+margins of both levels") sets this rule, and the run record "Hold buffers
+and repeaters of both levels" gives the runs: the slice's former margins cost
+1,414 hold buffers (runs L39 and L41), where its last repair then added 9.
+Hold repair alone may use the kit's hold cells (the hold-buffer list): the
+flow frees them for each hold repair and bars them again after it.
 
 Taking the library to another block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -830,7 +843,7 @@ late, plus the slice's own mean insertion delay at FF.
    * - ``rst_n``
      - +66.5
      - +68.6
-     - 56
+     - 0
    * - ``s_axi_*``
      - -18.3
      - -19.2
@@ -842,7 +855,17 @@ late, plus the slice's own mean insertion delay at FF.
 
 The two builds differ by at most 3.7 ps, so the 10 ps margin holds the
 spread between builds of the top and leaves the slice's own hold uncertainty
-and derates untouched. The east inputs come from the top's register slices,
+and derates untouched. The shift constraints take the same minimum delays
+for these four groups, since in shift the top drives them from the same
+logic: read with the top's shift constraints the earliest arrivals are the
+same on run top 56 and 21.6 ps or more on run top 70. The flow repairs hold in
+the functional mode alone, so no group may have a lower minimum delay in
+shift than in func. The reset stays at 0 in both: in shift the top's reset
+reaches the slices untimed, so sign-off's shift mode holds the slice's reset
+input to a minimum delay of 0, and the first recording run of release 1.4,
+which took 56 ps for it in func only, failed the slice's hold in shift
+there (-28.1 ps at FF), together with 233 ends behind the east inputs whose
+shift constraints still had 0. The east inputs come from the top's register slices,
 walker and fill logic across the die, whose paths reach the slice pins
 20 ps and more after the slice's registers are clocked. ``s_axi_*`` and
 ``scan_in`` come straight from the top's ports through its port buffers and
@@ -869,6 +892,20 @@ stitched into four chains in bands of rows from north to south
 tail, then runs west along the north half of its band and back east along its
 south half. The ports' paths inside the slice are then short, since the scan
 pins stand at the east end of the north edge.
+
+From release 1.4 the tree stage orders each chain again once the tree is
+built and before any repair (``order_scan_chains_by_leaf`` in
+``flow/lib/scan.tcl``). A chain keeps its flip-flops, its head and its tail,
+and takes its flip-flops leaf by leaf: the leaves follow in the order in
+which the location order first reached them, and each leaf's flip-flops keep
+their location order. A link between two flip-flops on one leaf net has no
+skew to pay for. On the chains stitched by location alone 5,179 of the slice's
+8,413 links ran between leaves, and every chain link that hold repair
+buffered was one of them (1,148 buffered links on run L43, none of the 3,234
+links within a leaf). The order leaves 533 links between leaves, and the
+links that placement's setup repair had moved behind an inverter of synthesis
+and one of its own become direct again. The chains read back whole from their
+ports after the order, or the stage fails.
 
 .. list-table:: Chains of run L21
    :header-rows: 1

@@ -15,9 +15,10 @@ it are ``flow/mmu_top/*.tcl``, and ``make floorplan-top``, ``place-top``,
 Every size is read from the slice's LEF view at run time. The floorplan,
 pins, power grid and clock plan below carry the figures of run top 16
 (release 1.0, on the slice of run L21, signed off from a clean clone of
-commit fafd890); releases 1.1, 1.2 and 1.3 (runs top 28, 45 and 56) keep the
-same outline, pins and grid. The sections Clock gates, Routing congestion,
-Stage margins and Status give release 1.3, Port budgets and extraction and
+commit fafd890); releases 1.1 to 1.4 (runs top 28, 45, 56 and 74) keep the
+same outline, pins and grid. Stage margins gives releases 1.3 and 1.4 (its
+hold paragraphs and the last table release 1.4), the sections Clock gates,
+Routing congestion and Status give release 1.3, Port budgets and extraction and
 Wire values release 1.2, and ECO stage and Cell count release 1.1. Figures of
 other runs name their run.
 
@@ -771,15 +772,57 @@ first fresh global route after the tree (-2.3 to -35.8 ps on runs top 53 to
 57). With every margin 10 ps higher (run top 57) the placement loss rose by
 11.2 ps and the final setup by 9.4 ps. The misses stand in the open items.
 
-Hold is repaired to 15 ps after the tree and to 10 ps on the global routes,
-and reads +3.8 ps at FF on the flow's extraction of run top 56.
+.. list-table:: Margins of release 1.4 and the losses of run top 74 (ps)
+   :header-rows: 1
+
+   * - Stage
+     - Setup margin
+     - Hold margin
+     - Setup: after, next reading, loss
+   * - placement
+     - 122
+     -
+     - +39.0, -27.9, 66.9 (1.82 times, fails)
+   * - clock tree and repair on global routes
+     - 0
+     - -0.1
+     - -34.9, -34.9, 0 (passes)
+   * - global route and repair
+     - 0
+     - -0.1
+     - +1.9, +14.5, a gain of 12.6 (passes)
+   * - ECO on the routed database
+     - 0
+     - -0.1
+     - +15.9, +17.7 at sign-off, a gain of 1.8 (passes)
+
+Release 1.4 set the placement margin from the spread of the loss over three
+builds of its flow at 70 ps (106.3 to 121.6 ps, runs top 66, 68 and 69): at
+122 ps the loss still spread from 53.1 to 151.1 ps over five builds (runs
+top 70 to 74). The route stage's next stage gained in each of those builds,
+so its margin is 0. The hold column and its rule are in the run record
+"Stage margins of both levels"; the ECO's hold margin misses it by 0.1 ps.
+
+Up to release 1.3 hold was repaired to 15 ps after the tree and to 10 ps on
+the global routes, and read +3.8 ps at FF on the flow's extraction of run top
+56. From release 1.4 both repairs take -0.1 ps, as the ECO's does, and the ECO
+mends at the ends that miss what the tree and the route stage lose to the
+routed wires (8.9 to 19.5 ps at the worst end, runs top 59, 60, 62 to 64, 66
+and 68 to 72). The former margins put 7,841 hold buffers into run top 56, where a hold account
+of its final database finds 4,128 pins behind them of which 466 miss hold
+without them (run record "Hold buffers and repeaters of both levels").
+
+The top's own four scan chains are ordered leaf by leaf after the tree, as
+the slice's are (section Scan of the slice's physical plan): 1,735 of their
+links ran between leaves, 319 do after the order.
 
 ECO stage
 ~~~~~~~~~
 
 The last repair runs on the routed database, after detailed route and
 before fill (``make eco-top``). The stage extracts the routed wires, repairs
-setup and then hold on the extracted parasitics, legalizes the cells that it
+setup, then the scan enable's slew (below), then hold on the extracted
+parasitics, legalizes the cells that it
 added and routes their nets again, first by an incremental global route and
 then by detailed route. It writes ``eco/eco.odb`` with its own reports, and
 the final stage fills that database and extracts it again. The margins are
@@ -797,6 +840,11 @@ cells. Release 1.1 repairs hold at the tree and the route stage and gives the
 ECO a hold margin of -0.1 ps, so that it mends only ends that miss. On run
 top 28 it found none, added no hold buffer, and its only changes were the 96
 buffers and 126 resized cells of the scan enable's slew repair (below).
+From release 1.4 hold comes after that slew repair, in the stage and in each
+of its later slew rounds: the slew repair also gives sharper edges to the
+drivers of nets into the slices, and on run top 60 it resized hold cells to
+faster buffers after the hold repair had ended at +0.2 ps, which left hold at
+-15.1 ps.
 
 The scan enable is constant in the functional mode, so its tree is repaired
 for slew with the case analysis of ``scan_en`` and ``test_mode`` lifted, once

@@ -552,6 +552,126 @@ beyond the kit's stock markers in these runs.
      - 
      - -
      - :doc:`top_56_release_1_3`
+   * - L39
+     - final stage's hold margin -0.1 ps (tree 5 ps)
+     - final, flow
+     - 34,725
+     - 5,682.3
+     - 57.4%
+     - +7.8 (flow)
+     - 0
+     - +2.0 (flow)
+     - 
+     - 0
+     - :doc:`hold_account`
+   * - L40
+     - tree's hold margin 0
+     - final, flow
+     - 33,935
+     - 5,626.5
+     - 57.0%
+     - -6.2 (flow)
+     - -86
+     - +0.9 (flow)
+     - 
+     - 0
+     - :doc:`hold_account`
+   * - L41
+     - tree's hold margin -0.1 ps
+     - final, flow
+     - 33,286
+     - 5,576.3
+     - 56.6%
+     - +2.3 (flow)
+     - 0
+     - +2.0 (flow)
+     - 
+     - 0
+     - :doc:`hold_account`
+   * - L42
+     - hold cells free for hold repair alone
+     - final, flow
+     - 32,673
+     - 5,511.1
+     - 56.1%
+     - -0.1 (flow)
+     - -0
+     - +2.0 (flow)
+     - 
+     - 0
+     - :doc:`hold_account`
+   * - L43
+     - minimum input delays of the east inputs and reset from the top's arrival
+     - final, flow
+     - 33,367
+     - 5,569.7
+     - 56.5%
+     - +12.8 (flow)
+     - 0
+     - +2.0 (flow)
+     - 
+     - 0
+     - :doc:`hold_account`
+   * - L44
+     - chains ordered by clock leaf after the tree (links through inverters not yet followed)
+     - final, flow
+     - 33,056
+     - 5,543.2
+     - 56.3%
+     - +2.4 (flow)
+     - 0
+     - +1.6 (flow)
+     - 
+     - 0
+     - :doc:`hold_account`
+   * - L45
+     - chains ordered by clock leaf, whole
+     - final, flow
+     - 32,170
+     - 5,498.4
+     - 56.0%
+     - +10.8 (flow)
+     - 0
+     - +2.0 (flow)
+     - 
+     - 0
+     - :doc:`hold_account`
+   * - L46
+     - placement margin 6
+     - final, flow
+     - 32,012
+     - 5,475.7
+     - 55.8%
+     - +3.5 (flow)
+     - 0
+     - +4.0 (flow)
+     - 
+     - 0
+     - :doc:`hold_account`
+   * - L47
+     - L45 with the hold aim of 0.2 ps and the last repair's second round; first recording run of release 1.4 (601d04f)
+     - sign-off, FAIL (hold in shift)
+     - 32,185
+     - 5,499.4
+     - 56.0%
+     - +6.9
+     - 0
+     - +2.1 (func), -28.1 (shift)
+     - 
+     - 0
+     - :doc:`hold_account`
+   * - L48
+     - shift constraints with the east inputs' minimum delays, reset at 0 in both modes; release 1.4 (9bb1894)
+     - sign-off, PASS (9bb1894)
+     - 32,178
+     - 5,499.0
+     - 56.0%
+     - +0.4
+     - 0
+     - +1.5
+     - 
+     - 0
+     - :doc:`hold_account`
 
 Equivalence
 -----------
@@ -1258,6 +1378,182 @@ stock classes in the runs that it judged.
      - -
      - 0
      - :doc:`top_56_release_1_3`
+   * - top 59
+     - L38's views; tree and route hold margins -0.1 ps
+     - final, flow
+     - 24,554
+     - 3,168.7
+     - +2.7 (flow)
+     - 0
+     - -1.2 (flow)
+     - -
+     - 0
+     - :doc:`hold_account`
+   * - top 60
+     - hold cells free for hold repair alone
+     - final, flow
+     - 23,818
+     - 3,101.2
+     - +18.9 (flow)
+     - 0
+     - -15.1 (flow)
+     - -
+     - 0
+     - :doc:`hold_account`
+   * - top 61
+     - chains by leaf, the ECO's hold after its slew repair, release 1.3's hold margins
+     - final, flow
+     - 26,785
+     - 3,281.5
+     - -70.5 (flow)
+     - -70
+     - +4.1 (flow)
+     - -
+     - 0
+     - :doc:`hold_account`
+   * - top 62
+     - top 60 with chains by leaf and the ECO's hold last
+     - final, flow
+     - 23,839
+     - 3,110.7
+     - +9.8 (flow)
+     - 0
+     - +0.7 (flow)
+     - -
+     - 0
+     - :doc:`hold_account`
+   * - top 63
+     - top 62 on L45's views
+     - final, flow
+     - 23,824
+     - 3,108.0
+     - +7.7 (flow)
+     - 0
+     - +0.4 (flow)
+     - -
+     - 0
+     - :doc:`hold_account`
+   * - top 64
+     - top 62 on L43's views
+     - final, flow
+     - 23,767
+     - 3,105.9
+     - +12.6 (flow)
+     - 0
+     - +1.1 (flow)
+     - -
+     - 0
+     - :doc:`hold_account`
+   * - top 65
+     - top 63 with u_east2.u_w's registers kept to the west quarter of the strip south of the SRAM row
+     - global route, flow (stopped)
+     - 24,772
+     - 3,192.8
+     - -66.5 (flow)
+     - -866
+     - +0.3 (flow)
+     - -
+     - -
+     - :doc:`hold_account`
+   * - top 66
+     - top 63 with tree clusters up to 60 um
+     - final, flow
+     - 23,836
+     - 3,109.9
+     - +12.4 (flow)
+     - 0
+     - +0.7 (flow)
+     - -
+     - 0
+     - :doc:`hold_account`
+   * - top 67
+     - top 63 with u_east2.u_w's registers kept to the south-east corner and the east column
+     - tree, flow (stopped)
+     - 25,362
+     - 3,257.2
+     - -428.7 (flow)
+     - -35,437
+     - -0.8 (flow)
+     - -
+     - -
+     - :doc:`hold_account`
+   * - top 68
+     - top 66 on L38's views
+     - final, flow
+     - 23,729
+     - 3,094.0
+     - +5.5 (flow)
+     - 0
+     - +2.2 (flow)
+     - -
+     - 0
+     - :doc:`hold_account`
+   * - top 69
+     - top 66 on L43's views
+     - final, flow
+     - 23,844
+     - 3,109.4
+     - +15.9 (flow)
+     - 0
+     - +0.3 (flow)
+     - -
+     - 0
+     - :doc:`hold_account`
+   * - top 70
+     - top 66 with placement margin 122 and route margin 0
+     - final, flow
+     - 23,788
+     - 3,097.4
+     - +11.6 (flow)
+     - 0
+     - +0.3 (flow)
+     - -
+     - 0
+     - :doc:`hold_account`
+   * - top 71
+     - top 70 on L38's views
+     - final, flow
+     - 23,712
+     - 3,085.9
+     - +0.1 (flow)
+     - 0
+     - +1.9 (flow)
+     - -
+     - 0
+     - :doc:`hold_account`
+   * - top 72
+     - top 70 on L43's views
+     - final, flow
+     - 24,054
+     - 3,119.5
+     - +6.8 (flow)
+     - 0
+     - -0.1 (flow)
+     - -
+     - 0
+     - :doc:`hold_account`
+   * - top 73
+     - top 70 with the hold aim and the ECO's hold rounds, on L47's views
+     - final, flow
+     - 23,766
+     - 3,104.7
+     - +9.9 (flow)
+     - 0
+     - +1.1 (flow)
+     - -
+     - 0
+     - :doc:`hold_account`
+   * - top 74
+     - top 73 on L48's views; release 1.4 (9bb1894)
+     - sign-off, PASS (9bb1894)
+     - 23,713
+     - 3,098.3
+     - +17.7
+     - 0
+     - +1.1
+     - -
+     - 0
+     - :doc:`hold_account`
 
 Bench
 -----
@@ -1277,9 +1573,10 @@ Notes
 
 Runs L1 to L9 are on the RTL of 682e627 and the edits that followed it up to
 98c3daa, with ``PMT_DEPTH`` 8; their cell counts move with those edits. The
-current layouts are L38, 200.72 by 63.72 um with four chains of 2,125 to
-2,126 flip-flops, and top 56 (release 1.3, SIGNOFF PASS at both levels),
-whose picture is ``top_56_release_1_3.png``; top 45 is release 1.2, top 28 (release 1.1) failed
+current layouts are L48, 200.72 by 63.72 um with four chains of 2,125 to
+2,126 flip-flops, and top 74 (release 1.4, SIGNOFF PASS at both levels),
+whose pictures are ``top_74_release_1_4.png`` and ``slice_L48_release_1_4.png``;
+top 56 is release 1.3, top 45 release 1.2, top 28 (release 1.1) failed
 sign-off on one endpoint, and top 16 is release 1.0.
 ``slice_final.png`` shows the earlier slice L17 (cells only). ``slice_groute.png`` shows run L13 after
 global route.

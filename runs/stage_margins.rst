@@ -64,8 +64,120 @@ and where a report, a setting or a sign-off report of the same DEF is missing
 or cannot be read. ``make check-margins-bad`` shows it failing on a generated
 bad build.
 
+Hold column
+-----------
+
+From release 1.4 the check also reads each hold repair's margin
+(``level_*_hold_margin``) against the hold WNS at FF after that repair and at
+the next stage's first reading before its own repair, or sign-off's hold in
+the functional mode at FF after the last repair. A stage whose next stage
+repairs hold again takes a margin just under 0 (-1 to 0 ps, not 0): that
+repair mends what is lost in between at the ends that miss, where a margin
+pads every end within it, and at 0 or more the layout tool also pads ends
+that meet the margin narrowly. The last repair of each level takes 1 to 1.5
+times its loss to sign-off, or just under 0 where sign-off reads no less.
+Every hold repair also reads each clock's hold uncertainty 0.2 ps higher
+than the constraints set it (``repair_hold`` in ``flow/lib/setup.tcl``), so
+the ends that it mends end at or above 0; the check does not count that aim.
+``make check-margins-bad`` fails a hold margin of 5 ps before a stage that
+repairs again and one just under 0 before a loss of 6 ps to sign-off.
+
 Losses of the current layouts
 -----------------------------
+
+Release 1.4 (layouts L48 and top 74, recording run on a fresh clone of
+9bb1894) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and stage
+     - Margin (ps)
+     - After, next reading (ps)
+     - Loss (ps)
+     - Verdict
+   * - slice placement
+     - 7
+     - +31.2, +26.6
+     - 4.6
+     - 1.52 times, fails
+   * - slice clock tree
+     - 0
+     - +4.5, +4.5
+     - 0
+     - passes
+   * - slice global route
+     - 0
+     - +4.5, +1.3
+     - 3.2
+     - fails (a gain of 9.0 on run L45)
+   * - slice detailed route
+     - 0
+     - +1.3, +0.4 at sign-off
+     - 0.9
+     - fails
+   * - slice hold, clock tree
+     - -0.1
+     - +0.6, -4.7
+     - 5.3
+     - passes (the final stage repairs again)
+   * - slice hold, detailed route
+     - -0.1
+     - +2.3, +1.5 at sign-off
+     - 0.9
+     - fails
+   * - top placement
+     - 122
+     - +39.0, -27.9
+     - 66.9
+     - 1.82 times, fails
+   * - top clock tree
+     - 0
+     - -34.9, -34.9
+     - 0
+     - passes
+   * - top global route
+     - 0
+     - +1.9, +14.5
+     - a gain of 12.6
+     - passes
+   * - top ECO
+     - 0
+     - +15.9, +17.7 at sign-off
+     - a gain of 1.8
+     - passes
+   * - top hold, clock tree
+     - -0.1
+     - -3.9, -3.9
+     - 0
+     - passes
+   * - top hold, global route
+     - -0.1
+     - +2.0, -15.3
+     - 17.4
+     - passes (the ECO repairs again)
+   * - top hold, ECO
+     - -0.1
+     - +1.2, +1.1 at sign-off
+     - 0.1
+     - fails
+
+The top's placement margin comes from the spread of its loss over three
+builds of release 1.4's flow at 70 ps (106.3, 121.6 and 106.4 ps on runs top
+68, 69 and 66, on the slice views of L38, L43 and L45): 122 ps is the least
+margin that holds all three within 1 to 1.5 times. At 122 ps the loss was
+53.1, 82.3, 151.1 (runs top 70 to 72), 72.8 (run top 73) and 66.9 ps (run top
+74): the placement repair ends at +34 to +50 ps whatever its margin, and the
+tree's first fresh global route reads -18.8 to -105.4 ps on the same runs.
+The slice's placement loss was 4.6 ps on every build of release 1.4's
+placement at 7 ps (L43 to L45, L47 and L48), whose window ends 0.1 ps under 7; at 6 ps
+(run L46) the placement passed and the global route then lost 0.2 ps against
+its margin of 0, so the margin stayed. The slice's global route gained
+9.0 ps on L45 and lost 3.2 ps on L48, and its detailed route gained 2.4 ps to
+sign-off on L47 and lost 0.9 ps on L48: within that spread no margin holds
+both. The last hold repairs keep -0.1 ps: a margin of +0.5 ps on the routed
+database of run top 72 padded 2,356 ends where 269 missed, and sign-off read
++1.5 and +1.1 ps. These misses stand in the open items.
 
 Release 1.3 (layouts L38 and top 56) changes what the tree stages read: each
 repairs on global routes in up to three rounds, each ended by a fresh global

@@ -9,48 +9,52 @@ translation slices (`mmu_slice`, four 256x34 way SRAMs each) sit under a top
 SRAMs, the shootdown engine and the AXI4-Lite control port. It is built on
 ASAP7 for 1,066 MHz (938 ps) at the slow corner.
 
-<img src="runs/top_56_release_1_3.png" width="480" alt="The routed top of release 1.3 at the 52% outline: four slices in the west column, the table SRAM row in the east part, and the region of port 2's read registers south of the row">
+<img src="runs/top_74_release_1_4.png" width="480" alt="The routed top of release 1.4 at the 52% outline: four slices in the west column, the table SRAM row in the east part, and the region of port 2's read registers south of the row">
 
-**Status: release 1.3 gives SIGNOFF PASS at both levels** (`make signoff
-SIGNOFF_ARGS=--record` on a fresh clone of commit 15be09b, layouts L38 and
-top 56): the slice with +11.2 ps of setup and +10.2 ps of hold, the top with
-+7.4 ps and +3.9 ps. The job is not complete: the project's own checks miss
-the top's RC fit (93.8% within 30 ps against 95%) and two of the eight stage
-margins (the top's placement and global route). `signoff/pending` lists each
-open item with its figure. Releases 1.2 (SIGNOFF PASS, RC fit, six margins and
-one clock gate's branch missed), 1.1 (failed the top's sign-off on one
-endpoint) and 1.0 are described below.
+**Status: release 1.4 gives SIGNOFF PASS at both levels** (`make signoff
+SIGNOFF_ARGS=--record` on a fresh clone of commit 9bb1894, layouts L48 and
+top 74): the slice with +0.4 ps of setup and +1.5 ps of hold, the top with
++17.7 ps and +1.1 ps. Release 1.4 recovers hold buffers: 949 in each slice
+(4,214 on release 1.3) and 547 in the top (7,841), which takes the design
+from 172,865 routed standard cells to 152,425, at lower workload power.
+The job is not complete: the project's own checks miss the top's RC fit
+(88.7% within 30 ps against 95%) and six of the stage margins, some of
+them by under a picosecond. `signoff/pending` lists each open item with its
+figure and cause. Releases 1.3, 1.2, 1.1 and 1.0 are described below.
 
 ## Targets
 
 Figures come from the runs named in the last column, which are described in
 `runs/README.rst`. "Recording run" is `make signoff SIGNOFF_ARGS=--record` on a
-fresh clone of commit 15be09b (layouts L38 and top 56, release 1.3), with the
+fresh clone of commit 9bb1894 (layouts L48 and top 74, release 1.4), with the
 views and the project's own checks that `make signoff` runs after the two
 sign-offs. The SRAMs have typical-only timing views, so the slack, power and
 drop figures of paths and loads that touch them are estimates, as sign-off
 notes.
 
-| target | limit | measured, release 1.3 | run, commit |
+| target | limit | measured, release 1.4 | run, commit |
 |---|---|---|---|
-| core clock, setup at SS | 938 ps, slack >= 0 | slice +11.2 ps, top +7.4 ps | recording run (sign-off of both levels) |
-| hold at FF | slack >= 0 | slice +10.2 ps, top +3.9 ps | recording run |
+| core clock, setup at SS | 938 ps, slack >= 0 | slice +0.4 ps, top +17.7 ps | recording run (sign-off of both levels) |
+| hold at FF | slack >= 0 | slice +1.5 ps, top +1.1 ps (both modes) | recording run |
+| hold buffers (release 1.4) | each slice at most 2,100, the top's own at most 3,900 | slice 949, top 547 | recording run's final databases, `make hold-account` |
+| workload power (release 1.4) | no higher than release 1.3 (slice 37.4 mW, top 217.1 mW) | slice 37.3 mW, top 215.4 mW | sign-off of both levels, recording run |
 | outline (die area goal) | slice 12,800 um2, top 89,000 um2 | slice 12,789.8 um2 (200.72 x 63.72 um), top 88,931 um2 (336.10 x 264.60 um) | recording run, sign-off's figures |
 | starting utilization | 52% each level | slice 52.0%, top 52.2% | floorplan stages, targets check |
 | channels between slices | 12 um at most | 2.33 to 2.52 um | top floorplan, targets check |
-| flat timing across the hierarchy (own check) | slack >= 0 at SS and FF, views within 5 ps of flat | setup +11.6 ps into and +24.4 ps out of the slices (SS), hold +18.3 and +28.3 ps (FF), views within 0.6 ps of flat | recording run, `check-flat` |
+| flat timing across the hierarchy (own check) | slack >= 0 at SS and FF, views within 5 ps of flat | setup +16.1 ps into and +31.5 ps out of the slices (SS), hold +9.6 and +33.8 ps (FF) | recording run, `check-flat` |
 | hit latency, west to east | 8 cycles | 6 | bench workload in the recording run |
 | R and B latency, east to west | 4 cycles | 3 | same |
 | hit throughput per slice and direction | 32.0 bytes per cycle | 32.0 | same |
-| static IR drop, slice + top per rail | 3% (1.0% + 2.0%) | VDD 0.56% + 1.02% = 1.59%, VSS 0.59% + 1.87% = 2.46% | recording run, targets check |
-| RC fit | 95% of 2,000 worst endpoints within 30 ps | slice 99.8%, top 93.8% (missed; the flow's final stage reads 95.1%) on the route stage's netlist | recording run's records; `runs/slice_correlation.rst`, `runs/top_correlation.rst` |
-| stage margins (own check) | 1 to 1.5 times the loss to the next repair, 0 where it gains | 6 of 8 stages pass; the top's placement (70 ps against 83.2) and global route (4 ps where the next stage gains 2.6) miss | recording run, `check-margins`; `runs/stage_margins.rst` |
-| clock-gate branch fed from a port (plan) | 140 ps at SS | 131.3 ps at most (`u_east3.u_r`) | final stage of top 56 |
-| SLVT share | 32% of instances at most | slice 7.9%, top 3.0% of the final netlists | `checks/slvt_share.py` on the recording run's final netlists |
+| static IR drop, slice + top per rail | 3% (1.0% + 2.0%) | VDD 0.89% + 1.13% = 2.02%, VSS 0.71% + 1.86% = 2.57% | recording run, targets check |
+| RC fit | 95% of 2,000 worst endpoints within 30 ps | slice 98.8%, top 88.7% (missed; the flow's final stage reads 94.8%) on the route stage's netlist | recording run's records; `runs/slice_correlation.rst`, `runs/top_correlation.rst` |
+| stage margins (own check) | 1 to 1.5 times the loss to the next repair, 0 where it gains; hold just under 0 before a stage that repairs hold again | 6 of 13 stage settings miss (see What is open) | recording run, `check-margins`; `runs/stage_margins.rst` |
+| clock-gate branch fed from a port (plan) | 140 ps at SS | 117.2 ps at most (`u_east2.u_w`) | final stage of top 74 |
+| SLVT share | 32% of instances at most | slice 8.3%, top 3.1% of the final netlists | `checks/slvt_share.py` on the recording run's final netlists |
 | coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.6% | sign-off coverage, recording run |
 | mutants | 85% (control 70%) | slice 100% and 95%, top 100% and 100% | sign-off mutants, recording run |
-| slice cells | 25,000 planned | 26,421 synthesized, 35,464 routed | `runs/slice_cells.rst` |
-| top own cells | 12,000 planned | 11,501 synthesized, 31,009 routed | `runs/top_cells.rst` |
+| slice cells | 25,000 planned | 26,421 synthesized, 32,178 routed | `runs/slice_cells.rst` |
+| top own cells | 12,000 planned | 11,501 synthesized, 23,713 routed | `runs/top_cells.rst` |
+| design cells | about 112,000 instances planned | 117,185 synthesized, 152,425 routed | `runs/top_cells.rst` |
 
 ## Outline
 
@@ -67,53 +71,127 @@ slice's and the top's physical plans.
 
 - Specification, interface, integration notes and the review table
   (`doc/`), with four rounds of review cases worked into the plan (the
-  fourth on the top's clock gates, R4-1 to R4-9).
+  fourth on the top's clock gates, R4-1 to R4-9) and the seven findings that
+  opened release 1.4 (R5-1 to R5-7).
 - Protocol models of the messages and of the slice pipeline (`make model`).
 - RTL of both levels, frozen at 0ebf1c3, and a self-checking testbench
-  written from the specification: its twelve runs pass in both simulators
-  and in gate simulation.
-- SIGNOFF PASS of both levels on release 1.3 (layouts L38 and top 56), with
-  the hand-off views and flat timing across the hierarchy passing.
+  written from the specification, itself fixed since release 1.3: its twelve
+  runs pass in both simulators and in gate simulation.
+- SIGNOFF PASS of both levels on release 1.4 (layouts L48 and top 74), with
+  the hand-off views, flat timing across the hierarchy, scan shift through
+  every chain, the four-state reset and the equivalence of both final
+  netlists passing.
+- Hold recovery (release 1.4): a hold account of both levels by cause
+  (`make hold-account`, run record "Hold buffers and repeaters of both
+  levels"); hold repairs that pad only the ends that miss, with the kit's
+  hold cells; scan chains ordered by clock leaf after the tree; the slice's
+  minimum input delays of its east inputs taken from the top's arrival.
+  Hold buffers: slice 4,214 to 949, top 7,841 to 547.
 - The flow reads timing as sign-off does: every routed stage extracts with
   the open extractor that sign-off runs, and reads the port budgets again on
-  its own parasitics. The top's last flow reading (+7.1 ps) lies 0.2 ps under
-  sign-off's (`runs/top_56_release_1_3.rst`).
-- The tree stages repair on global routes and the next stage takes their last
-  route over, so neither tree loses slack to the next stage (39.9 and 38.2 ps
-  on release 1.2).
+  its own parasitics.
 - Clock gates stand at their registers' median and are held there through
   the tree; `u_east2.u_r`'s registers are kept south of the SRAM row; every
-  gate fed from a port has at most 131.3 ps below it against the plan's
-  140 ps, and every enable passes.
-- Six of the eight stage margins, and the slice's RC fit (99.8%).
+  gate fed from a port has at most 117.2 ps below it on release 1.4 against
+  the plan's 140 ps, and every enable passes.
+- The slice's RC fit (98.8%), and seven of the thirteen stage margin settings
+  of the margin table (setup and hold).
 - The routes' crowding by region and layer and the nets sent round, at the
   tree and route stages of both levels (`make survey`,
   `runs/route_survey.rst`).
 - Equivalence: the placed and final netlists of both levels are proved against
   the RTL by the project's own run (`runs/equivalence_final.rst`; passed again
-  on release 1.3's final netlists).
+  on release 1.4's final netlists).
 - Cell accounting by class and stage for both levels (`make cell-records`,
   `runs/slice_cells.rst`, `runs/top_cells.rst`).
 
 ## What is open
 
-- The top's RC fit: 93.8% of the 2,000 latest endpoints within 30 ps against
-  95% on the records (the flow's final stage reads 95.1%); runs with the same
-  values read 92.7% to 95.5%. The largest differences follow the crowding of
-  the columns beside the SRAM row.
-- Two of the top's stage margins: placement (70 ps against a loss of 83.2)
-  and global route (4 ps where the next stage gains 2.6). Three settings each
-  were tried; the losses follow the tree's first fresh global route and the
-  detailed router's detours, not the margin.
-- `u_east2.u_w`'s gate (117.2 ps) is the next port-fed gate at risk: with
-  another placement margin (run top 55) it took 161 ps and its enable missed
-  by 27.3 ps in the flow.
+- The top's RC fit: 88.7% of the 2,000 latest endpoints within 30 ps against
+  95% on the records (the flow's final stage reads 94.8%; 93.8% on release
+  1.3). Builds of release 1.4's flow read 93.5% to 97.0% at their final
+  stage (runs top 63 to 74).
+- Six stage margin settings miss their windows in the recording run,
+  several of them by a picosecond or less: the top's placement (122 ps
+  against a loss of 66.9; the loss spread from 53.1 to 151.1 ps over builds
+  at that margin), the slice's placement (7 ps against 4.6, 0.1 ps over the
+  window), the slice's global route (0 against a loss of 3.2 ps; it gained
+  9.0 ps on run L45), the slice's detailed route (0 against 0.9 ps to
+  sign-off), and the hold margins of the last repair of each level, just
+  under 0 where sign-off reads 0.9 ps (slice) and 0.1 ps (top) less hold
+  than the flow; a hold margin of 0 or more pads every end that meets it
+  narrowly (2,356 hold buffers for 269 misses on a routed top).
+- The branch below `u_east2.u_w`'s gate depends on how the tree splits its
+  186 um span: 99.6 to 150.9 ps over builds of release 1.4's flow (one of
+  six over 140), 117.2 ps on release 1.4. `u_east3.u_r`'s took 141.6 ps on
+  run top 73.
+- Setup repair buffers were classed by net but not by layer, so the
+  repeaters' layer question of release 1.4 was not answered (run record "Hold
+  buffers and repeaters of both levels", Not done).
 - One mutant of the slice's control logic survives (a pending scan write
   ignored when a way write is chosen); it cannot be reached from the ports.
 
-The RC fit and the two margins are listed in `signoff/pending` with their
+The RC fit and the margins are listed in `signoff/pending` with their
 figures; `make signoff` passes both sign-offs and ends with an error at the
 own checks' targets and margins. The job is therefore not complete.
+
+## Release 1.4
+
+Release 1.4 is the flow of commit 9bb1894 (layouts L48 and top 74). On a
+fresh clone of it, with an empty build folder, `make signoff
+SIGNOFF_ARGS=--record` ran in 32.5 minutes with 8 threads:
+
+    SIGNOFF PASS mmu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mmu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    flat timing at final: pass
+    FAIL  rc_fit mmu_top           1,773 of 2,000 worst endpoints within 30 ps (88.7 %), at least 95 %
+    STAGE MARGINS FAIL: 6 stages
+    check-own: failed: check-targets check-margins
+
+The comparison run, `make signoff SIGNOFF_ARGS=--release` on a fresh clone of
+the commit that adds the recorded figures and records to 9bb1894, is given in
+the closing note of issue 21 and in the next commit's README; this commit
+changes no layout.
+
+The first recording run of release 1.4, on commit 601d04f, failed the
+slice's sign-off on hold in shift (the reset at -28.1 ps at FF and 233 ends
+behind the east inputs): the slice's minimum input delays had been raised in
+the functional constraints alone, and the flow repairs hold in that mode
+only. Commit 9bb1894 gives the shift constraints the same delays for the
+east inputs and keeps the reset at 0.
+
+| figure | release 1.3 | release 1.4 |
+|---|---|---|
+| hold buffers, slice and top | 4,214, 7,841 | 949, 547 |
+| slice hold buffers: chain links, level inputs, SRAM inputs, flip-flop data inputs, other | 2,347, 1,650, 58, 133, 26 | 49, 759, 40, 61, 40 |
+| top hold buffers: chain links, slice input pins, level inputs, SRAM inputs, flip-flop data inputs, output, other | 1,454, 2,559, 1,901, 49, 1,762, 29, 87 | 13, 0, 298, 11, 224, 0, 1 |
+| standard cells routed: slice, top's own, design | 35,464, 31,009, 172,865 | 32,178, 23,713, 152,425 |
+| workload power, slice and top | 37.4, 217.1 mW | 37.3, 215.4 mW |
+| slice setup at SS, hold at FF (sign-off) | +11.2, +10.2 ps | +0.4, +1.5 ps |
+| top setup at SS, hold at FF (sign-off) | +7.4, +3.9 ps | +17.7, +1.1 ps |
+| flat hold into and out of the slices at FF | +18.3, +28.3 ps | +9.6, +33.8 ps |
+| drop of the slice, VDD and VSS | 0.56%, 0.59% | 0.89%, 0.71% |
+| drop of the top, VDD and VSS | 1.02%, 1.87% | 1.13%, 1.86% |
+| RC fit, slice and top | 99.8%, 93.8% | 98.8%, 88.7% |
+| stage margin settings that pass | 6 of 8 (setup only) | 4 of 8 setup, 3 of 5 hold |
+| top placement margin and loss | 70, 83.2 ps | 122, 66.9 ps |
+| largest branch below a port-fed gate | 131.3 ps | 117.2 ps |
+
+What changed, with the runs in the run record "Hold buffers and repeaters of
+both levels" (`runs/hold_account.rst`) and `runs/stage_margins.rst`:
+
+- every hold repair takes a margin of -0.1 ps and reads each clock's hold
+  uncertainty 0.2 ps higher, and the last repair of each level runs again on
+  extracted wires where an end is still short; the top's ECO repairs hold
+  after its slew repair;
+- hold repair alone may use the kit's hold cells (HB1xp67 to HB4xp67);
+- the tree stage orders each scan chain by clock leaf before any repair;
+- the slice's east inputs take the top's earliest arrival less 10 ps as
+  their minimum delay, in both modes;
+- the top's placement margin is 122 ps and its route margin 0; the tree's
+  clusters may span 60 um.
+
+The RTL and the testbench are unchanged.
 
 ## Release 1.3
 
