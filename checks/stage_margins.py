@@ -111,6 +111,21 @@ def signoff_slack(report_path, def_path, name=SIGNOFF_FIGURE):
     return 1000.0 * figures[name]
 
 
+def margin_setting(settings, settings_problem, setting, settings_path, faults):
+    """The named margin in ps, or None with the reason added to faults."""
+    if settings is None:
+        faults.append(settings_problem)
+        return None
+    if setting not in settings:
+        faults.append(f"no {setting} in {settings_path}")
+        return None
+    try:
+        return float(settings[setting])
+    except ValueError:
+        faults.append(f"{setting} '{settings[setting]}' in {settings_path} cannot be read as a number")
+        return None
+
+
 def window_text(loss):
     if loss <= 0:
         return "0"
@@ -130,6 +145,7 @@ def check_level(level, flow_dir, settings_path, signoff_path):
             problems[report] = str(error)
     try:
         settings = read_settings(settings_path)
+        settings_problem = None
     except Unreadable as error:
         settings = None
         settings_problem = str(error)
@@ -152,16 +168,7 @@ def check_level(level, flow_dir, settings_path, signoff_path):
         target = later[0][1] if later else "signoff"
         target_name = later[0][0] if later else "sign-off"
         faults = [problems[report] for report in (before, after, target) if report in problems]
-        margin = None
-        if settings is None:
-            faults.append(settings_problem)
-        elif setting not in settings:
-            faults.append(f"no {setting} in {settings_path}")
-        else:
-            try:
-                margin = float(settings[setting])
-            except ValueError:
-                faults.append(f"{setting} '{settings[setting]}' in {settings_path} cannot be read as a number")
+        margin = margin_setting(settings, settings_problem, setting, settings_path, faults)
         loss = None
         if after in readings and target in readings:
             loss = round(readings[after] - readings[target], 1)
@@ -224,16 +231,7 @@ def check_hold(level, flow_dir, settings_path, signoff_path):
         target = "signoff" if last else HOLD_NEXT[level][stages[index + 1][0]]
         target_name = "sign-off" if last else stages[index + 1][0]
         faults = [problems[report] for report in (after, target) if report in problems]
-        margin = None
-        if settings is None:
-            faults.append(settings_problem)
-        elif setting not in settings:
-            faults.append(f"no {setting} in {settings_path}")
-        else:
-            try:
-                margin = float(settings[setting])
-            except ValueError:
-                faults.append(f"{setting} '{settings[setting]}' in {settings_path} cannot be read as a number")
+        margin = margin_setting(settings, settings_problem, setting, settings_path, faults)
         loss = round(readings[after] - readings[target], 1) if after in readings and target in readings else None
         if not last:
             rule = "just under 0 (the next repair mends)"
