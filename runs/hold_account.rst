@@ -398,6 +398,9 @@ What the account of release 1.4 shows
   against minimum delays of 11, 13, 9 and 29 ps. The 10 ps margin held, with
   2.2 ps left for ``m_axi``; the flat check reads hold into the slices at
   +9.6 ps at FF. The margin has no room for a larger move of the top.
+- By stage (cell records of the same build): the slice's tree stage adds
+  945 hold buffers and its final stage 4; the top's tree stage adds 422, its
+  route stage 4 and its ECO 121.
 - Setup repair buffers: 2,720 in the slice and 5,966 in the top (2,772 and
   6,014).
 
