@@ -6,15 +6,15 @@ inside it. These notes give what the SoC team needs to place, clock, reset,
 supply and test it. Ports and registers are specified in the Interface
 document, and the behaviour behind them in the specification.
 
-The figures are those of release 1.3, layouts L38 of the slice and top 56 of
+The figures are those of release 1.4, layouts L48 of the slice and top 74 of
 the top, built by ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of
-commit 15be09b, whose sign-off passed both levels and which then ran the
+commit 9bb1894, whose sign-off passed both levels and which then ran the
 project's own checks (flat timing, scan shift, reset, targets) on its
 netlists, extraction and reports. The targets check failed on one item, the
-top's RC fit (93.8% of the 2,000 worst endpoints within 30 ps, against 95%),
-and the stage margins check of the same run failed on two stages of the top.
-Neither changes a figure of the signed-off layout given here. Where a
-figure comes from another run, that run is named.
+top's RC fit (88.7% of the 2,000 worst endpoints within 30 ps, against 95%),
+and the stage margins check of the same run failed on six settings, four of
+the slice and two of the top. Neither changes a figure of the signed-off
+layout given here. Where a figure comes from another run, that run is named.
 
 Outline
 -------
@@ -38,13 +38,13 @@ Outline
    * - orientation
      - built as R0 (N); the pin plan below assumes it
 
-The die is measured on the final DEF of layout top 56 and is the one that
+The die is measured on the final DEF of layout top 74 and is the one that
 sign-off's size and goals checks read.
 
 Pin plan
 --------
 
-The spans are measured on the final DEF of layout top 56, in um from the
+The spans are measured on the final DEF of layout top 74, in um from the
 die's lower edge for the west and east edges and from its west edge for the
 north edge.
 
@@ -159,14 +159,15 @@ misses that sign-off does not see, or miss some that it does. ``make
 corner-probe`` reads the hold at FF into and out of ``ctl_clk`` on the top's
 final database both ways. On layout top 56 (rebuilt as run top 58), both
 readings are +18.02 ps into ``ctl_clk`` and +37.47 ps out of it, so the
-corners do not mix on this clock.
+corners do not mix on this clock. The probe was not run on release 1.4
+(layout top 74), so these remain the figures of top 56.
 
 Port budgets count from the mean clock arrival at the MMU's own registers,
 so the SoC should treat the block as a clock sink with that insertion delay.
-The arrivals below are the flow's extraction of layout top 56
+The arrivals below are the flow's extraction of layout top 74
 (``final/clock_tree.txt`` of the top's build, the extraction that sign-off
 runs), measured from the ``clk`` pin. The slice's own insertion delay on
-layout L38 is 237.8 ps at SS, 148.7 ps at FF and 180.9 ps at TT.
+layout L48 is 245.7 ps at SS, 157.2 ps at FF and 189.0 ps at TT.
 
 .. list-table::
    :header-rows: 1
@@ -176,24 +177,24 @@ layout L38 is 237.8 ps at SS, 148.7 ps at FF and 180.9 ps at TT.
      - FF (ps)
      - TT (ps)
    * - the top's registers, mean
-     - 387.4
-     - 244.0
-     - 295.9
+     - 389.0
+     - 240.7
+     - 294.3
    * - slice ``clk`` pins, driven early by the slices' own insertion delay
-     - 149.4 to 157.0
-     - 100.7 to 107.1
-     - 118.3 to 124.9
+     - 140.0 to 153.0
+     - 92.7 to 97.7
+     - 110.0 to 118.0
    * - table SRAM clock pins
-     - 394.6 to 419.0
-     - 242.5 to 257.4
-     - 297.7 to 316.1
+     - 401.2 to 421.5
+     - 240.2 to 250.8
+     - 298.2 to 312.4
 
-Sign-off of layout top 56 puts the mean register arrival at 387.2 ps at SS,
-243.9 ps at FF and 295.8 ps at TT, the port registers within 24.6 ps of that
-mean at SS against a limit of 46.9 ps, and the worst clock slew at 48.5 ps at
-TT against 60 ps. On release 1.2 these were 407.8, 252.0 and 308.2 ps,
-27.9 ps and 40.2 ps, and on release 1.1 427.2, 255.0 and 317.5 ps, 38.2 ps
-and 26.0 ps.
+Sign-off of layout top 74 puts the mean register arrival at 388.9 ps at SS,
+240.6 ps at FF and 294.2 ps at TT, the port registers within 27.6 ps of that
+mean at SS against a limit of 46.9 ps, and the worst clock slew at 37.4 ps at
+TT against 60 ps. On release 1.3 these were 387.2, 243.9 and 295.8 ps,
+24.6 ps and 48.5 ps, on release 1.2 407.8, 252.0 and 308.2 ps, 27.9 ps and
+40.2 ps, and on release 1.1 427.2, 255.0 and 317.5 ps, 38.2 ps and 26.0 ps.
 
 Resets
 ------
@@ -282,20 +283,21 @@ block, from the mean register clock arrival above, and every minimum delay is
      - held inactive by the tester
      -
 
-The sign-off run of layout top 56 met these budgets at every corner in both
-modes, with +7.4 ps of setup at SS and +3.9 ps of hold at FF over all paths
-(+9.6 and +3.5 ps on release 1.2). The enable of the clock gate
-``u_east2.u_r.u_data_gate`` from ``m2_axi_rvalid`` missed by 15.9 ps on
-release 1.1 and was the nearest of the port-fed enables on release 1.2, at
-+20.6 ps. Its registers are now kept south of the SRAM row, and the enable
-has +122.3 ps. The nearest port-fed enables are those of
-``u_east1.u_w.u_data_gate`` and ``u_east2.u_w.u_data_gate``, from
-``m1_axi_wready`` and ``m2_axi_wready``, at +55.5 ps each (the flow's
-extraction of layout top 56, ``final/clock_gates.txt`` of the top's build).
-The project's flat timing of the same netlists, which reads through the
-slices' netlists with their own parasitics, gave +11.6 ps of setup into the
-slices and +24.4 ps out of them at SS, and +18.3 ps of hold into them and
-+28.3 ps out of them at FF.
+The sign-off run of layout top 74 met these budgets at every corner in both
+modes, with +17.7 ps of setup at SS and +1.1 ps of hold at FF over all paths
+(+7.4 and +3.9 ps on release 1.3, +9.6 and +3.5 ps on release 1.2). The
+enable of the clock gate ``u_east2.u_r.u_data_gate`` from ``m2_axi_rvalid``
+missed by 15.9 ps on release 1.1 and was the nearest of the port-fed enables
+on release 1.2, at +20.6 ps. Its registers are now kept south of the SRAM
+row, and the enable has +142.9 ps (+122.3 ps on release 1.3). The nearest
+port-fed enables are those of ``u_east2.u_w.u_data_gate`` and
+``u_east1.u_w.u_data_gate``, from ``m2_axi_wready`` and ``m1_axi_wready``, at
++30.7 ps and +31.2 ps (the flow's extraction of layout top 74,
+``final/clock_gates.txt`` of the top's build), against +55.5 ps each on
+release 1.3. The project's flat timing of the same netlists, which reads
+through the slices' netlists with their own parasitics, gave +16.1 ps of
+setup into the slices and +31.5 ps out of them at SS, and +9.6 ps of hold
+into them and +33.8 ps out of them at FF.
 
 Supply
 ------
@@ -303,36 +305,38 @@ Supply
 The supply pins are the M9 straps of the block, vertical, 1.6 um wide and
 from y = 1.071 to 263.529 um: 31 VDD straps centred at x = 10.48 to 334.48 um
 and 31 VSS straps centred at x = 5.08 to 329.08 um, each net at a pitch of
-10.8 um and the two nets 5.4 um apart (final DEF of layout top 56). M8 carries
+10.8 um and the two nets 5.4 um apart (final DEF of layout top 74). M8 carries
 a mesh of the same pitch across. The SoC must feed both nets on M9 at every
 strap or on a grid no coarser than the one that the drop analysis assumed.
 
-.. list-table:: Static drop of layouts L38 and top 56, with the feed points
+.. list-table:: Static drop of layouts L48 and top 74, with the feed points
    assumed
    :header-rows: 1
 
    * - Analysis
      - Feed
      - Drop, VDD and VSS
-   * - sign-off of both levels, fresh clone of 15be09b
+   * - sign-off of both levels, fresh clone of 9bb1894
      - every M9 strap of the top and every M6 pin shape of the slice, along
        its whole length
-     - top 1.02% and 1.87%, slice 0.56% and 0.59%
-   * - the flow's own (``make power-top``), layout top 56
+     - top 1.13% and 1.86%, slice 0.89% and 0.71%
+   * - the flow's own (``make power-top``), layout top 74
      - 48 points a net, at every fourth crossing of the M8 and M9 straps of
        that net, a grid of 43.2 um that stands for a bump array of that
        pitch
-     - 1.36% and 1.64% (top)
+     - 1.45% and 1.70% (top)
 
 The specification allows 3% of the supply per rail. The levels' drops add,
 so the limit is shared: 1.0% for a slice and 2.0% for the top. With the
-sign-off figures above the two levels together drop 1.59% on VDD and 2.46%
-on VSS (the project's targets check), against 2.03% and 2.54% on release 1.2.
-The top's VSS drop lies 0.13 points under its 2.0% share. The top's worst VSS
-point at sign-off is the node near the middle of ``u_slice3`` at which the
-check draws the slice's whole current. Both analyses run at the typical
-corner (0.70 V) and take each 256x34 SRAM at 3 mW and each 2048x39 SRAM at
-8 mW, the specification's figures, since the kit gives no power for them.
+sign-off figures above the two levels together drop 2.02% on VDD and 2.57%
+on VSS (the project's targets check), against 1.59% and 2.46% on release 1.3
+and 2.03% and 2.54% on release 1.2. The top's VSS drop lies 0.14 points under
+its 2.0% share and the slice's VDD drop 0.11 points under its 1.0%. The top's
+worst VSS point at sign-off is the node near the middle of ``u_slice3`` at
+which the check draws the slice's whole current. Both analyses run at the
+typical corner (0.70 V) and take each 256x34 SRAM at 3 mW and each 2048x39
+SRAM at 8 mW, the specification's figures, since the kit gives no power for
+them.
 
 Scan
 ----
@@ -341,7 +345,7 @@ The block has 20 inverting scan chains on ``clk``, since ASAP7's scan
 flip-flop has only a QN output. Chain N runs from ``scan_in[N]`` to
 ``scan_out[N]``.
 
-.. list-table:: Chains of layouts L38 and top 56
+.. list-table:: Chains of layouts L48 and top 74
    :header-rows: 1
 
    * - Chains
@@ -364,7 +368,7 @@ synchronizer registers and the two divider phase registers are the only
 flip-flops off the chains. The longest chain takes 2,126 shift cycles. In
 ``func`` both ``test_mode`` and ``scan_en`` must be held at 0. The project's
 scan shift simulation passed through all 20 chains on the final netlists
-(38,153 flip-flops) of the sign-off run of 15be09b.
+(38,153 flip-flops) of the sign-off run of 9bb1894.
 
 Power
 -----
@@ -376,11 +380,11 @@ Power
      - Power (mW)
      - Run
    * - ``mmu_slice``, one instance
-     - 37.4
-     - sign-off of run L38 from the fresh clone of 15be09b
+     - 37.3
+     - sign-off of run L48 from the fresh clone of 9bb1894
    * - ``mmu_top``, the four slices and the table SRAMs included
-     - 217.1
-     - sign-off of run top 56 from the same clone
+     - 215.4
+     - sign-off of run top 74 from the same clone
 
 Sign-off simulates the bench's workload run (``+test=workload``) on the final
 netlist with its extracted parasitics, at the signed-off period, and counts
@@ -427,9 +431,9 @@ level's LEF to its final DEF (outline, and every pin's direction, layers and
 shapes). In the sign-off run from the clean clone of fafd890 it passed for the
 slice (1,588 of 1,588 pins, with the supply pins) and failed for the top,
 whose views that run did not build. From commit 35831cf on, ``make signoff``
-builds the hand-off views before its own checks. In the recording run of
-15be09b it passed for both levels, with 1,588 of 1,588 pins of the slice and
-5,563 of 5,563 of the top.
+builds the hand-off views before its own checks. In the recording runs of
+15be09b and 9bb1894 it passed for both levels, with 1,588 of 1,588 pins of
+the slice and 5,563 of 5,563 of the top.
 
 .. list-table::
    :header-rows: 1
@@ -469,17 +473,18 @@ estimate at the slow and fast corners. The timing views and SPEF files come
 from the same extraction as sign-off's timing (the open extractor, the kit's
 rule file and the platform's via values). Read on the same constraints, the
 top's boundary on the slices' views and flat timing through their netlists
-differ by at most 0.6 ps on the worst path of each boundary group, setup at
-SS and hold at FF. Setup into the slices reads +7.2 ps on both, setup out of
-them +28.0 ps on the views and +28.5 ps flat, hold into them +14.6 and
-+14.5 ps, and hold out of them +28.2 and +28.3 ps (``make check-flat`` on the
-netlists and extraction of the sign-off run of 15be09b). Release 1.2
-differed by at most 1.3 ps and release 1.1 by at most 0.5 ps.
+differ by at most 0.5 ps on the worst path of each boundary group, setup at
+SS and hold at FF. Setup into the slices reads +16.8 ps on both, setup out of
+them +26.5 ps on the views and +27.0 ps flat, hold into them +3.8 ps on both,
+and hold out of them +33.8 ps on both (``make check-flat`` on the netlists
+and extraction of the sign-off run of 9bb1894). Release 1.3 differed by at
+most 0.6 ps, release 1.2 by at most 1.3 ps and release 1.1 by at most
+0.5 ps.
 ``make check-flat`` fails where they differ by more than 5 ps.
 A view written with several corners loaded can carry the slow corner's
 clock-to-output arcs in its fast file, which would hide hold misses at the
-top. The views of layout L38 give ``m_axi_arvalid`` a clock-to-output of
-194.5 ps at FF, 242.2 ps at TT and 325.4 ps at SS (the first value of each
+top. The views of layout L48 give ``m_axi_arvalid`` a clock-to-output of
+208.4 ps at FF, 257.8 ps at TT and 343.7 ps at SS (the first value of each
 file's table for that arc), so each file holds its own corner's delays.
 
 Every port budget in the SDC counts from a reference register of the block
