@@ -149,9 +149,23 @@ SIGNOFF_ARGS=--record` ran in 32.5 minutes with 8 threads:
     check-own: failed: check-targets check-margins
 
 The comparison run, `make signoff SIGNOFF_ARGS=--release` on a fresh clone of
-the commit that adds the recorded figures and records to 9bb1894, is given in
-the closing note of issue 21 and in the next commit's README; this commit
-changes no layout.
+f39fa11 (which adds the recorded figures and records to 9bb1894 and changes no
+layout), ran in 36.4 minutes beside a CI run and gave the same figures, with
+both final DEFs identical to the recording run's:
+
+    SIGNOFF PASS mmu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mmu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    flat timing at final: pass
+    FAIL  rc_fit mmu_top           1,773 of 2,000 worst endpoints within 30 ps (88.7 %), at least 95 %
+    STAGE MARGINS FAIL: 6 stages
+    check-own: failed: check-targets check-margins
+
+Scan shift through 4 and 20 chains, the four-state reset of both levels, flat
+timing with the views' comparison, the views' LEF and the equivalence of both
+final netlists passed in both runs. `make ci` on a fresh clone of f39fa11
+with an empty HOME passed its five steps in 11.9 minutes beside the
+comparison run. The commits after f39fa11 change documents, records and the
+margin check's code, with no change in behaviour.
 
 The first recording run of release 1.4, on commit 601d04f, failed the
 slice's sign-off on hold in shift (the reset at -28.1 ps at FF and 233 ends
@@ -394,7 +408,7 @@ The release is not signed off. What remains:
 - `doc/models.rst`: the protocol models
 - `doc/design_review.rst`: review findings and the runs that cover them
 - `doc/integration.rst`: notes for chip integration
-- `runs/`: the runs table and a record of each run that decided something, with the global routes' crowding in `runs/route_survey.rst`
+- `runs/`: the runs table and a record of each run that decided something, with the global routes' crowding in `runs/route_survey.rst`, and the hold buffers and repeaters of both levels by cause in `runs/hold_account.rst`
 
 ## Tools
 
@@ -425,11 +439,14 @@ missing).
                      # round, on the tree and route stages' global routes
     make corner-probe  # hold at FF into and out of ctl_clk on the top's final
                        # database, with three corners loaded and with one
+    make hold-account  # hold buffers of both final databases by cause, the
+                       # hold each class needs without them, setup repair
+                       # buffers by net class, the top's arrival at the slices
 
-The test command is `make ci`. A whole `make signoff` takes about 35 to 55
-minutes with 8 threads (32.7 minutes for release 1.3), and CI 9.3 minutes
+The test command is `make ci`. A whole `make signoff` takes about 33 to 55
+minutes with 8 threads (32.5 minutes for release 1.4), and CI 9.3 minutes
 alone on 15 cores (8.8 minutes on 90807c4), 11.0 to 14.2 minutes beside a
-sign-off run.
+sign-off run (11.9 minutes beside release 1.4's comparison run).
 A whole `make signoff` leaves about 8 GB in its build folder (7.9 GB for
 release 1.3's comparison run), and CI about 1.4 GB. CI's run of the stop
 after release 1.3 failed in synthesis with a write error, as the machine's
