@@ -111,6 +111,27 @@ def signoff_slack(report_path, def_path, name=SIGNOFF_FIGURE):
     return 1000.0 * figures[name]
 
 
+def stage_readings(flow_dir, level, reports, name):
+    """The named figure of each stage report, and the reason for each report that cannot be read."""
+    readings = {}
+    problems = {}
+    for report in reports:
+        path = os.path.join(flow_dir, level, report + ".figures.txt")
+        try:
+            readings[report] = figure(read_figures(path), name, path)
+        except Unreadable as error:
+            problems[report] = str(error)
+    return readings, problems
+
+
+def level_settings(settings_path):
+    """The level's margin settings, or None and the reason they cannot be read."""
+    try:
+        return read_settings(settings_path), None
+    except Unreadable as error:
+        return None, str(error)
+
+
 def margin_setting(settings, settings_problem, setting, settings_path, faults):
     """The named margin in ps, or None with the reason added to faults."""
     if settings is None:
@@ -135,20 +156,9 @@ def window_text(loss):
 def check_level(level, flow_dir, settings_path, signoff_path):
     """Prints the level's table and returns the number of stages that fail."""
     stages = STAGES[level]
-    readings = {}
-    problems = {}
-    for report in {name for _, before, after, _ in stages for name in (before, after)}:
-        path = os.path.join(flow_dir, level, report + ".figures.txt")
-        try:
-            readings[report] = figure(read_figures(path), "setup_wns", path)
-        except Unreadable as error:
-            problems[report] = str(error)
-    try:
-        settings = read_settings(settings_path)
-        settings_problem = None
-    except Unreadable as error:
-        settings = None
-        settings_problem = str(error)
+    readings, problems = stage_readings(flow_dir, level, {name for _, before, after, _ in stages for name in (before, after)},
+                                        "setup_wns")
+    settings, settings_problem = level_settings(settings_path)
     try:
         readings["signoff"] = signoff_slack(signoff_path, os.path.join(flow_dir, level, LAST_DEF))
     except Unreadable as error:
@@ -200,25 +210,13 @@ def check_hold(level, flow_dir, settings_path, signoff_path):
     margin pads every end within it. The last repair's margin is 1 to 1.5 times its loss to sign-off, just under 0 where
     sign-off reads as much hold or more."""
     stages = HOLD_STAGES[level]
-    readings = {}
-    problems = {}
-    reports = {after for _, after, _ in stages} | set(HOLD_NEXT[level].values())
-    for report in reports:
-        path = os.path.join(flow_dir, level, report + ".figures.txt")
-        try:
-            readings[report] = figure(read_figures(path), "hold_wns", path)
-        except Unreadable as error:
-            problems[report] = str(error)
+    readings, problems = stage_readings(flow_dir, level, {after for _, after, _ in stages} | set(HOLD_NEXT[level].values()),
+                                        "hold_wns")
     try:
         readings["signoff"] = signoff_slack(signoff_path, os.path.join(flow_dir, level, LAST_DEF), SIGNOFF_HOLD_FIGURE)
     except Unreadable as error:
         problems["signoff"] = str(error)
-    try:
-        settings = read_settings(settings_path)
-        settings_problem = None
-    except Unreadable as error:
-        settings = None
-        settings_problem = str(error)
+    settings, settings_problem = level_settings(settings_path)
 
     def shown(report):
         return f"{readings[report]:+8.1f}" if report in readings else f"{'?':>8}"
