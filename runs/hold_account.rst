@@ -5,7 +5,7 @@ Release 1.3 gives SIGNOFF PASS at both levels, and hold buffers are the
 largest class of cells that the flow adds to it: 4,214 in each slice and
 7,841 in the top. This record accounts for them by cause on release 1.3's
 layouts, then gives the runs that acted on each cause, one at a time, and the
-same account of release 1.4's layouts. Runs L39 to L46 and top 59 to 72 are in
+same account of release 1.4's layouts. Runs L39 to L48 and top 59 to 74 are in
 the runs table. Slack and hold in the run tables below are the flow's own
 readings at its final stage (setup at SS, hold at FF, on its extraction);
 sign-off's readings of release 1.4 (layouts L48 and top 74) are in the
@@ -80,8 +80,8 @@ What the account of release 1.3 shows
 Runs
 ----
 
-Each run changes one thing against the row before it, on the same
-synthesized netlists. The slice runs start from release 1.3's flow (L38);
+Each run changes one thing against the row before it, or against the run
+that its row names, on the same synthesized netlists. The slice runs start from release 1.3's flow (L38);
 the top runs before top 63 take release 1.3's slice views (L38).
 
 .. list-table:: Slice runs
