@@ -81,8 +81,9 @@ Runs
 ----
 
 Each run changes one thing against the row before it, or against the run
-that its row names, on the same synthesized netlists. The slice runs start from release 1.3's flow (L38);
-the top runs before top 63 take release 1.3's slice views (L38).
+that its row names, on the same synthesized netlists. The slice runs start
+from release 1.3's flow (L38); the top runs before top 63 take release 1.3's
+slice views (L38).
 
 .. list-table:: Slice runs
    :header-rows: 1
