@@ -122,7 +122,8 @@ set level_repair_options {-skip_buffer_removal}
 # placement: from the spread of its loss to the tree's first global route over three builds of release 1.4's flow at a
 # margin of 70 ps (106.3 to 121.6 ps, runs top 66, 68 and 69), the least margin that holds each within 1 to 1.5 times;
 # at 122 the same three views gave losses of 53.1, 82.3 and 151.1 ps (runs top 70 to 72), since the repair ends at +34 to
-# +50 ps whatever its margin and the tree's first global route reads -18.8 to -105.4 ps (stage margins record)
+# +50 ps whatever its margin and the tree's first global route reads -18.8 to -105.4 ps (run record
+# "Stage margins of both levels")
 set level_place_setup_margin 122
 # the tree to come, as placement models it (physical plan of the top, section Clock gates): each gate's clock is advanced by
 # its planned branch, the gate's own 25 ps at SS and 30 ps for each tree level that its registers need in clusters of 24
@@ -154,7 +155,8 @@ set level_clock_layers M4-M5
 set level_clock_setup_margin 0
 # hold: just under 0 at the tree and the route stage, whose losses the next repair mends at the ends that miss; margins
 # of 15 and 10 ps padded every end within them, and the top held 7,841 hold buffers, of which the ends without them
-# needed a fraction (hold account of release 1.3, section Hold margins of the hold record)
+# needed a fraction (run record "Hold buffers and repeaters of both levels", section What the account of release 1.3
+# shows)
 set level_clock_hold_margin -0.1
 set level_clock_repair_rounds 3
 set level_slice_untreed_load 100

@@ -164,8 +164,9 @@ Scan shift through 4 and 20 chains, the four-state reset of both levels, flat
 timing with the views' comparison, the views' LEF and the equivalence of both
 final netlists passed in both runs. `make ci` on a fresh clone of f39fa11
 with an empty HOME passed its five steps in 11.9 minutes beside the
-comparison run. The commits after f39fa11 change documents, records and the
-margin check's code, with no change in behaviour.
+comparison run. The commits after f39fa11 change documents, records, the
+margin check's code and two comments of the top's settings, with no change in
+behaviour.
 
 The first recording run of release 1.4, on commit 601d04f, failed the
 slice's sign-off on hold in shift (the reset at -28.1 ps at FF and 233 ends
