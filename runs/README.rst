@@ -1727,6 +1727,13 @@ and where its time goes). The correlation of global-route and extracted slack
 of each level is in :doc:`slice_correlation` and :doc:`top_correlation`, and the
 stage losses in :doc:`stage_margins`.
 
+Releases
+--------
+
+The recording and comparison runs of releases 1.0 to 1.5, their figures
+against the release before, their changes and the items that each left open
+are in :doc:`releases`.
+
 Notes
 -----
 
