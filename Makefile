@@ -12,6 +12,7 @@ all: views
 -include flow/flow.mk
 -include flow/top.mk
 -include flow/records.mk
+-include flow/eco.mk
 -include checks/checks.mk
 -include checks/own.mk
 -include tools/checks.mk

@@ -1,0 +1,2 @@
+rtl.patch
+interface.patch
