@@ -5,7 +5,7 @@ EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBS = $(foreach vt,R L SL,$(foreach group,INVBUF_$(vt)VT_SS_nldm_220122 SIMPLE_$(vt)VT_SS_nldm_211120 AO_$(vt)VT_SS_nldm_211120 OA_$(vt)VT_SS_nldm_211120,$(EQUIV_LIB_DIR)/asap7sc7p5t_$(group).lib.gz) $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
 EQUIV_WALL_S ?= 600
 
-# placed netlist in equiv/, routed netlist in equiv_final/
+# placed netlist in equiv/, routed netlist in equiv_final/; an eco names its own RTL, netlist and synthesis stages
 $(BUILD)/flow/%/equiv/equiv.pass: EQUIV_STAGE = place
 $(BUILD)/flow/%/equiv_final/equiv.pass: EQUIV_STAGE = final
 
@@ -14,11 +14,11 @@ define equiv_check
 	@set -e; dir=$$(realpath -m $(@D)); rm -rf $$dir; mkdir -p $$dir/in; \
 	gatesyn ref --top $* $(foreach lib,$(EQUIV_LIBS) $(foreach macro,$(call level_macros,$*),$(EQUIV_LIB_DIR)/$(macro).lib),--lib $(lib)) \
 	  $(foreach parameter,$(SYNTH_PARAMETERS_$*),-G $(parameter)) $(foreach box,$(SYNTH_BLACKBOXES_$*),--blackbox $(box)) \
-	  --remove-port scan_out --findings $$dir/in/findings.txt -o $$dir/in/ref.v $(call level_rtl,$*) > $$dir/ref.log 2>&1 \
+	  --remove-port scan_out --findings $$dir/in/findings.txt -o $$dir/in/ref.v $(or $(EQUIV_RTL),$(call level_rtl,$*)) > $$dir/ref.log 2>&1 \
 	  || { tail -20 $$dir/ref.log; exit 1; }; \
 	perl -0pe 's/^(\s*)output (\[\d+:\d+\] )?scan_out;/$$1wire $$2scan_out;/m; s/\n\s*scan_out,//; s/,\n\s*scan_out\);/);/' \
-	  $(BUILD)/flow/$*/$(EQUIV_STAGE)/$(EQUIV_STAGE).v > $$dir/in/net.v; \
-	cp -r $(BUILD)/flow/$*/synth/stages $$dir/in/stages; \
+	  $(or $(EQUIV_NETLIST),$(BUILD)/flow/$*/$(EQUIV_STAGE)/$(EQUIV_STAGE).v) > $$dir/in/net.v; \
+	cp -r $(or $(EQUIV_STAGES),$(BUILD)/flow/$*/synth/stages) $$dir/in/stages; \
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
