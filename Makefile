@@ -1,6 +1,11 @@
 SHELL := /bin/bash
 BUILD ?= build
 
+# the functional ECO on the frozen top, built from a patched copy of the sources
+ECO ?= fault_count
+ECO_BUILD = $(BUILD)/eco/$(ECO)
+ECO_SOURCE = $(ECO_BUILD)/src
+
 .PHONY: all test ci model signoff views clean
 
 all: views
@@ -13,6 +18,7 @@ all: views
 -include flow/top.mk
 -include flow/records.mk
 -include flow/eco.mk
+-include tools/eco.mk
 -include checks/checks.mk
 -include checks/own.mk
 -include tools/checks.mk
@@ -21,12 +27,18 @@ ci:
 	bash .ci/steps.sh
 
 # every level from a clean checkout to GDS, the sign-off of each, the hand-off views, then the project's own checks
-# on the final netlists and views
+# on the final netlists and views; then the ECO on the signed-off top, its sign-off and its own checks, which run
+# even where the base's own checks fail, since they read only the base's final top
 signoff:
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
 	$(MAKE) views
-	$(MAKE) check-own CHECK_STAGE=final
+	status=0; \
+	$(MAKE) check-own CHECK_STAGE=final || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) equiv-eco || status=1; \
+	$(MAKE) check-own-eco || status=1; \
+	exit $$status
 
 model:
 	$(MAKE) -C model

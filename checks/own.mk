@@ -9,8 +9,13 @@ CHECKS_TIMEOUT_S ?= 1800
 CHECK_STAGE ?= place
 stage_netlist_synth = $(BUILD)/flow/$(1)/synth/netlist.v
 stage_netlist_place = $(BUILD)/flow/$(1)/place/place.v
-stage_netlist_final = $(BUILD)/signoff/$(1)/layout/final.v
+stage_netlist_final = $(BUILD)/signoff/$(call signoff_name,$(1))/layout/final.v
 stage_netlist = $(call stage_netlist_$(CHECK_STAGE),$(1))
+
+# the sign-off run whose final top the checks read: the top's own, or an eco's
+TOP_SIGNOFF ?= mmu_top
+TOP_LAYOUT ?= $(BUILD)/flow/mmu_top
+signoff_name = $(if $(filter mmu_top,$(1)),$(TOP_SIGNOFF),$(1))
 
 # cell and SRAM models
 KIT_CELL_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
@@ -124,7 +129,7 @@ FLAT_CLOCKS_place = ideal
 FLAT_CLOCKS_final = propagated
 flat_spef_synth = none
 flat_spef_place = $(FLAT_DIR)/$(1)_$(2).spef
-flat_spef_final = $(BUILD)/signoff/$(1)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
+flat_spef_final = $(BUILD)/signoff/$(call signoff_name,$(1))/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
 flat_spef = $(call flat_spef_$(CHECK_STAGE),$(1),$(2))
 flat_environment = FLAT_CORNER=$(1) FLAT_CLOCKS=$(FLAT_CLOCKS_$(CHECK_STAGE)) FLAT_REPORT=$(FLAT_DIR)/$(1).rpt \
   FLAT_TOP_NETLIST=$(call stage_netlist,mmu_top) FLAT_SLICE_NETLIST=$(call stage_netlist,mmu_slice) \
@@ -215,7 +220,7 @@ check-flat-bad:
 # such as the sign-off run's bench log
 TARGETS_BENCH_LOG ?= $(CHECKS_BENCH_LOG)
 targets_arguments = --limits signoff/mmu_top.limits.toml \
-  --reports $(BUILD)/signoff/mmu_slice/report.json $(BUILD)/signoff/mmu_top/report.json \
+  --reports $(BUILD)/signoff/mmu_slice/report.json $(BUILD)/signoff/$(TOP_SIGNOFF)/report.json \
   --slice-figures $(BUILD)/flow/mmu_slice/floorplan/floorplan.figures.txt \
   --top-figures $(BUILD)/flow/mmu_top/floorplan/floorplan.figures.txt \
   --top-def $(BUILD)/flow/mmu_top/floorplan/floorplan.def --slice-lef $(BUILD)/flow/mmu_slice/views/mmu_slice.lef \
@@ -311,8 +316,9 @@ check-views-lef:
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	@failed=0; \
 	for level in mmu_slice mmu_top; do \
-	  python3 checks/lef_pins.py --macro $$level --lef $(BUILD)/flow/$$level/views/$$level.lef \
-	    --def $(BUILD)/flow/$$level/final/final.def > $(VIEWS_CHECK_DIR)/$$level.txt; \
+	  dir=$(BUILD)/flow/$$level; if [ $$level = mmu_top ]; then dir=$(TOP_LAYOUT); fi; \
+	  python3 checks/lef_pins.py --macro $$level --lef $$dir/views/$$level.lef \
+	    --def $$dir/final/final.def > $(VIEWS_CHECK_DIR)/$$level.txt; \
 	  status=$$?; cat $(VIEWS_CHECK_DIR)/$$level.txt; \
 	  if [ $$status -ne 0 ] || ! grep -q "^LEF PINS PASS $$level" $(VIEWS_CHECK_DIR)/$$level.txt; then failed=1; fi; \
 	done; \

@@ -1,8 +1,5 @@
 # functional ECOs on the frozen top: the patched copy of the sources, its synthesis and the scripted stages on the
 # frozen routed database
-ECO ?= fault_count
-ECO_BUILD = $(BUILD)/eco/$(ECO)
-ECO_SOURCE = $(ECO_BUILD)/src
 ECO_PATCHES = $(addprefix eco/$(ECO)/,$(shell cat eco/$(ECO)/series 2>/dev/null))
 
 .PHONY: eco-source
@@ -18,3 +15,136 @@ $(ECO_SOURCE)/applied: $(ECO_SOURCE)/inputs.stamp
 	touch $@
 
 eco-source: $(ECO_SOURCE)/applied
+
+# the patched top's RTL: the frozen top's file list, read from the copy
+ECO_RTL = $(addprefix $(ECO_SOURCE)/,$(call level_rtl,mmu_top))
+
+.PRECIOUS: $(ECO_BUILD)/synth/inputs.stamp $(ECO_BUILD)/synth/netlist.v
+$(ECO_BUILD)/synth/inputs.stamp: STAMP_EXTRA = $(SYNTH_PARAMETERS_mmu_top) $(SYNTH_BLACKBOXES_mmu_top)
+$(ECO_BUILD)/synth/inputs.stamp: $(ECO_SOURCE)/applied $(ECO_RTL) constraints/mmu_top.func.sdc tools/synth.tcl tools/eco.mk FORCE
+	$(update_stamp)
+
+# the frozen top: its routed database is the start, and its synthesis names the registers that exist
+ECO_START = $(TOP_BUILD)/final/final.odb
+ECO_START_SPEF = $(TOP_BUILD)/final/final.spef
+ECO_START_NETLIST = $(TOP_BUILD)/synth/netlist.v
+ECO_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(call level_macros,mmu_top),$(PLATFORM_DIR)/lef/$(macro).lef) $(SLICE_VIEWS)/mmu_slice.lef
+# existing registers whose next state the patch changes, from the plan; the rest of the patch's registers are new
+ECO_CHANGED_fault_count = u_control.ctl_axi_rdata*
+
+$(ECO_BUILD)/cones/patch_data.tcl: $(ECO_BUILD)/synth/netlist.v $(ECO_START_NETLIST) flow/eco/cone_patch.py
+	@mkdir -p $(@D)
+	python3 flow/eco/cone_patch.py --new $< --old $(ECO_START_NETLIST) --lef $(ECO_LEFS) \
+	  --changed $(ECO_CHANGED_$(ECO)) --tcl $@ --summary $(@D)/summary.txt
+
+ECO_COMMON = flow/mmu_top/setup.tcl flow/lib/setup.tcl $(PNR_HOOKS) flow/lib/report.tcl flow/lib/scan.tcl flow/eco/common.tcl \
+  constraints/mmu_top.func.sdc $(SLICE_VIEW_FILES)
+
+define eco_stage
+	@mkdir -p $(@D)
+	cd $(CURDIR) && FLOW_LEVEL=mmu_top FLOW_STAGE=$(1) FLOW_BUILD=$(ECO_BUILD) FLOW_LISTS=$(FLOW_LISTS) FLOW_THREADS=$(ECO_THREADS) \
+	  ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) ECO_PATCH_DATA=$(ECO_BUILD)/cones/patch_data.tcl \
+	  $(PNR_RUN) flow/eco/$(1).tcl > $(@D)/$(1).log 2>&1 || { tail -40 $(@D)/$(1).log; exit 1; }
+	@grep -h "^flow:" $(@D)/$(1).log || true
+	@! grep -h -E "STA-036[0-9]|STA-0471" $(@D)/$(1).log || { echo "a constraint matches nothing"; rm -f $@; exit 1; }
+endef
+
+ECO_THREADS ?= 8
+.PRECIOUS: $(ECO_BUILD)/patch/inputs.stamp $(ECO_BUILD)/route/inputs.stamp $(ECO_BUILD)/final/inputs.stamp
+
+# the patch on the frozen database: cones in, old cones swept, new cells placed with every start cell locked, scan
+$(ECO_BUILD)/patch/inputs.stamp: $(ECO_START) $(ECO_START_SPEF) $(ECO_BUILD)/cones/patch_data.tcl flow/eco/patch.tcl $(ECO_COMMON) FORCE
+	$(update_stamp)
+$(ECO_BUILD)/patch/patch.odb: $(ECO_BUILD)/patch/inputs.stamp
+	$(call eco_stage,patch)
+
+eco-patch: $(ECO_BUILD)/patch/patch.odb
+.PHONY: eco-patch
+
+# detailed route of the patch, and repair on extracted wires
+$(ECO_BUILD)/route/inputs.stamp: $(ECO_BUILD)/patch/patch.odb flow/eco/route.tcl $(ECO_COMMON) FORCE
+	$(update_stamp)
+$(ECO_BUILD)/route/route.odb: $(ECO_BUILD)/route/inputs.stamp
+	$(call eco_stage,route)
+
+# antennas, fill, supplies, the final database, DEF, netlist and extraction
+$(ECO_BUILD)/final/inputs.stamp: $(ECO_BUILD)/route/route.odb flow/eco/final.tcl flow/lib/clock_gates.tcl flow/mmu_top/clock_report.tcl \
+  flow/lib/rc_fit.tcl $(ECO_COMMON) FORCE
+	$(update_stamp)
+$(ECO_BUILD)/final/final.odb $(ECO_BUILD)/final/final.def $(ECO_BUILD)/final/final.v &: $(ECO_BUILD)/final/inputs.stamp
+	$(call eco_stage,final)
+
+# the GDS, streamed as the top's, with the slice's GDS
+$(ECO_BUILD)/final/final.gds: $(ECO_BUILD)/final/final.def flow/mmu_top/gds.py $(TOP_BUILD)/final/slice_gds.stamp
+	klayout -zz -r flow/mmu_top/gds.py -rd platform=$(PLATFORM_DIR) -rd design=$< -rd lefs="$(TOP_CELL_LEFS)" \
+	  -rd cells="$(TOP_CELL_GDS)" -rd blocks="mmu_slice=$(SLICE_GDS)" -rd abstract= -rd out=$@ \
+	  > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; rm -f $@; exit 1; }
+	@grep -h "^gds:" $(@D)/gds.log
+
+.PRECIOUS: $(ECO_BUILD)/route/route.odb $(ECO_BUILD)/final/final.odb
+.PHONY: eco-route eco-final eco-gds eco
+eco-route: $(ECO_BUILD)/route/route.odb
+eco-final: $(ECO_BUILD)/final/final.odb
+eco-gds: $(ECO_BUILD)/final/final.gds
+eco: eco-gds
+
+# the layout with the eco's added cells marked, whole and around the change
+$(ECO_BUILD)/final/eco.png $(ECO_BUILD)/final/eco_region.png &: $(ECO_BUILD)/final/final.def flow/eco/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_LEFS="$(TOP_LEFS)" PICTURE_MARK=$(ECO_BUILD)/final/added_cells.txt \
+	  PICTURE_PNG=$(ECO_BUILD)/final/eco.png PICTURE_ZOOM_PNG=$(ECO_BUILD)/final/eco_region.png \
+	  openroad -no_splash -exit flow/eco/picture.tcl > $(ECO_BUILD)/final/picture.log 2>&1 || { tail -20 $(ECO_BUILD)/final/picture.log; exit 1; }
+	@grep -h "^picture:" $(ECO_BUILD)/final/picture.log
+eco-picture: $(ECO_BUILD)/final/eco.png
+.PHONY: eco-picture
+
+# the except list of the eco's [frozen] table, from its own lists of added and removed cells
+eco-frozen-list: $(ECO_BUILD)/final/final.odb
+	python3 flow/eco/frozen_except.py --added $(ECO_BUILD)/final/added_cells.txt --removed $(ECO_BUILD)/final/removed_cells.txt \
+	  --patch-data $(ECO_BUILD)/cones/patch_data.tcl --changed "$(ECO_CHANGED_$(ECO))" --toml signoff/mmu_top_$(ECO).toml
+.PHONY: eco-frozen-list
+
+# hand-off views of the eco's top, made as the levels' own are (flow/flow.mk), from its final database
+ECO_VIEW_ENVIRONMENT = cd $(CURDIR) && FLOW_LEVEL=mmu_top FLOW_STAGE=views FLOW_BUILD=$(ECO_BUILD) FLOW_LISTS=$(FLOW_LISTS) \
+  FLOW_THREADS=$(FLOW_THREADS)
+.PRECIOUS: $(ECO_BUILD)/views/inputs.stamp
+$(ECO_BUILD)/views/inputs.stamp: $(ECO_BUILD)/final/final.odb flow/lib/views.tcl flow/lib/extract.tcl $(ECO_COMMON) \
+  constraints/mmu_top.shift.sdc FORCE
+	$(update_stamp)
+$(ECO_BUILD)/views/views.done: $(ECO_BUILD)/views/inputs.stamp
+	rm -f $@
+	grep -v "^set_driving_cell" constraints/mmu_top.func.sdc > $(@D)/mmu_top.views.sdc
+	cp $(ECO_BUILD)/final/final.v $(@D)/mmu_top.v
+	EXTRACT_DEF=$(ECO_BUILD)/final/final.def EXTRACT_SPEF=$(@D)/mmu_top.spef \
+	  EXTRACT_LEFS="$(foreach macro,$(call level_macros,mmu_top),$(PLATFORM_DIR)/lef/$(macro).lef) $(VIEW_BLOCK_LEFS_mmu_top)" \
+	  openroad -no_init -threads $(FLOW_THREADS) -exit flow/lib/extract.tcl > $(@D)/extract.log 2>&1 \
+	  || { tail -20 $(@D)/extract.log; exit 1; }
+	for corner in $(VIEW_CORNERS); do cp $(@D)/mmu_top.spef $(@D)/mmu_top_$$corner.spef; done
+	rm $(@D)/mmu_top.spef
+	for corner in $(VIEW_CORNERS); do \
+	  $(ECO_VIEW_ENVIRONMENT) FLOW_CORNERS=$$corner FLOW_VIEW_SDC=$(@D)/mmu_top.views.sdc $(PNR_RUN) flow/lib/views.tcl \
+	    > $(@D)/views_$$corner.log 2>&1 || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+	for mode in $(VIEW_MODES); do \
+	  $(ECO_VIEW_ENVIRONMENT) FLOW_CORNERS=slow FLOW_VIEW_SDC=constraints/mmu_top.$$mode.sdc FLOW_VIEW_MODE=$$mode $(PNR_RUN) \
+	    flow/lib/views.tcl > $(@D)/sdc_$$mode.log 2>&1 || { tail -20 $(@D)/sdc_$$mode.log; exit 1; }; \
+	done
+	touch $@
+
+.PHONY: eco-views signoff-eco check-own-eco
+eco-views: $(ECO_BUILD)/views/views.done $(ECO_BUILD)/final/final.gds
+
+# the eco's whole sign-off, one run at a time on the machine like the levels' own; the base levels' runs come first
+signoff-eco: $(ECO_SOURCE)/applied $(ECO_BUILD)/synth/netlist.v $(ECO_BUILD)/final/final.gds eco-views
+	@mkdir -p $(BUILD)/signoff
+	flock $(SIGNOFF_LOCK) signoff run signoff/mmu_top_$(ECO).toml --out $(BUILD)/signoff/mmu_top-$(ECO) $(SIGNOFF_ARGS)
+
+# the project's own checks of the eco's top, on its sign-off run's netlist and parasitics, with the patched bench's
+# workload figures; the slices and the stage margins are the base's and are checked there
+ECO_OWN_CHECKS := check-scan-top check-reset-top check-flat check-targets check-views-lef
+check-own-eco:
+	$(MAKE) --no-print-directory check-own-eco-run CHECK_STAGE=final TOP_SIGNOFF=mmu_top-$(ECO) CHECKS_BUILD=$(BUILD)/checks/$(ECO) \
+	  TOP_LAYOUT=$(ECO_BUILD) TARGETS_BENCH_LOG=$(ECO_BENCH_WORKLOAD_LOG)
+.PHONY: check-own-eco-run
+check-own-eco-run:
+	$(call run_all,$(ECO_OWN_CHECKS))

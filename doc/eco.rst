@@ -1,0 +1,262 @@
+Functional ECO: the FAULT_COUNT register
+========================================
+
+Release 1.6 adds one register to the signed-off top of release 1.5 as an
+engineering change order on its routed database. Software needs the number of
+faulted requests, since ``FAULT_INFO`` keeps only the first fault after a
+clear. The new read-only register ``FAULT_COUNT`` at control offset 0x03C
+counts the requests that fault in all four slices.
+
+The frozen design is release 1.5: the RTL of commit 0ebf1c3, the slice of
+layout L48 and the top of run top 76. Its RTL, scripts and make rules stay as
+they are, so ``make signoff`` still rebuilds its routed top. The change is a
+series of patches in ``eco/fault_count`` that ``make eco-source`` applies to a
+copy of ``rtl/``, ``doc/`` and ``tb/`` under ``build/eco/fault_count/src``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Patch
+     - Content
+   * - ``rtl.patch``
+     - The register in ``mmu_top_status``, ``mmu_top_control`` and
+       ``mmu_top``.
+   * - ``interface.patch``
+     - The register row and the rules below, in the interface specification.
+   * - ``bench.patch``
+     - The testbench's ``fault_count`` test.
+
+``make eco`` synthesizes the patched copy and runs the scripted stages on the
+frozen routed top, and ``signoff/mmu_top_fault_count.toml`` (named
+``mmu_top-fault_count``) signs the result off.
+
+Specification change
+--------------------
+
+The register row added to the control register map:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 12 8 52
+
+   * - Offset
+     - Name
+     - Access
+     - Domain
+     - Fields
+   * - 0x03C
+     - ``FAULT_COUNT``
+     - RO, W clears
+     - core
+     - Requests answered with a fault, all slices. Each slice's
+       ``stat_fault_valid`` pulse counts once, so up to 4 count in one cycle.
+       Saturates at 0xFFFFFFFF.
+
+The counter is the design's ``mmu_top_error_counter``, which ``WAY_ERRORS``
+and the two table error counters use, and its clear travels as they do: a
+write sets a request bit in the control domain, the core acknowledges it on
+its next ``clk`` edge, and the request falls when the acknowledge is seen.
+Where requests meet, the outcome is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests that meet
+     - Outcome
+   * - Faults in several slices in one cycle
+     - Each counts, so the count rises by up to 4 at one edge.
+   * - A clear and faults at the edge where it acts
+     - The faults win. A clear removes the faults sampled before the edge at
+       which its write's ``ctl_axi_bvalid`` rises, and the count after it is
+       the number of faults sampled at that edge.
+   * - A count at 0xFFFFFFFF and more faults
+     - It stays at 0xFFFFFFFF until a clear or a core reset.
+   * - A control reset while a clear is pending
+     - The clear acts at the first ``clk`` edge after ``ctl_axi_bvalid``
+       rises, before any control reset can act, so the reset neither cancels
+       nor repeats it. The count goes on through the reset.
+   * - A core reset in mid-traffic
+     - The count reads 0 after the reset, as the other counters do.
+   * - A read and faults
+     - A read returns the faults sampled up to two ``clk`` edges before the
+       edge at which its ``ctl_axi_rvalid`` rises.
+
+RTL change
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Module
+     - Change
+   * - ``mmu_top_status``
+     - A registered count of the four ``stat_fault_valid`` pulses (3 bits),
+       a fifth ``mmu_top_error_counter`` (``u_fault_count``) on it, and a
+       fifth clear request and acknowledge.
+   * - ``mmu_top_control``
+     - The address 0x03C: its clear request (``clear_request[4]``) and its
+       entry in the read multiplexer.
+   * - ``mmu_top``
+     - The wider clear handshake and the count between the two blocks.
+
+No port, slice, timing budget or other register changes.
+
+Size of the patch
+~~~~~~~~~~~~~~~~~
+
+Synthesis of the patched copy with the top's own script gives 11,703 cells,
+4,184 of them registers, against 11,510 and 4,147 for the frozen RTL. The
+patch is taken as the fan-in cones of the registers that it adds or changes,
+read from that netlist (``flow/eco/cone_patch.py``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Part
+     - Cells
+   * - New registers: the count (32), the event count (3), ``clear_request[4]``
+       and ``clear_acknowledge[4]``
+     - 37
+   * - New clock gate (``u_status.u_fault_count.u_gate.u_icg``)
+     - 1
+   * - Leaf buffers of the new gate, as on the start's gates
+     - 3
+   * - Combinational cells of the cones
+     - 583
+   * - Planned cells added
+     - 624
+   * - Cells of the old cones of ``u_control.ctl_axi_rdata[31:0]`` (most
+       that can be removed)
+     - 454
+
+The 32 registers of ``ctl_axi_rdata`` keep their names and places. Their
+next state changes, since the read multiplexer gains an entry, so their cones
+are replaced by the patched netlist's and the old cones' cells that read
+nothing after that are removed. The cones read 349 start nets and two clock
+nets of the start's tree.
+
+Where the cells go
+~~~~~~~~~~~~~~~~~~
+
+The counter's fan-in is the four slices' ``stat_fault_valid`` pins, on the
+slices' east edge, and the status block's clear logic, and its fan-out is the
+control block's read multiplexer. Both blocks sit north of the SRAM row,
+between the slice column and the directory SRAM, with the other counters and
+the control port's registers. Each new cell starts at the mean place of the
+cells that it connects to, nets of more than 16 pins aside, and is then
+legalized with every start cell locked. On release 1.6's build the added cells
+fill the region from x = 197 to 244 um north of the SRAM row (the figure
+below, ``make eco-picture``), and a few buffers sit beside the start drivers
+that they isolate.
+
+New cells read a start signal on the branch of its buffer tree nearest them.
+Where a start driver had less than 100 ps of setup slack, its new loads go
+behind one new buffer placed beside it, since a long new wire on the core
+reset synchronizer's output cost its path to ``m3_axi_rready`` 57 ps in a
+first try.
+
+Clocking
+~~~~~~~~
+
+The new clock gate is connected to the leaf net of the start's tree that
+clocks the gate most like it by name (``u_status.u_fault_gate``). It takes
+that gate's master (ICGx4) and, like it, drives its 32 flip-flops through
+three BUFx6f leaf buffers, one for each third of the flip-flops by place.
+Without them the gate's own net read a slew of 253 ps at the flip-flops.
+The event count and ``clear_acknowledge[4]`` take the leaf net of a register
+of the same clock in ``u_status``, and ``clear_request[4]`` the ``ctl_clk``
+leaf of ``clear_request[3]``.
+
+Scan
+~~~~
+
+The 37 new flip-flops are scan flip-flops of the same size and threshold
+voltage, as the flow's swap makes them. Each joins the top's chain whose
+flip-flop is nearest it, and each chain takes its new flip-flops after the
+flip-flop nearest their middle, in nearest-neighbour order. On release 1.6's
+build chain 16 takes 29 and chain 17 takes 8:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20
+
+   * - Chain
+     - Release 1.5
+     - Release 1.6
+   * - 16
+     - 1,036
+     - 1,065
+   * - 17
+     - 1,036
+     - 1,044
+   * - 18, 19
+     - 1,036
+     - 1,036
+
+The scan shift test runs every chain at its length on the final netlist.
+
+Repairs
+~~~~~~~
+
+Start cells and the start nets that the patch leaves alone are marked
+``dont_touch`` for every repair, so that the repairs size and buffer only the
+patch. The repairs run on the patch's global routes, with the start's own
+extraction on every other net, and again on extracted wires after the
+detailed route. Their hold margin is 5 ps. Sign-off read one new path (from
+``clear_acknowledge[4]`` to ``clear_request[4]``) 7.1 ps below the flow's
+timer at the level's own margin of -0.1 ps.
+
+Frozen items
+------------
+
+The ECO's configuration compares the final top with the start, release 1.5's
+final DEF. The keep list and its exceptions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Kept
+     - Exceptions and reason
+   * - ``ports``, ``pins``, ``pin_order``, ``outline``
+     - None. No port changes.
+   * - ``placement``
+     - The old cones' cells that read nothing after the patch, which are
+       removed (293 on release 1.6's build). No start cell moves.
+   * - ``clock_tree``
+     - The 37 new flip-flops and the new clock gate, new sinks of the
+       start's leaf nets, and the gate's three leaf buffers.
+
+The exceptions are generated from the ECO's own lists of added and removed
+cells (``make eco-frozen-list``). The frozen logic, base layers and netlist
+are not kept, since the patch changes them.
+
+Targets of the ECO
+~~~~~~~~~~~~~~~~~~
+
+Set from the counts above before the first sign-off run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Figure
+     - Goal
+     - Basis
+   * - ``cells_added``
+     - at most 936
+     - 1.5 times the 624 planned cells, for the repairs' buffers
+   * - ``cells_removed``
+     - at most 454
+     - the old cones' cells
+   * - ``cells_moved``
+     - 0
+     - every start cell is locked
+   * - ``nets_rerouted``
+     - at most 3,000
+     - about three times the 1,007 nets whose pins change, since the
+       detailed router also reroutes neighbours of the changed nets
