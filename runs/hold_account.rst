@@ -9,7 +9,7 @@ same account of release 1.4's layouts. Runs L39 to L48 and top 59 to 74 are in
 the runs table. Slack and hold in the run tables below are the flow's own
 readings at its final stage (setup at SS, hold at FF, on its extraction);
 sign-off's readings of release 1.4 (layouts L48 and top 74) are in the
-README's section Release 1.4 and in ``runs/signoff.csv``.
+run record "Releases 1.0 to 1.5", section Release 1.4 and in ``runs/signoff.csv``.
 
 How the account is made
 -----------------------

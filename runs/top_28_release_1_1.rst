@@ -201,7 +201,7 @@ layout (runs top 29 to 31), none of which passed:
 All three were taken out again. In release 1.0 the same enable read +65.7 ps
 at sign-off, with an ICGx8DC gate, after a route repair that worked against
 the pessimistic estimate of the tree. A closing run on a fresh clone of the
-closing commit is in the README's section Release 1.1.
+closing commit is in the run record "Releases 1.0 to 1.5", section Release 1.1.
 
 The views and the project's own checks do not run in ``make signoff`` once
 the top's sign-off fails. They were run alone on the fresh clone of 401bef9

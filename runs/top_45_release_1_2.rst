@@ -818,4 +818,4 @@ the two references arrive within 0.2 ps of each other and of the mean. The
 The top's hold margin at FF is thinner (+3.5 ps), and the drop on VSS lies
 0.01 points under the top's 2.0% share. The comparison run
 (``SIGNOFF_ARGS=--release``) on a fresh clone of the recording commit is in
-the README's section Release 1.2.
+the run record "Releases 1.0 to 1.5", section Release 1.2.
