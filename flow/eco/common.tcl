@@ -1,6 +1,7 @@
 # hold margin of the eco's repairs (ps): only the patch's nets can take hold cells, and sign-off read the path from
-# u_status.clear_acknowledge[4] to u_control.clear_request[4] 7.1 ps below this flow's timer (-3.9 against +3.2 ps)
-set eco_hold_margin 5
+# u_status.clear_acknowledge[4] to u_control.clear_request[4] 7.1 ps below this flow's timer (-3.9 against +3.2 ps,
+# sign-off run eco_try1), so the margin is about 1.1 times that
+set eco_hold_margin 8
 
 proc write_list {path items} {
     file mkdir [file dirname $path]
@@ -244,35 +245,56 @@ proc nearest_pin_net {inst pin names} {
     return $best
 }
 
-# new scan flip-flops join the chain whose flip-flop is nearest; each chain takes its new ones after the flip-flop nearest
-# their middle whose link to the next is a plain net, in nearest-neighbour order; returns the nets whose pins changed
+# new scan flip-flops join the chain whose flip-flop is nearest, as long as that chain stays within one flip-flop of the
+# longest balanced length; each chain takes its new ones after the flip-flop nearest their middle whose link to the next
+# is a plain net, in nearest-neighbour order; returns the nets whose pins changed
 proc stitch_into_nearest_chain {flops first count} {
     if {![llength $flops]} {
         return {}
     }
     set chain_of {}
     set chains {}
+    set total [llength $flops]
     for {set chain $first} {$chain < $first + $count} {incr chain} {
         set members [scan_chain_flops $chain]
         dict set chains $chain $members
+        incr total [llength $members]
         foreach inst $members {
             dict set chain_of $inst $chain
         }
     }
-    set groups {}
+    set longest [expr {int(ceil(double($total) / $count))}]
+    set room {}
+    dict for {chain members} $chains {
+        dict set room $chain [expr {max(0, $longest - [llength $members])}]
+    }
+    # the flip-flops nearest a chain choose first
+    set choices {}
     foreach flop $flops {
         lassign [inst_center $flop] x y
-        set nearest ""
-        set nearest_distance ""
+        set best {}
         dict for {inst chain} $chain_of {
             lassign [inst_center $inst] ox oy
             set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-            if {$nearest eq "" || $distance < $nearest_distance} {
-                set nearest $chain
-                set nearest_distance $distance
+            if {![dict exists $best $chain] || $distance < [dict get $best $chain]} {
+                dict set best $chain $distance
             }
         }
-        dict lappend groups $nearest $flop
+        set ranked [lsort -real -index 1 [lmap chain [dict keys $best] { list $chain [dict get $best $chain] }]]
+        lappend choices [list $flop $ranked [lindex $ranked 0 1]]
+    }
+    set choices [lsort -real -index 2 $choices]
+    set groups {}
+    foreach choice $choices {
+        lassign $choice flop ranked nearest
+        foreach pair $ranked {
+            set chain [lindex $pair 0]
+            if {[dict get $room $chain] > 0} {
+                dict incr room $chain -1
+                dict lappend groups $chain $flop
+                break
+            }
+        }
     }
     set touched {}
     dict for {chain group} $groups {
@@ -334,17 +356,14 @@ proc stitch_into_nearest_chain {flops first count} {
     return $touched
 }
 
-# start cells, and start nets that the patch did not change, kept from every repair
-proc freeze_start {cells nets changed} {
+# start cells and start nets kept from every repair, so that the repairs size and buffer the patch's own nets alone;
+# a start net that the patch gave new loads keeps its driver too, and a critical one has its new loads isolated
+proc freeze_start {cells nets} {
     set block [ord::get_db_block]
-    set changed_names {}
-    foreach name $changed {
-        dict set changed_names $name 1
-    }
     set frozen_cells [lmap name $cells { expr {[$block findInst $name] ne "NULL" ? $name : [continue]} }]
     set frozen_nets [lmap name $nets {
         set net [$block findNet $name]
-        expr {![dict exists $changed_names $name] && $net ne "NULL" && ![$net isSpecial] ? $name : [continue]}
+        expr {$net ne "NULL" && ![$net isSpecial] ? $name : [continue]}
     }]
     set_dont_touch [get_cells $frozen_cells]
     set_dont_touch [get_nets $frozen_nets]
@@ -473,8 +492,8 @@ proc estimate_changed_nets {start_spef start_nets changed} {
     flow_note "eco: [dict size $names] nets on the estimate of their global routes, the rest on the start's extraction"
 }
 
-# a new cell reads a start signal on the branch of its buffer tree nearest it, not at the root: on the top, loads on the
-# core reset synchronizer's own net slowed its path to m3_axi_rready by 28 ps; returns the nets whose pins changed
+# a new cell reads a start signal on the branch of its buffer tree nearest it, not at the root; returns the nets whose
+# pins changed
 proc attach_to_nearest_branch {nets new_names} {
     set new {}
     foreach name $new_names {
@@ -574,4 +593,42 @@ proc isolate_new_loads {net new_names master name} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     return $buffer
+}
+
+# clock arrival at every clock pin of a register or gate: latest at the slow corner and earliest at the fast one
+proc write_clock_arrivals {path} {
+    set file [open $path w]
+    foreach pin [get_pins -hierarchical */CLK] {
+        puts $file [format "%s %.2f %.2f" [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    }
+    close $file
+}
+
+# earliest hold slack at the fast corner over the data pins of registers and gates whose net the patch made
+proc patch_hold_slack {start_nets} {
+    set start {}
+    foreach name $start_nets {
+        dict set start $name 1
+    }
+    set worst ""
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![sequential_master [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            set pin [[$iterm getMTerm] getName]
+            if {![$iterm isInputSignal] || $pin eq "CLK" || $net eq "NULL" || [dict exists $start [$net getName]]} {
+                continue
+            }
+            set slack [get_property [get_pins [$inst getName]/$pin] slack_min]
+            if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+                set worst $slack
+            }
+        }
+    }
+    if {$worst eq ""} {
+        error "eco: no data pin of a register reads a net of the patch"
+    }
+    return $worst
 }

@@ -27,6 +27,31 @@ report_clock_gates $build_dir/final/clock_gates.txt
 report_stage final
 write_endpoint_slacks $build_dir/final/extracted_slack.txt
 
+# clock arrival at the start's registers against the start's own: the new sinks on the start's leaves move it
+write_clock_arrivals $build_dir/final/clock_arrivals.txt
+set before {}
+foreach line [read_list $build_dir/patch/start_clock_arrivals.txt] {
+    dict set before [lindex $line 0] [lrange $line 1 2]
+}
+set shifts {}
+foreach line [read_list $build_dir/final/clock_arrivals.txt] {
+    lassign $line pin late early
+    if {[dict exists $before $pin]} {
+        lassign [dict get $before $pin] start_late start_early
+        lappend shifts [list $pin [expr {$late - $start_late}] [expr {$early - $start_early}]]
+    }
+}
+set moved [lmap shift $shifts { expr {abs([lindex $shift 1]) > 1.0 || abs([lindex $shift 2]) > 1.0 ? $shift : [continue]} }]
+set largest {none 0 0}
+foreach shift $shifts {
+    if {max(abs([lindex $shift 1]), abs([lindex $shift 2])) > max(abs([lindex $largest 1]), abs([lindex $largest 2]))} {
+        set largest $shift
+    }
+}
+write_list $build_dir/final/clock_shifts.txt [lmap shift $moved { format "%s %.2f %.2f" {*}$shift }]
+flow_note [format "eco: clock arrival of %d start pins moved by more than 1 ps; the largest move is %.2f ps at SS and %.2f ps at FF, at %s" \
+    [llength $moved] [lindex $largest 1] [lindex $largest 2] [lindex $largest 0]]
+
 # the patch's cells against the start's, fill aside
 set start {}
 foreach name [read_list $build_dir/patch/start_cells.txt] {

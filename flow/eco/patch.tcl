@@ -14,6 +14,7 @@ foreach corner [dict keys $corners] {
 }
 read_constraints_on_wires
 report_stage start
+write_clock_arrivals $build_dir/patch/start_clock_arrivals.txt
 
 # the start's cells, which no later step may move
 remove_fillers
@@ -25,8 +26,9 @@ flow_note "eco: [llength $start_cells] cells in the start without fill"
 
 global_route -start_incremental
 
-# existing nets at the cones' leaves: register and macro outputs, clock leaves of registers on the same clock, and
-# ports, taken behind their input buffer so that the port keeps a single load
+# existing nets at the cones' leaves: register and macro outputs, a clock leaf of a register of the same kind on the same
+# clock (replaced by the nearest one's once the cells are placed), and ports, taken behind their input buffer so that the
+# port keeps a single load
 set nets {}
 foreach leaf $patch_leaves {
     lassign $leaf key kind reference pin
@@ -76,7 +78,7 @@ foreach cell $patch_cells {
     if {[$block findInst $name] ne "NULL"} {
         error "eco: a cell named $name is already in the start"
     }
-    lappend added [odb::dbInst_create $block [$db findMaster $master] $name]
+    lappend added [odb::dbInst_create $block [$db findMaster $master] [string map {\[ \\[ \] \\]} $name]]
 }
 
 # the patched netlist's connections
@@ -137,6 +139,22 @@ detailed_placement
 check_placement -verbose
 lock_cells $start_cells PLACED
 
+# each new register and clock gate on the clock leaf of the nearest start register or gate of its kind on its clock, so
+# that every leaf takes a pin or two and a short wire: on one leaf shared by all of them, clock arrival moved by 10 ps at
+# 173 start registers (review finding E-3)
+foreach {key candidates} $patch_clock_candidates {
+    set connection [lsearch -inline -exact -index 2 $patch_pins $key]
+    set inst [$block findInst [lindex $connection 0]]
+    set iterm [$inst findITerm CLK]
+    set net [nearest_pin_net $inst CLK $candidates]
+    if {$net ne [$iterm getNet]} {
+        lappend touched [[$iterm getNet] getName]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lappend touched [$net getName]
+}
+
 # start signals read on their nearest branch
 set leaf_nets [lmap key [dict keys $nets] { expr {[lsearch -exact -index 0 $patch_leaves $key] >= 0 ? [dict get $nets $key] : [continue]} }]
 lappend touched {*}[attach_to_nearest_branch $leaf_nets [lmap inst $added { $inst getName }]]
@@ -184,7 +202,7 @@ estimate_changed_nets $::env(ECO_START_SPEF) $start_nets $rerouted
 report_stage patch
 
 # repair on the global routes of the patch alone: start cells and the nets that the patch left alone are not touched
-freeze_start $start_cells $start_nets $rerouted
+freeze_start $start_cells $start_nets
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $level_eco_setup_margin {*}$level_repair_options

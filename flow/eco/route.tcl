@@ -5,7 +5,6 @@ source flow/eco/common.tcl
 read_tree_stage $build_dir/patch/patch.odb
 set start_cells [read_list $build_dir/patch/start_cells.txt]
 set start_nets [read_list $build_dir/patch/start_nets.txt]
-set changed [read_list $build_dir/patch/touched_nets.txt]
 
 # the nets of the patch and its repair, routed on their global routes
 detailed_route -bottom_routing_layer $level_min_layer -top_routing_layer $level_max_layer \
@@ -23,7 +22,7 @@ proc repair_slew_with_scan_free {} {
 
 # repair on extracted wires, where the extraction finds setup, hold or slew misses; start cells and the start's own nets
 # stay as they are
-freeze_start $start_cells $start_nets $changed
+freeze_start $start_cells $start_nets
 for {set round 1} {$round <= 2} {incr round} {
     unset_case_analysis [get_ports {scan_en test_mode}]
     with_output_to_variable report {report_check_types -max_slew -violators}
@@ -31,7 +30,9 @@ for {set round 1} {$round <= 2} {incr round} {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     set setup [worst_slack -max -scene slow]
     set hold [worst_slack -min -scene fast]
-    if {$over == 0 && $setup >= 0 && $hold >= 0} {
+    set patch_hold [patch_hold_slack $start_nets]
+    flow_note [format "eco: hold WNS %.1f ps at the patch's own ends, against a margin of %.1f ps" $patch_hold $eco_hold_margin]
+    if {$over == 0 && $setup >= 0 && $hold >= 0 && $patch_hold >= $eco_hold_margin} {
         break
     }
     flow_note [format "eco: round %d for %d pins over the slew limit, setup WNS %.1f ps and hold WNS %.1f ps on extracted wires" $round $over $setup $hold]
@@ -52,5 +53,6 @@ for {set round 1} {$round <= 2} {incr round} {
     extract_wires $build_dir/route/route.spef
 }
 report_stage repair
+flow_note [format "eco: hold WNS %.1f ps at the patch's own ends after the repairs" [patch_hold_slack $start_nets]]
 thaw_start
 write_db $build_dir/route/route.odb
