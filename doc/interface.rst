@@ -161,13 +161,17 @@ unchanged. R and B pass back with ID, data, response and ``rlast`` unchanged.
      - Level, high while any enabled interrupt status bit is set. Driven from
        a ``ctl_clk`` register.
 
-The control port takes one write and one read at a time. A write is taken
-when both its address and its data have arrived, in either order, and no B
-is waiting, so two writes are at least two ``ctl_clk`` cycles apart.
-``ctl_irq`` follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` one ``ctl_clk`` cycle
-later. A read and a write made in the same ``ctl_clk`` cycle meet in a fixed
-order: the read returns the register as it was before the write. Otherwise
-the order of a read and a write is the order of their handshakes.
+The control port takes one write and one read at a time. A write is made
+at the ``ctl_clk`` edge after both its address and its data have been taken,
+in either order, and no B is waiting, and its B rises at that edge, so two
+writes are made at least two ``ctl_clk`` cycles apart. Address and data that
+are taken while a B waits are made only after that B is accepted. A read is
+made at the edge after its address is taken and no R is waiting, and its R
+rises at that edge. ``ctl_irq`` follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` one
+``ctl_clk`` cycle later. A read and a write made at the same edge meet in a
+fixed order: the read returns the register as it was before the write.
+Otherwise a read and a write take effect in the order in which they are
+made, which can differ from the order of their handshakes.
 
 Translation
 -----------
