@@ -75,12 +75,27 @@ slice_status=$?
 flow_job=$!
 wait "$top_job"
 top_status=$?
+
+# the ECO's patched copy, and its configuration's lock, design and patched bench on the top's cores
+(
+  start=$SECONDS
+  make eco-source && signoff run signoff/mmu_top_fault_count.toml -j "$top_cores" --only "${ECO_GROUPS:-lock,design,bench}" \
+    --out build/signoff/ci_eco
+  status=$?
+  echo "the ECO's sign-off steps took $((SECONDS - start)) s"
+  exit $status
+) > build/ci/eco.log 2>&1 &
+eco_job=$!
 wait "$flow_job"
 flow_status=$?
+wait "$eco_job"
+eco_status=$?
 
 step "mmu_slice function" print_result mmu_slice "$slice_status"
 step "mmu_top function" print_result mmu_top "$top_status"
 step "layout through global placement" print_result flow "$flow_status"
+step "mmu_top-fault_count function" print_result eco "$eco_status"
+step "the ECO's test on the unpatched design" make eco-tb-bad TB_THREADS="$cores"
 step "bench with the slice lookup checks" make tb-four-state TB_THREADS="$cores"
 step "bench checks on a bad input" make tb-checks-bad TB_THREADS="$cores"
 

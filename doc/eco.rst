@@ -49,9 +49,16 @@ The register row added to the control register map:
      - ``FAULT_COUNT``
      - RO, W clears
      - core
-     - Requests answered with a fault, all slices. Each slice's
-       ``stat_fault_valid`` pulse counts once, so up to 4 count in one cycle.
-       Saturates at 0xFFFFFFFF.
+     - Requests that a slice answers with a fault, all slices, once each.
+       Up to 4 count in one cycle. Saturates at 0xFFFFFFFF.
+
+A counted fault is a request that a slice answers itself (DECERR or SLVERR,
+the interface specification's section Faults), once whatever its burst
+length. Error responses of the fabric are passed back and not counted. The
+slice reports each such fault on ``stat_fault_valid`` before its response
+starts, and the count takes it at the ``clk`` edge after the one that samples
+the report, so a fault is counted at the latest one edge after the first R
+beat or the B of its response is valid.
 
 The counter is the design's ``mmu_top_error_counter``, which ``WAY_ERRORS``
 and the two table error counters use, and its clear travels as they do: a
@@ -67,21 +74,30 @@ Where requests meet, the outcome is:
      - Outcome
    * - Faults in several slices in one cycle
      - Each counts, so the count rises by up to 4 at one edge.
-   * - A clear and faults at the edge where it acts
-     - The faults win. A clear removes the faults sampled before the edge at
-       which its write's ``ctl_axi_bvalid`` rises, and the count after it is
-       the number of faults sampled at that edge.
+   * - A clear and faults sampled at the edge at which the clearing write is
+       made (its B rises there)
+     - The faults win. The clear acts one ``clk`` edge later and removes the
+       faults sampled before that edge, and the count after it is the number
+       of faults sampled at it.
    * - A count at 0xFFFFFFFF and more faults
      - It stays at 0xFFFFFFFF until a clear or a core reset.
-   * - A control reset while a clear is pending
-     - The clear acts at the first ``clk`` edge after ``ctl_axi_bvalid``
-       rises, before any control reset can act, so the reset neither cancels
-       nor repeats it. The count goes on through the reset.
+   * - A control reset and a clearing write
+     - A reset that acts from an edge before the write is made stops the
+       write, and neither its B nor its clear comes. A reset that acts from
+       the edge at which the write is made keeps the B low, but the clear
+       still acts. A later reset neither undoes nor repeats the clear. The
+       count goes on through the reset.
    * - A core reset in mid-traffic
      - The count reads 0 after the reset, as the other counters do.
    * - A read and faults
      - A read returns the faults sampled up to two ``clk`` edges before the
-       edge at which its ``ctl_axi_rvalid`` rises.
+       edge at which it is made (its ``ctl_axi_rvalid`` rises there).
+
+The review of this plan found that the frozen specification ordered control
+reads and writes by their handshakes. A write whose address and data are
+taken while a B waits is made only after that B is accepted, so reads and
+writes take effect in the order in which they are made. The interface
+specification now says so, and the rule holds for every register.
 
 RTL change
 ----------
@@ -127,8 +143,10 @@ read from that netlist (``flow/eco/cone_patch.py``):
      - 3
    * - Combinational cells of the cones
      - 583
+   * - Buffers that isolate new loads on critical start nets (below)
+     - 2
    * - Planned cells added
-     - 624
+     - 626
    * - Cells of the old cones of ``u_control.ctl_axi_rdata[31:0]`` (most
        that can be removed)
      - 454
@@ -136,8 +154,8 @@ read from that netlist (``flow/eco/cone_patch.py``):
 The 32 registers of ``ctl_axi_rdata`` keep their names and places. Their
 next state changes, since the read multiplexer gains an entry, so their cones
 are replaced by the patched netlist's and the old cones' cells that read
-nothing after that are removed. The cones read 349 start nets and two clock
-nets of the start's tree.
+nothing after that are removed. The cones hold 973 nets. They read 349 start
+nets, and six new clock pins join the start's tree.
 
 Where the cells go
 ~~~~~~~~~~~~~~~~~~
@@ -148,67 +166,86 @@ control block's read multiplexer. Both blocks sit north of the SRAM row,
 between the slice column and the directory SRAM, with the other counters and
 the control port's registers. Each new cell starts at the mean place of the
 cells that it connects to, nets of more than 16 pins aside, and is then
-legalized with every start cell locked. On release 1.6's build the added cells
-fill the region from x = 197 to 244 um north of the SRAM row (the figure
-below, ``make eco-picture``), and a few buffers sit beside the start drivers
-that they isolate.
+legalized with every start cell locked. On build eco 4 the added cells fill
+the region from x = 197 to 244 um north of the SRAM row (``make
+eco-picture`` draws them), and two buffers sit beside the start drivers that
+they isolate.
 
 New cells read a start signal on the branch of its buffer tree nearest them.
 Where a start driver had less than 100 ps of setup slack, its new loads go
-behind one new buffer placed beside it, since a long new wire on the core
-reset synchronizer's output cost its path to ``m3_axi_rready`` 57 ps in a
-first try.
+behind one new buffer placed beside it. Without it, on a build of the first
+patch script, a long new wire on the core reset synchronizer's output took
+the path from it to ``m3_axi_rready`` from +33.0 to -23.7 ps (56.7 ps, the
+flow's reading on global routes).
 
 Clocking
 ~~~~~~~~
 
-The new clock gate is connected to the leaf net of the start's tree that
-clocks the gate most like it by name (``u_status.u_fault_gate``). It takes
-that gate's master (ICGx4) and, like it, drives its 32 flip-flops through
-three BUFx6f leaf buffers, one for each third of the flip-flops by place.
-Without them the gate's own net read a slew of 253 ps at the flip-flops.
-The event count and ``clear_acknowledge[4]`` take the leaf net of a register
-of the same clock in ``u_status``, and ``clear_request[4]`` the ``ctl_clk``
-leaf of ``clear_request[3]``.
+Each new register, and the new gate, is connected to the clock leaf of the
+nearest start register (or gate) on the same clock, so that each leaf takes a
+pin or two and a short wire. The gate takes the master of the start's gate
+most like it by name (``u_status.u_fault_gate``, an ICGx4) and, like it,
+drives its 32 flip-flops through three BUFx6f leaf buffers, one for each
+third of the flip-flops by place. Without them the gate's own net read a slew
+of 253 ps at the flip-flops. The first builds put every new ``clk`` register
+on the leaf of one gate, which the review found (finding E-2). The new loads
+still move the clock of some start registers, because their leaf nets are
+routed again: on build eco 4, 246 start clock pins move by more than 1 ps,
+by 9.3 ps at most at SS (``u_table_uncorrectable.value[20]``) and 5.7 ps at
+FF. Sign-off times every path with these arrivals, and the final stage lists
+them in ``clock_shifts.txt``.
 
 Scan
 ~~~~
 
 The 37 new flip-flops are scan flip-flops of the same size and threshold
-voltage, as the flow's swap makes them. Each joins the top's chain whose
-flip-flop is nearest it, and each chain takes its new flip-flops after the
-flip-flop nearest their middle, in nearest-neighbour order. On release 1.6's
-build chain 16 takes 29 and chain 17 takes 8:
+voltage, as the flow's swap makes them. Each joins the nearest of the top's
+chains that is still shorter than the balanced length (the chains' total over
+four, rounded up), so the chains stay within two flip-flops of each other.
+Each chain takes its new flip-flops after the flip-flop nearest their middle
+whose link to the next is a plain net, in nearest-neighbour order. On build
+eco 4:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20
+   :widths: 20 20 20 20
 
    * - Chain
      - Release 1.5
+     - Added
      - Release 1.6
    * - 16
      - 1,036
-     - 1,065
+     - 9
+     - 1,045
    * - 17
      - 1,036
-     - 1,044
-   * - 18, 19
+     - 9
+     - 1,045
+   * - 18
      - 1,036
-     - 1,036
+     - 9
+     - 1,045
+   * - 19
+     - 1,033
+     - 10
+     - 1,043
 
 The scan shift test runs every chain at its length on the final netlist.
 
 Repairs
 ~~~~~~~
 
-Start cells and the start nets that the patch leaves alone are marked
-``dont_touch`` for every repair, so that the repairs size and buffer only the
-patch. The repairs run on the patch's global routes, with the start's own
-extraction on every other net, and again on extracted wires after the
-detailed route. Their hold margin is 5 ps. Sign-off read one new path (from
-``clear_acknowledge[4]`` to ``clear_request[4]``) 7.1 ps below the flow's
-timer at the level's own margin of -0.1 ps.
+Start cells and start nets are marked ``dont_touch`` for every repair, so
+that the repairs size and buffer only the patch's own nets. The repairs run
+on the patch's global routes, with the start's own extraction on every other
+net, and again on extracted wires after the detailed route, until the
+patch's own ends (data pins of registers on a net of the patch) hold the
+hold margin of 8 ps. On build eco 1, at the level's own margin of -0.1 ps,
+sign-off read the path from ``clear_acknowledge[4]`` to
+``clear_request[4]`` at -3.9 ps, 7.1 ps below the flow's timer (sign-off run
+eco_try1), and the margin is about 1.1 times that. On build eco 4 the
+patch's ends hold +23.5 ps and no hold buffer was needed.
 
 Frozen items
 ------------
@@ -249,7 +286,8 @@ Set from the counts above before the first sign-off run:
      - Basis
    * - ``cells_added``
      - at most 936
-     - 1.5 times the 624 planned cells, for the repairs' buffers
+     - 1.5 times the 624 cells planned before the isolation buffers were
+       added to the plan, for the repairs' buffers
    * - ``cells_removed``
      - at most 454
      - the old cones' cells
