@@ -92,3 +92,80 @@ tb-checks-bad:
 	  echo "the lookup in $(TB_CASE_RTL) took a way write beside a pending scan write"; exit 1; \
 	fi; \
 	echo "lookup checks on a fill during a scan: failed as expected"
+
+# the ECO's bench on the patched copy that eco-source makes: the runs of TB_RUNS and the ECO's own test, in Verilator
+# as sign-off runs them and in poppy, and the workload's figures against those of the unpatched design
+ECO_TB_RUNS = $(TB_RUNS) test=$(ECO)
+ECO_POPPY_SIM = poppy sim -f tb/files.f --top mmu_tb --timescale 1ns/1ps --threads $(TB_THREADS) \
+  --build-threads $(TB_THREADS) --seed 1
+
+.PHONY: eco-tb eco-tb-verilator eco-tb-poppy eco-tb-bad
+
+eco-tb: eco-tb-verilator eco-tb-poppy
+	@out=$(abspath $(ECO_BUILD))/tb; mkdir -p $$out/base; \
+	$(ECO_POPPY_SIM) --cache $$out/base/cache +test=workload +period_ns=$(TB_PERIOD_NS) \
+	  > $$out/base/test=workload.log 2>&1; \
+	grep '^FIGURE' $$out/base/test=workload.log > $$out/base/figures.txt; \
+	[ -s $$out/base/figures.txt ] || { echo "the unpatched design's workload run printed no figures"; exit 1; }; \
+	for simulator in verilator poppy; do \
+	  grep '^FIGURE' $$out/$$simulator/test=workload.log > $$out/$$simulator/figures.txt; \
+	  if ! cmp -s $$out/base/figures.txt $$out/$$simulator/figures.txt; then \
+	    echo "workload figures in $$simulator differ from the unpatched design's:"; \
+	    diff $$out/base/figures.txt $$out/$$simulator/figures.txt; exit 1; \
+	  fi; \
+	done; \
+	echo "workload figures equal to the unpatched design's:"; sed 's/^FIGURE /  /' $$out/base/figures.txt
+
+eco-tb-verilator: eco-source
+	@out=$(abspath $(ECO_BUILD))/tb/verilator; mkdir -p $$out; \
+	sum=$$(cd $(ECO_SOURCE) && cat tb/files.f $$(cat tb/files.f) | sha256sum | cut -d' ' -f1); \
+	if [ ! -x $$out/bench ] || [ "$$sum" != "$$(cat $$out/sources.sha256 2>/dev/null)" ] \
+	    || [ tools/sim.mk -nt $$out/bench ]; then \
+	  rm -rf $$out/obj $$out/bench; \
+	  (cd $(ECO_SOURCE) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    --x-initial unique --x-assign unique --top-module mmu_tb -f tb/files.f --Mdir $$out/obj -o ../bench \
+	    -j $(TB_THREADS) -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0 OPT_SLOW=-O0") > $$out/build.log 2>&1 \
+	    || { grep -m 10 '%Error' $$out/build.log; exit 1; }; \
+	  echo $$sum > $$out/sources.sha256; \
+	fi; \
+	passed=0; failed=0; \
+	for name in $(ECO_TB_RUNS); do \
+	  log=$$out/$$name.log; \
+	  $$out/bench +verilator+seed+1 $$(echo "+$$name" | sed 's/,/ +/g') +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  $(tb_verdict); \
+	  grep -h '^- Verilator: cpu' $$log | sed 's/^/      /'; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+eco-tb-poppy: eco-source
+	@out=$(abspath $(ECO_BUILD))/tb/poppy; mkdir -p $$out; \
+	passed=0; failed=0; \
+	for name in $(ECO_TB_RUNS); do \
+	  log=$$out/$$name.log; \
+	  (cd $(ECO_SOURCE) && $(ECO_POPPY_SIM) --cache $$out/cache $$(echo "+$$name" | sed 's/,/ +/g') \
+	    +period_ns=$(TB_PERIOD_NS)) > $$log 2>&1; \
+	  $(tb_verdict); \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# the bench patch alone on the unpatched design: the ECO's test must fail there, and with these lines
+ECO_TB_BAD_DIR = $(BUILD)/eco/bench_unpatched
+ECO_TB_BAD_LINES = 'a write to a read-only page from slice 0: FAULT_COUNT reads 0, expected 1' \
+  'FAULT_COUNT reads 0 with rvalid raised at edge'
+
+eco-tb-bad:
+	@dir=$(abspath $(ECO_TB_BAD_DIR)); rm -rf $$dir/rtl $$dir/doc $$dir/tb; mkdir -p $$dir; \
+	cp -a rtl doc tb $$dir/; \
+	patch -p1 -s -N -d $$dir < eco/$(ECO)/bench.patch || { echo "eco/$(ECO)/bench.patch does not apply"; exit 1; }; \
+	log=$$dir/test=$(ECO).log; \
+	(cd $$dir && $(ECO_POPPY_SIM) --cache $$dir/cache +test=$(ECO) +period_ns=$(TB_PERIOD_NS)) > $$log 2>&1; \
+	last=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^ *$$' $$log | tail -n 1); \
+	if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '^ERROR' $$log; then \
+	  echo "+test=$(ECO) passed on the unpatched design, see $$log"; exit 1; \
+	fi; \
+	for line in $(ECO_TB_BAD_LINES); do \
+	  grep -q -F -e "$$line" $$log \
+	    || { echo "+test=$(ECO) on the unpatched design missed '$$line', see $$log"; exit 1; }; \
+	done; \
+	grep -m 2 '^ERROR' $$log | sed 's/^/  /'; \
+	echo "+test=$(ECO) on the unpatched design: failed as expected"
