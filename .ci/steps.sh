@@ -96,6 +96,7 @@ step "mmu_top function" print_result mmu_top "$top_status"
 step "layout through global placement" print_result flow "$flow_status"
 step "mmu_top-fault_count function" print_result eco "$eco_status"
 step "the ECO's test on the unpatched design" make eco-tb-bad TB_THREADS="$cores"
+step "the ECO's counter proof" make eco-proof
 step "bench with the slice lookup checks" make tb-four-state TB_THREADS="$cores"
 step "bench checks on a bad input" make tb-checks-bad TB_THREADS="$cores"
 

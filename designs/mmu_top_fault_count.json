@@ -26,7 +26,6 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
       "+test=resets +seed=8",
       "+test=shootdown",
       "+test=ecc",

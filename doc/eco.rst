@@ -82,11 +82,12 @@ Where requests meet, the outcome is:
    * - A count at 0xFFFFFFFF and more faults
      - It stays at 0xFFFFFFFF until a clear or a core reset.
    * - A control reset and a clearing write
-     - A reset that acts from an edge before the write is made stops the
-       write, and neither its B nor its clear comes. A reset that acts from
-       the edge at which the write is made keeps the B low, but the clear
-       still acts. A later reset neither undoes nor repeats the clear. The
-       count goes on through the reset.
+     - A reset that holds the control port's ready and valid at 0 from an
+       edge before the write is made stops the write, and neither its B nor
+       its clear comes. One that holds them at 0 from the edge at which the
+       write is made keeps the B at 0, but the clear still acts. A later
+       reset neither undoes nor repeats the clear. The count goes on through
+       the reset.
    * - A core reset in mid-traffic
      - The count reads 0 after the reset, as the other counters do.
    * - A read and faults

@@ -141,7 +141,7 @@ signoff-eco: $(ECO_SOURCE)/applied $(ECO_BUILD)/synth/netlist.v $(ECO_BUILD)/fin
 
 # the project's own checks of the eco's top, on its sign-off run's netlist and parasitics, with the patched bench's
 # workload figures; the slices and the stage margins are the base's and are checked there
-ECO_OWN_CHECKS := check-scan-top check-reset-top check-flat check-targets check-views-lef
+ECO_OWN_CHECKS := check-scan-top check-reset-top check-flat check-targets check-views-lef eco-proof
 ECO_BENCH_WORKLOAD_LOG = $(ECO_BUILD)/tb/poppy/test=workload.log
 check-own-eco:
 	$(MAKE) --no-print-directory eco-tb-poppy ECO_TB_RUNS=test=workload || true
@@ -150,3 +150,20 @@ check-own-eco:
 .PHONY: check-own-eco-run
 check-own-eco-run:
 	$(call run_all,$(ECO_OWN_CHECKS))
+
+# saturation, a clear that meets events and the gate's enable of the shared counter, proved on the patched copy with
+# the bench's properties; every task must end in PASS
+ECO_PROOF_DIR = $(ECO_BUILD)/proof
+.PHONY: eco-proof
+eco-proof: $(ECO_SOURCE)/applied
+	@mkdir -p $(ECO_PROOF_DIR)
+	@failed=0; \
+	for task in prove cover; do \
+	  (cd $(ECO_SOURCE) && timeout 600 sby -f -d $(abspath $(ECO_PROOF_DIR))/$$task tb/error_counter_proof.sby $$task) \
+	    > $(ECO_PROOF_DIR)/$$task.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -q "DONE (PASS" $(ECO_PROOF_DIR)/$$task.log; then \
+	    echo "counter proof $$task: FAIL (exit $$status, see $(ECO_PROOF_DIR)/$$task.log)"; failed=1; \
+	  else echo "counter proof $$task: pass"; fi; \
+	done; \
+	[ $$failed -eq 0 ]

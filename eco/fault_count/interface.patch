@@ -14,7 +14,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - 0x040
       - ``FAULT_INFO``
       - RO, W clears
-@@ -582,13 +588,34 @@
+@@ -582,13 +588,35 @@
  
  Where an event and a register write meet in one cycle, the event wins: an
  ``IRQ_STATUS`` bit set by an event stays set against a W1C, a counter keeps
@@ -29,12 +29,13 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
 +The clear of a counter or of ``FAULT_INFO`` acts at the first ``clk`` edge
 +after the ``ctl_clk`` edge at which its write is made. A control reset that
-+acts from an earlier edge stops the write, so neither its B nor its clear
-+comes. A control reset that acts from the edge at which the write is made
-+keeps the B low, but the clear still acts, so after a control reset software
-+reads a counter again before it relies on a clear whose B it did not see. A
-+later control reset neither undoes nor repeats the clear. The counters count
-+on through a control reset, and a core reset sets them to 0.
++holds the control port's ready and valid outputs at 0 from an earlier edge
++stops the write, so neither its B nor its clear comes. One that holds them
++at 0 from the edge at which the write is made keeps the B at 0, but the
++clear still acts, so after a control reset software reads a counter again
++before it relies on a clear whose B it did not see. A later control reset
++neither undoes nor repeats the clear. The counters count on through a
++control reset, and a core reset sets them to 0.
 +
 +``FAULT_COUNT`` counts each request that a slice answers itself with a fault
 +(see Faults), once, whatever its burst length. Error responses that the
