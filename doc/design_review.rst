@@ -17,7 +17,10 @@ R5-1 to R5-7 are the seven findings from reading release 1.3 that opened the
 work on release 1.4 (hold and repeater recovery); each cover names the run
 record that answers it. R6-1 to R6-6 are the six findings from reading
 release 1.4 that opened the work on release 1.5 (the top's global-route
-estimate and its placement loss).
+estimate and its placement loss). E-1 to E-9 are the findings of a review of
+the ECO plan of release 1.6 (the FAULT_COUNT register), read with the
+requirements, the plan and its patches by a reviewer who had no part in it,
+after the first builds of the ECO (eco 1 and eco 3) and before build eco 4.
 The cover column names the testbench run (``+test=NAME``), model or layout
 run that exercises the case. Model cases M1 to M8 are the counterexample
 cases of the Protocol models document. The status of each cover is given in
@@ -502,3 +505,80 @@ the runs table and in the README's list of open items.
        the rules ended at +17.6 ps, but the top missed setup on its views in
        three builds, so the slice keeps release 1.4's flow and layout.
      - Runs L48 to L53; run record "Stage margins of both levels"
+   * - E-1
+     - A control reset that acts at the edge at which a clearing write is
+       made keeps its B low, but the core still clears the counter, which
+       the plan's rule (reset stops the write and its clear, or comes after
+       both) denies.
+     - high
+     - The specification is corrected, not the frozen logic: a reset that
+       holds the port's outputs at 0 from that edge keeps the B at 0 while
+       the clear acts, and software reads a counter again after a control
+       reset. The same holds for every counter and ``FAULT_INFO``.
+     - ``+test=fault_count`` (44 control resets swept over the clear, all
+       three outcomes met); ECO plan, section Specification change
+   * - E-2
+     - Every new ``clk`` register took the clock leaf of one start gate,
+       since the clock partner was chosen once per clock net.
+     - medium
+     - Mended: each new register and gate takes the leaf of the nearest
+       start register or gate of its kind on its clock.
+     - Build eco 4 (patch stage log); run record "ECO fault_count: the
+       FAULT_COUNT register on the frozen top"
+   * - E-3
+     - New sinks on the start's leaf nets move the clock of start registers
+       (up to 10 ps at 173 of them), and the frozen check cannot see it.
+     - medium
+     - Partly mended by E-2. The move is recorded at every start clock pin:
+       on build eco 4, 246 pins move by more than 1 ps, 9.3 ps at most at
+       SS. Sign-off times every path with it.
+     - Final stage's ``clock_shifts.txt``; sign-off slack of the ECO
+   * - E-4
+     - The 5 ps hold margin was never checked on extracted wires, and is
+       below the 7.1 ps that sign-off read under the flow on one new path.
+     - medium
+     - Mended: the route stage repairs until the patch's own ends hold
+       8 ps, about 1.1 times the measured loss. Not added to the stage
+       margin check, whose windows are set for the base flow's stages.
+     - Build eco 4: +23.5 ps at the patch's ends; sign-off hold of the ECO
+   * - E-5
+     - The register is specified on the slices' internal
+       ``stat_fault_valid`` pulse only, and "requests answered with a fault"
+       could include fabric error responses.
+     - medium
+     - Mended: a counted fault is a request that a slice answers itself,
+       once, fabric errors are not counted, and a fault is counted at the
+       latest one edge after its response's first R beat or B.
+     - ``+test=fault_count`` (checks at the ports, and the bound checker of
+       the project's own runs)
+   * - E-6
+     - The specification ordered control reads and writes by their
+       handshakes, but a write taken behind a waiting B is made later.
+     - medium
+     - Mended in the specification: reads and writes take effect in the
+       order in which they are made. The RTL is unchanged.
+     - No directed test holds a write behind a waiting B. The bound checker
+       that the project's own runs of ``+test=fault_count`` bind into the
+       top takes each write as made once no B waits.
+   * - E-7
+     - The plan's row for a clear that meets faults named the edge at which
+       the clear acts, not the one whose faults it keeps.
+     - low
+     - Mended in the plan.
+     - ECO plan, section Specification change
+   * - E-8
+     - The new flip-flops all joined chains 16 and 17 (1,065 and 1,044
+       against 1,036 and 1,033), a spread of 32 where the scan targets keep
+       chains balanced.
+     - low
+     - Mended: each chain takes new flip-flops up to the balanced length,
+       1,045, 1,045, 1,045 and 1,043 on build eco 4.
+     - Scan shift of the ECO's final netlist (own checks)
+   * - E-9
+     - Some figures of the plan named no run, one effect was given as
+       28 ps and 57 ps, and the planned cells left out the isolation
+       buffers.
+     - low
+     - Mended: figures name their builds, the effect is 56.7 ps, and the
+       plan counts 626 cells.
+     - ECO plan
