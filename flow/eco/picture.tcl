@@ -30,12 +30,15 @@ foreach name $names {
 set options {{Layers/* false} {Nets/* false} {Instances/Physical/* false} {Instances/StdCells/* false} {Misc/Regions true}}
 set display [concat {*}[lmap option $options { list -display_option $option }]]
 
-# the whole die, then the changed region with a margin of 10 um
+# the whole die, then the changed region: the middle 90% of the cells in each direction, with a margin of 10 um, since
+# the buffers beside far start drivers would stretch it over the die
 save_image -width 1200 {*}$display $::env(PICTURE_PNG)
+proc percentile {values share} {
+    set sorted [lsort -integer $values]
+    return [lindex $sorted [expr {int($share * ([llength $sorted] - 1))}]]
+}
 set margin [expr {10 * $units}]
-set area [list [expr {double([tcl::mathfunc::min {*}$xs] - $margin) / $units}] [expr {double([tcl::mathfunc::min {*}$ys] - $margin) / $units}] \
-    [expr {double([tcl::mathfunc::max {*}$xs] + $margin) / $units}] [expr {double([tcl::mathfunc::max {*}$ys] + $margin) / $units}]]
-lset options 3 {Instances/StdCells/* true}
-set display [concat {*}[lmap option $options { list -display_option $option }]]
+set area [list [expr {double([percentile $xs 0.05] - $margin) / $units}] [expr {double([percentile $ys 0.05] - $margin) / $units}] \
+    [expr {double([percentile $xs 0.95] + $margin) / $units}] [expr {double([percentile $ys 0.95] + $margin) / $units}]]
 save_image -width 1200 -area $area {*}$display $::env(PICTURE_ZOOM_PNG)
 puts "picture: [llength $names] cells marked, changed region [format {%.1f %.1f %.1f %.1f} {*}$area] um"
