@@ -1714,6 +1714,64 @@ stock classes in the runs that it judged.
      - 0
      - :doc:`top_75_estimate_rules`
 
+ECO
+---
+
+The ECO's builds run ``flow/eco/`` on the final top of release 1.5 (top 76).
+Cells are the top's own standard cells after the ECO, and slack is
+sign-off's where a sign-off run judged the build, the flow's extraction
+otherwise (marked "flow"). Each build routed with no violation of the router.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Stage
+     - Own cells
+     - Area (um2)
+     - WNS (ps)
+     - Hold (ps)
+     - Added, removed
+     - Record
+   * - eco 1
+     - the first stage scripts, the level's hold margin of -0.1 ps
+     - sign-off of frozen and slack
+     - 24,399
+     - 3,161.5
+     - +13.9
+     - -3.9
+     - 634, 293
+     - :doc:`eco_fault_count`
+   * - eco 2
+     - hold margin 10 ps
+     - final, flow
+     - 24,696
+     - 3,180.3
+     - +4.9 (flow)
+     - +1.1 (flow)
+     - 931, 293
+     - :doc:`eco_fault_count`
+   * - eco 3
+     - hold margin 5 ps
+     - sign-off of frozen and slack
+     - 24,484
+     - 3,167.2
+     - +13.7
+     - +1.3
+     - 719, 293
+     - :doc:`eco_fault_count`
+   * - eco 4
+     - the review's findings (clock leaves per register, balanced chains,
+       hold checked at the patch's ends)
+     - sign-off, all but the bench groups
+     - 24,402
+     - 3,162.0
+     - +13.7
+     - +1.3
+     - 637, 293
+     - :doc:`eco_fault_count`
+
 Bench
 -----
 
