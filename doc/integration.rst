@@ -446,6 +446,36 @@ fabric may answer different IDs in any order and must keep order per ID.
 The cache, prot, QoS, region and lock signals of AXI4 are not carried.
 Fabric ports that need them tie them to their defaults outside the MMU.
 
+Release 1.6
+-----------
+
+Release 1.6 adds the read-only register ``FAULT_COUNT`` at control offset
+0x03C, the number of requests that the slices answer with a fault, as an ECO
+on the routed top of release 1.5. No port, timing budget or other register
+changes, and the slice is the same. The register, its clear and the rules
+where requests meet are in the document "Functional ECO: the FAULT_COUNT
+register", section Specification change. The ECO's top has these changes for
+integration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5 (top 76)
+     - Release 1.6 (ECO build eco 4)
+   * - the top's chains 16 to 19
+     - 1,036, 1,036, 1,036, 1,033
+     - 1,045, 1,045, 1,045, 1,043
+   * - power at TT, the slices and SRAMs included
+     - 215.36 mW
+     - 215.37 mW
+   * - hand-off views
+     - ``build/flow/mmu_top/views/`` (``make views``)
+     - ``build/eco/fault_count/views/`` (``make eco-views``)
+
+The longest chain is still a slice's 2,126 flip-flops. The shift and
+function modes, the pins and the outline are those of release 1.5.
+
 Hand-off views
 --------------
 
