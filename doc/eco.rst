@@ -246,7 +246,8 @@ hold margin of 8 ps. On build eco 1, at the level's own margin of -0.1 ps,
 sign-off read the path from ``clear_acknowledge[4]`` to
 ``clear_request[4]`` at -3.9 ps, 7.1 ps below the flow's timer (sign-off run
 eco_try1), and the margin is about 1.1 times that. On build eco 4 the
-patch's ends hold +23.5 ps and no hold buffer was needed.
+repair on global routes added 5 hold buffers, and the patch's ends then held
++23.5 ps on extracted wires, so the route stage ran no repair round.
 
 Frozen items
 ------------

@@ -62,9 +62,9 @@ early, because the clock partner of every new ``clk`` register had been
 chosen once for the whole clock net. A margin of 10 ps cured the path with
 299 hold buffers and 5 ps with 87. The review then found the cause (finding
 E-2 in the design review table). On build eco 4 each new register takes the
-leaf of the nearest start register of its kind, the patch's ends hold
-+23.5 ps with no hold buffer, and the 8 ps margin of the route stage is met
-without a repair round.
+leaf of the nearest start register of its kind. The repair on global routes
+adds 5 hold buffers, the patch's ends then hold +23.5 ps on extracted wires,
+and the 8 ps margin of the route stage is met without a repair round.
 
 Build eco 3's sign-off run could not read the new registers' parasitics:
 

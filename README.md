@@ -11,64 +11,65 @@ ASAP7 for 1,066 MHz (938 ps) at the slow corner.
 
 <img src="runs/top_76_release_1_5.png" width="480" alt="The routed top of release 1.5 at the 52% outline: four slices in the west column, the table SRAM row in the east part, and the region of port 2's read registers south of the row">
 
-**Status: release 1.5 gives SIGNOFF PASS at both levels** (`make signoff
-SIGNOFF_ARGS=--record` on a fresh clone of commit 98e5663, layouts L48 and
-top 76). The slice has +0.4 ps of setup and +1.5 ps of hold, and the top
-+14.2 ps and +0.5 ps. The RC fit is met at both levels. The design is not
-signed off, because six stage margin settings still miss their windows after
-the attempts of releases 1.1, 1.2, 1.3 and 1.5, and `make signoff` ends with
-an error at that check. Release 1.6, a functional ECO that adds the FAULT_COUNT
-register on release 1.5's routed top, is in progress and has not yet been
-run.
+**Status: release 1.6 adds the FAULT_COUNT register as an ECO on release
+1.5's signed-off top.** Release 1.5 (layouts L48 and top 76) gives SIGNOFF
+PASS at both levels, with +0.4 ps of setup and +1.5 ps of hold at the slice
+and +14.2 ps and +0.5 ps at the top, and meets the RC fit. The ECO's build
+eco 4 passes every group of its own sign-off configuration that was run on
+it, with +13.7 ps and +1.3 ps, 637 cells added, 293 removed and none moved.
+The figures below come from those builds; the release's recording run is not
+yet recorded. The design is not signed off, because six stage margin
+settings of the base flow still miss their windows after the attempts of
+releases 1.1, 1.2, 1.3 and 1.5, and `make signoff` ends with an error at that
+check.
 
 ## Targets
 
-Figures come from release 1.5's recording run with the views and the
-project's own checks that `make signoff` runs after the two sign-offs. The
-flat and targets results are those of the same build run again after the
-check fixes of 550ff88 and 8d032fe. The SRAMs have typical-only timing views,
-so slack, power and drop figures of paths and loads that touch them are
-estimates.
+Figures of the slice and of the top come from release 1.5's recording run,
+with the views and the project's own checks that `make signoff` runs after
+the sign-offs (flat and targets after the check fixes of 550ff88 and
+8d032fe). Figures of the ECO's top come from build eco 4 and its sign-off
+run ([ECO record](runs/eco_fault_count.rst)). The SRAMs have typical-only
+timing views, so slack, power and drop figures of paths and loads that touch
+them are estimates.
 
-| target | limit | release 1.5 | run |
-|---|---|---|---|
-| core clock, setup at SS | 938 ps, slack >= 0 | slice +0.4 ps, top +14.2 ps | sign-off of both levels |
-| hold at FF | slack >= 0 | slice +1.5 ps, top +0.5 ps (worst of both modes) | sign-off of both levels |
-| hold buffers (release 1.4's targets) | each slice at most 2,100, the top's own at most 3,900 | slice 949, top 749 | `make hold-account` |
-| workload power | no higher than release 1.4 (slice 37.3 mW, top 215.4 mW) | slice 37.27 mW, top 215.36 mW | sign-off of both levels |
-| outline (die area goal) | slice 12,800 um2, top 89,000 um2 | slice 12,789.8 um2 (200.72 x 63.72 um), top 88,931 um2 (336.10 x 264.60 um) | sign-off's figures |
-| starting utilization | 52% each level | slice 52.0%, top 52.2% | floorplan stages, targets check |
-| channels between slices | 12 um at most | 2.33 to 2.52 um | targets check |
-| flat timing across the hierarchy | slack >= 0 at SS and FF, views within 5 ps of flat | setup +10.2 ps into and +6.7 ps out of the slices (SS), hold +11.4 and +34.5 ps (FF), views 0.0 to 0.4 ps from flat | `check-flat` |
-| hit latency, west to east | 8 cycles | 6 | bench workload |
-| R and B latency, east to west | 4 cycles | 3 | bench workload |
-| hit throughput per slice and direction | 32.0 bytes per cycle | 32.0 | bench workload |
-| static IR drop, slice + top per rail | 3% (1.0% + 2.0%) | VDD 0.89% + 1.17% = 2.06%, VSS 0.71% + 1.86% = 2.57% | targets check |
-| RC fit | 95% of 2,000 worst endpoints within 30 ps | slice 98.8%, top 97.8% on the route stage's netlist | [slice](runs/slice_correlation.rst) and [top](runs/top_correlation.rst) correlation records |
-| stage margins | 1 to 1.5 times the loss to the next repair, 0 where it gains, hold just under 0 before a stage that repairs hold again | 6 of 13 settings miss | `check-margins`, [stage margins](runs/stage_margins.rst) |
-| clock-gate branch fed from a port | 140 ps at SS | 100.2 ps at most (`u_east2.u_w`) | final stage of top 76 |
-| SLVT share | 32% of instances at most | slice 8.3%, top 3.7% | `checks/slvt_share.py` on the final netlists |
-| coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.6% | sign-off coverage |
-| mutants | 85% (control 70%) | slice 100% and 95%, top 100% and 100% | sign-off mutants |
-| slice cells | 25,000 planned | 26,421 synthesized, 32,178 routed | [slice cells](runs/slice_cells.rst) |
-| top own cells | 12,000 planned | 11,501 synthesized, 24,059 routed | [top cells](runs/top_cells.rst) |
-| design cells | about 112,000 instances planned | 117,185 synthesized, 152,771 routed | [top cells](runs/top_cells.rst) |
+| target | limit | slice | top, release 1.5 | ECO top, release 1.6 |
+|---|---|---|---|---|
+| core clock, setup at SS | 938 ps, slack >= 0 | +0.4 ps | +14.2 ps | +13.7 ps |
+| hold at FF | slack >= 0 | +1.5 ps | +0.5 ps | +1.3 ps |
+| hold buffers (release 1.4's targets) | slice at most 2,100, top's own at most 3,900 | 949 | 749 | 754 (5 added by the ECO's repair) |
+| workload power | no higher than release 1.4 (37.3 and 215.4 mW) | 37.27 mW | 215.36 mW | 215.37 mW |
+| outline (die area goal) | slice 12,800 um2, top 89,000 um2 | 12,789.8 um2 | 88,931 um2 | 88,931 um2 (frozen) |
+| starting utilization | 52% each level | 52.0% | 52.2% | frozen |
+| channels between slices | 12 um at most | | 2.33 to 2.52 um | frozen |
+| flat timing across the hierarchy | slack >= 0 at SS and FF, views within 5 ps of flat | | setup +10.2 and +6.7 ps, hold +11.4 and +34.5 ps, views within 0.4 ps | setup +11.2 and +6.5 ps, hold +33.7 and +77.3 ps, views within 0.4 ps |
+| hit latency, R and B latency, throughput | 8 cycles, 4 cycles, 32.0 bytes per cycle | | 6, 3, 32.0 | 6, 3, 32.0 (patched bench) |
+| static IR drop, slice + top per rail | 3% (1.0% + 2.0%) | VDD 0.89%, VSS 0.71% | VDD 1.17%, VSS 1.86% | worst rail 1.86% |
+| RC fit | 95% of 2,000 worst endpoints within 30 ps | 98.8% | 97.8% | the ECO routes only its own nets |
+| stage margins | 1 to 1.5 times the loss to the next repair | 6 of 13 settings of both levels miss | | not judged (see below) |
+| clock-gate branch fed from a port | 140 ps at SS | | 100.2 ps (`u_east2.u_w`) | unchanged branch |
+| SLVT share | 32% of instances at most | 8.3% | 3.7% | 3.7% |
+| coverage | 90% of lines and branches | 100%, 100% | 99.8%, 99.6% | 99.83%, 99.59% |
+| mutants | 85% (control 70%) | 100%, 95% | 100%, 100% | 100%, 95% |
+| cells | slice 25,000, top's own 12,000 planned | 26,421 synthesized, 32,178 routed | 11,501 synthesized, 24,059 routed | 11,694 synthesized, 24,403 routed |
+| ECO cells added, removed, moved | at most 936, 454, 0 (the ECO's goals) | | | 637, 293, 0 |
+| ECO nets rerouted | at most 3,000 | | | 1,978 |
 
-## Release 1.6: FAULT_COUNT ECO
+## Release 1.6: the FAULT_COUNT ECO
 
 FAULT_COUNT (control offset 0x03C, read-only, cleared by a write) counts the
-faulted requests of all four slices, and it is added as an ECO on release
-1.5's routed top with no other change. Its figures will be filled in from the
-release's recording run.
-
-| figure | release 1.5 | release 1.6 |
-|---|---|---|
-| sign-off, base levels and ECO | SIGNOFF PASS, slice and top | not yet run |
-| top setup at SS, hold at FF | +14.2, +0.5 ps | not yet run |
-| drop of the top, VDD and VSS | 1.17%, 1.86% | not yet run |
-| workload power of the top | 215.36 mW | not yet run |
-| SLVT share of the top | 3.7% | not yet run |
-| cells added, removed, moved, nets rerouted | | not yet run |
+requests that the four slices answer with a fault. The change is a series of
+patches in `eco/fault_count/` (RTL, specification, bench) that `make
+eco-source` applies to a copy under `build/`, so the frozen RTL, scripts and
+testbench of release 1.5 stay as they are. `make eco` synthesizes the copy,
+copies the changed registers' cones into release 1.5's routed top, sweeps the
+old cones, places the new cells with every start cell locked, stitches the
+new flip-flops into the top's chains, connects the new clock gate to the
+start's tree, routes the changed nets and repairs them alone on extracted
+wires. `signoff/mmu_top_fault_count.toml` (named `mmu_top-fault_count`) signs
+it off with a `[frozen]` table on release 1.5's final top. The plan is
+[doc/eco.rst](doc/eco.rst), and its review rows E-1 to E-9 are in the design
+review table.
 
 ## What is closed
 
@@ -82,6 +83,11 @@ release's recording run.
 - RC fit at both levels, hold recovery (949 and 749 hold buffers), port-fed
   clock-gate branches under the plan's 140 ps, and seven of the thirteen
   stage margin settings.
+- The FAULT_COUNT ECO on build eco 4: its plan and review (E-1 to E-9), the
+  patched bench's thirteen runs in both simulators, the new test's failure on
+  the unpatched design, the counter proof, the frozen check, equivalence with
+  the patched RTL, and every sign-off group that was run on it, with the
+  project's own scan shift, reset, flat timing and views checks.
 
 ## What is open
 
@@ -118,16 +124,30 @@ its reason:
 The repeaters' layer question of release 1.4 was not answered, and the slice
 build L51 (80.7% fit) was not diagnosed beyond its clock.
 
+Open items of the ECO:
+
+- The new sinks on the start's clock leaves move the clock arrival of 246
+  start registers by more than 1 ps, 9.3 ps at most. Sign-off times every
+  path with them, but the frozen check does not see them.
+- The stage margin check reads the base flow's stages only. The ECO's hold
+  margin of 8 ps rests on one measured path.
+- No directed test holds a control write behind a waiting B (review finding
+  E-6), and sign-off's design check takes twelve bench runs, so the ECO's
+  configuration leaves out `+test=random +seed=3`, which runs in `make
+  eco-tb`.
+
 ## Use
 
     make ci              # what CI runs: lock, design, bench, coverage and mutants of
                          # both levels side by side, the slice through global
                          # placement with its checks, equivalence, the early sign-off
-                         # of both levels, and the bench's runs with the slice lookup
-                         # checks and their bad case
+                         # of both levels, the ECO's lock, design and patched bench,
+                         # its test on the unpatched design and its proof, and the
+                         # bench's runs with the slice lookup checks and their bad case
     make model           # the protocol models, outside CI
     make signoff         # both levels to GDS, their sign-off runs, the hand-off views
-                         # and the own checks
+                         # and the own checks, then the ECO, its sign-off,
+                         # equivalence and own checks
     make signoff SIGNOFF_ARGS=--record   # renews runs/signoff.csv
     make signoff SIGNOFF_ARGS=--release  # compares with runs/signoff.csv
     make views           # hand-off views (GDS, LEF, Liberty per corner, netlist,
@@ -141,9 +161,16 @@ build L51 (80.7% fit) was not diagnosed beyond its clock.
                          # net class, the top's arrival at the slices
     make clock-estimate  # the top's clock pins and clock nets on extraction and on
                          # its estimates (after make correlation-slacks)
+    make eco             # the ECO's patched copy, its synthesis and stages on the
+                         # frozen top, to GDS (make eco-views, eco-picture too)
+    make eco-tb          # the patched bench's thirteen runs in both simulators
+    make eco-tb-bad      # the ECO's test on the unpatched design, which must fail
+    make eco-proof       # the shared counter's proof on the patched copy
+    make signoff-eco     # the ECO's sign-off (make signoff runs it after the base)
+    make check-own-eco   # the project's own checks on the ECO's sign-off netlist
 
-The test command is `make ci`. It takes 8.5 to 9.3 minutes alone on 15 cores
-and 11.0 to 14.2 minutes beside a sign-off run, and it leaves about 1.4 GB in
+The test command is `make ci`. It took 8.5 to 9.3 minutes alone on 15 cores
+before the ECO's steps, and 11.3 minutes with them beside a sign-off run, and it leaves about 1.4 GB in
 `build/`. A whole `make signoff` takes about 33 to 55 minutes with 8 threads
 (33.8 minutes for release 1.5) and leaves about 8 GB. A full disk stops
 synthesis with a write error, so `.ci/run` prints the free space of `build/`
