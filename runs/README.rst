@@ -1771,6 +1771,16 @@ otherwise (marked "flow"). Each build routed with no violation of the router.
      - +1.3
      - 637, 293
      - :doc:`eco_fault_count`
+   * - eco 4 (release 1.6)
+     - eco 4 rebuilt in the recording run of a fresh clone of 32a473e, the same
+       final DEF
+     - sign-off, PASS (32a473e)
+     - 24,402
+     - 3,162.0
+     - +13.7
+     - +1.3
+     - 637, 293
+     - :doc:`eco_fault_count`
 
 Bench
 -----

@@ -186,3 +186,31 @@ What failed or went unchecked
   settings were not tried on another start database.
 - No directed test holds a control write behind a waiting B (review finding
   E-6).
+
+Release 1.6
+-----------
+
+The recording run, ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone
+of 32a473e with an empty build folder, took 59.0 minutes with 8 threads. It
+rebuilt both base levels, whose final DEFs equal release 1.5's (SHA-256
+9094b3ff...5f7e for the top), and then the ECO, whose final DEF equals build
+eco 4's (5c682e25...0abb):
+
+::
+
+    SIGNOFF PASS mmu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mmu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  frozen       7 of 7 items passed, 165 s
+    PASS  coverage     3 of 3 items passed, 579 s
+    PASS  mutants      2 of 2 items passed, 1032 s
+            note: survivor 103 (control): ../build/eco/fault_count/src/rtl/mmu_slice_pmt.sv:307: u_slice0.u_pmt.read_fault_done stuck at 0
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS mmu_top-fault_count: 30 passed; not applicable: antenna, rebuilt, faults, record
+    check-own-eco-run: every check passed
+
+The ECO's coverage reads 99.83% of lines and 99.59% of branches, and its
+control mutants 95%; the one survivor is the slice's, which release 1.5's
+records already list. Equivalence of the ECO's final netlist with the
+patched RTL passed in the project's own run, and its targets check passed
+10 of 10 (drop VDD 0.89% + 1.17% and VSS 0.71% + 1.86%). The base levels'
+own checks failed only on the stage margins, as in release 1.5.

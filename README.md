@@ -12,24 +12,25 @@ ASAP7 for 1,066 MHz (938 ps) at the slow corner.
 <img src="runs/top_76_release_1_5.png" width="480" alt="The routed top of release 1.5 at the 52% outline: four slices in the west column, the table SRAM row in the east part, and the region of port 2's read registers south of the row">
 
 **Status: release 1.6 adds the FAULT_COUNT register as an ECO on release
-1.5's signed-off top.** Release 1.5 (layouts L48 and top 76) gives SIGNOFF
-PASS at both levels, with +0.4 ps of setup and +1.5 ps of hold at the slice
-and +14.2 ps and +0.5 ps at the top, and meets the RC fit. The ECO's build
-eco 4 passes every group of its own sign-off configuration that was run on
-it, with +13.7 ps and +1.3 ps, 637 cells added, 293 removed and none moved.
-The figures below come from those builds; the release's recording run is not
-yet recorded. The design is not signed off, because six stage margin
-settings of the base flow still miss their windows after the attempts of
-releases 1.1, 1.2, 1.3 and 1.5, and `make signoff` ends with an error at that
-check.
+1.5's signed-off top, and gives SIGNOFF PASS at all three configurations**
+(`make signoff SIGNOFF_ARGS=--record` on a fresh clone of commit 32a473e,
+59 minutes with 8 threads): the slice (layout L48) with +0.4 ps of setup and
++1.5 ps of hold, the base top (top 76) with +14.2 ps and +0.5 ps, and the
+ECO's top (`mmu_top-fault_count`) with +13.7 ps and +1.3 ps, 637 cells
+added, 293 removed and none moved. The base levels' final DEFs are identical
+to release 1.5's, and the ECO's final DEF to that of build eco 4. The RC fit
+is met at both levels. The design is not signed off, because six stage
+margin settings of the base flow still miss their windows after the
+attempts of releases 1.1, 1.2, 1.3 and 1.5, and `make signoff` ends with an
+error at that check after it has run every other step.
 
 ## Targets
 
 Figures of the slice and of the top come from release 1.5's recording run,
 with the views and the project's own checks that `make signoff` runs after
 the sign-offs (flat and targets after the check fixes of 550ff88 and
-8d032fe). Figures of the ECO's top come from build eco 4 and its sign-off
-run ([ECO record](runs/eco_fault_count.rst)). The SRAMs have typical-only
+8d032fe). Figures of the ECO's top come from the same recording run, whose ECO
+build equals build eco 4 ([ECO record](runs/eco_fault_count.rst)). The SRAMs have typical-only
 timing views, so slack, power and drop figures of paths and loads that touch
 them are estimates.
 
@@ -83,11 +84,12 @@ review table.
 - RC fit at both levels, hold recovery (949 and 749 hold buffers), port-fed
   clock-gate branches under the plan's 140 ps, and seven of the thirteen
   stage margin settings.
-- The FAULT_COUNT ECO on build eco 4: its plan and review (E-1 to E-9), the
-  patched bench's thirteen runs in both simulators, the new test's failure on
-  the unpatched design, the counter proof, the frozen check, equivalence with
-  the patched RTL, and every sign-off group that was run on it, with the
-  project's own scan shift, reset, flat timing and views checks.
+- The FAULT_COUNT ECO: its plan and review (E-1 to E-9), the patched bench's
+  thirteen runs in both simulators, the new test's failure on the unpatched
+  design, the counter proof, SIGNOFF PASS of its configuration with the frozen
+  check and its goals, equivalence with the patched RTL in the project's own
+  run, its hand-off views, and the project's own scan shift, reset, flat
+  timing, targets and views checks on its final top.
 
 ## What is open
 
