@@ -169,3 +169,10 @@ eco-tb-bad:
 	done; \
 	grep -m 2 '^ERROR' $$log | sed 's/^/  /'; \
 	echo "+test=$(ECO) on the unpatched design: failed as expected"
+
+# the patched bench's workload run in poppy, whose figures the ECO's targets check reads; the tool-neutral name that
+# the ECO's own checks call
+ECO_BENCH_WORKLOAD_LOG = $(ECO_BUILD)/tb/poppy/test=workload.log
+.PHONY: eco-bench-workload
+eco-bench-workload:
+	@$(MAKE) --no-print-directory eco-tb-poppy ECO_TB_RUNS=test=workload
