@@ -142,9 +142,8 @@ signoff-eco: $(ECO_SOURCE)/applied $(ECO_BUILD)/synth/netlist.v $(ECO_BUILD)/fin
 # the project's own checks of the eco's top, on its sign-off run's netlist and parasitics, with the patched bench's
 # workload figures; the slices and the stage margins are the base's and are checked there
 ECO_OWN_CHECKS := check-scan-top check-reset-top check-flat check-targets check-views-lef eco-proof
-ECO_BENCH_WORKLOAD_LOG = $(ECO_BUILD)/tb/poppy/test=workload.log
 check-own-eco:
-	$(MAKE) --no-print-directory eco-tb-poppy ECO_TB_RUNS=test=workload || true
+	$(MAKE) --no-print-directory eco-bench-workload || true
 	$(MAKE) --no-print-directory check-own-eco-run CHECK_STAGE=final TOP_SIGNOFF=mmu_top-$(ECO) CHECKS_BUILD=$(BUILD)/checks/$(ECO) \
 	  TOP_LAYOUT=$(ECO_BUILD) TARGETS_BENCH_LOG=$(ECO_BENCH_WORKLOAD_LOG)
 .PHONY: check-own-eco-run
