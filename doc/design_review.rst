@@ -516,7 +516,8 @@ the runs table and in the README's list of open items.
        the clear acts, and software reads a counter again after a control
        reset. The same holds for every counter and ``FAULT_INFO``.
      - ``+test=fault_count`` (44 control resets swept over the clear, all
-       three outcomes met); ECO plan, section Specification change
+       three outcomes met); "Functional ECO: the FAULT_COUNT register",
+       section Specification change
    * - E-2
      - Every new ``clk`` register took the clock leaf of one start gate,
        since the clock partner was chosen once per clock net.
@@ -565,7 +566,8 @@ the runs table and in the README's list of open items.
        the clear acts, not the one whose faults it keeps.
      - low
      - Mended in the plan.
-     - ECO plan, section Specification change
+     - "Functional ECO: the FAULT_COUNT register", section Specification
+       change
    * - E-8
      - The new flip-flops all joined chains 16 and 17 (1,065 and 1,044
        against 1,036 and 1,033), a spread of 32 where the scan targets keep
@@ -581,4 +583,4 @@ the runs table and in the README's list of open items.
      - low
      - Mended: figures name their builds, the effect is 56.7 ps, and the
        plan counts 626 cells.
-     - ECO plan
+     - "Functional ECO: the FAULT_COUNT register"

@@ -3,9 +3,10 @@ ECO fault_count: the FAULT_COUNT register on the frozen top
 
 Release 1.6 adds the FAULT_COUNT register to the signed-off top of release
 1.5 (layouts L48 and top 76) as a scripted ECO on its routed database, as
-the ECO plan describes. This record gives the builds that led to the stage
-scripts of ``flow/eco/``, the sign-off readings of each, and the figures of
-the last build against release 1.5. Builds eco 1 to eco 4 ran in the working
+the document "Functional ECO: the FAULT_COUNT register" describes. This
+record gives the builds that led to the stage scripts of ``flow/eco/``, the
+sign-off readings of each, and the figures of the last build against release
+1.5. Builds eco 1 to eco 4 ran in the working
 tree on the build of release 1.5's comparison run (a fresh clone of
 5b859ff), whose final top DEF has the SHA-256 sum 9094b3ff...5f7e. The
 sign-off runs named below were partial runs with their own output folders
