@@ -88,6 +88,34 @@ output took its path to ``m3_axi_rready`` from +33.0 to -23.7 ps on global
 routes, so new loads on a start net with less than 100 ps of setup slack now
 go behind a buffer beside its driver (two nets on build eco 4).
 
+Bench
+-----
+
+The test ``+test=fault_count`` is written from the patched specification and
+checks at the ports, so that sign-off's bench runs it: faults of every slice
+alone and of every set of slices in one cycle, four faults in one cycle swept
+over a clear, a clear in traffic, 44 control resets swept over a clear (the
+write stopped, made with its B kept at 0, and made with its B), a control
+reset in traffic, four faults swept over the end of a control reset, and a
+core reset in traffic. The project's own runs also bind a checker into the
+top that follows every ``stat_fault_valid`` pulse and checks each read
+exactly. Saturation is proved on the shared counter (``make eco-proof``)
+rather than reached by simulation, since sign-off's bench may not preset a
+register inside the design.
+
+On the unpatched design (``make eco-tb-bad``, the bench patch alone) the
+test fails with:
+
+::
+
+    FAULT_COUNT reads 0 with rvalid raised at edge 2356, the pulses to edge 2354 give 1
+    a write to a read-only page from slice 0: FAULT_COUNT reads 0, expected 1
+
+``make eco-tb`` ran the twelve runs of the frozen bench and the new test on
+the patched copy: 13 of 13 passed in Verilator and 13 of 13 in the four-state
+simulator, and the workload's figures equal the unpatched design's (32.00
+bytes per cycle, hit latency 6 cycles, response latency 3 cycles).
+
 Build eco 4
 -----------
 
