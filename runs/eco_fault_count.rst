@@ -243,3 +243,11 @@ records already list. Equivalence of the ECO's final netlist with the
 patched RTL passed in the project's own run, and its targets check passed
 10 of 10 (drop VDD 0.89% + 1.17% and VSS 0.71% + 1.86%). The base levels'
 own checks failed only on the stage margins, as in release 1.5.
+
+The comparison run, ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone
+of the records commit 1fe3be5, took 56.2 minutes. It gave SIGNOFF PASS at
+``mmu_slice`` (29 passed), ``mmu_top`` (30 passed) and
+``mmu_top-fault_count`` (31 passed), each with its record check within 2% of
+``runs/signoff.csv``, and the same three final DEFs. The ECO's own checks and
+its equivalence passed again, and the base's own checks failed only on the
+stage margins.

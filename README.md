@@ -14,7 +14,9 @@ ASAP7 for 1,066 MHz (938 ps) at the slow corner.
 **Status: release 1.6 adds the FAULT_COUNT register as an ECO on release
 1.5's signed-off top, and gives SIGNOFF PASS at all three configurations**
 (`make signoff SIGNOFF_ARGS=--record` on a fresh clone of commit 32a473e,
-59 minutes with 8 threads): the slice (layout L48) with +0.4 ps of setup and
+59 minutes with 8 threads, and `--release` on a fresh clone of the records
+commit 1fe3be5 in 56 minutes, with the same figures and identical final
+DEFs): the slice (layout L48) with +0.4 ps of setup and
 +1.5 ps of hold, the base top (top 76) with +14.2 ps and +0.5 ps, and the
 ECO's top (`mmu_top-fault_count`) with +13.7 ps and +1.3 ps, 637 cells
 added, 293 removed and none moved. The base levels' final DEFs are identical
