@@ -173,10 +173,11 @@ Open items of the ECO:
     make signoff-eco     # the ECO's sign-off (make signoff runs it after the base)
     make check-own-eco   # the project's own checks on the ECO's sign-off netlist
 
-The test command is `make ci`. It took 8.5 to 9.3 minutes alone on 15 cores
-before the ECO's steps, and 11.3 minutes with them beside a sign-off run, and it leaves about 1.4 GB in
-`build/`. A whole `make signoff` takes about 33 to 55 minutes with 8 threads
-(33.8 minutes for release 1.5) and leaves about 8 GB. A full disk stops
+The test command is `make ci`. It takes 10.3 minutes alone on 15 cores
+(e3cc63a, with the ECO's steps; 8.5 to 9.3 minutes before them) and 11.3
+minutes beside a sign-off run, and it leaves about 1.4 GB in
+`build/`. A whole `make signoff` takes about 56 to 59 minutes with 8 threads
+with the ECO (33.8 minutes for release 1.5 without it) and leaves about 8 GB. A full disk stops
 synthesis with a write error, so `.ci/run` prints the free space of `build/`
 first.
 
