@@ -632,3 +632,11 @@ proc patch_hold_slack {start_nets} {
     }
     return $worst
 }
+
+# a legalization that moves only the cells that are not the start's
+proc legalize_new_cells {start_cells} {
+    lock_cells $start_cells LOCKED
+    detailed_placement
+    check_placement -verbose
+    lock_cells $start_cells PLACED
+}

@@ -134,10 +134,7 @@ foreach inst $added {
         }
     }
 }
-lock_cells $start_cells LOCKED
-detailed_placement
-check_placement -verbose
-lock_cells $start_cells PLACED
+legalize_new_cells $start_cells
 
 # each new register and clock gate on the clock leaf of the nearest start register or gate of its kind on its clock, so
 # that every leaf takes a pin or two and a short wire: on one leaf shared by all of them, clock arrival moved by 10 ps at
@@ -207,10 +204,7 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $level_eco_setup_margin {*}$level_repair_options
 repair_hold $eco_hold_margin $level_eco_setup_margin $level_repair_options
-lock_cells $start_cells LOCKED
-detailed_placement
-check_placement -verbose
-lock_cells $start_cells PLACED
+legalize_new_cells $start_cells
 global_route -end_incremental
 estimate_changed_nets $::env(ECO_START_SPEF) $start_nets $rerouted
 report_stage repair

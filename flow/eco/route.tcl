@@ -42,10 +42,7 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     repair_timing -setup -setup_margin $level_eco_setup_margin {*}$level_repair_options
     repair_hold $eco_hold_margin $level_eco_setup_margin $level_repair_options
-    lock_cells $start_cells LOCKED
-    detailed_placement
-    check_placement -verbose
-    lock_cells $start_cells PLACED
+    legalize_new_cells $start_cells
     global_route -end_incremental
     detailed_route -bottom_routing_layer $level_min_layer -top_routing_layer $level_max_layer \
         -output_drc $build_dir/route/drc_$round.rpt
