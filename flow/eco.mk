@@ -108,7 +108,7 @@ eco-frozen-list: $(ECO_BUILD)/final/final.odb
 ECO_VIEW_ENVIRONMENT = cd $(CURDIR) && FLOW_LEVEL=mmu_top FLOW_STAGE=views FLOW_BUILD=$(ECO_BUILD) FLOW_LISTS=$(FLOW_LISTS) \
   FLOW_THREADS=$(FLOW_THREADS)
 .PRECIOUS: $(ECO_BUILD)/views/inputs.stamp
-$(ECO_BUILD)/views/inputs.stamp: $(ECO_BUILD)/final/final.odb flow/lib/views.tcl flow/lib/extract.tcl $(ECO_COMMON) \
+$(ECO_BUILD)/views/inputs.stamp: $(ECO_BUILD)/final/final.odb flow/lib/views.tcl flow/lib/extract.tcl flow/lib/spare_list.py $(ECO_COMMON) \
   constraints/mmu_top.shift.sdc FORCE
 	$(update_stamp)
 $(ECO_BUILD)/views/views.done: $(ECO_BUILD)/views/inputs.stamp
@@ -129,6 +129,7 @@ $(ECO_BUILD)/views/views.done: $(ECO_BUILD)/views/inputs.stamp
 	  $(ECO_VIEW_ENVIRONMENT) FLOW_CORNERS=slow FLOW_VIEW_SDC=constraints/mmu_top.$$mode.sdc FLOW_VIEW_MODE=$$mode $(PNR_RUN) \
 	    flow/lib/views.tcl > $(@D)/sdc_$$mode.log 2>&1 || { tail -20 $(@D)/sdc_$$mode.log; exit 1; }; \
 	done
+	python3 flow/lib/spare_list.py --def $(ECO_BUILD)/final/final.def --out $(@D)/mmu_top_spares.txt
 	touch $@
 
 .PHONY: eco-views signoff-eco check-own-eco
@@ -141,7 +142,7 @@ signoff-eco: $(ECO_SOURCE)/applied $(ECO_BUILD)/synth/netlist.v $(ECO_BUILD)/fin
 
 # the project's own checks of the eco's top, on its sign-off run's netlist and parasitics, with the patched bench's
 # workload figures; the slices and the stage margins are the base's and are checked there
-ECO_OWN_CHECKS := check-scan-top check-reset-top check-flat check-targets check-views-lef eco-proof
+ECO_OWN_CHECKS := check-scan-top check-reset-top check-flat check-targets check-views-lef check-spares check-patch-hold eco-proof
 check-own-eco:
 	$(MAKE) --no-print-directory eco-bench-workload || true
 	$(MAKE) --no-print-directory check-own-eco-run CHECK_STAGE=final TOP_SIGNOFF=mmu_top-$(ECO) CHECKS_BUILD=$(BUILD)/checks/$(ECO) \

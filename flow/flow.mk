@@ -60,7 +60,7 @@ endef
 LAYOUT_STAMPS = floorplan place clock groute final cts route eco
 $(foreach stage,$(LAYOUT_STAMPS),$(eval $(FLOW_BUILD)/%/$(stage)/inputs.stamp: STAMP_EXTRA = $(FLOW_MARGIN_STEP)))
 
-$(FLOW_BUILD)/%/floorplan/inputs.stamp: $(FLOW_BUILD)/%/synth/netlist.v flow/lib/floorplan.tcl $$(call STAGE_SCRIPTS,$$*) constraints/%.func.sdc $(FLOW_LISTS)/dont_use.txt FORCE
+$(FLOW_BUILD)/%/floorplan/inputs.stamp: $(FLOW_BUILD)/%/synth/netlist.v flow/lib/floorplan.tcl flow/lib/spares.tcl $$(call STAGE_SCRIPTS,$$*) constraints/%.func.sdc $(FLOW_LISTS)/dont_use.txt FORCE
 	$(update_stamp)
 $(FLOW_BUILD)/%/floorplan/floorplan.odb: $(FLOW_BUILD)/%/floorplan/inputs.stamp
 	$(call run_stage,$*,floorplan)
@@ -126,7 +126,7 @@ groute-slice: $(FLOW_BUILD)/mmu_slice/groute/groute.odb
 final-slice: $(FLOW_BUILD)/mmu_slice/final/final.odb
 gds-slice: $(FLOW_BUILD)/mmu_slice/final/final.gds
 
-# hand-off views of a level: LEF, netlist, the SDC of each mode, and timing view and SPEF per corner
+# hand-off views of a level: LEF, netlist, the SDC of each mode, timing view and SPEF per corner, and the spare-cell list
 # every corner's timing view is written in a session of its own, from the functional constraints without set_driving_cell,
 # which would count the clock port's driver into every arc
 # the parasitics are the open extractor's, with the platform's via values: ASAP7 has one rule set, so one extraction serves
@@ -137,7 +137,7 @@ VIEW_BLOCK_LEFS_mmu_top = $(SLICE_VIEWS)/mmu_slice.lef
 view_environment = cd $(CURDIR) && FLOW_LEVEL=$(1) FLOW_STAGE=views FLOW_BUILD=$(FLOW_BUILD)/$(1) FLOW_LISTS=$(FLOW_LISTS) \
   FLOW_THREADS=$(FLOW_THREADS)
 
-$(FLOW_BUILD)/%/views/inputs.stamp: $(FLOW_BUILD)/%/final/final.odb flow/lib/views.tcl flow/lib/extract.tcl $$(call STAGE_SCRIPTS,$$*) \
+$(FLOW_BUILD)/%/views/inputs.stamp: $(FLOW_BUILD)/%/final/final.odb flow/lib/views.tcl flow/lib/extract.tcl flow/lib/spare_list.py $$(call STAGE_SCRIPTS,$$*) \
   constraints/%.func.sdc constraints/%.shift.sdc FORCE
 	$(update_stamp)
 $(FLOW_BUILD)/%/views/views.done: $(FLOW_BUILD)/%/views/inputs.stamp
@@ -158,6 +158,7 @@ $(FLOW_BUILD)/%/views/views.done: $(FLOW_BUILD)/%/views/inputs.stamp
 	  $(call view_environment,$*) FLOW_CORNERS=slow FLOW_VIEW_SDC=constraints/$*.$$mode.sdc FLOW_VIEW_MODE=$$mode $(PNR_RUN) \
 	    flow/lib/views.tcl > $(@D)/sdc_$$mode.log 2>&1 || { tail -20 $(@D)/sdc_$$mode.log; exit 1; }; \
 	done
+	python3 flow/lib/spare_list.py --def $(FLOW_BUILD)/$*/final/final.def --out $(@D)/$*_spares.txt
 	touch $@
 
 views-slice: $(FLOW_BUILD)/mmu_slice/views/views.done $(FLOW_BUILD)/mmu_slice/final/final.gds
@@ -188,6 +189,15 @@ $(FLOW_BUILD)/%/final/layout.png: $(FLOW_BUILD)/%/final/final.odb flow/lib/pictu
 
 picture-slice: $(FLOW_BUILD)/mmu_slice/final/layout.png
 
+# the routed layout with each spare group marked over the macros
+$(FLOW_BUILD)/%/final/spares.png: $(FLOW_BUILD)/%/final/final.odb flow/lib/spare_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(foreach macro,$(call level_macros,$*),$(PLATFORM_DIR)/lef/$(macro).lef) $(VIEW_BLOCK_LEFS_$*)" \
+	  PICTURE_DEF=$(FLOW_BUILD)/$*/final/final.def PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_PNG=$@ \
+	  openroad -no_init -exit flow/lib/spare_picture.tcl > $(@D)/spare_picture.log 2>&1 || { tail -20 $(@D)/spare_picture.log; exit 1; }
+
+.PHONY: spare-pictures
+spare-pictures: $(FLOW_BUILD)/mmu_slice/final/spares.png $(FLOW_BUILD)/mmu_top/final/spares.png
+
 # sign-off's early checks: constraints and taps of the placed slice, and the top's constraints on its netlist
 early-slice: $(FLOW_BUILD)/mmu_slice/place/place.odb
 	signoff run signoff/mmu_slice.toml --early $(FLOW_BUILD)/mmu_slice/place/place.def --out $(BUILD)/signoff/early_slice
@@ -199,7 +209,7 @@ equiv-slice: $(FLOW_BUILD)/mmu_slice/equiv/equiv.pass
 
 # CI: the slice through placement with its checks, its equivalence, and the early sign-off of both levels
 # every step runs, and the target fails at the end if any step failed
-CI_FLOW_STEPS := place-slice check-floorplan-slice check-slvt-slice check-floorplan-bad check-survey-bad equiv-slice early-slice synth-top early-top
+CI_FLOW_STEPS := place-slice check-floorplan-slice check-spares-slice check-spares-bad check-slvt-slice check-floorplan-bad check-survey-bad equiv-slice early-slice synth-top early-top
 
 ci-flow:
 	@failed=""; \

@@ -123,7 +123,9 @@ def main():
     unmatched = [pattern for pattern in args.changed if not any(fnmatch.fnmatchcase(name, pattern) for name in changed)]
     if unmatched:
         sys.exit(f"cone_patch: no register matches {' '.join(unmatched)}")
-    removed = sorted(name for name, (master, _) in old.items() if master.startswith(SEQUENTIAL) and name not in new)
+    # spare flip-flops (spare_*) stand in the frozen layout only, and the patch takes none of them
+    removed = sorted(name for name, (master, _) in old.items()
+                     if master.startswith(SEQUENTIAL) and name not in new and not name.startswith("spare_"))
 
     # cones: combinational cells back to registers, clock gates, macros and ports
     cone = set()

@@ -157,7 +157,8 @@ set leaf_nets [lmap key [dict keys $nets] { expr {[lsearch -exact -index 0 $patc
 lappend touched {*}[attach_to_nearest_branch $leaf_nets [lmap inst $added { $inst getName }]]
 
 # scan: the enable from the nearest flip-flop's branch, and the new flip-flops into the chain nearest them
-set enable_cells [lmap name $start_cells { expr {[regexp {^(SDFH|ICG)} [[[$block findInst $name] getMaster] getName]] ? $name : [continue]} }]
+# spare flip-flops hold their scan enable tied low, so they are no source of it
+set enable_cells [lmap name $start_cells { expr {[regexp {^(SDFH|ICG)} [[[$block findInst $name] getMaster] getName]] && ![string match spare_* $name] ? $name : [continue]} }]
 set flops [lmap inst $added { expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]} }]
 foreach inst $added {
     foreach pin {SE} {

@@ -39,6 +39,10 @@ check_power_grid -net VSS -floorplanning
 
 swap_scan_flops $level_scan_exclude
 
+# spare cells for metal-only changes, placed and fixed before global placement
+source flow/lib/spares.tcl
+insert_spare_groups
+
 write_db $build_dir/floorplan/floorplan.odb
 write_def $build_dir/floorplan/floorplan.def
 report_stage floorplan

@@ -101,6 +101,32 @@ proc check_constraints {} {
     set file [open $path]
     set text [string trim [read $file]]
     close $file
+    # spare flip-flops have their clock pins tied low until a metal-only change takes one: their clock pins are the only
+    # unclocked ones that may stand, and a section of the report that lists nothing else goes
+    set kept {}
+    set section {}
+    set spares 0
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s+spare_\d+_flop/CLK$} $line] && [string match "*unclocked register/latch pins*" [lindex $section 0]]} {
+            incr spares
+            continue
+        }
+        if {[string match "Warning: *" $line] || [string match "Error: *" $line]} {
+            if {[llength $section] > 1 || ([llength $section] == 1 && ![string match "*unclocked register/latch pins*" [lindex $section 0]])} {
+                lappend kept {*}$section
+            }
+            set section [list $line]
+        } else {
+            lappend section $line
+        }
+    }
+    if {[llength $section] > 1 || ([llength $section] == 1 && ![string match "*unclocked register/latch pins*" [lindex $section 0]])} {
+        lappend kept {*}$section
+    }
+    if {$spares} {
+        flow_note "check_setup: $spares unclocked clock pins of spare flip-flops passed by"
+    }
+    set text [string trim [join $kept "\n"]]
     if {$text ne ""} {
         puts $text
         error "check_setup found gaps in the constraints, see $path"

@@ -12,10 +12,11 @@ proc scan_port_net {name} {
     return $net
 }
 
+# the level's scan flip-flops; spare flip-flops (spare_*) stand off the chains until a metal-only change takes one
 proc scan_flops {} {
     set flops {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
             lappend flops $inst
         }
     }

@@ -1,0 +1,252 @@
+# spare cells for metal-only changes (the level's physical plan, section Spare cells)
+#
+# Each group is one run of abutting cells in one row: the level's group list in order, with its inputs tied low through
+# its own TIELO cells and its outputs left open. Groups stand on a base grid over the core and on denser grids over the
+# regions that the plan names; a grid point takes the nearest free run of sites within the search radius, clear of
+# every placed cell, macro halo and blockage, or no group at all. Spare cells are placed FIRM (FIXED in DEF), and they
+# and their tie nets are marked dont_touch, before global placement, so that placement, the tree and every repair leave them as they are.
+#
+# Settings of the level (its setup.tcl):
+#   level_spare_group   {role master ...} in placing order, masters without their threshold suffix
+#   level_spare_vt      the threshold voltage of every spare cell
+#   level_spare_ties    {tie {roles} ...}: each TIELO role and the roles whose inputs it holds
+#   level_spare_grids   {name {x0 y0 x1 y1} {pitch_x pitch_y} ...} in um from the die's origin; the first is the base grid,
+#                       whose points inside a later grid's box are left to that grid
+#   level_spare_reach   the search radius around a grid point, um
+
+# spare cells are named spare_<group>_<role>, and their tie nets spare_<group>_low<n> after tie<n>: a net must not
+# share a cell's name, which the netlist readers refuse
+proc is_spare {name} {
+    return [string match spare_* $name]
+}
+
+proc spare_master {base} {
+    set master [[ord::get_db] findMaster ${base}_ASAP7_75t_$::level_spare_vt]
+    if {$master eq "NULL"} {
+        error "spares: no cell ${base}_ASAP7_75t_$::level_spare_vt in the kit"
+    }
+    return $master
+}
+
+# grid points of every grid, the base grid's points inside a later grid's box left out
+proc spare_grid_points {} {
+    set points {}
+    set boxes {}
+    foreach {name box pitch} $::level_spare_grids {
+        lappend boxes $box
+    }
+    set index 0
+    foreach {name box pitch} $::level_spare_grids {
+        lassign $box x0 y0 x1 y1
+        lassign $pitch px py
+        set columns [expr {max(1, int(floor(($x1 - $x0) / $px + 1e-6)))}]
+        set rows [expr {max(1, int(floor(($y1 - $y0) / $py + 1e-6)))}]
+        # the points sit in the middle of equal cells of the box
+        set cx [expr {($x1 - $x0) / $columns}]
+        set cy [expr {($y1 - $y0) / $rows}]
+        for {set j 0} {$j < $rows} {incr j} {
+            for {set i 0} {$i < $columns} {incr i} {
+                set x [expr {$x0 + ($i + 0.5) * $cx}]
+                set y [expr {$y0 + ($j + 0.5) * $cy}]
+                set inside 0
+                if {$index == 0} {
+                    foreach other [lrange $boxes 1 end] {
+                        lassign $other ox0 oy0 ox1 oy1
+                        if {$x >= $ox0 && $x < $ox1 && $y >= $oy0 && $y < $oy1} {
+                            set inside 1
+                        }
+                    }
+                }
+                if {!$inside} {
+                    lappend points [list $name $x $y]
+                }
+            }
+        }
+        incr index
+    }
+    return $points
+}
+
+# free runs of sites in every row: the row less placed cells, macros with their halo, and blockages
+proc spare_free_runs {halo} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set halo [expr {round($halo * $units)}]
+    set obstacles {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set pad [expr {[[$inst getMaster] isBlock] ? $halo : 0}]
+        lappend obstacles [list [expr {[$box xMin] - $pad}] [expr {[$box yMin] - $pad}] [expr {[$box xMax] + $pad}] [expr {[$box yMax] + $pad}]]
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set runs {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set site_width [[$row getSite] getWidth]
+        set y0 [$box yMin]
+        set y1 [$box yMax]
+        set cuts {}
+        foreach obstacle $obstacles {
+            lassign $obstacle ox0 oy0 ox1 oy1
+            if {$oy1 > $y0 && $oy0 < $y1 && $ox1 > [$box xMin] && $ox0 < [$box xMax]} {
+                lappend cuts [list $ox0 $ox1]
+            }
+        }
+        set start [$box xMin]
+        foreach cut [lsort -integer -index 0 $cuts] {
+            lassign $cut cx0 cx1
+            if {$cx0 > $start} {
+                lappend runs [list $row $start $cx0]
+            }
+            set start [expr {max($start, $cx1)}]
+        }
+        if {$start < [$box xMax]} {
+            lappend runs [list $row $start [$box xMax]]
+        }
+    }
+    return $runs
+}
+
+# a grid point over a macro or a hardened block, or within its halo
+proc spare_point_on_block {x y halo} {
+    set block [ord::get_db_block]
+    set halo [expr {round($halo * [$block getDbUnitsPerMicron])}]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            if {$x >= [$box xMin] - $halo && $x <= [$box xMax] + $halo && $y >= [$box yMin] - $halo && $y <= [$box yMax] + $halo} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+proc insert_spare_groups {} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set masters {}
+    set width 0
+    foreach {role base} $::level_spare_group {
+        set master [spare_master $base]
+        dict set masters $role $master
+        incr width [$master getWidth]
+    }
+    set tie_of {}
+    foreach {tie roles} $::level_spare_ties {
+        foreach role $roles {
+            if {![dict exists $masters $role]} {
+                error "spares: tie $tie holds $role, which the group lacks"
+            }
+            dict set tie_of $role $tie
+        }
+    }
+    foreach {role master} $masters {
+        if {![string match TIE* [$master getName]] && ![dict exists $tie_of $role]} {
+            error "spares: no tie holds the inputs of $role"
+        }
+    }
+
+    set runs [spare_free_runs $::level_macro_halo]
+    set reach [expr {round($::level_spare_reach * $units)}]
+    set placed 0
+    set skipped {}
+    set on_blocks 0
+    set area 0.0
+    set per_grid {}
+    foreach point [spare_grid_points] {
+        lassign $point grid px py
+        set tx [expr {round($px * $units)}]
+        set ty [expr {round($py * $units)}]
+        # the nearest run that holds the whole group, by the distance of the group's middle from the point
+        set best ""
+        set best_cost [expr {$reach + 1}]
+        set index 0
+        foreach run $runs {
+            lassign $run row x0 x1
+            set box [$row getBBox]
+            set row_middle [expr {([$box yMin] + [$box yMax]) / 2}]
+            set dy [expr {abs($row_middle - $ty)}]
+            if {$dy <= $reach && $x1 - $x0 >= $width} {
+                set site_width [[$row getSite] getWidth]
+                set origin [$box xMin]
+                set x [expr {min(max($tx - $width / 2, $x0), $x1 - $width)}]
+                set x [expr {$origin + int(ceil(double($x - $origin) / $site_width)) * $site_width}]
+                if {$x + $width <= $x1} {
+                    set cost [expr {abs($x + $width / 2 - $tx) + $dy}]
+                    if {$cost < $best_cost} {
+                        set best_cost $cost
+                        set best [list $index $x]
+                    }
+                }
+            }
+            incr index
+        }
+        if {$best eq ""} {
+            if {[spare_point_on_block $tx $ty $::level_macro_halo]} {
+                incr on_blocks
+            } else {
+                lappend skipped [format "%s at %.1f %.1f" $grid $px $py]
+            }
+            continue
+        }
+        lassign $best index x
+        lassign [lindex $runs $index] row x0 x1
+        set group [format %02d $placed]
+        set y [[$row getBBox] yMin]
+        set orient [$row getOrient]
+        set nets {}
+        foreach {tie roles} $::level_spare_ties {
+            dict set nets $tie [odb::dbNet_create $block spare_${group}_[string map {tie low} $tie]]
+        }
+        set left $x
+        dict for {role master} $masters {
+            set inst [odb::dbInst_create $block $master spare_${group}_$role]
+            $inst setOrient $orient
+            $inst setLocation $left $y
+            $inst setPlacementStatus FIRM
+            incr left [$master getWidth]
+            set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($units * $units)}]
+            if {[string match TIE* [$master getName]]} {
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getSigType] eq "SIGNAL" && [$iterm isOutputSignal]} {
+                        $iterm connect [dict get $nets $role]
+                    }
+                }
+            } else {
+                # the flip-flop's clock pin is of the CLOCK kind, and is tied as well
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getSigType] in {SIGNAL CLOCK} && [$iterm isInputSignal]} {
+                        $iterm connect [dict get $nets [dict get $tie_of $role]]
+                    }
+                }
+            }
+            $inst setDoNotTouch 1
+        }
+        dict for {tie net} $nets {
+            $net setDoNotTouch 1
+        }
+        # the rest of the run stays free for the next group
+        set runs [lreplace $runs $index $index [list $row $x0 $x] [list $row $left $x1]]
+        dict incr per_grid $grid
+        incr placed
+    }
+    dict for {grid count} $per_grid {
+        flow_note "spares: $count groups on the grid $grid"
+    }
+    flow_note "spares: $on_blocks grid points over macros and their halos take no group"
+    foreach point $skipped {
+        flow_note "spares: no free run within $::level_spare_reach um of the $point um point"
+    }
+    flow_note [format "spares: %d groups of %d cells, %.1f um2" $placed [dict size $masters] $area]
+    if {$placed == 0} {
+        error "spares: no group placed"
+    }
+    return $placed
+}
