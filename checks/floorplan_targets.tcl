@@ -226,7 +226,8 @@ for {set index 0} {$index < $level_scan_chains} {incr index} {
     lappend lengths $length
     incr on_chains $length
 }
-set scan_flops [llength [lmap inst [$block getInsts] { expr {[string match SDFH* [[$inst getMaster] getName]] ? 1 : [continue]} }]]
+# spare flip-flops (spare_*) stand off the chains by the plan; the spare-cell check holds them to it
+set scan_flops [llength [lmap inst [$block getInsts] { expr {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] ? 1 : [continue]} }]]
 puts "chains $lengths, $scan_flops scan flip-flops"
 expect {$on_chains == $scan_flops && $scan_flops > 0} "$on_chains flip-flops on the chains, $scan_flops scan flip-flops in the design"
 if {[llength $lengths]} {

@@ -68,7 +68,8 @@ check-own-bad:
 
 # scan shift through every chain
 SCAN_DIR = $(CHECKS_BUILD)/scan/$(CHECK_STAGE)
-scan_flops = $$(grep -c -E '^\s*SDFH' $(1) || true)
+# spare flip-flops (spare_*) stand off the chains until a metal-only change takes one
+scan_flops = $$(grep -E '^\s*SDFH' $(1) | grep -c -v -E '^\s*SDFH\S+\s+spare_' || true)
 
 check-scan-slice:
 	@mkdir -p $(SCAN_DIR)
@@ -339,3 +340,66 @@ check-views-lef-bad:
 
 # the final netlists of both levels against the RTL, as CI proves the placed one
 OWN_CHECKS += equiv-final-slice equiv-final-top
+
+# spare cells of both levels' final layouts against the spare-cell plan
+OWN_CHECKS += check-spares
+OWN_BAD_CHECKS += check-spares-bad
+SPARES_CHECK_DIR = $(CHECKS_BUILD)/spares
+SPARE_LEFS = $(foreach vt,R L SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SPARE_DELAY = --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz --wire-rc 0.0297,0.2008
+spare_check = python3 checks/spare_cells.py --level $(1) --def $(2) $(SPARE_LEFS) $(SPARE_DELAY) > $(3); \
+  status=$$?; grep -v "^FAIL: spare_" $(3) | head -40; \
+  if [ $$status -ne 0 ] || ! grep -q "^spare cells of $(1): [0-9]* passed, 0 failed" $(3); then echo "spare cells of $(1): FAIL (see $(3))"; exit 1; fi
+
+check-spares:
+	@mkdir -p $(SPARES_CHECK_DIR)
+	@$(call spare_check,mmu_slice,$(BUILD)/flow/mmu_slice/final/final.def,$(SPARES_CHECK_DIR)/mmu_slice.txt)
+	@$(call spare_check,mmu_top,$(TOP_LAYOUT)/final/final.def,$(SPARES_CHECK_DIR)/mmu_top.txt)
+
+# the placed slice in CI
+check-spares-slice: $(BUILD)/flow/mmu_slice/place/place.odb
+	@mkdir -p $(SPARES_CHECK_DIR)
+	@$(call spare_check,mmu_slice,$(BUILD)/flow/mmu_slice/place/place.def,$(SPARES_CHECK_DIR)/mmu_slice_place.txt)
+
+# the placed slice with one group of the control grid removed, one cell moved to PLACED and one input off its tie
+check-spares-bad: $(BUILD)/flow/mmu_slice/place/place.odb
+	@mkdir -p $(SPARES_CHECK_DIR)
+	@python3 tests/cases/spares_bad.py --def $(BUILD)/flow/mmu_slice/place/place.def --out $(SPARES_CHECK_DIR)/bad.def \
+	  > $(SPARES_CHECK_DIR)/bad_case.txt || { cat $(SPARES_CHECK_DIR)/bad_case.txt; exit 1; }
+	@python3 checks/spare_cells.py --level mmu_slice --def $(SPARES_CHECK_DIR)/bad.def $(SPARE_LEFS) > $(SPARES_CHECK_DIR)/bad.txt; \
+	$(call expected_failure,$(SPARES_CHECK_DIR)/bad.txt,"FAIL: region control holds" "is PLACED. not FIXED" \
+	  "is on None. not on its tie net" "group .* holds",spare cells of a bad layout)
+
+# hold at FF at every end of an eco's patch, as sign-off reads it: its final netlist and parasitics, the slices'
+# fast timing view, in both modes
+PATCH_HOLD_DIR = $(CHECKS_BUILD)/patch_hold
+patch_hold_environment = HOLD_MODE=$(1) HOLD_REPORT=$(PATCH_HOLD_DIR)/$(1).txt \
+  HOLD_NETLIST=$(BUILD)/signoff/$(TOP_SIGNOFF)/layout/final.v HOLD_SPEF=$(BUILD)/signoff/$(TOP_SIGNOFF)/parasitics/FF.spef \
+  HOLD_SLICE_VIEW=$(FLAT_SLICE_VIEWS)/mmu_slice_fast.lib HOLD_SDC=constraints/mmu_top.$(1).sdc HOLD_ADDED=$(TOP_LAYOUT)/final/added_cells.txt
+
+check-patch-hold:
+	@mkdir -p $(PATCH_HOLD_DIR)
+	@failed=0; \
+	for mode in func shift; do \
+	  if [ $$mode = func ]; then env $(call patch_hold_environment,func) $(call check_timer,checks/eco_patch_hold.tcl,$(PATCH_HOLD_DIR)/func.log); \
+	  else env $(call patch_hold_environment,shift) $(call check_timer,checks/eco_patch_hold.tcl,$(PATCH_HOLD_DIR)/shift.log); fi; \
+	  status=$$?; echo "$$mode:"; grep -h -E "^(FAIL|hold at|PATCH HOLD)" $(PATCH_HOLD_DIR)/$$mode.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^PATCH HOLD PASS" $(PATCH_HOLD_DIR)/$$mode.log; then failed=1; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "hold at the patch's ends: FAIL (see $(PATCH_HOLD_DIR))"; exit 1; fi; \
+	echo "hold at the patch's ends: pass"
+
+# the base top's final netlist with an added list that names a cell it lacks, and no parasitics
+OWN_BAD_CHECKS += check-patch-hold-bad
+check-patch-hold-bad:
+	@mkdir -p $(PATCH_HOLD_DIR)
+	@env HOLD_MODE=func HOLD_REPORT=$(PATCH_HOLD_DIR)/bad_cell.txt HOLD_NETLIST=$(BUILD)/flow/mmu_top/final/final.v \
+	  HOLD_SPEF=$(BUILD)/flow/mmu_top/final/final.spef HOLD_SLICE_VIEW=$(FLAT_SLICE_VIEWS)/mmu_slice_fast.lib \
+	  HOLD_SDC=constraints/mmu_top.func.sdc HOLD_ADDED=tests/cases/patch_hold_bad_added.txt \
+	  $(call check_timer,checks/eco_patch_hold.tcl,$(PATCH_HOLD_DIR)/bad_cell.log); \
+	$(call expected_failure,$(PATCH_HOLD_DIR)/bad_cell.log,"FAIL the added cell u_status.no_such_cell is not in the netlist",hold at the ends of a bad patch list)
+	@env HOLD_MODE=func HOLD_REPORT=$(PATCH_HOLD_DIR)/bad_spef.txt HOLD_NETLIST=$(BUILD)/flow/mmu_top/final/final.v \
+	  HOLD_SPEF=$(PATCH_HOLD_DIR)/absent.spef HOLD_SLICE_VIEW=$(FLAT_SLICE_VIEWS)/mmu_slice_fast.lib \
+	  HOLD_SDC=constraints/mmu_top.func.sdc HOLD_ADDED=tests/cases/patch_hold_bad_added.txt \
+	  $(call check_timer,checks/eco_patch_hold.tcl,$(PATCH_HOLD_DIR)/bad_spef.log); \
+	$(call expected_failure,$(PATCH_HOLD_DIR)/bad_spef.log,"FAIL top parasitics at FF",hold at the ends of a patch without parasitics)
