@@ -21,6 +21,10 @@ estimate and its placement loss). E-1 to E-9 are the findings of a review of
 the ECO plan of release 1.6 (the FAULT_COUNT register), read with the
 requirements, the plan and its patches by a reviewer who had no part in it,
 after the first builds of the ECO (eco 1 and eco 3) and before build eco 4.
+S-1 to S-10 are the findings of a review of the spare-cell plan of release 1.7
+("Spare cells for metal-only changes"), read with the specification and the
+interface specification only, by a reviewer who had no part in the plan,
+after the first builds with spare cells (L55 and L56).
 The cover column names the testbench run (``+test=NAME``), model or layout
 run that exercises the case. Model cases M1 to M8 are the counterexample
 cases of the Protocol models document. The status of each cover is given in
@@ -584,3 +588,86 @@ the runs table and in the README's list of open items.
      - Mended: figures name their builds, the effect is 56.7 ps, and the
        plan counts 626 cells.
      - "Functional ECO: the FAULT_COUNT register"
+   * - S-1
+     - The plan's one-cycle delay put CLK on the nearest leaf, which in the
+       top's control region can be the other clock or another gate, and gave
+       the delayed signal no reset, so it would leave reset unknown.
+     - high
+     - Mended in the plan: D comes from a NAND2 of the term and the domain's
+       synchronized reset, and CLK from a leaf of the clock and gate of the
+       register that the delay aligns with.
+     - Not run: a trial change is left to the release that makes the first
+       metal-only change.
+   * - S-2
+     - Both ties were tie-low cells, so no group offered a logic 1, which a
+       partly used NAND2, AND2 or AO22 needs, and a tie net of 13 to 15
+       pins could not be cut at one pin safely.
+     - high
+     - Mended: ``tie1`` is a TIEHIx1 holding 18 inputs high, and the plan
+       has a change reroute every tie net that it takes a pin from.
+     - The spare-cell check (each input on its own tie net, each tie net
+       driven by its own tie cell), CI and own checks
+   * - S-3
+     - The group had no XOR2 or XNOR2, which a corrected compare needs per
+       bit, and its two INVs served five of the six recipes.
+     - high
+     - Mended: the group holds an XOR2x1, an XNOR2x1 and four INVx2 (18
+       cells, 1.925 um2). A second flip-flop per group was not added.
+     - The spare-cell check (the plan's list in every group)
+   * - S-4
+     - Linking a taken flip-flop into a chain in metal lengthens it and
+       inverts every later bit, so the plan's claim of unchanged chains would
+       not hold after the first change.
+     - medium
+     - Mended in the plan: a taken flip-flop stays off the chains, and the
+       change loses one register's test coverage.
+     - Scan shift of both final netlists (own checks)
+   * - S-5
+     - The 20.8 ps figure counts one leg of M2 against a spare placed beside
+       the logic, and leaves out detours, vias and the return leg.
+     - medium
+     - Mended in the plan: the figure's scope is stated, every change is
+       timed at sign-off, and a change short of slack takes an INV pair as a
+       buffer. LVT spares were not added.
+     - The check prints the figure from the SS Liberty; no trial change
+   * - S-6
+     - The plan's pitches were not the cells of its boxes, and the 15 um
+       limit was not derived from them.
+     - medium
+     - Mended: the plan gives each grid's cell and derives the bound (18.5
+       and 18.9 um for the control boxes), against which the closing builds
+       meet 15 um.
+     - The spare-cell check (distance per class, groups per region)
+   * - S-7
+     - The pending-miss class named the outstanding counters and left out
+       the pending-miss table, and the walk pipeline had only the base grid.
+     - medium
+     - Mended: ``u_pmt`` and ``u_fill`` form the pending-miss class, the
+       counters join the control class, and a grid along the SRAM row's
+       south edge serves the walk pipeline. The lookup, way-write, issue and
+       response logic rely on the base grid.
+     - The spare-cell check
+   * - S-8
+     - The plan left open whether both equivalence checks take the spare
+       registers, and gave no record of used cells after a change.
+     - medium
+     - Mended: sign-off's equivalence passed with the spares and no
+       setting, and the plan has a change record which cells it took.
+     - Sign-off's ``equiv`` and the project's equivalence runs of both
+       levels
+   * - S-9
+     - Several statements were false or unsupported: every register reset
+       through D (the control gate's enable registers have no reset), the
+       utilization stayed at 52%, and a 9.3 ps figure came from a change
+       that was not metal-only.
+     - low
+     - Mended in the plan.
+     - "Spare cells for metal-only changes"
+   * - S-10
+     - Groups fixed in the first rows behind the pins push edge registers
+       inward, and points that found no run were dropped without notice.
+     - low
+     - The floorplan stage now names every point that found no run outside
+       a macro or its halo. No keep-out band behind the pins was added;
+       port timing is judged by sign-off's port budgets.
+     - Floorplan stage log; sign-off's timing of both levels

@@ -476,6 +476,48 @@ integration:
 The longest chain is still a slice's 2,126 flip-flops. The shift and
 function modes, the pins and the outline are those of release 1.5.
 
+Release 1.7
+-----------
+
+Release 1.7 puts spare cells into both levels for metal-only changes after
+tape-out ("Spare cells for metal-only changes"), closes both levels again
+with them, and rebuilds the FAULT_COUNT ECO on the new top. The ports, the
+outlines, the modes and the timing budgets are those of release 1.6. Each
+level's views hold a spare-cell list, ``LEVEL_spares.txt``, with every spare
+cell's instance, cell, location, orientation, placement status and tie net.
+The ECO takes no spare cell, so all of them stay free.
+
+Metal-only changes
+------------------
+
+A change after the base layers are made takes cells from the spare-cell list
+of the level that it changes and connects them in metal alone:
+
+- Pick, for each new gate, the nearest group that still holds its cell, from
+  the list. The groups are sorted by number, and every group holds the same
+  eighteen cells, so a change that needs more than one group's cells takes a
+  second group nearby.
+- Connect the cell's inputs and output to the changed nets, and tie every
+  input that the change leaves unused to its non-controlling value from the
+  group's ``low0`` (0) or ``low1`` (1) tie net; ``low1`` is the TIEHI's net.
+- A taken flip-flop gets its D from a NAND2 of the new term and the domain's
+  synchronized reset, its CLK from a leaf net of the clock and clock gate of
+  the register that it aligns with, and keeps SE and SI tied low, so it
+  stays off the chains.
+- Destroy and route again every net whose pins changed, the tie nets that
+  gave a pin included. Spare cells and tie nets are dont_touch in the
+  database: the change's script lifts that on the cells and nets that it
+  takes.
+- Record which group gave which cell.
+
+Sign-off's ``[frozen]`` table then keeps ``base_layers`` against the signed-off
+layout: the same cells in the same places, fill included, so that only the
+metal and via layers may differ. ``ports``, ``pins``, ``pin_order`` and
+``outline`` can be kept too. ``logic`` and ``netlist`` cannot, since the
+change alters the netlist. A change on the slice also changes the slice's
+GDS, netlist and views, so the top's layout is checked again with the new
+slice views and its own ``[frozen]`` table.
+
 Hand-off views
 --------------
 

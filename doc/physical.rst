@@ -946,6 +946,17 @@ tree for shift. The project's scan shift simulation in ``make signoff`` passed
 through all four chains of the final netlist (8,503 flip-flops) in the run
 from the clean clone of fafd890.
 
+Spare cells
+-----------
+
+From release 1.7 the floorplan stage places 54 groups of eighteen spare
+cells over the slice's core before global placement, denser east of the way
+SRAMs, where the control, admission, pending-miss table and fill logic lie,
+and north of them over the outstanding counters. The group, its ties, the
+grids, the distances from the control registers and the area are derived in
+"Spare cells for metal-only changes". The spare flip-flops stand off the
+chains, so the chains keep their lengths above.
+
 Cell count
 ----------
 

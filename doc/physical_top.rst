@@ -159,6 +159,17 @@ each of the 52 inputs of an SRAM, 520 buffers in a channel of two SRAMs. M6 is
 kept free of straps over the row and beside it, but for the pairs given under
 Power grid.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.7 the floorplan stage places 35 groups of eighteen spare
+cells in the top's own rows before global placement: a sparse base grid, and
+denser grids over the control port, status and shootdown logic north-west of
+the SRAM row, over the walker in the west column and along the SRAM row's
+south edge. No group stands over a slice, an SRAM, a halo, an SRAM pin
+channel or a channel between the slices. The plan and its figures are in
+"Spare cells for metal-only changes".
+
 Earlier floorplan
 ~~~~~~~~~~~~~~~~~
 
