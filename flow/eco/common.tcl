@@ -245,9 +245,17 @@ proc nearest_pin_net {inst pin names} {
     return $best
 }
 
+# clocks that reach a register's clock pin, by name
+proc scan_clock_names {inst} {
+    return [lsort [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] { get_name $clock }]]
+}
+
 # new scan flip-flops join the chain whose flip-flop is nearest, as long as that chain stays within one flip-flop of the
-# longest balanced length; each chain takes its new ones after the flip-flop nearest their middle whose link to the next
-# is a plain net, in nearest-neighbour order; returns the nets whose pins changed
+# longest balanced length; each chain takes its new ones of one clock after the flip-flop of that clock nearest their
+# middle whose link to the next, of that clock too, is a plain net, in nearest-neighbour order; returns the nets whose
+# pins changed
+# a link between clk and ctl_clk registers is timed as a crossing in func, and the start's net that drives it is kept
+# from the repairs: such a link missed hold by 7.7 ps at FF on the top of release 1.7 (build eco 5)
 proc stitch_into_nearest_chain {flops first count} {
     if {![llength $flops]} {
         return {}
@@ -291,14 +299,16 @@ proc stitch_into_nearest_chain {flops first count} {
             set chain [lindex $pair 0]
             if {[dict get $room $chain] > 0} {
                 dict incr room $chain -1
-                dict lappend groups $chain $flop
+                dict lappend groups [list $chain [scan_clock_names $flop]] $flop
                 break
             }
         }
     }
     set touched {}
-    dict for {chain group} $groups {
+    dict for {key group} $groups {
+        lassign $key chain clocks
         set members [dict get $chains $chain]
+        set before [llength [scan_chain_flops $chain]]
         set x [expr {[tcl::mathop::+ {*}[lmap flop $group { lindex [inst_center $flop] 0 }]] / [llength $group]}]
         set y [expr {[tcl::mathop::+ {*}[lmap flop $group { lindex [inst_center $flop] 1 }]] / [llength $group]}]
         set anchor ""
@@ -309,6 +319,9 @@ proc stitch_into_nearest_chain {flops first count} {
             if {[llength $next] != 1 || [[lindex $next 0] getNet] ne $net} {
                 continue
             }
+            if {[scan_clock_names $inst] ne $clocks || [scan_clock_names [[lindex $next 0] getInst]] ne $clocks} {
+                continue
+            }
             lassign [inst_center $inst] ox oy
             set distance [expr {abs($ox - $x) + abs($oy - $y)}]
             if {$anchor eq "" || $distance < $anchor_distance} {
@@ -317,7 +330,7 @@ proc stitch_into_nearest_chain {flops first count} {
             }
         }
         if {$anchor eq ""} {
-            error "eco: scan chain $chain has no plain link to insert into"
+            error "eco: scan chain $chain has no plain link of $clocks to insert into"
         }
         set anchor_net [[$anchor findITerm QN] getNet]
         set successor [lindex [scan_successors $anchor_net] 0]
@@ -348,10 +361,10 @@ proc stitch_into_nearest_chain {flops first count} {
         $successor disconnect
         $successor connect $previous
         set length [llength [scan_chain_flops $chain]]
-        if {$length != [llength $members] + [llength $order]} {
-            error "eco: scan chain $chain reads back $length flip-flops, [llength $members] + [llength $order] expected"
+        if {$length != $before + [llength $order]} {
+            error "eco: scan chain $chain reads back $length flip-flops, $before + [llength $order] expected"
         }
-        puts "flow: eco: scan chain $chain takes [llength $order] flip-flops after [$anchor getName], now $length long"
+        puts "flow: eco: scan chain $chain takes [llength $order] flip-flops of $clocks after [$anchor getName], now $length long"
     }
     return $touched
 }
@@ -599,6 +612,10 @@ proc isolate_new_loads {net new_names master name} {
 proc write_clock_arrivals {path} {
     set file [open $path w]
     foreach pin [get_pins -hierarchical */CLK] {
+        # spare flip-flops have their clock pins tied low, so no clock arrives there
+        if {[string match spare_* [get_full_name $pin]]} {
+            continue
+        }
         puts $file [format "%s %.2f %.2f" [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
     }
     close $file
@@ -631,6 +648,37 @@ proc patch_hold_slack {start_nets} {
         error "eco: no data pin of a register reads a net of the patch"
     }
     return $worst
+}
+
+# start nets into a register's or gate's data pin whose hold at the fast corner is under the threshold, freed for the
+# hold repair: the patch's sinks on the start's tree move the clock of start registers by a few picoseconds, and the
+# top of release 1.7 met hold by 0.5 ps at its input registers, which the move took to -0.2 ps (build eco 6)
+proc free_start_hold_ends {start_nets threshold} {
+    set start {}
+    foreach name $start_nets {
+        dict set start $name 1
+    }
+    set freed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![sequential_master [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            set pin [[$iterm getMTerm] getName]
+            if {![$iterm isInputSignal] || $pin eq "CLK" || $net eq "NULL" || ![dict exists $start [$net getName]]} {
+                continue
+            }
+            set slack [get_property [get_pins [$inst getName]/$pin] slack_min]
+            if {[string is double -strict $slack] && $slack < $threshold && [lsearch -exact $freed [$net getName]] < 0} {
+                lappend freed [$net getName]
+            }
+        }
+    }
+    if {[llength $freed]} {
+        unset_dont_touch [get_nets $freed]
+    }
+    return $freed
 }
 
 # a legalization that moves only the cells that are not the start's

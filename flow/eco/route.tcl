@@ -41,6 +41,8 @@ for {set round 1} {$round <= 2} {incr round} {
         repair_slew_with_scan_free
     }
     repair_timing -setup -setup_margin $level_eco_setup_margin {*}$level_repair_options
+    set freed [free_start_hold_ends $start_nets 1.0]
+    flow_note "eco: [llength $freed] start nets into ends under 1 ps of hold freed for the hold repair"
     repair_hold $eco_hold_margin $level_eco_setup_margin $level_repair_options
     legalize_new_cells $start_cells
     global_route -end_incremental
