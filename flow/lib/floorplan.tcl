@@ -39,10 +39,14 @@ check_power_grid -net VSS -floorplanning
 
 swap_scan_flops $level_scan_exclude
 
+# the floorplan's figures are the synthesized logic's, which sized the core, so they are read before the spare cells
+report_stage floorplan
+
 # spare cells for metal-only changes, placed and fixed before global placement
 source flow/lib/spares.tcl
 insert_spare_groups
+set figures [area_figures]
+flow_note [format "floorplan: utilization %.1f%% with the spare cells" [expr {100 * [dict get $figures utilization]}]]
 
 write_db $build_dir/floorplan/floorplan.odb
 write_def $build_dir/floorplan/floorplan.def
-report_stage floorplan
