@@ -44,7 +44,10 @@ foreach macro {fakeram7_256x34 fakeram7_2048x39} {
 read_liberty $::env(HOLD_SLICE_VIEW)
 read_verilog $::env(HOLD_NETLIST)
 link_design mmu_top
+# the port budgets follow the built tree's arrivals, as in sign-off
+set ::clock_tree_built 1
 read_sdc $::env(HOLD_SDC)
+set_operating_conditions -analysis_type on_chip_variation
 set_propagated_clock [all_clocks]
 read_spef $::env(HOLD_SPEF)
 
