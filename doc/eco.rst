@@ -300,3 +300,58 @@ Set from the counts above before the first sign-off run:
      - at most 3,000
      - about three times the 1,007 nets whose pins change, since the
        detailed router also reroutes neighbours of the changed nets
+
+Rebuild on release 1.7
+----------------------
+
+Release 1.7 puts spare cells into both levels ("Spare cells for metal-only
+changes") and rebuilds both, so the ECO runs again on the new top (build top
+84) with the same patches, and the frozen configuration compares it with that
+top's final DEF. The ECO takes no spare cell: the spare flip-flops are left
+out of the registers that the patch may lack, of the sources of the scan
+enable and of the clock arrivals, and the spare-cell check runs on the ECO's
+final top among its own checks, so a spare cell that the ECO moved, removed
+or connected fails it. The goals stay as set above, since the plan's count
+of 626 cells holds for the same patch. Two stage rules changed on the new
+top, each after a build that missed hold:
+
+- A chain takes new flip-flops of one clock only after a flip-flop of that
+  clock whose successor is of that clock too. On build eco 5 the nearest
+  link was a ``ctl_clk`` flip-flop's, and the new ``clk`` flip-flop behind
+  it missed hold at FF by 7.7 ps on a start net that the repairs may not
+  touch. The new ``ctl_clk`` flip-flop ``u_control.clear_request[4]`` now
+  joins chain 16 apart from the other eight.
+- The route stage frees the start nets into data pins with less than 1 ps
+  of hold for its hold repair. The patch's sinks move the clock of start
+  registers by a few picoseconds, and on build eco 6 they took an input
+  register of ``u_east2.u_r``, which top 84 met by 0.5 ps at sign-off, to
+  -0.2 ps. Build eco 7 freed three nets.
+
+Figures of build eco 7 against release 1.6:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.6 (eco 4)
+     - Release 1.7 (eco 7)
+   * - cells added, removed, moved (flow)
+     - 637, 293, 0
+     - 697, 294, 0
+   * - start clock pins moved by more than 1 ps, the largest move
+     - 246, 9.3 ps at SS
+     - 666, 9.5 ps at SS and 6.4 ps at FF
+       (``u_status.u_table_corrected.value[1]``)
+   * - hold at the patch's own ends (flow, extracted wires)
+     - +23.5 ps
+     - +15.5 ps
+   * - chains 16 to 19
+     - 1,045, 1,045, 1,045, 1,043
+     - 1,045, 1,045, 1,045, 1,043
+
+Sign-off reads hold at every end of the patch, not one path: ``make
+check-patch-hold`` times the ECO's final netlist with sign-off's FF
+parasitics and the slices' fast view in both modes, and lists every data pin
+of a register or gate on a net that a cell of the patch drives, smallest
+slack first. Its figures are in the ECO's run record.

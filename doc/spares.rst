@@ -238,8 +238,8 @@ of the nearest group, each group holding every cell of the list:
      - 20.8 ps
    * - top
      - walker: ``u_walk_arbiter``, ``u_walk_pipeline``, ``u_table_access``
-     - 30 um
-     - about 40 ps
+     - 55 um
+     - 81.7 ps
 
 The added delay is what the check prints from the kit's SS Liberty and the
 slice's M2 estimate (0.0297 kohm/um, 0.2008 fF/um): a spare NAND2x1 that
@@ -248,7 +248,10 @@ in the wire than one beside that input. It leaves out the way back to the
 logic, detours and vias, and the spare's own delay against the gate that it
 replaces, so a change is timed at sign-off like any other; where its path is
 short of slack, it takes an INV pair as a buffer near the load. The walker's
-pipeline registers spread along the whole SRAM row, so their limit is 30 um.
+pipeline registers spread along the whole SRAM row. Nine of them stand in
+the east column beside the last table SRAM, whose rows are about 3 um wide
+and hold no group, 53 um from the nearest one on top 84; the others lie
+within 20 um. The walker's limit is therefore 55 um.
 
 Area and utilization
 --------------------

@@ -732,6 +732,66 @@ beyond the kit's stock markers in these runs.
      - 
      - 0
      - :doc:`top_75_estimate_rules`
+   * - L54
+     - fourteen-cell spare groups on two TIELO cells (release 1.7), the flip-flops' clock pins open
+     - global route, flow; stopped in detailed route
+     - 32,655
+     - 5,563.8
+     - 56.5%
+     - +1.4 (flow)
+     - 0
+     - +1.4 (flow)
+     - 
+     - 0
+     - :doc:`spare_cells`
+   * - L55
+     - clock pins of the spare flip-flops tied
+     - final, flow; sign-off of slack
+     - 32,593
+     - 5,571.9
+     - 56.6%
+     - +0.3 (flow)
+     - 0
+     - +2.0 (flow)
+     - 
+     - 0
+     - :doc:`spare_cells`
+   * - L56
+     - tie nets named apart from their cells
+     - sign-off of structure, equivalence, parasitics
+     - 32,593
+     - 5,571.9
+     - 56.6%
+     - +0.3 (flow)
+     - 0
+     - +2.0 (flow)
+     - 
+     - 0
+     - :doc:`spare_cells`
+   * - L57
+     - eighteen-cell groups with a TIEHI, an XOR2, an XNOR2 and four INVs (review S-2, S-3)
+     - sign-off, PASS (4ec9816 and its parents)
+     - 32,856
+     - 5,593.6
+     - 57.1%
+     - +18.5
+     - 0
+     - +2.6
+     - 
+     - 0
+     - :doc:`spare_cells`
+   * - L58
+     - L57 with the placement margin of 80 ps
+     - final, flow
+     - 32,636
+     - 5,577.5
+     - 56.6%
+     - +7.2 (flow)
+     - 0
+     - +0.2 (flow)
+     - 
+     - 0
+     - :doc:`spare_cells`
 
 Equivalence
 -----------
@@ -1713,11 +1773,67 @@ stock classes in the runs that it judged.
      - -
      - 0
      - :doc:`top_75_estimate_rules`
+   * - top 84
+     - top 76's flow with 35 spare groups (release 1.7), on L57
+     - sign-off, all but the record against release 1.5
+     - 24,652
+     - 3,194.7
+     - +23.0
+     - 0
+     - +0.2
+     - -
+     - 0
+     - :doc:`spare_cells`
+   * - top 85
+     - top 84 with every setup margin 4 ps higher
+     - final, flow
+     - 24,473
+     - 3,180.3
+     - +6.4 (flow)
+     - 0
+     - +0.2 (flow)
+     - -
+     - 0
+     - :doc:`spare_cells`
+   * - top 86
+     - top 84 with every setup margin 8 ps higher
+     - final, flow
+     - 24,554
+     - 3,189.2
+     - +20.6 (flow)
+     - 0
+     - +1.5 (flow)
+     - -
+     - 0
+     - :doc:`spare_cells`
+   * - top 87
+     - top 84 on L58, placement margin 150 ps and global-route margin 8 ps
+     - final, flow
+     - 24,619
+     - 3,179.2
+     - -0.5 (flow)
+     - -1
+     - +1.1 (flow)
+     - -
+     - 0
+     - :doc:`spare_cells`
+   * - top 88
+     - top 84's flow on L58
+     - final, flow
+     - 24,964
+     - 3,223.4
+     - -0.4 (flow)
+     - 0
+     - +0.1 (flow)
+     - -
+     - 0
+     - :doc:`spare_cells`
 
 ECO
 ---
 
-The ECO's builds run ``flow/eco/`` on the final top of release 1.5 (top 76).
+The ECO's builds run ``flow/eco/`` on the final top of release 1.5 (top 76),
+and from eco 5 on that of release 1.7 (top 84).
 Cells are the top's own standard cells after the ECO, and slack is
 sign-off's where a sign-off run judged the build, the flow's extraction
 otherwise (marked "flow"). Each build routed with no violation of the router.
@@ -1781,6 +1897,33 @@ otherwise (marked "flow"). Each build routed with no violation of the router.
      - +1.3
      - 637, 293
      - :doc:`eco_fault_count`
+   * - eco 5
+     - release 1.6's stages on top 84 (release 1.7)
+     - repair, flow; the final stage stopped
+     - 24,981
+     - 3,233.0
+     - +8.4 (flow)
+     - -7.7 (flow)
+     - 693, 294
+     - :doc:`spare_cells`
+   * - eco 6
+     - new flip-flops chained by clock; clock arrivals pass the spare flip-flops by
+     - final, flow
+     - 24,975
+     - 3,232.5
+     - +8.4 (flow)
+     - -0.2 (flow)
+     - 688, 294
+     - :doc:`spare_cells`
+   * - eco 7
+     - start nets into ends under 1 ps of hold freed for the hold repair
+     - sign-off
+     - 24,984
+     - 3,233.1
+     - see the record
+     - see the record
+     - 697, 294
+     - :doc:`spare_cells`
 
 Bench
 -----
@@ -1798,7 +1941,7 @@ stage losses in :doc:`stage_margins`.
 Releases
 --------
 
-The recording and comparison runs of releases 1.0 to 1.5, their figures
+The recording and comparison runs of releases 1.0 to 1.6, their figures
 against the release before, their changes and the items that each left open
 are in :doc:`releases`.
 

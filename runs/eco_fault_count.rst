@@ -251,3 +251,46 @@ of the records commit 1fe3be5, took 56.2 minutes. It gave SIGNOFF PASS at
 ``runs/signoff.csv``, and the same three final DEFs. The ECO's own checks and
 its equivalence passed again, and the base's own checks failed only on the
 stage margins.
+
+Release 1.7
+-----------
+
+Release 1.7 rebuilt both base levels with spare cells (L57 and top 84), so
+the ECO ran again on the new top, with its patches unchanged. Builds eco 5 to
+eco 7 and the two stage rules that they changed are in the spare-cell run
+record; the plan's section Rebuild on release 1.7 gives the reasons. Build
+eco 7's sign-off run in the working tree, before the recording run:
+
+::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  goals        8 of 8 items passed
+    PASS  mutants      2 of 2 items passed
+    FAIL  record       17 of 18 items passed
+            fail cell_area_um2: 3236.2, recorded as 3162 (within 63.2)
+
+The record compares with release 1.6's figures until the recording run
+renews them. Figures of eco 7 at sign-off: setup +22.3 ps, hold +1.9 ps,
+697 cells added, 294 removed, none moved, 1,867 nets rerouted, workload power
+215.11 mW, coverage 99.83% of lines and 99.59% of branches, control mutants
+95% with the slice's known survivor. The equivalence of its final netlist
+with the patched RTL passed.
+
+The patch's new sinks moved the clock of 666 start pins by more than 1 ps,
+9.51 ps at most at SS and 6.39 ps at FF (``u_status.u_table_corrected.value[1]``),
+against 246 and 9.3 ps on release 1.6's top. Hold at every end of the patch
+as sign-off reads it (``make check-patch-hold``: the final netlist, sign-off's
+FF parasitics, the slices' fast view), in both modes:
+
+::
+
+    hold at FF in func at 110 ends of the patch: the smallest 15.5 ps at u_status.fault_event_count[2]$_DFF_P_/SI, the median 53.2 ps
+    hold at FF in shift at 110 ends of the patch: the smallest 15.5 ps at u_status.fault_event_count[2]$_DFF_P_/SI, the median 53.5 ps
+
+The three start ends freed for the hold repair (``u_east2.u_r.held_data``
+bits 50, 155 and 259) now count among the patch's ends, at +53.2 to
++54.5 ps. The check fails on an added list that names a cell the netlist
+lacks and on missing parasitics (``make check-patch-hold-bad``). The spare
+check passed on the ECO's final top with every spare cell in place and
+unused.

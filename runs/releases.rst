@@ -1,4 +1,4 @@
-Releases 1.0 to 1.5
+Releases 1.0 to 1.6
 ===================
 
 A release is judged by a recording run, ``make signoff SIGNOFF_ARGS=--record``
@@ -9,8 +9,9 @@ recorded figures and records, and changes no layout, checks the same figures
 against that file. Sign-off's slack is setup at SS and hold at FF in the
 worst mode. The SRAMs have typical-only timing views, so the slack, power and
 drop figures of paths and loads that touch them are estimates, as sign-off
-notes. Release 1.5 is the current release, and its layouts are the frozen
-design of the FAULT_COUNT ECO.
+notes. Release 1.6 added the FAULT_COUNT register as an ECO on release 1.5's
+top; release 1.7 (the README) puts spare cells into both levels and rebuilds
+that ECO on its new top.
 
 .. list-table::
    :header-rows: 1
@@ -22,6 +23,13 @@ design of the FAULT_COUNT ECO.
      - Comparison run
      - Sign-off, slice and top
      - Own checks that failed
+   * - 1.6
+     - 32a473e
+     - L48, top 76, eco 4
+     - 32a473e, 59.0 min
+     - 1fe3be5, 56.2 min
+     - PASS, PASS, and PASS of the ECO's top
+     - ``check-margins``
    * - 1.5
      - 98e5663
      - L48, top 76
@@ -64,6 +72,53 @@ design of the FAULT_COUNT ECO.
      - 35831cf, 42.5 min
      - PASS, PASS
      - ``check-targets``, ``check-margins``
+
+Release 1.6
+-----------
+
+Release 1.6 added the read-only register FAULT_COUNT (control offset 0x03C,
+cleared by a write) as a scripted ECO on release 1.5's routed top, with the
+patches in ``eco/fault_count/`` applied to a copy of the sources under
+``build/``, so that the frozen RTL and testbench stayed as they were. The
+plan is "Functional ECO: the FAULT_COUNT register", with the review rows E-1
+to E-9, and the builds are in the ECO's run record.
+
+The recording run on a fresh clone of 32a473e (59.0 minutes with 8 threads)
+and the comparison run on a fresh clone of the records commit 1fe3be5 (56.2
+minutes) gave SIGNOFF PASS at ``mmu_slice``, ``mmu_top`` and
+``mmu_top-fault_count``, the base levels' final DEFs identical to release
+1.5's and the ECO's identical to build eco 4's. The ECO's own checks and the
+equivalence of its final netlist with the patched RTL passed; the base's own
+checks failed only ``check-margins``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 (top 76)
+     - Release 1.6 (eco 4)
+   * - setup at SS, hold at FF (sign-off)
+     - +14.2, +0.5 ps
+     - +13.7, +1.3 ps
+   * - cells added, removed, moved; nets rerouted
+     -
+     - 637, 293, 0; 1,978 (goals 936, 454, 0, 3,000)
+   * - workload power
+     - 215.36 mW
+     - 215.37 mW
+   * - top chains 16 to 19
+     - 1,036, 1,036, 1,036, 1,033
+     - 1,045, 1,045, 1,045, 1,043
+   * - flat timing, setup and hold into and out of the slices
+     - +10.2, +6.7, +11.4, +34.5 ps
+     - +11.2, +6.5, +33.7, +77.3 ps
+
+Open at release 1.6: the six stage margin settings of release 1.5; the
+patch's new sinks moved the clock of 246 start registers by up to 9.3 ps,
+which sign-off times and the frozen check cannot see; the ECO's hold margin
+of 8 ps rested on one measured path; no directed test holds a control write
+behind a waiting B (E-6). Commit a5ec580's message says "no hold buffers",
+where the repair on global routes had added 5.
 
 Release 1.5
 -----------
