@@ -621,13 +621,14 @@ proc write_clock_arrivals {path} {
     close $file
 }
 
-# earliest hold slack at the fast corner over the data pins of registers and gates whose net the patch made
-proc patch_hold_slack {start_nets} {
+# data pins of registers and gates with their hold slack at the fast corner, on the start's nets or on the patch's
+# ({pin net slack} for each)
+proc data_pin_hold {start_nets on_start} {
     set start {}
     foreach name $start_nets {
         dict set start $name 1
     }
-    set worst ""
+    set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![sequential_master [[$inst getMaster] getName]]} {
             continue
@@ -635,44 +636,36 @@ proc patch_hold_slack {start_nets} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             set pin [[$iterm getMTerm] getName]
-            if {![$iterm isInputSignal] || $pin eq "CLK" || $net eq "NULL" || [dict exists $start [$net getName]]} {
+            if {![$iterm isInputSignal] || $pin eq "CLK" || $net eq "NULL" || [dict exists $start [$net getName]] != $on_start} {
                 continue
             }
             set slack [get_property [get_pins [$inst getName]/$pin] slack_min]
-            if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
-                set worst $slack
+            if {[string is double -strict $slack]} {
+                lappend pins [list [$inst getName]/$pin [$net getName] $slack]
             }
         }
     }
-    if {$worst eq ""} {
+    return $pins
+}
+
+# earliest hold slack at the fast corner over the data pins of registers and gates whose net the patch made
+proc patch_hold_slack {start_nets} {
+    set pins [data_pin_hold $start_nets 0]
+    if {![llength $pins]} {
         error "eco: no data pin of a register reads a net of the patch"
     }
-    return $worst
+    return [lindex [lsort -real -index 2 $pins] 0 2]
 }
 
 # start nets into a register's or gate's data pin whose hold at the fast corner is under the threshold, freed for the
 # hold repair: the patch's sinks on the start's tree move the clock of start registers by a few picoseconds, and the
 # top of release 1.7 met hold by 0.5 ps at its input registers, which the move took to -0.2 ps (build eco 6)
 proc free_start_hold_ends {start_nets threshold} {
-    set start {}
-    foreach name $start_nets {
-        dict set start $name 1
-    }
     set freed {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![sequential_master [[$inst getMaster] getName]]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            set pin [[$iterm getMTerm] getName]
-            if {![$iterm isInputSignal] || $pin eq "CLK" || $net eq "NULL" || ![dict exists $start [$net getName]]} {
-                continue
-            }
-            set slack [get_property [get_pins [$inst getName]/$pin] slack_min]
-            if {[string is double -strict $slack] && $slack < $threshold && [lsearch -exact $freed [$net getName]] < 0} {
-                lappend freed [$net getName]
-            }
+    foreach entry [data_pin_hold $start_nets 1] {
+        lassign $entry pin net slack
+        if {$slack < $threshold && [lsearch -exact $freed $net] < 0} {
+            lappend freed $net
         }
     }
     if {[llength $freed]} {

@@ -1,18 +1,22 @@
-# spare cells for metal-only changes (the level's physical plan, section Spare cells)
+# spare cells for metal-only changes (the document Spare cells for metal-only changes)
 #
-# Each group is one run of abutting cells in one row: the level's group list in order, with its inputs tied low through
-# its own TIELO cells and its outputs left open. Groups stand on a base grid over the core and on denser grids over the
-# regions that the plan names; a grid point takes the nearest free run of sites within the search radius, clear of
-# every placed cell, macro halo and blockage, or no group at all. Spare cells are placed FIRM (FIXED in DEF), and they
-# and their tie nets are marked dont_touch, before global placement, so that placement, the tree and every repair leave them as they are.
+# Each group is one run of abutting cells in one row: the group list below in order, with its inputs tied through the
+# group's own TIELO and TIEHI cells and its outputs left open. Groups stand on a base grid over the core and on denser
+# grids over the regions that the level names; a grid point takes the nearest free run of sites within the search
+# radius, clear of every placed cell, macro halo and blockage, or no group at all. Spare cells are placed FIRM (FIXED in
+# DEF), and they and their tie nets are marked dont_touch, before global placement, so that placement, the tree and
+# every repair leave them as they are.
 #
 # Settings of the level (its setup.tcl):
-#   level_spare_group   {role master ...} in placing order, masters without their threshold suffix
-#   level_spare_vt      the threshold voltage of every spare cell
-#   level_spare_ties    {tie {roles} ...}: each TIELO role and the roles whose inputs it holds
 #   level_spare_grids   {name {x0 y0 x1 y1} {pitch_x pitch_y} ...} in um from the die's origin; the first is the base grid,
 #                       whose points inside a later grid's box are left to that grid
 #   level_spare_reach   the search radius around a grid point, um
+
+# the group of both levels: its roles and cells in placing order, each tie cell beside the cells whose inputs it holds
+set spare_vt R
+set spare_group {tie0 TIELOx1 flop SDFHx1 inv0 INVx2 inv1 INVx2 nand0 NAND2x1 nand1 NAND2x1 nor0 NOR2x1 nor1 NOR2x1
+    xor0 XOR2x1 inv2 INVx2 inv3 INVx2 and0 AND2x2 or0 OR2x2 aoi21 AOI21x1 oai21 OAI21x1 ao22 AO22x1 xnor0 XNOR2x1 tie1 TIEHIx1}
+set spare_ties {tie0 {flop inv0 inv1 nand0 nand1 nor0 nor1 xor0} tie1 {inv2 inv3 and0 or0 aoi21 oai21 ao22 xnor0}}
 
 # spare cells are named spare_<group>_<role>, and their tie nets spare_<group>_low<n> after tie<n>: a net must not
 # share a cell's name, which the netlist readers refuse
@@ -21,9 +25,9 @@ proc is_spare {name} {
 }
 
 proc spare_master {base} {
-    set master [[ord::get_db] findMaster ${base}_ASAP7_75t_$::level_spare_vt]
+    set master [[ord::get_db] findMaster ${base}_ASAP7_75t_$::spare_vt]
     if {$master eq "NULL"} {
-        error "spares: no cell ${base}_ASAP7_75t_$::level_spare_vt in the kit"
+        error "spares: no cell ${base}_ASAP7_75t_$::spare_vt in the kit"
     }
     return $master
 }
@@ -133,13 +137,13 @@ proc insert_spare_groups {} {
     set units [$block getDbUnitsPerMicron]
     set masters {}
     set width 0
-    foreach {role base} $::level_spare_group {
+    foreach {role base} $::spare_group {
         set master [spare_master $base]
         dict set masters $role $master
         incr width [$master getWidth]
     }
     set tie_of {}
-    foreach {tie roles} $::level_spare_ties {
+    foreach {tie roles} $::spare_ties {
         foreach role $roles {
             if {![dict exists $masters $role]} {
                 error "spares: tie $tie holds $role, which the group lacks"
@@ -202,7 +206,7 @@ proc insert_spare_groups {} {
         set y [[$row getBBox] yMin]
         set orient [$row getOrient]
         set nets {}
-        foreach {tie roles} $::level_spare_ties {
+        foreach {tie roles} $::spare_ties {
             dict set nets $tie [odb::dbNet_create $block spare_${group}_[string map {tie low} $tie]]
         }
         set left $x

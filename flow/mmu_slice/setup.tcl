@@ -37,13 +37,8 @@ set level_scan_chains 4
 set level_scan_bands rows
 set level_scan_exclude {}
 
-# spare cells for metal-only changes (physical plan of the slice, section Spare cells): one group of eighteen RVT cells,
-# its inputs on a TIELO and a TIEHI; a base grid over the core, and denser grids over the control, admission,
+# spare groups (flow/lib/spares.tcl): a base grid over the core, and denser grids over the control, admission,
 # pending-miss table and fill logic east of the way SRAMs and over the outstanding counters north of them
-set level_spare_vt R
-set level_spare_group {tie0 TIELOx1 flop SDFHx1 inv0 INVx2 inv1 INVx2 nand0 NAND2x1 nand1 NAND2x1 nor0 NOR2x1 nor1 NOR2x1
-    xor0 XOR2x1 inv2 INVx2 inv3 INVx2 and0 AND2x2 or0 OR2x2 aoi21 AOI21x1 oai21 OAI21x1 ao22 AO22x1 xnor0 XNOR2x1 tie1 TIEHIx1}
-set level_spare_ties {tie0 {flop inv0 inv1 nand0 nand1 nor0 nor1 xor0} tie1 {inv2 inv3 and0 or0 aoi21 oai21 ao22 xnor0}}
 set level_spare_grids {
     base {0.54 0.54 200.18 63.18} {16 13}
     control {130.0 0.54 200.18 44.6} {12 10}

@@ -90,14 +90,9 @@ set level_scan_exclude {u_core_reset_sync.* u_control_reset_sync.* phase_early* 
 set level_scan_first_chain 16
 set level_scan_chains 4
 
-# spare cells for metal-only changes (physical plan of the top, section Spare cells): the slice's group of eighteen
-# RVT cells; a base grid over the core, whose points over the slices and the SRAM row take no group, and denser grids
-# over the control port, status and shootdown logic north-west of the SRAM row, over the walker in the west column and
-# along the SRAM row's south edge
-set level_spare_vt R
-set level_spare_group {tie0 TIELOx1 flop SDFHx1 inv0 INVx2 inv1 INVx2 nand0 NAND2x1 nand1 NAND2x1 nor0 NOR2x1 nor1 NOR2x1
-    xor0 XOR2x1 inv2 INVx2 inv3 INVx2 and0 AND2x2 or0 OR2x2 aoi21 AOI21x1 oai21 OAI21x1 ao22 AO22x1 xnor0 XNOR2x1 tie1 TIEHIx1}
-set level_spare_ties {tie0 {flop inv0 inv1 nand0 nand1 nor0 nor1 xor0} tie1 {inv2 inv3 and0 or0 aoi21 oai21 ao22 xnor0}}
+# spare groups (flow/lib/spares.tcl): a base grid over the core, whose points over the slices and the SRAM row take no
+# group, and denser grids over the control port, status and shootdown logic north-west of the SRAM row, over the walker
+# in the west column and along the SRAM row's south edge
 set level_spare_grids {
     base {0.0 0.0 336.1 264.6} {48 40}
     control {206.0 196.0 242.0 264.6} {12 12}
