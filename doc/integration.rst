@@ -567,6 +567,10 @@ the slice and 5,563 of 5,563 of the top, and it passed again in that of
      - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - nothing; each is the mode's SDC as read on the routed layout's
        extracted wires
+   * - spare cells
+     - ``LEVEL_spares.txt``
+     - nothing; every spare cell of the level with its cell, location,
+       orientation, status and tie net (from release 1.7)
 
 The SRAMs have typical timing views only, so every arc that passes one is an
 estimate at the slow and fast corners. The timing views and SPEF files come

@@ -196,6 +196,10 @@ and the project's own checks on them.
      - 0.89 + 1.17%, 0.71 + 1.86%
      - 0.64%, 0.58%
      - 1.25%, 1.86%
+   * - clock-gate branch fed from a port (at most 140 ps at SS)
+     - 100.2 ps (``u_east2.u_w``)
+     -
+     - 104.6 ps (``u_east3.u_r``)
    * - SLVT share
      - 8.3%, 3.7%
      - 9.0%

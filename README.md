@@ -47,12 +47,17 @@ them are estimates.
 | static IR drop, slice + top per rail | 3% (1.0% + 2.0%) | VDD 0.64%, VSS 0.58% | VDD 1.25%, VSS 1.86% | |
 | RC fit | 95% of 2,000 worst endpoints within 30 ps | 98.2% | 97.5% | the ECO routes only its own nets |
 | stage margins | 1 to 1.5 times the loss to the next repair | 4 of 13 settings of both levels miss | | not judged |
+| clock-gate branch fed from a port | 140 ps at SS | | 104.6 ps (`u_east3.u_r`) | unchanged branch |
 | SLVT share | 32% of instances at most | 9.0% | 3.2% | |
 | coverage | 90% of lines and branches | 100%, 100% | 99.8%, 99.6% | |
 | mutants | 85% (control 70%) | 100%, 95% | 100%, 100% | |
 | cells | slice 25,000, top's own 12,000 planned | 26,421 synthesized, 32,856 placed | 11,501 synthesized, 24,652 placed | |
 
 ## Release 1.7: spare cells
+
+The release took five slice builds (L54 to L58), five top builds (top 84 to
+top 88) and three ECO builds (eco 5 to eco 7); L57, top 84 and eco 7 close
+it ([spare-cell record](runs/spare_cells.rst)).
 
 Each level carries groups of eighteen RVT spare cells (a scan flip-flop,
 four inverters, two NAND2, two NOR2, an XOR2, an XNOR2, an AND2, an OR2, an
