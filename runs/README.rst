@@ -792,6 +792,18 @@ beyond the kit's stock markers in these runs.
      - 
      - 0
      - :doc:`spare_cells`
+   * - L57 (release 1.7)
+     - L57 rebuilt in the recording run of a fresh clone of 94a4182, the same final DEF
+     - sign-off, PASS (94a4182)
+     - 32,856
+     - 5,593.6
+     - 57.1%
+     - +18.5
+     - 0
+     - +2.6
+     - 
+     - 0
+     - :doc:`spare_cells`
 
 Equivalence
 -----------
@@ -1828,6 +1840,17 @@ stock classes in the runs that it judged.
      - -
      - 0
      - :doc:`spare_cells`
+   * - top 84 (release 1.7)
+     - top 84 rebuilt in the recording run of a fresh clone of 94a4182, the same final DEF
+     - sign-off, PASS (94a4182)
+     - 24,652
+     - 3,194.7
+     - +23.0
+     - 0
+     - +0.2
+     - -
+     - 0
+     - :doc:`spare_cells`
 
 ECO
 ---
@@ -1917,13 +1940,22 @@ otherwise (marked "flow"). Each build routed with no violation of the router.
      - :doc:`spare_cells`
    * - eco 7
      - start nets into ends under 1 ps of hold freed for the hold repair
-     - sign-off
+     - sign-off, all but the record against release 1.6
      - 24,984
      - 3,233.1
-     - see the record
-     - see the record
+     - +22.3
+     - +1.9
      - 697, 294
      - :doc:`spare_cells`
+   * - eco 7 (release 1.7)
+     - eco 7 rebuilt in the recording run of a fresh clone of 94a4182, the same final DEF
+     - sign-off, PASS (94a4182)
+     - 24,984
+     - 3,233.1
+     - +22.3
+     - +1.9
+     - 697, 294
+     - :doc:`eco_fault_count`
 
 Bench
 -----
@@ -1950,10 +1982,11 @@ Notes
 
 Runs L1 to L9 are on the RTL of 682e627 and the edits that followed it up to
 98c3daa, with ``PMT_DEPTH`` 8; their cell counts move with those edits. The
-current layouts are L48, 200.72 by 63.72 um with four chains of 2,125 to
-2,126 flip-flops, and top 76 (release 1.5, SIGNOFF PASS at both levels),
-whose pictures are ``top_76_release_1_5.png`` and ``slice_L48_release_1_4.png``
-(L48 is the slice of both releases); top 74 is release 1.4, top 56 is release 1.3, top 45 release 1.2, top 28 (release 1.1) failed
+current layouts are L57, 200.72 by 63.72 um with four chains of 2,125 to
+2,126 flip-flops and 54 spare groups, and top 84 (release 1.7, SIGNOFF PASS at
+both levels), whose pictures are ``top_84_release_1_7.png``,
+``spare_cells_slice.png`` and ``spare_cells_top.png``; top 76 and L48 are
+release 1.5 (``top_76_release_1_5.png``, ``slice_L48_release_1_4.png``); top 74 is release 1.4, top 56 is release 1.3, top 45 release 1.2, top 28 (release 1.1) failed
 sign-off on one endpoint, and top 16 is release 1.0.
 ``slice_final.png`` shows the earlier slice L17 (cells only). ``slice_groute.png`` shows run L13 after
 global route.

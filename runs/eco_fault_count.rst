@@ -271,7 +271,9 @@ eco 7's sign-off run in the working tree, before the recording run:
             fail cell_area_um2: 3236.2, recorded as 3162 (within 63.2)
 
 The record compares with release 1.6's figures until the recording run
-renews them. Figures of eco 7 at sign-off: setup +22.3 ps, hold +1.9 ps,
+renews them. The recording run on a fresh clone of 94a4182 rebuilt eco 7
+with an identical final DEF and gave ``SIGNOFF PASS mmu_top-fault_count: 30
+passed``, the same figures, and ``check-own-eco-run: every check passed``. Figures of eco 7 at sign-off: setup +22.3 ps, hold +1.9 ps,
 697 cells added, 294 removed, none moved, 1,867 nets rerouted, workload power
 215.11 mW, coverage 99.83% of lines and 99.59% of branches, control mutants
 95% with the slice's known survivor. The equivalence of its final netlist

@@ -165,8 +165,9 @@ Figures
 -------
 
 Release 1.5's figures are those of its recording run (L48 and top 76); this
-release's those of the builds L57, top 84 and eco 7 with their sign-off runs
-and the project's own checks on them.
+release's those of the builds L57, top 84 and eco 7, which the recording run
+below rebuilt with identical final DEFs, with their sign-off runs and the
+project's own checks on them.
 
 .. list-table::
    :header-rows: 1
@@ -242,6 +243,35 @@ in CI):
     FAIL: spare_01_nor1/B is on None, not on its tie net spare_01_low0
     FAIL: region control holds 19 groups, the plan's least is 20
     spare cells of a bad layout: failed as expected
+
+Release 1.7
+-----------
+
+The recording run, ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of
+94a4182 with an empty build folder and 8 threads, took 56.2 minutes. Its
+final DEFs are identical to those of L57, top 84 and eco 7 (SHA-256
+ff63e964..., e8c1dddd... and bad7e527...):
+
+::
+
+    SIGNOFF PASS mmu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mmu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    targets: 10 passed, 0 failed
+    spare cells of mmu_slice: 5138 passed, 0 failed
+    spare cells of mmu_top: 3334 passed, 0 failed
+    STAGE MARGINS FAIL: 4 stages
+    check-own: failed: check-margins
+    SIGNOFF PASS mmu_top-fault_count: 30 passed; not applicable: antenna, rebuilt, faults, record
+    hold at FF in func at 110 ends of the patch: the smallest 15.5 ps at u_status.fault_event_count[2]$_DFF_P_/SI, the median 53.2 ps
+    check-own-eco-run: every check passed
+
+The equivalence of both base levels' final netlists and of the ECO's with
+the patched RTL passed. Flat timing of the top passed at both corners: setup
++20.6 ps into and +10.7 ps out of the slices at SS, hold +7.0 and +14.1 ps at
+FF, and the slices' views within 0.6 ps of flat; on the ECO's top +20.0,
++9.8, +8.3 and +14.1 ps. Commit c1830f2, after 94a4182, sets the spare
+group once for both levels and shares one proc between the ECO's two hold
+scans; rebuilt in the working tree, the three final DEFs are byte-identical.
 
 Not run
 -------

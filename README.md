@@ -13,45 +13,48 @@ ASAP7 for 1,066 MHz (938 ps) at the slow corner.
 
 **Status: release 1.7 puts spare cells into both levels for metal-only
 changes, closes both levels again with them, and rebuilds the FAULT_COUNT ECO
-on the new top.** The figures below come from the working builds L57, top 84
-and eco 7 and their sign-off runs (commit 4ec9816 and later; the release's
-recording and comparison runs follow). The slice gives SIGNOFF PASS with
-+18.5 ps of setup and +2.6 ps of hold, and the top passes every check but
-the record, which compares with release 1.5's figures until the recording
-run renews them, with +23.0 ps and +0.2 ps. The design is not signed off,
-because four stage margin settings of the base flow still miss their
-windows, and `make signoff` ends with an error at that check after it has
-run every other step.
+on the new top.** `make signoff SIGNOFF_ARGS=--record` on a fresh clone of
+commit 94a4182 (56.2 minutes with 8 threads) gave SIGNOFF PASS at all three
+configurations: the slice (layout L57) with +18.5 ps of setup and +2.6 ps of
+hold, the top (top 84) with +23.0 ps and +0.2 ps, and the ECO's top
+(`mmu_top-fault_count`, build eco 7) with +22.3 ps and +1.9 ps, 697 cells
+added, 294 removed and none moved. Its three final DEFs are identical to the
+working builds'. The RC fit is met at both levels, and the ECO's own checks
+and equivalence pass. The design is not signed off, because four stage
+margin settings of the base flow still miss their windows, and `make
+signoff` ends with an error at that check after it has run every other step.
 
 ## Targets
 
-Figures of the slice, the top and the ECO's top come from builds L57, top 84
-and eco 7 with their sign-off runs and the project's own checks on them
-([spare-cell record](runs/spare_cells.rst)). The SRAMs have typical-only
+Figures of the slice, the top and the ECO's top come from the recording run
+of 94a4182 (builds L57, top 84 and eco 7), its sign-off runs and the
+project's own checks in it ([spare-cell record](runs/spare_cells.rst),
+[ECO record](runs/eco_fault_count.rst)). The SRAMs have typical-only
 timing views, so slack, power and drop figures of paths and loads that touch
 them are estimates.
 
 | target | limit | slice | top | ECO top |
 |---|---|---|---|---|
-| core clock, setup at SS | 938 ps, slack >= 0 | +18.5 ps | +23.0 ps | see the ECO record |
-| hold at FF | slack >= 0 | +2.6 ps | +0.2 ps | see the ECO record |
+| core clock, setup at SS | 938 ps, slack >= 0 | +18.5 ps | +23.0 ps | +22.3 ps |
+| hold at FF | slack >= 0 | +2.6 ps | +0.2 ps | +1.9 ps; 15.5 ps at the nearest of the patch's 110 ends |
 | hold buffers | slice at most 2,100, top's own at most 3,900 | 736 | 639 | |
-| workload power | no higher than release 1.5 (37.27 and 215.36 mW) plus the spare cells' leakage (0.12 and 0.08 uW) | 37.19 mW | 215.10 mW | |
+| workload power | no higher than release 1.5 (37.27 and 215.36 mW) plus the spare cells' leakage (0.12 and 0.08 uW) | 37.19 mW | 215.10 mW | 215.11 mW |
 | outline (die area goal) | slice 12,800 um2, top 89,000 um2 | 12,789.8 um2 | 88,931 um2 | frozen |
 | starting utilization | 52% each level | 52.0% (52.8% with the spares) | 52.4% | frozen |
 | channels between slices | 12 um at most | | 2.33 to 2.52 um | frozen |
 | spare cells | 1 to 3% of the level's other standard-cell area | 54 groups, 103.9 um2, 1.95% | 35 groups, 67.4 um2, 2.15% | the ECO takes none |
 | control registers to the nearest spare group | 15 um (the top's walker 55 um) | 10.5 and 12.5 um | 12.3 um, walker 53.0 um | |
-| flat timing across the hierarchy | slack >= 0 at SS and FF, views within 5 ps of flat | | pass | |
-| hit latency, R and B latency, throughput | 8 cycles, 4 cycles, 32.0 bytes per cycle | | 6, 3, 32.0 | |
-| static IR drop, slice + top per rail | 3% (1.0% + 2.0%) | VDD 0.64%, VSS 0.58% | VDD 1.25%, VSS 1.86% | |
+| flat timing across the hierarchy | slack >= 0 at SS and FF, views within 5 ps of flat | | setup +20.6 and +10.7 ps, hold +7.0 and +14.1 ps, views within 0.6 ps | setup +20.0 and +9.8 ps, hold +8.3 and +14.1 ps, views within 0.6 ps |
+| hit latency, R and B latency, throughput | 8 cycles, 4 cycles, 32.0 bytes per cycle | | 6, 3, 32.0 | 6, 3, 32.0 (patched bench) |
+| static IR drop, slice + top per rail | 3% (1.0% + 2.0%) | VDD 0.64%, VSS 0.58% | VDD 1.25%, VSS 1.86% | worst rail 1.86% |
 | RC fit | 95% of 2,000 worst endpoints within 30 ps | 98.2% | 97.5% | the ECO routes only its own nets |
 | stage margins | 1 to 1.5 times the loss to the next repair | 4 of 13 settings of both levels miss | | not judged |
 | clock-gate branch fed from a port | 140 ps at SS | | 104.6 ps (`u_east3.u_r`) | unchanged branch |
 | SLVT share | 32% of instances at most | 9.0% | 3.2% | |
-| coverage | 90% of lines and branches | 100%, 100% | 99.8%, 99.6% | |
-| mutants | 85% (control 70%) | 100%, 95% | 100%, 100% | |
-| cells | slice 25,000, top's own 12,000 planned | 26,421 synthesized, 32,856 placed | 11,501 synthesized, 24,652 placed | |
+| coverage | 90% of lines and branches | 100%, 100% | 99.8%, 99.6% | 99.83%, 99.59% |
+| mutants | 85% (control 70%) | 100%, 95% | 100%, 100% | 100%, 95% |
+| cells | slice 25,000, top's own 12,000 planned | 26,421 synthesized, 32,856 placed | 11,501 synthesized, 24,652 placed | 25,055 placed |
+| ECO cells added, removed, moved; nets rerouted | at most 936, 454, 0; 3,000 (the ECO's goals) | | | 697, 294, 0; 1,867 |
 
 ## Release 1.7: spare cells
 
@@ -82,10 +85,14 @@ and takes no spare cell.
   twelve runs pass in both simulators and in gate simulation.
 - The spare-cell plan, its review, the spare insertion in both levels' flow,
   its check in CI with a bad case, and the spare-cell lists of the views.
-- Both levels rebuilt with the spare cells: SIGNOFF PASS of the slice, and
-  every check of the top but the record against release 1.5; the hand-off
-  views, flat timing, scan shift through every chain, the four-state reset
-  and the equivalence of both final netlists.
+- Both levels rebuilt with the spare cells, and SIGNOFF PASS of the slice,
+  the top and the ECO's top in the recording run of 94a4182, with the
+  hand-off views, flat timing, scan shift through every chain, the
+  four-state reset, the spare check and the equivalence of all three final
+  netlists.
+- The FAULT_COUNT ECO on the new top: its frozen check and goals, hold at
+  every end of its patch, the clock shift at start registers (666 pins over
+  1 ps, 9.5 ps at most), and no spare cell taken.
 - RC fit at both levels, hold recovery (736 and 639 hold buffers), and nine
   of the thirteen stage margin settings.
 
