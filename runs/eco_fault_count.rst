@@ -296,3 +296,7 @@ bits 50, 155 and 259) now count among the patch's ends, at +53.2 to
 lacks and on missing parasitics (``make check-patch-hold-bad``). The spare
 check passed on the ECO's final top with every spare cell in place and
 unused.
+
+The comparison run on a fresh clone of the records commit dde9ec8 rebuilt
+the same final DEF and gave ``SIGNOFF PASS mmu_top-fault_count: 31 passed``
+with its record check, and the ECO's own checks passed again.

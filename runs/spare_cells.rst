@@ -273,6 +273,23 @@ FF, and the slices' views within 0.6 ps of flat; on the ECO's top +20.0,
 group once for both levels and shares one proc between the ECO's two hold
 scans; rebuilt in the working tree, the three final DEFs are byte-identical.
 
+The comparison run, ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone
+of the records commit dde9ec8, took 54.5 minutes. It rebuilt the same three
+final DEFs and gave the same figures:
+
+::
+
+    SIGNOFF PASS mmu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mmu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    check-own: failed: check-margins
+    SIGNOFF PASS mmu_top-fault_count: 31 passed; not applicable: antenna, rebuilt, faults
+    check-own-eco-run: every check passed
+
+Each record check passed against ``runs/signoff.csv``, and the equivalence of
+all three final netlists passed again. ``make ci`` on fresh clones of
+94a4182 and dde9ec8, with an empty HOME and 6 cores beside a sign-off run,
+passed 8 of 8 steps in 17.4 and 17.3 minutes.
+
 Not run
 -------
 

@@ -19,8 +19,10 @@ configurations: the slice (layout L57) with +18.5 ps of setup and +2.6 ps of
 hold, the top (top 84) with +23.0 ps and +0.2 ps, and the ECO's top
 (`mmu_top-fault_count`, build eco 7) with +22.3 ps and +1.9 ps, 697 cells
 added, 294 removed and none moved. Its three final DEFs are identical to the
-working builds'. The RC fit is met at both levels, and the ECO's own checks
-and equivalence pass. The design is not signed off, because four stage
+working builds'. `--release` on a fresh clone of the records commit dde9ec8
+(54.5 minutes) gave the same figures and DEFs, with every record check
+passed. The RC fit is met at both levels, and the ECO's own checks and
+equivalence pass. The design is not signed off, because four stage
 margin settings of the base flow still miss their windows, and `make
 signoff` ends with an error at that check after it has run every other step.
 
@@ -160,13 +162,12 @@ a recording run.
     make check-own-eco   # the project's own checks on the ECO's sign-off netlist,
                          # the spare cells and the hold at every end of the patch
 
-The test command is `make ci`. It takes 10.3 minutes alone on 15 cores
-(e3cc63a, with the ECO's steps; 8.5 to 9.3 minutes before them) and 11.3
-minutes beside a sign-off run, and it leaves about 1.4 GB in
-`build/`. A whole `make signoff` takes about 56 to 59 minutes with 8 threads
-with the ECO (33.8 minutes for release 1.5 without it) and leaves about 8 GB. A full disk stops
-synthesis with a write error, so `.ci/run` prints the free space of `build/`
-first.
+The test command is `make ci`. It took 17.3 minutes on 6 cores beside a
+sign-off run (dde9ec8 and 94a4182, with the spare checks) and 10.3 minutes
+alone on 15 cores (e3cc63a), and it leaves about 1.4 GB in `build/`. A whole
+`make signoff` takes about 56 minutes with 8 threads (94a4182) and leaves
+about 8 GB. A full disk stops synthesis with a write error, so `.ci/run`
+prints the free space of `build/` first.
 
 ## Tools
 
