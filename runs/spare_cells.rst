@@ -108,10 +108,31 @@ The top's final setup over its five builds of this release lies between
 -0.5 and +20.6 ps in the flow, and its fit between 71.2 and 97.5%: two
 builds of five miss setup (top 87 and top 88, both on L58) and two miss the
 fit (top 85 and top 88). Release 1.5 saw four builds of nine end below 0 on
-paths that the tree sets. Top 88 differs from top 84 only in the slice's
-views and reads 71.2%, the lowest fit since the estimates follow the
-extraction rules; its cause was not looked into. Neither of top 84's
-neighbours with higher margins (top 85 and top 86) improves on it in both.
+paths that the tree sets. Top 88, top 84's flow on L58's views, reads
+71.2%, the lowest fit since the estimates follow the extraction rules.
+Neither of top 84's neighbours with higher margins (top 85 and top 86)
+improves on it in both.
+
+Top 88's reports no longer exist. It was built in a clone whose build folder
+has since been removed, and a search of the build machine for the fit's
+report (``final/rc_fit.txt``), the two slack lists that it compares and the
+routed top's extraction found them only for top 84, its identical rebuilds
+and older builds. Only the make log of top 88's stages survives
+(``/var/cache/kumasi/s11/margins/build_top88.log`` on the build machine), so
+the endpoints and nets off the fit cannot be named and the cause stays open.
+The log rules out the wire values: the resistance and capacitance per layer,
+fitted on top 88's own routes and extraction, lie within 4% of top 84's on
+every layer and on both routes' lengths. Two readings differ from top 84's.
+On the same netlist, extraction lost 27.4 ps of setup against the
+global-route estimate (WNS +0.2 to -27.2 ps, top 84 +14.7 to +7.5 ps) while
+the mean difference stayed near zero (+1.2 ps, top 84 -3.9 ps), so the
+endpoints spread both ways rather than shifting. On the routed wires, before
+the ECO stage's repair, slices 0 and 1 took their clock 10.4 and 9.7 ps ahead
+of the target, and the stage delayed both pins, whereas top 84's four pins
+all came late. The log also shows that top 88 and top 87 ran with 6 threads,
+where top 84 ran with 8 and top 85 and top 86 with 4 (their make logs
+survive too), so top 88 differs from top 84 in its thread count as well as
+in the slice's views.
 
 Readings that changed the scripts
 ---------------------------------
@@ -289,6 +310,25 @@ Each record check passed against ``runs/signoff.csv``, and the equivalence of
 all three final netlists passed again. ``make ci`` on fresh clones of
 94a4182 and dde9ec8, with an empty HOME and 6 cores beside a sign-off run,
 passed 8 of 8 steps in 17.4 and 17.3 minutes.
+
+Grid boxes by query
+-------------------
+
+After release 1.7 the spare stage derives every grid box from the die, the
+core, the SRAMs and the slices, where the settings gave coordinates before
+("Spare cells for metal-only changes", section Count and placement). Each
+box comes out as before, and the stage prints it with its references:
+
+::
+
+    flow: spares: grid control x 206.000 to 242.000 um (blocks east 0.098 to u_directory.u_ram east halo 3.438), y 196.000 to 264.600 um (u_slice1 north -1.16 to die north)
+
+Rebuilt with 8 threads from the floorplan stage on release 1.7's
+synthesized netlists, the slice with its views (2.9 minutes) and the top (3.2
+minutes), and then the FAULT_COUNT ECO (1.4 minutes), gave final DEFs
+byte-identical to release 1.7's (SHA-256 ff63e964..., e8c1dddd... and bad7e527...). The spare check
+passed on both final layouts and on the placed slice, and its bad case
+failed as expected. Sign-off was not run on this rebuild.
 
 Not run
 -------

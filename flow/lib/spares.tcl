@@ -1,16 +1,4 @@
-# spare cells for metal-only changes (the document Spare cells for metal-only changes)
-#
-# Each group is one run of abutting cells in one row: the group list below in order, with its inputs tied through the
-# group's own TIELO and TIEHI cells and its outputs left open. Groups stand on a base grid over the core and on denser
-# grids over the regions that the level names; a grid point takes the nearest free run of sites within the search
-# radius, clear of every placed cell, macro halo and blockage, or no group at all. Spare cells are placed FIRM (FIXED in
-# DEF), and they and their tie nets are marked dont_touch, before global placement, so that placement, the tree and
-# every repair leave them as they are.
-#
-# Settings of the level (its setup.tcl):
-#   level_spare_grids   {name {x0 y0 x1 y1} {pitch_x pitch_y} ...} in um from the die's origin; the first is the base grid,
-#                       whose points inside a later grid's box are left to that grid
-#   level_spare_reach   the search radius around a grid point, um
+# spare cells for metal-only changes
 
 # the group of both levels: its roles and cells in placing order, each tie cell beside the cells whose inputs it holds
 set spare_vt R
@@ -32,15 +20,83 @@ proc spare_master {base} {
     return $master
 }
 
+# the bounding box of a reference, in database units: the die, the core, the level's macros or hardened blocks
+# taken together, or one placed instance by name
+proc spare_reference_box {reference} {
+    set block [ord::get_db_block]
+    if {$reference eq "die"} {
+        set rect [$block getDieArea]
+        return [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    } elseif {$reference eq "core"} {
+        set rect [$block getCoreArea]
+        return [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    } elseif {$reference eq "macros"} {
+        set insts [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] in $::level_macros ? $inst : [continue]} }]
+    } elseif {$reference eq "blocks"} {
+        set masters [dict keys $::level_blocks]
+        set insts [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] in $masters ? $inst : [continue]} }]
+    } else {
+        set insts {}
+        set inst [$block findInst $reference]
+        if {$inst ne "NULL"} {
+            lappend insts $inst
+        }
+    }
+    set boxes [lmap inst $insts { expr {[$inst isPlaced] ? [$inst getBBox] : [continue]} }]
+    if {[llength $boxes] == 0} {
+        error "spares: no placed instance for the reference $reference"
+    }
+    return [list [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]] \
+        [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]] [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]]
+}
+
+# one edge of a grid box, um: {reference side ?halo? ?offset?}, where halo steps out from the reference by the macro
+# halo and the offset (um) moves the edge east or north
+proc spare_edge {edge sides} {
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set side [lindex $edge 1]
+    if {$side ni $sides} {
+        error "spares: the edge {$edge} is not on the [join $sides { or }] side"
+    }
+    set value [lindex [spare_reference_box [lindex $edge 0]] [lsearch {west south east north} $side]]
+    set outward [expr {$side in {east north} ? 1 : -1}]
+    foreach word [lrange $edge 2 end] {
+        if {$word eq "halo"} {
+            incr value [expr {$outward * round($::level_macro_halo * $units)}]
+        } else {
+            incr value [expr {round($word * $units)}]
+        }
+    }
+    return [expr {double($value) / $units}]
+}
+
+# every grid's box from its edges
+proc spare_grid_boxes {} {
+    set grids {}
+    foreach {name edges pitch} $::level_spare_grids {
+        if {[llength $edges] != 4} {
+            error "spares: the grid $name needs four edges, west, south, east and north"
+        }
+        lassign $edges west south east north
+        set box [list [spare_edge $west {west east}] [spare_edge $south {south north}] \
+            [spare_edge $east {west east}] [spare_edge $north {south north}]]
+        flow_note [format "spares: grid %s x %.3f to %.3f um (%s to %s), y %.3f to %.3f um (%s to %s)" $name \
+            [lindex $box 0] [lindex $box 2] $west $east [lindex $box 1] [lindex $box 3] $south $north]
+        lappend grids $name $box $pitch
+    }
+    return $grids
+}
+
 # grid points of every grid, the base grid's points inside a later grid's box left out
 proc spare_grid_points {} {
+    set grids [spare_grid_boxes]
     set points {}
     set boxes {}
-    foreach {name box pitch} $::level_spare_grids {
+    foreach {name box pitch} $grids {
         lappend boxes $box
     }
     set index 0
-    foreach {name box pitch} $::level_spare_grids {
+    foreach {name box pitch} $grids {
         lassign $box x0 y0 x1 y1
         lassign $pitch px py
         set columns [expr {max(1, int(floor(($x1 - $x0) / $px + 1e-6)))}]

@@ -39,10 +39,13 @@ set level_scan_exclude {}
 
 # spare groups (flow/lib/spares.tcl): a base grid over the core, and denser grids over the control, admission,
 # pending-miss table and fill logic east of the way SRAMs and over the outstanding counters north of them
+# a box is its west, south, east and north edges, each a side of a queried reference (the die, the core, the macros,
+# the blocks or one instance) with an offset east or north in um; the offsets keep release 1.7's boxes, which were
+# drawn in round figures on release 1.5's layouts
 set level_spare_grids {
-    base {0.54 0.54 200.18 63.18} {16 13}
-    control {130.0 0.54 200.18 44.6} {12 10}
-    pending {86.0 44.6 150.0 63.18} {12 9}
+    base {{core west} {core south} {core east 0.002} {core north}} {16 13}
+    control {{macros east halo 0.272} {core south} {core east 0.002} {macros north halo 0.024}} {12 10}
+    pending {{u_lookup.g_way[1].u_sram.u_ram west 2.062} {macros north halo 0.024} {macros east halo 20.272} {core north}} {12 9}
 }
 set level_spare_reach 6.0
 

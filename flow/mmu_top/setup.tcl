@@ -90,14 +90,16 @@ set level_scan_exclude {u_core_reset_sync.* u_control_reset_sync.* phase_early* 
 set level_scan_first_chain 16
 set level_scan_chains 4
 
-# spare groups (flow/lib/spares.tcl): a base grid over the core, whose points over the slices and the SRAM row take no
+# spare groups (flow/lib/spares.tcl): a base grid over the die, whose points over the slices and the SRAM row take no
 # group, and denser grids over the control port, status and shootdown logic north-west of the SRAM row, over the walker
 # in the west column and along the SRAM row's south edge
+# edges are written as in the slice's setup; the control and walker boxes meet 1.16 um below the channel between slices
+# 0 and 1
 set level_spare_grids {
-    base {0.0 0.0 336.1 264.6} {48 40}
-    control {206.0 196.0 242.0 264.6} {12 12}
-    walker {206.0 48.0 218.0 196.0} {12 15}
-    south {206.0 30.0 336.1 48.0} {16 18}
+    base {{die west} {die south} {die east 0.004} {die north}} {48 40}
+    control {{blocks east 0.098} {u_slice1 north -1.16} {u_directory.u_ram east halo 3.438} {die north}} {12 12}
+    walker {{blocks east 0.098} {macros south halo 0.12} {macros west 0.848} {u_slice1 north -1.16}} {12 15}
+    south {{blocks east 0.098} {macros south halo -17.88} {die east 0.004} {macros south halo 0.12}} {16 18}
 }
 set level_spare_reach 6.0
 
