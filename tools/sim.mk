@@ -93,9 +93,9 @@ tb-checks-bad:
 	fi; \
 	echo "lookup checks on a fill during a scan: failed as expected"
 
-# the ECO's bench on the patched copy that eco-source makes: the runs of TB_RUNS and the ECO's own test, in Verilator
-# as sign-off runs them and in poppy, and the workload's figures against those of the unpatched design
-ECO_TB_RUNS = $(TB_RUNS) test=$(ECO)
+# the ECO's bench on the patched copy that eco-source makes: the runs of TB_RUNS, the base ECO's test and the ECO's
+# own, in Verilator as sign-off runs them and in poppy, and the workload's figures against those of the unpatched design
+ECO_TB_RUNS = $(TB_RUNS) $(if $(ECO_BASE),test=$(ECO_BASE)) test=$(ECO)
 ECO_POPPY_SIM = poppy sim -f tb/files.f --top mmu_tb --timescale 1ns/1ps --threads $(TB_THREADS) \
   --build-threads $(TB_THREADS) --seed 1
 
@@ -148,15 +148,24 @@ eco-tb-poppy: eco-source
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-# the bench patch alone on the unpatched design: the ECO's test must fail there, and with these lines
-ECO_TB_BAD_DIR = $(BUILD)/eco/bench_unpatched
-ECO_TB_BAD_LINES = 'a write to a read-only page from slice 0: FAULT_COUNT reads 0, expected 1' \
+# the bench patch alone on the unpatched design, which for an ECO with a base is the base ECO's patched copy: the
+# ECO's test must fail there, and with its own lines
+ECO_TB_BAD_DIR = $(BUILD)/eco/bench_unpatched$(if $(ECO_BASE),_$(ECO))
+ECO_TB_BAD_LINES_fault_count = 'a write to a read-only page from slice 0: FAULT_COUNT reads 0, expected 1' \
   'FAULT_COUNT reads 0 with rvalid raised at edge'
+ECO_TB_BAD_LINES_unmapped_slverr = 'ID in the first cycle after reset: register 000 reads 4b4d0001, expected 4b4d0002' \
+  'control read of 04c: OKAY, expected SLVERR' \
+  'the B of a write to 04c at bready, with a write to 00c held behind it: OKAY, expected SLVERR' \
+  'a read of 04c made at one edge with a write to 024: OKAY, expected SLVERR' \
+  'a write to 04c in the first cycle after a control reset: OKAY, expected SLVERR'
+ECO_TB_BAD_LINES = $(ECO_TB_BAD_LINES_$(ECO))
 
 eco-tb-bad:
 	@dir=$(abspath $(ECO_TB_BAD_DIR)); rm -rf $$dir/rtl $$dir/doc $$dir/tb; mkdir -p $$dir; \
 	cp -a rtl doc tb $$dir/; \
-	patch -p1 -s -N -d $$dir < eco/$(ECO)/bench.patch || { echo "eco/$(ECO)/bench.patch does not apply"; exit 1; }; \
+	for patch in $(ECO_BASE_PATCHES) eco/$(ECO)/bench.patch; do \
+	  patch -p1 -s -N -d $$dir < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done; \
 	log=$$dir/test=$(ECO).log; \
 	(cd $$dir && $(ECO_POPPY_SIM) --cache $$dir/cache +test=$(ECO) +period_ns=$(TB_PERIOD_NS)) > $$log 2>&1; \
 	last=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^ *$$' $$log | tail -n 1); \
