@@ -28,16 +28,19 @@ ci:
 
 # every level from a clean checkout to GDS, the sign-off of each, the hand-off views, then the project's own checks
 # on the final netlists and views; then the ECO on the signed-off top, its sign-off and its own checks, which run
-# even where the base's own checks fail, since they read only the base's final top
+# even where the base's own checks fail, since they read only the base's final top; then the metal-only change on
+# the ECO's top, in the same way
 signoff:
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
 	$(MAKE) views
 	status=0; \
 	$(MAKE) check-own CHECK_STAGE=final || status=1; \
-	$(MAKE) signoff-eco || status=1; \
-	$(MAKE) equiv-eco || status=1; \
-	$(MAKE) check-own-eco || status=1; \
+	for eco in fault_count unmapped_slverr; do \
+	  $(MAKE) ECO=$$eco signoff-eco || status=1; \
+	  $(MAKE) ECO=$$eco equiv-eco || status=1; \
+	  $(MAKE) ECO=$$eco check-own-eco || status=1; \
+	done; \
 	exit $$status
 
 model:

@@ -76,26 +76,40 @@ flow_job=$!
 wait "$top_job"
 top_status=$?
 
-# the ECO's patched copy, and its configuration's lock, design and patched bench on the top's cores
+# each ECO's patched copy, and its configuration's lock, design and patched bench on the top's cores, one after the
+# other: the FAULT_COUNT top's, then the metal-only change's on it
+start_eco() {
+  local eco=$1
+  local log=build/ci/eco_$eco.log
+  (
+    start=$SECONDS
+    make eco-source ECO="$eco" && signoff run "signoff/mmu_top_$eco.toml" -j "$top_cores" \
+      --only "${ECO_GROUPS:-lock,design,bench}" --out "build/signoff/ci_eco_$eco"
+    status=$?
+    echo "the sign-off steps of ECO $eco took $((SECONDS - start)) s"
+    exit $status
+  ) > "$log" 2>&1
+}
 (
-  start=$SECONDS
-  make eco-source && signoff run signoff/mmu_top_fault_count.toml -j "$top_cores" --only "${ECO_GROUPS:-lock,design,bench}" \
-    --out build/signoff/ci_eco
-  status=$?
-  echo "the ECO's sign-off steps took $((SECONDS - start)) s"
-  exit $status
-) > build/ci/eco.log 2>&1 &
+  start_eco fault_count
+  echo $? > build/ci/eco_fault_count.status
+  start_eco unmapped_slverr
+  echo $? > build/ci/eco_unmapped_slverr.status
+) &
 eco_job=$!
 wait "$flow_job"
 flow_status=$?
 wait "$eco_job"
-eco_status=$?
+eco_status=$(cat build/ci/eco_fault_count.status 2>/dev/null || echo 1)
+metal_status=$(cat build/ci/eco_unmapped_slverr.status 2>/dev/null || echo 1)
 
 step "mmu_slice function" print_result mmu_slice "$slice_status"
 step "mmu_top function" print_result mmu_top "$top_status"
 step "layout through global placement" print_result flow "$flow_status"
-step "mmu_top-fault_count function" print_result eco "$eco_status"
-step "the ECO's test on the unpatched design" make eco-tb-bad TB_THREADS="$cores"
+step "mmu_top-fault_count function" print_result eco_fault_count "$eco_status"
+step "mmu_top-unmapped_slverr function" print_result eco_unmapped_slverr "$metal_status"
+step "the FAULT_COUNT test on the unpatched design" make eco-tb-bad TB_THREADS="$cores"
+step "the SLVERR test on the FAULT_COUNT design" make eco-tb-bad ECO=unmapped_slverr TB_THREADS="$cores"
 step "the ECO's counter proof" make eco-proof
 step "bench with the slice lookup checks" make tb-four-state TB_THREADS="$cores"
 step "bench checks on a bad input" make tb-checks-bad TB_THREADS="$cores"

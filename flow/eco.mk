@@ -1,6 +1,10 @@
 # functional ECOs on the frozen top: the patched copy of the sources, its synthesis and the scripted stages on the
 # frozen routed database
-ECO_PATCHES = $(addprefix eco/$(ECO)/,$(shell cat eco/$(ECO)/series 2>/dev/null))
+# an ECO made on an earlier ECO's top applies that ECO's series first
+ECO_BASE_unmapped_slverr = fault_count
+ECO_BASE = $(ECO_BASE_$(ECO))
+ECO_BASE_PATCHES = $(if $(ECO_BASE),$(addprefix eco/$(ECO_BASE)/,$(shell cat eco/$(ECO_BASE)/series 2>/dev/null)))
+ECO_PATCHES = $(ECO_BASE_PATCHES) $(addprefix eco/$(ECO)/,$(shell cat eco/$(ECO)/series 2>/dev/null))
 
 .PHONY: eco-source
 .PRECIOUS: $(ECO_SOURCE)/inputs.stamp
@@ -24,9 +28,14 @@ $(ECO_BUILD)/synth/inputs.stamp: STAMP_EXTRA = $(SYNTH_PARAMETERS_mmu_top) $(SYN
 $(ECO_BUILD)/synth/inputs.stamp: $(ECO_SOURCE)/applied $(ECO_RTL) constraints/mmu_top.func.sdc tools/synth.tcl tools/eco.mk FORCE
 	$(update_stamp)
 
+# a metal-only ECO rewires spare cells of its base ECO's routed top (its change in flow/eco/ECO.tcl); the others patch
+# cones into the frozen top
+ECO_KIND_unmapped_slverr = metal
+ECO_KIND = $(or $(ECO_KIND_$(ECO)),cone)
+
 # the frozen top: its routed database is the start, and its synthesis names the registers that exist
-ECO_START = $(TOP_BUILD)/final/final.odb
-ECO_START_SPEF = $(TOP_BUILD)/final/final.spef
+ECO_START = $(if $(ECO_BASE),$(BUILD)/eco/$(ECO_BASE)/final/final.odb,$(TOP_BUILD)/final/final.odb)
+ECO_START_SPEF = $(if $(ECO_BASE),$(BUILD)/eco/$(ECO_BASE)/final/final.spef,$(TOP_BUILD)/final/final.spef)
 ECO_START_NETLIST = $(TOP_BUILD)/synth/netlist.v
 ECO_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(call level_macros,mmu_top),$(PLATFORM_DIR)/lef/$(macro).lef) $(SLICE_VIEWS)/mmu_slice.lef
@@ -41,11 +50,24 @@ $(ECO_BUILD)/cones/patch_data.tcl: $(ECO_BUILD)/synth/netlist.v $(ECO_START_NETL
 ECO_COMMON = flow/mmu_top/setup.tcl flow/lib/setup.tcl $(PNR_HOOKS) flow/lib/report.tcl flow/lib/scan.tcl flow/eco/common.tcl \
   constraints/mmu_top.func.sdc $(SLICE_VIEW_FILES)
 
+ifeq ($(ECO_KIND),metal)
+ECO_PATCH_SCRIPT = metal_patch
+ECO_ROUTE_SCRIPT = metal_route
+ECO_PATCH_INPUTS = flow/eco/$(ECO).tcl
+ECO_STAGE_ENVIRONMENT = ECO_METAL_CHANGE=flow/eco/$(ECO).tcl
+else
+ECO_PATCH_SCRIPT = patch
+ECO_ROUTE_SCRIPT = route
+ECO_PATCH_INPUTS = $(ECO_BUILD)/cones/patch_data.tcl
+ECO_STAGE_ENVIRONMENT =
+endif
+
+# a stage, and the script that makes it where that has another name
 define eco_stage
 	@mkdir -p $(@D)
 	cd $(CURDIR) && FLOW_LEVEL=mmu_top FLOW_STAGE=$(1) FLOW_BUILD=$(ECO_BUILD) FLOW_LISTS=$(FLOW_LISTS) FLOW_THREADS=$(ECO_THREADS) \
-	  ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) ECO_PATCH_DATA=$(ECO_BUILD)/cones/patch_data.tcl \
-	  $(PNR_RUN) flow/eco/$(1).tcl > $(@D)/$(1).log 2>&1 || { tail -40 $(@D)/$(1).log; exit 1; }
+	  ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) ECO_PATCH_DATA=$(ECO_BUILD)/cones/patch_data.tcl $(ECO_STAGE_ENVIRONMENT) \
+	  $(PNR_RUN) flow/eco/$(or $(2),$(1)).tcl > $(@D)/$(1).log 2>&1 || { tail -40 $(@D)/$(1).log; exit 1; }
 	@grep -h "^flow:" $(@D)/$(1).log || true
 	@! grep -h -E "STA-036[0-9]|STA-0471" $(@D)/$(1).log || { echo "a constraint matches nothing"; rm -f $@; exit 1; }
 endef
@@ -54,19 +76,19 @@ ECO_THREADS ?= 8
 .PRECIOUS: $(ECO_BUILD)/patch/inputs.stamp $(ECO_BUILD)/route/inputs.stamp $(ECO_BUILD)/final/inputs.stamp
 
 # the patch on the frozen database: cones in, old cones swept, new cells placed with every start cell locked, scan
-$(ECO_BUILD)/patch/inputs.stamp: $(ECO_START) $(ECO_START_SPEF) $(ECO_BUILD)/cones/patch_data.tcl flow/eco/patch.tcl $(ECO_COMMON) FORCE
+$(ECO_BUILD)/patch/inputs.stamp: $(ECO_START) $(ECO_START_SPEF) $(ECO_PATCH_INPUTS) flow/eco/$(ECO_PATCH_SCRIPT).tcl $(ECO_COMMON) FORCE
 	$(update_stamp)
 $(ECO_BUILD)/patch/patch.odb: $(ECO_BUILD)/patch/inputs.stamp
-	$(call eco_stage,patch)
+	$(call eco_stage,patch,$(ECO_PATCH_SCRIPT))
 
 eco-patch: $(ECO_BUILD)/patch/patch.odb
 .PHONY: eco-patch
 
 # detailed route of the patch, and repair on extracted wires
-$(ECO_BUILD)/route/inputs.stamp: $(ECO_BUILD)/patch/patch.odb flow/eco/route.tcl $(ECO_COMMON) FORCE
+$(ECO_BUILD)/route/inputs.stamp: $(ECO_BUILD)/patch/patch.odb flow/eco/$(ECO_ROUTE_SCRIPT).tcl $(ECO_COMMON) FORCE
 	$(update_stamp)
 $(ECO_BUILD)/route/route.odb: $(ECO_BUILD)/route/inputs.stamp
-	$(call eco_stage,route)
+	$(call eco_stage,route,$(ECO_ROUTE_SCRIPT))
 
 # antennas, fill, supplies, the final database, DEF, netlist and extraction
 $(ECO_BUILD)/final/inputs.stamp: $(ECO_BUILD)/route/route.odb flow/eco/final.tcl flow/lib/clock_gates.tcl flow/mmu_top/clock_report.tcl \
@@ -82,6 +104,24 @@ $(ECO_BUILD)/final/final.gds: $(ECO_BUILD)/final/final.def flow/mmu_top/gds.py $
 	  > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; rm -f $@; exit 1; }
 	@grep -h "^gds:" $(@D)/gds.log
 
+# the mask layers in which a metal-only change's GDS differs from its start's, and whether every cell stayed
+$(ECO_BUILD)/final/mask_layers.txt: $(ECO_BUILD)/final/final.gds $(BUILD)/eco/$(ECO_BASE)/final/final.gds flow/eco/gds_layers.py
+	klayout -zz -r flow/eco/gds_layers.py -rd before=$(BUILD)/eco/$(ECO_BASE)/final/final.gds -rd after=$< \
+	  -rd names=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=$@.tmp > $(@D)/mask_layers.log 2>&1 || { tail -20 $(@D)/mask_layers.log; exit 1; }
+	mv $@.tmp $@
+	@grep -h "^cell\|^base\|^mask" $@
+eco-mask-layers: $(ECO_BUILD)/final/mask_layers.txt
+.PHONY: eco-mask-layers
+
+# a metal-only change's ends, clock arrivals and wires on the extracted layout, for its plan's tables
+$(ECO_BUILD)/final/change_timing.txt: $(ECO_BUILD)/final/final.odb flow/eco/metal_report.tcl
+	rm -f $(@D)/change_paths.rpt
+	cd $(CURDIR) && FLOW_LEVEL=mmu_top FLOW_STAGE=final FLOW_BUILD=$(ECO_BUILD) FLOW_LISTS=$(FLOW_LISTS) FLOW_THREADS=$(ECO_THREADS) \
+	  $(PNR_RUN) flow/eco/metal_report.tcl > $(@D)/metal_report.log 2>&1 || { tail -20 $(@D)/metal_report.log; rm -f $@; exit 1; }
+	@grep -h "^flow: change: end\|^flow: change: clock" $(@D)/metal_report.log
+eco-change-timing: $(ECO_BUILD)/final/change_timing.txt
+.PHONY: eco-change-timing
+
 .PRECIOUS: $(ECO_BUILD)/route/route.odb $(ECO_BUILD)/final/final.odb
 .PHONY: eco-route eco-final eco-gds eco
 eco-route: $(ECO_BUILD)/route/route.odb
@@ -90,8 +130,10 @@ eco-gds: $(ECO_BUILD)/final/final.gds
 eco: eco-gds
 
 # the layout with the eco's added cells marked, whole and around the change
+ECO_PICTURE_MARK = $(if $(filter metal,$(ECO_KIND)),$(ECO_BUILD)/final/taken_names.txt,$(ECO_BUILD)/final/added_cells.txt)
 $(ECO_BUILD)/final/eco.png $(ECO_BUILD)/final/eco_region.png &: $(ECO_BUILD)/final/final.def flow/eco/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_LEFS="$(TOP_LEFS)" PICTURE_MARK=$(ECO_BUILD)/final/added_cells.txt \
+	@if [ -f $(ECO_BUILD)/patch/taken_cells.txt ]; then cut -d' ' -f1 $(ECO_BUILD)/patch/taken_cells.txt > $(ECO_BUILD)/final/taken_names.txt; fi
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_LEFS="$(TOP_LEFS)" PICTURE_MARK=$(ECO_PICTURE_MARK) \
 	  PICTURE_PNG=$(ECO_BUILD)/final/eco.png PICTURE_ZOOM_PNG=$(ECO_BUILD)/final/eco_region.png \
 	  openroad -no_splash -exit flow/eco/picture.tcl > $(ECO_BUILD)/final/picture.log 2>&1 || { tail -20 $(ECO_BUILD)/final/picture.log; exit 1; }
 	@grep -h "^picture:" $(ECO_BUILD)/final/picture.log
@@ -129,14 +171,15 @@ $(ECO_BUILD)/views/views.done: $(ECO_BUILD)/views/inputs.stamp
 	  $(ECO_VIEW_ENVIRONMENT) FLOW_CORNERS=slow FLOW_VIEW_SDC=constraints/mmu_top.$$mode.sdc FLOW_VIEW_MODE=$$mode $(PNR_RUN) \
 	    flow/lib/views.tcl > $(@D)/sdc_$$mode.log 2>&1 || { tail -20 $(@D)/sdc_$$mode.log; exit 1; }; \
 	done
-	python3 flow/lib/spare_list.py --def $(ECO_BUILD)/final/final.def --out $(@D)/mmu_top_spares.txt
+	python3 flow/lib/spare_list.py --def $(ECO_BUILD)/final/final.def --out $(@D)/mmu_top_spares.txt $(if $(filter metal,$(ECO_KIND)),--taken $(ECO_BUILD)/patch/taken_cells.txt)
 	touch $@
 
 .PHONY: eco-views signoff-eco check-own-eco
 eco-views: $(ECO_BUILD)/views/views.done $(ECO_BUILD)/final/final.gds
 
 # the eco's whole sign-off, one run at a time on the machine like the levels' own; the base levels' runs come first
-signoff-eco: $(ECO_SOURCE)/applied $(ECO_BUILD)/synth/netlist.v $(ECO_BUILD)/final/final.gds eco-views
+signoff-eco: $(ECO_SOURCE)/applied $(ECO_BUILD)/synth/netlist.v $(ECO_BUILD)/final/final.gds eco-views \
+  $(if $(filter metal,$(ECO_KIND)),$(ECO_BUILD)/final/change_timing.txt $(ECO_BUILD)/final/mask_layers.txt)
 	@mkdir -p $(BUILD)/signoff
 	flock $(SIGNOFF_LOCK) signoff run signoff/mmu_top_$(ECO).toml --out $(BUILD)/signoff/mmu_top-$(ECO) $(SIGNOFF_ARGS)
 

@@ -12,9 +12,11 @@ set block [ord::get_db_block]
 set antennas [check_antennas -report_file $build_dir/final/antenna.rpt]
 flow_note "eco: $antennas antenna violations"
 
-# every row filled again, supplies of the new cells joined
-filler_placement $level_fill_cells
-global_connect
+# every row filled again, supplies of the new cells joined; a metal-only change keeps the start's fill and cells
+if {![info exists ::env(ECO_METAL_CHANGE)]} {
+    filler_placement $level_fill_cells
+    global_connect
+}
 check_placement -verbose
 check_supplies
 

@@ -1,0 +1,3 @@
+rtl.patch
+interface.patch
+bench.patch
