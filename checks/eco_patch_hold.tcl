@@ -51,14 +51,28 @@ set_operating_conditions -analysis_type on_chip_variation
 set_propagated_clock [all_clocks]
 read_spef $::env(HOLD_SPEF)
 
-# ends of the patch: every data pin of a register or clock gate on a net that a cell of the patch drives
+# ends of the patch: every data pin of a register or clock gate, and every output port, on a net that a cell of the
+# patch drives, directly or through buffers and inverters outside the patch; a metal-only change's patch is the spare
+# cells that it took (HOLD_TAKEN, 'name function role master' a line)
 set added {}
 set file [open $::env(HOLD_ADDED)]
 foreach name [split [string trim [read $file]] "\n"] {
     dict set added $name 1
 }
 close $file
+if {[info exists ::env(HOLD_TAKEN)] && $::env(HOLD_TAKEN) ne ""} {
+    need $::env(HOLD_TAKEN) "the patch's taken cells"
+    set file [open $::env(HOLD_TAKEN)]
+    foreach line [split [string trim [read $file]] "\n"] {
+        if {[llength $line]} {
+            dict set added [lindex $line 0] 1
+        }
+    }
+    close $file
+}
 set ends {}
+set port_ends {}
+set nets {}
 foreach name [dict keys $added] {
     set cell [get_cells -quiet $name]
     if {$cell eq ""} {
@@ -68,33 +82,60 @@ foreach name [dict keys $added] {
     }
     foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
         set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} {
-            continue
+        if {$net ne ""} {
+            lappend nets $net
         }
-        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-            set master [get_property [get_cells -of_objects $load] ref_name]
-            if {[regexp {^(SDFH|DFF|ICG)} $master] && [get_property $load lib_pin_name] ni {CLK}} {
-                dict set ends [get_full_name $load] 1
+    }
+}
+set followed {}
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $followed [get_full_name $net]]} {
+        continue
+    }
+    dict set followed [get_full_name $net] 1
+    foreach port [get_ports -quiet -of_objects $net -filter "direction == output"] {
+        dict set port_ends [get_full_name $port] 1
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set load_cell [get_cells -of_objects $load]
+        set master [get_property $load_cell ref_name]
+        if {[regexp {^(SDFH|DFF|ICG)} $master] && [get_property $load lib_pin_name] ni {CLK}} {
+            dict set ends [get_full_name $load] 1
+        } elseif {[regexp {^(BUF|INV|HB)} $master] && ![dict exists $added [get_full_name $load_cell]]} {
+            foreach out [get_pins -quiet -of_objects $load_cell -filter "direction == output"] {
+                set next [get_nets -quiet -of_objects $out]
+                if {$next ne ""} {
+                    lappend nets $next
+                }
             }
         }
     }
 }
-if {![dict size $ends]} {
-    say "FAIL no register or clock gate reads a net of the patch"
+if {![dict size $ends] && ![dict size $port_ends]} {
+    say "FAIL no register, clock gate or output port reads a net of the patch"
     incr faults
     finish
 }
 
 # every end's hold slack, smallest first; an end without a slack is a fault
 set rows {}
-foreach end [dict keys $ends] {
-    set slack [get_property [get_pins $end] slack_min]
-    if {![string is double -strict $slack] || abs($slack) > 1e20} {
-        say "FAIL $end has no hold slack"
-        incr faults
-        continue
+foreach {kind names} [list pin [dict keys $ends] port [dict keys $port_ends]] {
+    foreach end $names {
+        if {$kind eq "pin"} {
+            set slack [get_property [get_pins $end] slack_min]
+        } else {
+            set slack [get_property [get_ports $end] slack_min]
+            set end "port $end"
+        }
+        if {![string is double -strict $slack] || abs($slack) > 1e20} {
+            say "FAIL $end has no hold slack"
+            incr faults
+            continue
+        }
+        lappend rows [list $end $slack]
     }
-    lappend rows [list $end $slack]
 }
 set rows [lsort -real -index 1 $rows]
 say [format "hold at FF in %s at %d ends of the patch: the smallest %.1f ps at %s, the median %.1f ps" $::env(HOLD_MODE) [llength $rows] \

@@ -68,7 +68,7 @@ check-own-bad:
 
 # scan shift through every chain
 SCAN_DIR = $(CHECKS_BUILD)/scan/$(CHECK_STAGE)
-# spare flip-flops (spare_*) stand off the chains until a metal-only change takes one
+# spare flip-flops (spare_*) stand off the chains, and a metal-only change leaves the ones it takes off them too
 scan_flops = $$(grep -E '^\s*SDFH' $(1) | grep -c -v -E '^\s*SDFH\S+\s+spare_' || true)
 
 check-scan-slice:
@@ -78,7 +78,11 @@ check-scan-slice:
 	$(call check_sim,scan_shift_tb,,checks/scan_shift_tb.sv $(SCAN_DIR)/mmu_slice.v $(KIT_CELL_MODELS) $(SRAM_MODELS),+scan_flops=$$flops,$(SCAN_DIR)/mmu_slice.log); \
 	$(call verdict,$(SCAN_DIR)/mmu_slice.log,SCAN SHIFT PASS,^FAIL|SCAN SHIFT,scan shift of mmu_slice at $(CHECK_STAGE))
 
-# the top's flip-flops are its own and those of every slice instance
+# the top's flip-flops are its own and those of every slice instance; an eco on an earlier eco's top keeps that top's
+# chains, each as long as that top's own scan check found it
+SCAN_BEFORE ?= $(if $(and $(ECO_BASE),$(filter mmu_top-$(ECO),$(TOP_SIGNOFF))),$(BUILD)/checks/$(ECO_BASE)/scan/$(CHECK_STAGE)/mmu_top.log)
+scan_lengths = grep -o -E "^pass chain [0-9]+: [0-9]+ flip-flops" $(1)
+
 check-scan-top:
 	@mkdir -p $(SCAN_DIR)
 	@$(call simulation_copy,$(call stage_netlist,mmu_slice),$(SCAN_DIR)/mmu_slice.v)
@@ -87,6 +91,16 @@ check-scan-top:
 	flops=$$(( $(call scan_flops,$(call stage_netlist,mmu_top)) + slices * $(call scan_flops,$(call stage_netlist,mmu_slice)) )); \
 	$(call check_sim,scan_shift_tb,SCAN_TOP,checks/scan_shift_tb.sv $(SCAN_DIR)/mmu_top.v $(SCAN_DIR)/mmu_slice.v $(KIT_CELL_MODELS) $(SRAM_MODELS),+scan_flops=$$flops,$(SCAN_DIR)/mmu_top.log); \
 	$(call verdict,$(SCAN_DIR)/mmu_top.log,SCAN SHIFT PASS,^FAIL|SCAN SHIFT,scan shift of mmu_top at $(CHECK_STAGE))
+	@if [ -n "$(SCAN_BEFORE)" ]; then \
+	  test -s $(SCAN_BEFORE) || { echo "scan chains against the earlier top: FAIL, its log $(SCAN_BEFORE) is missing"; exit 1; }; \
+	  $(call scan_lengths,$(SCAN_BEFORE)) > $(SCAN_DIR)/mmu_top_before.txt; \
+	  $(call scan_lengths,$(SCAN_DIR)/mmu_top.log) > $(SCAN_DIR)/mmu_top_after.txt; \
+	  if ! test -s $(SCAN_DIR)/mmu_top_after.txt || ! cmp -s $(SCAN_DIR)/mmu_top_before.txt $(SCAN_DIR)/mmu_top_after.txt; then \
+	    diff $(SCAN_DIR)/mmu_top_before.txt $(SCAN_DIR)/mmu_top_after.txt; \
+	    echo "scan chains against the earlier top: FAIL (before $(SCAN_BEFORE))"; exit 1; \
+	  fi; \
+	  echo "scan chains against the earlier top: $$(wc -l < $(SCAN_DIR)/mmu_top_after.txt) chains, each as long as before"; \
+	fi
 
 # a netlist with one sound chain, one with a flip-flop out of shift, one whose output another chain drives, one inverted
 # and a flip-flop on no chain
@@ -347,14 +361,17 @@ OWN_BAD_CHECKS += check-spares-bad
 SPARES_CHECK_DIR = $(CHECKS_BUILD)/spares
 SPARE_LEFS = $(foreach vt,R L SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SPARE_DELAY = --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz --wire-rc 0.0297,0.2008
-spare_check = python3 checks/spare_cells.py --level $(1) --def $(2) $(SPARE_LEFS) $(SPARE_DELAY) > $(3); \
+spare_check = python3 checks/spare_cells.py --level $(1) --def $(2) $(SPARE_LEFS) $(SPARE_DELAY) $(4) > $(3); \
   status=$$?; grep -v "^FAIL: spare_" $(3) | head -40; \
   if [ $$status -ne 0 ] || ! grep -q "^spare cells of $(1): [0-9]* passed, 0 failed" $(3); then echo "spare cells of $(1): FAIL (see $(3))"; exit 1; fi
+
+# a metal-only change's layout comes with its list of taken cells
+spare_taken = $(if $(wildcard $(TOP_LAYOUT)/patch/taken_cells.txt),--taken $(TOP_LAYOUT)/patch/taken_cells.txt)
 
 check-spares:
 	@mkdir -p $(SPARES_CHECK_DIR)
 	@$(call spare_check,mmu_slice,$(BUILD)/flow/mmu_slice/final/final.def,$(SPARES_CHECK_DIR)/mmu_slice.txt)
-	@$(call spare_check,mmu_top,$(TOP_LAYOUT)/final/final.def,$(SPARES_CHECK_DIR)/mmu_top.txt)
+	@$(call spare_check,mmu_top,$(TOP_LAYOUT)/final/final.def,$(SPARES_CHECK_DIR)/mmu_top.txt,$(spare_taken))
 
 # the placed slice in CI
 check-spares-slice: $(BUILD)/flow/mmu_slice/place/place.odb
@@ -370,12 +387,26 @@ check-spares-bad: $(BUILD)/flow/mmu_slice/place/place.odb
 	$(call expected_failure,$(SPARES_CHECK_DIR)/bad.txt,"FAIL: region control holds" "is PLACED. not FIXED" \
 	  "is on None. not on its tie net" "group .* holds",spare cells of a bad layout)
 
+# the placed slice after a change that took two cells of a group and recorded one of them, beside a cell that it
+# records but left a spare
+OWN_BAD_CHECKS += check-spares-taken-bad
+check-spares-taken-bad: $(BUILD)/flow/mmu_slice/place/place.odb
+	@mkdir -p $(SPARES_CHECK_DIR)
+	@python3 tests/cases/spares_taken_bad.py --def $(BUILD)/flow/mmu_slice/place/place.def --out $(SPARES_CHECK_DIR)/taken_bad.def \
+	  --taken $(SPARES_CHECK_DIR)/taken_bad.txt > $(SPARES_CHECK_DIR)/taken_bad_case.txt || { cat $(SPARES_CHECK_DIR)/taken_bad_case.txt; exit 1; }
+	@python3 checks/spare_cells.py --level mmu_slice --def $(SPARES_CHECK_DIR)/taken_bad.def $(SPARE_LEFS) \
+	  --taken $(SPARES_CHECK_DIR)/taken_bad.txt > $(SPARES_CHECK_DIR)/taken_bad_check.txt; \
+	$(call expected_failure,$(SPARES_CHECK_DIR)/taken_bad_check.txt,"FAIL: spare_[0-9]*_inv0 is taken but not in the taken list" \
+	  "FAIL: the taken cell spare_[0-9]*_nor0 .* is still a spare",spare cells of a change with an unrecorded cell); \
+	! grep -q "FAIL: the taken cell spare_[0-9]*_nand0" $(SPARES_CHECK_DIR)/taken_bad_check.txt || { echo "the check failed a recorded cell"; exit 1; }
+
 # hold at FF at every end of an eco's patch, as sign-off reads it: its final netlist and parasitics, the slices'
-# fast timing view, in both modes
+# fast timing view, in both modes; the patch of a metal-only change is the spare cells that it took
 PATCH_HOLD_DIR = $(CHECKS_BUILD)/patch_hold
 patch_hold_environment = HOLD_MODE=$(1) HOLD_REPORT=$(PATCH_HOLD_DIR)/$(1).txt \
   HOLD_NETLIST=$(BUILD)/signoff/$(TOP_SIGNOFF)/layout/final.v HOLD_SPEF=$(BUILD)/signoff/$(TOP_SIGNOFF)/parasitics/FF.spef \
-  HOLD_SLICE_VIEW=$(FLAT_SLICE_VIEWS)/mmu_slice_fast.lib HOLD_SDC=constraints/mmu_top.$(1).sdc HOLD_ADDED=$(TOP_LAYOUT)/final/added_cells.txt
+  HOLD_SLICE_VIEW=$(FLAT_SLICE_VIEWS)/mmu_slice_fast.lib HOLD_SDC=constraints/mmu_top.$(1).sdc HOLD_ADDED=$(TOP_LAYOUT)/final/added_cells.txt \
+  HOLD_TAKEN=$(wildcard $(TOP_LAYOUT)/patch/taken_cells.txt)
 
 check-patch-hold:
 	@mkdir -p $(PATCH_HOLD_DIR)

@@ -9,6 +9,15 @@ Items, each printed as 'pass' or 'FAIL':
 - every register of each of the plan's classes lies within its distance of the nearest group;
 - the spare cells' area is a share of the level's other standard-cell area within the plan's range.
 A file that can't be read, or a DEF without components or nets, fails the check.
+
+After a metal-only change, --taken names the cells that it took (lines 'name function role master'). Every taken cell
+must stand in the layout as its group's cell of that role and be in use: an input on a net other than its group's ties,
+or an output that a pin reads. A spare cell in use that the list does not name fails. A group with a taken cell is
+partial. Its cells keep their place and status, its free cells are held to their ties as before, and its tie nets may
+also hold the taken cells' unused inputs. The plan's figures leave the taken cells out, not their groups: a partial
+group still offers its free cells, so it counts in the group, region and distance figures, and each line says how many
+partial groups it counts and what the figure would be without them. The taken cells' area counts with the level's
+other cells.
 """
 import argparse
 import bisect
@@ -79,6 +88,30 @@ def tie_net(group, tie):
     return f"spare_{group}_{str(tie).replace('tie', 'low')}"
 
 
+def read_taken(path):
+    """Rows of a change's list of taken cells by name, and the faults of the list itself."""
+    taken = {}
+    faults = []
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        return taken, [f"the taken list {path} cannot be read ({error.strerror})"]
+    for number, line in enumerate(lines, 1):
+        fields = line.split()
+        if not fields:
+            continue
+        if len(fields) != 4:
+            faults.append(f"{path}:{number}: '{line}' is not 'name function role master'")
+            continue
+        name, function, role, master = fields
+        if name in taken:
+            faults.append(f"{path}:{number}: {name} is listed twice")
+            continue
+        taken[name] = (function, role, master)
+    return taken, faults
+
+
 def liberty_delay(path, cell, slew_ps, load_ff):
     """The worse of the cell's rise and fall delay from its first input to Y, interpolated in its tables, and the
     capacitance of that input (ps, fF)."""
@@ -116,6 +149,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="the kit's cell LEFs")
     parser.add_argument("--liberty", help="the slow corner's Liberty that holds NAND2x1_ASAP7_75t_R, for the reach's delay")
     parser.add_argument("--wire-rc", help="resistance and capacitance of the level's M2 estimate, kohm/um,fF/um")
+    parser.add_argument("--taken", help="a metal-only change's list of taken cells, 'name function role master' a line")
     args = parser.parse_args()
 
     with open(args.plan) as handle:
@@ -133,6 +167,14 @@ def main():
         else:
             faults.append(text)
             print(f"FAIL: {text}")
+
+    # cells taken by a metal-only change
+    taken = {}
+    if args.taken:
+        taken, list_faults = read_taken(args.taken)
+        for text in list_faults:
+            expect(False, text)
+        print(f"taken cells: {len(taken)} in {args.taken}")
 
     # groups by name
     groups = {}
@@ -162,6 +204,44 @@ def main():
             if inst.startswith("spare_"):
                 pin_net[(inst, pin)] = net
     tie_of = {role: tie for tie, members in plan["ties"].items() for role in members}
+
+    def in_use(group, name, master):
+        """The pins that take a spare cell into the logic: inputs off its group's ties, outputs that a pin reads."""
+        ties = {tie_net(group, tie) for tie in plan["ties"]}
+        pins = []
+        for pin, direction in pin_directions.get(master, {}).items():
+            net = pin_net.get((name, pin))
+            if net is None:
+                continue
+            if direction == "INPUT" and net not in ties:
+                pins.append(f"{pin} on {net}")
+            elif direction == "OUTPUT" and any(p != (name, pin) for p in nets.get(net, [])):
+                pins.append(f"{pin} drives {net}")
+        return pins
+
+    # the change's list against the layout
+    if args.taken:
+        for name, (function, role, listed) in sorted(taken.items()):
+            match = re.fullmatch(r"spare_(\d+)_(\w+)", name)
+            cell = groups.get(match.group(1), {}).get(match.group(2)) if match else None
+            expect(cell is not None, f"the taken cell {name} ({function}) is no spare cell of the layout")
+            if cell is None:
+                continue
+            expect(match.group(2) == role, f"the taken cell {name} is listed as {role}, its group's role is {match.group(2)}")
+            expect(role not in plan["ties"], f"the taken cell {name} is a tie cell, which the group's spares need")
+            expect(listed == cell[1], f"the taken cell {name} is listed as {listed}, the layout holds {cell[1]}")
+            expect(bool(in_use(match.group(1), name, cell[1])),
+                   f"the taken cell {name} ({function}) is still a spare: every input on its ties and no output read")
+    partial = {}
+    for name in taken:
+        match = re.fullmatch(r"spare_(\d+)_(\w+)", name)
+        if match and match.group(2) in groups.get(match.group(1), {}):
+            partial.setdefault(match.group(1), []).append(match.group(2))
+    for group, group_roles in sorted(partial.items()):
+        functions = sorted({taken[f"spare_{group}_{role}"][0] for role in group_roles})
+        print(f"group {group}: partial, {len(group_roles)} cells taken ({' '.join(sorted(group_roles))}) "
+              f"for {' '.join(functions)}")
+
     tie_loads = {}
     for group, cells in sorted(groups.items()):
         for role, (name, master, status, x, y) in cells.items():
@@ -169,6 +249,17 @@ def main():
             if directions is None:
                 expect(False, f"{name}: no LEF pins for {master}")
                 continue
+            if name in taken:
+                for pin, direction in directions.items():
+                    net = pin_net.get((name, pin))
+                    if direction == "INPUT" and net in (tie_net(group, tie) for tie in plan["ties"]):
+                        tie_loads[net] = tie_loads.get(net, 0) + 1
+                continue
+            if args.taken and role not in plan["ties"]:
+                use = in_use(group, name, master)
+                expect(not use, f"{name} is taken but not in the taken list ({', '.join(use)})")
+                if use:
+                    continue
             for pin, direction in directions.items():
                 net = pin_net.get((name, pin))
                 if role in plan["ties"]:
@@ -184,12 +275,14 @@ def main():
     for net, pins in nets.items():
         if re.fullmatch(r"spare_\d+_low\d+", net):
             group = re.fullmatch(r"spare_(\d+)_low\d+", net).group(1)
-            strangers = [f"{inst}/{pin}" for inst, pin in pins if not inst.startswith(f"spare_{group}_")]
+            # a taken cell may leave an unused input on the tie, never an output
+            strangers = [f"{inst}/{pin}" for inst, pin in pins if not inst.startswith(f"spare_{group}_")
+                         or (inst in taken and pin_directions.get(components[inst][0], {}).get(pin) != "INPUT")]
             expect(not strangers, f"tie net {net} also holds {strangers[:3]}")
             expect(tie_loads.get(net, 0) <= plan["max_inputs_per_tie"],
                    f"tie net {net} holds {tie_loads.get(net, 0)} inputs, over {plan['max_inputs_per_tie']}")
 
-    # counts, over the level and by region
+    # counts, over the level and by region, of the groups that offer every cell
     centres = {}
     for group, cells in groups.items():
         placed = [(x, y, master) for _, master, _, x, y in cells.values() if x is not None and master in sizes]
@@ -198,17 +291,24 @@ def main():
             x1 = max(x + sizes[m][0] for x, _, m in placed)
             y0 = min(y for _, y, _ in placed)
             centres[group] = ((x0 + x1) / 2, y0 + sizes[placed[0][2]][1] / 2)
-    print(f"groups: {len(groups)}, at least {level['groups_at_least']}")
-    expect(len(groups) >= level["groups_at_least"], f"{len(groups)} groups, the plan's least is {level['groups_at_least']}")
+    full_centres = {group: centre for group, centre in centres.items() if group not in partial}
+
+    def aside(count, without):
+        return f" ({count} of them partial; {without} without those)" if count else ""
+
+    print(f"groups: {len(centres)}, at least {level['groups_at_least']}{aside(len(partial), len(full_centres))}")
+    expect(len(centres) >= level["groups_at_least"], f"{len(centres)} groups, the plan's least is {level['groups_at_least']}")
     for region, spec in level["regions"].items():
         x0, y0, x1, y1 = spec["box"]
         count = sum(1 for x, y in centres.values() if x0 <= x <= x1 and y0 <= y <= y1)
-        print(f"region {region}: {count} groups, at least {spec['groups_at_least']}")
+        full = sum(1 for x, y in full_centres.values() if x0 <= x <= x1 and y0 <= y <= y1)
+        print(f"region {region}: {count} groups, at least {spec['groups_at_least']}{aside(count - full, full)}")
         expect(count >= spec["groups_at_least"], f"region {region} holds {count} groups, the plan's least is {spec['groups_at_least']}")
 
     # reach: every register of a class to the nearest group, each group holding every cell of the plan
     for name, spec in level["reach"].items():
         worst = (-1.0, None)
+        worst_full = (-1.0, None)
         registers = 0
         for inst, (master, status, x, y, orient) in components.items():
             if x is None or not SEQUENTIAL.match(master) or inst.startswith("spare_"):
@@ -220,7 +320,11 @@ def main():
             cx, cy = x + width / 2, y + height / 2
             distance = min((abs(cx - gx) + abs(cy - gy) for gx, gy in centres.values()), default=float("inf"))
             worst = max(worst, (distance, inst))
-        print(f"reach {name}: {registers} registers, the farthest {worst[1]} at {worst[0]:.1f} um, at most {spec['max_um']} um")
+            if partial:
+                distance = min((abs(cx - gx) + abs(cy - gy) for gx, gy in full_centres.values()), default=float("inf"))
+                worst_full = max(worst_full, (distance, inst))
+        print(f"reach {name}: {registers} registers, the farthest {worst[1]} at {worst[0]:.1f} um, at most {spec['max_um']} um"
+              + (f" (without the partial groups {worst_full[1]} at {worst_full[0]:.1f} um)" if partial else ""))
         if args.liberty and args.wire_rc:
             # a NAND2x1 spare that drives one NAND2x1 input at the reach's distance, against one beside it, at SS
             r_per_um, c_per_um = (float(v) for v in args.wire_rc.split(","))
@@ -241,7 +345,7 @@ def main():
         if master not in sizes or PHYSICAL.match(master) or master.startswith(("fakeram", "mmu_")):
             continue
         area = sizes[master][0] * sizes[master][1]
-        if inst.startswith("spare_"):
+        if inst.startswith("spare_") and inst not in taken:
             spare_area += area
         else:
             other_area += area

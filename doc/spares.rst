@@ -148,59 +148,92 @@ the legalizer and the repairs leave them where they are, and dont_touch keeps
 every repair from sizing, removing or using them.
 
 The grids are the level's ``level_spare_grids``: a base grid over the core
-and a denser grid over each region where the named changes lie. A box is cut
-into equal cells, as many across and up as the pitch fits, with a point in
-the middle of each; a base point inside a denser box is left to that box.
-The regions come from where release 1.5's layouts placed the logic of the
-changes:
+(the die, at the top) and a denser grid over each region where the named
+changes lie. A box is cut into equal cells, as many across and up as the
+pitch fits, with a point in the middle of each; a base point inside a denser
+box is left to that box. The regions come from where release 1.5's layouts
+placed the logic of the changes.
+
+Each edge of a box is one side of a reference that the spare stage reads
+from the database: the die, the core, the level's SRAMs taken together
+(``macros``), its hardened blocks taken together (``blocks``, the slice
+column) or one placed instance by name. An edge may step out from its
+reference by the macro halo (2.0 um in the slice, 1.08 um at the top) and is
+then moved east or north by an offset. A change of the floorplan therefore
+moves the grids with the SRAMs, the slices and the core. The stage prints
+every box with its references in its log. The offsets reproduce the boxes of
+release 1.7, which were drawn in round figures, so the groups and the final
+layouts are unchanged. The offsets of 0.002 and 0.004 um only round the core's
+and the die's east edges. With the core's own east edge the slice's floorplan
+DEF came out byte-identical, and with the die's own east edge the top's did
+not.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 10 30 14 38
+   :widths: 7 9 34 16 11 23
 
    * - Level
      - Grid
+     - Edges: west, south, east, north (um)
      - Box (um)
      - Cell (um)
      - Logic served
    * - slice
      - base
-     - the core
+     - core west; core south; core east + 0.002; core north
+     - 0.54 to 200.18 by 0.54 to 63.18
      - 16.6 by 15.7
      - every register; the 8 points over the way SRAMs take no group
    * - slice
      - control
+     - way SRAMs' east edge + halo + 0.272; core south; core east + 0.002;
+       way SRAMs' north edge + halo + 0.024
      - 130.0 to 200.18 by 0.54 to 44.6
      - 14.0 by 11.0
      - ``u_control``, ``u_admission``, the pending-miss table ``u_pmt`` and
        ``u_fill``, east of the way SRAMs
    * - slice
      - pending
+     - west edge of way 1 (``u_lookup.g_way[1].u_sram.u_ram``) + 2.062; way
+       SRAMs' north edge + halo + 0.024; way SRAMs' east edge + halo +
+       20.272; core north
      - 86.0 to 150.0 by 44.6 to 63.18
      - 12.8 by 9.3
      - the outstanding counters north of the SRAMs
    * - top
      - base
-     - the core
+     - die west; die south; die east + 0.004; die north
+     - 0.0 to 336.1 by 0.0 to 264.6
      - 48.0 by 44.1
      - every register; points over the slices and the SRAM row take no
        group
    * - top
      - control
+     - slice column's east edge + 0.098; north edge of ``u_slice1`` - 1.16;
+       directory's (``u_directory.u_ram``) east edge + halo + 3.438; die
+       north
      - 206.0 to 242.0 by 196.0 to 264.6
      - 12.0 by 13.7
      - the control port (``u_control``, its write path too), ``u_status``,
        ``u_shootdown`` and ``u_event_hold`` north-west of the SRAM row
    * - top
      - walker
+     - slice column's east edge + 0.098; SRAM row's south edge - halo +
+       0.12; SRAM row's west edge + 0.848; north edge of ``u_slice1`` - 1.16
      - 206.0 to 218.0 by 48.0 to 196.0
      - 12.0 by 16.4
      - ``u_walk_arbiter`` and ``u_table_access`` in the west column
    * - top
      - south
+     - slice column's east edge + 0.098; SRAM row's south edge - halo -
+       17.88; die east + 0.004; SRAM row's south edge - halo + 0.12
      - 206.0 to 336.1 by 30.0 to 48.0
      - 16.3 by 18.0
      - ``u_walk_pipeline`` along the SRAM row's south edge
+
+The spare check reads the boxes as numbers from its own plan
+(``checks/spare_plan.json``), so a floorplan change that moves a box must
+change that plan to the box that the stage prints.
 
 A place in a grid's box lies at most half a cell across plus half a cell up
 from the cell's point, and the group stands within 6 um of its point, so the
@@ -281,19 +314,55 @@ What sign-off and the project's own checks see
   prints their number, and stops on any other.
 - Scan: the chain stitching, the floorplan check and the scan shift check
   count every scan flip-flop but the spares, so the chains are those of
-  release 1.5.
-- Four-state reset: the check watches the level's outputs, which no spare
-  reaches; the spare flip-flops stay unknown, as they are never clocked.
+  release 1.5. A flip-flop that a metal-only change takes keeps its name and
+  stays off the chains. The scan shift check of a change on an earlier ECO's
+  top also holds every chain to the length that the earlier top's own check
+  found.
+- Four-state reset: the check watches the level's control outputs, the
+  control port's response codes (``ctl_axi_bresp``, ``ctl_axi_rresp``)
+  among them, since a metal-only change can drive them from a spare
+  flip-flop. Free spares reach no output, and the free spare flip-flops stay
+  unknown, as they are never clocked.
 - Power: the spare cells switch nothing, so they add only their leakage, which
   the run record gives beside the workload power.
 - Hand-off views: the netlist and the GDS hold the spare cells, and the LEF
   and the timing views do not change for them. ``make views`` writes each
   level's spare-cell list (``LEVEL_spares.txt``: instance, cell, location,
-  orientation, status and tie net).
+  orientation, status, tie net, and the function of the metal-only change
+  that took the cell, or ``free``).
 
-After a change the used cells are no longer spares. The change must record
-which group gave which cell, and the spare-cell list and the check's group
-figures must then leave those cells out.
+After a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change records the cells that it takes in its patch stage
+(``patch/taken_cells.txt``, a line per cell with its instance, function,
+role and cell), and the ECO's own checks read that list. The spare check
+holds the layout to it. Every listed cell must be the spare of its role and
+in use, with an input on a net other than its group's ties or an output that
+a pin reads. A spare cell in use that the list leaves out fails the check.
+
+A group with a taken cell is partial. All its cells, the taken ones
+included, must keep their place, status and abutting run, because a
+metal-only change moves nothing. Its free cells are held to their ties as
+before. Its tie nets may also hold the inputs that the change leaves tied,
+such as the flip-flop's SE and SI, an AO22's A2, or an input that the change
+ties to the other constant.
+
+The plan's figures leave the taken cells out, not their groups. A partial
+group still offers its free cells, so it counts in the level and region
+counts and in the distances of the control registers, and the check prints
+each of those figures without the partial groups beside it. The area share
+counts the free cells, and the taken cells count with the level's other
+cells. On the top of the metal-only change (build us 2), the control region
+holds 13 groups, its least, of which 3 are partial (10 without them), and the
+farthest control register lies 12.3 um from a group (24.7 um, at
+``u_control.read_address[4]``, from a group whose every cell is free). A
+second change in the control port would find fewer cells of the roles that
+this one took; the run record of the change lists the free ones.
+
+The hold check of the patch's ends takes the taken cells as the patch. Its
+ends are the register data pins and output ports that their outputs reach,
+directly or through buffers and inverters, in both modes.
 
 Review
 ------

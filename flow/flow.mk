@@ -209,7 +209,7 @@ equiv-slice: $(FLOW_BUILD)/mmu_slice/equiv/equiv.pass
 
 # CI: the slice through placement with its checks, its equivalence, and the early sign-off of both levels
 # every step runs, and the target fails at the end if any step failed
-CI_FLOW_STEPS := place-slice check-floorplan-slice check-spares-slice check-spares-bad check-slvt-slice check-floorplan-bad check-survey-bad equiv-slice early-slice synth-top early-top
+CI_FLOW_STEPS := place-slice check-floorplan-slice check-spares-slice check-spares-bad check-spares-taken-bad check-slvt-slice check-floorplan-bad check-survey-bad equiv-slice early-slice synth-top early-top
 
 ci-flow:
 	@failed=""; \
