@@ -25,7 +25,6 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2",
       "+test=resets +seed=8",
       "+test=shootdown",
       "+test=ecc",

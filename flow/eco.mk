@@ -111,7 +111,27 @@ $(ECO_BUILD)/final/mask_layers.txt: $(ECO_BUILD)/final/final.gds $(BUILD)/eco/$(
 	mv $@.tmp $@
 	@grep -h "^cell\|^base\|^mask" $@
 eco-mask-layers: $(ECO_BUILD)/final/mask_layers.txt
-.PHONY: eco-mask-layers
+.PHONY: eco-mask-layers check-mask-layers-bad
+
+# the comparison on two tops whose cells differ, the base top's GDS against the FAULT_COUNT top's: it must fail
+check-mask-layers-bad: $(TOP_BUILD)/final/final.gds $(BUILD)/eco/fault_count/final/final.gds
+	@mkdir -p $(ECO_BUILD)/final
+	@klayout -zz -r flow/eco/gds_layers.py -rd before=$(TOP_BUILD)/final/final.gds -rd after=$(BUILD)/eco/fault_count/final/final.gds \
+	  -rd base_only=1 -rd out=$(ECO_BUILD)/final/mask_layers_bad.txt > $(ECO_BUILD)/final/mask_layers_bad.log 2>&1; \
+	status=$$?; grep -h "^cell\|^base\|^FAIL" $(ECO_BUILD)/final/mask_layers_bad.txt; \
+	if [ $$status -eq 0 ] || ! grep -q "^FAIL base layers differ" $(ECO_BUILD)/final/mask_layers_bad.txt; then \
+	  echo "mask layers of two tops with different cells: passed, but must fail"; exit 1; fi; \
+	echo "mask layers of two tops with different cells: failed as expected"
+
+# the wires and vias that a metal-only change added (red) and removed (blue), over its region's cells, taken ones in
+# yellow
+$(ECO_BUILD)/final/metal_change.png: $(ECO_BUILD)/final/final.gds $(BUILD)/eco/$(ECO_BASE)/final/final.gds flow/eco/metal_picture.py
+	klayout -zz -r flow/eco/metal_picture.py -rd before=$(BUILD)/eco/$(ECO_BASE)/final/final.gds -rd after=$< \
+	  -rd def=$(ECO_BUILD)/final/final.def -rd taken=$(ECO_BUILD)/patch/taken_cells.txt -rd margin=12 -rd out=$@ \
+	  > $(@D)/metal_picture.log 2>&1 || { tail -20 $(@D)/metal_picture.log; exit 1; }
+	@grep -h "^metal_picture:" $(@D)/metal_picture.log
+eco-metal-picture: $(ECO_BUILD)/final/metal_change.png
+.PHONY: eco-metal-picture
 
 # a metal-only change's ends, clock arrivals and wires on the extracted layout, for its plan's tables
 $(ECO_BUILD)/final/change_timing.txt: $(ECO_BUILD)/final/final.odb flow/eco/metal_report.tcl
@@ -185,7 +205,8 @@ signoff-eco: $(ECO_SOURCE)/applied $(ECO_BUILD)/synth/netlist.v $(ECO_BUILD)/fin
 
 # the project's own checks of the eco's top, on its sign-off run's netlist and parasitics, with the patched bench's
 # workload figures; the slices and the stage margins are the base's and are checked there
-ECO_OWN_CHECKS := check-scan-top check-reset-top check-flat check-targets check-views-lef check-spares check-patch-hold eco-proof
+ECO_OWN_CHECKS := check-scan-top check-reset-top check-flat check-targets check-views-lef check-spares check-patch-hold eco-proof \
+  $(if $(filter metal,$(ECO_KIND)),eco-mask-layers check-mask-layers-bad)
 check-own-eco:
 	$(MAKE) --no-print-directory eco-bench-workload || true
 	$(MAKE) --no-print-directory check-own-eco-run CHECK_STAGE=final TOP_SIGNOFF=mmu_top-$(ECO) CHECKS_BUILD=$(BUILD)/checks/$(ECO) \

@@ -2,8 +2,9 @@
 
 Run with klayout -zz -r, with -rd before=, after=, names= (the kit's .lyp, for layer names) and out=.
 Every instance of a cell (standard cells, fill, taps, blocks, macros) is compared by cell name and placement, and
-every cell that either file defines by its own shapes; the top's own shapes and its via cells are compared layer by
-layer, as the XOR of their merged regions. Prints one line a layer and fails when a file can't be read.
+every cell that either file defines by its own shapes: these are the base layers, and the script fails where they
+differ. The top's own shapes and its via cells are then compared layer by layer, as the XOR of their merged regions,
+one line a layer; -rd base_only=1 leaves that out. A file that can't be read fails.
 """
 import re
 import sys
@@ -95,8 +96,12 @@ for name in sorted(set(old_cells) & set(new_cells)):
 lines.append(f"cell layouts: {len(old_cells)} before, {len(new_cells)} after, {len(changed_cells)} differ"
              + (f" ({', '.join(changed_cells[:5])})" if changed_cells else ""))
 
+base_same = moved == 0 and not changed_cells
+if not base_same:
+    lines.append("FAIL base layers differ: cell placements or cell layouts")
+    failed = True
 infos = {}
-for layout in (before, after):
+for layout in (before, after) if not globals().get("base_only") else ():
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         infos[(info.layer, info.datatype)] = pya.LayerInfo(info.layer, info.datatype)
@@ -113,9 +118,9 @@ for key in sorted(infos):
         lines.append(f"layer {key[0]}/{key[1]} {name}: DIFFERS ({xor.count()} shapes of difference, {area:.4f} um2)")
         differ.append(f"{key[0]}/{key[1]} {name}".strip())
 
-base = "base layers: " + ("same" if moved == 0 and not changed_cells else "DIFFER")
-lines.append(base)
-lines.append(f"mask layers that differ: {len(differ)}" + (f" ({'; '.join(differ)})" if differ else ""))
+lines.append("base layers: " + ("same" if base_same else "DIFFER"))
+if not globals().get("base_only"):
+    lines.append(f"mask layers that differ: {len(differ)}" + (f" ({'; '.join(differ)})" if differ else ""))
 text = "\n".join(lines) + "\n"
 with open(globals().get("out", "/dev/stdout"), "w") as handle:
     handle.write(text)
