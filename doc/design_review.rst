@@ -25,6 +25,12 @@ S-1 to S-10 are the findings of a review of the spare-cell plan of release 1.7
 ("Spare cells for metal-only changes"), read with the specification and the
 interface specification only, by a reviewer who had no part in the plan,
 after the first builds with spare cells (L55 and L56).
+M-1 to M-17 are the findings of a review of the plan of the metal-only change
+of release 1.8 ("Metal-only change: SLVERR at unmapped control offsets"),
+read with the specification, the interface specification and the spare plan
+only, by a reviewer who had no part in the plan, after builds us 1 and us 2
+and before build us 4. The reviewer evaluated the plan's gate equations over
+all 1,024 word addresses and found no functional error in them.
 The cover column names the testbench run (``+test=NAME``), model or layout
 run that exercises the case. Model cases M1 to M8 are the counterexample
 cases of the Protocol models document. The status of each cover is given in
@@ -671,3 +677,144 @@ the runs table and in the README's list of open items.
        a macro or its halo. No keep-out band behind the pins was added;
        port timing is judged by sign-off's port budgets.
      - Floorplan stage log; sign-off's timing of both levels
+   * - M-1
+     - The taken flip-flops keep their spare names, so equivalence has no
+       named pair for ``write_okay`` and ``read_okay`` and could leave
+       ``ctl_axi_bresp[1]``, ``ctl_axi_rresp[1]`` and ``ctl_axi_rdata[1:0]``
+       unproved.
+     - medium
+     - No setting needed: sign-off's equivalence matched both registers
+       without one (each flop stores the RTL register's value, QN gives its
+       complement). The plan says so.
+     - Sign-off's ``equiv`` on build us 2 (run us_try1) and on us 4, and the
+       project's own equivalence (``make equiv-eco ECO=unmapped_slverr``)
+   * - M-2
+     - The plan's whole-top timing cited a partial sign-off run without
+       saying on which build.
+     - medium
+     - Mended: each figure names its build and run; run us_try1 read build
+       us 2, and the whole sign-off run read build us 4, which has the same
+       change timing.
+     - "Metal-only change: SLVERR at unmapped control offsets", section
+       Timing; the change's run record
+   * - M-3
+     - The base layers and the set of masks that may change were not
+       defined, and the GDS comparison could not fail.
+     - medium
+     - Mended: the plan defines the base layers as the cells' own layers
+       (M1 pins and rails included), and the GDS comparison fails where a
+       cell's placement or layout differs. The routing layers M1 to M7 and
+       V1 to V6 may all differ.
+     - ``make eco-mask-layers ECO=unmapped_slverr`` (13 layers differ, base
+       layers the same) and ``make check-mask-layers-bad`` (fails on two tops
+       whose cells differ)
+   * - M-4
+     - No metal-only answer to an antenna violation on the change's longer
+       nets; a diode repair would add cells.
+     - medium
+     - The kit holds no antenna rules, so nothing can be judged; the plan
+       says so, and no antenna repair runs in the change's stages.
+     - Sign-off's ``antenna`` (N/A: the kit has no antenna rules)
+   * - M-5
+     - Counting partial groups hides that no NAND2, NOR2 or AND2 is left in
+       the three groups nearest the control port; without them the control
+       region holds 10 groups (least 13) and ``read_address[4]`` lies
+       24.7 um from a full group.
+     - medium
+     - The spare check counts partial groups, as the spare plan leaves the
+       taken cells out and not their groups, and prints every figure without
+       them beside it. The plan lists the cells left and names the nearest
+       full groups (12 to 14, 13.8 um south) for a second change.
+     - ``make check-spares`` in the ECO's own checks; "Metal-only change:
+       SLVERR at unmapped control offsets", section Base layers and masks
+   * - M-6
+     - The plan gave no ``ID`` of the earlier tops, so it could not show that
+       0x4B4D0002 tells the revisions apart.
+     - medium
+     - Mended: a table of ``ID`` and control-port behaviour by top. The base
+       and the FAULT_COUNT top both read 0x4B4D0001, so ``ID`` tells only the
+       metal revision apart, as the plan now says.
+     - ``+test=unmapped_slverr`` (``ID`` 0x4B4D0002, and 0x4B4D0001 on the
+       FAULT_COUNT copy in ``make eco-tb-bad ECO=unmapped_slverr``)
+   * - M-7
+     - The test left out a read held behind a waiting R, the core reset on
+       its own, and unmapped writes with a zero or partial strobe.
+     - medium
+     - The bench patch has the held read and strobe 0 writes. The core reset
+       on its own is not in the new test.
+     - ``+test=unmapped_slverr``; the core reset alone: not covered by this
+       test
+   * - M-8
+     - ``write_fire`` is named by one pin of a three-input product, which a
+       partial product would pass too.
+     - low
+     - No change: a wrong tap changes the write flop's next state, which
+       equivalence with the patched RTL proves.
+     - Sign-off's ``equiv``; ``+test=unmapped_slverr`` (writes held behind a
+       waiting B)
+   * - M-9
+     - The ``ID`` term is right only if the read data's gate opens where a
+       read is made or in reset.
+     - low
+     - Mended in the plan, which gives the enable ``~rst_n | read_fire``.
+     - Sign-off's ``equiv``
+   * - M-10
+     - The reviewer counts 67 changed nets against the plan's 66, and the
+       goal of 100 leaves one net of the half-again allowance.
+     - low
+     - The 66 are the patch stage's count, the TIELO's net included; sign-off
+       measured 68 nets rerouted, within the goal of 100, which stays as it
+       was set before the first run.
+     - Sign-off's ``frozen`` and ``goals`` (68 of at most 100)
+   * - M-11
+     - The first patch's hold miss was at a port-fed sink of the loaded leaf,
+       which the change's hold check does not read, and the leaf rule's
+       10 ps was not derived.
+     - low
+     - The plan derives the 10 ps from the first patch's loss. Sign-off times
+       every sink of the loaded leaves in both modes. The leaves' slew before
+       and after was not reported.
+     - Sign-off's ``slack`` (hold +1.9 ps at the top, unchanged)
+   * - M-12
+     - The loss of test coverage is larger than one register: the decode
+       cones that reach only the flops go too, and both outputs toggle during
+       shift.
+     - low
+     - Mended in the plan, which lists the cells lost and says that the
+       tester must mask ``ctl_axi_bresp[1]`` and ``ctl_axi_rresp[1]``.
+     - "Metal-only change: SLVERR at unmapped control offsets", section
+       Functions and spare groups
+   * - M-13
+     - The port buffers were named, not found by the port they drive.
+     - low
+     - The stage finds each as the driver of its port; the plan now says
+       which drives which.
+     - The change's patch stage log
+   * - M-14
+     - The clock's mean arrival behind the output budgets, and the read
+       data ends' slack before the change, are not given.
+     - low
+     - Not mended: sign-off's own timing reads the budgets; the ends' slack
+       after the change is in the plan.
+     - Sign-off's ``slack`` and ``sdc``
+   * - M-15
+     - Hand-off views and the spare list of the metal revision were not
+       mentioned.
+     - low
+     - Mended: the integration notes give the revision's views, its spare
+       list with the taken cells, and the mask layers.
+     - ``make eco-views ECO=unmapped_slverr``; the integration notes,
+       section Release 1.8
+   * - M-16
+     - "Every offset above 0x058" includes bytes 0x059 to 0x05B, which
+       decode to ``INJECT_CTRL``.
+     - low
+     - Mended: the plan gives the unmapped words by byte range.
+     - ``+test=unmapped_slverr`` (every register with bits 1 to 0 set)
+   * - M-17
+     - The spare plan names the high tie's net ``spare_NN_low1``.
+     - low
+     - Kept: renaming it would change the base levels' DEFs, which must stay
+       those of release 1.7; the spare plan says that ``low1`` is the
+       TIEHI's net.
+     - "Spare cells for metal-only changes", section The group

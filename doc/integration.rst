@@ -518,6 +518,72 @@ change alters the netlist. A change on the slice also changes the slice's
 GDS, netlist and views, so the top's layout is checked again with the new
 slice views and its own ``[frozen]`` table.
 
+Release 1.8
+-----------
+
+Release 1.8 is the first metal-only change, on the FAULT_COUNT top of release
+1.7 ("Metal-only change: SLVERR at unmapped control offsets"). The slice,
+the base top and the FAULT_COUNT top are those of release 1.7, with the same
+final DEFs. The metal revision, ``mmu_top-unmapped_slverr``, differs from
+the FAULT_COUNT top only at the control port:
+
+- ``ID`` reads 0x4B4D0002 (the FAULT_COUNT top's reads 0x4B4D0001), which
+  is how software tells the revisions apart;
+- an access at an unmapped offset (0x04C and every offset above 0x058)
+  answers SLVERR on ``ctl_axi_bresp`` or ``ctl_axi_rresp``; a read returns
+  0 and a write changes nothing, as before. Every register answers OKAY.
+
+The ports, the outline, the pins, the modes and the timing budgets are
+unchanged, and the abstract and timing views of the metal revision hold the
+same pins and arcs. Its views are in ``build/eco/unmapped_slverr/views/``
+(``make eco-views ECO=unmapped_slverr``) and its GDS is
+``build/eco/unmapped_slverr/final/final.gds``.
+
+Taken cells
+~~~~~~~~~~~
+
+The change takes 33 spare cells of three groups of the top's control region.
+The spare-cell list of the metal revision (``mmu_top_spares.txt``) marks
+them in its ``taken`` column with the function that took them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Function
+     - Group
+     - Cells taken
+   * - read
+     - 16
+     - ``flop``, ``inv0``, ``nand0``, ``nand1``, ``nor0``, ``nor1``,
+       ``and0``, ``or0``, ``aoi21``, ``oai21``
+   * - write
+     - 15
+     - ``flop``, ``inv0`` to ``inv2``, ``nand0``, ``nand1``, ``nor0``,
+       ``nor1``, ``and0``, ``or0``, ``aoi21``, ``oai21``, ``ao22``
+   * - identifier
+     - 17
+     - ``inv0`` to ``inv2``, ``nand0``, ``nand1``, ``nor0``, ``nor1``,
+       ``and0``, ``aoi21``, ``ao22``
+
+The other cells of the three groups, and the other 32 groups, stay spares on
+their ties.
+
+Mask layers
+~~~~~~~~~~~
+
+``make eco-mask-layers ECO=unmapped_slverr`` reads both GDS files
+(``flow/eco/gds_layers.py``). Every cell placement (442,462, fill
+included) and every cell's own layout are the same in both, so the base
+layers do not change. The top's own shapes and vias differ on 13 layers: M1
+to M7 and V1 to V6. A second mask set for this revision needs those 13 masks;
+M8, M9, V7, V8 and the base layers are reused. Each net whose pins changed is
+routed again whole, and the old wires of the tapped nets (the address
+registers' outputs, the control reset, the write strobe and two clock
+leaves) ran up to M7, so their removal alone touches the upper layers. A
+build whose changed nets were routed on M2 to M4 (build us 3) changed the same
+13 layers for that reason (see the change's run record).
+
 Hand-off views
 --------------
 

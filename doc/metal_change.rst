@@ -46,10 +46,33 @@ the metal revision from the FAULT_COUNT top. On the control port:
 
 - A read or a write at an offset that holds no register of the FAULT_COUNT
   top's map answers SLVERR. A read returns 0, and a write changes nothing.
-  The unmapped offsets are 0x04C and every offset above 0x058.
+  The unmapped offsets are the words at 0x04C (bytes 0x04C to 0x04F) and
+  from 0x05C on (bytes 0x05C to 0xFFF).
 - Every register keeps OKAY. This includes writes to read-only registers,
   which stay ignored.
 - ``ID`` reads 0x4B4D0002.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Top
+     - ``ID``
+     - Control port
+   * - base top (releases 1.0 to 1.5, and 1.7's ``mmu_top``)
+     - 0x4B4D0001
+     - OKAY at every offset; 0x03C reads 0
+   * - FAULT_COUNT top (releases 1.6 and 1.7)
+     - 0x4B4D0001
+     - OKAY at every offset; 0x03C reads ``FAULT_COUNT``
+   * - metal revision (release 1.8)
+     - 0x4B4D0002
+     - SLVERR at unmapped offsets, OKAY at every register
+
+``ID`` tells the metal revision from both earlier tops; it does not tell the
+base top from the FAULT_COUNT top, which kept the base's value. Firmware
+that reads a range of offsets, a register dump over 0x000 to 0x0FC for
+example, now sees SLVERR at the unmapped words of the metal revision.
 
 The decode compares all ten word-address bits of the 12-bit control address
 (bits 11 to 2; bits 1 to 0 are ignored as before), so no offset aliases a
@@ -78,7 +101,11 @@ its channel was unmapped:
   ``ctl_axi_rdata`` clears.
 
 ``ctl_axi_bresp`` and ``ctl_axi_rresp`` are SLVERR (2'b10) where the
-register is low and OKAY otherwise, so their bit 0 stays 0.
+register is low and OKAY otherwise, so their bit 0 stays 0. The read data's
+clock gate ``u_read_gate`` opens where a read is made or the control reset
+is active (its enable is ``~rst_n | read_fire``), so ``read_okay``, like
+``ctl_axi_rdata``, keeps the response of a read while its R waits and a
+later read's address is taken.
 
 The gate-level change
 ---------------------
@@ -131,7 +158,10 @@ register's pin. The stage stops where a check fails.
 
 The read-address and write-address registers take their port bits through
 buffers only (the stage's survey of the FAULT_COUNT top), so QN is the
-inverted bit. ``aw_held``, ``w_held``, ``b_pending`` and the reset
+inverted bit. The stage checks each named net against one pin; equivalence
+of the final netlist with the patched RTL then proves each tapped net's
+function and polarity, since a wrong tap changes the next state of a taken
+flip-flop or of ``ctl_axi_rdata``. ``aw_held``, ``w_held``, ``b_pending`` and the reset
 synchronizer were read through the gates that drive ``ctl_axi_awready`` and
 ``ctl_axi_bvalid``, which the interface specification defines, to take each
 net's polarity.
@@ -185,9 +215,21 @@ The ``ID`` term needs no new flip-flop: the read data's registers keep their
 gated clock and reset, and ``ID`` is decoded from the same held read address.
 
 The FAULT_COUNT top drives ``ctl_axi_bresp[1:0]`` and ``ctl_axi_rresp[1:0]``
-through four port buffers from one TIELO (``_19378_``). The buffers of bit 1
-(``_19384_``, ``_19386_``) move to the flops' QN nets; the tie keeps bit 0 of
+through four port buffers from one TIELO (``_19378_``). The stage finds the
+buffer of each bit-1 port as the cell that drives that port (``_19384_`` for
+``ctl_axi_bresp[1]``, ``_19386_`` for ``ctl_axi_rresp[1]``) and moves its
+input to the QN net of the write or the read flop; the tie keeps bit 0 of
 both.
+
+Scan: the taken flip-flops stay off the chains with SE and SI tied low, as
+the spare plan keeps them, and they are not initialized by a chain. Test
+coverage therefore loses both flops and the decode cones that reach only
+them: the thirteen cells of group 15, and ``oai21``, ``inv0``, ``and0``,
+``nor1``, ``or0`` and the flop of group 16. Group 16's ``nand0``, ``nand1``,
+``nor0`` and ``aoi21`` and all of group 17 are observed through
+``ctl_axi_rdata``. In shift mode both flops are clocked, so
+``ctl_axi_bresp[1]`` and ``ctl_axi_rresp[1]`` change during shift and carry
+values that no pattern sets: the tester must mask both outputs.
 
 Clock leaves
 ~~~~~~~~~~~~
@@ -202,6 +244,12 @@ patch of this change put the write flop on ``b_pending``'s own leaf
 (``clknet_leaf_19__06232_``); on the global-route estimate that leaf's clock
 moved 2.5 ps later and the port-fed ``w_held`` missed hold by 3.2 ps at FF
 (from ``ctl_axi_wvalid``). Its sinks had met hold by 2.3 ps in the FAULT_COUNT top.
+Of that 5.5 ps loss, 2.5 ps was the clock's move and about 3 ps the global
+route's estimate against the extraction of the start; the 10 ps margin is
+that sum with as much again for the extraction of the change. The rule reads
+hold in the functional mode; sign-off times every end of the top, the sinks
+of both loaded leaves included, in both modes. The leaves' slew before and
+after the change was not reported.
 
 Tie pins
 ~~~~~~~~
@@ -219,7 +267,7 @@ Timing
 ------
 
 The change's ends and clocks on the routed and extracted layout of build
-us 2, from ``flow/eco/metal_report.tcl`` (``make eco-change-timing
+us 4 (the same figures as us 2), from ``flow/eco/metal_report.tcl`` (``make eco-change-timing
 ECO=unmapped_slverr``, which writes ``final/change_timing.txt`` and the full
 paths in ``final/change_paths.rpt``). ``ctl_clk`` has a period of 1,876 ps;
 the control port's inputs and outputs have 940 ps of the period outside
@@ -277,8 +325,9 @@ The port-fed registers of the control port, whose leaf the first patch
 loaded, are the nearest to a shortfall; see Clock leaves.
 
 Sign-off's timing of the whole top equals the FAULT_COUNT top's: setup
-+22.3 ps and hold +1.9 ps, the same paths as before, away from the change
-(sign-off run us_try1, timing and ``frozen`` only).
++22.3 ps and hold +1.9 ps, on the same paths as before, away from the change
+(the whole sign-off run on build us 4; run us_try1 on build us 2,
+timing and ``frozen`` only, read the same).
 
 Goals
 -----
@@ -303,6 +352,37 @@ Set before the first run, in the configuration's ``[[goal]]`` table:
 
 The ``[frozen]`` table starts from the FAULT_COUNT top's final DEF and keeps
 ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``.
+
+Base layers and masks
+---------------------
+
+The base layers are every layer of the cells themselves: each standard
+cell, tap and fill cell, the slices and the SRAM macros, with everything
+drawn inside them, their M1 pins and rails included. ``[frozen]`` keeps them
+as the same cells in the same places against the FAULT_COUNT top's DEF.
+``flow/eco/gds_layers.py`` reads both GDS files and fails where any cell
+placement or any cell's own layout differs (seen failing on the base top's
+GDS against the FAULT_COUNT top's, whose cells differ: ``make
+check-mask-layers-bad``). The change's own shapes are the top's routing: M1
+pin access and wires on M2 to M7 with the vias V1 to V6 between them, as for
+any net of the top. Every layer among those may differ; the mask list is
+what ``make eco-mask-layers`` reads, one line a layer, and the integration
+notes give it.
+
+The kit's technology files hold no antenna rules, so sign-off's antenna
+check has nothing to judge (N/A) and no repair of antennas runs in the
+change's stages; a diode could not be added in metal alone.
+
+After the change the three groups keep only these spare cells: group 15
+``inv3``, ``xor0`` and ``xnor0``; group 16 ``inv1`` to ``inv3``, ``xor0``,
+``xnor0`` and ``ao22``; group 17 ``flop``, ``inv3``, ``xor0``, ``xnor0``,
+``or0`` and ``oai21``. No NAND2, NOR2 or AND2 is left in them. The spare
+check counts a partial group in the region and distance figures, which it
+prints without the partial groups too: the control region holds 10 full
+groups against its least of 13, and the farthest control register
+(``u_control.read_address[4]``) lies 24.7 um from a full group, against the
+plan's 15 um. A second change at the control port would take its NAND2,
+NOR2 and AND2 from groups 12 to 14, one grid row (13.8 um) south, the nearest full groups.
 
 Tests and checks
 ----------------

@@ -353,7 +353,7 @@ group still offers its free cells, so it counts in the level and region
 counts and in the distances of the control registers, and the check prints
 each of those figures without the partial groups beside it. The area share
 counts the free cells, and the taken cells count with the level's other
-cells. On the top of the metal-only change (build us 2), the control region
+cells. On the top of the metal-only change (build us 4), the control region
 holds 13 groups, its least, of which 3 are partial (10 without them), and the
 farthest control register lies 12.3 um from a group (24.7 um, at
 ``u_control.read_address[4]``, from a group whose every cell is free). A

@@ -1957,6 +1957,67 @@ otherwise (marked "flow"). Each build routed with no violation of the router.
      - 697, 294
      - :doc:`eco_fault_count`
 
+Metal-only change
+-----------------
+
+The metal-only change's builds run ``flow/eco/metal_patch.tcl``,
+``metal_route.tcl`` and ``final.tcl`` on the FAULT_COUNT top of release 1.7
+(eco 7). No build adds, removes, resizes or moves a cell; each takes 33 spare
+cells of groups 15, 16 and 17. Slack is sign-off's where a sign-off run
+judged the build, the flow's otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Stage
+     - Nets rerouted
+     - WNS (ps)
+     - Hold (ps)
+     - Mask layers
+     - Record
+   * - us 1
+     - the write flop on ``b_pending``'s leaf
+     - patch, flow; stopped
+     - 66 planned
+     - +8.4 (flow)
+     - -3.2 (flow, estimate)
+     - -
+     - :doc:`metal_change`
+   * - us 2
+     - clock leaves whose sinks meet hold by 10 ps
+     - sign-off of frozen, goals, structure, equiv and slack
+     - 68
+     - +22.3
+     - +1.9
+     - 13
+     - :doc:`metal_change`
+   * - us 3
+     - global routes of the changed nets on M2 to M4
+     - final, flow
+     - -
+     - +8.4 (flow)
+     - +1.2 (flow)
+     - 13
+     - :doc:`metal_change`
+   * - us 4
+     - us 2's stages as committed
+     - sign-off, all but design, levels and record
+     - 68
+     - +22.3
+     - +1.9
+     - 13
+     - :doc:`metal_change`
+   * - us 5
+     - tapped nets keep their wires
+     - final, flow; DEF identical to us 4
+     - -
+     - +8.4 (flow)
+     - +1.2 (flow)
+     - -
+     - :doc:`metal_change`
+
 Bench
 -----
 
@@ -1973,7 +2034,7 @@ stage losses in :doc:`stage_margins`.
 Releases
 --------
 
-The recording and comparison runs of releases 1.0 to 1.6, their figures
+The recording and comparison runs of releases 1.0 to 1.7, their figures
 against the release before, their changes and the items that each left open
 are in :doc:`releases`.
 

@@ -1,4 +1,4 @@
-Releases 1.0 to 1.6
+Releases 1.0 to 1.7
 ===================
 
 A release is judged by a recording run, ``make signoff SIGNOFF_ARGS=--record``
@@ -10,8 +10,9 @@ against that file. Sign-off's slack is setup at SS and hold at FF in the
 worst mode. The SRAMs have typical-only timing views, so the slack, power and
 drop figures of paths and loads that touch them are estimates, as sign-off
 notes. Release 1.6 added the FAULT_COUNT register as an ECO on release 1.5's
-top; release 1.7 (the README) puts spare cells into both levels and rebuilds
-that ECO on its new top.
+top; release 1.7 put spare cells into both levels and rebuilt that ECO on its
+new top; release 1.8 (the README) makes a metal-only change on the FAULT_COUNT
+top with the spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -23,6 +24,13 @@ that ECO on its new top.
      - Comparison run
      - Sign-off, slice and top
      - Own checks that failed
+   * - 1.7
+     - 94a4182
+     - L57, top 84, eco 7
+     - 94a4182, 56.2 min
+     - dde9ec8, 54.5 min
+     - PASS, PASS, and PASS of the ECO's top
+     - ``check-margins``
    * - 1.6
      - 32a473e
      - L48, top 76, eco 4
@@ -72,6 +80,55 @@ that ECO on its new top.
      - 35831cf, 42.5 min
      - PASS, PASS
      - ``check-targets``, ``check-margins``
+
+Release 1.7
+-----------
+
+Release 1.7 put groups of eighteen RVT spare cells into both levels for
+metal-only changes ("Spare cells for metal-only changes", review rows S-1 to
+S-10): 54 groups in the slice and 35 in the top, FIXED and dont_touch from
+the floorplan stage, held to their plan by the spare check. Both levels were
+closed again with them and the FAULT_COUNT ECO rebuilt on the new top; it
+took no spare cell. The builds are in the spare-cell run record.
+
+The recording run on a fresh clone of 94a4182 (56.2 minutes with 8 threads)
+and the comparison run on a fresh clone of the records commit dde9ec8 (54.5
+minutes) gave SIGNOFF PASS at ``mmu_slice``, ``mmu_top`` and
+``mmu_top-fault_count`` with final DEFs ff63e964..., e8c1dddd... and
+bad7e527..., identical to the working builds L57, top 84 and eco 7. The
+base's own checks failed only ``check-margins`` (four settings), the ECO's
+own checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5/1.6
+     - Release 1.7
+   * - slice setup, hold (sign-off)
+     - +0.4, +1.5 ps
+     - +18.5, +2.6 ps
+   * - top setup, hold
+     - +14.2, +0.5 ps
+     - +23.0, +0.2 ps
+   * - ECO top setup, hold
+     - +13.7, +1.3 ps
+     - +22.3, +1.9 ps
+   * - RC fit, slice and top
+     - 98.8%, 97.8%
+     - 98.2%, 97.5%
+   * - hold buffers, slice and top
+     - 949, 749
+     - 736, 639
+   * - workload power, slice and top
+     - 37.27, 215.36 mW
+     - 37.19, 215.10 mW
+
+Open at release 1.7: four stage margin settings; the top met hold by 0.2 ps
+at port 2's input registers; five top builds at one setting spread from -0.5
+to +20.6 ps of setup and 71.2 to 97.5% of fit (top 88's reports were later
+found removed, and those builds ran with 4, 6 and 8 threads); no trial
+metal-only change; no directed test of a write held behind a waiting B (E-6).
 
 Release 1.6
 -----------

@@ -9,135 +9,128 @@ translation slices (`mmu_slice`, four 256x34 way SRAMs each) sit under a top
 SRAMs, the shootdown engine and the AXI4-Lite control port. It is built on
 ASAP7 for 1,066 MHz (938 ps) at the slow corner.
 
-<img src="runs/top_84_release_1_7.png" width="480" alt="The routed top of release 1.7: four slices in the west column, the table SRAM row in the east part, the region of port 2's read registers south of the row, and the top's own logic around the row">
+<img src="runs/metal_change_region.png" width="640" alt="The metal-only change on the FAULT_COUNT top: the taken spare cells of groups 15, 16 and 17 in yellow, the wires and vias added in red and removed in blue, over the control region's cells">
 
-**Status: release 1.7 puts spare cells into both levels for metal-only
-changes, closes both levels again with them, and rebuilds the FAULT_COUNT ECO
-on the new top.** `make signoff SIGNOFF_ARGS=--record` on a fresh clone of
-commit 94a4182 (56.2 minutes with 8 threads) gave SIGNOFF PASS at all three
-configurations: the slice (layout L57) with +18.5 ps of setup and +2.6 ps of
-hold, the top (top 84) with +23.0 ps and +0.2 ps, and the ECO's top
-(`mmu_top-fault_count`, build eco 7) with +22.3 ps and +1.9 ps, 697 cells
-added, 294 removed and none moved. Its three final DEFs are identical to the
-working builds'. `--release` on a fresh clone of the records commit dde9ec8
-(54.5 minutes) gave the same figures and DEFs, with every record check
-passed. The RC fit is met at both levels, and the ECO's own checks and
-equivalence pass. The design is not signed off, because four stage
-margin settings of the base flow still miss their windows, and `make
-signoff` ends with an error at that check after it has run every other step.
+**Status: release 1.8 makes the first metal-only change, on the FAULT_COUNT
+top of release 1.7.** The metal revision (`mmu_top-unmapped_slverr`) answers
+SLVERR at unmapped control offsets and reads `ID` 0x4B4D0002. It rewires 33
+spare cells of three groups in metal alone: no cell is added, removed,
+resized or moved, the base layers are those of the FAULT_COUNT top, and 13
+mask layers (M1 to M7, V1 to V6) differ from its GDS. The slice, the base top
+and the FAULT_COUNT top are release 1.7's, with the same final DEFs. On the
+working build us 4, sign-off of the metal revision passed 28 checks,
+equivalence with the patched RTL, `[frozen]` and the goals among them; it
+failed on three that the release run settles (the bench's run count, since
+cut to 12, the slice's own run on its GDS, and the record). The release runs
+are recorded in [runs/metal_change.rst](runs/metal_change.rst). The design is
+still not signed off as a whole, because four stage margin settings of the
+base flow miss their windows.
 
 ## Targets
 
-Figures of the slice, the top and the ECO's top come from the recording run
-of 94a4182 (builds L57, top 84 and eco 7), its sign-off runs and the
-project's own checks in it ([spare-cell record](runs/spare_cells.rst),
+Figures of the slice, the top and the FAULT_COUNT top come from release
+1.7's recording run of 94a4182 (builds L57, top 84 and eco 7); those of the
+metal revision from build us 4, its sign-off run and its own checks
+([metal-only change record](runs/metal_change.rst),
+[spare-cell record](runs/spare_cells.rst),
 [ECO record](runs/eco_fault_count.rst)). The SRAMs have typical-only
 timing views, so slack, power and drop figures of paths and loads that touch
 them are estimates.
 
-| target | limit | slice | top | ECO top |
-|---|---|---|---|---|
-| core clock, setup at SS | 938 ps, slack >= 0 | +18.5 ps | +23.0 ps | +22.3 ps |
-| hold at FF | slack >= 0 | +2.6 ps | +0.2 ps | +1.9 ps; 15.5 ps at the nearest of the patch's 110 ends |
-| hold buffers | slice at most 2,100, top's own at most 3,900 | 736 | 639 | |
-| workload power | no higher than release 1.5 (37.27 and 215.36 mW) plus the spare cells' leakage (0.12 and 0.08 uW) | 37.19 mW | 215.10 mW | 215.11 mW |
-| outline (die area goal) | slice 12,800 um2, top 89,000 um2 | 12,789.8 um2 | 88,931 um2 | frozen |
-| starting utilization | 52% each level | 52.0% (52.8% with the spares) | 52.4% | frozen |
-| channels between slices | 12 um at most | | 2.33 to 2.52 um | frozen |
-| spare cells | 1 to 3% of the level's other standard-cell area | 54 groups, 103.9 um2, 1.95% | 35 groups, 67.4 um2, 2.15% | the ECO takes none |
-| control registers to the nearest spare group | 15 um (the top's walker 55 um) | 10.5 and 12.5 um | 12.3 um, walker 53.0 um | |
-| flat timing across the hierarchy | slack >= 0 at SS and FF, views within 5 ps of flat | | setup +20.6 and +10.7 ps, hold +7.0 and +14.1 ps, views within 0.6 ps | setup +20.0 and +9.8 ps, hold +8.3 and +14.1 ps, views within 0.6 ps |
-| hit latency, R and B latency, throughput | 8 cycles, 4 cycles, 32.0 bytes per cycle | | 6, 3, 32.0 | 6, 3, 32.0 (patched bench) |
-| static IR drop, slice + top per rail | 3% (1.0% + 2.0%) | VDD 0.64%, VSS 0.58% | VDD 1.25%, VSS 1.86% | worst rail 1.86% |
-| RC fit | 95% of 2,000 worst endpoints within 30 ps | 98.2% | 97.5% | the ECO routes only its own nets |
-| stage margins | 1 to 1.5 times the loss to the next repair | 4 of 13 settings of both levels miss | | not judged |
-| clock-gate branch fed from a port | 140 ps at SS | | 104.6 ps (`u_east3.u_r`) | unchanged branch |
-| SLVT share | 32% of instances at most | 9.0% | 3.2% | |
-| coverage | 90% of lines and branches | 100%, 100% | 99.8%, 99.6% | 99.83%, 99.59% |
-| mutants | 85% (control 70%) | 100%, 95% | 100%, 100% | 100%, 95% |
-| cells | slice 25,000, top's own 12,000 planned | 26,421 synthesized, 32,856 placed | 11,501 synthesized, 24,652 placed | 25,055 placed |
-| ECO cells added, removed, moved; nets rerouted | at most 936, 454, 0; 3,000 (the ECO's goals) | | | 697, 294, 0; 1,867 |
+| target | limit | slice | top | FAULT_COUNT top | metal revision |
+|---|---|---|---|---|---|
+| core clock, setup at SS | 938 ps, slack >= 0 | +18.5 ps | +23.0 ps | +22.3 ps | +22.3 ps |
+| hold at FF | slack >= 0 | +2.6 ps | +0.2 ps | +1.9 ps | +1.9 ps; the change's ends +40.7 ps or more |
+| control port (ctl_clk 1,876 ps, 940 ps outside) | slack >= 0 | | | | ends +205.9 ps setup or more |
+| hold buffers | slice at most 2,100, top's own at most 3,900 | 736 | 639 | | none added |
+| workload power | no higher than release 1.5 (37.27 and 215.36 mW) plus the spare cells' leakage | 37.19 mW | 215.10 mW | 215.11 mW | release run |
+| outline (die area goal) | slice 12,800 um2, top 89,000 um2 | 12,789.8 um2 | 88,931 um2 | frozen | frozen |
+| spare cells | 1 to 3% of the level's other standard-cell area | 54 groups, 1.95% | 35 groups, 2.15% | none taken | 33 cells taken in 3 groups; 2.01% left |
+| control registers to the nearest spare group | 15 um (the top's walker 55 um) | 10.5 and 12.5 um | 12.3 um, walker 53.0 um | | 12.3 um; 24.7 um to a group with every cell free |
+| flat timing across the hierarchy | slack >= 0 at SS and FF, views within 5 ps of flat | | setup +20.6, +10.7 ps, hold +7.0, +14.1 ps | setup +20.0, +9.8 ps, hold +8.3, +14.1 ps | the same as the FAULT_COUNT top |
+| hit latency, R and B latency, throughput | 8 cycles, 4 cycles, 32.0 bytes per cycle | | 6, 3, 32.0 | 6, 3, 32.0 | 6, 3, 32.0 (patched bench) |
+| static IR drop, slice + top per rail | 3% (1.0% + 2.0%) | VDD 0.64%, VSS 0.58% | VDD 1.25%, VSS 1.86% | worst rail 1.86% | release run |
+| RC fit | 95% of 2,000 worst endpoints within 30 ps | 98.2% | 97.5% | routes only its own nets | routes only its own nets |
+| stage margins | 1 to 1.5 times the loss to the next repair | 4 of 13 settings of both levels miss | | not judged | not judged |
+| coverage | 90% of lines and branches | 100%, 100% | 99.8%, 99.6% | 99.83%, 99.59% | 99.83%, 99.59% |
+| mutants | 85% (control 70%) | 100%, 95% | 100%, 100% | 100%, 95% | 100%, 95% |
+| cells added, removed, resized, moved; nets rerouted | FAULT_COUNT: at most 936, 454, -, 0; 3,000; metal: 0, 0, 0, 0; 100 | | | 697, 294, -, 0; 1,867 | 0, 0, 0, 0; 68 |
+| mask layers against the FAULT_COUNT top | the cost of the change | | | | 13 (M1 to M7, V1 to V6); base layers the same |
 
-## Release 1.7: spare cells
+## Release 1.8: a metal-only change
 
-The release took five slice builds (L54 to L58), five top builds (top 84 to
-top 88) and three ECO builds (eco 5 to eco 7); L57, top 84 and eco 7 close
-it ([spare-cell record](runs/spare_cells.rst)).
+Firmware needs a wrong register offset to trap, and software needs to tell
+the metal revision apart. The change's plan is
+[doc/metal_change.rst](doc/metal_change.rst) with its review rows M-1 to
+M-17; the patches are in `eco/unmapped_slverr/` and apply after the
+FAULT_COUNT series. A scripted stage (`flow/eco/metal_patch.tcl`, the change
+itself in `flow/eco/unmapped_slverr.tcl`) finds the tapped nets by name in
+the FAULT_COUNT top, takes the nearest free spare groups and a clock leaf
+whose sinks meet hold by 10 ps by query, moves 33 spare cells' pins and
+routes only the 66 nets whose pins changed. The builds were us 1 to us 5:
+the first put the write flop on a leaf whose port-fed registers then missed
+hold on the estimate, and two tries to save masks (global routes on M2 to M4,
+and keeping the tapped nets' wires) changed nothing, since the router takes
+every changed net anew and the tapped nets' old wires reach M7.
 
-Each level carries groups of eighteen RVT spare cells (a scan flip-flop,
-four inverters, two NAND2, two NOR2, an XOR2, an XNOR2, an AND2, an OR2, an
-AOI21, an OAI21 and an AO22, with a tie-low and a tie-high cell) for
-metal-only changes after the base layers are made. The floorplan stage places
-them FIXED and dont_touch before global placement, on a base grid and on
-denser grids where the likely changes lie: the slice's control, admission,
-pending-miss and fill logic, and the top's control port, status, shootdown
-and walker. The plan is [doc/spares.rst](doc/spares.rst) with its review rows
-S-1 to S-10, `checks/spare_cells.py` holds every placed and routed layout to
-it, and `make views` writes each level's spare-cell list. The integration
-notes say how a metal-only change takes spare cells and what sign-off's
-frozen check then keeps. The FAULT_COUNT ECO of release 1.6 (patches in
-`eco/fault_count/`, plan [doc/eco.rst](doc/eco.rst)) is rebuilt on the new top
-and takes no spare cell.
+The spare-cell grids are now derived from the die, the core, the SRAMs and
+the slices by query, and the three base DEFs stayed byte-identical.
 
 ## What is closed
 
 - Specification, interface, integration notes, protocol models and the
-  review table, with findings up to S-10 worked into the plans.
-- RTL of both levels, frozen at 0ebf1c3, and a self-checking testbench whose
-  twelve runs pass in both simulators and in gate simulation.
-- The spare-cell plan, its review, the spare insertion in both levels' flow,
-  its check in CI with a bad case, and the spare-cell lists of the views.
-- Both levels rebuilt with the spare cells, and SIGNOFF PASS of the slice,
-  the top and the ECO's top in the recording run of 94a4182, with the
-  hand-off views, flat timing, scan shift through every chain, the
-  four-state reset, the spare check and the equivalence of all three final
-  netlists.
-- The FAULT_COUNT ECO on the new top: its frozen check and goals, hold at
-  every end of its patch, the clock shift at start registers (666 pins over
-  1 ps, 9.5 ps at most), and no spare cell taken.
-- RC fit at both levels, hold recovery (736 and 639 hold buffers), and nine
-  of the thirteen stage margin settings.
+  review table, with findings up to M-17 worked into the plans.
+- RTL of both levels, frozen at 0ebf1c3, the FAULT_COUNT ECO and the metal
+  revision as patch series, and a self-checking testbench whose runs pass
+  in both simulators and in gate simulation; `+test=unmapped_slverr` fails
+  on the FAULT_COUNT copy and covers review finding E-6.
+- SIGNOFF PASS of the slice, the top and the FAULT_COUNT top in release
+  1.7's runs.
+- The metal revision: its equivalence with the patched RTL, `[frozen]` with
+  `base_layers`, its goals, hold at every end of the change in both modes,
+  scan with every chain as before, the four-state reset with `ctl_axi_bresp`
+  and `ctl_axi_rresp` known, flat timing, the targets, the spare check with
+  the taken cells, its views and spare list, and the mask-layer comparison.
 
 ## What is open
 
 The four stage margin settings that miss are listed in
-[signoff/pending](signoff/pending) with their figures and causes. Margins set
-from the closing builds' losses (placement 80 ps in the slice, placement
-150 ps and global route 8 ps in the top) missed setup on the next build (run
-top 87). Other known weak spots are these:
+[signoff/pending](signoff/pending) with their figures and causes. Other
+known weak spots are these:
 
-- The top's final setup and fit move with each build: over five top builds
-  of this release setup read -0.5 to +20.6 ps in the flow and the fit 71.2
-  to 97.5%, two builds missing each (runs top 84 to 88). Top 88's fit of
-  71.2% on the slice's other views was not diagnosed.
-- The top meets hold by 0.2 ps at sign-off, at port 2's input registers.
-- No trial metal-only change has been made with the spare cells.
-- The spare flip-flops are clocked by no net: a change that takes one must
-  connect its clock to a leaf of the right clock and gate, and it stays off
-  the chains.
+- The top meets hold by 0.2 ps at sign-off, at port 2's input registers; the
+  change stays away from them, and its loaded leaves' sinks met hold by
+  21.9 ps or more.
+- The top's final setup and fit moved with each build of release 1.7 (-0.5
+  to +20.6 ps, 71.2 to 97.5%); top 88's reports are gone, and those builds
+  ran with three thread counts.
+- After the change no NAND2, NOR2 or AND2 is left in the three groups nearest
+  the control port; a second change there takes groups 13.8 um further south.
+- The metal revision's taken flip-flops are on no chain, so test coverage
+  loses them and their decode cones, and the tester must mask
+  `ctl_axi_bresp[1]` and `ctl_axi_rresp[1]`.
+- The new test does not cover the core reset on its own.
 - One mutant of the slice's control logic survives, and it cannot be reached
   from the ports.
-- No directed test holds a control write behind a waiting B (review finding
-  E-6).
 
-Sign-off reports these checks as not applicable at both levels, each with
-its reason: frozen (the base configurations freeze nothing), antenna (the kit
-has no antenna rules), rebuilt (no committed view is listed), faults (no
-planted fault), levels at the slice (no hardened block inside), and record in
-a recording run.
+Sign-off reports these checks as not applicable, each with its reason:
+frozen at the base levels (they freeze nothing), antenna (the kit has no
+antenna rules), rebuilt (no committed view is listed), faults (no planted
+fault), levels at the slice (no hardened block inside), and record in a
+recording run.
 
 ## Use
 
     make ci              # what CI runs: lock, design, bench, coverage and mutants of
                          # both levels side by side, the slice through global
                          # placement with its checks, equivalence, the early sign-off
-                         # of both levels, the ECO's lock, design and patched bench,
-                         # its test on the unpatched design and its proof, and the
+                         # of both levels, each ECO's lock, design and patched bench,
+                         # its test on the design before it, the proof, and the
                          # bench's runs with the slice lookup checks and their bad case
     make model           # the protocol models, outside CI
     make signoff         # both levels to GDS, their sign-off runs, the hand-off views
-                         # and the own checks, then the ECO, its sign-off,
-                         # equivalence and own checks
+                         # and the own checks, then each ECO (FAULT_COUNT, then the
+                         # metal-only change), its sign-off, equivalence and own checks
     make signoff SIGNOFF_ARGS=--record   # renews runs/signoff.csv
     make signoff SIGNOFF_ARGS=--release  # compares with runs/signoff.csv
     make views           # hand-off views (GDS, LEF, Liberty per corner, netlist,
@@ -153,14 +146,18 @@ a recording run.
                          # net class, the top's arrival at the slices
     make clock-estimate  # the top's clock pins and clock nets on extraction and on
                          # its estimates (after make correlation-slacks)
-    make eco             # the ECO's patched copy, its synthesis and stages on the
-                         # frozen top, to GDS (make eco-views, eco-picture too)
-    make eco-tb          # the patched bench's thirteen runs in both simulators
-    make eco-tb-bad      # the ECO's test on the unpatched design, which must fail
+    make eco             # the FAULT_COUNT ECO's patched copy, its synthesis and stages
+                         # on the frozen top, to GDS (make eco-views, eco-picture too)
+    make eco ECO=unmapped_slverr   # the metal-only change on the FAULT_COUNT top
+    make eco-tb          # the patched bench's runs in both simulators (ECO= as above)
+    make eco-tb-bad      # the ECO's test on the design before it, which must fail
     make eco-proof       # the shared counter's proof on the patched copy
-    make signoff-eco     # the ECO's sign-off (make signoff runs it after the base)
-    make check-own-eco   # the project's own checks on the ECO's sign-off netlist,
+    make signoff-eco     # an ECO's sign-off (make signoff runs both after the base)
+    make check-own-eco   # the project's own checks on an ECO's sign-off netlist,
                          # the spare cells and the hold at every end of the patch
+    make eco-change-timing ECO=unmapped_slverr  # the change's ends, clocks and wires
+    make eco-mask-layers ECO=unmapped_slverr    # mask layers against the FAULT_COUNT GDS
+    make eco-metal-picture ECO=unmapped_slverr  # the changed wires over the region
 
 The test command is `make ci`. It took 17.3 minutes on 6 cores beside a
 sign-off run (dde9ec8 and 94a4182, with the spare checks) and 10.3 minutes
@@ -191,10 +188,11 @@ it from Debian's package when it is missing).
   library, RC fit and stage margins)
 - [doc/spares.rst](doc/spares.rst), the spare cells of both levels
 - [doc/eco.rst](doc/eco.rst), the FAULT_COUNT ECO
+- [doc/metal_change.rst](doc/metal_change.rst), the metal-only change
 - [doc/models.rst](doc/models.rst), the protocol models
 - [doc/design_review.rst](doc/design_review.rst), review findings and the
   runs that cover them
 - [doc/integration.rst](doc/integration.rst), notes for chip integration
 - [runs/README.rst](runs/README.rst), the runs table and the run records
-- [runs/releases.rst](runs/releases.rst), releases 1.0 to 1.6 with their
+- [runs/releases.rst](runs/releases.rst), releases 1.0 to 1.7 with their
   runs, figures, changes and open items
