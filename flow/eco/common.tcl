@@ -681,3 +681,23 @@ proc legalize_new_cells {start_cells} {
     check_placement -verbose
     lock_cells $start_cells PLACED
 }
+
+# the start as its own flow extracted it, timed and reported, with its clock arrivals
+proc read_eco_start {} {
+    read_tree_stage $::env(ECO_START)
+    foreach corner [dict keys $::corners] {
+        read_spef -corner $corner $::env(ECO_START_SPEF)
+    }
+    read_constraints_on_wires
+    report_stage start
+    write_clock_arrivals $::build_dir/patch/start_clock_arrivals.txt
+}
+
+# the changed nets on their global routes, extracted and reported
+proc route_changed_nets {} {
+    detailed_route -bottom_routing_layer $::level_min_layer -top_routing_layer $::level_max_layer \
+        -output_drc $::build_dir/route/drc.rpt
+    flow_note "eco: [count_markers $::build_dir/route/drc.rpt] routing violations"
+    extract_wires $::build_dir/route/route.spef
+    report_stage route
+}

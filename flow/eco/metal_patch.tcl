@@ -3,15 +3,8 @@ source flow/lib/report.tcl
 source flow/eco/common.tcl
 source $::env(ECO_METAL_CHANGE)
 
-read_tree_stage $::env(ECO_START)
+read_eco_start
 set block [ord::get_db_block]
-
-foreach corner [dict keys $corners] {
-    read_spef -corner $corner $::env(ECO_START_SPEF)
-}
-read_constraints_on_wires
-report_stage start
-write_clock_arrivals $build_dir/patch/start_clock_arrivals.txt
 
 # the start's cells, fill included: a metal-only change keeps every one of them where it is
 set start_cells [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] in $level_fill_cells ? [continue] : [$inst getName]} }]

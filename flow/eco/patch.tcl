@@ -4,17 +4,9 @@ source flow/lib/scan.tcl
 source flow/eco/common.tcl
 source $::env(ECO_PATCH_DATA)
 
-read_tree_stage $::env(ECO_START)
+read_eco_start
 set block [ord::get_db_block]
 set db [ord::get_db]
-
-# the start as its own flow extracted it
-foreach corner [dict keys $corners] {
-    read_spef -corner $corner $::env(ECO_START_SPEF)
-}
-read_constraints_on_wires
-report_stage start
-write_clock_arrivals $build_dir/patch/start_clock_arrivals.txt
 
 # the start's cells, which no later step may move
 remove_fillers

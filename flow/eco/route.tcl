@@ -7,11 +7,7 @@ set start_cells [read_list $build_dir/patch/start_cells.txt]
 set start_nets [read_list $build_dir/patch/start_nets.txt]
 
 # the nets of the patch and its repair, routed on their global routes
-detailed_route -bottom_routing_layer $level_min_layer -top_routing_layer $level_max_layer \
-    -output_drc $build_dir/route/drc.rpt
-flow_note "eco: [count_markers $build_dir/route/drc.rpt] routing violations"
-extract_wires $build_dir/route/route.spef
-report_stage route
+route_changed_nets
 
 # the scan enable is constant in func, so its slew is repaired with the case analysis lifted, as the top's own eco does
 proc repair_slew_with_scan_free {} {
