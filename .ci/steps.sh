@@ -62,7 +62,23 @@ slice_job=$!
 start_signoff mmu_top "$top_cores" "${TOP_GROUPS:-lock,design,bench,coverage,mutants}"
 top_job=$!
 
-# the slice's step ends well before the top's, so the layout steps take its cores while the top's runs on
+# each ECO's patched copy, and its configuration's lock, design and patched bench
+start_eco() {
+  local eco=$1
+  local eco_cores=$2
+  local log=build/ci/eco_$eco.log
+  (
+    start=$SECONDS
+    make eco-source ECO="$eco" && signoff run "signoff/mmu_top_$eco.toml" -j "$eco_cores" \
+      --only "${ECO_GROUPS:-lock,design,bench}" --out "build/signoff/ci_eco_$eco"
+    status=$?
+    echo "the sign-off steps of ECO $eco took $((SECONDS - start)) s"
+    exit $status
+  ) > "$log" 2>&1
+}
+
+# the slice's step ends well before the top's, so the layout steps and then the FAULT_COUNT ECO's steps take its cores
+# while the top's runs on; the metal-only change's steps take the top's cores after it
 wait "$slice_job"
 slice_status=$?
 (
@@ -73,35 +89,20 @@ slice_status=$?
   exit $status
 ) > build/ci/flow.log 2>&1 &
 flow_job=$!
-wait "$top_job"
-top_status=$?
-
-# each ECO's patched copy, and its configuration's lock, design and patched bench on the top's cores, one after the
-# other: the FAULT_COUNT top's, then the metal-only change's on it
-start_eco() {
-  local eco=$1
-  local log=build/ci/eco_$eco.log
-  (
-    start=$SECONDS
-    make eco-source ECO="$eco" && signoff run "signoff/mmu_top_$eco.toml" -j "$top_cores" \
-      --only "${ECO_GROUPS:-lock,design,bench}" --out "build/signoff/ci_eco_$eco"
-    status=$?
-    echo "the sign-off steps of ECO $eco took $((SECONDS - start)) s"
-    exit $status
-  ) > "$log" 2>&1
-}
 (
-  start_eco fault_count
+  while kill -0 "$flow_job" 2>/dev/null; do sleep 5; done
+  start_eco fault_count "$slice_cores"
   echo $? > build/ci/eco_fault_count.status
-  start_eco unmapped_slverr
-  echo $? > build/ci/eco_unmapped_slverr.status
 ) &
 eco_job=$!
+wait "$top_job"
+top_status=$?
+start_eco unmapped_slverr "$top_cores"
+metal_status=$?
 wait "$flow_job"
 flow_status=$?
 wait "$eco_job"
 eco_status=$(cat build/ci/eco_fault_count.status 2>/dev/null || echo 1)
-metal_status=$(cat build/ci/eco_unmapped_slverr.status 2>/dev/null || echo 1)
 
 step "mmu_slice function" print_result mmu_slice "$slice_status"
 step "mmu_top function" print_result mmu_top "$top_status"
