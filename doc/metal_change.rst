@@ -85,7 +85,7 @@ offset. A write held behind a waiting B is made only after that B is
 accepted, so the earlier B keeps its own response and the held write's B
 carries its own. A read and a write made at one edge answer each by its own
 offset. An access in the first cycle after a control reset ends is taken as
-any other. The interface specification's section Control port gives these
+any other. The interface specification's section Top-level ports gives these
 rules as the interface patch words them.
 
 The RTL change

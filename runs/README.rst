@@ -2009,6 +2009,15 @@ judged the build, the flow's otherwise.
      - +1.9
      - 13
      - :doc:`metal_change`
+   * - us 4 (release 1.8)
+     - us 4 rebuilt in the recording run of a fresh clone of 565cc08, the
+       same final DEF
+     - sign-off, PASS (565cc08)
+     - 68
+     - +22.3
+     - +1.9
+     - 13
+     - :doc:`metal_change`
    * - us 5
      - tapped nets keep their wires
      - final, flow; DEF identical to us 4

@@ -222,3 +222,38 @@ beside a sign-off run: 9 of 10 steps passed in 20.8 minutes; the metal
 revision's function step failed on the bench's run count (above). The ECO
 steps took 156 s (FAULT_COUNT) and 306 s (metal revision) one after the other
 on the top's cores.
+
+Release 1.8
+-----------
+
+**Recording run.** ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone
+of 565cc08, 81.6 minutes with 8 threads, beside a CI run:
+
+::
+
+    SIGNOFF PASS mmu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mmu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS mmu_top-fault_count: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS mmu_top-unmapped_slverr: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+- Final DEFs: slice ff63e964..., top e8c1dddd..., FAULT_COUNT top
+  bad7e527... (all three release 1.7's) and metal revision 348c1100...
+  (build us 4's).
+- Metal revision: setup +22.3 ps at SS, hold +1.9 ps at FF, workload power
+  215.11 mW (the FAULT_COUNT top 215.11 mW), IR drop 1.25% (VDD) and 1.86%
+  (VSS), coverage 99.83% of lines and 99.59% of branches, mutants 100% and
+  95%; 0 cells added, removed, resized or moved and 68 nets rerouted.
+- Own checks: the base's failed only ``check-margins`` (four stages); both
+  ECOs' passed every check, the metal revision's with the spare check at
+  3,921 items, the mask layers (13 layers, base layers the same) and their
+  bad case.
+- Equivalence (the project's own) of all four final netlists:
+  EQUIVALENT.
+- ``runs/signoff.csv`` gained the metal revision's 16 figures; the other
+  configurations' rows did not change.
+
+CI on fresh clones with an empty HOME and 6 cores, beside the recording
+run: 565cc08 passed 10 of 10 steps in 22.1 minutes (both ECOs' function steps
+after the top's, 145 and 320 s); e391724, with the FAULT_COUNT ECO's steps
+moved to the slice's cores after the layout steps, passed 10 of 10 in 20.6
+minutes, the top's own step taking 950 s of it.

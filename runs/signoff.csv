@@ -46,3 +46,19 @@ mmu_top-fault_count,setup_slack_ns,0.022311
 mmu_top-fault_count,synth_cells,11694
 mmu_top-fault_count,timed_endpoints,29554
 mmu_top-fault_count,wire_length_um,771702
+mmu_top-unmapped_slverr,bench_hit_bytes_per_cycle,32
+mmu_top-unmapped_slverr,bench_hit_latency,6
+mmu_top-unmapped_slverr,bench_response_latency,3
+mmu_top-unmapped_slverr,cell_area_um2,3236.19
+mmu_top-unmapped_slverr,core_area_um2,87638.2
+mmu_top-unmapped_slverr,die_area_um2,88931
+mmu_top-unmapped_slverr,excepted_endpoints,8
+mmu_top-unmapped_slverr,exceptions,8
+mmu_top-unmapped_slverr,hold_slack_ns,0.001892
+mmu_top-unmapped_slverr,max_delays_ns,0.938
+mmu_top-unmapped_slverr,period_ns,0.938
+mmu_top-unmapped_slverr,power_mw,215.114
+mmu_top-unmapped_slverr,setup_slack_ns,0.02231
+mmu_top-unmapped_slverr,synth_cells,11705
+mmu_top-unmapped_slverr,timed_endpoints,29562
+mmu_top-unmapped_slverr,wire_length_um,772140

@@ -16,21 +16,23 @@ top of release 1.7.** The metal revision (`mmu_top-unmapped_slverr`) answers
 SLVERR at unmapped control offsets and reads `ID` 0x4B4D0002. It rewires 33
 spare cells of three groups in metal alone: no cell is added, removed,
 resized or moved, the base layers are those of the FAULT_COUNT top, and 13
-mask layers (M1 to M7, V1 to V6) differ from its GDS. The slice, the base top
-and the FAULT_COUNT top are release 1.7's, with the same final DEFs. On the
-working build us 4, sign-off of the metal revision passed 28 checks,
-equivalence with the patched RTL, `[frozen]` and the goals among them; it
-failed on three that the release run settles (the bench's run count, since
-cut to 12, the slice's own run on its GDS, and the record). The release runs
-are recorded in [runs/metal_change.rst](runs/metal_change.rst). The design is
-still not signed off as a whole, because four stage margin settings of the
-base flow miss their windows.
+mask layers (M1 to M7, V1 to V6) differ from its GDS. `make signoff
+SIGNOFF_ARGS=--record` on a fresh clone of commit 565cc08 (81.6 minutes with
+8 threads) gave SIGNOFF PASS at all four configurations: the slice, the top
+and the FAULT_COUNT top with final DEFs byte-identical to release 1.7's
+(ff63e964..., e8c1dddd..., bad7e527...), and the metal revision (build us 4,
+348c1100...) with +22.3 ps of setup and +1.9 ps of hold, equivalence with
+the patched RTL, `[frozen]` with `base_layers` and its goals (0 cells added,
+removed, resized or moved, 68 nets rerouted). Both ECOs' own checks passed.
+The design is still not signed off as a whole, because four stage margin
+settings of the base flow miss their windows, and `make signoff` ends with
+an error at that check after it has run every other step.
 
 ## Targets
 
-Figures of the slice, the top and the FAULT_COUNT top come from release
-1.7's recording run of 94a4182 (builds L57, top 84 and eco 7); those of the
-metal revision from build us 4, its sign-off run and its own checks
+Figures come from the recording run of 565cc08 (builds L57, top 84, eco 7
+and us 4, the first three identical to release 1.7's), its sign-off runs and
+the project's own checks in it
 ([metal-only change record](runs/metal_change.rst),
 [spare-cell record](runs/spare_cells.rst),
 [ECO record](runs/eco_fault_count.rst)). The SRAMs have typical-only
@@ -43,13 +45,13 @@ them are estimates.
 | hold at FF | slack >= 0 | +2.6 ps | +0.2 ps | +1.9 ps | +1.9 ps; the change's ends +40.7 ps or more |
 | control port (ctl_clk 1,876 ps, 940 ps outside) | slack >= 0 | | | | ends +205.9 ps setup or more |
 | hold buffers | slice at most 2,100, top's own at most 3,900 | 736 | 639 | | none added |
-| workload power | no higher than release 1.5 (37.27 and 215.36 mW) plus the spare cells' leakage | 37.19 mW | 215.10 mW | 215.11 mW | release run |
+| workload power | no higher than release 1.5 (37.27 and 215.36 mW) plus the spare cells' leakage | 37.19 mW | 215.10 mW | 215.11 mW | 215.11 mW |
 | outline (die area goal) | slice 12,800 um2, top 89,000 um2 | 12,789.8 um2 | 88,931 um2 | frozen | frozen |
 | spare cells | 1 to 3% of the level's other standard-cell area | 54 groups, 1.95% | 35 groups, 2.15% | none taken | 33 cells taken in 3 groups; 2.01% left |
 | control registers to the nearest spare group | 15 um (the top's walker 55 um) | 10.5 and 12.5 um | 12.3 um, walker 53.0 um | | 12.3 um; 24.7 um to a group with every cell free |
 | flat timing across the hierarchy | slack >= 0 at SS and FF, views within 5 ps of flat | | setup +20.6, +10.7 ps, hold +7.0, +14.1 ps | setup +20.0, +9.8 ps, hold +8.3, +14.1 ps | the same as the FAULT_COUNT top |
 | hit latency, R and B latency, throughput | 8 cycles, 4 cycles, 32.0 bytes per cycle | | 6, 3, 32.0 | 6, 3, 32.0 | 6, 3, 32.0 (patched bench) |
-| static IR drop, slice + top per rail | 3% (1.0% + 2.0%) | VDD 0.64%, VSS 0.58% | VDD 1.25%, VSS 1.86% | worst rail 1.86% | release run |
+| static IR drop, slice + top per rail | 3% (1.0% + 2.0%) | VDD 0.64%, VSS 0.58% | VDD 1.25%, VSS 1.86% | worst rail 1.86% | VDD 1.25%, VSS 1.86% |
 | RC fit | 95% of 2,000 worst endpoints within 30 ps | 98.2% | 97.5% | routes only its own nets | routes only its own nets |
 | stage margins | 1 to 1.5 times the loss to the next repair | 4 of 13 settings of both levels miss | | not judged | not judged |
 | coverage | 90% of lines and branches | 100%, 100% | 99.8%, 99.6% | 99.83%, 99.59% | 99.83%, 99.59% |
@@ -84,8 +86,8 @@ the slices by query, and the three base DEFs stayed byte-identical.
   revision as patch series, and a self-checking testbench whose runs pass
   in both simulators and in gate simulation; `+test=unmapped_slverr` fails
   on the FAULT_COUNT copy and covers review finding E-6.
-- SIGNOFF PASS of the slice, the top and the FAULT_COUNT top in release
-  1.7's runs.
+- SIGNOFF PASS of the slice, the top, the FAULT_COUNT top and the metal
+  revision in the recording run of 565cc08.
 - The metal revision: its equivalence with the patched RTL, `[frozen]` with
   `base_layers`, its goals, hold at every end of the change in both modes,
   scan with every chain as before, the four-state reset with `ctl_axi_bresp`
@@ -159,11 +161,13 @@ recording run.
     make eco-mask-layers ECO=unmapped_slverr    # mask layers against the FAULT_COUNT GDS
     make eco-metal-picture ECO=unmapped_slverr  # the changed wires over the region
 
-The test command is `make ci`. It took 17.3 minutes on 6 cores beside a
-sign-off run (dde9ec8 and 94a4182, with the spare checks) and 10.3 minutes
-alone on 15 cores (e3cc63a), and it leaves about 1.4 GB in `build/`. A whole
-`make signoff` takes about 56 minutes with 8 threads (94a4182) and leaves
-about 8 GB. A full disk stops synthesis with a write error, so `.ci/run`
+The test command is `make ci`. With the metal revision's steps it took 20.6
+minutes on 6 cores beside a sign-off run (e391724; 22.1 minutes on 565cc08
+before the ECO steps were spread over both lanes); release 1.7's took 17.3
+minutes so and 10.3 minutes alone on 15 cores (e3cc63a). It leaves about
+1.9 GB in `build/`. A whole `make signoff` takes about 82 minutes with 8
+threads beside a CI run (565cc08) and leaves about 18 GB. A full disk stops
+synthesis with a write error, so `.ci/run`
 prints the free space of `build/` first.
 
 ## Tools
