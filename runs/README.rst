@@ -2012,7 +2012,7 @@ judged the build, the flow's otherwise.
    * - us 4 (release 1.8)
      - us 4 rebuilt in the recording run of a fresh clone of 565cc08, the
        same final DEF
-     - sign-off, PASS (565cc08)
+     - sign-off, PASS (565cc08; comparison run of 879d2c6 the same)
      - 68
      - +22.3
      - +1.9

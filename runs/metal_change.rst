@@ -257,3 +257,22 @@ run: 565cc08 passed 10 of 10 steps in 22.1 minutes (both ECOs' function steps
 after the top's, 145 and 320 s); e391724, with the FAULT_COUNT ECO's steps
 moved to the slice's cores after the layout steps, passed 10 of 10 in 20.6
 minutes, the top's own step taking 950 s of it.
+
+**Comparison run.** ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone
+of the records commit 879d2c6 (which holds the ECO stages' shared procedures
+of ce5f067 and the CI change of e391724), 77.6 minutes with 8 threads:
+
+::
+
+    SIGNOFF PASS mmu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mmu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS mmu_top-fault_count: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS mmu_top-unmapped_slverr: 31 passed; not applicable: antenna, rebuilt, faults
+
+The same four final DEFs and figures, every record check passed (17 or 18
+items each), all four final netlists EQUIVALENT in the project's own
+equivalence, the base's own checks failed only ``check-margins`` and both
+ECOs' own checks passed. CI on a fresh clone of 879d2c6 beside it passed 10
+of 10 steps in 18.6 minutes (the top's own step 814 s, the FAULT_COUNT ECO's
+154 s after the layout steps' 193 s, the metal revision's 284 s after the
+top's).

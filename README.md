@@ -24,6 +24,8 @@ and the FAULT_COUNT top with final DEFs byte-identical to release 1.7's
 348c1100...) with +22.3 ps of setup and +1.9 ps of hold, equivalence with
 the patched RTL, `[frozen]` with `base_layers` and its goals (0 cells added,
 removed, resized or moved, 68 nets rerouted). Both ECOs' own checks passed.
+`--release` on a fresh clone of the records commit 879d2c6 (77.6 minutes)
+gave the same four verdicts and final DEFs, with every record check passed.
 The design is still not signed off as a whole, because four stage margin
 settings of the base flow miss their windows, and `make signoff` ends with
 an error at that check after it has run every other step.
@@ -161,9 +163,9 @@ recording run.
     make eco-mask-layers ECO=unmapped_slverr    # mask layers against the FAULT_COUNT GDS
     make eco-metal-picture ECO=unmapped_slverr  # the changed wires over the region
 
-The test command is `make ci`. With the metal revision's steps it took 20.6
-minutes on 6 cores beside a sign-off run (e391724; 22.1 minutes on 565cc08
-before the ECO steps were spread over both lanes); release 1.7's took 17.3
+The test command is `make ci`. With the metal revision's steps it took 18.6
+and 20.6 minutes on 6 cores beside a sign-off run (879d2c6 and e391724; 22.1
+minutes on 565cc08 before the ECO steps were spread over both lanes); release 1.7's took 17.3
 minutes so and 10.3 minutes alone on 15 cores (e3cc63a). It leaves about
 1.9 GB in `build/`. A whole `make signoff` takes about 82 minutes with 8
 threads beside a CI run (565cc08) and leaves about 18 GB. A full disk stops
