@@ -85,7 +85,8 @@ the runs table and in the README's list of open items.
        synchronous reset never acted, and the west ready was still high at the
        edge where the reset first acts.
      - high
-     - ``ctl_clk`` runs through every reset, and every ready and valid output
+     - ``ctl_clk`` runs through every reset while ``clk_div_phase`` toggles,
+       which the integration notes require, and every ready and valid output
        is gated by its domain's synchronized reset.
      - ``+test=resets``
    * - DR-6

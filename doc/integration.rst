@@ -150,15 +150,20 @@ Clocks
      - 1,876 ps (533 MHz)
      - not created, the gate is held open
 
-The SoC's AXI4-Lite clock must be a synchronous divide-by-two of the source
-of ``clk``. ``clk_div_phase`` must be high in each ``clk`` cycle that ends
-with a rising edge of that clock, and it comes from the SoC divider's
-register on ``clk`` with an input budget of 469 ps. The MMU registers it
-twice and opens its clock gate with it, so ``ctl_clk`` passes every second
-``clk`` pulse and rises with the SoC's AXI4-Lite clock. The control master
-and the MMU therefore share one phase, and paths between ``clk`` and
-``ctl_clk`` are timed in one ``clk`` cycle without a synchronizer. If
-``clk_div_phase`` stops toggling, ``ctl_clk`` stops.
+The SoC's AXI4-Lite clock must be a synchronous divide-by-two of the source of
+``clk``. ``clk_div_phase`` must be high in each ``clk`` cycle that ends with a
+rising edge of that clock, and it comes from the SoC divider's register on
+``clk`` with an input budget of 469 ps. The MMU registers it twice and opens
+its clock gate with it, so ``ctl_clk`` passes every second ``clk`` pulse and
+rises with the SoC's AXI4-Lite clock. The control master and the MMU therefore
+share one phase, and paths between ``clk`` and ``ctl_clk`` are timed in one
+``clk`` cycle without a synchronizer. If ``clk_div_phase`` stops toggling,
+``ctl_clk`` stops. Behind its two registers ``ctl_clk`` rises once more after
+the SoC clock's last edge and misses the SoC clock's first edge after a
+restart, so a control transfer offered or answered across a stop is seen by
+one side only. The SoC may stop its AXI4-Lite clock only while no control
+transfer is offered and no B or R waits, and never during a reset. Core events
+during a stop set ``IRQ_STATUS`` when ``ctl_clk`` runs again.
 
 The flow's stages load the three corners together and sign-off loads one at
 a time. With several corners loaded, a timer can give a generated clock
@@ -235,16 +240,25 @@ Resets
      - the control domain only
      - at once
 
-Both resets are active low and may be asserted and released asynchronously
-and in any order. Each enters a two-register synchronizer on its own
-domain's clock, so ``clk`` must run during ``rst_n`` and both ``clk`` and
-``clk_div_phase`` during ``rst_ctl_n``. The minimum lengths cover the two
-synchronizer edges and two further edges with the reset acting. While a
-domain is in reset, every ready and valid output of its ports is 0, so no
-port takes a transfer. A control reset alone leaves translation, walks, a
-running shootdown, the counters and the fault log untouched. The reset ports
-need no timing from the SoC beyond their length, since the block bounds the
-path to its synchronizers to one ``clk`` cycle itself.
+Both resets are active low and may be asserted and released asynchronously and
+in any order. Each enters a two-register synchronizer on its own domain's
+clock, and the control domain's synchronizer takes ``rst_ctl_n & rst_n`` on
+``ctl_clk``, so ``clk`` and ``clk_div_phase`` must both run during ``rst_n``
+and during ``rst_ctl_n``. A core reset while ``ctl_clk`` is stopped does not
+reach the control domain, whose registers and held table command then outlast
+it. The minimum lengths cover the two synchronizer edges and two further edges
+with the reset acting. While a domain is in reset, every ready and valid
+output of its ports is 0, so no port takes a transfer. Each reset drops the
+transfers in progress at the ports of its domain, so the clusters' and the
+fabric's ports must be reset with ``rst_n``, and the control master with
+``rst_n`` and ``rst_ctl_n``, or be idle while the reset acts. A core reset
+drops W beats taken ahead of their AW, a W burst partly sent to the fabric,
+whose beats up to ``wlast`` then never come, and responses not yet returned; a
+control reset drops a control transfer not yet answered. A control reset alone
+leaves translation, walks, a running shootdown, the counters and the fault log
+untouched. The reset ports need no timing from the SoC beyond their length,
+since the block bounds the path to its synchronizers to one ``clk`` cycle
+itself.
 
 Port budgets
 ------------
@@ -441,7 +455,11 @@ slice keeps at most 32 transactions outstanding per ID and direction and
 stalls the address channel beyond that. A burst must not cross a 4 KiB
 boundary, as AXI4 requires, so it never crosses a page. W beats may come
 before their AW. Write responses and read data keep AXI order per ID. The
-fabric may answer different IDs in any order and must keep order per ID.
+fabric may answer different IDs in any order and must keep order per ID. It
+may interleave the read data of different IDs, as AXI4 allows: the slice
+passes the fabric's beats on as they come, so a cluster sees the same
+interleaving, and a local error burst can fall between two beats of another
+ID's fabric burst (Interface document, Ordering).
 
 The cache, prot, QoS, region and lock signals of AXI4 are not carried.
 Fabric ports that need them tie them to their defaults outside the MMU.

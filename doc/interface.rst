@@ -245,8 +245,11 @@ Ordering
      - AW leave on the east port in the order in which they were accepted
        on the west port. W beats leave in the same order, each burst whole.
    * - An R burst of the fabric and a local error burst
-     - Bursts are never interleaved on the west R channel. Between bursts the
-       slice alternates between the two sources when both wait.
+     - A local burst is sent whole, after a beat with RLAST. Fabric beats
+       pass as the fabric sends them, so where the fabric interleaves the
+       read data of different IDs, a local burst can fall between two beats
+       of another ID's fabric burst. After a beat with RLAST the slice
+       alternates between the two sources when both wait.
    * - A B of the fabric and a local error B
      - The slice alternates between the two sources when both wait.
    * - AR and AW in the same cycle
@@ -471,7 +474,9 @@ core domain and keep their value through a control reset.
      - RO
      - core
      - [0] tables ready (table clear ended). [1] slices ready (all four way
-       clears ended). [2] table access busy.
+       clears ended). [2] table access busy: 1 from when the core takes a
+       command until it has finished it. A command still waiting shows only
+       in ``TABLE_CMD[8]``.
    * - 0x008
      - ``IRQ_STATUS``
      - RW1C
@@ -489,7 +494,8 @@ core domain and keep their value through a control reset.
      - RW
      - control
      - [16] 0 directory, 1 leaf. [12:0] entry: for the directory
-       ``{pid, vpn[12:8]}`` in [10:0], for a leaf ``{table[4:0], entry[7:0]}``.
+       ``{pid, vpn[12:8]}`` in [10:0], [12:11] ignored, for a leaf
+       ``{table[4:0], entry[7:0]}``.
    * - 0x014
      - ``TABLE_WDATA``
      - RW
@@ -576,9 +582,10 @@ core domain and keep their value through a control reset.
      - ``INJECT_CTRL``
      - RW
      - control
-     - [0] arm for the next fill (way writes, mask bits [33:0]). [1] arm for
-       the next table write from this port (all 39 bits). Each bit clears
-       when its write has been made.
+     - [0] arm for the next fill broadcast, whether or not a slice writes it
+       (mask bits [33:0] on its way writes); the bit clears with that
+       broadcast. [1] arm for the next table write from this port (all 39
+       bits); the bit clears when that write has been made.
 
 Where an event and a register write meet in one cycle, the event wins: an
 ``IRQ_STATUS`` bit set by an event stays set against a W1C, a counter keeps
@@ -596,10 +603,12 @@ Software writes ``TABLE_INDEX``, then ``TABLE_WDATA`` for a write, then
 ``TABLE_CMD``, and polls ``TABLE_CMD`` until busy is 0. A write stores the
 SEC-DED code word of ``TABLE_WDATA``, with the armed flip mask applied. A read
 fills ``TABLE_RDATA`` and the ECC status, and counts a corrected or an
-uncorrectable error like a walk does. While the tables are cleared after a
-core reset, busy stays 1 and a command waits. The core samples the index,
-the write data, the flip mask and ``INJECT_CTRL[1]`` when it takes the
-command. Only reads change ``TABLE_RDATA`` and the ECC status.
+uncorrectable error like a walk does, setting ``IRQ_STATUS[2]`` or ``[3]``
+too. A command written while the tables are cleared after a core reset waits
+for the clear, and busy reads 1 from that command until it has been made. The
+core samples the index, the write data, the flip mask and ``INJECT_CTRL[1]``
+when it takes the command. Only reads change ``TABLE_RDATA`` and the ECC
+status.
 
 An access takes one slot of the walk pipeline and writes or reads at the
 stage where a walk reads the same word, so the walker keeps the order of its
@@ -640,7 +649,8 @@ that the core has not taken. It does not stop or forget a running one.
        held in S0 at the flip
      - It counts as accepted before the shootdown, and ``sd_drained`` waits
        for its response.
-   * - A fill that arrived just before ``sd_req``
+   * - A fill that arrived just before ``sd_req``, or in the cycle in which
+       ``sd_req`` rises
      - Its queued way writes are made before the scan and the held fill is
        cleared, so the scan removes any page of the range that it wrote.
    * - A miss during the shootdown
@@ -666,7 +676,10 @@ Resets
        After it ends, each slice clears its ways (256 cycles) with ``awready``,
        ``arready`` and ``wready`` low, and the top clears the directory and
        leaf banks (2,048 cycles). Walks and table accesses wait for the clear.
-       Requests that hit nothing in the empty cache are walked after it.
+       Requests that hit nothing in the empty cache are walked after it. The
+       reset drops W beats taken ahead of their AW, a W burst partly sent to
+       the fabric (the east W register and the slice's write buffer clear
+       without waiting for ``wlast``) and responses not yet returned.
    * - ``rst_ctl_n``
      - Resets the control domain: the AXI4-Lite port, ``IRQ_STATUS``,
        ``IRQ_ENABLE``, ``TABLE_*``, ``SD_PID``, ``SD_FIRST``, ``SD_LAST``, a
@@ -674,13 +687,22 @@ Resets
        acts, every ready and valid output of the control port and ``ctl_irq``
        are 0. Translation, walks, a running shootdown, the counters and the
        fault log are not disturbed. A table access that the core has already
-       taken completes, and its read data is dropped.
+       taken completes, and its read data is dropped. The reset drops a
+       control transfer not yet answered.
 
 Both reset inputs pass through a two-register synchronizer on their own
 domain's clock, which delays assertion and release by two edges. The first
 edge at which the logic is in reset is the first at which its ports show 0 on
-ready and valid, so no transfer is taken by logic in reset. ``ctl_clk`` keeps
-running through both resets as long as ``clk_div_phase`` toggles.
+ready and valid, so no transfer is taken by logic in reset. Each reset drops
+the transfers in progress at the ports of its domain, so the clusters' and
+the fabric's ports must be reset with ``rst_n``, and the control master with
+``rst_n`` and ``rst_ctl_n``, or be idle while the reset acts.
+
+The control domain's synchronizer takes ``rst_ctl_n & rst_n`` on
+``ctl_clk``, so ``clk_div_phase`` must keep toggling through both resets:
+``ctl_clk`` then runs through them, and a core reset reaches the control
+domain within four ``clk`` edges. While ``ctl_clk`` is stopped, a core reset
+does not reach the control domain.
 
 ``clk_div_phase`` passes two ``clk`` registers before the gate that makes
 ``ctl_clk``. If ``clk_div_phase`` is high in the cycle that ends at edge k,

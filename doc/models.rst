@@ -305,12 +305,12 @@ The models had to settle the following points, which the specification
 should state.
 
 1. A slice takes fills while ``sd_scan_done`` is set and ``sd_req`` is still
-   high, because walks resume before ``sd_req`` falls. It never gets one
-   between seeing ``sd_req`` and setting ``sd_scan_done``.
+   high, because walks resume before ``sd_req`` falls. It gets none after
+   the cycle in which ``sd_req`` rises until it sets ``sd_scan_done``.
 2. The fill broadcast reaches a slice no later than ``sd_req`` does, so a
-   fill broadcast before ``sd_req`` rises is taken before the slice stops
-   lookup. An extra register stage on the fill path alone would let a fill
-   arrive during the drain.
+   fill broadcast before ``sd_req`` rises, or in the cycle in which it
+   rises, is taken before the flip. An extra register stage on the fill
+   path alone would let a fill arrive during the drain.
 3. Every fill loads the held fill, and a fill without a valid entry empties
    it.
 4. S3 decides from the PMT as it stands at the start of the cycle, and a PMT

@@ -329,7 +329,12 @@ Responses
 R and B from the fabric pass through the slice's input and output registers,
 two stages each. Local responses (faulted reads as whole bursts, faulted
 writes as one B) merge in front of the west output registers. The R merge
-switches only between bursts, and alternates when both sources wait.
+switches only after a beat with RLAST, and alternates when both sources wait.
+A local burst is sent whole, and fabric beats pass as the fabric sends them,
+so where the fabric interleaves IDs a local burst can fall between two beats
+of another ID's fabric burst. The first beat of the next local burst can be
+accepted at the earliest at the fifth edge after the edge that accepted the
+last beat of the one before.
 
 The slice counts, for each ID and direction, the transactions accepted on the
 west port and not yet answered there. A response is answered when its last
@@ -365,10 +370,11 @@ When ``sd_req`` rises, the slice:
 7. sets ``sd_scan_done`` and resumes lookup.
 
 A request taken at the flip edge counts as taken before the flip, and a copy
-counts down only while it is above zero. The slice takes no fill between
-seeing ``sd_req`` and setting ``sd_scan_done``, and the top holds fills in
-that time, because the fill path to a slice is no longer than the ``sd_req``
-path and the engine raises ``sd_req`` only when no walk is in flight.
+counts down only while it is above zero. A fill that arrives in the cycle
+in which ``sd_req`` rises is taken before the flip. The slice takes no later
+fill before setting ``sd_scan_done``, and the top holds fills in that time,
+because the fill path to a slice is no longer than the ``sd_req`` path and
+the engine raises ``sd_req`` only when no walk is in flight.
 
 ``sd_drained`` is high while ``sd_scan_done`` is set and every copy is zero.
 One ID's responses return in order, so the copy reaches zero exactly when the
@@ -409,9 +415,11 @@ compared with the walk granted in the cycle before. A merge does not move the
 round-robin pointer.
 
 All four leaf words are read and checked on every walk behind a valid
-directory entry. Each corrected single error counts in ``TABLE_CORRECTED``
-and each uncorrectable one in ``TABLE_UNCORRECTABLE``, so one walk can count
-up to five errors. A walk sets the matching ``IRQ_STATUS`` bits too.
+directory entry. Behind a directory word that is uncorrectable or not valid,
+no leaf error is counted. Each corrected single error counts in
+``TABLE_CORRECTED`` and each uncorrectable one in ``TABLE_UNCORRECTABLE``, so
+one walk can count up to five errors. A walk sets the matching ``IRQ_STATUS``
+bits too.
 
 After a core reset the walker writes zeros to all 2,048 words of the
 directory and the four leaf banks. Walks and table accesses wait until that
@@ -445,8 +453,9 @@ directly. Both directions are timed within one ``clk`` cycle, since the
 clocks share one source.
 
 Error injection: ``INJECT_CTRL[0]`` puts the mask's bits [33:0] on
-``fill_flip`` for the next fill broadcast, and ``INJECT_CTRL[1]`` XORs the
-39-bit mask into the next table write from the control port.
+``fill_flip`` for the next fill broadcast, whether or not a slice writes it,
+and ``INJECT_CTRL[1]`` XORs the 39-bit mask into the next table write from the
+control port.
 
 East register slices
 ~~~~~~~~~~~~~~~~~~~~
@@ -480,12 +489,14 @@ Clocks, resets and modes
      - 1,876 ps
      - not created, the gate is held open
 
-``clk_div_phase`` is high in the ``clk`` cycle that ends with a rising edge
-of the SoC's AXI4-Lite clock. It passes two registers, which take one whole
+``clk_div_phase`` is high in the ``clk`` cycle that ends with a rising edge of
+the SoC's AXI4-Lite clock. It passes two registers, which take one whole
 AXI4-Lite period, and then enables the gate, so ``ctl_clk`` rises together
 with the SoC's clock (DR-8). The gate's enable registers have no reset, so
-``ctl_clk`` runs through every reset (DR-5). Paths between ``clk`` and
-``ctl_clk`` are timed in one ``clk`` cycle and need no synchronizer.
+``ctl_clk`` runs through every reset while ``clk_div_phase`` toggles (DR-5),
+and ``clk_div_phase`` must keep toggling through both resets. Paths between
+``clk`` and ``ctl_clk`` are timed in one ``clk`` cycle and need no
+synchronizer.
 
 ``rst_n`` resets the core domain and ``rst_ctl_n`` the control domain. Each
 passes a synchronizer of two registers without asynchronous clear, on its

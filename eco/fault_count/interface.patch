@@ -1,7 +1,7 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -546,6 +546,12 @@
+@@ -552,6 +552,12 @@
       - core
       - Uncorrectable table errors found by walks and control reads.
         Saturates.
@@ -14,7 +14,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - 0x040
       - ``FAULT_INFO``
       - RO, W clears
-@@ -582,13 +588,35 @@
+@@ -589,13 +595,35 @@
  
  Where an event and a register write meet in one cycle, the event wins: an
  ``IRQ_STATUS`` bit set by an event stays set against a W1C, a counter keeps

@@ -72,7 +72,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Translation
  -----------
-@@ -465,7 +489,7 @@
+@@ -468,7 +492,7 @@
       - ``ID``
       - RO
       - --
@@ -81,9 +81,9 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - 0x004
       - ``STATUS``
       - RO
-@@ -586,6 +610,11 @@
-        the next table write from this port (all 39 bits). Each bit clears
-        when its write has been made.
+@@ -593,6 +617,11 @@
+        broadcast. [1] arm for the next table write from this port (all 39
+        bits); the bit clears when that write has been made.
  
 +The offsets in the table answer OKAY, read-only ones included, and a write
 +to a read-only register is ignored. Every other offset is unmapped:

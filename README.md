@@ -116,6 +116,10 @@ known weak spots are these:
 - The new test does not cover the core reset on its own.
 - One mutant of the slice's control logic survives, and it cannot be reached
   from the ports.
+- The bench's fabric model sends each R burst whole, so a fabric that
+  interleaves the read data of different IDs, which the Interface document
+  allows, is not exercised, and the bench's scoreboard would report such
+  interleaving on the west R channel as an error.
 
 Sign-off reports these checks as not applicable, each with its reason:
 frozen at the base levels (they freeze nothing), antenna (the kit has no
