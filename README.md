@@ -169,8 +169,10 @@ recording run.
 
 The test command is `make ci`. With the metal revision's steps it took 18.6
 and 20.6 minutes on 6 cores beside a sign-off run (879d2c6 and e391724; 22.1
-minutes on 565cc08 before the ECO steps were spread over both lanes); release 1.7's took 17.3
-minutes so and 10.3 minutes alone on 15 cores (e3cc63a). It leaves about
+minutes on 565cc08 before the ECO steps were spread over both lanes), and
+about 15.4 minutes alone on 15 cores (ad26439, from its clone to its last
+line); release 1.7's took 17.3 minutes beside a sign-off run and 10.3
+minutes alone on 15 cores (e3cc63a). It leaves about
 1.9 GB in `build/`. A whole `make signoff` takes about 82 minutes with 8
 threads beside a CI run (565cc08) and leaves about 18 GB. A full disk stops
 synthesis with a write error, so `.ci/run`
