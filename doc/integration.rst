@@ -251,10 +251,8 @@ with the reset acting. While a domain is in reset, every ready and valid
 output of its ports is 0, so no port takes a transfer. Each reset drops the
 transfers in progress at the ports of its domain, so the clusters' and the
 fabric's ports must be reset with ``rst_n``, and the control master with
-``rst_n`` and ``rst_ctl_n``, or be idle while the reset acts. A core reset
-drops W beats taken ahead of their AW, a W burst partly sent to the fabric,
-whose beats up to ``wlast`` then never come, and responses not yet returned; a
-control reset drops a control transfer not yet answered. A control reset alone
+``rst_n`` and ``rst_ctl_n``, or be idle while the reset acts (what each reset
+drops is listed in the Interface document, Resets). A control reset alone
 leaves translation, walks, a running shootdown, the counters and the fault log
 untouched. The reset ports need no timing from the SoC beyond their length,
 since the block bounds the path to its synchronizers to one ``clk`` cycle
@@ -456,10 +454,8 @@ stalls the address channel beyond that. A burst must not cross a 4 KiB
 boundary, as AXI4 requires, so it never crosses a page. W beats may come
 before their AW. Write responses and read data keep AXI order per ID. The
 fabric may answer different IDs in any order and must keep order per ID. It
-may interleave the read data of different IDs, as AXI4 allows: the slice
-passes the fabric's beats on as they come, so a cluster sees the same
-interleaving, and a local error burst can fall between two beats of another
-ID's fabric burst (Interface document, Ordering).
+may interleave the read data of different IDs, as AXI4 allows, and a cluster
+then sees the same interleaving (Interface document, Ordering).
 
 The cache, prot, QoS, region and lock signals of AXI4 are not carried.
 Fabric ports that need them tie them to their defaults outside the MMU.

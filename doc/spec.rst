@@ -330,11 +330,8 @@ R and B from the fabric pass through the slice's input and output registers,
 two stages each. Local responses (faulted reads as whole bursts, faulted
 writes as one B) merge in front of the west output registers. The R merge
 switches only after a beat with RLAST, and alternates when both sources wait.
-A local burst is sent whole, and fabric beats pass as the fabric sends them,
-so where the fabric interleaves IDs a local burst can fall between two beats
-of another ID's fabric burst. The first beat of the next local burst can be
-accepted at the earliest at the fifth edge after the edge that accepted the
-last beat of the one before.
+The first beat of the next local burst can be accepted at the earliest at the
+fifth edge after the edge that accepted the last beat of the one before.
 
 The slice counts, for each ID and direction, the transactions accepted on the
 west port and not yet answered there. A response is answered when its last
@@ -493,10 +490,9 @@ Clocks, resets and modes
 the SoC's AXI4-Lite clock. It passes two registers, which take one whole
 AXI4-Lite period, and then enables the gate, so ``ctl_clk`` rises together
 with the SoC's clock (DR-8). The gate's enable registers have no reset, so
-``ctl_clk`` runs through every reset while ``clk_div_phase`` toggles (DR-5),
-and ``clk_div_phase`` must keep toggling through both resets. Paths between
-``clk`` and ``ctl_clk`` are timed in one ``clk`` cycle and need no
-synchronizer.
+``ctl_clk`` runs through every reset while ``clk_div_phase`` toggles (DR-5).
+Paths between ``clk`` and ``ctl_clk`` are timed in one ``clk`` cycle and need
+no synchronizer.
 
 ``rst_n`` resets the core domain and ``rst_ctl_n`` the control domain. Each
 passes a synchronizer of two registers without asynchronous clear, on its
