@@ -150,20 +150,21 @@ Clocks
      - 1,876 ps (533 MHz)
      - not created, the gate is held open
 
-The SoC's AXI4-Lite clock must be a synchronous divide-by-two of the source of
-``clk``. ``clk_div_phase`` must be high in each ``clk`` cycle that ends with a
-rising edge of that clock, and it comes from the SoC divider's register on
-``clk`` with an input budget of 469 ps. The MMU registers it twice and opens
-its clock gate with it, so ``ctl_clk`` passes every second ``clk`` pulse and
-rises with the SoC's AXI4-Lite clock. The control master and the MMU therefore
-share one phase, and paths between ``clk`` and ``ctl_clk`` are timed in one
-``clk`` cycle without a synchronizer. If ``clk_div_phase`` stops toggling,
-``ctl_clk`` stops. Behind its two registers ``ctl_clk`` rises once more after
-the SoC clock's last edge and misses the SoC clock's first edge after a
-restart, so a control transfer offered or answered across a stop is seen by
-one side only. The SoC may stop its AXI4-Lite clock only while no control
-transfer is offered and no B or R waits, and never during a reset. Core events
-during a stop set ``IRQ_STATUS`` when ``ctl_clk`` runs again.
+The SoC's AXI4-Lite clock must be a synchronous divide-by-two of the source
+of ``clk``. ``clk_div_phase`` must be high in each ``clk`` cycle that ends
+with a rising edge of that clock, and it comes from the SoC divider's
+register on ``clk`` with an input budget of 469 ps. The MMU registers it
+twice and opens its clock gate with it, so ``ctl_clk`` passes every second
+``clk`` pulse and rises with the SoC's AXI4-Lite clock. The control master
+and the MMU therefore share one phase, and paths between ``clk`` and
+``ctl_clk`` are timed in one ``clk`` cycle without a synchronizer. If
+``clk_div_phase`` stops toggling, ``ctl_clk`` stops. Behind its two
+registers ``ctl_clk`` rises once more after the SoC clock's last edge and
+misses the SoC clock's first edge after a restart, so a control transfer
+offered or answered across a stop is seen by one side only. The SoC may stop
+its AXI4-Lite clock only while no control transfer is offered and no B or R
+waits, and never during a reset. Core events during a stop set
+``IRQ_STATUS`` when ``ctl_clk`` runs again.
 
 The flow's stages load the three corners together and sign-off loads one at
 a time. With several corners loaded, a timer can give a generated clock

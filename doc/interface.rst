@@ -245,11 +245,11 @@ Ordering
      - AW leave on the east port in the order in which they were accepted
        on the west port. W beats leave in the same order, each burst whole.
    * - An R burst of the fabric and a local error burst
-     - A local burst is sent whole, after a beat with RLAST. Fabric beats
-       pass as the fabric sends them, so where the fabric interleaves the
-       read data of different IDs, a local burst can fall between two beats
-       of another ID's fabric burst. After a beat with RLAST the slice
-       alternates between the two sources when both wait.
+     - A local burst is sent whole, after a beat with RLAST, and after such
+       a beat the slice alternates between the two sources when both wait.
+       Fabric beats pass as the fabric sends them, so where the fabric
+       interleaves the read data of different IDs, a local burst can fall
+       between two beats of another ID's fabric burst.
    * - A B of the fabric and a local error B
      - The slice alternates between the two sources when both wait.
    * - AR and AW in the same cycle

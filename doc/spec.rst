@@ -486,8 +486,8 @@ Clocks, resets and modes
      - 1,876 ps
      - not created, the gate is held open
 
-``clk_div_phase`` is high in the ``clk`` cycle that ends with a rising edge of
-the SoC's AXI4-Lite clock. It passes two registers, which take one whole
+``clk_div_phase`` is high in the ``clk`` cycle that ends with a rising edge
+of the SoC's AXI4-Lite clock. It passes two registers, which take one whole
 AXI4-Lite period, and then enables the gate, so ``ctl_clk`` rises together
 with the SoC's clock (DR-8). The gate's enable registers have no reset, so
 ``ctl_clk`` runs through every reset while ``clk_div_phase`` toggles (DR-5).
